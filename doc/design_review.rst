@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix taken into the specification and the bench run or flow run that covers it. Run names are those of the top-level testbench (Verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four 1-word calls from sites 0 to 3 are popped together and queue four writes to one bank pair. The blocking one is released at once, and the drain reads that pair before the call's own write has left the queue, so the host gets the old row under the new header.
+     - high
+     - A descriptor is marked ready only after its last word is written, and only a ready head entry is released.
+     - RUN_R1
+   * - R2
+     - With 0-word calls at one beat per host cycle the two single-port context macros see 0.94 writes and 0.94 reads per core cycle. Random tag placement collides half the time, and lowest-free allocation fills macro 0 first.
+     - high
+     - A free-tag set per macro, and the new tag comes from the macro that the scatter is not reading.
+     - RUN_R2
+   * - R3
+     - Sites 0 and 1 each issue a 0-word result call every dut cycle into buffer 0, whose one read port gives half that rate. Both rings fill and outbound falls to 0.5 beats per host cycle.
+     - high
+     - Slot k of every site lies in buffer (k mod 2), and each return port has a two-entry prefetch.
+     - RUN_R3
+   * - R4
+     - Thread 5 issues 0-word calls on all four sites every dut cycle. Popping whole entries into a four-place queue gives four releases in five cycles.
+     - high
+     - The pop takes an entry's lanes in lane order as far as the queues have room.
+     - RUN_R4
+   * - R5
+     - A blocking header is accepted at E0 and the request rises at E1. The generator stops ``dut_clk`` after E2 and raises ``stop_ack``, which a dut flop would capture only at E3, which never comes.
+     - high
+     - ``stop_ack`` goes straight into a ``core_clk`` synchronizer with a written maximum-delay exception, and the core waits two cycles for the input FIFO to stay empty.
+     - RUN_R5
+   * - R6
+     - Core is reset alone with the input write pointer at 6 and the read pointer at 4. Core pops entries 0 to 3 again, slot pointers restart apart, and a pre-reset answer to tag 3 matches a new tag-3 call.
+     - high
+     - Both ends of every crossing are reset together, calls in flight are lost as specified, and a 32-bit epoch tells old answers from new ones.
+     - RUN_R6
+   * - R7
+     - ``dut_rst_n`` falls 0.5 ns after edge k with ``csN_ready`` registered high. The DUT counts the beat sent at k + 1 while the capture register resets.
+     - medium
+     - Every ready and valid at the pins is forced low with asynchronous assertion by the local reset and, through a reset synchronizer, by the far domain's.
+     - RUN_R6
+   * - R8
+     - Site 0 accepts result call P and reserves slot 7. The pop stalls and software clears the function's result bit, so core pops P without a slot and gives slot 7 to the next call.
+     - medium
+     - The attribute bits, a drop bit and the slot pointer are decided at acceptance from a dut-domain copy of the table and carried in each lane.
+     - RUN_R8
+   * - R9
+     - A blocking call for thread 80 with THREADS = 64 raises the request and is then dropped, so the clear waits for a result that never comes. A return that fails a check leaves its slot empty and stalls the ring.
+     - medium
+     - A call dropped at acceptance takes no slot and raises no request. A return that fails the sequence check is written into its slot with the error bit set. An unknown tag or old epoch is dropped and counted.
+     - RUN_R9
+   * - R10
+     - In capture mode the ``scan_clk`` branches to the four muxes differ by up to 230 um, 62 to 97 ps of skew between domain trees. A core-to-dut synchronizer path at FF then misses hold.
+     - medium
+     - The ``scan_clk`` branches are balanced with delay in the test path, in a capture-mode clock run, and the capture target is stated from the ``scan_clk`` pin.
+     - open: needs the clock tree (capture-mode hold at FF and the skew script in capture mode)
+
+Lesser findings of the first review were taken into the specification without a separate test: the first beats of short calls now spread over all four bank pairs, the outbound FIFO is 16 beats, thread and function are recorded beside the slot, the 256-ns round trip and the head-of-line stall are stated, the stop latency counts from acceptance, a reset of either domain releases the stop request, the host answers a thread's calls in order, the insertion target is stated at TT, and M8 and M9 get their resistance from the extraction rules.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A blocking call leaves the set toggle at 1 and ``dut_clk`` stopped. A core reset then either keeps ``stop_req`` high forever or lets it fall and rise again, and the core compares its cleared read pointer with the old write pointer and resends stale entries.
+     - high
+     - ``stop_req`` is gated by a stop enable that is low during either reset and until the dut side reports that its ends were reset by clock edges. The core ends of the dut crossings are held in reset until then.
+     - RUN_S1
+   * - S2
+     - After a dut reset alone, an outstanding call's answer passes every check and is written into slot 0, which a new call of the same site now owns.
+     - high
+     - A dut reset clears a has-slot flag in every queued descriptor and every outstanding tag, so the old answer only frees its tag.
+     - RUN_S2
+   * - S3
+     - A host reset alone loses a released blocking call. Nothing answers it, so the DUT stays stopped, and lost calls keep their tags, outstanding counts and slots.
+     - high
+     - On a host reset the core walks every tag and answers each outstanding call itself with the error bit, and increases the epoch.
+     - RUN_S3
+   * - S4
+     - A 1-word call and then a 0-word call of one thread in one input entry. The word waits in a bank queue, the 0-word call is numbered first and the host runs it first.
+     - high
+     - The queue entry and sequence number are reserved at the header pop, in lane order, and the entry is marked ready when its last word is written.
+     - RUN_R1
+   * - S5
+     - A core reset while the host holds ``tready`` low in the middle of a packet forces ``tvalid`` low and clears the FIFO, so the host sees the packet's first beats joined to the next call.
+     - high
+     - A packet starts only when whole, and a core reset lets the host side finish a started packet before its FIFO end is reset.
+     - RUN_S5
+   * - S6
+     - Two core resets before an old answer arrives bring a 1-bit epoch back to its old value, and the old answer is written into a new call's slot.
+     - medium
+     - The epoch is a 32-bit count that only a reset of all four domains clears.
+     - RUN_S6

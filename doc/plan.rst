@@ -1,0 +1,248 @@
+Engine specification
+====================
+
+The engine marshals imported-function calls from an emulated design (the DUT) to host software and carries the results back. One engine serves one host link, and the chip places two copies of the same hardened block. The block is built in ASAP7 as one flat level, ``cme_engine``, with twelve SRAM macros. The ports, formats, registers and reset behaviour seen from outside are given in the interface document (Engine interface), which this specification does not repeat.
+
+Fifty thousand cells and twelve macros route flat within one run, so the block has no partition. A partition would add views, budget splits and flat timing work without a capacity reason.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain holds
+   * - ``core_clk``
+     - 0.9411 ns (1.0625 GHz)
+     - chip PLL
+     - packer, tracker, bank controller, scatter, context and staging macros
+   * - ``host_clk``
+     - 1.0 ns
+     - host link controller
+     - host stream registers and the host ends of both host FIFOs
+   * - ``dut_clk``
+     - 2.0 ns (500 MHz at most)
+     - emulator clock generator, stopped on request
+     - call-site capture, blocking decode, stop set, return ports
+   * - ``apb_clk``
+     - 10 ns
+     - chip
+     - APB slave, registers and counters
+   * - ``scan_clk``
+     - 10 ns, high phase 4 to 6 ns
+     - tester
+     - every domain in the test modes
+
+The four functional clocks are mutually asynchronous. Each has its own active-low reset, asserted asynchronously and released through a reset synchronizer (``cme_reset_sync``) of the clock that uses it. Flip-flops take a synchronous reset from a synchronizer output, because ASAP7 scan flops have no asynchronous reset. In test mode every reset synchronizer is bypassed, so that the tester drives each reset directly.
+
+Each functional clock passes a clock mux (``cme_clock_mux``) at the root of its tree, and ``test_mode`` selects ``scan_clk`` there. The three timing modes are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) and ``capture`` (stuck-at, ``test_mode`` = 1, ``scan_en`` = 0, every domain on ``scan_clk``).
+
+The duty cycle of ``scan_clk`` is a range, not one number. Following "Timing Constraints for ADC LVDS DDR" (the discussion of a sample clock without a 50 % duty cycle) and "Constraining Source Synchronous Edge-Aligned DDR Input" (timing both ends of the valid window), the falling edge of ``scan_clk`` is given a source latency of -1.0 ns early and +1.0 ns late. Every half-cycle path (lockup latches, clock-gate enables) is then timed at both a 40 % and a 60 % high phase in one session, and each port is timed at both ends of its valid window (``-max`` and ``-min`` delays).
+
+Data flow and units
+-------------------
+
+Calls enter on the west in the ``dut_clk`` domain, cross to ``core_clk``, are staged in the banks in the east half and leave on the east edge in the ``host_clk`` domain. Results enter on the east, are scattered by core logic into the return buffers at the west, and leave on the west in the ``dut_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - domain
+     - function
+   * - ``cme_ingress``
+     - dut
+     - the four call-site ports, word-count and thread checks, attribute lookup, return-slot allocation, the thread and function record of each slot, the write end of the four-lane input FIFO, the set side of the stop request
+   * - ``cme_stop``
+     - dut and core
+     - clock-stop request and acknowledge, and the state of the dut and core link after a reset
+   * - ``cme_packer``
+     - core
+     - lane-order pop of the input FIFO, staging-slot allocation, bank write queues, descriptor reservation
+   * - ``cme_tracker``
+     - core
+     - per-thread queues, sequence numbers, outstanding counts, release arbiter, tag allocation, context write
+   * - ``cme_bank_ctrl``
+     - core
+     - the eight staging banks, drain sequencer, header beat, outbound FIFO write
+   * - ``cme_scatter``
+     - core
+     - return FIFO read, context read, return checks, return-buffer write, commit pointers, tag release, host-reset flush, epoch
+   * - ``cme_return_port``
+     - dut
+     - the four return ports fed from the two return buffers
+   * - ``cme_host_if``
+     - host
+     - AXI4-Stream master for calls, slave for returns, host ends of both host FIFOs
+   * - ``cme_apb_regs``
+     - apb
+     - APB4 slave, configuration, status and counters
+
+Wrappers keep every special cell behind one module: ``cme_sram_bank``, ``cme_sram_context``, ``cme_sram_return``, ``cme_clock_gate`` (ICG with test enable), ``cme_clock_mux``, ``cme_sync`` (two-flop synchronizer), ``cme_reset_sync`` and ``cme_stop_merge``. The dual-clock FIFOs are instances of ``cme_async_fifo``, and the core-side state of a link whose far clock may stop is ``cme_link_reset``. The internal structure of the modules is given in Edge modules and Core datapath.
+
+Ingress and clock stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every beat accepted at a ``dut_clk`` edge is written into the four-lane input FIFO at that edge. No accepted beat waits in a dut pipeline register, because the clock can stop at any edge. At acceptance the ingress looks up the blocking and result bits in its own dut-domain copy of the attribute table, checks thread and word count, and takes the site's next return slot for a result call. Each lane therefore carries data, header, last, valid, the two attribute bits, a drop bit and the slot pointer, and the core never looks them up again. The FIFO is eight entries deep and its storage is the capture register. ``csN_ready`` is registered from the fill level, the return-slot ring and the link state, and is forced low at the pin with asynchronous assertion while the dut or core domain is in reset.
+
+A blocking header accepted at edge k toggles the set flop at edge k + 1. ``stop_req`` is the exclusive-OR of that set toggle and a ``core_clk`` clear toggle, gated by a stop enable, in ``cme_stop_merge``. Each side toggles only after it has seen the other side's last toggle through a synchronizer, so exactly one input of the gate moves at a time and the pin cannot glitch. ``stop_ack`` goes straight from its pin into a ``core_clk`` synchronizer, since it rises only once ``dut_clk`` has stopped and no dut flop can sample it then. The core clears the request once the synchronized acknowledge is high, the input FIFO is still empty two core cycles later (so that a header written at the last dut edge is counted), and every popped blocking call has its result committed. After a clear the core waits for the acknowledge to fall before it can clear again.
+
+A blocking call accepted while the request is up cannot toggle the set flop, so the ingress keeps a rearm flag and toggles again once it sees the clear. The extra request is cleared as soon as the acknowledge arrives, because nothing blocking is left. This costs one short stop and keeps the rule that exactly one input of the merge gate moves at a time.
+
+Staging
+~~~~~~~
+
+The eight 256x64 banks form four 128-bit bank pairs, 1,024 beats in all, divided into 128 staging slots of eight beats. Beat b of slot s is in pair ((b + s) mod 4) at row 2s + b/4, so a drain of consecutive beats visits the pairs in turn and the first beats of short calls spread over all four pairs. Words are written one at a time into one bank of a pair (word 2i into the low bank, 2i + 1 into the high bank), so the packer needs no pairing register. The drain has priority on a pair. The packer keeps a short write queue per bank and writes any bank whose pair the drain does not read in that cycle. A slot is taken at a call's first word and freed when the drain reads its last beat. Calls with no words take no slot.
+
+Thread ordering tracker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of THREADS threads the tracker holds, in flip-flops, a queue of QUEUE_DEPTH (4) call descriptors, the next sequence number and the number of outstanding calls. The queue entry and the sequence number are reserved when the header lane is popped, in lane order. The entry is marked ready when the call's last word has been written into its bank (at once for a call with no words), and the arbiter releases only a ready head entry. Calls of one thread therefore leave in acceptance order whatever the bank write queues do, and the drain never reads a beat that is still queued.
+
+A thread is eligible when its head entry is ready, its outstanding count is below the CONFIG limit, a tag is free, the drain queue has room and no host-reset flush is running. Threads whose queue holds a blocking call form an urgent class that the arbiter serves first, so that the stopped DUT restarts sooner. Within a class the arbiter is round robin. The arbiter releases one call every ``core_clk`` cycle.
+
+The input FIFO pop takes an entry's lanes in lane order as far as their threads' queues have room, so one thread fed from four sites at once still sees its places come back within three cycles. A lane whose thread queue is full stalls the pop, and every thread behind it then slows to that thread's answer rate. This head-of-line stall is accepted.
+
+At release the tracker takes one of 256 tags and writes the context word (thread, call site, sequence, word count, return-slot pointer, blocking) into the two 128x64 context macros, tag bit 7 selecting the macro. Each macro is single-port and the scatter reads one of them in most cycles, so the tracker keeps a free-tag set for each macro and takes the new tag from the macro that the scatter is not reading in that cycle. Whether a call still has its return slot is kept in a flip-flop per tag, because a dut reset must clear it for every outstanding call at once.
+
+THREADS is the sizing parameter. 64 are planned and 32 to 96 are accepted, which is why the header's thread field is 7 bits wide.
+
+Returns
+~~~~~~~
+
+Return slots are reserved at the call site. Each site has a ring of 32 slots, and slot k of every site lies in return buffer (k mod 2) at row 16s + k/2, so that all four return ports share both read ports. Each port keeps a two-entry prefetch register. A result call takes the next slot of its site's ring when it is accepted, and the port stops accepting beats while its site has no free slot. Because the slot exists before the call is sent, the return stream never waits for space, and a stopped DUT cannot block the return that would restart it. Ring occupancy is the difference between the allocation pointer and the return port's read pointer, both in the dut domain, so no credit crosses. Thread and function are recorded beside the slot in the dut domain, so only the result and its error bit cross back.
+
+The scatter reads the context by tag and checks that the tag is outstanding, the epoch current and the thread's sequence in order. The sequence in order is the thread's next sequence less its outstanding count. A return with an unknown tag or an old epoch is dropped and counted. A return that fails the sequence check is still written into its reserved slot, with the error bit set, so that the site's ring never stalls on an empty slot. The scatter then frees the tag. A per-site commit pointer in core advances over contiguous filled slots and crosses to ``dut_clk`` in Gray code, so each return port presents its site's results in call order. The error bits are core flip-flops that the return port reads qualified by the commit pointer.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Both ends of every crossing are reset together. A domain's reset reaches the far end of each of its crossings through a reset synchronizer of the far clock. Calls and returns in flight across a reset domain are lost, as the Resets section of the interface document states.
+
+``dut_clk`` can be stopped while a reset is asserted, so the dut ends of the dut and core crossings may reset long after the core ends. The core ends are therefore held in reset after a core or dut reset until the dut domain reports, through a synchronizer, that dut clock edges have reset its own ends. The dut domain exports its crossing reset registered at each dut edge, and ``cme_link_reset`` waits for that flag to rise and fall again before the link runs. ``csN_ready``, ``rpN_valid`` and ``stop_req`` are held low until then, so a core reset while ``dut_clk`` is stopped releases the request and replays nothing.
+
+A dut reset alone leaves calls in the core that still point at return slots of the old ring. Every queued descriptor and every outstanding tag then loses its slot, and its answer only frees the tag.
+
+A host reset alone loses the calls in the outbound FIFO and their answers. The scatter then walks all 256 tags and answers every outstanding call itself, with the error bit set, as an accepted return would. It also increases the epoch, so that a late answer is dropped. The tracker releases nothing during the walk.
+
+A core reset lets the host side finish a packet that it has started, with normal handshakes, before the host end of the outbound FIFO is reset. A packet is started only when all its beats are in the FIFO, so a started packet is always whole. The core end stays in reset until the host end reports its own reset in the same way as the dut end.
+
+The epoch is a 32-bit count rather than a bit, because an answer to a call sent two core resets ago would otherwise match a new call with the same tag. It lives in the core domain with its own reset, which is asserted only when all four resets are asserted together.
+
+Flow control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - size
+     - holder stalls
+   * - input FIFO
+     - 8 entries of four lanes
+     - call-site ports
+   * - return slots
+     - 32 per site
+     - that site's port
+   * - staging slots
+     - 128
+     - input FIFO pop
+   * - thread queue
+     - 4 per thread
+     - input FIFO pop
+   * - tags
+     - 256
+     - tracker release
+   * - outbound FIFO
+     - 16 beats
+     - drain
+   * - return FIFO
+     - 8 returns
+     - ``s_axis_ret_tready``
+
+Main sizes and margins
+----------------------
+
+Throughput. The host needs one beat per nanosecond. The tracker releases one call per ``core_clk`` cycle, which is 1.0625 calls per nanosecond, and the drain writes one beat per core cycle. For calls without words every beat is a release, so the core has 6.25 % of headroom over the host rate. For longer calls the drain is the limit at the same rate.
+
+Tags. At one call per nanosecond, 256 tags cover a host round trip of up to 256 ns.
+
+Input FIFO. A dut write reaches the core through a two-stage synchronizer (about three core cycles) and the freed entry returns through two dut stages (about two dut cycles), a loop of about four dut cycles. Eight entries cover it at four lanes per dut cycle.
+
+Outbound FIFO. The longest call is 9 beats (15 words). A packet is started only when whole, so the FIFO must hold one whole packet plus the pointer loop of about five host cycles, which 16 entries do.
+
+Return slots. A site at 500 MHz can accept one result call every 2 ns. With 32 slots the host round trip and the return path together may take up to 64 ns before the port slows.
+
+Clock stop latency. The set toggle moves at the edge after acceptance and ``stop_req`` follows through one gate, so the request rises within two ``dut_clk`` cycles of acceptance, inside the specification's three.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - clocks
+   * - staging bank
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - ``core_clk``
+   * - pending-call context
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - ``core_clk``
+   * - return buffer
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - write ``core_clk``, read ``dut_clk``
+
+The macros take 6,808 um2. Every macro has its pins on the west edge on M4, and only a typical Liberty view, so sign-off derates it by 10 %. Each input needs 50 ps of hold at every corner, so the macro clock pins are taken from the register tree about 30 ps ahead of the flip-flops (useful skew, kept out of the register skew figure) rather than balanced with them. Timing figures that rest on these typical-only views are estimates.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edges west and east, sized for 50 % utilization and fixed at RTL freeze. With an estimated 11,000 um2 of standard cells after scan and the 6,808 um2 of macros, the core needs 35,600 um2, which is about 154 um wide and 231 um high. The first synthesis of the full design replaces the cell estimate (see Implementation flow).
+
+The dut logic and the two return buffers sit in a west strip, mirrored so that their pins face east toward the core logic. The tracker, packer and scatter fill the centre. The eight banks stand in the east half in two columns of four, the west column mirrored and the east column upright, so that both columns face a shared channel that holds the bank controller and the drain datapath. The host FIFOs and stream registers sit on the east edge, and the two context macros in the south-east beside the return stream pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+   * - west
+     - ``cs0_`` to ``cs3_``, ``rp0_`` to ``rp3_``, ``dut_clk``, ``dut_rst_n``, ``core_clk`` (mid-height), ``core_rst_n``
+     - 668
+   * - east
+     - ``m_axis_call_``, ``s_axis_ret_``, ``host_clk``, ``host_rst_n``
+     - 264
+   * - south
+     - ``apb_``, ``stop_req``, ``stop_ack``, ``apb_clk``, ``apb_rst_n``
+     - 92
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``scan_clk``
+     - 35
+
+Signals route on M1 to M7. Every third M7 track is blocked over the whole block for the top level's buses. M8 and M9 carry only the power mesh, joined to the M1 and M2 rails by via stacks and to the macros' M4 supply pins by M5 straps inside each macro's footprint. Static IR drop is held to 3 % per rail, counting 2.0 mW per bank, 1.2 mW per context macro and 1.0 mW per return buffer (20.4 mW of macros in all). The kit gives M8 and M9 no resistance, so the flow's own drop analysis sets it from the extraction rules. In the chip the IR-drop limit is shared between this block and the top, since their drops add.
+
+Test and clocks
+---------------
+
+Scan flops replace every flip-flop except the reset synchronizers. Sixteen chains are stitched by placement and balanced in length, and a lockup latch sits wherever a chain passes from one domain's tree to another's. Clock gates take ``scan_en`` as test enable.
+
+All four functional trees are built to one insertion target of about 250 ps at TT, which must stay within the 350 ps limit at SS. Skew is held to 80 ps within each of the core, host and dut domains. In capture mode the latency starts at the ``scan_clk`` pin, and the four ``scan_clk`` branches to the muxes differ by up to 230 um of wire. Those branches are balanced with delay in the test path alone, in a clock run of its own for capture mode, so that the former crossings meet hold with few buffers while functional insertion is unchanged.
+
+Sign-off
+--------
+
+The sign-off command judges ``cme_engine`` against the specification's limits. The project's own scripts measure what it does not: utilization, skew and insertion delay per domain, the hold-buffer area share (8 % of standard-cell area at most), the SLVT share (25 % of cells at most), the M7 track reservation, pin sides and macro orientation, the scan-shift flush of every chain, the four-state reset check, and the hold slack per corner and mode. The ordering and clock-stop protocol is model-checked before the tracker's RTL is written (Protocol models).
