@@ -185,7 +185,7 @@ A call of n argument words (n = 0 to 15) is n beats at its call-site port, or on
    * - header bits
      - field
    * - 15:9
-     - thread (0 to THREADS - 1; THREADS is 64)
+     - thread (0 to THREADS - 1; THREADS is 32)
    * - 8:4
      - function (0 to 31)
    * - 3:0
@@ -240,7 +240,7 @@ A packet is offered only when all its beats are held by the engine, so ``m_axis_
 
 Order. Calls of one thread are sent in the order in which they were accepted. Calls accepted at the same ``dut_clk`` edge on several sites count in site order, site 0 first. Calls of different threads may be sent in any order, except that a thread that holds a blocking call is served before threads that do not.
 
-A thread is sent no further call while its outstanding calls (sent and not yet answered) equal the CONFIG limit. A thread holds at most four accepted calls that are not yet sent. When the next call to be taken from the input queue belongs to a thread with four waiting calls, the input queue stops for every site until that thread sends one (head-of-line stall). 256 tags limit the calls outstanding in the whole engine.
+A thread is sent no further call while its outstanding calls (sent and not yet answered) equal the CONFIG limit. A thread holds at most four accepted calls waiting for release. When the next call to be taken from the input queue belongs to a thread with four waiting calls, the input queue stops for every site until that thread releases one (head-of-line stall). Released calls wait in a shared drain queue of eight calls before they are sent. The calls outstanding in the whole engine are limited by 256 tags, less a margin of up to ten that covers tags in flight, so at least 246 calls can be outstanding. Each site can hold at most 32 calls with words between acceptance and the end of their packets.
 
 Throughput. With enough calls waiting and ``m_axis_call_tready`` held high, the engine sends one beat in every ``host_clk`` cycle. A call of n words takes ceil(n/2) + 1 beats.
 
@@ -276,14 +276,14 @@ Each site's return port presents the results of its result calls in the order in
 Clock stop
 ----------
 
-A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from flip-flops and a single gate and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and every blocking call accepted so far has its result ready at its return port. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
+A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from two toggle flip-flops through an exclusive-OR and an enabling AND gate, and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and every blocking call accepted so far has its result ready at its return port. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
 
 A blocking call accepted while ``stop_req`` is already high is covered by that request. The engine raises the request once more after the clear, which it clears again as soon as ``stop_ack`` is seen (a short extra stop). A reset of the dut or core domain releases the request, and no reset raises it.
 
 APB registers
 -------------
 
-APB4 transfers take no wait states (``apb_pready`` = 1 outside reset). Addresses not listed, and writes to read-only registers, complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
+APB4 transfers take no wait states (``apb_pready`` = 1 outside reset). Addresses not listed, addresses with bits 1:0 not zero, and writes to read-only registers complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,29 @@ The input FIFO pop takes an entry's lanes in lane order as far as their threads'
 
 At release the tracker takes one of 256 tags and writes the context word (thread, call site, sequence, word count, return-slot pointer, blocking) into the two 128x64 context macros, tag bit 7 selecting the macro. Each macro is single-port and the scatter reads one of them in most cycles, so the tracker keeps a free-tag set for each macro and takes the new tag from the macro that the scatter is not reading in that cycle. Whether a call still has its return slot is kept in a flip-flop per tag, because a dut reset must clear it for every outstanding call at once.
 
-THREADS is the sizing parameter. 64 are planned and 32 to 96 are accepted, which is why the header's thread field is 7 bits wide.
+THREADS is the sizing parameter. 64 were planned and 32 to 96 are accepted, which is why the header's thread field is 7 bits wide. The first synthesis of the full design (run ``synth-threads``, at the slow corner with registers kept as written) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - THREADS
+     - cells
+     - registers
+     - standard-cell area (um2)
+   * - 32
+     - 48,506
+     - 18,945
+     - 15,367
+   * - 48
+     - 55,716
+     - 21,122
+     - 16,547
+   * - 64
+     - 62,642
+     - 23,298
+     - 17,715
+
+Each thread costs about 440 cells, and the rest of the engine (FIFOs, slot records, staging and return paths) about 34,500. Placement adds buffers and repair, so THREADS = 32 comes nearest the 50,000 placed cells of the specification, and the engine is built with 32 threads. Calls for threads 32 to 127 are dropped at acceptance.
 
 Returns
 ~~~~~~~
@@ -157,7 +179,7 @@ Flow control
      - 256
      - tracker release
    * - outbound FIFO
-     - 16 beats
+     - 32 beats
      - drain
    * - return FIFO
      - 8 returns
@@ -172,7 +194,7 @@ Tags. At one call per nanosecond, 256 tags cover a host round trip of up to 256 
 
 Input FIFO. A dut write reaches the core through a two-stage synchronizer (about three core cycles) and the freed entry returns through two dut stages (about two dut cycles), a loop of about four dut cycles. Eight entries cover it at four lanes per dut cycle.
 
-Outbound FIFO. The longest call is 9 beats (15 words). A packet is started only when whole, so the FIFO must hold one whole packet plus the pointer loop of about five host cycles, which 16 entries do.
+Outbound FIFO. The longest call is 9 beats (15 words). A packet is started only when whole, and the drain writes a beat only where four entries are free for the beats in its pipeline. With 16 entries a stream of 9-beat calls reached only 0.66 beats per host cycle in a simulation of the FIFO alone, because the next packet could not be complete before the current one had left. 32 entries hold two whole packets besides the drain's margin and the pointer loop of about five host cycles, and sustained 1.00 beats per host cycle for every call length.
 
 Return slots. A site at 500 MHz can accept one result call every 2 ns. With 32 slots the host round trip and the return path together may take up to 64 ns before the port slows.
 
