@@ -268,7 +268,7 @@ The host answers every sent call, result call or not, with exactly one return be
 A return is checked in this order:
 
 #. A return whose epoch differs from the current epoch, or whose tag is not outstanding, is dropped and counted in RETURNS_DROPPED.
-#. Otherwise the tag is freed and the return counted in RETURNS_TAKEN. When the return is not the oldest outstanding call of its thread, it fails the sequence check and is counted in SEQUENCE_ERRORS.
+#. Otherwise the tag is freed and the return counted in RETURNS_TAKEN. The answers of a thread are checked by their place: the k-th answer that a thread receives must carry the sequence number of its k-th call (modulo 256, counted from the thread's first call after a core reset). An answer in another place fails the sequence check and is counted in SEQUENCE_ERRORS, so two swapped answers both fail.
 #. For a result call with a return slot, the result is written into the call's slot, with ``rpN_error`` = host error bit OR failed sequence check.
 
 Each site's return port presents the results of its result calls in the order in which the calls were accepted, one transfer each. ``rpN_header`` is {thread, function, 4'b0000} of the call. A result is presented once every earlier result call of the same site has its result. Return ports are independent of one another.
@@ -283,7 +283,7 @@ A blocking call accepted while ``stop_req`` is already high is covered by that r
 APB registers
 -------------
 
-APB4 transfers take no wait states (``apb_pready`` = 1 outside reset). Addresses not listed, addresses with bits 1:0 not zero, and writes to read-only registers complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
+APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a transfer whose setup phase falls before the end of an APB reset, which takes one. Addresses not listed, addresses with bits 1:0 not zero, and writes to read-only registers complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ A read of an RC counter returns its value, and any write clears it. Counters are
 Epoch
 -----
 
-The epoch is a 32-bit count, 0 after all four resets have been asserted together. It increases by one at the end of every core reset and at every host reset. Every call header carries the current epoch, and the host returns it unchanged.
+The epoch is a 32-bit count. It is 0 while all four resets are asserted together, and increases by one at the end of every core reset and at every host reset, so the first calls after power-on carry epoch 1. Every call header carries the current epoch, and the host returns it unchanged.
 
 Resets
 ------
@@ -369,7 +369,7 @@ A reset of one domain resets both ends of every path that crosses between that d
    * - ``dut_rst_n``
      - Calls not yet accepted are lost. Accepted calls still in the input queue are lost. Calls already taken from the input queue are still sent and answered, but their results are discarded. Every return slot and every result not yet taken from a return port is lost. ``stop_req`` falls.
    * - ``core_rst_n``
-     - Every call accepted and not yet sent, and every outstanding call, is lost, with its result. Beats of a call whose header has not been accepted are discarded, so the rest of that call is dropped by its word count. Every return slot and every result not yet taken from a return port is lost. A packet that the host has started is completed with normal handshakes before the outbound queue is cleared, and no other packet is sent. Return slots, thread state, sequence numbers and tags restart, and the epoch increases. ``stop_req`` falls. Answers to calls sent before the reset are dropped by their epoch.
+     - Every call accepted and not yet sent, and every outstanding call, is lost, with its result. Beats of a call whose header has not been accepted are discarded, so the rest of that call is dropped by its word count. Every return slot and every result not yet taken from a return port is lost. A packet whose header is already offered on ``m_axis_call`` when the reset is asserted is completed with normal handshakes before the outbound queue is cleared, and no other packet is offered. Return slots, thread state, sequence numbers and tags restart, and the epoch increases. ``stop_req`` falls. Answers to calls sent before the reset are dropped by their epoch.
    * - ``host_rst_n``
      - Packets not yet sent completely, and returns not yet taken, are lost. Every outstanding call, including those lost in the outbound queue, is answered by the engine with ``rpN_error`` = 1 and result 0 (result calls only), and its tag is freed. These answers are counted in no counter. The epoch increases, so late answers are dropped. Calls accepted and not yet sent are kept and sent after the reset.
    * - ``apb_rst_n``

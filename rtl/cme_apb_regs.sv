@@ -38,6 +38,7 @@ module cme_apb_regs (
 
   logic [9:0]       word;
   logic             write;
+  logic             captured_q;
   logic             select_id;
   logic             select_config;
   logic             select_status;
@@ -82,7 +83,7 @@ module cme_apb_regs (
 
   // address decode
   assign word = apb_paddr[11:2];
-  assign write = apb_psel && apb_penable && apb_pwrite;
+  assign write = apb_psel && apb_penable && apb_pwrite && captured_q && mapped;
 
   assign select_id = word == 10'h000;
   assign select_config = word == 10'h001;
@@ -103,6 +104,8 @@ module cme_apb_regs (
   assign read_only = select_id || select_status;
 
   // read data and error, registered in the setup phase
+  // A setup phase that falls in the reset is not captured, so its access phase waits one cycle and
+  // captures then. pready must not complete a transfer whose read data the reset has cleared.
   always_comb begin
     read_value = '0;
     case (1'b1)
@@ -125,13 +128,17 @@ module cme_apb_regs (
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else if (apb_psel && !apb_penable) begin
+      captured_q <= 1'b0;
+    end else if (apb_psel && !captured_q) begin
       apb_prdata <= read_value;
       apb_pslverr <= !mapped || (apb_pwrite && read_only);
+      captured_q <= 1'b1;
+    end else if (!apb_psel || apb_penable) begin
+      captured_q <= 1'b0;
     end
   end
 
-  assign apb_pready = apb_rst_n;
+  assign apb_pready = apb_rst_n && (captured_q || !apb_penable);
 
   // configuration registers
   assign byte_mask = {{8{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};

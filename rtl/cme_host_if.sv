@@ -109,7 +109,9 @@ module cme_host_if (
   // call stream register
   // while a reset is owed only the rest of the packet in the register is loaded: a register that holds
   // a beat other than the last one means that the queue head continues the same packet.
-  assign call_load = fifo_valid && (!call_valid || m_axis_call_tready) && (!owed || (call_valid && !m_axis_call_tlast));
+  // the synchronized core reset asserts at once, so no packet starts at the first edge after a core reset
+  assign call_load = fifo_valid && (!call_valid || m_axis_call_tready)
+                     && ((!owed && core_in_host_rst_n) || (call_valid && !m_axis_call_tlast));
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_n) begin
