@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix taken into the specification and the bench run or flow run that covers it. Run names are those of the top-level testbench (Verification plan).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix taken into the specification and the bench run or flow run that covers it. Bench runs are those of the top-level testbench (Verification plan).
 
 First review
 ------------
@@ -19,47 +19,47 @@ First review
      - Four 1-word calls from sites 0 to 3 are popped together and queue four writes to one bank pair. The blocking one is released at once, and the drain reads that pair before the call's own write has left the queue, so the host gets the old row under the new header.
      - high
      - A descriptor is marked ready only after its last word is written, and only a ready head entry is released.
-     - RUN_R1
+     - bench run ``same_edge``
    * - R2
      - With 0-word calls at one beat per host cycle the two single-port context macros see 0.94 writes and 0.94 reads per core cycle. Random tag placement collides half the time, and lowest-free allocation fills macro 0 first.
      - high
      - A free-tag set per macro, and the new tag comes from the macro that the scatter is not reading.
-     - RUN_R2
+     - bench run ``zero_word`` (throughput figure)
    * - R3
      - Sites 0 and 1 each issue a 0-word result call every dut cycle into buffer 0, whose one read port gives half that rate. Both rings fill and outbound falls to 0.5 beats per host cycle.
      - high
      - Slot k of every site lies in buffer (k mod 2), and each return port has a two-entry prefetch.
-     - RUN_R3
+     - bench run ``shared_buffer`` (results per port figure)
    * - R4
      - Thread 5 issues 0-word calls on all four sites every dut cycle. Popping whole entries into a four-place queue gives four releases in five cycles.
      - high
      - The pop takes an entry's lanes in lane order as far as the queues have room.
-     - RUN_R4
+     - bench run ``one_thread`` (throughput figure)
    * - R5
      - A blocking header is accepted at E0 and the request rises at E1. The generator stops ``dut_clk`` after E2 and raises ``stop_ack``, which a dut flop would capture only at E3, which never comes.
      - high
      - ``stop_ack`` goes straight into a ``core_clk`` synchronizer with a written maximum-delay exception, and the core waits two cycles for the input FIFO to stay empty.
-     - RUN_R5
+     - bench run ``stop`` (stopping clock generator)
    * - R6
      - Core is reset alone with the input write pointer at 6 and the read pointer at 4. Core pops entries 0 to 3 again, slot pointers restart apart, and a pre-reset answer to tag 3 matches a new tag-3 call.
      - high
      - Both ends of every crossing are reset together, calls in flight are lost as specified, and a 32-bit epoch tells old answers from new ones.
-     - RUN_R6
+     - bench runs ``reset_dut``, ``reset_core``, ``reset_host``, ``reset_apb``
    * - R7
      - ``dut_rst_n`` falls 0.5 ns after edge k with ``csN_ready`` registered high. The DUT counts the beat sent at k + 1 while the capture register resets.
      - medium
      - Every ready and valid at the pins is forced low with asynchronous assertion by the local reset and, through a reset synchronizer, by the far domain's.
-     - RUN_R6
+     - bench runs ``reset_dut``, ``reset_core``, ``reset_host``, ``reset_apb``
    * - R8
      - Site 0 accepts result call P and reserves slot 7. The pop stalls and software clears the function's result bit, so core pops P without a slot and gives slot 7 to the next call.
      - medium
      - The attribute bits, a drop bit and the slot pointer are decided at acceptance from a dut-domain copy of the table and carried in each lane.
-     - RUN_R8
+     - bench run ``same_edge`` (attribute rewrite while calls wait)
    * - R9
      - A blocking call for thread 80 with THREADS = 64 raises the request and is then dropped, so the clear waits for a result that never comes. A return that fails a check leaves its slot empty and stalls the ring.
      - medium
      - A call dropped at acceptance takes no slot and raises no request. A return that fails the sequence check is written into its slot with the error bit set. An unknown tag or old epoch is dropped and counted.
-     - RUN_R9
+     - bench run ``errors``
    * - R10
      - In capture mode the ``scan_clk`` branches to the four muxes differ by up to 230 um, 62 to 97 ps of skew between domain trees. A core-to-dut synchronizer path at FF then misses hold.
      - medium
@@ -84,29 +84,29 @@ Second review
      - A blocking call leaves the set toggle at 1 and ``dut_clk`` stopped. A core reset then either keeps ``stop_req`` high forever or lets it fall and rise again, and the core compares its cleared read pointer with the old write pointer and resends stale entries.
      - high
      - ``stop_req`` is gated by a stop enable that is low during either reset and until the dut side reports that its ends were reset by clock edges. The core ends of the dut crossings are held in reset until then.
-     - RUN_S1
+     - bench run ``reset_core`` (reset while stopped)
    * - S2
      - After a dut reset alone, an outstanding call's answer passes every check and is written into slot 0, which a new call of the same site now owns.
      - high
      - A dut reset clears a has-slot flag in every queued descriptor and every outstanding tag, so the old answer only frees its tag.
-     - RUN_S2
+     - bench run ``reset_dut`` (answer outstanding)
    * - S3
      - A host reset alone loses a released blocking call. Nothing answers it, so the DUT stays stopped, and lost calls keep their tags, outstanding counts and slots.
      - high
      - On a host reset the core walks every tag and answers each outstanding call itself with the error bit, and increases the epoch.
-     - RUN_S3
+     - bench run ``reset_host`` (blocking call lost)
    * - S4
      - A 1-word call and then a 0-word call of one thread in one input entry. The word waits in a bank queue, the 0-word call is numbered first and the host runs it first.
      - high
      - The queue entry and sequence number are reserved at the header pop, in lane order, and the entry is marked ready when its last word is written.
-     - RUN_R1
+     - bench run ``same_edge``
    * - S5
      - A core reset while the host holds ``tready`` low in the middle of a packet forces ``tvalid`` low and clears the FIFO, so the host sees the packet's first beats joined to the next call.
      - high
      - A packet starts only when whole, and a core reset lets the host side finish a started packet before its FIFO end is reset.
-     - RUN_S5
+     - bench run ``reset_core`` (packet half sent, tready low)
    * - S6
      - Two core resets before an old answer arrives bring a 1-bit epoch back to its old value, and the old answer is written into a new call's slot.
      - medium
      - The epoch is a 32-bit count that only a reset of all four domains clears.
-     - RUN_S6
+     - bench run ``reset_core`` (two resets before an old answer)

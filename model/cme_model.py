@@ -286,7 +286,9 @@ class Engine:
         del self.tags[tag]
         self._count("RETURNS_TAKEN")
         queue = self.outstanding[call.thread]
-        failed = queue[0] is not call
+        # answers are checked by place: the k-th answer must carry the k-th call's sequence number
+        expected = (self.next_seq.get(call.thread, 0) - len(queue)) % SEQUENCE_MODULO
+        failed = call.seq != expected
         if failed:
             self._count("SEQUENCE_ERRORS")
         self.recent_returns.append(

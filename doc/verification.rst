@@ -1,0 +1,192 @@
+Verification plan
+=================
+
+The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - part
+     - function
+   * - tb/cme_engine_tb.sv
+     - ``cme_engine_tb``
+     - clocks, the engine as ``dut``, reset pulses, watchdog
+   * - tb/tb_tests.svh
+     - ``tb_tests``
+     - the runs, as methods of one class
+   * - tb/tb_call_site.sv
+     - ``tb_call_site``
+     - one driver per call site: random or queued calls, idle cycles, malformed calls
+   * - tb/tb_return_consumer.sv
+     - ``tb_return_consumer``
+     - ``rpN_ready`` per return port, random or held low
+   * - tb/tb_host_model.sv
+     - ``tb_host_model``
+     - takes packets with a ``tready`` pattern and answers each call with one return beat
+   * - tb/tb_apb_master.sv
+     - ``tb_apb_master``
+     - APB4 transfers from a queue of accesses
+   * - tb/tb_stop_clock.sv
+     - ``tb_stop_clock``
+     - ``dut_clk`` and ``stop_ack``
+   * - tb/tb_scoreboard.sv
+     - ``tb_scoreboard``
+     - the model of the specification and every check
+   * - tb/tb_pkg.sv
+     - ``tb_pkg``
+     - register map, call format, random generator
+
+Every input of the engine changes 0.2 ns after the clock edge that launches it, and outputs are sampled at the edge. The design's clocks pass muxes, so an input changed at the edge itself could be seen at that edge. Inputs are driven only from module processes, because Verilator does not re-evaluate the design's combinational logic when a class method writes one of its inputs. The random stimulus comes from a generator of the bench's own, so a seed gives the same run in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - ``+period_ns`` (0.9411 ns)
+     - free running
+   * - ``host_clk``
+     - 1.0 ns
+     - free running
+   * - ``dut_clk``
+     - 2.0 ns
+     - ``tb_stop_clock``, stops on request
+   * - ``apb_clk``
+     - 10 ns
+     - free running
+   * - ``scan_clk``
+     - not toggled
+     - held low, with ``scan_en``, ``test_mode`` and ``scan_in`` at 0
+
+Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
+
+The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` only when the clock is low and stopped. After ``stop_req`` falls it lowers ``stop_ack`` and restarts the clock 1.3 ns later. One run lets it give four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high.
+
+Checks
+------
+
+The scoreboard follows each call from acceptance to its result. A call is accepted when its header beat is transferred, and the model decides from the beats seen whether it is dropped. Calls of one thread wait in acceptance order, site 0 first within one edge, and each header on ``m_axis_call`` must match the oldest waiting call of its thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - checked at every edge
+   * - call sites
+     - ``csN_ready`` low while the dut or core domain is in reset and while 32 result calls of the site hold slots, and high again within 100 cycles after a reset
+   * - return ports
+     - ``rpN_valid`` low in reset; a presented result is held until taken; data, header and error equal the oldest result call of the site; a result that has arrived is presented within 150 ns and 20 cycles
+   * - outbound stream
+     - ``tvalid`` low in host reset; a beat is held until taken; ``tvalid`` stays high inside a packet; header fields, zero fields, epoch, sequence number per thread, unique tag, blocking and result bits as accepted, the outstanding limit of CONFIG; data beats word by word; ``tlast`` on the last beat only
+   * - return stream
+     - ``tready`` low in host or core reset, and high again after a reset; each return taken is dropped, taken or failed exactly as the specification's order of checks says
+   * - APB
+     - ``pready`` low in reset and high otherwise; ``pslverr`` of every access; ``prdata`` of every read of a listed register
+   * - clock stop
+     - ``stop_req`` up at the next edge after a blocking call, or within three cycles while a clear is on its way; never rising without a blocking call; falling only with ``stop_ack`` high and every blocking call answered; a second short stop after a blocking call accepted while ``stop_req`` was high; low during and after a dut or core reset
+   * - scan
+     - ``scan_out`` zero
+
+Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvalid`` and ``apb_pready`` is also checked 50 ps after its reset is asserted, and ``stop_req`` 10 ns after a dut or core reset.
+
+Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns, and bit 2 must read 0 more than 1.2 us after a host reset.
+
+The model resolves what a reset leaves open from what the engine does next. A dut reset loses the accepted calls still in the input queue, which the bench cannot see, so calls accepted before it may be sent or lost, and the function of the bench's calls changes between the two halves of the table at each dut or core reset, so that a lost call never matches a new one. A host reset leaves each unsent call either kept or lost in the outbound queue; a lost call takes its sequence number and gets an error result of 0, so a gap in the sequence numbers or an error result on its port decides it. A return taken less than 40 ns before a host reset may give either its own result or the flush's error result.
+
+Runs
+----
+
+Every run ends by letting the engine drain and reading every register. The runs that contain resets end with a round of counters: they are cleared while the engine is quiet, traffic runs for 400 ns, and every counter is read back exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - run
+     - what it does
+     - review cases
+   * - ``+test=workload +seed=1``
+     - Calls of 0 to 15 words on all sites and all threads, with ``tready`` high and the host answering in 8 to 40 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then blocking calls and back-pressure on both sides for 1.5 us. This run gives the activity for power.
+     - throughput
+   * - ``+test=stop +seed=2``
+     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Then 2 us of traffic in which an eighth of the calls block.
+     - R5
+   * - ``+test=reset_dut +seed=3``
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own.
+     - R6, R7, S2
+   * - ``+test=reset_core +seed=4``
+     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer.
+     - R6, R7, S1, S5, S6
+   * - ``+test=reset_host +seed=5``
+     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset.
+     - R6, R7, S3
+   * - ``+test=reset_apb +seed=6``
+     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Registers return to their reset values and the sites' attribute copy to zero.
+     - R6, R7
+   * - ``+test=errors +seed=7``
+     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes.
+     - R9
+   * - ``+test=same_edge +seed=8``
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low.
+     - R1, R8, S4
+   * - ``+test=zero_word +seed=9``
+     - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites.
+     - R2
+   * - ``+test=shared_buffer +seed=10``
+     - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
+     - R3
+   * - ``+test=one_thread +seed=11``
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8.
+     - R4
+   * - ``+test=random +seed=12``
+     - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
+     - R6, R8
+
+R10 concerns capture-mode timing and has no bench run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - bound
+   * - ``outbound_beats_per_kcycle``
+     - workload
+     - at least 1000
+   * - ``stop_latency_cycles``
+     - stop
+     - at most 3
+   * - ``zero_word_beats_per_kcycle``
+     - zero_word
+     - at least 1000
+   * - ``shared_buffer_results_per_kcycle``
+     - shared_buffer
+     - at least 990
+   * - ``one_thread_beats_per_kcycle``
+     - one_thread
+     - at least 1000
+
+The beat figures count the beats taken per 1,000 ``host_clk`` cycles, so one beat in every cycle gives exactly 1000. The shared-buffer figure is the lower of the two ports' results per 1,000 ``dut_clk`` cycles. Its bound allows 1% because the order of the two ports' reads is free, and a window can cut one port's results a few short of the other's. The stop latency counts ``dut_clk`` cycles from the accepting edge to the edge after which ``stop_req`` is high.
+
+Runs that fail stand in tb/pending with their cause.
+
+Not covered
+-----------
+
+* Scan shift and capture, and ``test_mode``.
+* ``dut_clk`` periods longer than 2 ns, and THREADS other than 32.
+* STATUS bit 2 while a flush runs, since the specification gives the flush no duration.
+* The rule that a thread holding a blocking call is served before other threads.
+* The outcome of an APB write to a counter in the very cycle of an event, since counters are compared only in quiet windows.
+* That ``csN_ready`` does not depend on ``csN_valid`` or ``csN_last``, other than through the drivers' random valid patterns.
+* The exact cycle at which the call sites become ready after a reset, and the limits of 246 outstanding calls and of 32 calls with words per site.
+* Counter wrap.

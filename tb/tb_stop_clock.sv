@@ -1,0 +1,73 @@
+`timescale 1ns/1ps
+
+module tb_stop_clock (
+  input  logic stop_req,
+  output logic dut_clk,
+  output logic stop_ack
+);
+
+  realtime half_period = 1.0;
+  realtime start_delay = 0.77;
+  realtime ack_delay = 0.3;
+  realtime release_delay = 0.4;
+  realtime restart_delay = 1.3;
+
+  // rising edges still given after stop_req rises (0: stop at once)
+  int late_edges = 0;
+
+  int rising_edges = 0;
+  int stops = 0;
+  bit halted = 0;
+  realtime last_rise_time = 0.0;
+
+  int edges_left = 0;
+
+  initial begin
+    dut_clk = 1'b0;
+    #(start_delay);
+    forever begin
+      if (stop_req && edges_left == 0) begin
+        halted = 1'b1;
+        wait (!stop_req && !stop_ack);
+        halted = 1'b0;
+        #(restart_delay);
+      end else begin
+        if (stop_req)
+          edges_left = edges_left - 1;
+        else
+          edges_left = late_edges;
+        dut_clk = 1'b1;
+        rising_edges = rising_edges + 1;
+        last_rise_time = $realtime;
+        #(half_period);
+        dut_clk = 1'b0;
+        #(half_period);
+      end
+    end
+  end
+
+  // acknowledge only once no further rising edge can come
+  initial begin
+    stop_ack = 1'b0;
+    forever begin
+      wait (stop_req);
+      if (late_edges == 0) begin
+        if (dut_clk)
+          @(negedge dut_clk);
+      end else begin
+        wait (halted || !stop_req);
+      end
+      #(ack_delay);
+
+      // a reset may have withdrawn the request meanwhile
+      if (stop_req) begin
+        stop_ack = 1'b1;
+        stops = stops + 1;
+        wait (!stop_req);
+        #(release_delay);
+        stop_ack = 1'b0;
+      end
+    end
+  end
+
+endmodule

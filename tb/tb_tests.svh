@@ -1,0 +1,767 @@
+class tb_tests;
+
+  // every register access passes here, one at a time
+  task apb_access(bit write, logic [11:0] address, logic [31:0] write_data, logic [3:0] strobe,
+                  output logic [31:0] read_data);
+    int target;
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1'b1;
+    target = u_apb.completed + 1;
+    u_apb.push({write, address, write_data, strobe});
+    while (u_apb.completed < target)
+      @(posedge apb_clk);
+
+    // let the scoreboard take the access at this edge first
+    #1.0;
+    read_data = u_apb.last_read_data;
+    apb_busy = 1'b0;
+  endtask
+
+  task apb_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    apb_access(1'b1, address, value, strobe, unused);
+  endtask
+
+  task apb_read(logic [11:0] address, output logic [31:0] value);
+    apb_access(1'b0, address, '0, 4'h0, value);
+  endtask
+
+  task read_registers();
+    logic [31:0] value;
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_CONFIG, value);
+    apb_read(ADDR_STATUS, value);
+    apb_read(ADDR_ATTR_BLOCKING, value);
+    apb_read(ADDR_ATTR_RESULT, value);
+    for (int i = 0; i < COUNTERS; i++)
+      apb_read(counter_address(i), value);
+  endtask
+
+  task clear_counters();
+    for (int i = 0; i < COUNTERS; i++)
+      apb_write(counter_address(i), next_random(random_state), 4'(1 + draw(15)));
+  endtask
+
+  // the call-site copy of the attributes only changes while no call of a changed function is offered
+  task set_attributes(logic [31:0] blocking, logic [31:0] result);
+    logic [31:0] changed;
+    realtime start;
+    changed = (blocking ^ u_score.attr_blocking) | (result ^ u_score.attr_result) | u_score.copy_unsettled;
+    freeze(changed);
+    start = $realtime;
+    while (header_offered(changed)) begin
+      #1.0;
+      if ($realtime - start > 4000.0) begin
+        u_score.fail("a call of a changing function was never accepted");
+        break;
+      end
+    end
+    if (blocking != u_score.attr_blocking)
+      apb_write(ADDR_ATTR_BLOCKING, blocking);
+    if (result != u_score.attr_result)
+      apb_write(ADDR_ATTR_RESULT, result);
+    wait_attributes();
+    freeze('0);
+  endtask
+
+  task wait_attributes();
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    while (u_score.copy_unsettled != '0) begin
+      apb_read(ADDR_STATUS, value);
+      if ($realtime - start > 6000.0) begin
+        u_score.fail("STATUS bit 0 never fell after an attribute write");
+        break;
+      end
+    end
+  endtask
+
+  task wait_sites(realtime limit = 4000.0);
+    realtime start;
+    start = $realtime;
+    while (sites_busy()) begin
+      #2.0;
+      if ($realtime - start > limit) begin
+        u_score.fail("a call site could not finish its calls");
+        break;
+      end
+    end
+  endtask
+
+  task wait_idle(realtime limit = 20000.0);
+    realtime start;
+    start = $realtime;
+    while (!(u_score.idle() && !sites_busy() && u_host.waiting_answers() == 0)) begin
+      #5.0;
+      if ($realtime - start > limit) begin
+        u_score.fail({"the engine did not drain: ", u_score.idle_report()});
+        break;
+      end
+    end
+  endtask
+
+  task wait_quiet(realtime limit = 20000.0);
+    traffic_off();
+    wait_sites(limit);
+    wait_idle(limit);
+    #150.0;
+    if (u_score.idle())
+      u_score.drop_unresolved();
+  endtask
+
+  task wait_condition_stop_ack(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!stop_ack && $realtime - start < limit)
+      #1.0;
+  endtask
+
+  // a reset pulse away from the host and apb edges, with an access at every port just after it
+  task pulse_reset(int domain, realtime length);
+    logic [31:0] value;
+    int target;
+    target = reset_applied + 1;
+    reset_domain = domain;
+    reset_hold = length;
+    reset_requested = target;
+    while (reset_applied < target)
+      #1.0;
+    if (domain == DOMAIN_APB)
+      apb_read(ADDR_ID, value);
+  endtask
+
+  // all four resets together
+  task bring_up();
+    for (int s = 0; s < SITES; s++) begin
+      site_settings[s] = '0;
+      site_settings[s].thread_high = 7'(THREADS - 1);
+      site_settings[s].max_words = 4'd15;
+      site_settings[s].function_mask = '1;
+      return_ready_percent[s] = 8'd100;
+    end
+    reseed_all();
+    #30.0;
+    pulse_reset(DOMAIN_ALL, 0.0);
+    #60.0;
+    u_score.trust_counters();
+    read_registers();
+  endtask
+
+  task wait_until_sent(int thread, int count, realtime limit = 3000.0);
+    realtime start;
+    start = $realtime;
+    while (u_score.outstanding[thread].size() < count) begin
+      #2.0;
+      if ($realtime - start > limit) begin
+        u_score.fail($sformatf("no call of thread %0d was sent", thread));
+        break;
+      end
+    end
+  endtask
+
+  task wait_answers_queued(int thread, int count, realtime limit = 3000.0);
+    realtime start;
+    start = $realtime;
+    while (u_host.answer_beat[thread].size() < count) begin
+      #2.0;
+      if ($realtime - start > limit) begin
+        u_score.fail($sformatf("the host did not receive %0d calls of thread %0d", count, thread));
+        break;
+      end
+    end
+  endtask
+
+  task wait_packet_started(realtime limit = 2000.0);
+    realtime start;
+    start = $realtime;
+    while (!u_score.in_packet && $realtime - start < limit)
+      #1.0;
+  endtask
+
+  task wait_stop(realtime limit = 3000.0);
+    wait_condition_stop_ack(limit);
+    u_score.check(stop_ack, "no clock stop came");
+  endtask
+
+  task wait_calls_done(realtime limit = 4000.0);
+    wait_sites(limit);
+    wait_idle(limit);
+  endtask
+
+  // clear the counters while quiet, run traffic, and read them back exactly
+  task counter_round();
+    clear_counters();
+    traffic(4'hF, 0, THREADS - 1, 6, 30, 20, 10);
+    #400.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  task throughput_window(string name, int cycles);
+    int figure;
+    u_score.start_outbound_window();
+    repeat (cycles) @(posedge host_clk);
+    u_score.measure_outbound = 1'b0;
+    figure = per_kilo(u_score.window_beats, u_score.window_host_cycles);
+    $display("FIGURE %s %0d", name, figure);
+    u_score.check(figure >= 1000, $sformatf("%s is %0d, below one beat per host_clk cycle", name, figure));
+  endtask
+
+  // an apb reset, with the functions whose call-site copy it clears kept off the sites
+  task apb_reset_pulse();
+    logic [31:0] cleared;
+    realtime start;
+    cleared = u_score.copy_blocking | u_score.copy_result | u_score.copy_unsettled;
+    freeze(cleared);
+    start = $realtime;
+    while (header_offered(cleared) && $realtime - start < 4000.0)
+      #1.0;
+    pulse_reset(DOMAIN_APB, reset_length());
+    wait_attributes();
+    freeze('0);
+  endtask
+
+  task test_workload();
+    set_attributes(32'h0000_0000, 32'h00F0_00F0);
+    host_latency(8, 40);
+    consumers(90);
+    traffic(4'hF, 0, THREADS - 1, 15, 35, 0, 0);
+    #400.0;
+    throughput_window("outbound_beats_per_kcycle", 2000);
+
+    // blocking calls and back-pressure on both sides
+    set_attributes(32'h0000_0004, 32'h00F0_00F4);
+    u_host.tready_percent = 70;
+    consumers(60);
+    traffic(4'hF, 0, THREADS - 1, 15, 35, 10, 10);
+    #1500.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  task test_stop();
+    logic [31:0] value;
+    int thread;
+    set_attributes(32'h0000_0006, 32'h0000_0008);
+    host_latency(5, 60);
+
+    // one blocking call at a time
+    for (int i = 0; i < 12; i++) begin
+      push_call(i % 4, make_call(draw(THREADS), 1 + i % 2, draw(4)));
+      wait_calls_done();
+    end
+
+    // a long stop, with an attribute write that cannot reach the call sites
+    thread = 23;
+    u_host.hold_thread[thread] = 1'b1;
+    push_call(1, make_call(thread, 2, 2));
+    wait_stop();
+    #100.0;
+    apb_read(ADDR_STATUS, value);
+    u_score.check(value[1], "STATUS bit 1 low during a clock stop");
+    freeze(32'h0000_0100);
+    apb_write(ADDR_ATTR_RESULT, 32'h0000_0108);
+    #50.0;
+    apb_read(ADDR_STATUS, value);
+    u_score.check(value[0], "STATUS bit 0 low while dut_clk is stopped");
+    #300.0;
+    apb_read(ADDR_STATUS, value);
+    u_score.check(value[0], "STATUS bit 0 low while dut_clk is stopped");
+    u_host.hold_thread[thread] = 1'b0;
+    wait_attributes();
+    freeze('0);
+    push_call(3, make_call(7, 8, 1));
+    wait_calls_done();
+
+    // late stop: a blocking call accepted while stop_req is already high needs a second stop
+    u_clock.late_edges = 4;
+    for (int i = 0; i < 6; i++) begin
+      hold_sites(1'b1);
+      push_call(i % 4, make_call(draw(THREADS), 1, 1));
+      push_call((i + 1) % 4, make_call(draw(THREADS), 2, 5));
+      if (i >= 3)
+        push_call((i + 2) % 4, make_call(draw(THREADS), 3, 3));
+      hold_sites(1'b0);
+      wait_calls_done();
+    end
+    u_clock.late_edges = 0;
+
+    // mixed traffic with frequent stops
+    traffic(4'hF, 0, THREADS - 1, 8, 30, 20, 10, 32'h0000_FFFF);
+    consumers(80);
+    #2000.0;
+    wait_quiet();
+    read_registers();
+    $display("FIGURE stop_latency_cycles %0d", u_score.stop_latency_max);
+    u_score.check(u_score.stop_latency_max <= 3 && u_score.stop_latency_count >= 12,
+                  $sformatf("%0d stop latencies measured, longest %0d dut_clk cycles",
+                            u_score.stop_latency_count, u_score.stop_latency_max));
+    u_score.check(u_score.extra_stops >= 3, $sformatf("only %0d second stops", u_score.extra_stops));
+  endtask
+
+  task test_errors();
+    logic [31:0] value;
+    logic [127:0] beat;
+    logic [11:0] unlisted [9];
+    int thread;
+    int id;
+    unlisted = '{12'h00C, 12'h018, 12'h01C, 12'h038, 12'h0FC, 12'h800, 12'hFFC, 12'h005, 12'h006};
+    set_attributes(32'h0000_0004, 32'h0000_0018);
+    host_latency(5, 40);
+
+    // malformed calls, each followed by a good one on its site
+    push_call(0, make_call(10, 3, 3, 2));
+    push_call(0, make_call(10, 3, 1));
+    push_call(1, make_call(11, 4, 3, 4));
+    push_call(1, make_call(11, 4, 0));
+    push_call(2, make_call(12, 3, 0, 2));
+    push_call(2, make_call(12, 3, 2));
+    push_call(3, make_call(13, 0, 15, 17));
+    push_call(3, make_call(13, 0, 15));
+    push_call(0, make_call(14, 4, 15, 20));
+    push_call(1, make_call(32, 3, 1));
+    push_call(1, make_call(64, 3, 1));
+    push_call(2, make_call(127, 0, 0));
+
+    // dropped blocking calls raise no stop request
+    push_call(3, make_call(40, 2, 1));
+    push_call(0, make_call(15, 2, 4, 3));
+    push_call(1, make_call(16, 2, 0, 3));
+    push_call(0, make_call(14, 3, 2));
+    wait_quiet();
+    read_registers();
+    u_score.check(u_score.count_value[COUNT_CALLS_DROPPED] == 11 && u_score.stop_rises == 0,
+                  "the directed malformed calls were not all dropped");
+
+    // random malformed calls and host errors
+    u_host.error_percent = 30;
+    traffic(4'hF, 0, THREADS - 1, 15, 40, 10, 10, '1, 25);
+    #1500.0;
+    wait_quiet();
+    u_host.error_percent = 0;
+    read_registers();
+
+    // unknown tags
+    for (int i = 0; i < 3; i++) begin
+      beat = '0;
+      beat[63:0] = next_random(random_state);
+      beat[71:64] = (i == 0) ? 8'd0 : (i == 1) ? 8'd77 : 8'd255;
+      beat[127:96] = u_score.epoch;
+      u_host.push_raw(beat);
+    end
+    wait_quiet();
+    read_registers();
+
+    // old and future epochs with a tag that is outstanding
+    thread = 30;
+    u_host.hold_thread[thread] = 1'b1;
+    push_call(2, make_call(thread, 3, 2));
+    wait_until_sent(thread, 1);
+    id = u_score.outstanding[thread][0];
+    beat = '0;
+    beat[63:0] = next_random(random_state);
+    beat[71:64] = 8'(u_score.call_tag[id]);
+    beat[127:96] = u_score.epoch - 32'd1;
+    u_host.push_raw(beat);
+    beat[127:96] = u_score.epoch + 32'd1;
+    u_host.push_raw(beat);
+    #100.0;
+    u_host.hold_thread[thread] = 1'b0;
+    wait_quiet();
+    read_registers();
+
+    // two answers of one thread swapped, the later call blocking
+    thread = 31;
+    u_host.hold_thread[thread] = 1'b1;
+    push_call(0, make_call(thread, 3, 1));
+    push_call(0, make_call(thread, 2, 2));
+    wait_answers_queued(thread, 2);
+    u_host.swap_first(thread);
+    u_host.hold_thread[thread] = 1'b0;
+    wait_quiet();
+    read_registers();
+    u_score.check(u_score.count_value[COUNT_SEQUENCE_ERRORS] >= 1, "no sequence error from swapped answers");
+
+    // swapped answers of two plain calls
+    thread = 29;
+    u_host.hold_thread[thread] = 1'b1;
+    push_call(1, make_call(thread, 4, 0));
+    push_call(2, make_call(thread, 4, 3));
+    push_call(3, make_call(thread, 3, 0));
+    wait_answers_queued(thread, 3);
+    u_host.swap_first(thread);
+    u_host.hold_thread[thread] = 1'b0;
+    wait_quiet();
+    read_registers();
+
+    // register errors
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], value);
+      apb_write(unlisted[i], 32'(next_random(random_state)));
+    end
+    apb_write(ADDR_ID, 32'h1234_5678);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_CONFIG, 32'h0000_0300, 4'b0010);
+    apb_write(ADDR_CONFIG, 32'h0000_0005, 4'b0001);
+    apb_write(ADDR_ATTR_RESULT, 32'hA5C3_0018, 4'b1000);
+    apb_write(ADDR_ATTR_BLOCKING, 32'h0000_0000, 4'b0100);
+    read_registers();
+    wait_attributes();
+    set_attributes(32'h0000_0004, 32'h0000_0018);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    counter_round();
+  endtask
+
+  task test_same_edge();
+    int first;
+    int hits;
+    int blocking_site;
+    int thread;
+    set_attributes(32'h0000_0002, 32'h0000_004C);
+    host_latency(3, 30);
+
+    // four short calls at one edge, one of them blocking
+    hits = 0;
+    for (int round = 0; round < 16; round++) begin
+      hold_sites(1'b1);
+      blocking_site = round % 4;
+      for (int s = 0; s < SITES; s++)
+        push_call(s, make_call(draw(THREADS), (s == blocking_site) ? 1 : 2 + draw(3), (round >= 12) ? 2 : 1));
+      first = u_score.call_count;
+      hold_sites(1'b0);
+      wait_calls_done();
+      if (same_edge(first, 4))
+        hits++;
+    end
+    u_score.check(hits >= 8, $sformatf("only %0d of 16 groups were accepted at one edge", hits));
+
+    // one thread's 1-word and 0-word calls at one edge
+    hits = 0;
+    for (int round = 0; round < 8; round++) begin
+      thread = 16 + round;
+      hold_sites(1'b1);
+      push_call(0, make_call(thread, 2, (round % 2 == 0) ? 1 : 0));
+      push_call(1, make_call(thread, 3, (round % 2 == 0) ? 0 : 1));
+      push_call(2, make_call(thread, 4, round % 3));
+      push_call(3, make_call(thread, (round >= 6) ? 1 : 2, 0));
+      first = u_score.call_count;
+      hold_sites(1'b0);
+      wait_calls_done();
+      if (same_edge(first, 4))
+        hits++;
+    end
+    u_score.check(hits >= 4, $sformatf("only %0d of 8 one-thread groups were accepted at one edge", hits));
+
+    // attribute rewrite while calls of that function wait
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    thread = 20;
+    u_host.hold_thread[thread] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      push_call(0, make_call(thread, 6, 1));
+      push_call(0, make_call(thread, 7, i));
+    end
+    push_call(1, make_call(21, 6, 2));
+    push_call(1, make_call(21, 7, 1));
+    wait_sites();
+    set_attributes(32'h0000_0082, 32'h0000_000C);
+    push_call(2, make_call(22, 6, 1));
+    push_call(2, make_call(22, 7, 1));
+    push_call(3, make_call(thread, 6, 0));
+    wait_sites();
+    #200.0;
+    u_host.hold_thread[thread] = 1'b0;
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    set_attributes(32'h0000_0002, 32'h0000_004C);
+
+    // every return slot of one site taken while its port holds ready low
+    return_hold[1] = 1'b1;
+    for (int i = 0; i < SLOTS + 8; i++)
+      push_call(1, make_call(i % THREADS, 2 + i % 2, i % 3));
+    #600.0;
+    u_score.check(u_score.results[1].size() == SLOTS && site[1].driver.busy,
+                  $sformatf("rp1 held: %0d result calls accepted, expected %0d", u_score.results[1].size(), SLOTS));
+    return_hold[1] = 1'b0;
+    wait_quiet();
+
+    // mixed short calls on all sites
+    traffic(4'hF, 0, 15, 2, 0, 0, 0, 32'h0000_00FF);
+    #1000.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  task test_zero_word();
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    host_latency(2, 10);
+    traffic(4'hF, 0, THREADS - 1, 0, 0, 0, 0);
+    #300.0;
+    throughput_window("zero_word_beats_per_kcycle", 2000);
+
+    // 0-word result calls on every site
+    set_attributes(32'h0000_0000, 32'hFFFF_FFFF);
+    #800.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  task test_shared_buffer();
+    int rate [2];
+    int figure;
+    set_attributes(32'h0000_0000, 32'hFFFF_FFFF);
+    host_latency(1, 2);
+    consumers(100);
+    traffic(4'h3, 0, THREADS - 1, 0, 0, 0, 0);
+    #400.0;
+    u_score.start_result_window();
+    repeat (1000) @(posedge dut_clk);
+    u_score.measure_results = 1'b0;
+    rate[0] = per_kilo(u_score.window_results[0], u_score.window_dut_cycles);
+    rate[1] = per_kilo(u_score.window_results[1], u_score.window_dut_cycles);
+    figure = (rate[0] < rate[1]) ? rate[0] : rate[1];
+    $display("FIGURE shared_buffer_results_per_kcycle %0d", figure);
+    u_score.check(figure >= 990, $sformatf("return ports 0 and 1 deliver %0d and %0d results per 1000 dut_clk cycles",
+                                           rate[0], rate[1]));
+
+    // the other two sites with back-pressure at their return ports
+    consumers(50);
+    traffic(4'hC, 0, THREADS - 1, 3, 20, 0, 0);
+    #800.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  task test_one_thread();
+    apb_write(ADDR_CONFIG, 32'h0000_00FF);
+    #100.0;
+    host_latency(2, 6);
+    traffic(4'hF, 5, 5, 0, 0, 0, 0);
+    #400.0;
+    throughput_window("one_thread_beats_per_kcycle", 2000);
+
+    // outstanding limits per thread
+    apb_write(ADDR_CONFIG, 32'h0000_0002);
+    host_latency(20, 60);
+    traffic(4'hF, 5, 8, 3, 20, 0, 0);
+    #800.0;
+    apb_write(ADDR_CONFIG, 32'h0000_0000);
+    #600.0;
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    #400.0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  // shared set-up of the reset tests: both halves of the functions alike, so that the generations match
+  task reset_traffic();
+    set_attributes(32'h0002_0002, 32'h006C_006C);
+    use_generations(1'b1);
+    host_latency(10, 60);
+    consumers(85);
+    traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+  endtask
+
+  task test_reset_dut();
+    reset_traffic();
+    for (int i = 0; i < 3; i++) begin
+      #(300.0 + draw(300));
+      pulse_reset(DOMAIN_DUT, reset_length());
+    end
+
+    // in mid-stop
+    wait_stop();
+    #(5.0 + draw(20));
+    pulse_reset(DOMAIN_DUT, reset_length());
+    #400.0;
+    wait_quiet();
+
+    // an answer outstanding across the reset
+    u_host.hold_thread[24] = 1'b1;
+    push_call(2, make_call(24, 2, 2));
+    wait_until_sent(24, 1);
+    pulse_reset(DOMAIN_DUT, reset_length());
+    push_call(2, make_call(25, 3, 1));
+    push_call(2, make_call(25, 2, 0));
+    #300.0;
+    u_host.hold_thread[24] = 1'b0;
+    wait_quiet();
+    counter_round();
+  endtask
+
+  task test_reset_core();
+    reset_traffic();
+    for (int i = 0; i < 2; i++) begin
+      #(300.0 + draw(300));
+      pulse_reset(DOMAIN_CORE, reset_length());
+    end
+
+    // while dut_clk is stopped
+    wait_stop();
+    #(5.0 + draw(20));
+    pulse_reset(DOMAIN_CORE, reset_length());
+    #400.0;
+    wait_quiet();
+
+    // a packet half sent, with tready low across the reset
+    u_host.tready_budget = 3;
+    push_call(0, make_call(12, 4, 15));
+    wait_packet_started();
+    push_call(1, make_call(13, 4, 3));
+    push_call(1, make_call(14, 2, 1));
+    #60.0;
+    u_score.check(u_score.in_packet, "no packet in progress before the core reset");
+    pulse_reset(DOMAIN_CORE, reset_length());
+    #50.0;
+    u_host.tready_budget = -1;
+    wait_quiet();
+
+    // two core resets before an old answer arrives
+    u_host.hold_thread[27] = 1'b1;
+    push_call(3, make_call(27, 3, 1));
+    wait_until_sent(27, 1);
+    $display("old call of thread 27 has tag %0d", u_score.call_tag[u_score.outstanding[27][0]]);
+    pulse_reset(DOMAIN_CORE, reset_length());
+    #100.0;
+    pulse_reset(DOMAIN_CORE, reset_length());
+    #100.0;
+    push_call(3, make_call(27, 3, 1));
+    wait_until_sent(27, 1);
+    $display("new call of thread 27 has tag %0d", u_score.call_tag[u_score.outstanding[27][0]]);
+    u_host.hold_thread[27] = 1'b0;
+    wait_quiet();
+    counter_round();
+  endtask
+
+  task test_reset_host();
+    reset_traffic();
+    for (int i = 0; i < 2; i++) begin
+      #(300.0 + draw(300));
+      pulse_reset(DOMAIN_HOST, reset_length());
+    end
+
+    // in mid-stop
+    wait_stop();
+    #(5.0 + draw(20));
+    pulse_reset(DOMAIN_HOST, reset_length());
+    #400.0;
+    wait_quiet();
+
+    // a blocking call lost with the host: the flush answers it and the stop ends
+    u_host.hold_thread[28] = 1'b1;
+    push_call(1, make_call(28, 1, 2));
+    wait_until_sent(28, 1);
+    wait_stop();
+    #50.0;
+    pulse_reset(DOMAIN_HOST, reset_length());
+    #300.0;
+    u_host.hold_thread[28] = 1'b0;
+    wait_quiet();
+
+    // a blocking call still in the outbound queue
+    u_host.tready_hold = 1'b1;
+    push_call(2, make_call(29, 1, 4));
+    push_call(3, make_call(30, 3, 1));
+    wait_stop();
+    #50.0;
+    pulse_reset(DOMAIN_HOST, reset_length());
+    wait_quiet();
+    counter_round();
+  endtask
+
+  task test_reset_apb();
+    apb_write(ADDR_CONFIG, 32'h0000_0005);
+    reset_traffic();
+    #400.0;
+
+    // in mid-traffic, with a transfer cut by the reset
+    fork
+      begin
+        logic [31:0] value;
+        wait (!apb_rst_n);
+        #3.0;
+        apb_read(ADDR_CONFIG, value);
+      end
+    join_none
+    apb_reset_pulse();
+    read_registers();
+    #600.0;
+
+    // in mid-stop
+    set_attributes(32'h0002_0002, 32'h006C_006C);
+    wait_stop();
+    apb_reset_pulse();
+    read_registers();
+    #300.0;
+
+    // in quiet, the counters read zero
+    wait_quiet();
+    pulse_reset(DOMAIN_APB, reset_length());
+    wait_attributes();
+    u_score.trust_counters();
+    read_registers();
+    counter_round();
+  endtask
+
+  task test_random();
+    int choice;
+    int bit_index;
+    logic [31:0] blocking;
+    logic [31:0] result;
+    reset_traffic();
+    for (int segment = 0; segment < 14; segment++) begin
+      traffic(4'(1 + draw(15)), draw(16), 16 + draw(16), draw(16), draw(60), draw(30), draw(30), '1, draw(8));
+      host_latency(1 + draw(10), 12 + draw(80));
+      u_host.tready_percent = 60 + draw(41);
+      u_host.error_percent = draw(15);
+      consumers(50 + draw(51));
+      choice = draw(100);
+      if (choice < 25) begin
+        bit_index = draw(16);
+        blocking = (draw(3) == 0) ? '0 : (32'h0001_0001 << bit_index);
+        result = 32'(next_random(random_state));
+        result = result & 32'h0000_FFFF;
+        result = result | (result << 16);
+        set_attributes(blocking, result);
+      end else if (choice < 40) begin
+        apb_write(ADDR_CONFIG, 32'(1 + draw(12)));
+      end
+      #(150.0 + draw(250));
+      choice = draw(100);
+      if (choice < 12)
+        pulse_reset(DOMAIN_DUT, reset_length());
+      else if (choice < 24)
+        pulse_reset(DOMAIN_CORE, reset_length());
+      else if (choice < 36)
+        pulse_reset(DOMAIN_HOST, reset_length());
+      else if (choice < 44)
+        apb_reset_pulse();
+      #(150.0 + draw(250));
+    end
+    u_host.error_percent = 0;
+    wait_quiet();
+    counter_round();
+  endtask
+
+  task run(string name);
+    bring_up();
+    case (name)
+      "workload": test_workload();
+      "stop": test_stop();
+      "reset_dut": test_reset_dut();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "reset_apb": test_reset_apb();
+      "errors": test_errors();
+      "same_edge": test_same_edge();
+      "zero_word": test_zero_word();
+      "shared_buffer": test_shared_buffer();
+      "one_thread": test_one_thread();
+      "random": test_random();
+      default: u_score.fail({"unknown test ", name});
+    endcase
+  endtask
+
+endclass
