@@ -1,0 +1,349 @@
+Implementation flow
+===================
+
+The engine is built flat, as the one level ``cme_engine``, from the RTL to a placed layout by three stages:
+synthesis, floorplan and placement. Each stage is a make target. Synthesis leaves a netlist in
+``build/synth``; the floorplan and placement each leave a database (``.odb``) and a DEF in ``build/flow``.
+The floorplan and placement stages are Tcl scripts in ``flow/`` that the router runs with OpenROAD's
+commands and variables, and ``flow/settings.tcl`` holds their settings by stage. Which tool runs each stage, and their command lines, are given in
+``tools/README.rst``. Clock tree synthesis, routing and the hand-off views follow in later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - result
+     - time (s)
+   * - ``make synth``
+     - synthesis of the RTL of ``design.json`` at the slow corner
+     - ``build/synth/cme_engine.v``
+     - 24
+   * - ``make floorplan``
+     - outline, macros, rows and taps, pins, scan flops, power grid, reserved M7 tracks
+     - ``build/flow/floorplan.odb``, ``floorplan.def``
+     - 7
+   * - ``make place``
+     - timing-driven placement, port buffers, electrical and setup repair
+     - ``build/flow/place.odb``, ``place.def``, ``place.v``
+     - 51
+   * - ``make eqcheck``
+     - the placed netlist against the RTL
+     - pass or fail
+     - 24
+   * - ``make early``
+     - the sign-off's early checks of constraints and taps on ``place.def``
+     - pass or fail
+     - 404
+   * - ``make check-floorplan``
+     - the floorplan and scan rules below, on ``place.def`` and ``flow/settings.tcl``
+     - pass or fail
+     - 7
+
+The times are those of one run from a clean build folder at THREADS = 32, with 4 threads for every tool;
+``make ci`` runs the flow through placement, the three checks and the check of a broken floorplan in about
+9 minutes, most of it in the sign-off's early checks.
+
+A stage is redone when the content of one of its inputs changes. Each stage keeps a stamp in
+``build/stamps`` with the hashes of its inputs and the tools' versions, and the stamp is rewritten only when
+these differ, so a new date on an unchanged file redoes nothing. Every tool runs with 4 threads, and a run
+repeats exactly at that thread count.
+
+Constraints
+-----------
+
+The constraints are written per mode in ``constraints/``, in ps and fF, arranged by clock and then by
+interface. ``func`` times the four functional clocks. ``shift`` and ``capture`` share
+``cme_engine_test.sdc``, in which ``scan_clk`` reaches every domain through the clock muxes, and differ
+only in the value of ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_clk`` = 0
+     - ``core_clk``, ``host_clk``, ``dut_clk``, ``apb_clk``
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk``
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``scan_clk``
+
+Periods, uncertainties and port budgets are the specification's. The port delays count from the mean clock
+arrival at the port registers, through the sign-off's ``at_mean_arrival``, so the same files serve before
+the clock tree and after it, once ``::clock_tree_built`` is set and the file is read again. Cells and nets
+carry 5 % of early and late derate, and the three macros, which have a typical view only, 10 %. Inputs are
+driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF. The falling edge of ``scan_clk`` has a source latency
+of -1000 ps early and +1000 ps late, which covers its 40 % to 60 % duty range.
+
+In functional mode a path between two asynchronous clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` at the shorter period of the pair, with its hold check removed, so that the bits of
+a Gray pointer arrive within one cycle of each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clocks
+     - crossings
+     - bound (ps)
+   * - ``dut_clk`` and ``core_clk``
+     - input FIFO, clock-stop toggles and link flags, return commit pointers and error flags
+     - 941.1
+   * - ``core_clk`` and ``host_clk``
+     - outbound and return FIFOs, link flags
+     - 941.1
+   * - ``apb_clk`` and ``core_clk``
+     - CONFIG, event counts
+     - 941.1
+   * - ``apb_clk`` and ``dut_clk``
+     - attribute table, event counts
+     - 2000
+
+``host_clk`` and ``apb_clk`` have no path between them. The clear toggle of the clock-stop request reaches
+``stop_req`` with a bound of one ``dut_clk`` period instead, since the pin's budget already takes most of
+the ``core_clk`` period. ``stop_ack`` and the four raw resets have no clock and are bounded by one
+``core_clk`` period. ``scan_en`` and ``scan_in`` stand still in functional mode, so they are bounded by the
+7.5 ns that a tester leaves of the ``scan_clk`` period, which also covers the change of ``scan_en`` between
+shift and capture.
+
+The sign-off's crossing check names every crossing in ``signoff/cme_engine.toml``: the Gray pointers,
+Gray event counts, toggles and link flags as synchronizers, the FIFO words, error flags and configuration
+data as qualified by them, ``stop_req`` as the glitch-free gate of its toggles, and the raw resets as
+resets in functional mode and as data in the test modes, where the synchronizers are bypassed. The
+synchronizers at the ends of the host and dut crossings are cleared by the link state, which their entries
+name.
+
+Synthesis
+---------
+
+Synthesis maps the RTL to the LVT, RVT and SLVT cells of the slow corner (SS, 0.63 V, 100 C) and places the
+three macros by their Liberty views. It keeps every register of the RTL with its name and polarity, because
+the sign-off's register-by-register comparison and the equivalence check pair registers by name. The
+instantiated clock gates and the cells of ``cme_stop_merge`` stay as written. Flip-flops without a scan twin
+(``DFFHQx4``, ``DFFLQx4``) are barred, so that every flop maps to ``DFFHQNx1`` to ``DFFHQNx3`` (or the
+falling-edge ``DFFLQN``) and can be swapped later. The small ``xp`` and ``x1p`` cells are barred as in the
+platform, since their pins crowd M1. The reset synchronizer is kept as a module of its own, and synthesis
+writes the list of its instances for the scan swap.
+
+Synthesis takes the leakage of each flavour into its choice, so RVT cells fill most of the design and SLVT
+cells only the latest paths: after placement 4.0 % of the cells are SLVT, against the specification's 25 %.
+Synthesis times functional mode and leaves the raw resets out. It holds a case-analysis constant only at
+the pin where it is set, so it would otherwise time each raw reset through the test bypass of its
+synchronizers, which ``test_mode`` closes in functional mode.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle with its long edges west and east. The core is 150.66 um wide and 225.99 um
+high, a whole number of sites (0.054 um) and rows (0.27 um), and the die adds 2.16 um on the west and east
+and 3.24 um on the south and north, which makes the die 154.98 um by 232.47 um. Both margins are whole
+numbers of rows and sites from the die's origin, so the kit's track pattern fits every row.
+
+The first synthesis of the full design, with THREADS = 32, set the core area: synthesis, the growth of the
+scan swap, taps and macros fill 50 % of the core at the floorplan, counted as the sign-off counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - area (um2)
+   * - standard cells after synthesis (48,270 cells, 18,946 flops)
+     - 8,661
+   * - scan flops, 0.073 um2 more than each of 18,924 plain flops
+     - 1,380
+   * - 6,370 taps and row end cells
+     - 186
+   * - eight banks, two context macros, two return buffers
+     - 6,808
+   * - at the floorplan (50.0 %)
+     - 17,035
+   * - after placement, with port buffers and repair (51.5 %)
+     - 17,539
+   * - core
+     - 34,048
+
+Placement adds 504 um2, chiefly port buffers and the buffers of electrical repair. The placed cells grow by about
+2,800 um2 for every 32 threads more (136 flops and 465 cells a thread): THREADS = 64 filled 51.4 % of a
+core of 162.0 um by 243.0 um.
+
+Macros
+~~~~~~
+
+Every macro has its pins on the west edge of its LEF view, on M4. A mirrored (``MY``, ``FN`` in DEF) macro
+therefore faces east and an upright one faces west. Macro origins lie on a 1.728 um grid in x and a 2.16 um
+grid in y. Both are whole numbers of sites and rows, the y grid puts every macro pin on an M4 track, and the
+x grid puts the via stacks of the macro's power straps between the reserved M7 tracks. The script finds
+the macros by their cell and orders each kind by instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (lower left, um)
+     - orientation
+     - why
+   * - banks 0, 2, 4, 6
+     - x 79.488, y 183.60, 140.40, 97.20, 54.00
+     - mirrored
+     - west column of the east half, facing the bank channel
+   * - banks 1, 3, 5, 7
+     - x 120.96, same rows
+     - upright
+     - east column, facing the bank channel; bank pair p (banks 2p and 2p + 1) shares a row
+   * - context macro 0
+     - 79.488, 4.32
+     - mirrored
+     - foot of the west column, beside the return stream pins
+   * - context macro 1
+     - 120.96, 4.32
+     - upright
+     - foot of the east column
+   * - return buffers 0 and 1
+     - x 17.28, y 138.24 and 64.80
+     - mirrored
+     - west strip, facing the core logic, one each side of the ``core_clk`` entry
+
+The bank channel is 24.75 um wide and 171.6 um long. It holds the bank controller, the drain datapath and
+the hold buffers of the bank inputs: each bank has 74 inputs, and up to five hold buffers an input for the
+50 ps hold of the macros take about 260 um2 over the eight banks. The 15.1 um strip between the east column
+and the east edge holds the host ends of both host FIFOs, whose 5,200 flops take about 1,900 um2 as scan
+flops. The return buffers stand 15.1 um inside the west edge of the core, which leaves a lane for the
+call-site capture registers beside the 668 west pins, and 45.4 um apart, so that ``core_clk`` and the logic
+of the middle sites pass between them. Between the context macros and the lowest bank row a 28.1 um band
+carries the return path from the south-east to the west strip.
+
+Every macro keeps a halo of 1.08 um on all sides. Rows are cut around macro and halo, so that no cell is
+placed there, and each row piece gets a tap within 25 um and an end cell at each end.
+
+Pins
+~~~~
+
+Pins are placed by script, side by side, from lists of ports found by name. West and east pins are on M4,
+north and south pins on M5, each centred on a track of its layer, spread evenly along a span that keeps
+4 um from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports, in order
+     - pins
+   * - west
+     - north half: sites 0 and 1 (``csN_`` then ``rpN_``), ``dut_clk``, ``dut_rst_n``; ``core_clk`` at
+       mid-height; south half: ``core_rst_n``, sites 2 and 3
+     - 668
+   * - east
+     - north half: ``m_axis_call_``; middle: ``host_clk``, ``host_rst_n``; south half: ``s_axis_ret_``
+     - 264
+   * - south
+     - ``stop_req``, ``stop_ack``, ``apb_clk``, ``apb_rst_n``, then the APB port
+     - 92
+   * - north
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_clk``, ``scan_out``
+     - 35
+
+Scan flops
+~~~~~~~~~~
+
+After the floorplan every flip-flop becomes the scan flop of the same size and clock edge (``SDFHx1`` to
+``SDFHx3``, or ``SDFL``), under the same name and on the same nets, with ``scan_en`` on its test enable. The
+reset synchronizers keep their plain flops with asynchronous reset, since no ASAP7 scan flop has one. Until
+the chains are stitched after placement, each scan input takes the flop's own data net, so that it
+neither floats nor changes what the flop stores in any mode.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails along the rows. Above them M8 and M9 form a mesh that carries supply only. The
+M9 straps are 1.6 um wide and run north to south, a VDD and a VSS strap every 10.752 um, and each joins
+every rail of its net that it crosses by a via stack of one cut column from M2 to M9. The M8 straps are
+0.12 um wide and run west to east, a VDD and a VSS strap every 11.34 um, and join the M9 straps at every
+crossing. The M9 straps are the block's supply pins.
+
+Two placements are forced by the via stacks. The M8 straps lie midway between two rails, 5.67 um (an odd
+number of rows) apart, because an M8 strap over a rail would block every stack from that rail and leave it
+cut off. The M9 strap centres, and so the single cut column of each stack through M7, lie midway between
+two reserved M7 tracks. Where an M9 strap meets the end of a row beside a macro's halo, the stack lands on a
+part of the strap and off that grid; such stacks are removed before the tracks are reserved, and every rail
+that they served keeps others.
+
+Inside every macro, M5 straps 0.12 um wide every 2.304 um join the macro's M4 supply pins, and M8 straps
+1.6 um wide over the macro join them to the M9 straps. The grid is checked for shapes that are cut off from
+the rest before the floorplan is written.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+Every third M7 track, starting with the first, is kept free over the whole die for the top level's buses,
+by a routing blockage as wide as an M7 wire on each such track: 808 of the 2,422 tracks. Signals route on M2
+to M7, and M8 and M9 carry supply only.
+
+Placement
+---------
+
+Global placement is timing-driven with a target density of 0.60 around the fixed macros and pins. Every
+port that switches gets a buffer, then slew, capacitance and fanout are repaired and the cells are
+legalized. Setup is repaired at the slow corner on placement parasitics, with the same barred cells as in
+synthesis; scan flops and clock gates may change size. The stage reports the worst paths of each clock, the
+threshold mix of the cells and the electrical violations. The clock trees are ideal until clock tree
+synthesis.
+
+Checks
+------
+
+``make eqcheck`` proves the placed netlist equal to the RTL in functional mode, with ``scan_en`` held at 0
+and ``scan_out`` taken off both sides.
+
+``make early`` runs the sign-off's early checks on ``place.def``: the constraints of all three modes against
+the specification's limits, their completeness and exceptions, and the tap rule.
+
+``make check-floorplan`` holds ``place.def`` and ``flow/settings.tcl`` to these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds when
+   * - outline
+     - the die is 3:2 (within 0.5 %) with the long edges west and east, and the core is that of the settings
+   * - utilization
+     - cells, taps and macros fill 50 % of the core, within 5 points
+   * - macros
+     - 8 banks, 2 context macros and 2 return buffers are fixed; return buffers are mirrored in the west half;
+       banks and context macros stand in two columns in the east half, the west column mirrored and the east
+       column upright, with the channel of the settings between them (within 1.8 um)
+   * - keep-outs
+     - every macro has a halo of 1.08 um, and no row and no cell lies inside a macro or its halo
+   * - pins
+     - every port has a pin, on its side as listed above, and ``core_clk`` is within 1 um of mid-height
+   * - layers
+     - signals route on M7 at most, no pin or signal wire lies above M7, every third M7 track is blocked
+       over the die, and no supply via comes within spacing of a reserved track
+   * - scan
+     - every flip-flop outside the reset synchronizers is a scan flop, the synchronizers keep plain flops,
+       and ``scan_en`` reaches every scan enable through buffers or pairs of inverters
+
+``make check-floorplan-fails`` runs the same script on ``tests/cases/floorplan_bad.def``, a small floorplan
+that breaks these rules, and passes only if each broken rule is reported.
+
+State of the flow
+-----------------
+
+The flow ends at placement. On the full design at THREADS = 32 placement meets setup at SS with ideal
+clocks: ``core_clk`` by 70.4 ps, ``host_clk`` by 152.0 ps, ``dut_clk`` by 275.6 ps and ``apb_clk`` by
+3.7 ns, with no failing endpoint. The placed netlist is proved equal to the RTL, the early sign-off checks
+pass, and so do the floorplan rules. The records in ``runs/`` give the runs that set the outline and the
+power grid.
+
+Not yet built or judged: the clock trees and the useful skew of the macro clocks, hold in any mode or
+corner, the scan chains and their lockup latches, routing and its checks, the grid's static drop, and every
+sign-off check beyond the early ones. Four rails beside the bottom row of banks and the top of the context
+macros reach M9 only along the row for about 30 um, and the M8 straps are 0.12 um wide; the drop analysis
+after routing decides whether the grid needs more.

@@ -1,0 +1,60 @@
+set block [ord::get_db_block]
+set tech_layer [[ord::get_db_tech] findLayer $reserved_layer]
+set die [$block getDieArea]
+
+# reserved tracks
+set grid [$block findTrackGrid $tech_layer]
+set half_width [expr {[$tech_layer getWidth] / 2}]
+set spacing [$tech_layer getSpacing]
+set reserved {}
+set tracks [$grid getGridX]
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_track_period} {
+    lappend reserved [lindex $tracks $index]
+}
+
+# A via stack that lands only partly on a strap, at the edge of a macro's keep-out, is off the track grid
+# and can come too close to a reserved track. Such stacks are removed; every rail they served keeps others.
+set period [expr {[lindex $tracks $reserved_track_period] - [lindex $tracks 0]}]
+set first [lindex $tracks 0]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set crowded {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} continue
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+                set low [expr {$x + [$box xMin]}]
+                set high [expr {$x + [$box xMax]}]
+                set nearest [expr {$first + round((($low + $high) / 2.0 - $first) / $period) * $period}]
+                foreach track [list [expr {$nearest - $period}] $nearest [expr {$nearest + $period}]] {
+                    if {$high > $track - $half_width - $spacing && $low < $track + $half_width + $spacing} {
+                        dict lappend crowded $x $y
+                    }
+                }
+            }
+        }
+        set reach [ord::microns_to_dbu 0.25]
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMax] - [$sbox xMin] > 2 * $reach || [$sbox yMax] - [$sbox yMin] > 2 * $reach} continue
+            dict for {x ys} $crowded {
+                if {[$sbox xMin] < $x - $reach || [$sbox xMax] > $x + $reach} continue
+                foreach y $ys {
+                    if {[$sbox yMin] >= $y - $reach && [$sbox yMax] <= $y + $reach} {
+                        odb::dbSBox_destroy $sbox
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+
+foreach x $reserved {
+    odb::dbObstruction_create $block $tech_layer [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+}
+puts "reserved [llength $reserved] of [llength $tracks] $reserved_layer tracks, removed $removed shapes of crowded via stacks"

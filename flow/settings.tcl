@@ -1,0 +1,31 @@
+# floorplan
+set core_width 150.66
+set core_height 225.99
+set core_margin 2.16
+set target_utilization 0.50
+set utilization_tolerance 0.05
+set macro_halo 1.08
+set bank_channel 24.0
+set west_strip 16.4
+set east_strip 15.0
+set return_buffer_gap 44.0
+
+# routing
+set signal_layers M2-M7
+set reserved_layer M7
+set reserved_track_period 3
+
+# power grid
+set strap_width 1.6
+set strap_pitch 10.752
+set strap_offset 2.752
+set mesh_strap_width 0.12
+set mesh_strap_pitch 11.34
+set mesh_strap_offset 2.295
+set macro_strap_width 0.12
+set macro_strap_pitch 2.304
+set macro_strap_offset 1.072
+
+# placement
+set place_density 0.60
+set thread_count 4

@@ -1,0 +1,30 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+
+# technology, cells and macros
+set macros {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# slow and fast corners; the macros' one view serves both
+define_corners slow fast
+foreach corner {slow fast} flavour {SS FF} {
+    foreach vt {L R SL} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${flavour}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${flavour}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${flavour}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${flavour}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavour}_nldm_220123.lib
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}

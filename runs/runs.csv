@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth_threads64,2026-12-22,f71be03,synthesis,-0.003,,,,,17714.7,"THREADS = 64: 62,642 cells, 23,298 flops; slack by the synthesis estimate; area with the macros' Liberty area"
+synth_threads48,2026-12-22,f71be03,synthesis,-0.021,,,,,16548.4,"THREADS = 48: 55,556 cells, 21,122 flops"
+synth_threads32,2026-12-22,f71be03,synthesis,-0.003,,,,,15252.5,"THREADS = 32: 47,754 cells, 18,945 flops"
+floorplan_m8_over_rails,2026-12-22,f71be03,floorplan,,,,,,,"no grid: 138 rail bands without a via under 1.6 um M8 straps"
+floorplan_reserve_first,2026-12-22,f71be03,floorplan,,,,,,,"grid after the M7 blockages: 210 supply parts with 3,408 cells cut off"
+place_threads64_core162,2026-12-22,f71be03,placement,0.0737,0.0,,,,20222,"THREADS = 64 in 162.0 x 243.0 um: 51.4 % utilization, 68,670 cells"
+place_threads32_core162,2026-12-22,f71be03,placement,0.0604,0.0,,,,17491,"THREADS = 32 in 162.0 x 243.0 um: 44.4 % utilization, below the floorplan target"
+place_threads32,2026-12-22,f71be03,placement,0.0667,0.0,,,,17452,"THREADS = 32 in 152.82 x 229.23 um: 49.8 % utilization, 53,242 cells, SLVT 2.9 %; ideal clocks"
+place_threads32_core150,2026-12-22,f71be03,placement,0.0460,0.0,,,,17487,"THREADS = 32 in 150.66 x 225.99 um, sized for 50 % at the floorplan: 51.4 % placed, 53,394 cells, SLVT 2.8 %; ideal clocks"
+crossings_placed,2026-12-22,f71be03,placement,,,,,,,"sign-off crossing check on place.def: every crossing listed but STATUS bit 2 (flush_busy), decoded from a two-bit state"
+place_flush_flag,2026-12-22,f71be03,placement,0.0704,0.0,,,,17539,"RTL with the registered flush flag: 51.5 % placed, 54,154 cells, SLVT 4.0 %; eqcheck passes; crossings pass 13 of 13"
