@@ -10,3 +10,4 @@ place_threads32,2026-12-22,f71be03,placement,0.0667,0.0,,,,17452,"THREADS = 32 i
 place_threads32_core150,2026-12-22,f71be03,placement,0.0460,0.0,,,,17487,"THREADS = 32 in 150.66 x 225.99 um, sized for 50 % at the floorplan: 51.4 % placed, 53,394 cells, SLVT 2.8 %; ideal clocks"
 crossings_placed,2026-12-22,f71be03,placement,,,,,,,"sign-off crossing check on place.def: every crossing listed but STATUS bit 2 (flush_busy), decoded from a two-bit state"
 place_flush_flag,2026-12-22,f71be03,placement,0.0704,0.0,,,,17539,"RTL with the registered flush flag: 51.5 % placed, 54,154 cells, SLVT 4.0 %; eqcheck passes; crossings pass 13 of 13"
+bench_first,2026-12-22,e44ab6c,bench,,,,,,,"19 of 19 bench items; mutants 23 of 30 (76.7 %), control passed"
