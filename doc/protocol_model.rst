@@ -172,13 +172,13 @@ Results
      - 184
      - 23,727,580
      - 164,358,698
-     - 170 s
+     - 164 s
      - no error, all covers reached
    * - release_pipeline.m
      - 131
      - 3,724,016
      - 15,206,368
-     - 64 s
+     - 47 s
      - no error, all covers reached
 
 Findings

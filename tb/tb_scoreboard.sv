@@ -162,6 +162,7 @@ module tb_scoreboard (
   bit return_ready_seen = 1'b0;
   bit return_ready_watch = 1'b1;
   int apb_edges_since_release = 0;
+  int apb_wait_states = 0;
   bit dut_reset_since_edge = 1'b0;
   bit host_reset_since_edge = 1'b0;
 
@@ -874,6 +875,10 @@ module tb_scoreboard (
     if (in_packet && host_rst_n && !host_reset_since_edge)
       check(call_tvalid, "m_axis_call_tvalid fell inside a packet");
 
+    // during a core reset only the packet offered when it began may be on the stream
+    if (!core_rst_n && host_rst_n && call_tvalid && !in_packet)
+      check(orphan_valid && call_tdata == orphan_tdata, "a packet offered during core reset");
+
     if (host_rst_n && call_tvalid && call_tready) begin
       if (measure_outbound)
         window_beats++;
@@ -1026,8 +1031,15 @@ module tb_scoreboard (
       apb_edges_since_release = 0;
     end else begin
       apb_edges_since_release++;
+      // only a transfer set up before the reset ended may take a wait state, and only one
       if (apb_edges_since_release > APB_RESET_GRACE)
         check(pready, "apb_pready low outside reset");
+      if (psel && penable && !pready) begin
+        apb_wait_states++;
+        check(apb_wait_states <= 1, "an APB transfer took more than one wait state after a reset");
+      end else begin
+        apb_wait_states = 0;
+      end
       if (psel && penable && pready) begin
         if (trace)
           $display("%0.3f apb %s %03h data %h strobe %h error %0d", $realtime, pwrite ? "write" : "read", paddr,

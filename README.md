@@ -1,6 +1,6 @@
 # Bengbu-CME call marshaling engine
 
-`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 at a 1.0625 GHz core clock, with 32 threads, about 53,000 placed cells and 12 SRAM macros.
+`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 at a 1.0625 GHz core clock, with 32 threads, about 54,000 placed cells and 12 SRAM macros.
 
 ![placed layout](doc/layout_place.png)
 
@@ -8,17 +8,17 @@ The design is **not signed off**. It is placed on its floorplan at the real cloc
 
 ## Targets and results
 
-Figures are from the runs named, at commit 9e0119c (RTL at 4dc2df5, bench at e44ab6c). Placement timing is setup at SS 0.63 V 100 C with ideal clocks, scan flops, clock gates, 5 % OCV and the specification's uncertainty.
+Figures are from the runs named. The flow figures come from `.ci/run` in a clean clone of commit c6950a7 (RTL at 4dc2df5). Placement timing is setup at SS 0.63 V 100 C with ideal clocks, scan flops, clock gates, 5 % OCV and the specification's uncertainty.
 
 | target (the specification's) | result | run |
 |---|---|---|
 | outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | bench `workload` in `signoff --only lock,design,bench` |
 | blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | bench `stop` |
-| about 50,000 placed cells (THREADS 32 to 96) | 53,394 at THREADS = 32 | `make place` (runs/place_first.rst) |
-| outline 3:2, long edges west and east, 50 % utilization | core 150.66 x 225.99 um, 51.4 % placed | `make place` |
-| core_clk 1.0625 GHz, within 5 % of each period at placement | core_clk +46 ps, host_clk +152 ps, dut_clk +270 ps, apb_clk +3.7 ns, TNS 0 | `make place` |
-| SLVT at most 25 % of cells | 2.8 % | `make place` |
-| placed netlist equal to the RTL | equivalent | `make eqcheck` |
+| about 50,000 placed cells (THREADS 32 to 96) | 54,053 at THREADS = 32 | `make place` in that CI run |
+| outline 3:2, long edges west and east, 50 % utilization | core 150.66 x 225.99 um, 51.4 % placed | `make place` in that CI run |
+| core_clk 1.0625 GHz, within 5 % of each period at placement | core_clk +85 ps, host_clk +177 ps, dut_clk +303 ps, apb_clk +1.5 ns, TNS 0 | `make place` in that CI run |
+| SLVT at most 25 % of cells | 4.3 % | `make place` in that CI run |
+| placed netlist equal to the RTL | equivalent | `make eqcheck` in that CI run |
 | bench catches 85 % of mutants, 70 % in control logic | 76.7 % (23 of 30), control passed | `signoff --only mutants` (open) |
 | setup, hold, skew, insertion, hold-buffer share, IR drop, DRC, LVS | not run yet | needs clock trees and routing |
 
