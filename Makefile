@@ -19,7 +19,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 FUNC_SDC := constraints/cme_engine_func.sdc
 FLOW_SCRIPTS := $(wildcard flow/*.tcl)
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
 
 all: place
 
@@ -64,7 +64,7 @@ $(FLOW_DIR)/place.def: $(STAMPS)/place
 
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
-eqcheck: $(FLOW_DIR)/place.def
+equivalence: $(FLOW_DIR)/place.def
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR),$(FLOW_DIR)/place.v,$(RTL),$(SYNTH_DIR)/stages)
 
 # sign-off's early checks of the constraints and taps on the placed layout
@@ -99,7 +99,7 @@ model-tests:
 model:
 	$(MAKE) -C formal model
 
-ci: model-tests bench place eqcheck early check-floorplan check-floorplan-fails
+ci: model-tests bench place equivalence early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence

@@ -27,7 +27,7 @@ commands and variables, and ``flow/settings.tcl`` holds their settings by stage.
      - timing-driven placement, port buffers, electrical and setup repair
      - ``build/flow/place.odb``, ``place.def``, ``place.v``
      - 51
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - the placed netlist against the RTL
      - pass or fail
      - 24
@@ -298,7 +298,7 @@ synthesis.
 Checks
 ------
 
-``make eqcheck`` proves the placed netlist equal to the RTL in functional mode, with ``scan_en`` held at 0
+``make equivalence`` proves the placed netlist equal to the RTL in functional mode, with ``scan_en`` held at 0
 and ``scan_out`` taken off both sides.
 
 ``make early`` runs the sign-off's early checks on ``place.def``: the constraints of all three modes against

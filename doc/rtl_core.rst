@@ -1,7 +1,7 @@
 Core datapath
 =============
 
-The core datapath runs on ``core_clk`` and consists of four units. ``cme_packer`` takes the input FIFO entries, stages argument words in the banks and reserves a thread-queue entry for each call. ``cme_tracker`` holds the thread queues, releases one call per cycle, allocates tags and writes the call context. ``cme_bank_ctrl`` holds the eight staging banks and the drain queue and writes the outbound beats. ``cme_scatter`` checks returns, writes results into the return buffers, moves the commit pointers and runs the host-reset flush. Helper modules are ``cme_find_first`` (tree priority encoder), ``cme_round_robin`` (one-hot round-robin pick after the last grant) and ``cme_decode`` (predecoded one-hot decoder).
+The core datapath runs on ``core_clk`` and consists of four units. ``cme_packer`` takes the input FIFO entries, stages argument words in the banks and reserves a thread-queue entry for each call. ``cme_tracker`` holds the thread queues, releases one call per cycle, allocates tags and writes the call context. ``cme_bank_ctrl`` holds the eight staging banks and the drain queue and writes the outbound beats. ``cme_scatter`` checks returns, writes results into the return buffers, moves the commit pointers and runs the host-reset flush. Small shared modules are ``cme_find_first`` (tree priority encoder), ``cme_round_robin`` (one-hot round-robin pick after the last grant) and ``cme_decode`` (predecoded one-hot decoder).
 
 Every control flip-flop has a synchronous reset from ``core_rst_n``. Storage (queue entries, bank write registers, data pipeline registers) has no reset, because a valid bit qualifies every use of it. The epoch alone is reset by ``por_rst_n``.
 

@@ -87,5 +87,5 @@ the worst all start at the tracker's release grant (``grant_q``) and end in its 
 ``event_sequence_error``, +66.7 ps). After the RTL registered the scatter's flush flag, synthesis and placement
 drew the cells again; the worst core_clk path then ran from the tracker's ``grant_q`` to the packer's
 ``reserve_thread`` (16 levels, 8 of them buffers, +70.4 ps). Every run was ``make place`` followed by
-``make check-floorplan``; the last two also passed ``make eqcheck``. Hold, the clock trees and routing
+``make check-floorplan``; the last two also passed ``make equivalence``. Hold, the clock trees and routing
 are not yet built, so the slack shrinks by the skew and the wires still to come.

@@ -9,6 +9,6 @@ place_threads32_core162,2026-12-22,f71be03,placement,0.0604,0.0,,,,17491,"THREAD
 place_threads32,2026-12-22,f71be03,placement,0.0667,0.0,,,,17452,"THREADS = 32 in 152.82 x 229.23 um: 49.8 % utilization, 53,242 cells, SLVT 2.9 %; ideal clocks"
 place_threads32_core150,2026-12-22,f71be03,placement,0.0460,0.0,,,,17487,"THREADS = 32 in 150.66 x 225.99 um, sized for 50 % at the floorplan: 51.4 % placed, 53,394 cells, SLVT 2.8 %; ideal clocks"
 crossings_placed,2026-12-22,f71be03,placement,,,,,,,"sign-off crossing check on place.def: every crossing listed but STATUS bit 2 (flush_busy), decoded from a two-bit state"
-place_flush_flag,2026-12-22,f71be03,placement,0.0704,0.0,,,,17539,"RTL with the registered flush flag: 51.5 % placed, 54,154 cells, SLVT 4.0 %; eqcheck passes; crossings pass 13 of 13"
+place_flush_flag,2026-12-22,f71be03,placement,0.0704,0.0,,,,17539,"RTL with the registered flush flag: 51.5 % placed, 54,154 cells, SLVT 4.0 %; the equivalence check passes; crossings pass 13 of 13"
 bench_first,2026-12-22,e44ab6c,bench,,,,,,,"19 of 19 bench items; mutants 23 of 30 (76.7 %), control passed"
-ci_clean_clone,2026-12-22,c6950a7,placement,0.0851,0.0,,,,17477,"make ci in a clean clone: model tests, bench 19/19, mutants open (23/30), place 54,053 cells at 51.4 %, SLVT 4.3 %, eqcheck equivalent, early PARTIAL, floorplan check and its bad input pass; 14 min"
+ci_clean_clone,2026-12-22,c6950a7,placement,0.0851,0.0,,,,17477,"make ci in a clean clone: model tests, bench 19/19, mutants open (23/30), place 54,053 cells at 51.4 %, SLVT 4.3 %, equivalence check equivalent, early PARTIAL, floorplan check and its bad input pass; 14 min"

@@ -280,7 +280,7 @@ module cme_engine_tb;
     .scan_out    (scan_out)
   );
 
-  // helpers
+  // utilities
 
   function automatic int draw(int range);
     if (range <= 1)

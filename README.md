@@ -18,7 +18,7 @@ Figures are from the runs named. The flow figures come from `.ci/run` in a clean
 | outline 3:2, long edges west and east, 50 % utilization | core 150.66 x 225.99 um, 51.4 % placed | `make place` in that CI run |
 | core_clk 1.0625 GHz, within 5 % of each period at placement | core_clk +85 ps, host_clk +177 ps, dut_clk +303 ps, apb_clk +1.5 ns, TNS 0 | `make place` in that CI run |
 | SLVT at most 25 % of cells | 4.3 % | `make place` in that CI run |
-| placed netlist equal to the RTL | equivalent | `make eqcheck` in that CI run |
+| placed netlist equal to the RTL | equivalent | `make equivalence` in that CI run |
 | bench catches 85 % of mutants, 70 % in control logic | 76.7 % (23 of 30), control passed | `signoff --only mutants` (open) |
 | setup, hold, skew, insertion, hold-buffer share, IR drop, DRC, LVS | not run yet | needs clock trees and routing |
 
@@ -42,7 +42,7 @@ Open, each with its reason:
 | `make ci` | the test command: the checks that continuous integration runs |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 | `make synth`, `make floorplan`, `make place` | the flow up to placement, each stage saving a database in `build/flow` |
-| `make eqcheck` | the placed netlist against the RTL |
+| `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off's early checks on the placed DEF |
 | `make check-floorplan` | the project's own floorplan and scan check on the placed design |
 
