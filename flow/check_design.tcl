@@ -46,7 +46,7 @@ if {$::env(CHECK) eq "constraints"} {
         set line [string trim $line]
         if {$line eq ""} {
             continue
-        } elseif {[regexp {^\[WARNING \S+\] .* not found\.$} $line]
+        } elseif {[regexp {^\[WARNING \S+\] \S+ '[^']*' not found\.( |$)} $line]
                   || [regexp {^\[WARNING \S+\] .* does nothing: one of its lists is empty\.$} $line]} {
             lappend unmatched $line
         } elseif {[string match {\[ERROR *} $line]} {
@@ -166,7 +166,8 @@ if {$::env(CHECK) eq "constraints"} {
             lassign $pair name inst
             lappend all_macros $inst
             set box [$inst getBBox]
-            if {[$inst getPlacementStatus] ne "FIXED"} {
+            # the database holds a DEF FIXED macro as FIRM or LOCKED
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 lappend not_fixed "$name is [$inst getPlacementStatus]"
             }
             if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
@@ -193,7 +194,7 @@ if {$::env(CHECK) eq "constraints"} {
     if {$count == 0} {
         set not_fixed {{no macro found}}
     }
-    verdict "macros fixed" $not_fixed "$count macros, [llength $not_fixed] not FIXED"
+    verdict "macros fixed" $not_fixed "$count macros, [llength $not_fixed] not fixed"
     verdict "macros in core" $outside "[llength $outside] reach outside the core"
     verdict "macro grid" $off_grid "[llength $off_grid] off the 1.728 x 2.16 um grid"
     verdict "macro orientation" $turned "[llength $turned] not in the floorplan's orientation"
