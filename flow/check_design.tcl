@@ -26,7 +26,7 @@ proc write_list {path lines} {
 
 if {$::env(CHECK) eq "constraints"} {
     set mode $::env(MODE)
-    if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    if {[info exists ::env(CLOCK_TREE_BUILT)] && [string is true -strict $::env(CLOCK_TREE_BUILT)]} {
         set ::clock_tree_built 1
     }
 
@@ -302,6 +302,7 @@ if {$::env(CHECK) eq "constraints"} {
     # Each supply net's shapes and instances must join its grid. check_power_grid says so in one line
     # per net, and any other line is taken as a fault.
     foreach net {VDD VSS} {
+        file delete $out_dir/check_grid_$net.rpt
         set grid_failed [catch {tee -quiet -variable grid_messages \
             [list check_power_grid -net $net -error_file $out_dir/check_grid_$net.rpt]} grid_error]
         set faults {}

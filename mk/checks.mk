@@ -1,6 +1,7 @@
 .PHONY: check-design check-design-fails
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb
+CLOCK_TREE_BUILT ?= 0
 CHECK_MODES := func shift capture
 CHECK_CASES := tests/cases
 CHECK_CASE_DIR = $(BUILD)/check_design_cases
