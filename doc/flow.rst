@@ -333,6 +333,115 @@ the specification's limits, their completeness and exceptions, and the tap rule.
 ``make check-floorplan-fails`` runs the same script on ``tests/cases/floorplan_bad.def``, a small floorplan
 that breaks these rules, and passes only if each broken rule is reported.
 
+Design check
+~~~~~~~~~~~~
+
+``make check-design`` holds a saved database to the rules below and fails if any rule fails. The router
+runs ``flow/check_design.tcl`` once for each mode, with that mode's SDC, and once for the layout. Each rule
+prints one line that begins with ``PASS`` or ``FAIL`` and names the rule and, for a constraint rule, the
+mode. The full lists go to ``build/flow``: ``check_MODE_sdc.rpt`` holds every message of ``read_sdc`` and
+``check_MODE_setup.rpt`` the report of ``check_setup``. A run that stops before its closing verdict fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds when
+   * - sdc errors
+     - ``read_sdc`` reads the mode's file to its end without an error
+   * - sdc unmatched
+     - no object query of the file (``get_ports``, ``get_pins``, ``get_cells`` and the like) finds nothing,
+       and no command is left with an empty list
+   * - sdc messages
+     - ``read_sdc`` prints nothing else; a message that the two rules above do not name is a failure
+   * - unconstrained endpoints
+     - ``check_setup`` finds no unconstrained endpoint; pins held by case analysis are not endpoints
+   * - timing setup
+     - ``check_setup`` gives no other warning (an input or output without a delay, an unclocked register, a
+       loop and the like), and each line of its report is understood
+   * - macros fixed
+     - every macro is fixed (``FIXED`` in DEF, ``FIRM`` or ``LOCKED`` in the database)
+   * - macros in core
+     - every macro lies inside the core
+   * - macro grid
+     - every macro's lower left corner is on the 1.728 um by 2.16 um grid of the floorplan
+   * - macro orientation
+     - banks and context macros, in name order, alternate mirrored and upright, and the return buffers are
+       mirrored, as the floorplan places them
+   * - macro spacing
+     - every macro has its halo on all four sides, and none enters another macro or its halo
+   * - macro pins
+     - no signal pin of a macro lies under a routing blockage or a supply wire on the pin's layer
+   * - supply pins
+     - every instance, macros included, has a VDD and a VSS pin, on the nets ``VDD`` and ``VSS``
+   * - power grid VDD, power grid VSS
+     - ``check_power_grid`` finds every shape and every instance of the net joined to its grid
+
+The database and the files come from the environment (``DESIGN_DB``, ``CHECK`` as ``constraints`` or
+``layout``, ``MODE`` and ``SDC``), and the make variable ``CHECK_DB`` names the database, so the same
+check serves the clock-tree and routed databases. After a clock tree, ``CLOCK_TREE_BUILT=1`` sets
+``::clock_tree_built`` before the SDC is read, which makes the clocks propagated.
+
+``make check-design-fails`` runs the check on five bad inputs in ``tests/cases`` and passes only if each
+fails and names the rules listed. The SDC files are read in shift mode, whose constraints pass, and the two
+scripts edit a copy of ``place.odb`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - what is wrong
+     - rules named
+   * - ``check_design_unconstrained.sdc``
+     - the input delay of ``apb_psel`` and the output delay of ``apb_pready`` removed
+     - unconstrained endpoints, timing setup
+   * - ``check_design_unmatched.sdc``
+     - a port, a pin and a cell that do not exist, and an output delay removed that was never set
+     - sdc unmatched, sdc messages
+   * - ``check_design_sdc_error.sdc``
+     - a misspelt command
+     - sdc errors
+   * - ``check_design_macros.tcl``
+     - a bank left placed, a bank upside down, a context macro past the core, a return buffer one site off
+       the grid, a bank moved into the halo of the one above, an M4 blockage over a bank pin
+     - the six macro rules
+   * - ``check_design_supplies.tcl``
+     - a cell without VDD, a cell with VSS on VDD, a return buffer without VSS, a cell moved into the die
+       margin
+     - supply pins, power grid VDD, power grid VSS
+
+The check was run once by ``make check-design`` on the placed design of commit 78dbd17 (54,053 cells), in
+about 4 s for the four runs, and found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC messages
+     - unconstrained endpoints
+     - timing setup
+   * - func
+     - none
+     - 19,256: the scan enables (``SE``) of 18,926 scan flops and 330 clock gates
+     - 22 inputs without an input delay: the four raw resets, ``scan_en``, ``scan_in[15:0]``, ``stop_ack``
+   * - shift
+     - none
+     - none
+     - none
+   * - capture
+     - none
+     - none
+     - none
+
+Every layout rule passed on that database. In functional mode the scan enables are reached only from
+``scan_en``, whose one constraint is its ``set_max_delay``. ``report_checks`` times their setup against
+that bound but finds no hold check on them, and ``check_setup`` counts them as unconstrained. In the test
+modes ``scan_en`` is held by case analysis, so they are not endpoints there. The design check does not
+yet run in ``make ci``, since the functional constraints fail it.
+
+The check does not look at supply vias over macro pins, at signal wires, or at a pin's access from the
+layer above.
+
 State of the flow
 -----------------
 
