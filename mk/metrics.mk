@@ -11,13 +11,13 @@ metrics: metrics-clock metrics-hold metrics-slvt metrics-utilization
 
 # One timing session per corner and mode. A session that stops leaves no output, and the table then fails
 # with the session's own error.
-# $(1): report script, $(2): session folder, $(3): corners, $(4): modes
+# $(1): report script, $(2): session folder, $(3): corners, $(4): modes, $(5): parasitics
 define metrics_sessions
 	rm -rf $(2) && mkdir -p $(2)
 	for corner in $(3); do \
 		for mode in $(4); do \
 			session=$(2)/$${corner}_$${mode}; \
-			METRICS_CORNER=$$corner METRICS_MODE=$$mode METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(METRICS_SPEF) \
+			METRICS_CORNER=$$corner METRICS_MODE=$$mode METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(5) \
 				METRICS_OUT=$$session.tsv $(PNR) $(1) > $$session.log 2>&1 || rm -f $$session.tsv; \
 		done; \
 	done
@@ -25,12 +25,12 @@ endef
 
 # skew and insertion per clock and corner, and scan_clk per domain in capture
 metrics-clock:
-	$(call metrics_sessions,scripts/clock_report.tcl,$(METRICS_DIR)/clock,SS TT FF,func capture)
+	$(call metrics_sessions,scripts/clock_report.tcl,$(METRICS_DIR)/clock,SS TT FF,func capture,$(METRICS_SPEF))
 	$(METRICS) clock --sessions $(METRICS_DIR)/clock --out $(METRICS_DIR)/clock_tree.txt
 
 # worst hold slack per corner and mode, and the area share of the hold buffers
 metrics-hold:
-	$(call metrics_sessions,scripts/hold_report.tcl,$(METRICS_DIR)/hold,SS TT FF,func shift capture)
+	$(call metrics_sessions,scripts/hold_report.tcl,$(METRICS_DIR)/hold,SS TT FF,func shift capture,$(METRICS_SPEF))
 	$(METRICS) hold --sessions $(METRICS_DIR)/hold --def $(METRICS_DEF) --out $(METRICS_DIR)/hold.txt
 
 metrics-slvt:
@@ -52,15 +52,16 @@ metrics-fails:
 	cp -r tests/cases/metrics_clock $(METRICS_BAD)/clock_sessions
 	printf 'core\tflop\t3\t12.5\n' >> $(METRICS_BAD)/clock_sessions/TT_func.tsv
 	! $(METRICS) clock --sessions $(METRICS_BAD)/clock_sessions --out $(METRICS_BAD)/clock_unparsed.txt > /dev/null
-	head -n 40 tests/cases/metrics_bad.def > $(METRICS_BAD)/cut.def
+	head -n 12 tests/cases/metrics_bad.def > $(METRICS_BAD)/cut.def
 	! $(METRICS) slvt --def $(METRICS_BAD)/cut.def --out $(METRICS_BAD)/slvt_cut.txt > /dev/null
-	! $(MAKE) --no-print-directory metrics-hold METRICS_DIR=$(METRICS_BAD)/missing \
-		METRICS_SPEF=$(METRICS_BAD)/absent.spef METRICS_DEF=tests/cases/metrics_bad.def > /dev/null 2>&1
+	$(call metrics_sessions,scripts/hold_report.tcl,$(METRICS_BAD)/absent,SS,func,$(METRICS_BAD)/absent.spef)
+	! $(METRICS) hold --sessions $(METRICS_BAD)/absent --def tests/cases/metrics_bad.def \
+		--out $(METRICS_BAD)/hold_absent.txt > /dev/null
 	for expected in "clock_tree.txt:FAIL  insertion:" "clock_tree.txt:FAIL  skew:" \
 			"clock_tree.txt:FAIL  clock sinks:" "hold.txt:FAIL  hold slack:" "hold.txt:FAIL  hold-buffer share:" \
 			"slvt.txt:FAIL  SLVT share:" "utilization.txt:FAIL  utilization:" \
 			"clock_unparsed.txt:FAIL  cannot run: .*unparsed line" "slvt_cut.txt:FAIL  cannot run: .*COMPONENTS" \
-			"missing/hold.txt:FAIL  cannot run: .*no parasitics"; do \
+			"hold_absent.txt:FAIL  cannot run: .*no parasitics"; do \
 		grep -q "^$${expected#*:}" $(METRICS_BAD)/$${expected%%:*} || { echo "not detected: $$expected"; exit 1; }; \
 	done
 	echo "every metric failed on its bad input for the reason expected"

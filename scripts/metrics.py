@@ -254,9 +254,8 @@ def read_def(path):
         stripped = line.strip()
         if found := re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped):
             units = float(found.group(1))
-        elif found := re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", stripped):
-            site, x, y, columns, step = found.group(1), *map(int, found.groups()[1:])
-            design["rows"].append((site, x, y, x + columns * step))
+        elif found := re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", stripped):
+            design["rows"].append((found.group(1), *map(int, found.groups()[1:])))
         elif stripped.startswith("ROW "):
             raise CannotRun(f"{path}: unparsed row: {stripped[:80]}")
         elif found := re.match(r"COMPONENTS (\d+) ;", stripped):
@@ -332,10 +331,10 @@ def slvt(arguments):
     table.rows(["flavour", "cells", "share"],
                [[name, flavours[vt], percent(100.0 * flavours[vt] / cells)]
                 for name, vt in (("LVT", "L"), ("RVT", "R"), ("SLVT", "SL"))] + [["all", cells, ""]])
-    table.note("left out as physical only: " + ", ".join(
-        f"{counts.get(kind, 0)} {label}" for kind, label in
-        (("welltap", "taps and row ends"), ("spacer", "fillers and decaps"), ("antennacell", "antenna cells"))))
-    table.note(f"and {counts.get('macro', 0)} macros; limit on SLVT: {percent(SLVT_LIMIT)} of the cells")
+    table.rows(["left out", "cells"], [[label, counts.get(kind, 0)] for kind, label in (
+        ("welltap", "taps and row ends"), ("spacer", "fillers and decaps"), ("antennacell", "antenna cells"),
+        ("macro", "macros"))])
+    table.note(f"limit: SLVT {percent(SLVT_LIMIT)} of the standard cells")
     table.note("")
     if share > SLVT_LIMIT:
         table.fail("SLVT share", f"{flavours['SL']} of {cells} cells, {percent(share)}, over {percent(SLVT_LIMIT)}")
@@ -346,9 +345,12 @@ def utilization(arguments):
     design = read_def(arguments.def_file)
     masters = read_lefs()
     units = design["units"]
-    rows = [(x, y, right, y + size(masters, site)[1] * units) for site, x, y, right in design["rows"]]
-    left, bottom = min(row[0] for row in rows), min(row[1] for row in rows)
-    right, top = max(row[2] for row in rows), max(row[3] for row in rows)
+    boxes = []
+    for site, x, y, columns, rows, step_x, step_y in design["rows"]:
+        width, height = size(masters, site)
+        boxes.append((x, y, x + (columns - 1) * step_x + width * units, y + (rows - 1) * step_y + height * units))
+    left, bottom = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    right, top = max(box[2] for box in boxes), max(box[3] for box in boxes)
     core = (right - left) * (top - bottom) / units ** 2
 
     cell_area, tap_area, macro_area, halo_area, macros, halos = 0.0, 0.0, 0.0, 0.0, 0, set()
@@ -377,7 +379,7 @@ def utilization(arguments):
         ["core, bounding box of the rows", f"{core:.1f}"],
         ["standard cells without taps, fillers and decaps", f"{cell_area:.1f}"],
         ["taps and row ends", f"{tap_area:.1f}"],
-        [f"{macros} macros", f"{macro_area:.1f}"],
+        [f"macros ({macros})", f"{macro_area:.1f}"],
         ["halos around them, " + ", ".join(
             "/".join(f"{side:g}" for side in halo) + " um" for halo in sorted(halos)) + " (west/south/east/north)",
          f"{halo_area:.1f}"],
