@@ -87,7 +87,8 @@ Clock and hold figures come from the router's timing engine, one session per cor
 Liberty of that corner alone (the SS, TT and FF views of the LVT, RVT and SLVT cells; the macros have one
 typical view, which serves every corner). A session reads the database, the mode's constraints from
 ``constraints/`` and the parasitics, and writes its figures to a text file that the table script checks
-line by line. A line that does not parse, a missing header field, a missing session or a session that
+line by line. With a SPEF, the first line of each table also gives the number of drivers that the SPEF
+leaves without parasitics, in whole or in part. A line that does not parse, a missing header field, a missing session or a session that
 stopped makes the table fail with that reason, and a stopped session's own error is quoted.
 
 Before the constraints are read, the session traces each clock from its port. A functional clock port must

@@ -27,7 +27,7 @@ UTILIZATION_TARGET = 50.0
 # Hold repair names each buffer that it inserts hold<number>, whatever cell it picks.
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
-PHYSICAL_ONLY = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
+PHYSICAL_ONLY = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
 
 
 class CannotRun(Exception):
@@ -125,6 +125,8 @@ def clock_trees(arguments):
             arrivals = {domain: [] for domain in DOMAINS}
             macros = {domain: [] for domain in DOMAINS}
             for domain, kind, _, arrival, pin in rows:
+                if abs(float(arrival)) > 1e6:
+                    raise CannotRun(f"{corner} {mode}: no clock arrival at {pin}")
                 if kind in ("flop", "latch"):
                     arrivals[domain].append(float(arrival))
                 elif kind == "macro":
@@ -215,6 +217,8 @@ def hold(arguments):
     buffers = [(name, master) for name, master in design["components"] if HOLD_BUFFER.match(name)]
     buffer_area = sum(area(masters, master) for _, master in buffers)
     cell_area = sum(area(masters, master) for _, master in logic_cells(design, masters))
+    if cell_area == 0:
+        raise CannotRun(f"{arguments.def_file} holds no standard cell")
     share = 100.0 * buffer_area / cell_area
     table.note(f"hold buffers in {Path(arguments.def_file).name}, instances named hold<number> by hold repair")
     table.rows(["buffers", "buffer area (um2)", "standard-cell area (um2)", "share", "limit"],
@@ -248,7 +252,7 @@ def read_lefs():
 def read_def(path):
     if not Path(path).is_file():
         raise CannotRun(f"no DEF {path}")
-    design = {"components": [], "halos": {}, "places": {}, "rows": []}
+    design = {"components": [], "halos": {}, "rows": []}
     units, declared, in_components, statement, ended = None, None, False, "", False
     for line in Path(path).read_text().splitlines():
         stripped = line.strip()

@@ -148,7 +148,13 @@ if {$parasitics eq "estimate"} {
     set parasitics_source "estimated from placement (development only)"
 } else {
     read_spef $parasitics
-    set parasitics_source [file tail $parasitics]
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> none partly]} {
+        error "unparsed parasitic annotation: $annotation"
+    }
+    set parasitics_source "[file tail $parasitics] ($none drivers without parasitics, $partly in part)"
 }
 
 proc write_header {channel} {
