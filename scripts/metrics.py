@@ -374,7 +374,7 @@ def utilization(arguments):
     if macros == 0:
         raise CannotRun(f"{arguments.def_file} holds no macro")
     placed = cell_area + tap_area
-    plan = 100.0 * (placed + macro_area) / core
+    filled = 100.0 * (placed + macro_area) / core
     free = core - macro_area - halo_area
     beside = 100.0 * placed / free
 
@@ -390,12 +390,12 @@ def utilization(arguments):
     ])
     low, high = UTILIZATION_RANGE
     table.rows(["utilization", "value", "judged"], [
-        ["standard cells, taps and macros over the core", percent(plan),
+        ["standard cells, taps and macros over the core", percent(filled),
          f"{low:g} to {high:g} %, target {UTILIZATION_TARGET:g} %"],
         ["standard cells and taps over the core less macros and halos", percent(beside), "no"],
     ])
-    if not low <= plan <= high:
-        table.fail("utilization", f"{percent(plan)}, outside {low:g} to {high:g} %")
+    if not low <= filled <= high:
+        table.fail("utilization", f"{percent(filled)}, outside {low:g} to {high:g} %")
     return table.finish(arguments.out)
 
 
