@@ -178,46 +178,100 @@ if each fails and names the reason expected.
 Results
 -------
 
-The only database so far is the placed one. Every measurement below was run on ``build/flow/place.odb``
-and ``place.def`` made by ``make place`` at commit 78dbd17 of the flow, with ``METRICS_SPEF=estimate``.
-The clocks are ideal there, so the clock table shows zeros and fails on that ground alone.
+Two databases have been measured, both with ``METRICS_SPEF=estimate``, since neither is routed. Run
+``place`` is ``place.odb`` and ``place.def`` from ``make place`` at commit 78dbd17, with ideal clocks. Run
+``cts`` is ``cts.odb`` and ``cts.def`` of the clock-tree stage in the shared build folder, copied into this
+build on the day it appeared. Placement parasitics and typical-only macro views make every timing figure
+below an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - measurement
-     - result on the placed design
-     - judged
+     - run ``place``
+     - run ``cts``
    * - clock trees
-     - no tree, ideal clocks
-     - fails: no clock tree
+     - none, ideal clocks: fails
+     - fails: ``core_clk`` latest 403.9 ps at SS, skew 106.1, 94.8 and 89.0 ps at SS, TT and FF
    * - hold, func
-     - worst 41.3 ps at SS, 7.6 ps at TT, -11.7 ps at FF (113 endpoints, bank ``addr_in`` pins)
-     - fails at FF
+     - 41.3, 7.6 and -11.7 ps at SS, TT and FF: fails at FF (113 endpoints at the bank inputs)
+     - 38.5, 21.6 and 10.5 ps: passes
    * - hold, shift and capture
-     - -6001 ps at SS to -6005 ps at FF, at a clock gating check on the ``core_clk`` mux; removal -0.5 ps to
-       -4.8 ps at the reset synchronizers; data checks 7.5 ps at SS, 1.2 ps at TT, -11.7 ps at FF
-     - fails
+     - about -6,000 ps at a clock gating check on the ``core_clk`` mux: fails
+     - about -5,900 ps at the same check; data checks down to -47.8 ps and removal to -22.8 ps at SS: fails
    * - hold buffers
-     - 17 buffers, 1.5 um2, 0.01 % of 10,482.9 um2
-     - passes
+     - 17, 1.5 um2, 0.01 %: passes
+     - 12,116, 963.4 um2 of 11,735.9 um2, 8.21 %: fails
    * - SLVT share
-     - 2,308 of 54,309 cells, 4.25 % (6,370 taps left out)
-     - passes
+     - 2,308 of 54,309 cells, 4.25 %: passes
+     - 2,360 of 66,176 cells, 3.57 %: passes
    * - utilization
-     - 51.33 % (17,477 um2 of a 34,047.7 um2 core); 41.28 % beside macros and halos
-     - passes
+     - 51.33 % (41.28 % beside macros and halos): passes
+     - 55.01 % (46.13 %): passes
+
+Clock trees of run ``cts``, late arrival at the flop and latch clock pins in functional mode (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - latest at SS
+     - mean at TT
+     - latest at TT
+     - skew at SS
+     - skew at TT
+     - skew at FF
+   * - ``core_clk``
+     - 11,915
+     - 403.9
+     - 277.6
+     - 330.7
+     - 106.1
+     - 94.8
+     - 89.0
+   * - ``host_clk``
+     - 1,028
+     - 257.1
+     - 190.1
+     - 198.5
+     - 28.7
+     - 23.2
+     - 20.2
+   * - ``dut_clk``
+     - 5,468
+     - 299.4
+     - 216.9
+     - 237.3
+     - 50.8
+     - 40.8
+     - 36.3
+   * - ``apb_clk``
+     - 540
+     - 217.2
+     - 163.2
+     - 170.7
+     - 9.8
+     - 9.5
+     - 10.1
+
+The registers include three lockup latches. In run ``cts`` the twelve macro clock pins of ``core_clk`` arrive
+between 78.1 ps before and 33.4 ps after the mean register arrival at TT, rather than about 30 ps before
+it, and the two ``rclk`` pins 13 to 30 ps before that of ``dut_clk``. In capture mode the mean ``scan_clk``
+arrival per domain at TT is 331.1 ps (core), 313.3 ps (host), 315.5 ps (dut) and 295.3 ps (apb), a spread
+of 35.8 ps; the spread is 32.6 ps at SS and 38.4 ps at FF.
+
+The router's tree report in ``cts.log`` gives 424.1 ps for the latest ``core_clk`` register at SS with the
+late derate, which is 403.9 ps times 1.05. Hold repair reported 12,122 hold buffers over placement and the
+clock-tree stage, and 12,116 instances named ``hold`` and a number remain in ``cts.def``, all ``BUFx2`` or
+``BUFx4``. The difference is buffers that later repair removed.
 
 In shift and capture the functional clock ports are not clocks, so the test constraints give them the
 tester's input delays against ``scan_clk``. The timer then infers a clock gating check at each clock mux,
 where the functional clock port meets ``scan_clk``, and times it against the falling edge of ``scan_clk``
-with its 1 ns source latency. This 6 ns miss is a matter of the test constraints, not of the layout.
+with its 1 ns source latency. This miss of about 6 ns belongs to the test constraints, not to the layout,
+but it hides the test-mode figures behind it in the worst column. The data and removal columns give those.
 
-The FF hold misses in functional mode are at the bank inputs, whose 50 ps of hold the clock tree is to
-relieve by taking the macro clock pins early. With ideal clocks and placement parasitics none of these
-figures is final.
-
-Not run yet: every measurement on the clock-tree and routed databases, and so on extracted parasitics.
-The propagated branch of the clock and hold sessions was run once on a trial tree built from
-``place.odb`` outside the flow, only to see it work; its figures belong to no stage of the flow and are not
-given here.
+Not run yet: every measurement on the routed database and its extracted SPEF. The SPEF branch of the
+timing sessions was run once on a SPEF written from placement estimates of a trial tree, which gave the
+same figures as the estimates themselves.
