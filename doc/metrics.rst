@@ -178,10 +178,11 @@ if each fails and names the reason expected.
 Results
 -------
 
-Two databases have been measured, both with ``METRICS_SPEF=estimate``, since neither is routed. Run
-``place`` is ``place.odb`` and ``place.def`` from ``make place`` at commit 78dbd17, with ideal clocks. Run
-``cts`` is ``cts.odb`` and ``cts.def`` of the clock-tree stage in the shared build folder, copied into this
-build on the day it appeared. Placement parasitics and typical-only macro views make every timing figure
+Three databases have been measured, all with ``METRICS_SPEF=estimate``, since none is routed. Run
+``place`` is ``place.odb`` and ``place.def`` from ``make place`` at commit 78dbd17, with ideal clocks.
+Runs ``cts-1`` and ``cts-2`` are ``cts.odb`` and ``cts.def`` of the clock-tree stage in the shared build
+folder, each copied into this build when it appeared; ``cts-2`` followed a second run of placement and
+clock-tree synthesis there. Placement parasitics and typical-only macro views make every timing figure
 below an estimate.
 
 .. list-table::
@@ -189,27 +190,38 @@ below an estimate.
 
    * - measurement
      - run ``place``
-     - run ``cts``
+     - run ``cts-1``
+     - run ``cts-2``
    * - clock trees
      - none, ideal clocks: fails
-     - fails: ``core_clk`` latest 403.9 ps at SS, skew 106.1, 94.8 and 89.0 ps at SS, TT and FF
-   * - hold, func
-     - 41.3, 7.6 and -11.7 ps at SS, TT and FF: fails at FF (113 endpoints at the bank inputs)
-     - 38.5, 21.6 and 10.5 ps: passes
-   * - hold, shift and capture
+     - ``core_clk`` latest 403.9 ps at SS, skew up to 106.1 ps: fails
+     - ``core_clk`` latest 359.5 ps at SS, skew 82.8 ps at SS: fails
+   * - hold, func (SS, TT, FF)
+     - 41.3, 7.6, -11.7 ps: fails
+     - 38.5, 21.6, 10.5 ps: passes
+     - 33.5, 17.9, 10.0 ps: passes
+   * - hold, shift and capture, data checks (SS, TT, FF)
+     - 7.5, 1.2, -11.7 ps
+     - -47.8, -29.7, -24.2 ps
+     - 30.4, 1.2, -16.7 ps
+   * - hold, shift and capture, all checks
      - about -6,000 ps at a clock gating check on the ``core_clk`` mux: fails
-     - about -5,900 ps at the same check; data checks down to -47.8 ps and removal to -22.8 ps at SS: fails
+     - about -5,900 ps at the same check: fails
+     - about -5,900 ps at the same check: fails
    * - hold buffers
-     - 17, 1.5 um2, 0.01 %: passes
-     - 12,116, 963.4 um2 of 11,735.9 um2, 8.21 %: fails
+     - 17, 0.01 %: passes
+     - 12,116, 963.4 of 11,735.9 um2, 8.21 %: fails
+     - 3,550, 295.4 of 11,112.0 um2, 2.66 %: passes
    * - SLVT share
      - 2,308 of 54,309 cells, 4.25 %: passes
-     - 2,360 of 66,176 cells, 3.57 %: passes
-   * - utilization
-     - 51.33 % (41.28 % beside macros and halos): passes
+     - 2,360 of 66,176, 3.57 %: passes
+     - 1,539 of 57,785, 2.66 %: passes
+   * - utilization (beside macros and halos)
+     - 51.33 % (41.28 %): passes
      - 55.01 % (46.13 %): passes
+     - 53.18 % (43.71 %): passes
 
-Clock trees of run ``cts``, late arrival at the flop and latch clock pins in functional mode (ps):
+Clock trees of run ``cts-2``, late arrival at the flop and latch clock pins in functional mode (ps):
 
 .. list-table::
    :header-rows: 1
@@ -224,47 +236,49 @@ Clock trees of run ``cts``, late arrival at the flop and latch clock pins in fun
      - skew at FF
    * - ``core_clk``
      - 11,915
-     - 403.9
-     - 277.6
-     - 330.7
-     - 106.1
-     - 94.8
-     - 89.0
+     - 359.5
+     - 230.6
+     - 293.4
+     - 82.8
+     - 79.0
+     - 79.7
    * - ``host_clk``
      - 1,028
-     - 257.1
-     - 190.1
-     - 198.5
-     - 28.7
-     - 23.2
-     - 20.2
+     - 256.9
+     - 191.8
+     - 200.3
+     - 22.1
+     - 17.0
+     - 16.7
    * - ``dut_clk``
      - 5,468
-     - 299.4
-     - 216.9
-     - 237.3
-     - 50.8
-     - 40.8
-     - 36.3
+     - 308.2
+     - 227.1
+     - 245.0
+     - 47.7
+     - 39.1
+     - 38.0
    * - ``apb_clk``
      - 540
-     - 217.2
-     - 163.2
-     - 170.7
-     - 9.8
-     - 9.5
-     - 10.1
+     - 213.8
+     - 162.3
+     - 167.2
+     - 7.0
+     - 6.9
+     - 7.5
 
-The registers include three lockup latches. In run ``cts`` the twelve macro clock pins of ``core_clk`` arrive
-between 78.1 ps before and 33.4 ps after the mean register arrival at TT, rather than about 30 ps before
-it, and the two ``rclk`` pins 13 to 30 ps before that of ``dut_clk``. In capture mode the mean ``scan_clk``
-arrival per domain at TT is 331.1 ps (core), 313.3 ps (host), 315.5 ps (dut) and 295.3 ps (apb), a spread
-of 35.8 ps; the spread is 32.6 ps at SS and 38.4 ps at FF.
+The registers include three lockup latches. In run ``cts-2`` the twelve macro clock pins of ``core_clk``
+arrive between 31.0 ps before and 16.8 ps after the mean register arrival at TT, and the two ``rclk`` pins
+26 to 45 ps before that of ``dut_clk``. In capture mode the mean ``scan_clk`` arrival per domain at TT is
+282.3 ps (core), 288.0 ps (host), 298.8 ps (dut) and 281.7 ps (apb), a spread of 17.0 ps; the spread is
+21.9 ps at SS and 16.1 ps at FF. In run ``cts-1`` the macro pins of ``core_clk`` lay between 78.1 ps before
+and 33.4 ps after the mean at TT, and the capture spread was 32.6 to 38.4 ps.
 
-The router's tree report in ``cts.log`` gives 424.1 ps for the latest ``core_clk`` register at SS with the
-late derate, which is 403.9 ps times 1.05. Hold repair reported 12,122 hold buffers over placement and the
-clock-tree stage, and 12,116 instances named ``hold`` and a number remain in ``cts.def``, all ``BUFx2`` or
-``BUFx4``. The difference is buffers that later repair removed.
+The router's tree report in the log of run ``cts-1`` gives 424.1 ps for the latest ``core_clk`` register
+at SS with the late derate, which is 403.9 ps times 1.05. Hold repair reported 12,122 hold buffers over
+placement and the clock-tree stage of that run, and 12,116 instances named ``hold`` and a number remain in
+its DEF, all ``BUFx2`` or ``BUFx4``; in run ``cts-2`` 3,573 were reported and 3,550 remain. The difference
+is buffers that later repair removed.
 
 In shift and capture the functional clock ports are not clocks, so the test constraints give them the
 tester's input delays against ``scan_clk``. The timer then infers a clock gating check at each clock mux,
