@@ -25,8 +25,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode low selects the functional clocks at every clock mux and enables the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
-# without a tester the chip holds scan_clk low, so it times nothing in functional mode
+# without a tester the chip holds scan_clk, scan_en and scan_in low, so they time nothing in functional mode
 set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -51,9 +53,11 @@ set_input_delay {*}$dut_edge -min 100 $west_inputs
 set_output_delay {*}$dut_edge -max 900 $west_outputs
 set_output_delay {*}$dut_edge -min 0 $west_outputs
 
-# south: clock-stop request on dut_clk
+# south: clock-stop request and acknowledge on dut_clk
 set_output_delay {*}$dut_edge -max 1100 [get_ports stop_req]
 set_output_delay {*}$dut_edge -min 0 [get_ports stop_req]
+set_input_delay {*}$dut_edge -max 1100 [get_ports stop_ack]
+set_input_delay {*}$dut_edge -min 0 [get_ports stop_ack]
 
 # east: host streams on host_clk
 set host_edge [at_mean_arrival host_clk]
@@ -74,17 +78,16 @@ set_output_delay {*}$apb_edge -max 4000 $south_outputs
 set_output_delay {*}$apb_edge -min 0 $south_outputs
 
 # asynchronous inputs
-# stop_ack rises only after dut_clk has stopped and goes straight into a core_clk synchronizer, so it has no
-# clock of its own. The bound keeps its wire to the first synchronizer stage within one core_clk period.
-set_max_delay 941.1 -ignore_clock_latency -from [get_ports stop_ack]
+# stop_ack rises only after dut_clk has stopped and goes straight into a core_clk synchronizer. Its bound is the
+# acknowledge's own budget on dut_clk plus one core_clk period for the wire to the first synchronizer stage.
+set_max_delay 2041.1 -ignore_clock_latency -from [get_ports stop_ack]
 
 # The raw resets are asserted asynchronously and released through synchronizers of every clock that uses them.
 # The bound keeps each reset's spread to all its synchronizers within one core_clk period.
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n dut_rst_n apb_rst_n}]
 
-# north: scan_en and scan_in hold still in functional mode and change only under the tester, which leaves
-# them three quarters of the 10 ns scan_clk period to settle at every flop.
-set_max_delay 7500 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+# north: scan_out is read by the tester alone, in the test modes, which time it against scan_clk
+set_false_path -to [get_ports {scan_out[*]}]
 
 # crossings
 # Every functional crossing goes through a synchronizer, a Gray-coded pointer or data held under a

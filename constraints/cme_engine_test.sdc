@@ -15,6 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode high selects scan_clk at every clock mux and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# the tester holds the functional clocks low, so the clock muxes see no gating input move
+set_case_analysis 0 [get_ports {core_clk host_clk dut_clk apb_clk}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
