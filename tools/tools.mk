@@ -15,6 +15,7 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # the router's Tcl shell, for the flow's stage scripts
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # the simulator
 SIMULATE = poppy sim
