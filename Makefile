@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 4
+ROUTE_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -12,14 +13,22 @@ FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+include mk/checks.mk
+include mk/metrics.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+COMMON_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl
+FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/grid.tcl flow/reserve.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
+CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/cts.tcl flow/stitch.tcl
+ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/route.tcl
+FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/final.tcl
+MODE_SDCS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
 
 all: place
 
@@ -27,18 +36,27 @@ all: place
 # the stage's inputs and the tools' versions, and is rewritten only when these differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
+	@{ sha256sum $(1); echo "threads $(strip $(THREADS) $(2))"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call content_stamp,$(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk Makefile)
+	$(call content_stamp,$(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/cme_engine.v FORCE
-	$(call content_stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC))
+	$(call content_stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
 
 $(STAMPS)/place: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call content_stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC))
+	$(call content_stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/cts: $(FLOW_DIR)/place.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/place.odb $(CTS_SCRIPTS) $(MODE_SDCS))
+
+$(STAMPS)/route: $(FLOW_DIR)/cts.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/cts.odb $(ROUTE_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
+
+$(STAMPS)/final: $(FLOW_DIR)/route.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/route.odb $(FINAL_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
 
 # synthesis
 synth: $(SYNTH_DIR)/cme_engine.v
@@ -61,6 +79,33 @@ $(FLOW_DIR)/place.def: $(STAMPS)/place
 	FLOW_OUT=$(FLOW_DIR) SDC=$(FUNC_SDC) \
 		$(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	grep -E "^(worst slack|tns|cells)" $(FLOW_DIR)/place.log
+
+# clock trees, with setup and hold repair in every mode
+cts: $(FLOW_DIR)/cts.def
+$(FLOW_DIR)/cts.def: $(STAMPS)/cts
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	grep -E "^(worst slack|tns|macro clock)" $(FLOW_DIR)/cts.log
+
+# global and detailed routing
+route: $(FLOW_DIR)/route.def
+$(FLOW_DIR)/route.def: $(STAMPS)/route
+	FLOW_OUT=$(FLOW_DIR) $(PNR_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(FLOW_DIR)/route.log
+
+# extraction, final reports and the netlist
+final: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.def: $(STAMPS)/final
+	FLOW_OUT=$(FLOW_DIR) $(PNR_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(FLOW_DIR)/final.log
+
+# the GDS, with the cells' layouts; the macros are abstracts and have none
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(CELL_LEFS) \
+		--cells $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty fake \
+		--top cme_engine --out $@
 
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence

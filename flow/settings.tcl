@@ -15,6 +15,11 @@ set signal_layers M2-M7
 set reserved_layer M7
 set reserved_track_period 3
 
+# routing
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # power grid
 set strap_width 1.6
 set strap_pitch 10.752
@@ -28,4 +33,11 @@ set macro_strap_offset 1.072
 
 # placement
 set place_density 0.60
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set macro_clock_lead 30.0
+set hold_margin 10
 set thread_count 4

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+set constraints_dir [file normalize [file join $flow_dir .. constraints]]
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 
@@ -16,15 +17,20 @@ foreach macro $macros {
 
 # slow and fast corners; the macros' one view serves both
 define_corners slow fast
+set liberty_files {}
 foreach corner {slow fast} flavour {SS FF} {
     foreach vt {L R SL} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${flavour}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${flavour}_nldm_220122.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${flavour}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${flavour}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavour}_nldm_220123.lib
+        dict lappend liberty_files $corner \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${flavour}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${flavour}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${flavour}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${flavour}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavour}_nldm_220123.lib
     }
     foreach macro $macros {
-        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        dict lappend liberty_files $corner $platform/lib/NLDM/$macro.lib
+    }
+    foreach file [dict get $liberty_files $corner] {
+        read_liberty -corner $corner $file
     }
 }

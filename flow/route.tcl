@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
+source $flow_dir/rc.tcl
+set_routing_layers -clock $clock_layers
+
+# global routing
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on global routes
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_db $out_dir/global_route.odb
+
+# detailed routing
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $out_dir/antenna.rpt
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
