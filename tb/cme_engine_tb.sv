@@ -9,6 +9,7 @@ module cme_engine_tb;
   localparam int DOMAIN_HOST = 2;
   localparam int DOMAIN_APB = 3;
   localparam int DOMAIN_ALL = 4;
+  localparam int DOMAIN_HOST_APB = 5;
 
   // clocks and resets
   realtime core_period = 0.9411;
@@ -396,9 +397,9 @@ module cme_engine_tb;
       dut_rst_n = level;
     if (domain == DOMAIN_CORE || domain == DOMAIN_ALL)
       core_rst_n = level;
-    if (domain == DOMAIN_HOST || domain == DOMAIN_ALL)
+    if (domain == DOMAIN_HOST || domain == DOMAIN_ALL || domain == DOMAIN_HOST_APB)
       host_rst_n = level;
-    if (domain == DOMAIN_APB || domain == DOMAIN_ALL)
+    if (domain == DOMAIN_APB || domain == DOMAIN_ALL || domain == DOMAIN_HOST_APB)
       apb_rst_n = level;
   endfunction
 
@@ -419,15 +420,16 @@ module cme_engine_tb;
     logic [127:0] probe;
     if (reset_requested != reset_applied) begin
       #(0.13 + 0.001 * draw(110));
-      if (reset_domain != DOMAIN_ALL) begin
+      // the resets at time zero are already asserted and take no hold here
+      if (reset_hold > 0.0) begin
         set_reset(reset_domain, 1'b0);
-        if (reset_domain == DOMAIN_DUT || reset_domain == DOMAIN_CORE)
+        if (reset_domain == DOMAIN_DUT || reset_domain == DOMAIN_CORE || reset_domain == DOMAIN_ALL)
           next_generation();
         #(reset_hold);
       end
 
       // a return that must be dropped, offered from the first cycle after the reset
-      if (reset_domain != DOMAIN_ALL) begin
+      if (reset_hold > 0.0) begin
         probe = {next_random(random_state), next_random(random_state)};
         probe[127:96] = u_score.epoch + 32'd1000;
         u_host.push_raw(probe);

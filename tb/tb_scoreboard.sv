@@ -93,6 +93,7 @@ module tb_scoreboard (
   realtime call_answer_time [MAX_CALLS];
   longint call_accept_edge [MAX_CALLS];
 
+  int sent_log [$];
   int pending [THREADS][$];
   int outstanding [THREADS][$];
   int next_sequence [THREADS];
@@ -402,6 +403,14 @@ module tb_scoreboard (
     end
   endfunction
 
+  // a call that the flush answered while it still waited to be sent, with its sequence number
+  function automatic void flush_unsent(int victim);
+    int thread = call_thread[victim];
+    give_flush_result(victim, $realtime);
+    call_sequence[victim] = next_sequence[thread];
+    next_sequence[thread] = (next_sequence[thread] + 1) % 256;
+  endfunction
+
   // a call lost in the outbound queue at a host reset, with every earlier call of its thread
   function automatic void lose_in_outbound(int id);
     int thread = call_thread[id];
@@ -418,8 +427,7 @@ module tb_scoreboard (
         return;
       end
       void'(pending[thread].pop_front());
-      give_flush_result(victim, $realtime);
-      next_sequence[thread] = (next_sequence[thread] + 1) % 256;
+      flush_unsent(victim);
       if (victim == id)
         return;
     end
@@ -727,7 +735,6 @@ module tb_scoreboard (
     int leading;
 
     check(beat[63:36] == '0 && beat[127:96] == '0, $sformatf("header beat %h has bits set in its zero fields", beat));
-    check(beat[95:64] == epoch, $sformatf("header epoch %0d, expected %0d", beat[95:64], epoch));
     packet_call = -1;
     packet_beat = 1;
     packet_beats = packet_beats_of(words);
@@ -735,6 +742,8 @@ module tb_scoreboard (
       fail($sformatf("header with thread %0d", thread));
       return;
     end
+
+    check(beat[95:64] == epoch, $sformatf("header epoch %0d, expected %0d", beat[95:64], epoch));
 
     // resolve calls that a reset may have removed
     forever begin
@@ -747,11 +756,8 @@ module tb_scoreboard (
         while (leading < pending[thread].size() && call_maybe_error[pending[thread][leading]])
           leading++;
         if (skip > 0 && skip <= leading) begin
-          for (int i = 0; i < skip; i++) begin
-            give_flush_result(pending[thread][0], $realtime);
-            void'(pending[thread].pop_front());
-          end
-          next_sequence[thread] = sequence_number;
+          for (int i = 0; i < skip; i++)
+            flush_unsent(pending[thread].pop_front());
           continue;
         end
       end
@@ -799,6 +805,7 @@ module tb_scoreboard (
     call_sequence[id] = sequence_number;
     next_sequence[thread] = (sequence_number + 1) % 256;
     packet_call = id;
+    sent_log.push_back(id);
     count_event(COUNT_CALLS_SENT);
   endfunction
 
@@ -1140,8 +1147,10 @@ module tb_scoreboard (
   bit full_reset = 1'b1;
 
   always @(negedge core_rst_n or negedge host_rst_n or negedge dut_rst_n or negedge apb_rst_n)
-    if (!core_rst_n && !host_rst_n && !dut_rst_n && !apb_rst_n)
+    if (!core_rst_n && !host_rst_n && !dut_rst_n && !apb_rst_n) begin
       full_reset = 1'b1;
+      epoch = EPOCH_AFTER_POWER_ON;
+    end
 
   always @(posedge core_rst_n) begin
     if (!full_reset)

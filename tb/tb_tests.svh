@@ -173,6 +173,18 @@ class tb_tests;
     end
   endtask
 
+  task wait_condition_sent(int count, realtime limit = 2000.0);
+    realtime start;
+    start = $realtime;
+    while (u_score.sent_log.size() < count) begin
+      #1.0;
+      if ($realtime - start > limit) begin
+        u_score.fail("no call was sent after CONFIG was raised");
+        break;
+      end
+    end
+  endtask
+
   task wait_packet_started(realtime limit = 2000.0);
     realtime start;
     start = $realtime;
@@ -287,6 +299,43 @@ class tb_tests;
       wait_calls_done();
     end
     u_clock.late_edges = 0;
+
+    // the acknowledge from the falling edge on, with blocking calls at the last two edges before the stop
+    for (int i = 0; i <= 12; i++) begin
+      u_clock.ack_delay = 0.1 * i;
+      hold_sites(1'b1);
+      push_call(i % 4, make_call(draw(THREADS), 1, 0));
+      push_call(i % 4, make_call(draw(THREADS), 2, i % 2));
+      if (i % 3 == 0)
+        push_call((i + 1) % 4, make_call(draw(THREADS), 1, 0));
+      hold_sites(1'b0);
+      wait_calls_done();
+    end
+    u_clock.ack_delay = 0.3;
+
+    // a thread holding a blocking call is served first, once every thread becomes eligible at one CONFIG write
+    for (int round = 0; round < 2; round++) begin
+      int urgent;
+      int mark;
+      urgent = (round == 0) ? 13 : 26;
+      apb_write(ADDR_CONFIG, 32'h0000_0000);
+      #100.0;
+      for (int t = 0; t < THREADS; t++)
+        if (t != urgent)
+          push_call(t % 4, make_call(t, 0, 0));
+      wait_sites();
+      push_call(urgent % 4, make_call(urgent, 1, 0));
+      wait_stop();
+      #50.0;
+      mark = u_score.sent_log.size();
+      apb_write(ADDR_CONFIG, 32'h0000_0008);
+      wait_condition_sent(mark + 1);
+      if (u_score.sent_log.size() > mark)
+        u_score.check(u_score.call_thread[u_score.sent_log[mark]] == urgent,
+                      $sformatf("thread %0d sent first, ahead of thread %0d that holds a blocking call",
+                                u_score.call_thread[u_score.sent_log[mark]], urgent));
+      wait_calls_done();
+    end
 
     // mixed traffic with frequent stops
     traffic(4'hF, 0, THREADS - 1, 8, 30, 20, 10, 32'h0000_FFFF);
@@ -487,6 +536,21 @@ class tb_tests;
     return_hold[1] = 1'b0;
     wait_quiet();
 
+    // every staging slot of one site held by a waiting call, while the next site keeps sending
+    for (int s = 0; s < SITES; s++) begin
+      apb_write(ADDR_CONFIG, 32'h0000_0000);
+      #100.0;
+      for (int i = 0; i < SLOTS; i++)
+        push_call(s, make_call(i % 16, 5, 2 + i % 3));
+      wait_sites();
+      for (int i = 0; i < 48; i++)
+        push_call((s + 1) % 4, make_call(16 + i % 16, 5, 0));
+      wait_sites(1500.0);
+      u_score.check(!sites_busy(), $sformatf("site %0d stalled while site %0d holds 32 calls with words", (s + 1) % 4, s));
+      apb_write(ADDR_CONFIG, 32'h0000_0008);
+      wait_quiet();
+    end
+
     // mixed short calls on all sites
     traffic(4'hF, 0, 15, 2, 0, 0, 0, 32'h0000_00FF);
     #1000.0;
@@ -535,12 +599,65 @@ class tb_tests;
   endtask
 
   task test_one_thread();
+    int figure;
+    int slowest;
+    int slowest_thread;
+    logic [31:0] value;
     apb_write(ADDR_CONFIG, 32'h0000_00FF);
     #100.0;
     host_latency(2, 6);
     traffic(4'hF, 5, 5, 0, 0, 0, 0);
     #400.0;
     throughput_window("one_thread_beats_per_kcycle", 2000);
+
+    // the same rate from every other thread alone
+    slowest = 1000;
+    slowest_thread = 5;
+    for (int t = 0; t < THREADS; t++) begin
+      if (t == 5)
+        continue;
+      traffic(4'hF, t, t, 0, 0, 0, 0);
+      #150.0;
+      u_score.start_outbound_window();
+      repeat (250) @(posedge host_clk);
+      u_score.measure_outbound = 1'b0;
+      figure = per_kilo(u_score.window_beats, u_score.window_host_cycles);
+      if (figure < slowest) begin
+        slowest = figure;
+        slowest_thread = t;
+      end
+    end
+
+    // and with calls arriving from two sites, about as fast as they leave, so that queues run nearly empty
+    for (int t = 0; t < THREADS; t++) begin
+      traffic(4'h3 << (t % 3), t, t, 0, 0, 0, 0);
+      #120.0;
+    end
+    $display("slowest single thread %0d, %0d beats per 1000 host_clk cycles", slowest_thread, slowest);
+    u_score.check(slowest >= 1000, $sformatf("thread %0d alone sends %0d beats per 1000 host_clk cycles",
+                                             slowest_thread, slowest));
+    wait_quiet();
+
+    // a full queue in every thread: one call outstanding, four waiting and a fifth stalled in the input queue,
+    // and every answer arrives while later calls of its thread wait
+    set_attributes(32'h0000_0000, 32'h0000_01F8);
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    host_latency(2, 6);
+    for (int t = 0; t < THREADS; t++) begin
+      u_host.hold_thread[t] = 1'b1;
+      for (int i = 0; i < 6; i++)
+        push_call((t + i) % 4, make_call(t, 3 + i, i % 3));
+      wait_until_sent(t, 1);
+      wait_sites();
+      #40.0;
+      u_score.check(u_score.pending[t].size() == 5, $sformatf("thread %0d: %0d calls wait behind the limit of 1",
+                                                             t, u_score.pending[t].size()));
+      u_host.hold_thread[t] = 1'b0;
+      wait_calls_done();
+    end
+    apb_read(ADDR_SEQUENCE_ERRORS, value);
+    u_score.check(value == 0, $sformatf("SEQUENCE_ERRORS reads %0d after answers in order", value));
 
     // outstanding limits per thread
     apb_write(ADDR_CONFIG, 32'h0000_0002);
@@ -562,6 +679,56 @@ class tb_tests;
     host_latency(10, 60);
     consumers(85);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+  endtask
+
+  // a reset while dut_clk is stopped, with the clock generator slow to drop stop_ack and to restart, so that
+  // no dut_clk edge falls inside the reset; calls wait in the input queue from the last edges before the stop
+  task reset_in_slow_stop(int domain);
+    int thread;
+    thread = 8 + draw(8);
+    u_clock.release_delay = 60.0;
+    u_clock.restart_delay = 30.0;
+    hold_sites(1'b1);
+    push_call(0, make_call(thread, 1, 0));
+    push_call(1, make_call(thread, 2, 1));
+    push_call(2, make_call(thread + 8, 3, 0));
+    push_call(3, make_call(thread + 8, 2, 0));
+    push_call(1, make_call(thread + 16, 5, 0));
+    push_call(2, make_call(thread + 16, 6, 0));
+    hold_sites(1'b0);
+    wait_stop();
+    #(3.0 + draw(10));
+    pulse_reset(domain, reset_length());
+    #200.0;
+    u_clock.release_delay = 0.4;
+    u_clock.restart_delay = 1.3;
+    wait_quiet();
+  endtask
+
+  // a result that arrived for a later slot, with an earlier slot still waiting, must not fill the new ring's slot
+  task reset_with_filled_slot(int domain);
+    int first;
+    first = u_score.call_count;
+    u_host.hold_thread[24] = 1'b1;
+    push_call(2, make_call(24, 2, 1));
+    push_call(2, make_call(26, 3, 0));
+    push_call(2, make_call(21, 5, 2));
+    wait_sites();
+    wait_until_sent(26, 1);
+    while (u_score.outstanding[26].size() > 0 || u_score.outstanding[21].size() > 0 || u_score.pending[21].size() > 0)
+      #2.0;
+    #60.0;
+    u_score.check(u_score.results[2].size() == 3 && u_score.call_has_result[first + 1],
+                  "the later results of site 2 did not arrive behind the held one");
+    pulse_reset(domain, reset_length());
+    u_host.hold_thread[23] = 1'b1;
+    push_call(2, make_call(25, 6, 0));
+    push_call(2, make_call(23, 3, 1));
+    push_call(2, make_call(22, 2, 0));
+    #400.0;
+    u_host.hold_thread[23] = 1'b0;
+    u_host.hold_thread[24] = 1'b0;
+    wait_quiet();
   endtask
 
   task test_reset_dut();
@@ -588,6 +755,11 @@ class tb_tests;
     #300.0;
     u_host.hold_thread[24] = 1'b0;
     wait_quiet();
+
+    // with no dut_clk edge inside the reset, and with a filled slot behind an empty one
+    for (int i = 0; i < 3; i++)
+      reset_in_slow_stop(DOMAIN_DUT);
+    reset_with_filled_slot(DOMAIN_DUT);
     counter_round();
   endtask
 
@@ -632,6 +804,11 @@ class tb_tests;
     $display("new call of thread 27 has tag %0d", u_score.call_tag[u_score.outstanding[27][0]]);
     u_host.hold_thread[27] = 1'b0;
     wait_quiet();
+
+    // stop_ack still high and the set toggle unreset after the core reset, and a filled slot behind an empty one
+    for (int i = 0; i < 3; i++)
+      reset_in_slow_stop(DOMAIN_CORE);
+    reset_with_filled_slot(DOMAIN_CORE);
     counter_round();
   endtask
 
@@ -668,7 +845,58 @@ class tb_tests;
     #50.0;
     pulse_reset(DOMAIN_HOST, reset_length());
     wait_quiet();
+
+    // more calls than the outbound queue holds, so that released calls wait in the drain at the host reset;
+    // the queue holds at most five of these packets, so any further call lost was released into the drain
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      int lost;
+      first = u_score.call_count;
+      u_host.tready_hold = 1'b1;
+      for (int i = 0; i < 16; i++)
+        push_call(i % 4, make_call(2 * i + round, (i % 3 == 0) ? 3 : 4, 15 - i % 4));
+      wait_sites();
+      #150.0;
+      pulse_reset(DOMAIN_HOST, reset_length());
+      wait_quiet();
+      lost = 0;
+      for (int id = first; id < u_score.call_count; id++)
+        if (u_score.call_state[id] == CALL_LOST)
+          lost++;
+      $display("%0d of 16 calls lost at the host reset", lost);
+      u_score.check(lost > 5, $sformatf("only %0d calls lost, none of them from the drain", lost));
+    end
+
+    // host and apb together, then all four together: the epoch restarts only with all four
     counter_round();
+    shared_reset(DOMAIN_HOST_APB);
+    traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+    #300.0;
+    shared_reset(DOMAIN_ALL);
+    traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+    #300.0;
+    wait_quiet();
+    counter_round();
+  endtask
+
+  // a reset of several domains that includes the apb one, with the attributes written again after it
+  task shared_reset(int domain);
+    logic [31:0] blocking;
+    logic [31:0] result;
+    logic [31:0] cleared;
+    blocking = u_score.attr_blocking;
+    result = u_score.attr_result;
+    cleared = u_score.copy_blocking | u_score.copy_result | u_score.copy_unsettled;
+    traffic_off();
+    freeze(cleared);
+    wait_sites();
+    pulse_reset(domain, reset_length());
+    wait_attributes();
+    freeze('0);
+    #100.0;
+    u_score.trust_counters();
+    set_attributes(blocking, result);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
   endtask
 
   task test_reset_apb();
