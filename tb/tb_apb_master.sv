@@ -28,6 +28,9 @@ module tb_apb_master (
   bit last_error = 1'b0;
   bit last_done = 1'b0;
 
+  // a queued transfer follows the last one with psel held high, with no idle cycle between them
+  bit back_to_back = 1'b0;
+
   longint unsigned random_state = 1;
   int phase = PHASE_IDLE;
   apb_command_t current = '0;
@@ -50,22 +53,25 @@ module tb_apb_master (
     pprot = '0;
   end
 
+  task automatic start_transfer(longint unsigned noise);
+    current = commands.pop_front();
+    psel <= #DRIVE_DELAY 1'b1;
+    penable <= #DRIVE_DELAY 1'b0;
+    pwrite <= #DRIVE_DELAY current.write;
+    paddr <= #DRIVE_DELAY current.address;
+    pwdata <= #DRIVE_DELAY current.write ? current.data : noise[31:0];
+    pstrb <= #DRIVE_DELAY current.write ? current.strobe : 4'b0000;
+    pprot <= #DRIVE_DELAY noise[34:32];
+    phase = PHASE_SETUP;
+  endtask
+
   always @(posedge apb_clk) begin
     longint unsigned noise;
     noise = next_random(random_state);
     case (phase)
       PHASE_IDLE: begin
-        if (commands.size() > 0) begin
-          current = commands.pop_front();
-          psel <= #DRIVE_DELAY 1'b1;
-          penable <= #DRIVE_DELAY 1'b0;
-          pwrite <= #DRIVE_DELAY current.write;
-          paddr <= #DRIVE_DELAY current.address;
-          pwdata <= #DRIVE_DELAY current.write ? current.data : noise[31:0];
-          pstrb <= #DRIVE_DELAY current.write ? current.strobe : 4'b0000;
-          pprot <= #DRIVE_DELAY noise[34:32];
-          phase = PHASE_SETUP;
-        end
+        if (commands.size() > 0)
+          start_transfer(noise);
       end
       PHASE_SETUP: begin
         penable <= #DRIVE_DELAY 1'b1;
@@ -77,12 +83,16 @@ module tb_apb_master (
           last_read_data = prdata;
           last_error = pslverr;
           completed = completed + 1;
-          psel <= #DRIVE_DELAY 1'b0;
-          penable <= #DRIVE_DELAY 1'b0;
-          pwrite <= #DRIVE_DELAY noise[40];
-          paddr <= #DRIVE_DELAY noise[63:52];
-          pwdata <= #DRIVE_DELAY noise[31:0];
-          phase = PHASE_IDLE;
+          if (back_to_back && apb_rst_n && commands.size() > 0) begin
+            start_transfer(noise);
+          end else begin
+            psel <= #DRIVE_DELAY 1'b0;
+            penable <= #DRIVE_DELAY 1'b0;
+            pwrite <= #DRIVE_DELAY noise[40];
+            paddr <= #DRIVE_DELAY noise[63:52];
+            pwdata <= #DRIVE_DELAY noise[31:0];
+            phase = PHASE_IDLE;
+          end
         end
       end
     endcase

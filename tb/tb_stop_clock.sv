@@ -15,6 +15,10 @@ module tb_stop_clock (
   // rising edges still given after stop_req rises (0: stop at once)
   int late_edges = 0;
 
+  // a random part of the acknowledge delay, in steps of 10 ps
+  int ack_spread_steps = 0;
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
   int rising_edges = 0;
   int stops = 0;
   bit halted = 0;
@@ -48,6 +52,8 @@ module tb_stop_clock (
 
   // acknowledge only once no further rising edge can come
   initial begin
+    realtime delay;
+    int spread;
     stop_ack = 1'b0;
     forever begin
       wait (stop_req);
@@ -57,7 +63,15 @@ module tb_stop_clock (
       end else begin
         wait (halted || !stop_req);
       end
-      #(ack_delay);
+      delay = ack_delay;
+      if (ack_spread_steps > 0) begin
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        spread = int'(random_state % 64'(ack_spread_steps + 1));
+        delay = delay + 0.01 * spread;
+      end
+      #(delay);
 
       // a reset may have withdrawn the request meanwhile
       if (stop_req) begin

@@ -27,6 +27,29 @@ class tb_tests;
     apb_access(1'b0, address, '0, 4'h0, value);
   endtask
 
+  task apb_burst();
+    int target;
+    logic [11:0] addresses [7];
+    addresses = '{ADDR_ID, ADDR_CONFIG, 12'h00C, ADDR_ATTR_BLOCKING, ADDR_STATUS, ADDR_ATTR_RESULT, 12'h006};
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1'b1;
+    u_apb.back_to_back = 1'b1;
+    target = u_apb.completed + 2 * $size(addresses) + 2;
+    foreach (addresses[i])
+      u_apb.push({1'b0, addresses[i], 32'd0, 4'h0});
+    u_apb.push({1'b1, ADDR_CONFIG, 32'h0000_0007, 4'h1});
+    u_apb.push({1'b1, ADDR_ID, 32'h0000_0000, 4'hF});
+    foreach (addresses[i])
+      u_apb.push({1'b0, addresses[i], 32'd0, 4'h0});
+    while (u_apb.completed < target)
+      @(posedge apb_clk);
+    #1.0;
+    u_apb.back_to_back = 1'b0;
+    apb_busy = 1'b0;
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
   task read_registers();
     logic [31:0] value;
     apb_read(ADDR_ID, value);
@@ -337,11 +360,15 @@ class tb_tests;
       wait_calls_done();
     end
 
-    // mixed traffic with frequent stops
+    // mixed traffic with frequent stops, acknowledged from the falling edge to 0.6 ns after it
     traffic(4'hF, 0, THREADS - 1, 8, 30, 20, 10, 32'h0000_FFFF);
     consumers(80);
+    u_clock.ack_delay = 0.0;
+    u_clock.ack_spread_steps = 60;
     #2000.0;
     wait_quiet();
+    u_clock.ack_delay = 0.3;
+    u_clock.ack_spread_steps = 0;
     read_registers();
     $display("FIGURE stop_latency_cycles %0d", u_score.stop_latency_max);
     u_score.check(u_score.stop_latency_max <= 3 && u_score.stop_latency_count >= 12,
@@ -460,6 +487,9 @@ class tb_tests;
     wait_attributes();
     set_attributes(32'h0000_0004, 32'h0000_0018);
     apb_write(ADDR_CONFIG, 32'h0000_0008);
+
+    // transfers back to back, psel high from one to the next
+    apb_burst();
     counter_round();
   endtask
 
