@@ -689,6 +689,22 @@ class tb_tests;
     apb_read(ADDR_SEQUENCE_ERRORS, value);
     u_score.check(value == 0, $sformatf("SEQUENCE_ERRORS reads %0d after answers in order", value));
 
+    // every answer held, with eight calls of every thread offered: at least 246 calls go out
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    #100.0;
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b1;
+    for (int i = 0; i < 8 * THREADS; i++)
+      push_call(i % 4, make_call((i / 4) % THREADS, i % 3, i % 3));
+    wait_sites();
+    #300.0;
+    $display("%0d calls outstanding with every answer held", u_score.outstanding_calls());
+    u_score.check(u_score.outstanding_calls() >= 246,
+                  $sformatf("only %0d calls outstanding with every answer held", u_score.outstanding_calls()));
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_calls_done();
+
     // outstanding limits per thread
     apb_write(ADDR_CONFIG, 32'h0000_0002);
     host_latency(20, 60);
