@@ -66,7 +66,9 @@ Every input of the engine changes 0.2 ns after the clock edge that launches it, 
 
 Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
 
-The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` only when the clock is low and stopped. After ``stop_req`` falls it lowers ``stop_ack`` and restarts the clock 1.3 ns later. One run lets it give four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high.
+The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset.
+
+The APB master leaves ``apb_psel`` low between transfers, except in one phase that queues transfers back to back with ``apb_psel`` held high.
 
 Checks
 ------
@@ -95,6 +97,8 @@ The scoreboard follows each call from acceptance to its result. A call is accept
 
 Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvalid`` and ``apb_pready`` is also checked 50 ps after its reset is asserted, and ``stop_req`` 10 ns after a dut or core reset.
 
+The epoch is 1 after all four resets together, whenever they come, and counts every later core and host reset, so a header with any other epoch fails.
+
 Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns, and bit 2 must read 0 more than 1.2 us after a host reset.
 
 The model resolves what a reset leaves open from what the engine does next. A dut reset loses the accepted calls still in the input queue, which the bench cannot see, so calls accepted before it may be sent or lost, and the function of the bench's calls changes between the two halves of the table at each dut or core reset, so that a lost call never matches a new one. A host reset leaves each unsent call either kept or lost in the outbound queue; a lost call takes its sequence number and gets an error result of 0, so a gap in the sequence numbers or an error result on its port decides it. A return taken less than 40 ns before a host reset may give either its own result or the flush's error result.
@@ -115,25 +119,25 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Calls of 0 to 15 words on all sites and all threads, with ``tready`` high and the host answering in 8 to 40 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then blocking calls and back-pressure on both sides for 1.5 us. This run gives the activity for power.
      - throughput
    * - ``+test=stop +seed=2``
-     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Then 2 us of traffic in which an eighth of the calls block.
+     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns.
      - R5
    * - ``+test=reset_dut +seed=3``
-     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own.
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early.
      - R6, R7, S2
    * - ``+test=reset_core +seed=4``
-     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer.
+     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` with a core reset.
      - R6, R7, S1, S5, S6
    * - ``+test=reset_host +seed=5``
-     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset.
+     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
      - R6, R7, S3
    * - ``+test=reset_apb +seed=6``
      - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Registers return to their reset values and the sites' attribute copy to zero.
      - R6, R7
    * - ``+test=errors +seed=7``
-     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes.
+     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back.
      - R9
    * - ``+test=same_edge +seed=8``
-     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low.
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken.
      - R1, R8, S4
    * - ``+test=zero_word +seed=9``
      - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites.
@@ -142,13 +146,61 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
      - R3
    * - ``+test=one_thread +seed=11``
-     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8.
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8.
      - R4
    * - ``+test=random +seed=12``
      - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
      - R6, R8
 
 R10 concerns capture-mode timing and has no bench run.
+
+Protocol counterexamples
+------------------------
+
+Each finding of the protocol models (Protocol models, Findings) is a scenario of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - finding
+     - run
+     - scenario
+   * - sequence check
+     - ``one_thread``
+     - With CONFIG at 1, every answer of a thread arrives while later calls of that thread wait in its queue, for all 32 threads. No result may carry an error and SEQUENCE_ERRORS must read 0.
+   * - dut reset and the link state machine
+     - ``reset_dut``
+     - Result calls accepted at the last edges before a stop wait in the input queue while a dut reset comes and goes with ``dut_clk`` stopped. Any call sent twice, or a call of the old function half, fails.
+   * - set toggle after a core reset
+     - ``reset_core``
+     - A core reset inside a stop, with ``stop_ack`` held high for 60 ns after ``stop_req`` falls and ``dut_clk`` restarted only 30 ns after that. ``stop_req`` must not rise again without a blocking call.
+   * - epoch of a call in the drain
+     - ``reset_host``
+     - Released calls wait in the drain behind a full outbound queue at a host reset. Each must get exactly one error result, and every header after the reset must carry the new epoch, so that no answer can match a new call on a reused tag.
+
+The two timing requirements of the same section (a dut reset flag seen by the core, and a low acknowledge of at least three dut edges) hold for every clock generator of the bench, but are not tested at their limits.
+
+Mutants
+-------
+
+The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic. With this bench it caught 26 of 30 (86.7 %) and 20 of 20, in run ``bench_mutants`` (``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``). Four survive, none of them in control logic. None was seen to change a port in the runs that were aimed at it, and each is reasoned as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - reason
+   * - 5, ``u_tracker.g_macro[0].u_high`` find-first node stuck at 0
+     - The high free-tag candidate is used only when the low one was taken in the cycle before, and the stuck node hides two tags of one context macro from it. A wrong pick needs those two tags to be the only free ones above the low candidate while the macro is nearly empty of free tags. The run with 249 calls outstanding reaches tag exhaustion but not that pattern. Not reached.
+   * - 12, ``u_stop.u_dut_link`` brings the link up when the far flag rises instead of when it falls
+     - The flag rises at the same ``dut_clk`` edge that resets every dut end of the crossing, so the core meets cleared FIFO pointers and a cleared set toggle, and the dut end still holds ``csN_ready`` low until it leaves reset. The core runs up to two ``dut_clk`` edges early with nothing to act on. Judged unobservable at the ports.
+   * - 14, ``u_stop.empty_before`` stuck at 1
+     - The second empty cycle matters only when the synchronized acknowledge arrives in the one-cycle gap of ``ingress_valid`` between entries of two successive ``dut_clk`` edges, during a short extra stop with no blocking call popped, and the later entry holds a blocking call. The acknowledge sweeps of the ``stop`` run did not hit that core cycle. Not reached.
+   * - 25, ``g_thread[29].ready_view`` entry 2 seen ready at every 0-word reservation
+     - An entry past the tail counts as ready only in the cycle of a reservation, while eligibility is registered and is recomputed before the arbiter could grant the thread twice more. Thread 29 alone at full and at half rate showed no extra or early release. Not reached.
+
 
 Figures
 -------
@@ -179,14 +231,34 @@ The beat figures count the beats taken per 1,000 ``host_clk`` cycles, so one bea
 
 Runs that fail stand in tb/pending with their cause.
 
+Coverage
+--------
+
+Line and branch coverage of the RTL over all twelve runs, from ``signoff run signoff/cme_engine.toml --only coverage`` in run ``bench_mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - bound
+   * - lines
+     - 859 of 859 (100 %)
+     - at least 90 %
+   * - branches
+     - 262 of 264 (99.2 %)
+     - at least 90 %
+
+The two branches not taken are the ``scan_clk`` arm of ``cme_clock_mux``, which needs ``test_mode``, and the idle arm of the read capture in ``cme_apb_regs``, which needs a setup phase of two cycles with ``apb_psel`` high and ``apb_penable`` low. APB4 has no such phase, so no transfer of the bench reaches it, back to back or not.
+
 Not covered
 -----------
 
 * Scan shift and capture, and ``test_mode``.
 * ``dut_clk`` periods longer than 2 ns, and THREADS other than 32.
 * STATUS bit 2 while a flush runs, since the specification gives the flush no duration.
-* The rule that a thread holding a blocking call is served before other threads.
+* The rule that a thread holding a blocking call is served before other threads, other than when every thread becomes eligible at one CONFIG write.
 * The outcome of an APB write to a counter in the very cycle of an event, since counters are compared only in quiet windows.
 * That ``csN_ready`` does not depend on ``csN_valid`` or ``csN_last``, other than through the drivers' random valid patterns.
-* The exact cycle at which the call sites become ready after a reset, and the limits of 246 outstanding calls and of 32 calls with words per site.
+* The exact cycle at which the call sites become ready after a reset, and that no more than 32 calls with words per site, or no more than 256 outstanding calls, are taken.
 * Counter wrap.
