@@ -28,7 +28,7 @@ ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/route.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/final.tcl
 MODE_SDCS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final gds equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds coverage equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
 
 all: place
 
@@ -135,6 +135,10 @@ check-floorplan-fails:
 # the testbench on the RTL, with mutants, by the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# line and branch coverage of the bench on the RTL
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # the reference model's own tests
 model-tests:

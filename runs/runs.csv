@@ -12,3 +12,6 @@ crossings_placed,2026-12-22,f71be03,placement,,,,,,,"sign-off crossing check on 
 place_flush_flag,2026-12-22,f71be03,placement,0.0704,0.0,,,,17539,"RTL with the registered flush flag: 51.5 % placed, 54,154 cells, SLVT 4.0 %; the equivalence check passes; crossings pass 13 of 13"
 bench_first,2026-12-22,e44ab6c,bench,,,,,,,"19 of 19 bench items; mutants 23 of 30 (76.7 %), control passed"
 ci_clean_clone,2026-12-22,c6950a7,placement,0.0851,0.0,,,,17477,"make ci in a clean clone: model tests, bench 19/19, mutants open (23/30), place 54,053 cells at 51.4 %, SLVT 4.3 %, equivalence check equivalent, early PARTIAL, floorplan check and its bad input pass; 14 min"
+coverage_first,2026-12-22,78dbd17,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %); not taken: scan_clk arm of the clock mux, two-cycle APB setup arm"
+bench_mutants,2026-12-22,eaef279,bench,,,,,,,"19 of 19 bench items, 12 runs in 9.1 s; mutants 26 of 30 (86.7 %), control 20 of 20; survivors 5, 12, 14, 25"
+coverage_bench_mutants,2026-12-22,eaef279,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %)"
