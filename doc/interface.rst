@@ -354,7 +354,7 @@ A read of an RC counter returns its value, and any write clears it. Counters are
 Epoch
 -----
 
-The epoch is a 32-bit count. It is 0 while all four resets are asserted together, and increases by one at the end of every core reset and at every host reset, so the first calls after power-on carry epoch 1. Every call header carries the current epoch, and the host returns it unchanged.
+The epoch is a 32-bit count. It is 0 while all four resets are asserted together, and increases by one at the end of every core reset and at every host reset, so the first calls after power-on carry epoch 1. Every call header carries the epoch captured when the tracker released the call, and the host returns it unchanged.
 
 Resets
 ------

@@ -247,8 +247,9 @@ The models fix the following points, which the specification states:
   the call.
 * The epoch changes when the core sees a host reset, before the flush, and no
   return is taken during the flush. The flush also retires tags of calls that
-  are still in the drain, and those calls are later answered with the old
-  epoch and dropped.
+  are still in the drain. Those calls are lost with an error result, as the
+  reset table of the Engine interface states, and an answer that still
+  carries their old epoch is dropped.
 * The link state machine steps in every core cycle once the core
   synchronizer of the far reset has released, and the far flag cannot fall
   before that release.
