@@ -1,0 +1,49 @@
+include tools/sim.mk
+
+SIM_DIR := $(BUILD)/sims
+MACRO_MODELS := $(wildcard macros/*.sv)
+RESET_TB := tb/reset/reset_check_tb.sv
+RESET_NETLIST ?= $(FLOW_DIR)/place.v
+
+.PHONY: reset-check reset-check-netlist reset-check-fails
+
+# the kit's cell models under every threshold voltage's name
+$(SIM_DIR)/cells.v: scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(SIM_CELL_MODELS) --out $@
+
+# One run of the reset check, which passes only on exit 0 with its pass line.
+# $(1): run folder, $(2): simulator variable, $(3): design files
+define reset_run
+	rm -rf $(1) && mkdir -p $(1)
+	{ $(SIM_VERSION); } > $(1)/version.txt 2>&1
+	start=$$(date +%s%N); \
+	$(call $(2),reset_check_tb,$(SIM_DIR)/cells.v $(MACRO_MODELS) $(3) $(RESET_TB)) > $(1)/sim.log 2>&1 \
+		|| { tail -30 $(1)/sim.log; echo "reset check failed, log in $(1)/sim.log"; exit 1; }; \
+	echo "run took $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1)/sim.log
+	grep -q '^RESET CHECK PASS$$' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "no pass line in $(1)/sim.log"; exit 1; }
+	sed -n '/^reset held/,$$p' $(1)/sim.log
+endef
+
+# four-state reset check on the RTL
+reset-check: $(SIM_DIR)/cells.v
+	$(call reset_run,$(SIM_DIR)/reset_rtl,SIM_RTL,$(RTL))
+
+# the same on a netlist, copied first since the flow may rewrite it
+reset-check-netlist: $(SIM_DIR)/cells.v $(RESET_NETLIST)
+	mkdir -p $(SIM_DIR)/reset_netlist_in
+	cp $(RESET_NETLIST) $(SIM_DIR)/reset_netlist_in/netlist.v
+	$(call reset_run,$(SIM_DIR)/reset_netlist,SIM_NETLIST,$(SIM_DIR)/reset_netlist_in/netlist.v)
+
+# The check must fail on an RTL copy whose apb_pslverr register has lost its reset, and for that reason.
+RESET_BAD := $(SIM_DIR)/reset_bad
+reset-check-fails: $(SIM_DIR)/cells.v
+	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	sed -f tests/cases/sims_reset_pslverr.sed rtl/cme_apb_regs.sv > $(RESET_BAD)/cme_apb_regs.sv
+	test "$$(diff rtl/cme_apb_regs.sv $(RESET_BAD)/cme_apb_regs.sv | grep -c '^<')" = 1 \
+		|| { echo "the recipe did not remove exactly one line"; exit 1; }
+	! $(call SIM_RTL,reset_check_tb,$(SIM_DIR)/cells.v $(MACRO_MODELS) \
+		$(filter-out rtl/cme_apb_regs.sv,$(RTL)) $(RESET_BAD)/cme_apb_regs.sv $(RESET_TB)) > $(RESET_BAD)/sim.log 2>&1
+	grep -q 'apb_pslverr is x' $(RESET_BAD)/sim.log && grep -q 'RESET CHECK FAIL' $(RESET_BAD)/sim.log \
+		|| { tail -30 $(RESET_BAD)/sim.log; echo "the bad RTL failed for another reason"; exit 1; }
+	echo "the reset check failed on the RTL without the apb_pslverr reset, as it must"

@@ -1,0 +1,1 @@
+/^ *apb_pslverr <= 1'b0;$/d

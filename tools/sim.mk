@@ -1,0 +1,12 @@
+# Command lines of the simulator for the netlist and reset runs. mk/sims.mk names only these variables.
+
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+SIM_CELL_MODELS = $(PLATFORM)/verilog/stdcell
+SIM_VERSION = poppy --version
+
+# The cell models carry zero-delay specify blocks, which are turned off. Both runs exit 1 on $$error.
+# $(1): top, $(2): files, $(3): plusargs
+SIM_RTL = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
+	--top $(1) $(2) $(3)
+SIM_NETLIST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
+	--top $(1) $(2) $(3)
