@@ -4,8 +4,12 @@ SIM_DIR := $(BUILD)/sims
 MACRO_MODELS := $(wildcard macros/*.sv)
 RESET_TB := tb/reset/reset_check_tb.sv
 RESET_NETLIST ?= $(FLOW_DIR)/place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_TB := tb/scan/scan_flush_tb.sv
+SCAN_DIR := $(SIM_DIR)/scan
+SCAN_SEED ?= 1
 
-.PHONY: reset-check reset-check-netlist reset-check-fails
+.PHONY: reset-check reset-check-netlist reset-check-fails scan-chains scan-flush scan-flush-fails
 
 # the kit's cell models under every threshold voltage's name
 $(SIM_DIR)/cells.v: scripts/cell_models.py
@@ -47,3 +51,48 @@ reset-check-fails: $(SIM_DIR)/cells.v
 	grep -q 'apb_pslverr is x' $(RESET_BAD)/sim.log && grep -q 'RESET CHECK FAIL' $(RESET_BAD)/sim.log \
 		|| { tail -30 $(RESET_BAD)/sim.log; echo "the bad RTL failed for another reason"; exit 1; }
 	echo "the reset check failed on the RTL without the apb_pslverr reset, as it must"
+
+# chain trace of the netlist, on a copy since the flow may rewrite it
+scan-chains: $(SCAN_NETLIST)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	python3 scripts/scan_chains.py $(SCAN_DIR)/netlist.v --table $(SCAN_DIR)/chains.txt \
+		--stages $(SCAN_DIR)/stages.txt > $(SCAN_DIR)/trace.txt || { cat $(SCAN_DIR)/trace.txt; exit 1; }
+	cat $(SCAN_DIR)/trace.txt
+
+# One flush of every chain, which passes only on exit 0 with its pass line.
+# $(1): run folder, $(2): netlist
+define scan_run
+	rm -rf $(1) && mkdir -p $(1)
+	{ $(SIM_VERSION); } > $(1)/version.txt 2>&1
+	start=$$(date +%s%N); \
+	$(call SIM_NETLIST,scan_flush_tb,$(SIM_DIR)/cells.v $(MACRO_MODELS) $(2) $(SCAN_TB),\
+		+chains=$(SCAN_DIR)/chains.txt +seed=$(SCAN_SEED)) > $(1)/sim.log 2>&1 \
+		|| { grep -v ' 0 wrong$$' $(1)/sim.log | tail -30; echo "scan flush failed, log in $(1)/sim.log"; exit 1; }; \
+	echo "run took $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1)/sim.log
+	grep -q '^SCAN FLUSH PASS$$' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "no pass line in $(1)/sim.log"; exit 1; }
+	sed -n '/bits a chain shifted/,$$p' $(1)/sim.log
+endef
+
+# every chain flushed with a pattern longer than itself, against the traced length and inversion
+scan-flush: scan-chains $(SIM_DIR)/cells.v
+	$(call scan_run,$(SCAN_DIR)/flush,$(SCAN_DIR)/netlist.v)
+
+# Both the trace and the flush must fail on a copy with one SI pin moved to another chain, and name the chain.
+SCAN_BAD := $(SCAN_DIR)/bad
+scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	cd scripts && python3 scan_break.py $(abspath $(SCAN_DIR))/netlist.v $(abspath tests/cases/sims_scan_si_moved.txt) \
+		--out $(abspath $(SCAN_BAD))/netlist.v
+	test "$$(diff $(SCAN_DIR)/netlist.v $(SCAN_BAD)/netlist.v | grep -c '^<')" = 1 \
+		|| { echo "the recipe did not change exactly one line"; exit 1; }
+	! python3 scripts/scan_chains.py $(SCAN_BAD)/netlist.v > $(SCAN_BAD)/trace.txt
+	grep -q '^FAIL  chain 3 begins at scan_in\[5\]' $(SCAN_BAD)/trace.txt \
+		|| { cat $(SCAN_BAD)/trace.txt; echo "the trace failed for another reason"; exit 1; }
+	! $(call SIM_NETLIST,scan_flush_tb,$(SIM_DIR)/cells.v $(MACRO_MODELS) $(SCAN_BAD)/netlist.v $(SCAN_TB),\
+		+chains=$(SCAN_DIR)/chains.txt +seed=$(SCAN_SEED)) > $(SCAN_BAD)/sim.log 2>&1
+	grep -q 'SCAN FLUSH FAIL' $(SCAN_BAD)/sim.log && grep -Eq '^chain 3: .* [1-9][0-9]* wrong$$' $(SCAN_BAD)/sim.log \
+		&& test "$$(grep -Ec '^chain [0-9]+: .* [1-9][0-9]* wrong$$' $(SCAN_BAD)/sim.log)" = 1 \
+		|| { tail -30 $(SCAN_BAD)/sim.log; echo "the flush failed for another reason"; exit 1; }
+	grep '^chain 3: ' $(SCAN_BAD)/sim.log
+	echo "the trace and the flush failed on the netlist with a moved SI pin, as they must"
