@@ -225,6 +225,10 @@ def check_domains(chain, errors):
     latch_since = False
     for stage in chain.stages:
         if stage.kind == "latch":
+            # the latch holds the launching flop's bit through the high phase of that flop's clock
+            if previous is not None and stage.clock_root != previous.clock_root:
+                errors.append(f"chain {chain.index}: lockup latch {stage.instance} is clocked from "
+                              f"{stage.clock_root}, the flop before it from {previous.clock_root}")
             latch_since = True
             continue
         if previous is not None and stage.clock_root != previous.clock_root:
@@ -277,6 +281,17 @@ def main():
     falling = sum(1 for c in chains if c is not None for s in c.flops if s.edge == "fall")
     print(f"{traced} flops on {len(rows)} chains ({falling} on the falling edge), "
           f"{len(scan_flops)} scan flops in {netlist.top}")
+    plain = {}
+    for instance in netlist.instances.values():
+        if re.match(r"^(DFF|DHL|DLL)", instance.cell) and not LOCKUP_LATCH.match(instance.cell):
+            cell = instance.cell.split("_ASAP7")[0]
+            plain[cell] = plain.get(cell, 0) + 1
+    latches = sum(1 for i in netlist.instances.values() if LOCKUP_LATCH.match(i.cell))
+    on_chains = sum(len(c.latches) for c in chains if c is not None)
+    print(f"{on_chains} of {latches} lockup latches on chains, plain flops and latches outside: "
+          + (", ".join(f"{count} {cell}" for cell, count in sorted(plain.items())) or "none"))
+    if on_chains != latches:
+        errors.append(f"{latches - on_chains} lockup latches on no chain")
 
     if args.table:
         with open(args.table, "w") as table:

@@ -174,7 +174,7 @@ module reset_check_tb;
   endfunction
 
   // checking
-  realtime reset_ns = 30.0;
+  realtime reset_ns = 20.0;
   realtime check_ns = 2000.0;
   realtime released_at;
   bit strict = 1'b0;
