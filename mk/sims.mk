@@ -79,6 +79,8 @@ scan-flush: scan-chains $(SIM_DIR)/cells.v
 	$(call scan_run,$(SCAN_DIR)/flush,$(SCAN_DIR)/netlist.v)
 
 # Both the trace and the flush must fail on a copy with one SI pin moved to another chain, and name the chain.
+# The trace alone must fail on a copy whose first lockup latch of chain 10 is bypassed, which a flush without
+# delays cannot see.
 SCAN_BAD := $(SCAN_DIR)/bad
 scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
@@ -96,3 +98,9 @@ scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 		|| { tail -30 $(SCAN_BAD)/sim.log; echo "the flush failed for another reason"; exit 1; }
 	grep '^chain 3: ' $(SCAN_BAD)/sim.log
 	echo "the trace and the flush failed on the netlist with a moved SI pin, as they must"
+	cd scripts && python3 scan_break.py $(abspath $(SCAN_DIR))/netlist.v $(abspath tests/cases/sims_scan_no_lockup.txt) \
+		--out $(abspath $(SCAN_BAD))/no_lockup.v
+	! python3 scripts/scan_chains.py $(SCAN_BAD)/no_lockup.v > $(SCAN_BAD)/no_lockup.txt
+	grep '^FAIL  chain 10: no lockup latch between' $(SCAN_BAD)/no_lockup.txt \
+		|| { cat $(SCAN_BAD)/no_lockup.txt; echo "the trace missed the bypassed lockup latch"; exit 1; }
+	echo "the trace failed on the netlist with a bypassed lockup latch, as it must"

@@ -14,6 +14,12 @@ def pin_text(statement, pin):
     return match
 
 
+def net_text(text, instance, pin):
+    # a net as written in the netlist, so that escaped names keep their form
+    net = pin_text(text[instance.start:instance.end], pin).group(1).rstrip()
+    return net + " " if net.startswith("\\") else net
+
+
 def main():
     parser = argparse.ArgumentParser(description="break a scan chain of a netlist copy as a recipe says")
     parser.add_argument("netlist")
@@ -34,26 +40,33 @@ def main():
         words = line.split()
         if not words:
             continue
-        if len(words) != 5 or words[0] != "move-si":
+        if words[0] == "move-si" and len(words) == 5:
+            chain, position, source_chain, source_position = (int(word) for word in words[1:])
+            try:
+                flop = chains[chain].flops[position]
+                source = chains[source_chain].flops[source_position]
+            except IndexError:
+                sys.exit(f"{args.recipe}: no such stage: {line.strip()}")
+            new_net = net_text(text, netlist.instances[source.instance], "QN")
+            note = f"the QN net of chain {source_chain} flop {source_position} ({source.instance})"
+        elif words[0] == "bypass-latch" and len(words) == 3:
+            chain, number = int(words[1]), int(words[2])
+            stages = chains[chain].stages
+            latches = [i for i, stage in enumerate(stages) if stage.kind == "latch"]
+            if number >= len(latches) or latches[number] + 1 >= len(stages):
+                sys.exit(f"{args.recipe}: no such latch: {line.strip()}")
+            latch = stages[latches[number]]
+            flop = stages[latches[number] + 1]
+            position = chains[chain].flops.index(flop)
+            new_net = net_text(text, netlist.instances[latch.instance], "D")
+            note = f"the D net of lockup latch {latch.instance}"
+        else:
             sys.exit(f"{args.recipe}: unparsed line: {line.strip()}")
-        chain, position, source_chain, source_position = (int(word) for word in words[1:])
-        try:
-            flop = chains[chain].flops[position]
-            source = chains[source_chain].flops[source_position]
-        except IndexError:
-            sys.exit(f"{args.recipe}: no such stage: {line.strip()}")
 
-        # the source's QN net is copied as written, so that escaped names keep their form
         target = netlist.instances[flop.instance]
-        source_statement = text[netlist.instances[source.instance].start:netlist.instances[source.instance].end]
-        new_net = pin_text(source_statement, "QN").group(1).rstrip()
-        if new_net.startswith("\\"):
-            new_net += " "
-        statement = text[target.start:target.end]
-        old = pin_text(statement, "SI")
+        old = pin_text(text[target.start:target.end], "SI")
         edits.append((target.start + old.start(1), target.start + old.end(1), new_net))
-        print(f"SI of chain {chain} flop {position} ({flop.instance}) moved from {target.pins['SI']} "
-              f"to the QN net of chain {source_chain} flop {source_position} ({source.instance})")
+        print(f"SI of chain {chain} flop {position} ({flop.instance}) moved from {target.pins['SI']} to {note}")
 
     if not edits:
         sys.exit(f"{args.recipe}: no edit")
