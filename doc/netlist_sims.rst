@@ -86,7 +86,7 @@ The control outputs are sampled at both edges of every functional clock.
    :header-rows: 1
 
    * - outputs
-     - during the reset, from 1 ns after assertion
+     - during the reset, from 50 ps after assertion
      - for 2 us after release
    * - ``csN_ready``, ``rpN_valid``, ``m_axis_call_tvalid``, ``s_axis_ret_tready``, ``apb_pready``
      - 0 or 1
@@ -183,11 +183,11 @@ as its log gives it, and a target's time is that of the whole target.
      - the trace failed on both copies and the flush on the moved pin, 729 of 1,439 bits wrong on chain 3
      - 7 s, with the trace of the good netlist
    * - ``make reset-check``
-     - pass, 8,317 samples of 18 outputs, call sent and result taken
+     - pass, 8,321 samples of 18 outputs, call sent and result taken
      - 0.2 to 0.4 s
    * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the placed netlist
      - pass, the same samples and values as the RTL
-     - 0.8 to 0.9 s
+     - 0.8 to 1.1 s
    * - ``make reset-check-fails``
      - ``apb_pslverr`` X from the release, the check failed as it must
      - 0.4 s

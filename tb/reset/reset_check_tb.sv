@@ -325,10 +325,10 @@ module reset_check_tb;
     apb_pprot = '0;
     stop_ack = 1'b0;
 
-    // forced outputs may take one clock edge to settle
-    #1.0;
+    // forced outputs, from 50 ps after assertion
+    #0.05;
     in_reset_phase = 1'b1;
-    #(reset_ns - 1.0);
+    #(reset_ns - 0.05);
     in_reset_phase = 1'b0;
 
     core_rst_n = 1'b1;
