@@ -1,5 +1,10 @@
 include tools/sim.mk
 
+# rule targets below are expanded as they are read
+ifeq ($(and $(BUILD),$(FLOW_DIR)),)
+$(error include mk/sims.mk after BUILD and FLOW_DIR are set)
+endif
+
 SIM_DIR := $(BUILD)/sims
 MACRO_MODELS := $(wildcard macros/*.sv)
 RESET_TB := tb/reset/reset_check_tb.sv
