@@ -89,8 +89,7 @@ scan-flush: scan-chains $(SIM_DIR)/cells.v
 SCAN_BAD := $(SCAN_DIR)/bad
 scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
-	cd scripts && python3 scan_break.py $(abspath $(SCAN_DIR))/netlist.v $(abspath tests/cases/sims_scan_si_moved.txt) \
-		--out $(abspath $(SCAN_BAD))/netlist.v
+	python3 scripts/scan_break.py $(SCAN_DIR)/netlist.v tests/cases/sims_scan_si_moved.txt --out $(SCAN_BAD)/netlist.v
 	test "$$(diff $(SCAN_DIR)/netlist.v $(SCAN_BAD)/netlist.v | grep -c '^<')" = 1 \
 		|| { echo "the recipe did not change exactly one line"; exit 1; }
 	! python3 scripts/scan_chains.py $(SCAN_BAD)/netlist.v > $(SCAN_BAD)/trace.txt
@@ -103,8 +102,7 @@ scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 		|| { tail -30 $(SCAN_BAD)/sim.log; echo "the flush failed for another reason"; exit 1; }
 	grep '^chain 3: ' $(SCAN_BAD)/sim.log
 	echo "the trace and the flush failed on the netlist with a moved SI pin, as they must"
-	cd scripts && python3 scan_break.py $(abspath $(SCAN_DIR))/netlist.v $(abspath tests/cases/sims_scan_no_lockup.txt) \
-		--out $(abspath $(SCAN_BAD))/no_lockup.v
+	python3 scripts/scan_break.py $(SCAN_DIR)/netlist.v tests/cases/sims_scan_no_lockup.txt --out $(SCAN_BAD)/no_lockup.v
 	! python3 scripts/scan_chains.py $(SCAN_BAD)/no_lockup.v > $(SCAN_BAD)/no_lockup.txt
 	grep '^FAIL  chain 10: no lockup latch between' $(SCAN_BAD)/no_lockup.txt \
 		|| { cat $(SCAN_BAD)/no_lockup.txt; echo "the trace missed the bypassed lockup latch"; exit 1; }
