@@ -176,7 +176,7 @@ as its log gives it, and a target's time is that of the whole target.
        latches at the 3 changes of clock tree, each clocked from the tree before it, 22 reset synchronizer
        flops outside the chains
      - 1 s
-   * - ``make scan-flush``, seed 1, same netlist
+   * - ``make scan-flush``, seeds 1, 2 and 3, same netlist
      - pass, 1,439 bits compared on each chain over 2,623 cycles
      - 1.6 to 2.0 s, 3.3 s with the trace
    * - ``make scan-flush-fails``, same netlist
@@ -231,5 +231,5 @@ Not run
 * Any timed run. With zero delays the flush shows the connection and polarity of every chain, not hold
   times on chain nets or the timing of the lockup latches.
 * ``SDFL`` flops, since the netlist has none. Their handling in the latency is written but untried.
-* A random start state in place of X, and more than one seed of the flush.
+* A random start state in place of X.
 * The flush and the reset check in Verilator, which was not needed since the simulator ran both netlists.
