@@ -160,10 +160,11 @@ A run passes only when the simulator exits with 0 and its log ends in ``RESET CH
 Results
 -------
 
-The netlist in these runs is the placed netlist ``place.v`` with stitched chains, whose placement log
-reports 18,926 flops in 16 chains and 3 lockup latches. The routed netlist did not exist yet. Times are wall
-clock with 4 threads, on a machine shared with other work. A simulation's time is that of the simulator,
-as its log gives it, and a target's time is that of the whole target.
+The netlist in these runs is the stitched placed netlist ``stitch.v`` of the flow, which is the same file
+as the ``place.v`` of that placement run and whose placement log reports 18,926 flops in 16 chains and 3
+lockup latches. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
+shared with other work. A simulation's time is that of the simulator, as its log gives it, and a target's
+time is that of the whole target.
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +172,28 @@ as its log gives it, and a target's time is that of the whole target.
    * - run
      - result
      - time
-   * - ``make scan-chains`` with ``SCAN_NETLIST`` the placed netlist
+   * - ``make scan-chains`` with ``SCAN_NETLIST`` the stitched netlist
      - 16 chains of 1,182 or 1,183 flops, 18,926 flops in all, every scan flop on one chain, 3 lockup
        latches at the 3 changes of clock tree, each clocked from the tree before it, 22 reset synchronizer
        flops outside the chains
      - 1 s
    * - ``make scan-flush``, seeds 1, 2 and 3, same netlist
      - pass, 1,439 bits compared on each chain over 2,623 cycles
-     - 1.6 to 2.0 s, 3.3 s with the trace
+     - 1.6 to 1.7 s, 3.4 s with the trace
    * - ``make scan-flush-fails``, same netlist
      - the trace failed on both copies and the flush on the moved pin, 729 of 1,439 bits wrong on chain 3
-     - 7 s, with the trace of the good netlist
+     - 9 s, with the trace of the good netlist
    * - ``make reset-check``
      - pass, 8,321 samples of 18 outputs, call sent and result taken
-     - 0.2 to 0.4 s
-   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the placed netlist
+     - 0.3 s
+   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the stitched netlist
      - pass, the same samples and values as the RTL
-     - 0.8 to 1.1 s
+     - 1.0 s
    * - ``make reset-check-fails``
      - ``apb_pslverr`` X from the release, the check failed as it must
-     - 0.4 s
+     - 0.5 s
 
-The chains of the placed netlist, from the same trace run:
+The chains of the stitched netlist, from the same trace run:
 
 .. list-table::
    :header-rows: 1
