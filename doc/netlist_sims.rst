@@ -179,7 +179,7 @@ time is that of the whole target.
      - 1 s
    * - ``make scan-flush``, seeds 1, 2 and 3, same netlist
      - pass, 1,439 bits compared on each chain over 2,623 cycles
-     - 1.6 to 1.7 s, 3.4 s with the trace
+     - 1.6 to 2.2 s, 3.4 s with the trace
    * - ``make scan-flush-fails``, same netlist
      - the trace failed on both copies and the flush on the moved pin, 729 of 1,439 bits wrong on chain 3
      - 9 s, with the trace of the good netlist
