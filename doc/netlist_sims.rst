@@ -162,7 +162,8 @@ Results
 
 The netlist in these runs is the stitched placed netlist ``stitch.v`` of the flow, which is the same file
 as the ``place.v`` of that placement run and whose placement log reports 18,926 flops in 16 chains and 3
-lockup latches. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
+lockup latches. The netlist after clock tree synthesis was also run, with its clock trees and the buffers
+that its hold repair put on chain nets. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
 shared with other work. A simulation's time is that of the simulator, as its log gives it, and a target's
 time is that of the whole target.
 
@@ -183,6 +184,14 @@ time is that of the whole target.
    * - ``make scan-flush-fails``, same netlist
      - the trace failed on both copies and the flush on the moved pin, 729 of 1,439 bits wrong on chain 3
      - 9 s, with the trace of the good netlist
+   * - ``make scan-flush`` and ``make scan-flush-fails`` with ``SCAN_NETLIST`` the netlist after clock tree
+       synthesis, ``cts.v``
+     - the same 16 chains, now with 203 to 1,120 buffers on each, pass with seed 1, and both failing
+       cases failed as they must
+     - 1.7 s, 4.1 s with the trace, 10 s for the failing cases
+   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the same ``cts.v``
+     - pass, the same samples and values as the RTL
+     - 1.2 s
    * - ``make reset-check``
      - pass, 8,321 samples of 18 outputs, call sent and result taken
      - 0.3 s
@@ -230,7 +239,8 @@ Not run
 * The routed netlist, which does not exist yet. ``make scan-flush`` takes it by default once the flow
   writes it.
 * Any timed run. With zero delays the flush shows the connection and polarity of every chain, not hold
-  times on chain nets or the timing of the lockup latches.
+  times on chain nets or the timing of the lockup latches. The clock trees of ``cts.v`` did not upset the
+  zero-delay flush, so a flop behind a deeper tree still takes the bit of the flop before it.
 * ``SDFL`` flops, since the netlist has none. Their handling in the latency is written but untried.
 * A random start state in place of X.
 * The flush and the reset check in Verilator, which was not needed since the simulator ran both netlists.
