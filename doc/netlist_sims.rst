@@ -162,8 +162,8 @@ Results
 
 The netlist in these runs is the stitched placed netlist ``stitch.v`` of the flow, which is the same file
 as the ``place.v`` of that placement run and whose placement log reports 18,926 flops in 16 chains and 3
-lockup latches. The netlist after clock tree synthesis was also run, with its clock trees and the buffers
-that its hold repair put on chain nets. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
+lockup latches. The netlist after clock tree synthesis, ``cts.v``, was also run, with its clock trees and
+the buffers that the stage added on chain nets. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
 shared with other work. A simulation's time is that of the simulator, as its log gives it, and a target's
 time is that of the whole target.
 
