@@ -4,7 +4,7 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_CELL_MODELS = $(PLATFORM)/verilog/stdcell
 SIM_VERSION = poppy --version
 
-# The cell models carry zero-delay specify blocks, which are turned off. Both runs exit 1 on $$error.
+# The cell models carry zero-delay specify blocks, which are turned off. A run exits 1 on an error.
 # $(1): top, $(2): files, $(3): plusargs
 SIM_RTL = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
 	--top $(1) $(2) $(3)
