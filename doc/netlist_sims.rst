@@ -160,12 +160,10 @@ A run passes only when the simulator exits with 0 and its log ends in ``RESET CH
 Results
 -------
 
-The netlist in these runs is the stitched placed netlist ``stitch.v`` of the flow, which is the same file
-as the ``place.v`` of that placement run and whose placement log reports 18,926 flops in 16 chains and 3
-lockup latches. The netlist after clock tree synthesis, ``cts.v``, was also run, with its clock trees and
-the buffers that the stage added on chain nets. The routed netlist did not exist yet. Times are wall clock with 4 threads, on a machine
-shared with other work. A simulation's time is that of the simulator, as its log gives it, and a target's
-time is that of the whole target.
+The runs below are on the routed netlist ``final.v`` of the flow, with clock trees, the buffers that the
+flow added on chain nets, and filler and tap cells, and on the RTL of ``design.json``. Times are wall clock
+with 4 threads, on a machine shared with other work. A simulation's time is that of the simulator, as its
+log gives it, and a target's time is that of the whole target.
 
 .. list-table::
    :header-rows: 1
@@ -173,74 +171,71 @@ time is that of the whole target.
    * - run
      - result
      - time
-   * - ``make scan-chains`` with ``SCAN_NETLIST`` the stitched netlist
+   * - ``make scan-chains`` with ``SCAN_NETLIST`` the routed netlist
      - 16 chains of 1,182 or 1,183 flops, 18,926 flops in all, every scan flop on one chain, 3 lockup
        latches at the 3 changes of clock tree, each clocked from the tree before it, 22 reset synchronizer
        flops outside the chains
-     - 1 s
+     - 3.7 s
    * - ``make scan-flush``, seeds 1, 2 and 3, same netlist
      - pass, 1,439 bits compared on each chain over 2,623 cycles
-     - 1.6 to 2.2 s, 3.4 s with the trace
+     - 1.5 to 2.0 s, 7.6 s with the trace
    * - ``make scan-flush-fails``, same netlist
      - the trace failed on both copies and the flush on the moved pin, 729 of 1,439 bits wrong on chain 3
-     - 9 s, with the trace of the good netlist
-   * - ``make scan-flush`` and ``make scan-flush-fails`` with ``SCAN_NETLIST`` the netlist after clock tree
-       synthesis, ``cts.v``
-     - the same 16 chains, now with 203 to 1,120 buffers on each, pass with seed 1, and both failing
-       cases failed as they must
-     - 1.7 s, 4.1 s with the trace, 10 s for the failing cases
-   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the same ``cts.v``
-     - pass, the same samples and values as the RTL
-     - 1.2 s
+     - 29 s, with the trace of the good netlist
    * - ``make reset-check``
      - pass, 8,321 samples of 18 outputs, call sent and result taken
-     - 0.3 s
-   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the stitched netlist
+     - 0.2 to 0.3 s
+   * - ``make reset-check-netlist`` with ``RESET_NETLIST`` the routed netlist
      - pass, the same samples and values as the RTL
-     - 1.0 s
+     - 1.4 s
    * - ``make reset-check-fails``
      - ``apb_pslverr`` X from the release, the check failed as it must
      - 0.5 s
 
-The chains of the stitched netlist, from the same trace run:
+The chains of the routed netlist, from the same trace run. No chain net passes an inverter, so the polarity
+follows from the number of flops.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - flops
-     - inverters on chain nets
+     - buffers on chain nets
      - lockup latches
      - polarity
    * - 0, 8
      - 1,182
-     - 4 and 2
+     - 54 and 37
      - 0
      - not inverting
    * - 1 to 7, 9, 11 to 14
      - 1,183
-     - 0 to 8, even
+     - 26 to 128
      - 0
      - inverting
    * - 10
      - 1,183
-     - 12
+     - 29
      - 2
      - inverting
    * - 15
      - 1,183
-     - 6
+     - 23
      - 1
      - inverting
+
+Before routing, the same targets passed on the stitched placed netlist ``stitch.v`` and on the netlist after
+clock tree synthesis ``cts.v`` of the same flow run, and on an earlier version of each, and their failing
+cases failed as they must. All had the same 16 chains of the same lengths. The earlier versions had up to 32
+inverters on chain nets, an even number on each chain, so the flush also ran on chains with inverters.
+The clock trees of ``cts.v`` and ``final.v`` did not upset the zero-delay flush, so a flop behind a deeper
+tree still takes the bit of the flop before it.
 
 Not run
 -------
 
-* The routed netlist, which does not exist yet. ``make scan-flush`` takes it by default once the flow
-  writes it.
-* Any timed run. With zero delays the flush shows the connection and polarity of every chain, not hold
-  times on chain nets or the timing of the lockup latches. The clock trees of ``cts.v`` did not upset the
-  zero-delay flush, so a flop behind a deeper tree still takes the bit of the flop before it.
+* Any timed run, with the routed netlist's parasitics or otherwise. With zero delays the flush shows the
+  connection and polarity of every chain, not hold times on chain nets or the timing of the lockup latches.
 * ``SDFL`` flops, since the netlist has none. Their handling in the latency is written but untried.
 * A random start state in place of X.
 * The flush and the reset check in Verilator, which was not needed since the simulator ran both netlists.
