@@ -37,8 +37,8 @@ mux of its domain, which names the flop's clock tree. The trace fails when
 
 From the stages it works out each chain's shift latency in ``scan_clk`` cycles and its polarity, the parity
 of flops and inverters. A latch adds no cycle, since it passes its bit at the falling edge, before the next
-rising edge. A flop on the falling edge (``SDFL``) would take the next falling edge, and none is used. The table of latency and
-polarity is the only input that the flush takes from the trace.
+rising edge. A flop on the falling edge (``SDFL``) would take the next falling edge, and none is used. The
+table of latency and polarity is the only input that the flush takes from the trace.
 
 Flush
 -----
@@ -102,7 +102,7 @@ The control outputs are sampled at both edges of every functional clock.
 register, which have no reset, and are X until the first result or packet passes. The specification gives
 them a meaning only with their valid, so the check holds them to that and counts their X samples with valid
 low in its log. With ``+strict`` it holds them to 0 or 1 at every sample, and that form fails on the RTL and
-on the placed netlist alike. The run also fails when the call does not complete.
+on the routed netlist alike. The run also fails when the call does not complete.
 
 Failing cases
 -------------
