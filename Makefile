@@ -15,6 +15,7 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 include mk/checks.mk
 include mk/metrics.mk
+include mk/sims.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml

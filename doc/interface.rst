@@ -90,7 +90,7 @@ Ports
      - out
      - 1
      - dut
-     - the result is not valid (see Returns)
+     - the result is not valid (see Returns); 0 while ``rpN_valid`` is 0
    * - ``m_axis_call_tvalid``
      - out
      - 1
@@ -110,7 +110,7 @@ Ports
      - out
      - 1
      - host
-     - last beat of a call
+     - last beat of a call; 0 while no beat is offered
    * - ``s_axis_ret_tvalid``
      - in
      - 1

@@ -91,18 +91,15 @@ The control outputs are sampled at both edges of every functional clock.
    * - ``csN_ready``, ``rpN_valid``, ``m_axis_call_tvalid``, ``s_axis_ret_tready``, ``apb_pready``
      - 0 or 1
      - 0 or 1
-   * - ``apb_pslverr``, ``stop_req``
+   * - ``apb_pslverr``, ``stop_req``, ``rpN_error``, ``m_axis_call_tlast``
      - not sampled
      - 0 or 1
-   * - ``rpN_error``, ``m_axis_call_tlast``
-     - not sampled
-     - 0 or 1 whenever their valid is high
 
-``rpN_error`` and ``m_axis_call_tlast`` are payload. They come from the return buffers and the outbound
-register, which have no reset, and are X until the first result or packet passes. The specification gives
-them a meaning only with their valid, so the check holds them to that and counts their X samples with valid
-low in its log. With ``+strict`` it holds them to 0 or 1 at every sample, and that form fails on the RTL and
-on the routed netlist alike. The run also fails when the call does not complete.
+``rpN_error`` and ``m_axis_call_tlast`` come from the return buffers and the outbound register, which
+have no reset. In the first form of the check they were X until the first result or packet passed, which
+failed the check on the RTL and on the routed netlist alike. Both outputs are now held low while their
+valid is low (``cme_return_port`` and ``cme_host_if``), and the check holds every control output to 0 or 1
+at every sample. The log still counts the samples of these two with their valid high and low. The run also fails when the call does not complete.
 
 Failing cases
 -------------

@@ -38,6 +38,7 @@ module cme_host_if (
   logic         call_load;
   logic         call_valid;
   logic         call_clk;
+  logic         call_last;
   logic         return_rst_n;
   logic         return_ready;
 
@@ -129,10 +130,12 @@ module cme_host_if (
   );
 
   always_ff @(posedge call_clk) begin
-    {m_axis_call_tlast, m_axis_call_tdata} <= fifo_data;
+    {call_last, m_axis_call_tdata} <= fifo_data;
   end
 
+  // the last flag has no reset, so it is held low while no beat is offered
   assign m_axis_call_tvalid = call_valid && host_rst_n;
+  assign m_axis_call_tlast = call_valid && call_last;
 
   // return queue, reset at once by a host or core reset
   assign return_rst_n = host_rst_n && core_in_host_rst_n;

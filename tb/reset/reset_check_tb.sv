@@ -149,7 +149,7 @@ module reset_check_tb;
     1'b1, 1'b0, 1'b0
   };
 
-  // payload flags, known only while their valid is high
+  // payload flags, counted apart with their valid low
   localparam logic [CONTROLS-1:0] QUALIFIED = {
     4'h0, 4'h0, 4'hf,
     1'b0, 1'b1, 1'b0,
@@ -177,7 +177,6 @@ module reset_check_tb;
   realtime reset_ns = 20.0;
   realtime check_ns = 2000.0;
   realtime released_at;
-  bit strict = 1'b0;
   bit in_reset_phase = 1'b0;
   bit after_reset_phase = 1'b0;
   int samples = 0;
@@ -196,9 +195,6 @@ module reset_check_tb;
       if (QUALIFIED[i] && qualifiers[i] !== 1'b1) begin
         if ($isunknown(controls[i])) begin
           idle_unknown_samples[i]++;
-        end
-        if (!strict) begin
-          continue;
         end
       end
       if (QUALIFIED[i] && qualifiers[i] === 1'b1) begin
@@ -289,7 +285,6 @@ module reset_check_tb;
   initial begin
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("check_ns=%f", check_ns));
-    strict = $test$plusargs("strict");
     for (int i = 0; i < CONTROLS; i++) begin
       unknown_samples[i] = 0;
       idle_unknown_samples[i] = 0;
@@ -357,8 +352,8 @@ module reset_check_tb;
     after_reset_phase = 1'b0;
 
     // report
-    $display("reset held %0.1f ns, outputs checked for %0.1f ns after release, %0d samples of %0d outputs%s",
-             reset_ns, check_ns, samples, CONTROLS, strict ? ", strict" : "");
+    $display("reset held %0.1f ns, outputs checked for %0.1f ns after release, %0d samples of %0d outputs",
+             reset_ns, check_ns, samples, CONTROLS);
     for (int i = CONTROLS - 1; i >= 0; i--) begin
       if (unknown_samples[i] != 0) begin
         $display("  %s unknown in %0d samples, first at %0.3f ns", control_name(i), unknown_samples[i],
