@@ -30,3 +30,36 @@ add_pdn_connect -grid macros -layers {M5 M8} -max_columns 1 -min_width_layers {M
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# Where a rail's via stack runs up under a macro's M8 strap of its own net, the stack's single M8-M9 cut
+# would stand too close to the strap's via array. The stack ends on the strap instead.
+set block [ord::get_db_block]
+set removed 0
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M8"
+                    && [$sbox yMax] - [$sbox yMin] >= [ord::microns_to_dbu $strap_width]} {
+                lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox yMax] - [$sbox yMin] >= [ord::microns_to_dbu 0.2]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+            lassign [$sbox getViaXY] x y
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "grid: $removed stack cuts under macro straps removed"

@@ -39,6 +39,14 @@ foreach net_name {VDD VSS} {
         }
         set reach [ord::microns_to_dbu 0.25]
         foreach sbox [$swire getWires] {
+
+            # the stack's top via is wider than its pads, and would be left as an M8 island
+            if {[$sbox isVia] && [dict exists $crowded [lindex [$sbox getViaXY] 0]]
+                    && [lindex [$sbox getViaXY] 1] in [dict get $crowded [lindex [$sbox getViaXY] 0]]} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+                continue
+            }
             if {[$sbox xMax] - [$sbox xMin] > 2 * $reach || [$sbox yMax] - [$sbox yMin] > 2 * $reach} continue
             dict for {x ys} $crowded {
                 if {[$sbox xMin] < $x - $reach || [$sbox xMax] > $x + $reach} continue
