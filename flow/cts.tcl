@@ -70,9 +70,9 @@ source $flow_dir/modes.tcl
 
 # The scan_clk branches to the four clock muxes are built in capture mode, where scan_clk reaches every
 # register, so that the domains' trees are balanced against each other for the former crossings.
-set_mode capture
+set_mode capture_slow
 clock_tree_synthesis -clk_nets scan_clk -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters
-set_mode func
+set_mode func_slow
 estimate_parasitics -placement
 report_clock_latency -digits 1
 

@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/route.odb
-set ::clock_tree_built 1
-source $flow_dir/modes.tcl
 source $flow_dir/rc.tcl
 
 # layout and netlist, written ahead of extraction
@@ -14,6 +12,10 @@ write_verilog $out_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
+
+# The port budgets count from the mean clock arrival, so the constraints are read once the wires are known.
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -24,6 +26,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 # constraints as timed, for integration
 foreach mode {func shift capture} {
-    set_mode $mode
+    set_mode ${mode}_slow
     write_sdc $out_dir/final_$mode.sdc
 }

@@ -1,10 +1,11 @@
-# Every mode is timed at both corners, so that repair sees the shift and capture paths as well. A mode's
-# scenes come before its constraints, since the port budgets are taken from the mean clock arrival.
+# Each mode is timed at each corner in a mode of its own, named MODE_CORNER, because the port budgets are
+# taken from the mean clock arrival, which differs between the corners. A mode's scene comes before its
+# constraints for the same reason.
 foreach mode {func shift capture} {
-    set_mode $mode
     foreach corner {slow fast} {
-        define_scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] -mode $mode -liberty [dict get $liberty_files $corner]
+        set_mode ${mode}_$corner
+        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [dict get $liberty_files $corner]
+        read_sdc -mode ${mode}_$corner $constraints_dir/cme_engine_$mode.sdc
     }
-    read_sdc -mode $mode $constraints_dir/cme_engine_$mode.sdc
 }
-set_mode func
+set_mode func_slow

@@ -1,10 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/cts.odb
-set ::clock_tree_built 1
-source $flow_dir/modes.tcl
 source $flow_dir/rc.tcl
 set_routing_layers -clock $clock_layers
+
+# The port budgets count from the mean clock arrival, so the constraints are read once the wires are known.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
 
 # global routing
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

@@ -18,7 +18,7 @@ set reserved_track_period 3
 # routing
 set clock_layers M4-M7
 set layer_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # power grid
 set strap_width 1.6
