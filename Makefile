@@ -26,10 +26,11 @@ FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/p
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
 CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/cts.tcl flow/stitch.tcl
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/route.tcl
+ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/eco.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/final.tcl
 MODE_SDCS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final gds coverage equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds coverage signoff equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
 
 all: place
 
@@ -56,8 +57,11 @@ $(STAMPS)/cts: $(FLOW_DIR)/place.def FORCE
 $(STAMPS)/route: $(FLOW_DIR)/cts.def FORCE
 	$(call content_stamp,$(FLOW_DIR)/cts.odb $(ROUTE_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
 
-$(STAMPS)/final: $(FLOW_DIR)/route.def FORCE
-	$(call content_stamp,$(FLOW_DIR)/route.odb $(FINAL_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
+$(STAMPS)/eco: $(FLOW_DIR)/route.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/route.odb $(ECO_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
+
+$(STAMPS)/final: $(FLOW_DIR)/eco.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/eco.odb $(FINAL_SCRIPTS) $(MODE_SDCS),$(ROUTE_THREADS))
 
 # synthesis
 synth: $(SYNTH_DIR)/cme_engine.v
@@ -92,6 +96,12 @@ route: $(FLOW_DIR)/route.def
 $(FLOW_DIR)/route.def: $(STAMPS)/route
 	FLOW_OUT=$(FLOW_DIR) $(PNR_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	grep -E "^(worst slack|tns)" $(FLOW_DIR)/route.log
+
+# setup and hold repair on the extracted routed design, and the changed nets routed again
+eco: $(FLOW_DIR)/eco.def
+$(FLOW_DIR)/eco.def: $(STAMPS)/eco
+	FLOW_OUT=$(FLOW_DIR) $(PNR_ROUTE) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(FLOW_DIR)/eco.log
 
 # extraction, final reports and the netlist
 final: $(FLOW_DIR)/final.def
@@ -140,6 +150,15 @@ bench:
 # line and branch coverage of the bench on the RTL
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# The full sign-off on the routed layout, then the project's own checks of what it does not measure. Every
+# check runs, and the target fails if any of them does.
+SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(FLOW_DIR)/final.v SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	exit $$status
 
 # the reference model's own tests
 model-tests:

@@ -5,15 +5,31 @@ read_sdc $constraints_dir/cme_engine_func.sdc
 source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# The macro clock pins are built about 30 ps ahead of the flops, since every macro input needs 50 ps of
+# hold. The tree builder builds a pin latency under its clock's as skew. Both latencies go with the first
+# mode's constraints when the modes are read.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_clock]} {
+            lappend macro_pins $pin
+        }
+    }
 }
+foreach clock {core_clk host_clk dut_clk apb_clk} {
+    set_clock_latency $clock_insertion_target [get_clocks $clock]
+}
+set_clock_latency [expr {$clock_insertion_target - $macro_clock_lead}] $macro_pins
 
 # trees of the functional clocks
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -max_skew $clock_max_skew \
+    -latency_as_skew
 estimate_parasitics -placement
 
-# mean flop arrival of each clock
+# macro clock lead over the mean flop of each clock
 set flop_mean {}
 foreach clock {core_clk host_clk dut_clk apb_clk} {
     set sum 0.0
@@ -26,39 +42,10 @@ foreach clock {core_clk host_clk dut_clk apb_clk} {
     }
     dict set flop_mean $clock [expr {$sum / $count}]
 }
-
-# Every macro input needs 50 ps of hold, so each macro clock pin is moved up its tree, one buffer at a time,
-# to the level that arrives nearest 30 ps ahead of the mean flop of its clock. The buffers stay next to
-# the macro.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set pin [sta::db_to_sta_pin $iterm]
-        if {![get_property $pin is_clock]} continue
-        set clock [get_name [lindex [get_property $pin clocks] 0]]
-        set target [expr {[dict get $flop_mean $clock] - $macro_clock_lead}]
-        set best [$iterm getNet]
-        set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-        while {[get_property $pin arrival_max_rise] > $target} {
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-            set upper [[[$driver getInst] findITerm A] getNet]
-            $iterm disconnect
-            $iterm connect $upper
-            estimate_parasitics -placement
-            set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-            if {$error < $best_error} {
-                set best $upper
-                set best_error $error
-            }
-        }
-        $iterm disconnect
-        $iterm connect $best
-        estimate_parasitics -placement
-        puts [format "macro clock: %s at %.1f ps, %.1f ps ahead of the mean %s flop" [pin_name $iterm] \
-            [get_property $pin arrival_max_rise] [expr {[dict get $flop_mean $clock] - [get_property $pin arrival_max_rise]}] $clock]
-    }
+foreach pin $macro_pins {
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    puts [format "macro clock: %s at %.1f ps, %.1f ps ahead of the mean %s flop" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [expr {[dict get $flop_mean $clock] - [get_property $pin arrival_max_rise]}] $clock]
 }
 
 # scan chains by location and clock leaf
@@ -66,6 +53,7 @@ source $flow_dir/stitch.tcl
 
 # constraints of every mode, with the port budgets taken from the trees
 set ::clock_tree_built 1
+set parasitics {estimate_parasitics -placement}
 source $flow_dir/modes.tcl
 
 # The scan_clk branches to the four clock muxes are built in capture mode, where scan_clk reaches every
@@ -77,8 +65,9 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 
 # setup and hold in every mode at both corners
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_modes func_slow -setup -skip_last_gasp
+repair_modes $hold_modes -hold -hold_margin $hold_margin
+repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
 check_placement
 

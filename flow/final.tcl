@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 source $flow_dir/rc.tcl
 
 # layout and netlist, written ahead of extraction
@@ -13,8 +13,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
 
-# The port budgets count from the mean clock arrival, so the constraints are read once the wires are known.
+# constraints of every mode on the extracted wires
 set ::clock_tree_built 1
+set parasitics [list read_spef $out_dir/final.spef]
 source $flow_dir/modes.tcl
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -4,9 +4,9 @@ read_db $out_dir/cts.odb
 source $flow_dir/rc.tcl
 set_routing_layers -clock $clock_layers
 
-# The port budgets count from the mean clock arrival, so the constraints are read once the wires are known.
-estimate_parasitics -placement
+# constraints of every mode, with the port budgets taken from the trees
 set ::clock_tree_built 1
+set parasitics {estimate_parasitics -placement}
 source $flow_dir/modes.tcl
 
 # global routing
@@ -18,8 +18,9 @@ report_worst_slack -min -digits 1
 
 # repair on global routes
 repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_modes func_slow -setup -skip_last_gasp
+repair_modes $hold_modes -hold -hold_margin $hold_margin
+repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
 check_placement
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_repaired.rpt

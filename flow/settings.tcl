@@ -38,6 +38,8 @@ set place_density 0.60
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
+set clock_insertion_target 250.0
 set macro_clock_lead 30.0
 set hold_margin 10
+set eco_hold_margin 5
 set thread_count 4

@@ -15,8 +15,8 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
-# slow and fast corners; the macros' one view serves both
-define_corners slow fast
+# Liberty of the slow and fast corners; the macros' one view serves both. A stage is timed at the slow
+# corner in functional mode, and the stages that time every mode add a scene for each other mode and corner.
 set liberty_files {}
 foreach corner {slow fast} flavour {SS FF} {
     foreach vt {L R SL} {
@@ -30,7 +30,8 @@ foreach corner {slow fast} flavour {SS FF} {
     foreach macro $macros {
         dict lappend liberty_files $corner $platform/lib/NLDM/$macro.lib
     }
-    foreach file [dict get $liberty_files $corner] {
-        read_liberty -corner $corner $file
-    }
 }
+foreach file [concat [dict get $liberty_files slow] [dict get $liberty_files fast]] {
+    read_liberty $file
+}
+define_scene func_slow -liberty [dict get $liberty_files slow]
