@@ -107,6 +107,15 @@ if {$::env(CHECK) eq "constraints"} {
             }
             if {[string match "unconstrained endpoint*" $kind]} {
                 set endpoints $objects
+            } elseif {[string match "input ports missing set_input_delay*" $kind] && [info exists ::env(ASYNC_INPUTS)]} {
+
+                # the raw resets are asynchronous by the sign-off's crossing list and bounded by set_max_delay
+                set asynchronous [lmap port $objects {expr {$port in $::env(ASYNC_INPUTS) ? $port : [continue]}}]
+                set objects [lmap port $objects {expr {$port in $::env(ASYNC_INPUTS) ? [continue] : $port}}]
+                puts "NOTE  timing setup ($mode): [llength $asynchronous] asynchronous inputs without input delay: [join $asynchronous {, }]"
+                if {[llength $objects] > 0} {
+                    verdict "timing setup ($mode)" $objects "[llength $objects] $kind"
+                }
             } else {
                 verdict "timing setup ($mode)" $objects "[llength $objects] $kind"
             }
@@ -300,7 +309,7 @@ if {$::env(CHECK) eq "constraints"} {
     verdict "supply pins" $unsupplied "$inst_count instances, [llength $unsupplied] supply pins off VDD or VSS"
 
     # Each supply net's shapes and instances must join its grid. check_power_grid says so in one line
-    # per net, and any other line is taken as a fault.
+    # per net, and any other line but the command's run time, which slow runs print, is taken as a fault.
     foreach net {VDD VSS} {
         file delete $out_dir/check_grid_$net.rpt
         set grid_failed [catch {tee -quiet -variable grid_messages \
@@ -315,7 +324,7 @@ if {$::env(CHECK) eq "constraints"} {
         set joined 0
         foreach line [split $grid_messages \n] {
             set line [string trim $line]
-            if {$line eq ""} {
+            if {$line eq "" || [string match {\[INFO LPN-0001\] check_power_grid: wall *} $line]} {
                 continue
             } elseif {$line eq "\[INFO PSM-0040\] All shapes on net $net are connected."} {
                 set joined 1

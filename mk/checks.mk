@@ -6,6 +6,9 @@ CHECK_MODES := func shift capture
 CHECK_CASES := tests/cases
 CHECK_CASE_DIR = $(BUILD)/check_design_cases
 
+# the inputs that the sign-off's crossing list declares as asynchronous resets
+ASYNC_INPUTS := $(shell python3 -c 'import sys, tomllib; print(" ".join(p for c in tomllib.load(open(sys.argv[1], "rb")).get("crossing", []) if c["scheme"] == "reset" for p in c["from"]))' signoff/cme_engine.toml)
+
 # The design check on a database: $(1) constraints or layout, $(2) report folder, $(3) database, $(4) log,
 # $(5) more of the environment. A log without its closing verdict counts as a failure.
 define CHECK_DESIGN
@@ -24,7 +27,7 @@ endef
 check-design: $(FLOW_DIR)/place.def
 	failed=0; \
 	for mode in $(CHECK_MODES); do \
-		$(call CHECK_DESIGN,constraints,$(FLOW_DIR),$(CHECK_DB),$(FLOW_DIR)/check_$$mode.log,MODE=$$mode SDC=constraints/cme_engine_$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT)) \
+		$(call CHECK_DESIGN,constraints,$(FLOW_DIR),$(CHECK_DB),$(FLOW_DIR)/check_$$mode.log,MODE=$$mode SDC=constraints/cme_engine_$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) ASYNC_INPUTS="$(ASYNC_INPUTS)") \
 			|| failed=1; \
 		grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_$$mode.log || { tail -5 $(FLOW_DIR)/check_$$mode.log; failed=1; }; \
 	done; \
