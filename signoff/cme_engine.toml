@@ -86,3 +86,8 @@ reason = "the write pointer of the input FIFO and the set toggle of the clock st
 scheme = "qualified"
 from = ["u_ingress.u_fifo.g_entry[*].value", "u_host_if.u_outbound.g_entry[*].value", "u_host_if.u_return.g_entry[*].value", "u_scatter.error_q", "u_apb_regs.config_value", "u_apb_regs.attr_transfer"]
 reason = "FIFO words are read behind the synchronized write pointer, error flags up to the synchronized commit pointer, and configuration is held while a synchronized toggle announces it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain's tree to another's; transparent while the launching clock is low, they hold the bit through its high phase"
