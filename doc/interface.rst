@@ -170,7 +170,7 @@ Ports
      - in, out
      - 16 each
      - scan
-     - scan chains (``scan_out`` is 0 until the chains are stitched)
+     - scan chains; ``scan_out`` has no meaning in functional use (0 in the RTL, where the chains are not yet stitched)
 
 A transfer happens on a rising edge of the port's clock at which valid and ready are both high. Valid does not wait for ready. Once valid is high it stays high, with the same data, until the transfer.
 

@@ -93,7 +93,7 @@ The scoreboard follows each call from acceptance to its result. A call is accept
    * - clock stop
      - ``stop_req`` up at the next edge after a blocking call, or within three cycles while a clear is on its way; never rising without a blocking call; falling only with ``stop_ack`` high and every blocking call answered; a second short stop after a blocking call accepted while ``stop_req`` was high; low during and after a dut or core reset
    * - scan
-     - ``scan_out`` zero
+     - nothing: ``scan_out`` has no meaning in functional use, and carries the chains' last flops in the netlist. The chains are checked by the scan flush (Netlist simulations)
 
 Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvalid`` and ``apb_pready`` is also checked 50 ps after its reset is asserted, and ``stop_req`` 10 ns after a dut or core reset.
 

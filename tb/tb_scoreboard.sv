@@ -148,7 +148,8 @@ module tb_scoreboard (
   int stop_latency_max = 0;
   int stop_latency_count = 0;
   int extra_stops = 0;
-  bit stop_in_reset = 1'b0;
+  // stop_req has no defined value before the first reset, so its checks start when that reset ends
+  bit stop_in_reset = 1'b1;
 
   // resets
   realtime dut_reset_time = 0.0;
@@ -924,7 +925,6 @@ module tb_scoreboard (
       fail("s_axis_ret_tready still low after reset");
 
     check_stop_clear();
-    check(scan_out == '0, "scan_out not zero");
 
     call_prev_valid = call_tvalid;
     call_prev_ready = call_tready;
@@ -1245,7 +1245,6 @@ module tb_scoreboard (
           fail($sformatf("result of call %0d never taken from rp%0d", id, s));
       end
     check(!stop_req, "stop_req high at the end of the run");
-    check(scan_out == '0, "scan_out not zero");
   endfunction
 
 endmodule
