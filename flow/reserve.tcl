@@ -66,3 +66,28 @@ foreach x $reserved {
     odb::dbObstruction_create $block $tech_layer [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
 }
 puts "reserved [llength $reserved] of [llength $tracks] $reserved_layer tracks, removed $removed shapes of crowded via stacks"
+
+# The via columns that join a macro's M5 straps to its M8 straps carry no M7 beyond their end cuts, and the
+# rules want 11 nm of M7 on two opposite sides of every V7 cut. Each column gets an M7 piece 12 nm longer
+# at both ends.
+set column_ends 0
+set extension [ord::microns_to_dbu 0.012]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne $reserved_layer} continue
+            set params [$via getViaParams]
+            if {[$params getNumCutRows] < 2} continue
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+                odb::dbSBox_create $swire $tech_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin] - $extension}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax] + $extension}] DRCFILL
+                incr column_ends
+            }
+        }
+    }
+}
+puts "grid: $column_ends via columns given M7 ends"
