@@ -25,7 +25,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode low selects the functional clocks at every clock mux and enables the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
-# without a tester the chip holds scan_clk, scan_en and scan_in low, so they time nothing in functional mode
+# Without a tester the chip holds scan_clk, scan_en and scan_in low, so they time nothing in functional mode.
+# scan_out is gated by scan_en and stands still too.
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -86,8 +87,6 @@ set_max_delay 2041.1 -ignore_clock_latency -from [get_ports stop_ack]
 # The bound keeps each reset's spread to all its synchronizers within one core_clk period.
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n dut_rst_n apb_rst_n}]
 
-# north: scan_out is read by the tester alone, in the test modes, which time it against scan_clk
-set_false_path -to [get_ports {scan_out[*]}]
 
 # crossings
 # Every functional crossing goes through a synchronizer, a Gray-coded pointer or data held under a

@@ -98,6 +98,17 @@ proc output_net {inst pin} {
 
 # stitching
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# the gates take scan_en behind its port buffer
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+        break
+    }
+}
 set latches 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -133,8 +144,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_inst $inst
     }
 
-    # The buffer and tie cell that held the output low go, and the last flop drives the port's own net, so
-    # that the net keeps the port's name.
+    # The buffer and tie cell that held the output low go, and a buffer of its own drives the port from the
+    # last flop of the chain.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     foreach iterm [$port_net getITerms] {
@@ -157,11 +168,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength [$port_net getITerms]] != 0} {
         error "scan_out\[$chain\] has loads or drivers beside its tie cell"
     }
-    foreach iterm [$source getITerms] {
-        $iterm disconnect
-        $iterm connect $port_net
-    }
-    odb::dbNet_destroy $source
+    # scan_out is gated by scan_en, so that it stands still in functional use and needs no budget there
+    lassign [$previous_inst getLocation] x y
+    set gate [odb::dbInst_create $block $port_gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
     lappend lengths [expr {$last - $first + 1}]
 }
 
@@ -169,3 +189,6 @@ puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengt
 foreach clock $domains {
     puts "scan: $clock [llength [dict get $flops $clock]] flops"
 }
+
+# the lockup latches, output gates and port buffers stay as stitched
+set_dont_touch [concat [get_cells scan_lockup_*] [get_cells scan_out_gate_*] [get_cells scan_out_buffer_*]]
