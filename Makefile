@@ -30,7 +30,7 @@ ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/eco.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/final.tcl
 MODE_SDCS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route eco final gds coverage signoff equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture coverage signoff equivalence early check-floorplan check-floorplan-fails bench model-tests model ci clean FORCE
 
 all: place
 
@@ -118,6 +118,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 		--cells $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty fake \
 		--top cme_engine --out $@
 
+# the README's picture of the routed layout, drawn from the GDS
+picture: $(FLOW_DIR)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --gds $< --out doc/layout_final.png
+
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
 equivalence: $(FLOW_DIR)/place.def
@@ -156,7 +160,7 @@ coverage:
 SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(FLOW_DIR)/final.v SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	exit $$status
 

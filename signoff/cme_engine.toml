@@ -91,3 +91,13 @@ reason = "FIFO words are read behind the synchronized write pointer, error flags
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain's tree to another's; transparent while the launching clock is low, they hold the bit through its high phase"
+
+[[allow]]
+what = "constant_output"
+names = ["rp*_header[0]", "rp*_header[1]", "rp*_header[2]", "rp*_header[3]"]
+reason = "rpN_header is {thread, function, 4'b0000} of the answered call; its low four bits are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "s_axis_ret_tdata[73]", "s_axis_ret_tdata[74]", "s_axis_ret_tdata[75]", "s_axis_ret_tdata[76]", "s_axis_ret_tdata[77]", "s_axis_ret_tdata[78]", "s_axis_ret_tdata[79]", "s_axis_ret_tdata[80]", "s_axis_ret_tdata[81]", "s_axis_ret_tdata[82]", "s_axis_ret_tdata[83]", "s_axis_ret_tdata[84]", "s_axis_ret_tdata[85]", "s_axis_ret_tdata[86]", "s_axis_ret_tdata[87]", "s_axis_ret_tdata[88]", "s_axis_ret_tdata[89]", "s_axis_ret_tdata[90]", "s_axis_ret_tdata[91]", "s_axis_ret_tdata[92]", "s_axis_ret_tdata[93]", "s_axis_ret_tdata[94]", "s_axis_ret_tdata[95]"]
+reason = "apb_pprot is ignored, and bits 95:73 of a return beat are zero by the interface and not read"
