@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_")
 LOCKUP_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\d+xp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+)_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx[\dp]+(DC)?_ASAP7_75t_")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -158,6 +159,25 @@ def clock_root(netlist, net):
             return instance.name
 
 
+def from_scan_enable(netlist, net):
+    """Whether a net is scan_en or is driven from it through buffers and pairs of inverters."""
+    inverted = False
+    while True:
+        while net in netlist.aliases:
+            net = netlist.aliases[net]
+        if net == "scan_en":
+            return not inverted
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return False
+        instance = netlist.instances[driver[0]]
+        if INVERTER.match(instance.cell):
+            inverted = not inverted
+        elif not BUFFER.match(instance.cell):
+            return False
+        net = instance.pins.get("A")
+
+
 def trace_chain(netlist, index, errors):
     chain = Chain(index)
     net = f"scan_out[{index}]"
@@ -193,6 +213,10 @@ def trace_chain(netlist, index, errors):
             net = instance.pins.get("A")
         elif INVERTER.match(instance.cell):
             chain.inverters += 1
+            net = instance.pins.get("A")
+        elif AND_GATE.match(instance.cell) and from_scan_enable(netlist, instance.pins.get("B")):
+            # the gate that holds scan_out still in functional use passes the chain while scan_en is high
+            chain.buffers += 1
             net = instance.pins.get("A")
         else:
             errors.append(f"chain {index} passes through {instance.cell} {name} (pin {pin})")
