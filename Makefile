@@ -172,7 +172,8 @@ model-tests:
 model:
 	$(MAKE) -C formal model
 
-ci: model-tests bench place equivalence early check-floorplan check-floorplan-fails
+ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-design check-design-fails \
+	metrics-fails reset-check reset-check-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
