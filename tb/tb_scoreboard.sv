@@ -148,8 +148,9 @@ module tb_scoreboard (
   int stop_latency_max = 0;
   int stop_latency_count = 0;
   int extra_stops = 0;
+  bit stop_in_reset = 1'b0;
   // stop_req has no defined value before the first reset, so its checks start when that reset ends
-  bit stop_in_reset = 1'b1;
+  bit first_release_seen = 1'b0;
 
   // resets
   realtime dut_reset_time = 0.0;
@@ -656,7 +657,7 @@ module tb_scoreboard (
     end
   endfunction
 
-  always @(posedge stop_req) begin
+  always @(posedge stop_req iff first_release_seen) begin
     int latency;
     if (trace)
       $display("%0.3f stop_req rises at edge %0d, pending %0d from %0d, armed %0d permits %0d", $realtime, dut_edges,
@@ -685,7 +686,7 @@ module tb_scoreboard (
       fail("stop_req rose with no blocking call to cover");
   end
 
-  always @(negedge stop_req) begin
+  always @(negedge stop_req iff first_release_seen) begin
     last_fall_edge = dut_edges;
     if (trace)
       $display("%0.3f stop_req falls, stop_ack %0d, required %0d permits %0d", $realtime, stop_ack, extra_required,
@@ -1210,6 +1211,7 @@ module tb_scoreboard (
   // release points for the liveness checks
   always @(posedge dut_rst_n or posedge core_rst_n) begin
     if (dut_rst_n && core_rst_n) begin
+      first_release_seen = 1'b1;
       dut_edges_at_release = dut_edges;
       for (int s = 0; s < SITES; s++)
         ready_seen[s] = 1'b0;
