@@ -21,10 +21,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -pitch $mesh_strap_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps inside every macro reach its M4 supply pins, and wider M8 straps over it join them to the M9
-# straps
+# straps. The M8 straps stand twice as close as the M9 ones, since the thin M5 straps and their single-cut
+# stacks carry each macro's current; at 10.8 um the return buffers dropped 4.6 %.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
-add_pdn_stripe -grid macros -layer M8 -width $strap_width -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -pitch $macro_m8_pitch -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -max_columns 1 -min_width_layers {M6 M7}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

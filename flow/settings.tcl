@@ -30,6 +30,7 @@ set mesh_strap_offset 2.295
 set macro_strap_width 0.12
 set macro_strap_pitch 2.304
 set macro_strap_offset 1.072
+set macro_m8_pitch 5.4
 
 # placement
 set place_density 0.60
