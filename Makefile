@@ -35,10 +35,10 @@ MODE_SDCS := $(wildcard constraints/*.sdc)
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds the hashes of
-# the stage's inputs and the tools' versions, and is rewritten only when these differ.
+# the stage's inputs, without their paths, and the tools' versions, and is rewritten only when these differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(strip $(THREADS) $(2))"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "threads $(strip $(THREADS) $(2))"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
