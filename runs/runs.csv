@@ -15,3 +15,10 @@ ci_clean_clone,2026-12-22,c6950a7,placement,0.0851,0.0,,,,17477,"make ci in a cl
 coverage_first,2026-12-22,78dbd17,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %); not taken: scan_clk arm of the clock mux, two-cycle APB setup arm"
 bench_mutants,2026-12-22,eaef279,bench,,,,,,,"19 of 19 bench items, 12 runs in 9.1 s; mutants 26 of 30 (86.7 %), control 20 of 20; survivors 5, 12, 14, 25"
 coverage_bench_mutants,2026-12-22,eaef279,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %)"
+cts_route_stitch_at_place,2026-12-22,c87a7b5,clock tree,,,,,,,"working copy before f31f153; chains stitched after global placement: 11,975 hold buffers at the clock tree stage, repair in func only"
+cts_route_stitch_by_leaf,2026-12-22,f31f153,clock tree,,,,,,,"chains stitched after the tree by leaf and location: 3,474 hold buffers on the same placement"
+route_grid_faults,2026-12-22,f31f153,detailed route,,,,,148,,"148 router faults on the grid: 132 M8 islands under reserved M7 tracks, 16 V8 cut spacing at macro straps; fixed in 8d89aac"
+final_ff7b905,2026-12-22,ff7b905,final,0.0497,0.0,0.0173,0,0,11160.7,"extracted, worst over func/shift/capture at slow and fast; 5,062 hold buffers (3,127 tree, 1,322 route, 631 ECO)"
+signoff_run1,2026-12-22,690de6e,signoff,,,,,11,,"SIGNOFF FAIL, 20 passed: structure, gatesim, power, ir (bench), electrical (scan_out), constrained, exceptions, drc (V7.M7.EN.1), record"
+signoff_run2,2026-12-22,d575409,signoff,0.0726,,0.0164,,0,11106.3,"SIGNOFF FAIL, 25 passed: gatesim (stop_req rise at 0 ns), structure (s_axis_ret_tlast), ir 4.56 % at the return buffers"
+signoff_run3,2026-12-22,ff7b905,signoff,0.0569,0.0,0.0172,0,0,11160.7,"SIGNOFF PASS, 28 passed; IR 1.96 %, power 74.5 mW, 58,861 cells, 53.3 %; own checks pass"
