@@ -64,7 +64,7 @@ First review
      - In capture mode the ``scan_clk`` branches to the four muxes differ by up to 230 um, 62 to 97 ps of skew between domain trees. A core-to-dut synchronizer path at FF then misses hold.
      - medium
      - The ``scan_clk`` branches are balanced with delay in the test path, in a capture-mode clock run, and the capture target is stated from the ``scan_clk`` pin.
-     - open: needs the clock tree (capture-mode hold at FF and the skew script in capture mode)
+     - closed: the ``scan_clk`` branches are built in ``capture_slow`` (``flow/cts.tcl``); the mean ``scan_clk`` arrival of the four domains spreads by 22.5 ps at SS and 14.7 ps at FF (``make metrics``, clock table), and capture-mode hold is met by 17.3 ps at FF (sign-off ``slack``), both in the run of commit ff7b905
 
 Lesser findings of the first review were taken into the specification without a separate test: the first beats of short calls now spread over all four bank pairs, the outbound FIFO is 32 beats (16 in the first fix, deepened when a packet had to be whole before it starts), thread and function are recorded beside the slot, the 256-ns round trip and the head-of-line stall are stated, the stop latency counts from acceptance, a reset of either domain releases the stop request, the host answers a thread's calls in order, the insertion target is stated at TT, and M8 and M9 get their resistance from the extraction rules.
 

@@ -1,12 +1,11 @@
 Implementation flow
 ===================
 
-The engine is built flat, as the one level ``cme_engine``, from the RTL to a placed layout by three stages:
-synthesis, floorplan and placement. Each stage is a make target. Synthesis leaves a netlist in
-``build/synth``; the floorplan and placement each leave a database (``.odb``) and a DEF in ``build/flow``.
-The floorplan and placement stages are Tcl scripts in ``flow/`` that the router runs with OpenROAD's
-commands and variables, and ``flow/settings.tcl`` holds their settings by stage. Which tool runs each stage, and their command lines, are given in
-``tools/README.rst``. Clock tree synthesis, routing and the hand-off views follow in later stages.
+The engine is built flat, as the one level ``cme_engine``, from the RTL to GDS by the stages below. Each
+stage is a make target. Synthesis leaves a netlist in ``build/synth``; every later stage leaves a database
+(``.odb``) and a DEF in ``build/flow``. The stages are Tcl scripts in ``flow/`` that the router runs with
+OpenROAD's commands and variables, and ``flow/settings.tcl`` holds their settings by stage. Which tool runs
+each stage, and their command lines, are given in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -14,40 +13,41 @@ commands and variables, and ``flow/settings.tcl`` holds their settings by stage.
    * - target
      - stage
      - result
-     - time (s)
    * - ``make synth``
      - synthesis of the RTL of ``design.json`` at the slow corner
      - ``build/synth/cme_engine.v``
-     - 24
    * - ``make floorplan``
      - outline, macros, rows and taps, pins, scan flops, power grid, reserved M7 tracks
-     - ``build/flow/floorplan.odb``, ``floorplan.def``
-     - 7
+     - ``floorplan.odb``
    * - ``make place``
      - timing-driven placement, port buffers, electrical and setup repair
-     - ``build/flow/place.odb``, ``place.def``, ``place.v``
-     - 51
-   * - ``make equivalence``
-     - the placed netlist against the RTL
-     - pass or fail
-     - 24
-   * - ``make early``
-     - the sign-off's early checks of constraints and taps on ``place.def``
-     - pass or fail
-     - 404
-   * - ``make check-floorplan``
-     - the floorplan and scan rules below, on ``place.def`` and ``flow/settings.tcl``
-     - pass or fail
-     - 7
+     - ``place.odb``, ``place.v``
+   * - ``make cts``
+     - clock trees with the macro clock lead, scan chains, the ``scan_clk`` branches, repair in every mode
+     - ``cts.odb``, ``cts.v``
+   * - ``make route``
+     - global routing, repair, detailed routing, fill cells
+     - ``route.odb``
+   * - ``make eco``
+     - repair on the extracted routed design, the changed nets routed again
+     - ``eco.odb``
+   * - ``make final``
+     - extraction and the final reports in every mode
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_MODE.sdc``
+   * - ``make gds``, ``make views``
+     - the GDS, the LEF abstract and a timing model for each corner
+     - ``final.gds``, ``cme_engine.lef``, ``cme_engine_slow.lib``, ``cme_engine_fast.lib``
+   * - ``make signoff``
+     - the full sign-off run, then the project's own checks (Checks)
+     - ``build/signoff/cme_engine``, ``build/metrics``, ``build/sims``
 
-The times are those of one run from a clean build folder at THREADS = 32, with 4 threads for every tool;
-``make ci`` runs the flow through placement, the three checks and the check of a broken floorplan in about
-9 minutes, most of it in the sign-off's early checks.
+From synthesis to the GDS the stages take about 14 minutes with 4 threads (8 for routing and later); the
+sign-off run takes about 15 more.
 
 A stage is redone when the content of one of its inputs changes. Each stage keeps a stamp in
 ``build/stamps`` with the hashes of its inputs and the tools' versions, and the stamp is rewritten only when
-these differ, so a new date on an unchanged file redoes nothing. Every tool runs with 4 threads, and a run
-repeats exactly at that thread count.
+these differ, so a new date on an unchanged file redoes nothing. Every tool runs with 4 threads, and the
+routing, ECO and final stages with 8; a run repeats exactly at those thread counts.
 
 Constraints
 -----------
@@ -106,9 +106,11 @@ a Gray pointer arrive within one cycle of each other:
 ``host_clk`` and ``apb_clk`` have no path between them. The clear toggle of the clock-stop request reaches
 ``stop_req`` with a bound of one ``dut_clk`` period instead, since the pin's budget already takes most of
 the ``core_clk`` period. ``stop_ack`` and the four raw resets have no clock and are bounded by one
-``core_clk`` period. ``scan_en`` and ``scan_in`` stand still in functional mode, so they are bounded by the
-7.5 ns that a tester leaves of the ``scan_clk`` period, which also covers the change of ``scan_en`` between
-shift and capture.
+``core_clk`` period, except ``stop_ack``, whose bound adds its own 1.1 ns budget on ``dut_clk``, since the
+specification gives it one. Without a tester ``scan_clk``, ``scan_en`` and ``scan_in`` are held low by case
+analysis in functional mode, and ``scan_out`` is read only in the test modes, so its path in functional mode
+is false. In the test modes the tester holds the functional clock ports low, so that the clock muxes see no
+gating input move.
 
 The sign-off's crossing check names every crossing in ``signoff/cme_engine.toml``: the Gray pointers,
 Gray event counts, toggles and link flags as synchronizers, the FIFO words, error flags and configuration
@@ -256,7 +258,8 @@ After the floorplan every flip-flop becomes the scan flop of the same size and c
 ``SDFHx3``, or ``SDFL``), under the same name and on the same nets, with ``scan_en`` on its test enable. The
 reset synchronizers keep their plain flops with asynchronous reset, since no ASAP7 scan flop has one. Until
 the chains are stitched after placement, each scan input takes the flop's own data net, so that it
-neither floats nor changes what the flop stores in any mode.
+neither floats nor changes what the flop stores in any mode. The chains are stitched after the clock tree
+(Scan chains).
 
 Power grid
 ~~~~~~~~~~
@@ -295,8 +298,82 @@ synthesis; scan flops and clock gates may change size. The stage reports the wor
 threshold mix of the cells and the electrical violations. The clock trees are ideal until clock tree
 synthesis.
 
+Timing in every mode
+--------------------
+
+From the clock tree on, each stage times the three modes at both corners. Each mode and corner is a mode of
+its own in the timer (``func_slow``, ``func_fast``, ``shift_slow`` and so on), with one scene, because the
+port budgets are taken from the mean clock arrival, which differs between the corners. The scenes are made
+first, then the wire values and parasitics are given, and the constraints are read last, since wire values,
+estimates and SPEF reach only the scenes that exist when they are given, and the port budgets must see the
+wires. Repair works on the scenes of the current mode alone, so setup is repaired in ``func_slow`` and hold
+in each of the six modes in turn, and setup once more at the end (``flow/modes.tcl``).
+
+Clock trees
+-----------
+
+The four functional trees are built from the clock muxes with SLVT buffers (``BUFx4`` to ``BUFx16f``, the
+root ``BUFx16f``) and no inverters, to a skew limit of 40 ps. The macro clock pins are taken about 30 ps
+ahead of the mean flop of their clock, since every macro input needs 50 ps of hold: before the tree is
+built, each clock gets a latency of 250 ps and each macro clock pin one of 220 ps, and the tree builder
+builds the difference as skew. Both latencies go when the modes' constraints are read. The stage prints the
+lead that each macro pin got, 15.3 to 34.7 ps on the last run at SS with placement parasitics.
+
+The ``scan_clk`` branches to the four clock muxes are then built in ``capture_slow``, where ``scan_clk``
+reaches every register through the muxes, so that the four domains' trees are balanced against each other
+from the ``scan_clk`` pin (review finding R10). The functional trees stay as they are.
+
+Scan chains
+-----------
+
+The chains are stitched after the clock tree, so that neighbours in a chain share a leaf of the tree. The
+flops of each domain are grouped by the net on their clock pin; the groups are ordered along vertical
+stripes 10 um wide, up one stripe and down the next, by their centre, and the flops within a group the same
+way. The domains follow each other (core, host, dut, apb), and the list is cut into 16 chains of 1,182 or
+1,183 flops, never after a synchronizer's first stage. Where a chain passes from one domain to the next, a
+lockup latch (``DLLx1``, transparent while its clock is low) on the launching flop's clock net holds the bit
+through the high phase: three latches in all. Each flop's scan input takes the inverted output of the flop
+before it, so a chain inverts at every stage. The last flop of each chain drives its ``scan_out`` port's own
+net, and the tie cells that held the port low go.
+
+Ordering by leaf cut the hold buffers at the clock tree stage from 11,975, with the chains stitched by
+location after global placement, to 3,474 on the same placement (run record Clock trees and routing).
+
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with every third M7 track blocked and a
+capacity adjustment of 0.25 on every layer. Timing is repaired on the global routes (electrical limits,
+setup, hold in every mode, setup again), the cells are legalized, the nets are routed globally again and
+then in detail. Antennas are checked; the kit's LEF has no antenna rules. Fillers of all three threshold
+flavours fill the rows.
+
+Repair on the routed design
+---------------------------
+
+``make eco`` extracts the routed design with the platform's rules, reads the SPEF into every scene and
+repairs hold in every mode and then setup, with a hold margin of 5 ps. The changed cells are legalized and
+their nets routed again incrementally. On the last run the extracted routed design met hold by 9.9 ps
+before this stage and by 17.3 ps after it, against the flow's margin, and setup by 49.7 ps (``make
+final``); the stage added 631 hold buffers.
+
+Final views and GDS
+-------------------
+
+``make final`` writes the routed database, DEF and netlist before extraction, then extracts, writes
+``final.spef``, and reports setup, hold, skew and the electrical limits in every mode on the extracted
+wires, and writes each mode's constraints as timed. ``make gds`` streams the DEF to GDS with KLayout
+(``scripts/merge_gds.py``), with the platform's layer map and the cells' own layouts, keeping every cell as
+an instance; the three macros are abstracts with no layout. ``make picture`` draws the README's picture
+from the GDS.
+
 Checks
 ------
+
+``make signoff`` runs the sign-off command on the routed layout and then the project's own checks of what it
+does not measure: the clock-tree, hold, SLVT and utilization metrics (Layout metrics), the scan trace and
+flush on ``final.v`` and the four-state reset check on the RTL and on ``final.v`` (Netlist simulations). It
+runs them all and fails if any fails.
 
 ``make equivalence`` proves the placed netlist equal to the RTL in functional mode, with ``scan_en`` held at 0
 and ``scan_out`` taken off both sides.
@@ -445,14 +522,6 @@ layer above.
 State of the flow
 -----------------
 
-The flow ends at placement. On the full design at THREADS = 32 placement meets setup at SS with ideal
-clocks: ``core_clk`` by 70.4 ps, ``host_clk`` by 152.0 ps, ``dut_clk`` by 275.6 ps and ``apb_clk`` by
-3.7 ns, with no failing endpoint. The placed netlist is proved equal to the RTL, the early sign-off checks
-pass, and so do the floorplan rules. The records in ``runs/`` give the runs that set the outline and the
-power grid.
-
-Not yet built or judged: the clock trees and the useful skew of the macro clocks, hold in any mode or
-corner, the scan chains and their lockup latches, routing and its checks, the grid's static drop, and every
-sign-off check beyond the early ones. Four rails beside the bottom row of banks and the top of the context
-macros reach M9 only along the row for about 30 um, and the M8 straps are 0.12 um wide; the drop analysis
-after routing decides whether the grid needs more.
+The flow runs from the RTL to GDS and its hand-off views. The figures of the last run, and what the
+sign-off found on it, are in the run records Clock trees and routing and First sign-off run, and the README
+gives what is closed and open.

@@ -260,7 +260,7 @@ Signals route on M1 to M7. Every third M7 track is blocked over the whole block 
 Test and clocks
 ---------------
 
-Scan flops replace every flip-flop except the reset synchronizers. Sixteen chains are stitched by placement and balanced in length, and a lockup latch sits wherever a chain passes from one domain's tree to another's. Clock gates take ``scan_en`` as test enable.
+Scan flops replace every flip-flop except the reset synchronizers. Sixteen chains are stitched after the clock tree, by leaf of the tree and by location, and balanced in length, and a lockup latch sits wherever a chain passes from one domain's tree to another's. Each ``scan_out`` is driven through an AND with ``scan_en`` and a buffer, so that it stands still in functional use. Clock gates take ``scan_en`` as test enable.
 
 All four functional trees are built to one insertion target of about 250 ps at TT, which must stay within the 350 ps limit at SS. Skew is held to 80 ps within each of the core, host and dut domains. In capture mode the latency starts at the ``scan_clk`` pin, and the four ``scan_clk`` branches to the muxes differ by up to 230 um of wire. Those branches are balanced with delay in the test path alone, in a clock run of its own for capture mode, so that the former crossings meet hold with few buffers while functional insertion is unchanged.
 
@@ -268,3 +268,10 @@ Sign-off
 --------
 
 The sign-off command judges ``cme_engine`` against the specification's limits. The project's own scripts measure what it does not: utilization, skew and insertion delay per domain, the hold-buffer area share (8 % of standard-cell area at most), the SLVT share (25 % of cells at most), the M7 track reservation, pin sides and macro orientation, the scan-shift flush of every chain, the four-state reset check, and the hold slack per corner and mode. The ordering and clock-stop protocol is model-checked before the tracker's RTL is written (Protocol models).
+
+RTL freeze
+----------
+
+The RTL is frozen from commit c0aa91c. Its last change held ``rpN_error`` and ``m_axis_call_tlast`` low while their valid is low, after the four-state reset check had found both unknown after reset. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
+At the freeze the first full pass gives these areas (sign-off run of commit ff7b905): 11,160.7 um2 of standard cells with scan, clock trees, repair and hold buffers (taps, fillers and decaps aside), 185.7 um2 of taps and 6,808.4 um2 of macros, 18,154.8 um2 in all, in a core of 150.66 um by 225.99 um (34,047.7 um2, 53.3 % used). At 50 % utilization the core would be 155.628 um by 233.55 um (2,882 sites by 865 rows, 49.9 %) and the die, with the same west and east margins and the 3:2 outline, 159.948 um by 239.922 um, with its long edges west and east.
