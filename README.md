@@ -51,7 +51,7 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check) |
+| `make ci` | the test command, run by `.ci/run` (6 min 48 s in a clean clone of commit 623b2bb): the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow` |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, scan trace and flush, reset check |
 | `make equivalence` | the placed netlist against the RTL |
