@@ -96,3 +96,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_outbound_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 50 % utilization of the frozen design (18,154.8 um2 of
+# cells, taps and macros) gives a core of 155.628 x 233.55 um and a 3:2 die of
+# 159.948 x 239.922 um, long edges west and east
+[[goal]]
+figure = "die_area_um2"
+min = 38300
+max = 38450
