@@ -77,7 +77,15 @@ Periods, uncertainties and port budgets are the specification's. The port delays
 arrival at the port registers, through the sign-off's ``at_mean_arrival``, so the same files serve before
 the clock tree and after it, once ``::clock_tree_built`` is set and the file is read again. Cells and nets
 carry 5 % of early and late derate, and the three macros, which have a typical view only, 10 %. Inputs are
-driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF. The falling edge of ``scan_clk`` has a source latency
+driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
+
+Neither the kit's Liberty nor the specification limits fanout, so every mode sets a limit of 32 loads a
+net. ``BUFx4``, the input driver above and the buffer size that repair uses most, reaches a transition of
+about 100 ps at the slow corner (a tenth of the ``core_clk`` period) at about 32 fF, and a load pin with its
+share of wire is about 1 fF in this layout (0.5 to 0.6 fF of pin and some 0.4 fF of wire). Repair then
+splits a larger net instead of leaning on a bigger driver, and the tree builder keeps its leaves to 32
+sinks, since the limit holds on clock nets as well. On the layout of ff7b905, made without the limit, 194
+nets had more than 32 loads (up to 64), most of them repair buffers and clock leaves. The falling edge of ``scan_clk`` has a source latency
 of -1000 ps early and +1000 ps late, which covers its 40 % to 60 % duty range.
 
 In functional mode a path between two asynchronous clocks is bounded by ``set_max_delay
@@ -143,13 +151,15 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle with its long edges west and east. The core is 150.66 um wide and 225.99 um
-high, a whole number of sites (0.054 um) and rows (0.27 um), and the die adds 2.16 um on the west and east
-and 3.24 um on the south and north, which makes the die 154.98 um by 232.47 um. Both margins are whole
-numbers of rows and sites from the die's origin, so the kit's track pattern fits every row.
+The outline is a 3:2 rectangle with its long edges west and east, fixed at RTL freeze (Engine
+specification, Floorplan). The core is 155.628 um wide and 233.55 um high, a whole number of sites
+(0.054 um) and rows (0.27 um). The die adds 2.16 um on the west and east, 3.24 um on the south and
+3.132 um on the north, which makes it 159.948 um by 239.922 um. The west and south margins are whole numbers
+of sites and rows from the die's origin, so the kit's track pattern fits every row.
 
-The first synthesis of the full design, with THREADS = 32, set the core area: synthesis, the growth of the
-scan swap, taps and macros fill 50 % of the core at the floorplan, counted as the sign-off counts them:
+The first synthesis of the full design, with THREADS = 32, set the core area of the first layout (150.66 um
+by 225.99 um): synthesis, the growth of the scan swap, taps and macros filled 50 % of that core at the
+floorplan, counted as the sign-off counts them:
 
 .. list-table::
    :header-rows: 1
@@ -192,34 +202,35 @@ the macros by their cell and orders each kind by instance name.
      - orientation
      - why
    * - banks 0, 2, 4, 6
-     - x 79.488, y 183.60, 140.40, 97.20, 54.00
+     - x 82.944, y 192.24, 149.04, 105.84, 62.64
      - mirrored
      - west column of the east half, facing the bank channel
    * - banks 1, 3, 5, 7
-     - x 120.96, same rows
+     - x 124.416, same rows
      - upright
      - east column, facing the bank channel; bank pair p (banks 2p and 2p + 1) shares a row
    * - context macro 0
-     - 79.488, 4.32
+     - 82.944, 4.32
      - mirrored
      - foot of the west column, beside the return stream pins
    * - context macro 1
-     - 120.96, 4.32
+     - 124.416, 4.32
      - upright
      - foot of the east column
    * - return buffers 0 and 1
-     - x 17.28, y 138.24 and 64.80
+     - x 17.28, y 142.56 and 69.12
      - mirrored
      - west strip, facing the core logic, one each side of the ``core_clk`` entry
 
 The bank channel is 24.75 um wide and 171.6 um long. It holds the bank controller, the drain datapath and
 the hold buffers of the bank inputs: each bank has 74 inputs, and up to five hold buffers an input for the
-50 ps hold of the macros take about 260 um2 over the eight banks. The 15.1 um strip between the east column
+50 ps hold of the macros take about 260 um2 over the eight banks. The 16.65 um strip between the east column
 and the east edge holds the host ends of both host FIFOs, whose 5,200 flops take about 1,900 um2 as scan
 flops. The return buffers stand 15.1 um inside the west edge of the core, which leaves a lane for the
 call-site capture registers beside the 668 west pins, and 45.4 um apart, so that ``core_clk`` and the logic
-of the middle sites pass between them. Between the context macros and the lowest bank row a 28.1 um band
-carries the return path from the south-east to the west strip.
+of the middle sites pass between them. The centre between the return buffers and the west bank column is
+57.3 um wide. Between the context macros and the lowest bank row a 36.7 um band carries the return path
+from the south-east to the west strip. The banks' top row ends 2.55 um below the core's north edge.
 
 Every macro keeps a halo of 1.08 um on all sides. Rows are cut around macro and halo, so that no cell is
 placed there, and each row piece gets a tap within 25 um and an end cell at each end.
@@ -285,7 +296,7 @@ Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
 Every third M7 track, starting with the first, is kept free over the whole die for the top level's buses,
-by a routing blockage as wide as an M7 wire on each such track: 808 of the 2,422 tracks. Signals route on M2
+by a routing blockage as wide as an M7 wire on each such track: 833 of the 2,499 tracks. Signals route on M2
 to M7, and M8 and M9 carry supply only.
 
 Placement

@@ -232,7 +232,9 @@ The macros take 6,808 um2. Every macro has its pins on the west edge on M4, and 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with its long edges west and east, sized for 50 % utilization and fixed at RTL freeze. With an estimated 11,000 um2 of standard cells after scan and the 6,808 um2 of macros, the core needs 35,600 um2, which is about 154 um wide and 231 um high. The first synthesis of the full design replaces the cell estimate (see Implementation flow).
+The outline is a 3:2 rectangle with its long edges west and east, sized for 50 % utilization and fixed at RTL freeze (see RTL freeze): a core of 155.628 um by 233.55 um (2,882 sites by 865 rows) in a die of 159.948 um by 239.922 um. The core's lower edge lies 3.24 um (12 rows) above the die's, so that the kit's track pattern fits every row, and the north margin takes the remaining 3.132 um.
+
+The first layout had a core of 150.66 um by 225.99 um, sized from the first synthesis. The frozen core is 4.968 um wider and 7.56 um higher. The macros are placed by the same queries from the core's edges, and the widths of the bank channel (24.75 um), the west strip and the return-buffer gap (45.4 um) are kept, because what they hold did not change: the bank controller, the drain datapath and the bank inputs' hold buffers in the channel, the call-site capture registers beside the 668 west pins, and ``core_clk`` with the logic of the middle sites between the return buffers. In the first layout the centre and the channel were placed at about the same density (45 % and 47 % of their strips, counting the height of the core), so the channel needs no more room than before. Of the extra width, 3.456 um (two steps of the 1.728 um macro grid) go to the centre, which holds the tracker, packer and scatter, by far the largest part of the logic, and the remaining 1.512 um, which is less than one step of that grid, go to the east strip (16.65 um) for the host FIFO ends. The bank rows stay anchored 2 um below the core's north edge, within the snap of the 2.16 um macro grid, so the extra height goes to the band between the context macros and the lowest bank row (36.7 um, 8.64 um more). That band carries the return path from the context macros and the ``s_axis_ret_`` pins in the south-east to the return buffers in the west strip.
 
 The dut logic and the two return buffers sit in a west strip, mirrored so that their pins face east toward the core logic. The tracker, packer and scatter fill the centre. The eight banks stand in the east half in two columns of four, the west column mirrored and the east column upright, so that both columns face a shared channel that holds the bank controller and the drain datapath. The host FIFOs and stream registers sit on the east edge, and the two context macros in the south-east beside the return stream pins.
 

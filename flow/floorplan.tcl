@@ -7,7 +7,9 @@ read_sdc $::env(SDC)
 # outline
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {1.5 * $die_width}]
-set core_bottom [expr {($die_height - $core_height) / 2}]
+# The core's lower edge is a whole number of rows from the die's origin, so that the kit's track pattern
+# fits every row; what is left of the height goes to the north margin.
+set core_bottom [expr {round(($die_height - $core_height) / 2 / 0.54) * 0.54}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_bottom [expr {$core_margin + $core_width}] [expr {$core_bottom + $core_height}]]

@@ -1,9 +1,14 @@
 # floorplan
-set core_width 150.66
-set core_height 225.99
+set core_width 155.628
+set core_height 233.55
 set core_margin 2.16
 set target_utilization 0.50
-set utilization_tolerance 0.05
+
+# The outline is fixed at RTL freeze for 50 % of the frozen design. A placed layout still lacks the clock
+# trees and hold buffers, which add about 2 % of the core after placement, so it may lie up to 2.5 % below
+# the target and 0.5 % above it.
+set utilization_below 0.025
+set utilization_above 0.005
 set macro_halo 1.08
 set bank_channel 24.0
 set west_strip 16.4

@@ -140,23 +140,28 @@ def overlaps(first, second, slack=1e-4):
 def check_outline(report, design, settings):
     x0, y0, x1, y1 = design["die"]
     ratio = (y1 - y0) / (x1 - x0)
-    report.item("outline", abs(ratio - 1.5) < 0.005, f"{x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {ratio:.3f} (3:2 with the long edges west and east)")
+    width = settings["core_width"] + 2 * settings["core_margin"]
+    frozen = abs(x1 - x0 - width) < 0.01 and abs(y1 - y0 - 1.5 * width) < 0.01
+    report.item("outline", abs(ratio - 1.5) < 0.005 and frozen,
+                f"{x1 - x0:.3f} x {y1 - y0:.3f} um, height over width {ratio:.3f} (3:2 with the long edges west and east),"
+                f" frozen outline {width:.3f} x {1.5 * width:.3f} um")
     core_width = x1 - x0 - 2 * settings["core_margin"]
     report.item("core", abs(core_width - settings["core_width"]) < 0.01, f"{core_width:.2f} um wide against the settings' {settings['core_width']:.2f}")
 
 
 def check_utilization(report, design, settings, sizes):
     x0, y0, x1, y1 = design["die"]
-    margin_y = ((y1 - y0) - settings["core_height"]) / 2
-    core = (x0 + settings["core_margin"], y0 + margin_y, x1 - settings["core_margin"], y1 - margin_y)
+    bottom = y0 + round(((y1 - y0) - settings["core_height"]) / 2 / 0.54) * 0.54
+    core = (x0 + settings["core_margin"], bottom, x1 - settings["core_margin"], bottom + settings["core_height"])
     outside = [row for row in design["rows"] if row[0] < core[0] - 1e-3 or row[2] > core[2] + 1e-3 or row[1] < core[1] - 1e-3 or row[3] > core[3] + 1e-3]
     report.item("rows", not outside and design["rows"], f"{len(design['rows'])} rows, {len(outside)} outside the core of the settings")
     area = sum(sizes[one["master"]][0] * sizes[one["master"]][1] for one in design["components"].values()
                if not one["master"].startswith(("FILLER", "DECAP")))
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    target, tolerance = settings["target_utilization"], settings["utilization_tolerance"]
-    report.item("utilization", abs(utilization - target) <= tolerance,
-                f"{100 * utilization:.1f}% of the core in cells, taps and macros (target {100 * target:.0f} +- {100 * tolerance:.0f})")
+    low = settings["target_utilization"] - settings["utilization_below"]
+    high = settings["target_utilization"] + settings["utilization_above"]
+    report.item("utilization", low <= utilization <= high,
+                f"{100 * utilization:.1f}% of the core in cells, taps and macros (placed: {100 * low:.1f} to {100 * high:.1f} %, the outline fixed)")
 
 
 def check_macros(report, design, settings, sizes):

@@ -21,7 +21,9 @@ SKEW_DOMAINS = ("core", "host", "dut")
 HOLD_MODES = ("func", "shift", "capture")
 HOLD_BUFFER_LIMIT = 8.0
 SLVT_LIMIT = 25.0
-UTILIZATION_RANGE = (45.0, 60.0)
+# The outline is fixed at RTL freeze for 50 % of the frozen design, so the routed layout may drift from it
+# only by what repair and hold buffers add or take away, within 1 % of the core.
+UTILIZATION_RANGE = (49.0, 51.0)
 UTILIZATION_TARGET = 50.0
 
 # Hold repair names each buffer that it inserts hold<number>, whatever cell it picks.
