@@ -168,10 +168,11 @@ coverage:
 
 # The full sign-off on the routed layout, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them does.
+# RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
 SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(FLOW_DIR)/final.v SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	exit $$status
 
