@@ -129,9 +129,10 @@ $(FLOW_DIR)/cme_engine_fast.lib: $(FLOW_DIR)/final.def flow/views.tcl $(MODE_SDC
 	ls $(FLOW_DIR)/cme_engine.lef $(FLOW_DIR)/cme_engine_slow.lib $(FLOW_DIR)/cme_engine_fast.lib $(FLOW_DIR)/final.v \
 		$(FLOW_DIR)/final.spef $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final.gds
 
-# the README's picture of the routed layout, drawn from the GDS
-picture: $(FLOW_DIR)/final.gds scripts/layout_picture.py
-	python3 scripts/layout_picture.py --gds $< --out doc/layout_final.png
+# The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
+# GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
+picture: $(FLOW_DIR)/final.def scripts/layout_picture.py flow/settings.tcl
+	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings flow/settings.tcl --out doc/layout_final.png
 
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence

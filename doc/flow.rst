@@ -365,7 +365,9 @@ Final views and GDS
 wires, and writes each mode's constraints as timed. ``make gds`` streams the DEF to GDS with KLayout
 (``scripts/merge_gds.py``), with the platform's layer map and the cells' own layouts, keeping every cell as
 an instance; the three macros are abstracts with no layout. ``make picture`` draws the README's picture
-from the GDS.
+of the floorplan from the routed DEF and the LEF views, since the macros have no layout in the GDS: the
+macros by function with their pin edges, the standard-cell density, the pins by side, and the reserved M7
+tracks, which it takes from the DEF's tracks and the flow's settings.
 
 Checks
 ------

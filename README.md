@@ -2,9 +2,9 @@
 
 `cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 at a 1.0625 GHz core clock, with 32 threads, 58,861 placed cells and 12 SRAM macros, and is taken from RTL to GDS in three modes (func, shift, capture).
 
-![routed layout](doc/layout_final.png)
+![floorplan of the routed layout](doc/layout_final.png)
 
-*Routed layout, M2 to M7, drawn from the GDS by `make picture` (scripts/layout_picture.py).*
+*Floorplan of the routed layout of commit ff7b905, on the earlier outline of 154.98 x 232.47 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
 The routed layout of commit ff7b905 is **signed off**: `make signoff` ends with SIGNOFF PASS (28 checks passed, the rest not applicable) and every project check passes. The RTL is frozen from commit c0aa91c.
 
@@ -57,7 +57,7 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks |
-| `make picture` | the layout picture above |
+| `make picture` | the floorplan picture above, from the routed DEF |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, placement and routing, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout's Python module, Verilator, Python 3 with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not part of the repository.
