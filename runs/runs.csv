@@ -23,3 +23,4 @@ signoff_run1,2026-12-22,690de6e,signoff,,,,,11,,"SIGNOFF FAIL, 20 passed: struct
 signoff_run2,2026-12-22,d575409,signoff,0.0726,,0.0164,,0,11106.3,"SIGNOFF FAIL, 25 passed: gatesim (stop_req rise at 0 ns), structure (s_axis_ret_tlast), ir 4.56 % at the return buffers"
 signoff_run3,2026-12-22,ff7b905,signoff,0.0569,0.0,0.0172,0,0,11160.7,"SIGNOFF PASS, 28 passed; IR 1.96 %, power 74.5 mW, 58,861 cells, 53.3 %; own checks pass"
 ci_clean_clone_2,2026-12-22,623b2bb,placement,0.0723,0.0,,,,17416,"make ci in a clean clone with an empty HOME: model tests, bench 19/19, mutants 26/30, coverage 100 %/99.2 %, place 52,804 cells, equivalence, early PARTIAL (4 passed), floorplan and design checks with their bad inputs, metrics bad inputs, reset check; 6 min 48 s"
+insertion_ff7b905,2026-12-22,ff7b905,final,,,,,,,"clock insertion per corner by scripts/clock_insertion.tcl on final.odb and final.spef of the layout of commit ff7b905, one session per corner and mode, 2 threads: core_clk latest 311.1, 243.4, 208.4 ps at SS, TT, FF; scan_clk in capture latest 374.9, 289.8, 248.0 ps; core_clk macro lead 28.3 to 35.9, 21.6 to 28.9, 17.7 to 25.9 ps"
