@@ -1,0 +1,605 @@
+Integration notes
+=================
+
+``cme_engine`` is a hard block of the host interface chip, placed twice, once for each host link. It is
+built flat in ASAP7 with twelve SRAM macros, routes its signals on M2 to M7 and carries only supply on M8
+and M9. The top level receives it as the hand-off views of the flow: GDS, a LEF abstract, a Liberty timing
+model for the slow and the fast corner, the netlist, the SPEF and the constraints of each mode as timed
+(Implementation flow, section Final views and GDS).
+
+The figures of the layout in these notes come from the routed and signed-off layout of commit ff7b905,
+which was built on the earlier outline of 154.98 um by 232.47 um. The block is being laid out again on the
+frozen outline of 159.948 um by 239.922 um, and each figure that names a layout run below will be replaced
+by that of the new layout. Rules, sizes and budgets that come from the specification or the constraints do
+not change with the outline.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - core (um)
+     - source
+   * - frozen
+     - 159.948 x 239.922
+     - 155.628 x 233.55 (2,882 sites by 865 rows)
+     - Engine specification, section RTL freeze
+   * - earlier, of the layout of commit ff7b905
+     - 154.98 x 232.47
+     - 150.66 x 225.99
+     - sign-off run of commit ff7b905 (run record First sign-off run)
+
+The outline is a 3:2 rectangle with its long edges west and east. On the earlier outline the core lies
+2.16 um inside the die on the west and east and 3.24 um inside it on the south and north, and the frozen
+outline keeps the west and east margins. The LEF abstract has its origin at the lower left corner of the
+die.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south and north edges. Each pin is a
+rectangle 0.024 um wide and 0.084 um deep, centred on a track of its layer and touching the die edge. The
+pins of each group are spread evenly along their span, which keeps 4 um clear of the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - west, from mid-height up
+     - M4
+     - 334
+     - site 0, site 1, ``dut_clk``, ``dut_rst_n`` (the highest pin)
+   * - west, at mid-height
+     - M4
+     - 1
+     - ``core_clk``
+   * - west, from mid-height down
+     - M4
+     - 333
+     - ``core_rst_n``, site 2, site 3 (``rp3_ready`` is the lowest pin)
+   * - east, from the top down
+     - M4
+     - 131
+     - ``m_axis_call_tvalid``, ``m_axis_call_tlast``, ``m_axis_call_tdata[127:0]``, ``m_axis_call_tready``
+   * - east, at mid-height
+     - M4
+     - 2
+     - ``host_clk`` above ``host_rst_n``
+   * - east, from mid-height down
+     - M4
+     - 131
+     - ``s_axis_ret_tready``, ``s_axis_ret_tvalid``, ``s_axis_ret_tlast``, ``s_axis_ret_tdata[127:0]``
+   * - south, from west to east
+     - M5
+     - 92
+     - ``stop_req``, ``stop_ack``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_pwdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_prdata[31:0]``
+   * - north, from west to east
+     - M5
+     - 35
+     - ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk``, ``scan_out[15:0]``
+
+A site N is the pins ``csN_valid``, ``csN_last``, ``csN_header[15:0]``, ``csN_data[63:0]``, ``csN_ready``,
+``rpN_valid``, ``rpN_error``, ``rpN_header[15:0]``, ``rpN_data[63:0]`` and ``rpN_ready``, in this order
+away from mid-height. Every bus is placed with its highest bit first in the order of its group, so
+``m_axis_call_tdata[127]`` is the highest of its bus and ``s_axis_ret_tdata[0]`` the lowest pin of the east
+edge.
+
+In the DEF of the layout of commit ff7b905 the pins stand 0.336 um apart on the west edge (0.288 um at a
+few steps), 0.816 um to 0.864 um on the east edge, 1.584 um to 1.632 um on the south edge and 4.176 um to
+4.224 um on the north edge, and ``core_clk`` is at 116.22 um. These pitches will widen slightly on the
+frozen outline.
+
+Routing over the block
+----------------------
+
+The block routes signals on M2 to M7 and leaves every third M7 track free over the whole die for the top
+level's buses. M7 tracks run north to south, so the top's buses cross the block in that direction. M8 and
+M9 carry the block's supply mesh only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - layer
+     - M7, tracks running north to south
+   * - track pitch
+     - 0.064 um
+   * - first track
+     - 0.016 um east of the die's west edge
+   * - reserved tracks
+     - every third, starting with the first, at x = 0.016 + 0.192 k um (k = 0, 1, 2 and on)
+   * - period of the reserved tracks
+     - 0.192 um
+   * - blockage on each reserved track
+     - 0.032 um wide (one M7 wire), over the full height of the die
+   * - reserved on the layout of commit ff7b905
+     - 808 of 2,422 tracks
+
+Pitch, first track and count are those of the DEF's tracks of the layout of commit ff7b905. The flow takes
+the tracks from the kit's grid and reserves every third one (Implementation flow, section Reserved M7
+tracks), so the rule holds on the frozen outline and only the count grows with the die width. The router
+keeps every signal wire of the block off the reserved tracks, and the floorplan check keeps every supply
+via clear of them.
+
+Note that the LEF abstract of the layout of commit ff7b905 covers M1 to M9 over the whole die with
+obstructions, the reserved tracks included. A top-level router that reads that abstract will not use the
+tracks, so the obstruction on M7 must be opened along the reserved tracks, at the top or in the abstract,
+before the buses are routed.
+
+Supply
+------
+
+VDD and VSS reach the block only through its M9 straps, which are its supply pins. The straps run north to
+south over the full height of the die. Under them, M8 straps run west to east across the full width, join
+every M9 strap of their net, and end at the west and east die edges, where the abstract gives their ends
+as pin shapes too. Via stacks of one cut column join the M2 rails to the M9 straps of their net, and M8
+straps 1.6 um wide at a pitch of 5.4 um over each macro feed the M5 straps that reach the macro's M4
+supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width (um)
+     - pitch (um)
+     - first centre (um)
+     - straps on the layout of commit ff7b905
+   * - VSS
+     - M9
+     - 1.6
+     - 10.752
+     - x = 4.912
+     - 14
+   * - VDD
+     - M9
+     - 1.6
+     - 10.752
+     - x = 10.288
+     - 14
+   * - VSS
+     - M8
+     - 0.12
+     - 11.34
+     - y = 5.535
+     - 20
+   * - VDD
+     - M8
+     - 0.12
+     - 11.34
+     - y = 11.205
+     - 20
+
+The first M9 strap lies 2.752 um east of the core's west edge and the first M8 strap 2.295 um north of the
+core's south edge. VDD and VSS straps of a layer alternate at half the pitch. The pitches and offsets come
+from the flow's settings and stay on the frozen outline, while the strap counts follow the die.
+
+The top connects to every M9 strap of both nets. The sign-off's static drop analysis of commit ff7b905
+held every M9 pin shape at the ideal supply, so its figure assumes that each strap is fed along its
+length. A strap that the top feeds only at its ends adds its own drop, which then belongs to the top's
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst static drop
+     - where
+   * - VDD
+     - 1.91 % (13.4 mV)
+     - return buffer 0, at (21.46, 152.16) um
+   * - VSS
+     - 1.96 % (13.7 mV)
+     - a ``core_clk`` leaf buffer, at (75.11, 82.62) um
+
+These are the figures of the sign-off run of commit ff7b905 (run record First sign-off run), with the
+power of the bench's workload, which the sign-off computes at TT. The specification holds the static drop
+to 3 % per rail of the 0.7 V supply, and in the chip that limit is shared, since the drop of the top's grid
+adds to that of the block. The block uses 1.96 %, which leaves the top 1.04 % (7.3 mV) from the chip's
+supply to the block's M9 straps.
+
+Clocks
+------
+
+The block has five clock inputs, each driving its own tree. The four functional clocks are mutually
+asynchronous and pass a clock mux at the root of their tree, where ``test_mode`` selects ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup and hold uncertainty (ps)
+   * - ``core_clk``
+     - 0.9411 ns (1.0625 GHz)
+     - 28.3, 10
+   * - ``host_clk``
+     - 1.0 ns
+     - 30, 10
+   * - ``dut_clk``
+     - 2.0 ns or longer, stopped on request
+     - 60, 10
+   * - ``apb_clk``
+     - 10 ns
+     - 300, 10
+   * - ``scan_clk``
+     - 10 ns, high phase 4 to 6 ns
+     - 300, 10
+
+The table below gives the insertion delay of each tree from its clock pin to the clock pins of the block's
+flops and latches, at each corner. The figures are nominal tree delays, without the derates of the
+constraints, on the extracted parasitics of the layout of commit ff7b905, and come from run
+``insertion_ff7b905`` of the run table (``scripts/clock_insertion.tcl`` in the router's shell, one session
+for each corner and mode). They agree within 0.1 ps with the clock figures of the project's metrics on
+that layout at SS and TT (run record First sign-off run). ``scan_clk`` is given in capture mode, where it
+reaches every register through the four clock muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - ``core_clk``
+     - 11,915
+     - SS, TT, FF
+     - 280.4, 219.6, 186.1
+     - 298.0, 231.7, 197.2
+     - 311.1, 243.4, 208.4
+   * - ``host_clk``
+     - 1,028
+     - SS, TT, FF
+     - 217.2, 166.8, 140.6
+     - 240.2, 184.2, 154.8
+     - 244.2, 189.2, 161.3
+   * - ``dut_clk``
+     - 5,468
+     - SS, TT, FF
+     - 268.7, 208.5, 176.5
+     - 281.1, 218.5, 185.4
+     - 287.6, 223.5, 190.0
+   * - ``apb_clk``
+     - 540
+     - SS, TT, FF
+     - 216.2, 165.0, 138.2
+     - 219.8, 168.2, 141.3
+     - 227.6, 175.3, 148.0
+   * - ``scan_clk`` (capture)
+     - 18,951
+     - SS, TT, FF
+     - 329.7, 254.4, 214.2
+     - 359.7, 278.4, 235.3
+     - 374.9, 289.8, 248.0
+
+The macro clock pins are built ahead of the flops, because every macro input needs 50 ps of hold. The flow
+aims at a lead of 30 ps over the mean register arrival of the same clock. The lead is part of the block's
+own hold margin and must be left as it is when the top balances its clocks against the block. The same run
+measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - macro clock pins
+     - lead at SS (ps)
+     - lead at TT (ps)
+     - lead at FF (ps)
+   * - ``core_clk``
+     - 12 (8 banks, 2 context macros, the write clocks of 2 return buffers)
+     - 28.3 to 35.9
+     - 21.6 to 28.9
+     - 17.7 to 25.9
+   * - ``dut_clk``
+     - 2 (the read clocks of the return buffers)
+     - 36.7 to 38.5
+     - 28.5 to 29.6
+     - 24.3 to 25.0
+
+Port budgets
+------------
+
+Every port budget counts from the clock edge as it arrives, on the mean, at the block's port registers.
+The top times the interface against that edge, which lies later than the edge at the block's clock pin
+by the arrivals in the last table of this section. An input delay is the part of
+the period that the top may take before the block's pin, and an output delay is the part that the block
+leaves to the top after its pin. Both are given as the longest (max) and the shortest (min) delay that the
+block was timed with. Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and every output as loaded with
+4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max, min (ps)
+     - output delay max, min (ps)
+   * - ``csN_valid``, ``csN_data``, ``csN_header``, ``csN_last``, ``rpN_ready``
+     - ``dut_clk``
+     - 1000, 100
+     -
+   * - ``csN_ready``, ``rpN_valid``, ``rpN_data``, ``rpN_header``, ``rpN_error``
+     - ``dut_clk``
+     -
+     - 900, 0
+   * - ``stop_req``
+     - ``dut_clk``
+     -
+     - 1100, 0
+   * - ``stop_ack``
+     - ``dut_clk``
+     - 1100, 0
+     -
+   * - ``m_axis_call_tready``, ``s_axis_ret_tvalid``, ``s_axis_ret_tdata``, ``s_axis_ret_tlast``
+     - ``host_clk``
+     - 400, 40
+     -
+   * - ``m_axis_call_tvalid``, ``m_axis_call_tdata``, ``m_axis_call_tlast``, ``s_axis_ret_tready``
+     - ``host_clk``
+     -
+     - 450, 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+       ``apb_pprot``
+     - ``apb_clk``
+     - 4000, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     -
+     - 4000, 0
+   * - every input but ``scan_clk``, in shift and capture
+     - ``scan_clk``
+     - 2500, 0
+     -
+   * - every output, in shift and capture
+     - ``scan_clk``
+     -
+     - 2500, 0
+
+Three paths are bounded inside the block rather than budgeted at the pin. The fall of ``stop_req`` is
+launched by ``core_clk`` and reaches the pin within 2,000 ps. ``stop_ack`` reaches its first synchronizer
+within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`` period. The four raw
+resets reach all their synchronizers within 941.1 ps.
+
+The sign-off's clock check of commit ff7b905 reports the mean clock arrival at the port registers, the
+reference of the budgets above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 2
+     - 282.8
+     - 220.5
+     - 188.2
+   * - ``host_clk``
+     - 1,001
+     - 229.4
+     - 176.1
+     - 148.2
+   * - ``dut_clk``
+     - 3,216
+     - 263.3
+     - 205.2
+     - 174.3
+   * - ``apb_clk``
+     - 301
+     - 207.6
+     - 159.7
+     - 134.6
+   * - ``scan_clk`` (shift)
+     - 7,012
+     - 342.6
+     - 266.0
+     - 225.4
+
+The timing models of the hand-off views were written from the functional constraints at the slow and the
+fast corner. They leave out the exceptions that end at a pin or pass a point inside the block (among them
+the bound on the fall of ``stop_req``), which makes those paths tighter in the model than in the block's
+sign-off. There is no model for TT.
+
+Resets
+------
+
+Each functional clock has its own active-low reset: ``core_rst_n``, ``host_rst_n``, ``dut_rst_n`` and
+``apb_rst_n``. A reset may be asserted at any time, asynchronously, and must be held for at least 20 ns.
+The block releases each reset through a synchronizer of every clock that uses it, so the top can release
+the resets asynchronously and in any order.
+
+At power-on the four resets must be asserted together, because the epoch, which tags every call sent to
+the host, is cleared only while all four are asserted. The functional clocks must run while the resets
+are asserted, since the flops take a synchronous reset from the synchronizers, with the exception of
+``dut_clk`` below. The
+four-state reset check of the netlist held all four for 20 ns and released them at one instant, and every
+control output was 0 or 1 from then on (Netlist simulations, section Reset check).
+
+The call-site ports stay not ready after a core or dut reset until ``dut_clk`` has run through the dut
+domain's reset. ``dut_clk`` may be stopped while a reset is asserted, and the call sites come back once it
+runs again. No port takes or gives a transfer while the logic behind it is in reset, and
+each of these outputs falls asynchronously when its reset is asserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - low while in reset
+   * - ``csN_ready``, ``rpN_valid``
+     - dut or core domain
+   * - ``s_axis_ret_tready``
+     - host or core domain
+   * - ``m_axis_call_tvalid``
+     - host domain
+   * - ``apb_pready``
+     - apb domain
+
+A reset of one domain also resets both ends of every crossing of that domain, so the work in flight across
+it is lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``dut_rst_n``
+     - Calls not yet accepted and calls still in the input queue are lost. Calls already taken from the
+       queue are sent and answered, but their results are dropped. Every return slot and every result not
+       yet taken from a return port is lost. ``stop_req`` falls.
+   * - ``core_rst_n``
+     - Every call accepted and not yet sent, and every outstanding call, is lost with its result, and so
+       are the return slots and the results not yet taken. A packet whose header is already offered on
+       ``m_axis_call`` is completed with normal handshakes before the outbound queue is cleared, so the
+       host must go on taking beats. Threads, sequence numbers and tags restart, the epoch increases, and
+       ``stop_req`` falls. Answers to calls sent before the reset are dropped by their epoch.
+   * - ``host_rst_n``
+     - Packets not completely sent and returns not yet taken are lost. The block answers every outstanding
+       call itself and frees its tag, and a result call gets result 0 with ``rpN_error`` = 1. The epoch
+       increases, so late answers are dropped. Calls accepted and not yet sent are kept and sent after the
+       reset.
+   * - ``apb_rst_n``
+     - The registers return to their reset values and the counters to 0, while the engine keeps running.
+       The attribute copy at the call sites is cleared when the reset ends, so no call is blocking or
+       expects a result until ATTR_BLOCKING and ATTR_RESULT are written again.
+
+A return taken from ``s_axis_ret`` less than 40 ns before a host or core reset is asserted may be lost or
+handled. The full rules are in Engine interface, section Resets.
+
+Clock stop
+----------
+
+``stop_req`` asks the clock generator to stop ``dut_clk`` so that a blocking call can be answered before
+the emulated design runs on. The handshake is a four-phase one:
+
+#. A blocking call is accepted at a ``dut_clk`` edge, and ``stop_req`` rises at the next edge.
+#. The clock generator stops ``dut_clk`` and then raises ``stop_ack``.
+#. The block lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left
+   the input queue, and every blocking call accepted so far has its result at its return port.
+#. The clock generator lowers ``stop_ack`` and restarts ``dut_clk``.
+
+``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again. It is
+asynchronous to every clock and goes straight into a two-stage ``core_clk`` synchronizer. ``stop_req``
+rises from a ``dut_clk`` flop and falls from a ``core_clk`` flop, through an exclusive-OR of two toggles
+and an enabling AND gate, so it never glitches. Its fall is launched by ``core_clk`` while ``dut_clk`` is
+stopped, so the clock generator must take it as an asynchronous input.
+
+The request rises at the next ``dut_clk`` edge after the acceptance, or at the second or third edge when a
+clear of an earlier request is still on its way to the dut domain, so it is up within three ``dut_clk``
+cycles of the acceptance. The bench's stop run measured a latency of two cycles in the sign-off run of
+commit ff7b905. The fall has no fixed latency. It comes no sooner than the two synchronizer stages of the
+acknowledge and two more ``core_clk`` cycles in which the input queue must stay empty, and otherwise waits
+for the host's answers. No run records its distribution.
+
+A blocking call accepted while ``stop_req`` is high is covered by that request. The block then raises the
+request once more after the clear and clears it again as soon as it sees ``stop_ack``, which costs one
+short extra stop. A reset of the dut or core domain releases the request, and no reset raises it.
+
+Test mode
+---------
+
+In functional use the top holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in[15:0]`` at 0.
+``scan_out[15:0]`` is then 0, since each ``scan_out`` is driven through an AND with ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture (stuck-at)
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``core_clk``, ``host_clk``, ``dut_clk``, ``apb_clk``
+     - held low
+     - held low
+   * - ``scan_clk``
+     - 10 ns, high phase 4 to 6 ns
+     - 10 ns, high phase 4 to 6 ns
+   * - the four resets
+     - driven by the tester
+     - driven by the tester
+
+With ``test_mode`` at 1 every clock mux selects ``scan_clk`` and the reset synchronizers are bypassed, so
+the tester drives each reset directly and it is timed as data on ``scan_clk``. The functional clock ports
+must be held low in both test modes, because the clock muxes were timed with no gating input moving. The
+clock gates take ``scan_en`` as their test enable. ``scan_out`` reads 0 while ``scan_en`` is 0, so the
+tester compares it in shift only. Capture is constrained for stuck-at patterns on ``scan_clk``, and no
+at-speed capture on the functional clocks was timed.
+
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop takes the inverted output of
+the flop before it, so a chain of an odd length inverts. A lockup latch (``DLLx1``, transparent while its
+clock is low) sits wherever a chain passes from one domain's tree to another's and adds no shift cycle.
+The 22 flops of the reset synchronizers are plain flops on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latches
+     - output against input
+   * - 0, 8
+     - 1,182
+     - none
+     - same polarity
+   * - 1 to 7, 9, 11 to 14
+     - 1,183
+     - none
+     - inverted
+   * - 10
+     - 1,183
+     - 2
+     - inverted
+   * - 15
+     - 1,183
+     - 1
+     - inverted
+
+The chains hold 18,926 flops. A load therefore takes 1,183 ``scan_clk`` cycles. These are the chains of
+the routed netlist of commit ff7b905, from the scan trace of ``make scan-chains``, and every chain shifted
+a pattern unchanged in the zero-delay flush (Netlist simulations, section Results). The chain lengths
+follow from the number of flops, which the frozen RTL fixes, and are expected to hold on the new layout,
+while the order of the flops along each chain will change.
+
+Estimates
+---------
+
+The three SRAM macros have a typical Liberty view only, which served at every corner with 10 % of early and
+late derate in place of the cells' 5 %. The following rest on those views and are estimates:
+
+* setup and hold at every macro pin and on every path through a macro, at every corner, including the
+  50 ps of input hold that sets the macro clock lead,
+* the paths through the macros in the slow and fast timing models of the hand-off views,
+* the power of the macros, 58.6 mW of the 74.5 mW of the bench's workload in the sign-off run of commit
+  ff7b905, and the static drop that rests on it, which is largest at return buffer 0 on VDD.
+
+The macros are abstracts with no layout, so the sign-off's DRC and LVS took them as their LEF pins, and
+the crossings inside a return buffer, whose write and read clocks are unrelated, were not seen by the
+crossing check.
+
+Not measured
+------------
+
+* Any figure of the layout on the frozen outline: insertion, lead, drop, pin pitch, track and strap
+  counts.
+* The static drop at SS or FF, and any dynamic drop.
+* The latency of the fall of ``stop_req`` over a workload.
+* The reserved M7 tracks against an abstract with the obstruction opened, and a top-level route over the
+  block.

@@ -76,4 +76,5 @@ Tools needed: the `signoff` command (the project's sign-off), the synthesis, pla
 | [doc/netlist_sims.rst](doc/netlist_sims.rst) | the scan flush and the four-state reset check |
 | [doc/flow.rst](doc/flow.rst) | constraints and the implementation flow |
 | [doc/metrics.rst](doc/metrics.rst) | the layout metrics that the sign-off does not measure |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the top level: outline and pins, reserved M7 tracks, supply and IR drop, clock insertion, port budgets, resets, clock stop, test mode, estimates |
 | [runs/](runs/) | the run table and a record of each run that decided something |
