@@ -137,7 +137,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back.
      - R9
    * - ``+test=same_edge +seed=8``
-     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken.
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken. Last, for sites 0 to 2, one thread's 1-word call on the site and 0-word call on the next site at one edge while the first site's staging slots are all held, so that only the 0-word call could be queued at once. It must still be sent second.
      - R1, R8, S4
    * - ``+test=zero_word +seed=9``
      - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites.

@@ -588,6 +588,34 @@ class tb_tests;
     read_registers();
   endtask
 
+  // Site s has no free staging slot, so only the 0-word call of the pair can be queued at once. It must
+  // still leave second.
+  task test_lane_order();
+    int first;
+    int hits;
+    hits = 0;
+    for (int s = 0; s < SITES - 1; s++) begin
+      apb_write(ADDR_CONFIG, 32'h0000_0000);
+      #100.0;
+      for (int i = 0; i < SLOTS; i++)
+        push_call(s, make_call(i % 16, 5, 2 + i % 3));
+      wait_sites();
+
+      hold_sites(1'b1);
+      push_call(s, make_call(24 + s, 4, 1));
+      push_call(s + 1, make_call(24 + s, 0, 0));
+      first = u_score.call_count;
+      hold_sites(1'b0);
+      #60.0;
+      if (same_edge(first, 2))
+        hits++;
+      apb_write(ADDR_CONFIG, 32'h0000_0008);
+      wait_quiet();
+    end
+    u_score.check(hits == SITES - 1, $sformatf("only %0d of %0d call pairs were accepted at one edge", hits,
+                                               SITES - 1));
+  endtask
+
   task test_zero_word();
     set_attributes(32'h0000_0000, 32'h0000_0000);
     host_latency(2, 10);
@@ -1036,6 +1064,10 @@ class tb_tests;
       "random": test_random();
       default: u_score.fail({"unknown test ", name});
     endcase
+
+    // the sign-off allows twelve runs, so this phase ends the same_edge run
+    if (name == "same_edge")
+      test_lane_order();
   endtask
 
 endclass
