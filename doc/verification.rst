@@ -202,6 +202,63 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - An entry past the tail counts as ready only in the cycle of a reservation, while eligibility is registered and is recomputed before the arbiter could grant the thread twice more. Thread 29 alone at full and at half rate showed no extra or early release. Not reached.
 
 
+Review faults
+-------------
+
+The sign-off configuration holds a fault for each high finding of the design review but R1: ``review_r2_tag_macro``, ``review_r3_buffer_by_site``, ``review_r4_whole_entry_room``, ``review_r5_ack_dut_flop``, ``review_r6_dut_end_core_reset``, ``review_s1_link_wait``, ``review_s2_has_slot``, ``review_s3_flush_answers``, ``review_s4_lane_order`` and ``review_s5_packet_reset``. Each patch in tests/faults undoes the fix of its finding in a copy of the RTL, and the bench run that the finding names must then fail. The sign-off plants them in a release run only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 14 36
+
+   * - finding
+     - fix undone
+     - run
+     - first failure
+   * - R2
+     - the new tag comes from the preferred macro, even while the scatter reads it
+     - ``zero_word``
+     - the tracker's context port assertion
+   * - R3
+     - sites 0 and 1 keep their slots in buffer 0, sites 2 and 3 in buffer 1
+     - ``shared_buffer``
+     - 500 and 499 results per 1,000 cycles
+   * - R4
+     - a call is queued only into an empty thread queue, the room a whole entry of four needs
+     - ``one_thread``
+     - 398 beats per 1,000 cycles
+   * - R5
+     - ``stop_ack`` passes a ``dut_clk`` flop before its synchronizer
+     - ``stop``
+     - ``stop_req`` stays high after every blocking call is answered
+   * - R6
+     - a core reset leaves the dut end of the dut crossings running
+     - ``reset_core``
+     - ``csN_ready`` does not fall at the core reset
+   * - S1
+     - the core ends of the dut crossings leave reset without the dut end's report
+     - ``reset_core``
+     - calls sent again after a core reset inside a stop
+   * - S2
+     - a dut reset leaves the has-slot flags set
+     - ``reset_dut``
+     - a result presented with no result call waiting
+   * - S3
+     - the host-reset walk answers no call
+     - ``reset_host``
+     - ``stop_req`` stays high after a host reset inside a stop
+   * - S4
+     - header lanes are queued in the order they can go, not in lane order
+     - ``same_edge``
+     - a 0-word call sent ahead of its thread's 1-word call
+   * - S5
+     - a core reset resets the host end of the outbound queue inside a packet
+     - ``reset_core``
+     - ``m_axis_call_tvalid`` falls inside a packet
+
+R1 has no fault. With the ready flag removed, so that a call is ready as soon as it is queued, every run still passes. The last word reaches its bank at most two core cycles after the header pop, because a write waits at most one cycle behind a drain read, while the call needs more cycles than that to pass the arbiter and the drain queue before its first beat is read.
+
+
 Figures
 -------
 

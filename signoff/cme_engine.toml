@@ -101,3 +101,63 @@ reason = "rpN_header is {thread, function, 4'b0000} of the answered call; its lo
 what = "unread_input"
 names = ["apb_pprot", "s_axis_ret_tlast", "s_axis_ret_tdata[73]", "s_axis_ret_tdata[74]", "s_axis_ret_tdata[75]", "s_axis_ret_tdata[76]", "s_axis_ret_tdata[77]", "s_axis_ret_tdata[78]", "s_axis_ret_tdata[79]", "s_axis_ret_tdata[80]", "s_axis_ret_tdata[81]", "s_axis_ret_tdata[82]", "s_axis_ret_tdata[83]", "s_axis_ret_tdata[84]", "s_axis_ret_tdata[85]", "s_axis_ret_tdata[86]", "s_axis_ret_tdata[87]", "s_axis_ret_tdata[88]", "s_axis_ret_tdata[89]", "s_axis_ret_tdata[90]", "s_axis_ret_tdata[91]", "s_axis_ret_tdata[92]", "s_axis_ret_tdata[93]", "s_axis_ret_tdata[94]", "s_axis_ret_tdata[95]"]
 reason = "apb_pprot is ignored, every return is one beat so s_axis_ret_tlast is not used, and bits 95:73 of a return beat are zero by the interface and not read"
+
+[[fault]]
+name = "review_r2_tag_macro"
+patch = "tests/faults/review_r2_tag_macro.patch"
+fails = "bench:run/test=zero_word,seed=9"
+release = true
+
+[[fault]]
+name = "review_r3_buffer_by_site"
+patch = "tests/faults/review_r3_buffer_by_site.patch"
+fails = "bench:run/test=shared_buffer,seed=10"
+release = true
+
+[[fault]]
+name = "review_r4_whole_entry_room"
+patch = "tests/faults/review_r4_whole_entry_room.patch"
+fails = "bench:run/test=one_thread,seed=11"
+release = true
+
+[[fault]]
+name = "review_r5_ack_dut_flop"
+patch = "tests/faults/review_r5_ack_dut_flop.patch"
+fails = "bench:run/test=stop,seed=2"
+release = true
+
+[[fault]]
+name = "review_r6_dut_end_core_reset"
+patch = "tests/faults/review_r6_dut_end_core_reset.patch"
+fails = "bench:run/test=reset_core,seed=4"
+release = true
+
+[[fault]]
+name = "review_s1_link_wait"
+patch = "tests/faults/review_s1_link_wait.patch"
+fails = "bench:run/test=reset_core,seed=4"
+release = true
+
+[[fault]]
+name = "review_s2_has_slot"
+patch = "tests/faults/review_s2_has_slot.patch"
+fails = "bench:run/test=reset_dut,seed=3"
+release = true
+
+[[fault]]
+name = "review_s3_flush_answers"
+patch = "tests/faults/review_s3_flush_answers.patch"
+fails = "bench:run/test=reset_host,seed=5"
+release = true
+
+[[fault]]
+name = "review_s4_lane_order"
+patch = "tests/faults/review_s4_lane_order.patch"
+fails = "bench:run/test=same_edge,seed=8"
+release = true
+
+[[fault]]
+name = "review_s5_packet_reset"
+patch = "tests/faults/review_s5_packet_reset.patch"
+fails = "bench:run/test=reset_core,seed=4"
+release = true
