@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix taken into the specification and the bench run or flow run that covers it. Bench runs are those of the top-level testbench (Verification plan).
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix taken into the specification and the bench run or flow run that covers it. Bench runs are those of the top-level testbench (Verification plan). For every high finding but R1, the sign-off plants a fault that undoes the fix and must fail the run named here (Verification plan, Review faults).
 
 First review
 ------------
@@ -19,12 +19,12 @@ First review
      - Four 1-word calls from sites 0 to 3 are popped together and queue four writes to one bank pair. The blocking one is released at once, and the drain reads that pair before the call's own write has left the queue, so the host gets the old row under the new header.
      - high
      - A descriptor is marked ready only after its last word is written, and only a ready head entry is released.
-     - bench run ``same_edge``
+     - bench run ``same_edge`` replays the case, but no run fails with the ready flag removed, because the last word reaches its bank before the call can pass the arbiter and the drain queue
    * - R2
      - With 0-word calls at one beat per host cycle the two single-port context macros see 0.94 writes and 0.94 reads per core cycle. Random tag placement collides half the time, and lowest-free allocation fills macro 0 first.
      - high
      - A free-tag set per macro, and the new tag comes from the macro that the scatter is not reading.
-     - bench run ``zero_word`` (throughput figure)
+     - bench run ``zero_word`` (the tracker's context port assertion, and without it the throughput figure)
    * - R3
      - Sites 0 and 1 each issue a 0-word result call every dut cycle into buffer 0, whose one read port gives half that rate. Both rings fill and outbound falls to 0.5 beats per host cycle.
      - high
@@ -99,7 +99,7 @@ Second review
      - A 1-word call and then a 0-word call of one thread in one input entry. The word waits in a bank queue, the 0-word call is numbered first and the host runs it first.
      - high
      - The queue entry and sequence number are reserved at the header pop, in lane order, and the entry is marked ready when its last word is written.
-     - bench run ``same_edge``
+     - bench run ``same_edge`` (a 1-word call waiting for a staging slot beside a 0-word call of its thread)
    * - S5
      - A core reset while the host holds ``tready`` low in the middle of a packet forces ``tvalid`` low and clears the FIFO, so the host sees the packet's first beats joined to the next call.
      - high
