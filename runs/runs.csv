@@ -23,3 +23,6 @@ signoff_run1,2026-12-22,690de6e,signoff,,,,,11,,"SIGNOFF FAIL, 20 passed: struct
 signoff_run2,2026-12-22,d575409,signoff,0.0726,,0.0164,,0,11106.3,"SIGNOFF FAIL, 25 passed: gatesim (stop_req rise at 0 ns), structure (s_axis_ret_tlast), ir 4.56 % at the return buffers"
 signoff_run3,2026-12-22,ff7b905,signoff,0.0569,0.0,0.0172,0,0,11160.7,"SIGNOFF PASS, 28 passed; IR 1.96 %, power 74.5 mW, 58,861 cells, 53.3 %; own checks pass"
 ci_clean_clone_2,2026-12-22,623b2bb,placement,0.0723,0.0,,,,17416,"make ci in a clean clone with an empty HOME: model tests, bench 19/19, mutants 26/30, coverage 100 %/99.2 %, place 52,804 cells, equivalence, early PARTIAL (4 passed), floorplan and design checks with their bad inputs, metrics bad inputs, reset check; 6 min 48 s"
+bench_lane_order,2026-12-22,54cafca,bench,,,,,,,"19 of 19 bench items, 12 runs in 5.6 s; same_edge ends with the lane-order phase (11 us simulated, 9 us before)"
+coverage_lane_order,2026-12-22,54cafca,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %), unchanged"
+review_faults,2026-12-22,59a37c1,bench,,,,,,,"10 review faults (R2-R6, S1-S5), each seen to fail its named run in a patched copy, built by Verilator and by the sign-off's bench check; the R1 patch passes all 12 runs and has no fault; the release faults check was not run"
