@@ -137,7 +137,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back.
      - R9
    * - ``+test=same_edge +seed=8``
-     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken.
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken. Last, for sites 0 to 2, one thread's 1-word call on the site and 0-word call on the next site at one edge while the first site's staging slots are all held, so that only the 0-word call could be queued at once. It must still be sent second.
      - R1, R8, S4
    * - ``+test=zero_word +seed=9``
      - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites.
@@ -200,6 +200,63 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - The second empty cycle matters only when the synchronized acknowledge arrives in the one-cycle gap of ``ingress_valid`` between entries of two successive ``dut_clk`` edges, during a short extra stop with no blocking call popped, and the later entry holds a blocking call. The acknowledge sweeps of the ``stop`` run did not hit that core cycle. Not reached.
    * - 25, ``g_thread[29].ready_view`` entry 2 seen ready at every 0-word reservation
      - An entry past the tail counts as ready only in the cycle of a reservation, while eligibility is registered and is recomputed before the arbiter could grant the thread twice more. Thread 29 alone at full and at half rate showed no extra or early release. Not reached.
+
+
+Review faults
+-------------
+
+The sign-off configuration holds a fault for each high finding of the design review but R1: ``review_r2_tag_macro``, ``review_r3_buffer_by_site``, ``review_r4_whole_entry_room``, ``review_r5_ack_dut_flop``, ``review_r6_dut_end_core_reset``, ``review_s1_link_wait``, ``review_s2_has_slot``, ``review_s3_flush_answers``, ``review_s4_lane_order`` and ``review_s5_packet_reset``. Each patch in tests/faults undoes the fix of its finding in a copy of the RTL, and the bench run that the finding names must then fail. The sign-off plants them in a release run only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 14 36
+
+   * - finding
+     - fix undone
+     - run
+     - first failure
+   * - R2
+     - the new tag comes from the preferred macro, even while the scatter reads it
+     - ``zero_word``
+     - the tracker's context port assertion
+   * - R3
+     - sites 0 and 1 keep their slots in buffer 0, sites 2 and 3 in buffer 1
+     - ``shared_buffer``
+     - 500 and 499 results per 1,000 cycles
+   * - R4
+     - a call is queued only into an empty thread queue, the room a whole entry of four needs
+     - ``one_thread``
+     - 398 beats per 1,000 cycles
+   * - R5
+     - ``stop_ack`` passes a ``dut_clk`` flop before its synchronizer
+     - ``stop``
+     - ``stop_req`` stays high after every blocking call is answered
+   * - R6
+     - a core reset leaves the dut end of the dut crossings running
+     - ``reset_core``
+     - ``csN_ready`` does not fall at the core reset
+   * - S1
+     - the core ends of the dut crossings leave reset without the dut end's report
+     - ``reset_core``
+     - calls sent again after a core reset inside a stop
+   * - S2
+     - a dut reset leaves the has-slot flags set
+     - ``reset_dut``
+     - a result presented with no result call waiting
+   * - S3
+     - the host-reset walk answers no call
+     - ``reset_host``
+     - ``stop_req`` stays high after a host reset inside a stop
+   * - S4
+     - header lanes are queued in the order they can go, not in lane order
+     - ``same_edge``
+     - a 0-word call sent ahead of its thread's 1-word call
+   * - S5
+     - a core reset resets the host end of the outbound queue inside a packet
+     - ``reset_core``
+     - ``m_axis_call_tvalid`` falls inside a packet
+
+R1 has no fault. With the ready flag removed, so that a call is ready as soon as it is queued, every run still passes. The last word reaches its bank at most two core cycles after the header pop, because a write waits at most one cycle behind a drain read, while the call needs more cycles than that to pass the arbiter and the drain queue before its first beat is read.
 
 
 Figures
