@@ -16,6 +16,7 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/metrics.mk
 include mk/sims.mk
+include mk/views.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml
