@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets of the engine."""
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets of the engine, or a routed
+block's abstract to its reserved tracks."""
 
 import argparse
 import fnmatch
@@ -316,13 +317,172 @@ def check_scan(report, design, reset_syncs):
     report.item("scan enable", scan_flops and not missed, f"{len(scan_flops) - len(missed)} of {len(scan_flops)} scan flops take scan_en on SE" + (f"; not: {missed[:3]}" if missed else ""))
 
 
+def read_tech_layers():
+    layers, layer = {}, None
+    for line in (PLATFORM / "lef" / "asap7_tech_1x_201209.lef").read_text().splitlines():
+        stripped = line.strip()
+        if found := re.match(r"LAYER (\S+)$", stripped):
+            layer = found.group(1)
+            layers[layer] = {}
+        elif found := re.match(r"END (\S+)", stripped):
+            layer = None if found.group(1) == layer else layer
+        elif layer and (found := re.match(r"(WIDTH|SPACING) ([\d.]+) ;", stripped)):
+            layers[layer].setdefault(found.group(1).lower(), float(found.group(2)))
+    return layers
+
+
+def read_def_outline(path):
+    """The die, the track grid and the signal pins of a DEF, without its cells and wiring."""
+    design = {"tracks": {}, "pins": {}}
+    units, section, statement = 1000.0, None, ""
+    with open(path) as source:
+        for line in source:
+            stripped = line.strip()
+            if found := re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped):
+                units = float(found.group(1))
+            elif found := re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped):
+                design["die"] = [int(value) / units for value in found.groups()]
+            elif found := re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", stripped):
+                axis, start, count, step, layer = found.groups()
+                design["tracks"].setdefault((layer, axis), (int(start) / units, int(count), int(step) / units))
+            elif re.match(r"PINS \d+ ;", stripped):
+                section = "PINS"
+            elif stripped.startswith("END PINS"):
+                break
+            elif section == "PINS":
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                text, statement = statement.strip(), ""
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) N\b", text)
+                shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+                if "+ SPECIAL" in text or not place or not shape:
+                    continue
+                x, y = int(place.group(1)), int(place.group(2))
+                box = [int(value) for value in shape.groups()[1:]]
+                design["pins"][text.split()[1]] = (shape.group(1), ((x + box[0]) / units, (y + box[1]) / units, (x + box[2]) / units, (y + box[3]) / units))
+    return design
+
+
+def read_abstract(path):
+    """The outline, pin shapes and obstructions of a LEF abstract, by layer."""
+    abstract = {"pins": {}, "uses": {}, "obstructions": {}}
+    pin = layer = None
+    in_obstructions = False
+    for line in Path(path).read_text().splitlines():
+        stripped = line.strip()
+        if found := re.match(r"SIZE ([\d.]+) BY ([\d.]+) ;", stripped):
+            abstract["size"] = (float(found.group(1)), float(found.group(2)))
+        elif found := re.match(r"PIN (\S+)$", stripped):
+            pin, layer = found.group(1), None
+            abstract["pins"][pin] = {}
+        elif pin and (found := re.match(r"USE (\S+) ;", stripped)):
+            abstract["uses"][pin] = found.group(1)
+        elif stripped == "OBS":
+            in_obstructions, pin = True, None
+        elif found := re.match(r"LAYER (\S+)( DESIGNRULEWIDTH \S+)? ;", stripped):
+            layer = found.group(1)
+        elif found := re.match(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", stripped):
+            box = tuple(float(value) for value in found.groups())
+            if in_obstructions:
+                abstract["obstructions"].setdefault(layer, []).append(box)
+            elif pin:
+                abstract["pins"][pin].setdefault(layer, []).append(box)
+            else:
+                raise ValueError(f"a shape outside any pin or obstruction: {line}")
+        elif pin and stripped == f"END {pin}":
+            pin = None
+        elif in_obstructions and stripped == "END":
+            in_obstructions = False
+    return abstract
+
+
+def uncovered(boxes, region, holes):
+    """A point of the region, outside the holes' x spans, that no box covers, or None."""
+    x0, y0, x1, y1 = region
+    edges = sorted({x0, x1} | {edge for box in boxes for edge in (box[0], box[2]) if x0 < edge < x1}
+                   | {edge for hole in holes for edge in hole if x0 < edge < x1})
+    for left, right in zip(edges, edges[1:]):
+        middle = (left + right) / 2
+        if right - left < 1e-4 or any(hole[0] < middle < hole[1] for hole in holes):
+            continue
+        reach = y0
+        for low, high in sorted((box[1], box[3]) for box in boxes if box[0] <= middle <= box[2]):
+            if low > reach + 1e-4:
+                break
+            reach = max(reach, high)
+        if reach < y1 - 1e-4:
+            return middle, reach
+    return None
+
+
+def check_abstract(report, design, abstract, settings, layers):
+    x0, y0, x1, y1 = design["die"]
+    size = abstract.get("size", (0, 0))
+    report.item("abstract outline", abs(size[0] - (x1 - x0)) < 1e-3 and abs(size[1] - (y1 - y0)) < 1e-3,
+                f"{size[0]} x {size[1]} um against the die's {x1 - x0:.3f} x {y1 - y0:.3f}")
+
+    # each reserved track, with the layer's spacing either side, is free of every shape from edge to edge
+    layer, period = settings["reserved_layer"], int(settings["reserved_track_period"])
+    start, count, step = design["tracks"].get((layer, "X"), (0, 0, 0))
+    reach = layers[layer]["width"] / 2 + layers[layer]["spacing"]
+    tracks = [start + index * step for index in range(0, count, period)]
+    spans = [(max(x0, x - reach), min(x1, x + reach)) for x in tracks]
+    shapes = abstract["obstructions"].get(layer, []) + [box for pin in abstract["pins"].values() for box in pin.get(layer, [])]
+    blocked = []
+    for x, (left, right) in zip(tracks, spans):
+        hits = [box for box in shapes if box[0] < right - 1e-4 and box[2] > left + 1e-4 and box[1] < y1 and box[3] > y0]
+        if hits:
+            blocked.append(f"x {x:.3f} under ({hits[0][0]} {hits[0][1]} {hits[0][2]} {hits[0][3]})")
+    report.item("abstract reserved tracks", count and not blocked,
+                f"{len(spans) - len(blocked)} of {len(spans)} reserved {layer} tracks free from the south edge to the north edge, "
+                f"{2 * reach:.3f} um wide" + (f"; blocked: {blocked[:3]}" if blocked else ""))
+
+    # everything else up to the reserved layer is obstructed
+    gaps = []
+    for metal in SIGNAL_LAYERS[:SIGNAL_LAYERS.index(layer) + 1]:
+        spot = uncovered(abstract["obstructions"].get(metal, []), design["die"], spans if metal == layer else [])
+        if spot:
+            gaps.append(f"{metal} at ({spot[0]:.3f}, {spot[1]:.3f})")
+    report.item("abstract obstructions", not gaps, f"M1 to {layer} obstructed outside the reserved tracks" if not gaps else f"open: {gaps}")
+
+    # supply pins on the two top layers, the M9 straps running the height of the block
+    wrong = []
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = abstract["pins"].get(net, {})
+        straps = [box for box in pin.get("M9", []) if box[1] <= y0 + 1e-4 and box[3] >= y1 - 1e-4]
+        if abstract["uses"].get(net) != use or not straps or not pin.get("M8"):
+            wrong.append(f"{net}: use {abstract['uses'].get(net)}, {len(straps)} M9 straps, {len(pin.get('M8', []))} M8 shapes")
+    report.item("abstract supply pins", not wrong, "; ".join(wrong) or "VDD and VSS on M8 and M9, with M9 straps from edge to edge")
+
+    # signal pins where the router placed them
+    moved = [name for name, (metal, box) in design["pins"].items()
+             if not any(all(abs(a - b) < 1e-3 for a, b in zip(box, shape)) for shape in abstract["pins"].get(name, {}).get(metal, []))]
+    report.item("abstract signal pins", design["pins"] and not moved,
+                f"{len(design['pins']) - len(moved)} of {len(design['pins'])} pins of the DEF in place" + (f"; not: {moved[:4]}" if moved else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--reset-syncs", required=True, help="instances of cme_reset_sync, one a line")
+    parser.add_argument("--reset-syncs", help="instances of cme_reset_sync, one a line")
+    parser.add_argument("--abstract", help="hold this LEF abstract of the routed DEF to the reserved tracks, in place of the floorplan rules")
     arguments = parser.parse_args()
     settings = read_settings(arguments.settings)
+    if arguments.abstract:
+        if not Path(arguments.abstract).is_file():
+            sys.exit(f"cannot judge {arguments.abstract}: no such file")
+        design = read_def_outline(arguments.def_file)
+        abstract = read_abstract(arguments.abstract)
+        if "die" not in design or "size" not in abstract:
+            sys.exit(f"cannot judge {arguments.abstract}: no die area in {arguments.def_file} or no size in the abstract")
+        report = Report()
+        check_abstract(report, design, abstract, settings, read_tech_layers())
+        print(f"{'ABSTRACT FAIL' if report.failures else 'ABSTRACT PASS'}: {report.failures} checks failed")
+        sys.exit(1 if report.failures else 0)
+    if not arguments.reset_syncs:
+        parser.error("--reset-syncs is needed for the floorplan rules")
     reset_syncs = [line.strip() for line in Path(arguments.reset_syncs).read_text().splitlines() if line.strip()]
     design = read_def(arguments.def_file)
     sizes = read_sizes()
