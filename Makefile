@@ -119,16 +119,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 		--cells $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty fake \
 		--top cme_engine --out $@
 
-# hand-off views: LEF abstract, a timing model per corner, beside the netlist, SPEF, SDC and GDS of the
-# final stage
-views: $(FLOW_DIR)/cme_engine_fast.lib
-$(FLOW_DIR)/cme_engine_fast.lib: $(FLOW_DIR)/final.def flow/views.tcl $(MODE_SDCS)
-	for corner in slow fast; do \
-		FLOW_OUT=$(FLOW_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	ls $(FLOW_DIR)/cme_engine.lef $(FLOW_DIR)/cme_engine_slow.lib $(FLOW_DIR)/cme_engine_fast.lib $(FLOW_DIR)/final.v \
-		$(FLOW_DIR)/final.spef $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final.gds
+# hand-off views: the abstract, a timing model for each mode and corner, and each mode's constraints standing
+# alone (mk/views.mk)
+views: $(VIEW_FILES)
 
 # the README's picture of the routed layout, drawn from the GDS
 picture: $(FLOW_DIR)/final.gds scripts/layout_picture.py
