@@ -4,6 +4,7 @@ $(error include mk/views.mk after BUILD, FLOW_DIR and the tools' make include)
 endif
 
 VIEWS_DIR := $(FLOW_DIR)/views
+MODEL_CHECK_DIR := $(BUILD)/check_models
 VIEW_MODES := func shift capture
 VIEW_CORNERS := SS TT FF
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -15,7 +16,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cme_engine_$(mode).sdc)
 VIEW_ABSTRACT := $(VIEWS_DIR)/cme_engine.lef
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 
-.PHONY: check-abstract check-abstract-fails
+.PHONY: check-models check-models-fails check-abstract check-abstract-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv $(VIEWS_DIR)/model_$(mode).sdc)
 
 # reference pins and mean register clock arrivals of each mode, at the three corners
@@ -45,6 +46,63 @@ $(VIEW_ABSTRACT): $(FLOW_DIR)/final.def scripts/abstract_lef.py flow/settings.tc
 	mkdir -p $(@D)
 	python3 scripts/abstract_lef.py --def $< --settings flow/settings.tcl --out $@ > $(@:.lef=.log)
 	cat $(@:.lef=.log)
+
+# One flat and one model session for each mode and corner, both with the budgets as plain numbers against
+# the clock ports. The model side keeps the derates, since the models carry delays without them, but not
+# the lines that name the macros' cells, which are inside the model. A session that stops leaves no table,
+# and the comparison then fails as unable to run.
+# $(1): session folder, $(2): modes, $(3): corners, $(4): corner of the models, when not the session's own
+define model_sessions
+	rm -rf $(1) && mkdir -p $(1)
+	for mode in $(2); do \
+		for corner in $(3); do \
+			session=$(1)/$${mode}_$${corner}; \
+			model=$(VIEWS_DIR)/cme_engine_$${mode}_$$(echo $(or $(4),$$corner) | tr A-Z a-z).lib; \
+			python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
+				--corner $$corner --out $${session}_flat.sdc; \
+			python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
+				--corner $$corner --without 'get_lib_cells' --out $${session}_model.sdc; \
+			FLOW_OUT=$(FLOW_DIR) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_flat.sdc \
+				CHECK_OUT=$${session}_flat.tsv $(PNR) scripts/port_slack.tcl > $${session}_flat.log 2>&1 || rm -f $${session}_flat.tsv; \
+			CHECK_SIDE=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_model.sdc CHECK_MODEL=$$model \
+				CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_OUT=$${session}_model.tsv $(PNR) scripts/port_slack.tcl \
+				> $${session}_model.log 2>&1 || rm -f $${session}_model.tsv; \
+		done; \
+	done
+endef
+
+check-models: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(FLOW_DIR)/final.v
+	$(call model_sessions,$(MODEL_CHECK_DIR),$(VIEW_MODES),$(VIEW_CORNERS))
+	python3 scripts/model_check.py --sessions $(MODEL_CHECK_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+		--out $(MODEL_CHECK_DIR)/report.txt
+
+# The check must fail on the SS models timed against the FF flat run, for slacks outside the limit. It must
+# also fail on a table that lost a group, and, as unable to run, on a missing session and on a table
+# with a line that it cannot read.
+MODEL_CHECK_BAD := $(MODEL_CHECK_DIR)_bad
+check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(FLOW_DIR)/final.v
+	$(call model_sessions,$(MODEL_CHECK_BAD)/corner,func,FF,SS)
+	! python3 scripts/model_check.py --sessions $(MODEL_CHECK_BAD)/corner --modes func --corners FF \
+		--out $(MODEL_CHECK_BAD)/corner.txt > /dev/null
+	grep -q '^FAIL  func FF .* apart, limit' $(MODEL_CHECK_BAD)/corner.txt && grep -q '^MODEL CHECK FAIL' $(MODEL_CHECK_BAD)/corner.txt \
+		|| { cat $(MODEL_CHECK_BAD)/corner.txt; echo "the SS models failed for another reason"; exit 1; }
+	grep '^FAIL' $(MODEL_CHECK_BAD)/corner.txt
+	mkdir -p $(MODEL_CHECK_BAD)/missing $(MODEL_CHECK_BAD)/unparsed $(MODEL_CHECK_BAD)/empty
+	cp $(MODEL_CHECK_BAD)/corner/func_FF_flat.tsv $(MODEL_CHECK_BAD)/missing/
+	cp $(MODEL_CHECK_BAD)/corner/func_FF_*.tsv $(MODEL_CHECK_BAD)/unparsed/
+	printf 'west\tsetup\t12.5\n' >> $(MODEL_CHECK_BAD)/unparsed/func_FF_model.tsv
+	cp $(MODEL_CHECK_BAD)/corner/func_FF_flat.tsv $(MODEL_CHECK_BAD)/empty/
+	sed 's/^\(east\t[a-z]*\)\t.*/\1\tnone/' $(MODEL_CHECK_BAD)/empty/func_FF_flat.tsv > $(MODEL_CHECK_BAD)/empty/func_FF_model.tsv
+	for case in missing unparsed empty; do \
+		! python3 scripts/model_check.py --sessions $(MODEL_CHECK_BAD)/$$case --modes func --corners FF \
+			--out $(MODEL_CHECK_BAD)/$$case.txt > /dev/null || exit 1; \
+	done
+	grep -q '^FAIL  cannot run: no session output' $(MODEL_CHECK_BAD)/missing.txt \
+		&& grep -q '^FAIL  cannot run: .*unparsed line' $(MODEL_CHECK_BAD)/unparsed.txt \
+		&& grep -q '^FAIL  func FF east setup: missing in the model' $(MODEL_CHECK_BAD)/empty.txt \
+		|| { cat $(MODEL_CHECK_BAD)/missing.txt $(MODEL_CHECK_BAD)/unparsed.txt $(MODEL_CHECK_BAD)/empty.txt; \
+			echo "a broken session was not refused"; exit 1; }
+	echo "the model check failed on the SS models at FF, on a lost group, a missing session and an unparsed line, as it must"
 
 # the reserved tracks of the abstract, as part of the floorplan check
 check-floorplan: check-abstract
