@@ -4,6 +4,7 @@ $(error include mk/views.mk after BUILD, FLOW_DIR and the tools' make include)
 endif
 
 VIEWS_DIR := $(FLOW_DIR)/views
+HANDOFF_DIR := $(BUILD)/handoff
 MODEL_CHECK_DIR := $(BUILD)/check_models
 VIEW_MODES := func shift capture
 VIEW_CORNERS := SS TT FF
@@ -16,7 +17,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cme_engine_$(mode).sdc)
 VIEW_ABSTRACT := $(VIEWS_DIR)/cme_engine.lef
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 
-.PHONY: check-models check-models-fails check-abstract check-abstract-fails
+.PHONY: handoff check-models check-models-fails check-abstract check-abstract-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv $(VIEWS_DIR)/model_$(mode).sdc)
 
 # reference pins and mean register clock arrivals of each mode, at the three corners
@@ -46,6 +47,26 @@ $(VIEW_ABSTRACT): $(FLOW_DIR)/final.def scripts/abstract_lef.py flow/settings.tc
 	mkdir -p $(@D)
 	python3 scripts/abstract_lef.py --def $< --settings flow/settings.tcl --out $@ > $(@:.lef=.log)
 	cat $(@:.lef=.log)
+
+# the layout and its views in one folder, with a list of the files
+HANDOFF_LAYOUT := $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for file in $(HANDOFF_LAYOUT); do cp $$file $(HANDOFF_DIR)/cme_engine.$${file##*.}; done
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	commit=$$(git rev-parse --short HEAD); \
+	changed=$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes' || true); \
+	{ \
+		echo "views of commit $$commit$$changed"; \
+		if test -f $(STAMPS)/final; then echo "layout of this tree's flow, final stage stamp $$(sha256sum < $(STAMPS)/final | cut -c 1-12)"; \
+		else echo "layout as found in $(FLOW_DIR), not built by this tree's flow (no final stage stamp)"; fi; \
+		echo; \
+		cd $(HANDOFF_DIR); \
+		for file in $$(ls | grep -v '^files.txt$$'); do \
+			printf '%-28s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c 1-16); \
+		done; \
+	} > $(HANDOFF_DIR)/files.txt
+	cat $(HANDOFF_DIR)/files.txt
 
 # One flat and one model session for each mode and corner, both with the budgets as plain numbers against
 # the clock ports. The model side keeps the derates, since the models carry delays without them, but not
