@@ -35,8 +35,13 @@ each stage, and their command lines, are given in ``tools/README.rst``.
      - extraction and the final reports in every mode
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_MODE.sdc``
    * - ``make gds``, ``make views``
-     - the GDS, the LEF abstract and a timing model for each corner
-     - ``final.gds``, ``cme_engine.lef``, ``cme_engine_slow.lib``, ``cme_engine_fast.lib``
+     - the GDS, and the hand-off views: the abstract, a timing model for each mode and corner, each mode's
+       constraints standing alone (Hand-off views)
+     - ``final.gds``, ``views/cme_engine.lef``, ``views/cme_engine_MODE_CORNER.lib``,
+       ``views/cme_engine_MODE.sdc``
+   * - ``make handoff``
+     - the layout and its views collected for the top level
+     - ``build/handoff``
    * - ``make signoff``
      - the full sign-off run, then the project's own checks (Checks)
      - ``build/signoff/cme_engine``, ``build/metrics``, ``build/sims``
@@ -367,6 +372,123 @@ wires, and writes each mode's constraints as timed. ``make gds`` streams the DEF
 an instance; the three macros are abstracts with no layout. ``make picture`` draws the README's picture
 from the GDS.
 
+Hand-off views
+--------------
+
+The top level places the block as a hard macro and times it by its models. ``make views`` writes the views
+from the routed layout in ``build/flow`` (``final.odb``, ``final.def``, ``final.spef``) and the committed
+constraints into ``build/flow/views``, and ``make handoff`` copies them, with the GDS, the netlist and the
+SPEF of the final stage, into ``build/handoff``. Every script takes its inputs from the flow folder, so the
+same targets serve any routed outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff``
+     - contents
+     - written by
+   * - ``cme_engine.gds``, ``cme_engine.v``, ``cme_engine.spef``
+     - layout, netlist and extracted parasitics of the final stage
+     - ``make gds``, ``make final``
+   * - ``cme_engine.lef``
+     - the abstract
+     - ``scripts/abstract_lef.py``
+   * - ``cme_engine_MODE_CORNER.lib``
+     - timing model of one mode (``func``, ``shift``, ``capture``) at one corner (``ss``, ``tt``, ``ff``),
+       in a library of the same name
+     - ``flow/views.tcl``
+   * - ``cme_engine_MODE.sdc``
+     - the mode's constraints, standing alone
+     - ``flow/arrivals.tcl``, ``scripts/handoff_sdc.py``
+   * - ``files.txt``
+     - size and hash of each file, the commit that wrote the views, and whether the layout was built by the
+       same tree's flow (a final stage stamp) or found in the folder
+     - ``make handoff``
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mode files count the port budgets from the mean register clock arrival through the sign-off's
+``at_mean_arrival``, which is not available outside this project. ``flow/arrivals.tcl`` loads SS, TT and FF
+in one session for each mode and records, for every clock, the reference pin that ``at_mean_arrival`` picks
+(the register nearest the mean at every corner) and the mean arrival at each corner.
+``scripts/handoff_sdc.py`` then writes the mode file with the test file inlined, the sign-off's procs left
+out, the clocks propagated and every budget on its resolved reference pin. A comment above each clock's
+budgets gives the three means: to count the budgets from the clock port, the corner's mean is added to each
+input delay and taken from each output delay. Case analysis, exceptions and their comments are those of the
+mode file, which is not changed. Plain numbers at the mean are less pessimistic than a reference pin, whose
+late arrival, under the derate, carries the setup budgets: on the old outline they read up to 28.5 ps more
+port slack in ``func`` and 61.6 ps more in the test modes at SS.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session of its own, with one corner's Liberty (the
+kit's SS, TT or FF cells, and the macros' single view), the routed database, ``final.spef`` and the mode's
+stand-alone constraints without ``set_driving_cell``. With several corners loaded, the fast model takes the
+slow corner's delays, and with an input driver every arc counts the driver's delay, so neither is done.
+
+The models carry no on-chip variation. The top must apply its 5 % derates to the block's instance as to its
+own cells, and the 10 % on the macros stays inside the block's own sign-off. The timer leaves exceptions
+with ``-through`` or ``-to`` out of a model, with a warning, which can only make it tighter; the exceptions
+of the stand-alone constraints that name ports and clocks are applied again at the top.
+
+Model check
+~~~~~~~~~~~
+
+``make check-models`` runs ``scripts/port_slack.tcl`` twice for each mode and corner: on the flat routed
+netlist with ``final.spef``, and on a top that holds one instance of the model. Both read the mode's
+stand-alone constraints with the budgets as plain numbers for that corner (``handoff_sdc.py --corner``), and
+the model side leaves out only the derates that name the macros, which are inside the model. Each session
+reports the worst setup and hold slack of these port groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - west
+     - ``csN_``, ``rpN_``
+   * - east
+     - ``m_axis_call_``, ``s_axis_ret_``
+   * - south
+     - ``apb_`` (without ``apb_clk`` and ``apb_rst_n``), ``stop_req``, ``stop_ack``
+   * - scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, expected in ``shift`` and ``capture`` only
+
+``scripts/model_check.py`` prints a table for each mode and corner into ``build/check_models/report.txt``.
+A model's slack must lie within 5 ps, or 1 % of the period of the clock that the worst path's port budget
+is on if that is larger, of the flat one. The check fails on any slack outside that limit, on a group that
+is expected in the mode and missing on either side, and, as unable to run, on a missing session table or a
+line that it cannot read. Clock and reset ports are not compared.
+
+``make check-models-fails`` compares the SS models in ``func`` with the FF flat run and passes only if
+slacks outside the limit are reported. It also expects the comparison to fail on a table that lost the east
+group, on a missing table and on a table with an unparsed line.
+
+On the old-outline layout (the signed-off 154.98 um by 232.47 um die of commit ff7b905), the 66 slacks of
+the nine models agreed with the flat run within 4.22 ps, and the SS models against the FF flat run were up
+to 332 ps apart (run record Timing models on the old outline).
+
+Abstract
+~~~~~~~~
+
+The router's own abstract (``write_abstract_lef -bloat_occupied_layers``) obstructs the whole of every layer
+that the block uses, M7 included, which closes the reserved tracks to the top. ``scripts/abstract_lef.py``
+writes the abstract from ``final.def`` instead:
+
+- M1 to M6 are obstructed over the die.
+- On M7, each reserved track (every third track of the DEF's M7 grid from the first, as
+  ``flow/reserve.tcl`` reserves them) is kept open over its width and the layer's spacing on either side,
+  0.096 um in all, and the strips between the open tracks are obstructed. The strips carry
+  ``DESIGNRULEWIDTH 0.032``, because they stand for wires of that width and the spacing table's wide-metal
+  value would otherwise apply beside them.
+- An M7 shape of the block's wiring, supply or pins found inside an open track is obstructed as it is and
+  reported, as is any signal shape above M7. None was found on the old-outline layout.
+- VDD and VSS carry every M8 and M9 shape of their nets: the M9 straps, which are the block's supply pins,
+  the M8 mesh and macro straps, and the via pads on both layers.
+- Signal pins keep the layer and place that the router gave them.
+
 Checks
 ------
 
@@ -407,8 +529,31 @@ the specification's limits, their completeness and exceptions, and the tap rule.
      - every flip-flop outside the reset synchronizers is a scan flop, the synchronizers keep plain flops,
        and ``scan_en`` reaches every scan enable through buffers or pairs of inverters
 
+``make check-floorplan`` also holds the routed layout's abstract to these rules (``check_floorplan.py
+--abstract``, against the grid of ``final.def``), so it needs the routed layout, and ``make ci`` now runs
+the flow through the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds when
+   * - abstract outline
+     - the abstract's size is the die's
+   * - abstract reserved tracks
+     - every reserved M7 track, with the layer's spacing either side, is free of pins and obstructions from
+       the south edge to the north edge
+   * - abstract obstructions
+     - M1 to M7 are obstructed over the die outside the reserved tracks
+   * - abstract supply pins
+     - VDD and VSS have shapes on M8 and M9, with M9 straps from edge to edge
+   * - abstract signal pins
+     - every pin of the DEF is in the abstract, on the same layer and place
+
 ``make check-floorplan-fails`` runs the same script on ``tests/cases/floorplan_bad.def``, a small floorplan
-that breaks these rules, and passes only if each broken rule is reported.
+that breaks these rules, and passes only if each broken rule is reported. It then holds
+``tests/cases/abstract_bloated.lef``, a small abstract that obstructs all of M7, to the abstract rules
+against the same DEF, and expects the reserved-track rule to fail, and a missing abstract to be refused.
 
 Design check
 ~~~~~~~~~~~~
@@ -523,5 +668,6 @@ State of the flow
 -----------------
 
 The flow runs from the RTL to GDS and its hand-off views. The figures of the last run, and what the
-sign-off found on it, are in the run records Clock trees and routing and First sign-off run, and the README
-gives what is closed and open.
+sign-off found on it, are in the run records Clock trees and routing and First sign-off run, the views'
+check on the old outline in Timing models on the old outline, and the README gives what is closed and
+open.

@@ -23,3 +23,4 @@ signoff_run1,2026-12-22,690de6e,signoff,,,,,11,,"SIGNOFF FAIL, 20 passed: struct
 signoff_run2,2026-12-22,d575409,signoff,0.0726,,0.0164,,0,11106.3,"SIGNOFF FAIL, 25 passed: gatesim (stop_req rise at 0 ns), structure (s_axis_ret_tlast), ir 4.56 % at the return buffers"
 signoff_run3,2026-12-22,ff7b905,signoff,0.0569,0.0,0.0172,0,0,11160.7,"SIGNOFF PASS, 28 passed; IR 1.96 %, power 74.5 mW, 58,861 cells, 53.3 %; own checks pass"
 ci_clean_clone_2,2026-12-22,623b2bb,placement,0.0723,0.0,,,,17416,"make ci in a clean clone with an empty HOME: model tests, bench 19/19, mutants 26/30, coverage 100 %/99.2 %, place 52,804 cells, equivalence, early PARTIAL (4 passed), floorplan and design checks with their bad inputs, metrics bad inputs, reset check; 6 min 48 s"
+views_models_old_outline,2026-12-22,4e6a2c4,views,,,,,,,"make check-models PASS on the old-outline layout of ff7b905: 66 port-group slacks of the nine models within 4.22 ps of the flat run; the SS models against the FF flat run up to 332 ps apart (make check-models-fails); abstract with 808 of 808 reserved M7 tracks open"

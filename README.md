@@ -34,7 +34,7 @@ The flow figures come from the run of commit ff7b905 (`make signoff` on the layo
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R10), the protocol models, the reference model, the RTL (frozen), the bench with mutants, coverage and the protocol counterexamples, the constraints of the three modes, and the flow from synthesis to GDS with scan chains, clock trees, routing, an ECO stage and the hand-off views (GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC). `signoff/pending` is empty. The run records [Clock trees and routing](runs/cts_route_first.rst) and [First sign-off run](runs/signoff_first.rst) give the figures and what was fixed on the way.
+Closed: the specification, interface and review table (R1 to R10), the protocol models, the reference model, the RTL (frozen), the bench with mutants, coverage and the protocol counterexamples, the constraints of the three modes, and the flow from synthesis to GDS with scan chains, clock trees, routing, an ECO stage and the hand-off views (GDS, an abstract with the reserved M7 tracks open, a Liberty model per mode and corner, netlist, SPEF, a stand-alone SDC per mode), checked against the flat routed timing on the old outline ([Timing models on the old outline](runs/views_models.rst)). `signoff/pending` is empty. The run records [Clock trees and routing](runs/cts_route_first.rst) and [First sign-off run](runs/signoff_first.rst) give the figures and what was fixed on the way.
 
 Open, or judged only in part:
 
@@ -51,12 +51,14 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` (6 min 48 s in a clean clone of commit 623b2bb): the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow` |
+| `make ci` | the test command, run by `.ci/run`: the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check). It took 6 min 48 s in a clean clone of commit 623b2bb; since the floorplan check reads the routed abstract, it now also runs the flow through the final stage, which has not been timed in CI |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow`; `views` writes the abstract, nine timing models and three stand-alone SDC files into `build/flow/views` |
+| `make handoff` | the GDS, netlist, SPEF and views collected in `build/handoff`, with a list of the files |
+| `make check-models`, `make check-models-fails` | each timing model against the flat routed timing of its port groups, and the check's bad inputs |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, scan trace and flush, reset check |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off's early checks on the placed DEF |
-| `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks |
+| `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks; `check-floorplan` also holds the routed abstract's reserved M7 tracks, so it needs the routed layout |
 | `make picture` | the layout picture above |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
