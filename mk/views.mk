@@ -6,6 +6,7 @@ endif
 VIEWS_DIR := $(FLOW_DIR)/views
 HANDOFF_DIR := $(BUILD)/handoff
 MODEL_CHECK_DIR := $(BUILD)/check_models
+ROUTE_CHECK_DIR := $(BUILD)/check_abstract_route
 VIEW_MODES := func shift capture
 VIEW_CORNERS := SS TT FF
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -17,7 +18,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cme_engine_$(mode).sdc)
 VIEW_ABSTRACT := $(VIEWS_DIR)/cme_engine.lef
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 
-.PHONY: handoff check-models check-models-fails check-abstract check-abstract-fails
+.PHONY: handoff check-models check-models-fails check-abstract check-abstract-fails check-abstract-route check-abstract-route-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv $(VIEWS_DIR)/model_$(mode).sdc)
 
 # reference pins and mean register clock arrivals of each mode, at the three corners
@@ -144,3 +145,21 @@ check-abstract-fails:
 	grep -q 'no_such_abstract.lef' $(BUILD)/abstract_missing.txt \
 		|| { cat $(BUILD)/abstract_missing.txt; echo "a missing abstract was not refused"; exit 1; }
 	echo "the abstract rule failed on an abstract that obstructs all of M7, and on a missing one"
+
+# a small top routed against the abstract, across the block on the reserved tracks and to its edge pins
+check-abstract-route: $(VIEW_ABSTRACT)
+	ROUTE_ABSTRACT=$(VIEW_ABSTRACT) ROUTE_OUT=$(ROUTE_CHECK_DIR) $(PNR) scripts/abstract_route.tcl > $(ROUTE_CHECK_DIR).log 2>&1 \
+		|| { grep -E '^(PASS|FAIL)' $(ROUTE_CHECK_DIR).log; tail -5 $(ROUTE_CHECK_DIR).log; exit 1; }
+	grep -E '^(PASS|FAIL|ABSTRACT ROUTE)' $(ROUTE_CHECK_DIR).log
+
+# The same top must fail on the router's own abstract of the block, which obstructs all of M7.
+ROUTE_CHECK_BAD := $(ROUTE_CHECK_DIR)_bad
+check-abstract-route-fails: $(FLOW_DIR)/final.def
+	rm -rf $(ROUTE_CHECK_BAD) && mkdir -p $(ROUTE_CHECK_BAD)
+	DESIGN_DB=$(FLOW_DIR)/final.odb BAD_LEF=$(ROUTE_CHECK_BAD)/bloated.lef $(PNR) tests/cases/abstract_router_bloated.tcl \
+		> $(ROUTE_CHECK_BAD)/bloated.log 2>&1 || { tail -5 $(ROUTE_CHECK_BAD)/bloated.log; exit 1; }
+	! ROUTE_ABSTRACT=$(ROUTE_CHECK_BAD)/bloated.lef ROUTE_OUT=$(ROUTE_CHECK_BAD) $(PNR) scripts/abstract_route.tcl > $(ROUTE_CHECK_BAD)/route.log 2>&1
+	grep -q '^FAIL  abstract route' $(ROUTE_CHECK_BAD)/route.log \
+		|| { tail -5 $(ROUTE_CHECK_BAD)/route.log; echo "the route failed for another reason"; exit 1; }
+	grep '^FAIL' $(ROUTE_CHECK_BAD)/route.log
+	echo "the top did not route across the router's own abstract, as it must not"
