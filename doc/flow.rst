@@ -489,6 +489,16 @@ writes the abstract from ``final.def`` instead:
   the M8 mesh and macro straps, and the via pads on both layers.
 - Signal pins keep the layer and place that the router gave them.
 
+``make check-abstract-route`` routes a small top against the abstract (``scripts/abstract_route.tcl``). The
+top is the block's width and 21.6 um taller, with signals on M2 to M7 only, so that a net can cross the
+block only on an open M7 track. Two nets run from buffers below the block to ports above it, and two ports
+reach the first M5 signal pin on the block's south and north edges. It passes when detailed routing leaves
+no violation, each crossing has one M7 wire the height of the block on a reserved track, and each pin net
+ends on its pin. ``make check-abstract-route-fails`` writes the router's own abstract of the same layout
+(``tests/cases/abstract_router_bloated.tcl``) and expects the same top to fail. On the old outline the two
+crossings took the reserved tracks at x 52.048 um and 103.312 um with no violation, and the router's own
+abstract left no track to cross on, so global routing failed.
+
 Checks
 ------
 

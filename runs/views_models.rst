@@ -6,7 +6,8 @@ The hand-off views were written and checked on the signed-off layout of the old 
 ``final.v``, ``final.spef`` and ``final.gds``. The views of commit 4e6a2c4 were built from it by ``make
 views``, ``make check-models``, ``make check-models-fails``, ``make handoff``, ``make check-abstract`` and
 ``make check-floorplan-fails``, each with ``-o build/flow/final.def``, so that make took the copied layout
-as it was. Every figure below comes from the reports in ``build/check_models`` and the targets' output.
+as it was. ``make check-abstract-route`` and its bad input ran on the same abstract at the commit that
+added them. Every figure below comes from the reports in ``build/check_models`` and the targets' output.
 
 Derates on the model side
 -------------------------
@@ -195,13 +196,29 @@ M7 tracks free from the south edge to the north edge``). The router's abstract o
 the same rules, failed ``abstract reserved tracks`` with 0 of 808 free, and so did
 ``tests/cases/abstract_bloated.lef`` in ``make check-floorplan-fails`` (0 of 867 on its own grid).
 
+``make check-abstract-route`` routed the small top of Implementation flow (Abstract) against the new
+abstract:
+
+::
+
+    PASS  abstract route violations: 0
+    PASS  abstract route crossing 1: across the block on the reserved M7 track at x 52.048 um
+    PASS  abstract route crossing 2: across the block on the reserved M7 track at x 103.312 um
+    PASS  abstract route pin apb_clk: reached from the top's port
+    PASS  abstract route pin scan_clk: reached from the top's port
+    ABSTRACT ROUTE PASS
+
+Against the router's own abstract (``make check-abstract-route-fails``), global routing counted no track
+across the block's edge for the two crossings and stopped with congestion, and the check failed.
+
 Run times
 ---------
 
 On the copied layout, with 4 threads and one session at a time: ``make views`` 145 s from an empty views
 folder (arrivals, nine models, three SDC files and the abstract, of which 21 s is the abstract),
 ``make check-models`` 16 s on a warm file cache (92 s the first time), ``make check-models-fails`` 3 s,
-``make handoff`` 1 s and ``make check-abstract`` 2 s.
+``make handoff`` 1 s, ``make check-abstract`` 2 s, and ``make check-abstract-route`` and
+``make check-abstract-route-fails`` 2 s together.
 
 Not run or not checked
 ----------------------
@@ -209,8 +226,9 @@ Not run or not checked
 - The full ``make check-floorplan`` was not run: the old-outline folder holds no ``place.def``, so only its
   abstract part (``make check-abstract``) ran. ``make ci``, which now builds the routed layout for that
   check, was not run.
-- No top was routed against the abstract, so pin access through the M4 and M5 obstructions and the use of
-  the open tracks by the router were not tried.
+- The routed top tried two crossings and the first M5 pin on the south and north edges only. Pins on M4
+  at the west and east edges, a crowded top and the top's supply connection to the M9 straps were not
+  tried.
 - The models and flat runs use the flow's extraction (``final.spef``), not the sign-off's own parasitics,
   which add via resistance. Internal paths of the block are not in the models and were not compared.
 - The views of the new outline are still to be written; the targets take everything from ``build/flow``.

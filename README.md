@@ -55,6 +55,7 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow`; `views` writes the abstract, nine timing models and three stand-alone SDC files into `build/flow/views` |
 | `make handoff` | the GDS, netlist, SPEF and views collected in `build/handoff`, with a list of the files |
 | `make check-models`, `make check-models-fails` | each timing model against the flat routed timing of its port groups, and the check's bad inputs |
+| `make check-abstract-route`, `make check-abstract-route-fails` | a small top routed across the abstract on the reserved M7 tracks, and the same top against the router's own abstract |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, scan trace and flush, reset check |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off's early checks on the placed DEF |
