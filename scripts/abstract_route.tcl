@@ -1,6 +1,3 @@
-# A small top around the abstract: two nets cross the block from below it to above it, and two more reach a
-# block pin on its south and on its north edge. Signals route on M2 to M7 only, so a crossing net can use
-# nothing but the reserved M7 tracks.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set abstract $::env(ROUTE_ABSTRACT)
 set out_dir $::env(ROUTE_OUT)
@@ -70,6 +67,7 @@ foreach index {1 2} {
     place_pin -pin_name cross_out$index -layer M5 -location [list $x $top_height] -pin_size {0.024 0.084}
 }
 
+# Signals route on M2 to M7 only, so that a net can cross the block on nothing but the reserved M7 tracks.
 set_routing_layers -signal M2-M7
 set verdict 0
 if {[catch {global_route} message]} {

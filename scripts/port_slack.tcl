@@ -1,5 +1,3 @@
-# Worst setup and hold slack of each port group, in one mode at one corner: on the flat routed block, or on
-# the block as one cell of its timing model.
 set side $::env(CHECK_SIDE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
