@@ -416,9 +416,10 @@ in one session for each mode and records, for every clock, the reference pin tha
 out, the clocks propagated and every budget on its resolved reference pin. A comment above each clock's
 budgets gives the three means: to count the budgets from the clock port, the corner's mean is added to each
 input delay and taken from each output delay. Case analysis, exceptions and their comments are those of the
-mode file, which is not changed. Plain numbers at the mean are less pessimistic than a reference pin, whose
-late arrival, under the derate, carries the setup budgets: on the old outline they read up to 28.5 ps more
-port slack in ``func`` and 61.6 ps more in the test modes at SS.
+mode file, which is not changed. Plain numbers at the mean are not the same budgets as a reference pin,
+whose late arrival under the derate carries the setup budgets and its early arrival the hold budgets. On
+the old outline the plain numbers read from 5.8 ps less to 28.5 ps more port slack in ``func``, and up to
+61.6 ps more in the test modes at SS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -430,8 +431,8 @@ slow corner's delays, and with an input driver every arc counts the driver's del
 
 The models carry no on-chip variation. The top must apply its 5 % derates to the block's instance as to its
 own cells, and the 10 % on the macros stays inside the block's own sign-off. The timer leaves exceptions
-with ``-through`` or ``-to`` out of a model, with a warning, which can only make it tighter; the exceptions
-of the stand-alone constraints that name ports and clocks are applied again at the top.
+with ``-through`` or ``-to`` out of a model and warns that the model may then be too tight. The exceptions
+of the stand-alone constraints name only ports and clocks, so the top applies them again.
 
 Model check
 ~~~~~~~~~~~
