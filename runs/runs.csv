@@ -27,3 +27,4 @@ insertion_ff7b905,2026-12-22,ff7b905,final,,,,,,,"clock insertion per corner by 
 bench_lane_order,2026-12-22,54cafca,bench,,,,,,,"19 of 19 bench items, 12 runs in 5.6 s; same_edge ends with the lane-order phase (11 us simulated, 9 us before)"
 coverage_lane_order,2026-12-22,54cafca,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %), unchanged"
 review_faults,2026-12-22,59a37c1,bench,,,,,,,"10 review faults (R2-R6, S1-S5), each seen to fail its named run in a patched copy, built by Verilator and by the sign-off's bench check; the R1 patch passes all 12 runs and has no fault; the release faults check was not run"
+views_models_old_outline,2026-12-22,4e6a2c4,views,,,,,,,"make check-models PASS on the old-outline layout of ff7b905: 66 port-group slacks of the nine models within 4.22 ps of the flat run; the SS models against the FF flat run up to 332 ps apart (make check-models-fails); abstract with 808 of 808 reserved M7 tracks open"
