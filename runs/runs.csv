@@ -28,3 +28,4 @@ bench_lane_order,2026-12-22,54cafca,bench,,,,,,,"19 of 19 bench items, 12 runs i
 coverage_lane_order,2026-12-22,54cafca,coverage,,,,,,,"lines 859 of 859 (100 %), branches 262 of 264 (99.2 %), unchanged"
 review_faults,2026-12-22,59a37c1,bench,,,,,,,"10 review faults (R2-R6, S1-S5), each seen to fail its named run in a patched copy, built by Verilator and by the sign-off's bench check; the R1 patch passes all 12 runs and has no fault; the release faults check was not run"
 views_models_old_outline,2026-12-22,4e6a2c4,views,,,,,,,"make check-models PASS on the old-outline layout of ff7b905: 66 port-group slacks of the nine models within 4.22 ps of the flat run; the SS models against the FF flat run up to 332 ps apart (make check-models-fails); abstract with 808 of 808 reserved M7 tracks open"
+review_r1_margin,2026-12-22,115c833,bench,,,,,,,"R1 ready flag undone (ready at the reservation, and also in its own cycle): 12 runs pass by hand and 19 of 19 bench items in the sign-off; a monitor in a copy gives load to bank write at most 2 core cycles and take to first data read at least 10 on the RTL, 9 and 8 on the two patches; a directed bank-6 phase passes on all three; R1 has no fault"
