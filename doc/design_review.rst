@@ -19,7 +19,7 @@ First review
      - Four 1-word calls from sites 0 to 3 are popped together and queue four writes to one bank pair. The blocking one is released at once, and the drain reads that pair before the call's own write has left the queue, so the host gets the old row under the new header.
      - high
      - A descriptor is marked ready only after its last word is written, and only a ready head entry is released.
-     - bench run ``same_edge`` replays the case, but no run fails with the ready flag removed, because the last word reaches its bank before the call can pass the arbiter and the drain queue
+     - no fault. No bench run can fail with the ready flag removed, because the packer takes a header lane only together with its call's last word, which is in its bank two ``core_clk`` edges later at most, while the first data beat cannot be read before the eighth edge (Faults for the review findings, Why R1 has no fault). Every run checks the data words at the ports, and the bank controller's assertion ``queued_beat_not_read`` checks every drain read
    * - R2
      - With 0-word calls at one beat per host cycle the two single-port context macros see 0.94 writes and 0.94 reads per core cycle. Random tag placement collides half the time, and lowest-free allocation fills macro 0 first.
      - high

@@ -256,7 +256,7 @@ The sign-off configuration holds a fault for each high finding of the design rev
      - ``reset_core``
      - ``m_axis_call_tvalid`` falls inside a packet
 
-R1 has no fault. With the ready flag removed, so that a call is ready as soon as it is queued, every run still passes. The last word reaches its bank at most two core cycles after the header pop, because a write waits at most one cycle behind a drain read, while the call needs more cycles than that to pass the arbiter and the drain queue before its first beat is read.
+R1 has no fault. With the ready flag removed, so that a call is ready as soon as it is queued, every run still passes. The packer takes a header lane only together with its call's last word, and a bank write waits at most one cycle behind a drain read, so the word is in its bank two core cycles after the take at most. The call's first data beat is read eight cycles after the take at the earliest (Faults for the review findings, Why R1 has no fault).
 
 
 Figures
