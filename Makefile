@@ -164,7 +164,7 @@ coverage:
 # The full sign-off on the routed layout, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them does.
 # RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
-SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist
+SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist check-abstract check-abstract-route check-models
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \

@@ -553,9 +553,10 @@ the specification's limits, their completeness and exceptions, and the tap rule.
      - every flip-flop outside the reset synchronizers is a scan flop, the synchronizers keep plain flops,
        and ``scan_en`` reaches every scan enable through buffers or pairs of inverters
 
-``make check-floorplan`` also holds the routed layout's abstract to these rules (``check_floorplan.py
---abstract``, against the grid of ``final.def``), so it needs the routed layout, and ``make ci`` now runs
-the flow through the final stage:
+``make check-abstract`` holds the routed layout's abstract to these rules with the same script
+(``check_floorplan.py --abstract``, against the grid of ``final.def``). It needs the routed layout, so it
+runs in ``make signoff`` and not in ``make ci``, which builds the flow through placement; its bad input
+runs in ``make check-floorplan-fails``:
 
 .. list-table::
    :header-rows: 1

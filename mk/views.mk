@@ -127,7 +127,6 @@ check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arr
 	echo "the model check failed on the SS models at FF, on a lost group, a missing session and an unparsed line, as it must"
 
 # the reserved tracks of the abstract, as part of the floorplan check
-check-floorplan: check-abstract
 check-floorplan-fails: check-abstract-fails
 
 check-abstract: $(VIEW_ABSTRACT)
