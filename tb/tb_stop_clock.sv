@@ -15,6 +15,9 @@ module tb_stop_clock (
   // rising edges still given after stop_req rises (0: stop at once)
   int late_edges = 0;
 
+  // stop with dut_clk held high after the edge that raised stop_req, and acknowledge from that edge
+  bit stop_high = 1'b0;
+
   // a random part of the acknowledge delay, in steps of 10 ps
   int ack_spread_steps = 0;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -25,6 +28,9 @@ module tb_stop_clock (
   realtime last_rise_time = 0.0;
 
   int edges_left = 0;
+
+  // stop_req follows the set toggle of the rising edge within this time
+  localparam realtime HIGH_STOP_LOOK = 0.05;
 
   initial begin
     dut_clk = 1'b0;
@@ -43,9 +49,19 @@ module tb_stop_clock (
         dut_clk = 1'b1;
         rising_edges = rising_edges + 1;
         last_rise_time = $realtime;
-        #(half_period);
-        dut_clk = 1'b0;
-        #(half_period);
+        #(HIGH_STOP_LOOK);
+        if (stop_high && stop_req && edges_left == 0) begin
+          halted = 1'b1;
+          wait (!stop_req && !stop_ack);
+          halted = 1'b0;
+          #(restart_delay);
+          dut_clk = 1'b0;
+          #(half_period);
+        end else begin
+          #(half_period - HIGH_STOP_LOOK);
+          dut_clk = 1'b0;
+          #(half_period);
+        end
       end
     end
   end
@@ -57,7 +73,9 @@ module tb_stop_clock (
     stop_ack = 1'b0;
     forever begin
       wait (stop_req);
-      if (late_edges == 0) begin
+      if (stop_high) begin
+        wait (halted || !stop_req);
+      end else if (late_edges == 0) begin
         if (dut_clk)
           @(negedge dut_clk);
       end else begin

@@ -1019,6 +1019,37 @@ class tb_tests;
     counter_round();
   endtask
 
+  // The core clears a short extra stop as soon as the acknowledge is seen, unless the input queue was
+  // busy in the cycle before. With dut_clk stopped high at once, the acknowledge can arrive in the core
+  // cycle between the entries of the last two edges, and the later entry holds a blocking call.
+  task stop_ack_in_input_gap();
+    set_attributes(32'h0000_0006, 32'h0000_0008);
+    host_latency(5, 30);
+    u_clock.stop_high = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      u_clock.ack_delay = 0.05 * (i % 16);
+      hold_sites(1'b1);
+      push_call(0, make_call(draw(THREADS), 1, 0));
+      push_call(0, make_call(draw(THREADS), 2, 0));
+      for (int k = 0; k < 12; k++)
+        push_call(1, make_call(draw(THREADS), 3 + draw(4), 0));
+      hold_sites(1'b0);
+
+      // a blocking call at one of the first edges after the restart
+      wait (stop_req);
+      wait (!stop_req);
+      @(posedge dut_clk);
+      repeat (i % 3)
+        @(posedge dut_clk);
+      #0.5;
+      push_call(2, make_call(draw(THREADS), 1 + draw(2), 0));
+      wait_calls_done();
+    end
+    u_clock.stop_high = 1'b0;
+    u_clock.ack_delay = 0.3;
+    read_registers();
+  endtask
+
   task run(string name);
     bring_up();
     case (name)
@@ -1035,6 +1066,12 @@ class tb_tests;
       "one_thread": test_one_thread();
       "random": test_random();
       default: u_score.fail({"unknown test ", name});
+    endcase
+
+    // directed cases behind some runs
+    case (name)
+      "stop": stop_ack_in_input_gap();
+      default: ;
     endcase
   endtask
 
