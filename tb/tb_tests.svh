@@ -1050,6 +1050,78 @@ class tb_tests;
     read_registers();
   endtask
 
+  // Dropped returns with tags of the other macro keep the scatter reading that macro, so every new tag
+  // comes from this one until it runs out. Its low and high free-tag candidates then walk towards each
+  // other, and every tag of the macro is a candidate once.
+  task fill_context_macro(int macro);
+    logic [127:0] beat;
+    int free_left;
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    #100.0;
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b1;
+    for (int i = 0; i < 600; i++) begin
+      beat = {next_random(random_state), next_random(random_state)};
+      beat[71:64] = 8'(128 * (1 - macro) + draw(128));
+      beat[127:96] = u_score.epoch + 32'd1000;
+      u_host.push_raw(beat);
+    end
+    for (int i = 0; i < 5 * THREADS; i++)
+      push_call(i % 4, make_call((i / 4) % THREADS, i % 3, 0));
+    #400.0;
+    free_left = 0;
+    for (int k = 128 * macro; k < 128 * macro + 128; k++)
+      if (u_score.tag_owner[k] < 0)
+        free_left++;
+    $display("context macro %0d filled alone: %0d calls outstanding, %0d of its tags free", macro,
+             u_score.outstanding_calls(), free_left);
+    u_score.check(free_left <= 5, $sformatf("context macro %0d still has %0d free tags", macro, free_left));
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_calls_done();
+  endtask
+
+  // a word call and 0-word calls of thread 29 in one input entry, at every place in its queue
+  task one_thread_mixed_entry();
+    apb_write(ADDR_CONFIG, 32'h0000_00FF);
+    #100.0;
+    host_latency(2, 6);
+    for (int round = 0; round < 16; round++) begin
+      hold_sites(1'b1);
+      for (int k = 0; k <= round % 4; k++)
+        push_call(k, make_call(29, 3, 0));
+      hold_sites(1'b0);
+      #(4.0 * (round % 3));
+      hold_sites(1'b1);
+      push_call(0, make_call(29, 4, 1 + round % 3));
+      push_call(1, make_call(29, 5, 0));
+      push_call(2, make_call(29, 6, 0));
+      if (round % 2 == 1)
+        push_call(3, make_call(29, 7, 0));
+      hold_sites(1'b0);
+      wait_calls_done();
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    read_registers();
+  endtask
+
+  // once every tag has been used, a return for each of them while none is outstanding must be dropped
+  task return_every_tag();
+    logic [127:0] beat;
+    wait_quiet();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      beat = {next_random(random_state), next_random(random_state)};
+      beat[71:64] = 8'(tag);
+      beat[72] = 1'b0;
+      beat[95:73] = '0;
+      beat[127:96] = u_score.epoch;
+      u_host.push_raw(beat);
+    end
+    wait_quiet();
+    read_registers();
+  endtask
+
   task run(string name);
     bring_up();
     case (name)
@@ -1071,6 +1143,12 @@ class tb_tests;
     // directed cases behind some runs
     case (name)
       "stop": stop_ack_in_input_gap();
+      "one_thread": begin
+        one_thread_mixed_entry();
+        fill_context_macro(0);
+        fill_context_macro(1);
+        return_every_tag();
+      end
       default: ;
     endcase
   endtask
