@@ -1106,6 +1106,50 @@ class tb_tests;
     read_registers();
   endtask
 
+  // long calls on every site: the sites bring more beats than one per host_clk cycle
+  task long_call_throughput();
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    host_latency(2, 10);
+    traffic(4'hF, 0, THREADS - 1, 15, 100, 0, 0);
+    #300.0;
+    u_score.start_outbound_window();
+    repeat (1000) @(posedge host_clk);
+    u_score.measure_outbound = 1'b0;
+    $display("calls of 3 to 15 words: %0d beats per 1000 host_clk cycles",
+             per_kilo(u_score.window_beats, u_score.window_host_cycles));
+    u_score.check(per_kilo(u_score.window_beats, u_score.window_host_cycles) >= 1000,
+                  "calls of 3 to 15 words send less than one beat per host_clk cycle");
+    wait_quiet();
+  endtask
+
+  // Waiting calls hold the first 24 staging slots of site 3 and the first 20 of site 0. Site 0's next
+  // calls then pass through slots of the rows that site 3 still holds, and site 3's next calls must take
+  // slots above its own.
+  task staging_slots_held();
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int t = 16; t < 27; t++) begin
+      u_host.hold_thread[t] = 1'b1;
+      push_call((t < 22) ? 3 : 0, make_call(t, 1, 0));
+      for (int k = 0; k < 4; k++)
+        push_call((t < 22) ? 3 : 0, make_call(t, 2 + k, 2));
+    end
+    wait_sites();
+    #100.0;
+    for (int i = 0; i < 8; i++)
+      push_call(0, make_call(i, 3, 1 + i % 3));
+    wait_sites();
+    for (int i = 0; i < 8; i++)
+      push_call(3, make_call(8 + i, 4, 1 + i % 3));
+    wait_sites();
+    #100.0;
+    for (int t = 16; t < 27; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_calls_done();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
   // once every tag has been used, a return for each of them while none is outstanding must be dropped
   task return_every_tag();
     logic [127:0] beat;
@@ -1149,6 +1193,8 @@ class tb_tests;
         fill_context_macro(1);
         return_every_tag();
       end
+      "zero_word": long_call_throughput();
+      "same_edge": staging_slots_held();
       default: ;
     endcase
   endtask
