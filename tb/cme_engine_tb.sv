@@ -13,10 +13,14 @@ module cme_engine_tb;
 
   // clocks and resets
   realtime core_period = 0.9411;
-  logic core_clk = 1'b0;
-  logic host_clk = 1'b0;
-  logic apb_clk = 1'b0;
+  logic core_free = 1'b0;
+  logic host_free = 1'b0;
+  logic apb_free = 1'b0;
+  logic dut_free;
   logic scan_clk = 1'b0;
+  logic core_clk;
+  logic host_clk;
+  logic apb_clk;
   logic dut_clk;
   logic core_rst_n = 1'b1;
   logic host_rst_n = 1'b1;
@@ -63,6 +67,7 @@ module cme_engine_tb;
   // clock stop and scan
   logic stop_req;
   logic stop_ack;
+  localparam realtime SCAN_PERIOD = 10.0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [15:0] scan_in = '0;
@@ -78,9 +83,9 @@ module cme_engine_tb;
   initial begin
     #0.11;
     forever begin
-      core_clk = 1'b1;
+      core_free = 1'b1;
       #(core_period / 2.0);
-      core_clk = 1'b0;
+      core_free = 1'b0;
       #(core_period / 2.0);
     end
   end
@@ -88,9 +93,9 @@ module cme_engine_tb;
   initial begin
     #0.3;
     forever begin
-      host_clk = 1'b1;
+      host_free = 1'b1;
       #0.5;
-      host_clk = 1'b0;
+      host_free = 1'b0;
       #0.5;
     end
   end
@@ -98,18 +103,38 @@ module cme_engine_tb;
   initial begin
     #3.1;
     forever begin
-      apb_clk = 1'b1;
+      apb_free = 1'b1;
       #5.0;
-      apb_clk = 1'b0;
+      apb_free = 1'b0;
       #5.0;
     end
   end
 
   tb_stop_clock u_clock (
     .stop_req (stop_req),
-    .dut_clk  (dut_clk),
+    .dut_clk  (dut_free),
     .stop_ack (stop_ack)
   );
+
+  // scan_clk runs only in test mode, with a high phase of 4 to 6 ns
+  realtime scan_high = 5.0;
+  bit scan_running = 1'b0;
+
+  initial begin
+    forever begin
+      wait (scan_running);
+      scan_clk = 1'b1;
+      #(scan_high);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD - scan_high);
+    end
+  end
+
+  // in test mode every domain runs on scan_clk, and so does the bench
+  assign core_clk = test_mode ? scan_clk : core_free;
+  assign host_clk = test_mode ? scan_clk : host_free;
+  assign apb_clk = test_mode ? scan_clk : apb_free;
+  assign dut_clk = test_mode ? scan_clk : dut_free;
 
   // bench parts
 
@@ -438,6 +463,33 @@ module cme_engine_tb;
       return_hold = '0;
       set_reset(reset_domain, 1'b1);
       reset_applied = reset_requested;
+    end
+  end
+
+  // Test mode is entered inside a reset of all four domains, with scan_clk still. The resets then need
+  // scan_clk edges, since every flop resets synchronously, and are released in a low phase of scan_clk,
+  // because test mode bypasses the reset synchronizers.
+  int scan_requested = 0;
+  int scan_applied = 0;
+
+  initial begin
+    forever begin
+      wait (scan_requested != scan_applied);
+      @(negedge host_clk);
+      #0.13;
+      set_reset(DOMAIN_ALL, 1'b0);
+      next_generation();
+      #5.0;
+      test_mode = 1'b1;
+      #5.0;
+      scan_running = 1'b1;
+      repeat (4)
+        @(negedge scan_clk);
+      #1.0;
+      u_host.tready_hold = 1'b0;
+      return_hold = '0;
+      set_reset(DOMAIN_ALL, 1'b1);
+      scan_applied = scan_requested;
     end
   end
 

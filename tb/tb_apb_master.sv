@@ -31,6 +31,10 @@ module tb_apb_master (
   // a queued transfer follows the last one with psel held high, with no idle cycle between them
   bit back_to_back = 1'b0;
 
+  // apb_clk cycles of the setup phase, psel high and penable low
+  int setup_cycles = 1;
+  int setup_left = 0;
+
   longint unsigned random_state = 1;
   int phase = PHASE_IDLE;
   apb_command_t current = '0;
@@ -63,6 +67,7 @@ module tb_apb_master (
     pstrb <= #DRIVE_DELAY current.write ? current.strobe : 4'b0000;
     pprot <= #DRIVE_DELAY noise[34:32];
     phase = PHASE_SETUP;
+    setup_left = setup_cycles;
   endtask
 
   always @(posedge apb_clk) begin
@@ -74,8 +79,11 @@ module tb_apb_master (
           start_transfer(noise);
       end
       PHASE_SETUP: begin
-        penable <= #DRIVE_DELAY 1'b1;
-        phase = PHASE_ACCESS;
+        setup_left = setup_left - 1;
+        if (setup_left <= 0) begin
+          penable <= #DRIVE_DELAY 1'b1;
+          phase = PHASE_ACCESS;
+        end
       end
       default: begin
         if (!apb_rst_n || pready) begin

@@ -1106,6 +1106,50 @@ class tb_tests;
     read_registers();
   endtask
 
+  // register accesses whose setup phase lasts two apb_clk cycles
+  task apb_long_setup();
+    logic [31:0] value;
+    u_apb.setup_cycles = 2;
+    read_registers();
+    apb_write(ADDR_CONFIG, 32'h0000_0006);
+    apb_read(ADDR_CONFIG, value);
+    apb_read(12'h00C, value);
+    apb_write(ADDR_STATUS, 32'h0000_0001);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    u_apb.setup_cycles = 1;
+  endtask
+
+  // calls and answers with every domain on scan_clk, at 40 % and 60 % high phase
+  task test_mode_traffic();
+    int target;
+    int first;
+    traffic_off();
+    wait_quiet();
+    scan_high = 0.4 * SCAN_PERIOD;
+    target = scan_applied + 1;
+    scan_requested = target;
+    while (scan_applied < target)
+      #1.0;
+    #(4 * SCAN_PERIOD);
+    u_score.trust_counters();
+    read_registers();
+    set_attributes(32'h0000_0000, 32'h0F0F_0F0F);
+    host_latency(1, 8);
+    consumers(80);
+    for (int phase = 0; phase < 2; phase++) begin
+      first = u_score.call_count;
+      traffic(4'hF, 0, THREADS - 1, 6, 30, 20, 10);
+      #1500.0;
+      wait_quiet(40000.0);
+      read_registers();
+      $display("test mode, scan_clk high %0.1f ns of %0.1f ns: %0d calls", scan_high, SCAN_PERIOD,
+               u_score.call_count - first);
+      u_score.check(u_score.call_count - first >= 50,
+                    $sformatf("only %0d calls in test mode", u_score.call_count - first));
+      scan_high = 0.6 * SCAN_PERIOD;
+    end
+  endtask
+
   // long calls on every site: the sites bring more beats than one per host_clk cycle
   task long_call_throughput();
     set_attributes(32'h0000_0000, 32'h0000_0000);
@@ -1187,6 +1231,7 @@ class tb_tests;
     // directed cases behind some runs
     case (name)
       "stop": stop_ack_in_input_gap();
+      "errors": apb_long_setup();
       "one_thread": begin
         one_thread_mixed_entry();
         fill_context_macro(0);
@@ -1195,6 +1240,7 @@ class tb_tests;
       end
       "zero_word": long_call_throughput();
       "same_edge": staging_slots_held();
+      "reset_apb": test_mode_traffic();
       default: ;
     endcase
   endtask
