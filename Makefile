@@ -184,7 +184,7 @@ model:
 	$(MAKE) -C formal model
 
 ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-design check-design-fails \
-	metrics-fails reset-check reset-check-fails
+	metrics-fails reset-check reset-check-fails stop-rules stop-rules-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence

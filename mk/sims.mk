@@ -107,3 +107,62 @@ scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 	grep '^FAIL  chain 10: no lockup latch between' $(SCAN_BAD)/no_lockup.txt \
 		|| { cat $(SCAN_BAD)/no_lockup.txt; echo "the trace missed the bypassed lockup latch"; exit 1; }
 	echo "the trace failed on the netlist with a bypassed lockup latch, as it must"
+
+# The stop_req merge rules, checked by a wrapper around the testbench, which the sign-off's bench may not
+# be. Every run of design.json's bench passes through it and must end with both pass lines. The RTL's own
+# assertions are evaluated here too; any that fail are listed, and failed the target only with
+# RULES_STRICT=1 (see the Verification plan, Not covered).
+RULES_TB := tb/rules/stop_rules_tb.sv
+RULES_DIR := $(SIM_DIR)/stop_rules
+RULES_STRICT ?= 0
+RULES_RTL_DIR ?= rtl
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+RULES_RTL = $(patsubst rtl/%,$(RULES_RTL_DIR)/%,$(RTL))
+
+.PHONY: stop-rules stop-rules-fails
+
+# $(1): run folder, $(2): plusargs with commas
+define rules_run
+	$(call SIM_RTL,stop_rules_tb,-I tb $(SIM_DIR)/cells.v $(MACRO_MODELS) $(RULES_RTL) $(BENCH_FILES) $(RULES_TB),\
+		$(subst $(comma), ,$(2)) +period_ns=0.9411) > $(1)/$(subst +,,$(2)).log 2>&1 || true
+endef
+comma := ,
+
+stop-rules: $(SIM_DIR)/cells.v
+	rm -rf $(RULES_DIR) && mkdir -p $(RULES_DIR)
+	{ $(SIM_VERSION); } > $(RULES_DIR)/version.txt 2>&1
+	@start=$$(date +%s%N); \
+	$(foreach run,$(BENCH_RUNS),$(call rules_run,$(RULES_DIR),$(run));) \
+	echo "runs took $$(( ($$(date +%s%N) - start) / 1000000 )) ms" > $(RULES_DIR)/summary.txt
+	@status=0; \
+	for log in $(RULES_DIR)/*.log; do \
+		run=$$(basename $$log .log); \
+		line=$$(grep -h '^STOP RULES [0-9]' $$log || echo 'STOP RULES no result'); \
+		asserts=$$(grep -c 'concurrent assertion failed' $$log || true); \
+		grep -h 'STOP RULE [0-9]' $$log | head -5 || true; \
+		if grep -q '^BENCH PASS$$' $$log && grep -q '^STOP RULES PASS$$' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+		if [ "$$asserts" != 0 ]; then \
+			grep -h -A1 'concurrent assertion failed' $$log | grep -o 'Scope: .*' | sort | uniq -c | sed 's/^/    RTL assertion: /' || true; \
+			if [ "$(RULES_STRICT)" = 1 ]; then verdict=FAIL; status=1; fi; \
+		fi; \
+		echo "$$verdict  $$run: $$line, $$asserts RTL assertion failures" | tee -a $(RULES_DIR)/summary.txt; \
+	done; \
+	cat $(RULES_DIR)/summary.txt | head -1; \
+	exit $$status
+
+# The rules must fail on an RTL copy whose dut side raises the request on the core's clear toggle itself.
+RULES_BAD := $(SIM_DIR)/stop_rules_bad
+RULES_FAULT := tests/faults/stop_set_before_clear_seen.patch
+stop-rules-fails: $(SIM_DIR)/cells.v
+	rm -rf $(RULES_BAD) && mkdir -p $(RULES_BAD)/copy
+	cp -r rtl $(RULES_BAD)/copy/rtl
+	patch -d $(RULES_BAD)/copy -p1 --quiet < $(RULES_FAULT)
+	$(call SIM_RTL,stop_rules_tb,-I tb $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+		$(patsubst rtl/%,$(RULES_BAD)/copy/rtl/%,$(RTL)) $(BENCH_FILES) $(RULES_TB),+test=stop +seed=2 +period_ns=0.9411) \
+		> $(RULES_BAD)/sim.log 2>&1 || true
+	grep -q 'the set toggle moved before the dut side had seen the last clear' $(RULES_BAD)/sim.log \
+		&& grep -q '^STOP RULES FAIL$$' $(RULES_BAD)/sim.log \
+		|| { tail -20 $(RULES_BAD)/sim.log; echo "the stop rules did not fire on the planted fault"; exit 1; }
+	grep -h '^BENCH \(PASS\|FAIL\)$$\|^STOP RULES [0-9]' $(RULES_BAD)/sim.log
+	echo "the stop rules fired on the RTL with the planted fault, as they must"

@@ -101,3 +101,9 @@ reason = "rpN_header is {thread, function, 4'b0000} of the answered call; its lo
 what = "unread_input"
 names = ["apb_pprot", "s_axis_ret_tlast", "s_axis_ret_tdata[73]", "s_axis_ret_tdata[74]", "s_axis_ret_tdata[75]", "s_axis_ret_tdata[76]", "s_axis_ret_tdata[77]", "s_axis_ret_tdata[78]", "s_axis_ret_tdata[79]", "s_axis_ret_tdata[80]", "s_axis_ret_tdata[81]", "s_axis_ret_tdata[82]", "s_axis_ret_tdata[83]", "s_axis_ret_tdata[84]", "s_axis_ret_tdata[85]", "s_axis_ret_tdata[86]", "s_axis_ret_tdata[87]", "s_axis_ret_tdata[88]", "s_axis_ret_tdata[89]", "s_axis_ret_tdata[90]", "s_axis_ret_tdata[91]", "s_axis_ret_tdata[92]", "s_axis_ret_tdata[93]", "s_axis_ret_tdata[94]", "s_axis_ret_tdata[95]"]
 reason = "apb_pprot is ignored, every return is one beat so s_axis_ret_tlast is not used, and bits 95:73 of a return beat are zero by the interface and not read"
+
+[[fault]]
+patch = "tests/faults/stop_set_before_clear_seen.patch"
+command = "make stop-rules"
+says = "the set toggle moved before the dut side had seen the last clear"
+release = true
