@@ -61,14 +61,16 @@ Every input of the engine changes 0.2 ns after the clock edge that launches it, 
      - 10 ns
      - free running
    * - ``scan_clk``
-     - not toggled
-     - held low, with ``scan_en``, ``test_mode`` and ``scan_in`` at 0
+     - 10 ns, high 4 or 6 ns
+     - runs only in test mode, ``scan_en`` and ``scan_in`` at 0
 
 Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
 
-The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset.
+The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge.
 
-The APB master leaves ``apb_psel`` low between transfers, except in one phase that queues transfers back to back with ``apb_psel`` held high.
+In test mode every bench clock follows ``scan_clk``, so that the drivers and the scoreboard run at the edges that the engine uses. Test mode is entered while all four resets are asserted and ``scan_clk`` is still. ``scan_clk`` then starts, and the resets are released 1 ns after its fourth falling edge. The reset synchronizers are bypassed in test mode, so the release falls in a low phase of ``scan_clk``.
+
+The APB master leaves ``apb_psel`` low between transfers, except in one phase that queues transfers back to back with ``apb_psel`` held high. Another phase holds the setup phase for two ``apb_clk`` cycles (``apb_psel`` high, ``apb_penable`` low) before the access phase.
 
 Checks
 ------
@@ -119,7 +121,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Calls of 0 to 15 words on all sites and all threads, with ``tready`` high and the host answering in 8 to 40 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then blocking calls and back-pressure on both sides for 1.5 us. This run gives the activity for power.
      - throughput
    * - ``+test=stop +seed=2``
-     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns.
+     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Last, 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges.
      - R5
    * - ``+test=reset_dut +seed=3``
      - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early.
@@ -131,22 +133,22 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
      - R6, R7, S3
    * - ``+test=reset_apb +seed=6``
-     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Registers return to their reset values and the sites' attribute copy to zero.
+     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls.
      - R6, R7
    * - ``+test=errors +seed=7``
-     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back.
+     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back, and sixteen with a setup phase of two cycles.
      - R9
    * - ``+test=same_edge +seed=8``
-     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken.
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken. With CONFIG at 1 and answers held, waiting calls hold the first 24 staging slots of site 3 and the first 20 of site 0. Eight calls then pass through site 0's next slots and eight through site 3's, and every waiting call must later be sent with its own words.
      - R1, R8, S4
    * - ``+test=zero_word +seed=9``
-     - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites.
+     - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites. Last, calls of 3 to 15 words on all sites, which must also give one beat per ``host_clk`` cycle over 1,000 cycles.
      - R2
    * - ``+test=shared_buffer +seed=10``
      - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
      - R3
    * - ``+test=one_thread +seed=11``
-     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8.
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
      - R4
    * - ``+test=random +seed=12``
      - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
@@ -181,10 +183,58 @@ Each finding of the protocol models (Protocol models, Findings) is a scenario of
 
 The two timing requirements of the same section (a dut reset flag seen by the core, and a low acknowledge of at least three dut edges) hold for every clock generator of the bench, but are not tested at their limits.
 
+Stop request rules
+------------------
+
+``stop_req`` is the exclusive-OR of the set toggle (dut side) and the clear toggle (core side), gated by the stop enable, which is the dut crossing reset AND the link state, in ``cme_stop_merge``. The pin stays free of glitches only while exactly one input of the gate moves at a time. The sign-off lists this crossing as ``other`` and does not verify that reason, so the rules below are checked in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - rule
+   * - set toggle
+     - Moves only at a ``dut_clk`` edge at which the dut side's synchronized view of the clear toggle equals both the clear toggle and the set toggle, that is, after the dut side has seen the last clear and while it sees no request up. A move by the crossing reset is exempt.
+   * - clear toggle
+     - Moves only at a ``core_clk`` edge at which the core's synchronized view of the set toggle equals the set toggle and differs from the clear toggle, that is, after the core has seen the last set. A move while the link is down is exempt.
+   * - both toggles
+     - While the enable is high, the two toggles never move within one ``core_clk`` period (0.9411 ns) of each other.
+   * - enable
+     - Rises only while both toggles are equal.
+   * - ``stop_req``
+     - Rises only in the time step of a set-toggle move, with the enable steady. Falls only with a clear-toggle move or with the enable.
+
+The rules read signals inside the engine, which the sign-off's testbench may not do: its design check fails a bench that reaches inside ``dut``, and its mutant runs use a flattened netlist in which these names do not exist. They therefore sit in ``stop_rules_tb`` (tb/rules/stop_rules_tb.sv), a wrapper that instantiates ``cme_engine_tb`` unchanged and adds the checks. ``make stop-rules`` runs every plusargs entry of design.json through the wrapper in the simulator and passes when each run ends with both ``BENCH PASS`` and ``STOP RULES PASS``. A broken rule is reported with ``$error`` and ends the run with ``STOP RULES FAIL``. CI runs the target and its bad input.
+
+In run ``stop_rules`` all twelve runs passed, with 2,657 rule checks in 21.9 s, 1,185 of them in the ``stop`` run. The bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
+
 Mutants
 -------
 
-The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic. With this bench it caught 26 of 30 (86.7 %) and 20 of 20, in run ``bench_mutants`` (``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``). Four survive, none of them in control logic. None was seen to change a port in the runs that were aimed at it, and each is reasoned as follows.
+The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic, and ``--seed N`` draws another set. Three draws were run on this bench (``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``, the default draw and ``--seed 1`` and ``--seed 2``). The default draw is the one that ``--seed 0`` gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - run
+   * - default
+     - 28 of 30 (93.3 %)
+     - 20 of 20
+     - ``bench_survivors_seed0``
+   * - ``--seed 1``
+     - 26 of 30 (86.7 %)
+     - 19 of 20 (95 %)
+     - ``bench_survivors_seed1``
+   * - ``--seed 2``
+     - 27 of 30 (90 %)
+     - 16 of 20 (80 %)
+     - ``bench_survivors_seed2``
+
+Each survivor was simulated against the runs aimed at it. None of the following was seen to change a port in a way that the Engine interface forbids, and each is reasoned as follows.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +242,50 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
 
    * - survivor
      - reason
-   * - 5, ``u_tracker.g_macro[0].u_high`` find-first node stuck at 0
-     - The high free-tag candidate is used only when the low one was taken in the cycle before, and the stuck node hides two tags of one context macro from it. A wrong pick needs those two tags to be the only free ones above the low candidate while the macro is nearly empty of free tags. The run with 249 calls outstanding reaches tag exhaustion but not that pattern. Not reached.
-   * - 12, ``u_stop.u_dut_link`` brings the link up when the far flag rises instead of when it falls
-     - The flag rises at the same ``dut_clk`` edge that resets every dut end of the crossing, so the core meets cleared FIFO pointers and a cleared set toggle, and the dut end still holds ``csN_ready`` low until it leaves reset. The core runs up to two ``dut_clk`` edges early with nothing to act on. Judged unobservable at the ports.
-   * - 14, ``u_stop.empty_before`` stuck at 1
-     - The second empty cycle matters only when the synchronized acknowledge arrives in the one-cycle gap of ``ingress_valid`` between entries of two successive ``dut_clk`` edges, during a short extra stop with no blocking call popped, and the later entry holds a blocking call. The acknowledge sweeps of the ``stop`` run did not hit that core cycle. Not reached.
-   * - 25, ``g_thread[29].ready_view`` entry 2 seen ready at every 0-word reservation
-     - An entry past the tail counts as ready only in the cycle of a reservation, while eligibility is registered and is recomputed before the arbiter could grant the thread twice more. Thread 29 alone at full and at half rate showed no extra or early release. Not reached.
+   * - default 12, ``u_stop.u_dut_link`` brings the link up when the far flag rises instead of when it falls
+     - The flag rises at the ``dut_clk`` edge that resets every dut end of the crossing, so the core meets cleared FIFO pointers and a cleared set toggle. The only change at the ports is that ``csN_ready`` rises one or two ``dut_clk`` edges earlier after a dut or core reset (seen in the ``reset_core`` and ``reset_dut`` runs). The interface fixes no such edge, and a check on it would pin an implementation latency.
+   * - default 25, ``g_thread[29].ready_view`` entry 2 seen ready at every 0-word reservation
+     - Reached: the ``one_thread`` run reserves 0-word calls of thread 29 with entry 2 just past its tail or holding a word call that is not yet ready. Eligibility is registered and a grant follows three core cycles after the view, so an entry past the tail cannot be granted before it is recomputed. The only effect is that a word call in entry 2 may be released one core cycle earlier, two cycles after its ready mark and after its bank writes.
+   * - seed 1 2, ``u_packer.bank_write_valid`` stuck at 1
+     - The bank rewrites its last loaded word to its own row in every cycle that the drain leaves the pair free. Every later word of that bank passes the same register, so the row always holds the newest word written to it.
+   * - seed 1 10, ``u_apb_regs.config_toggle_last`` stuck at 0, and seed 2 109, stuck at 1
+     - The core copies CONFIG whenever the synchronized toggle has one value instead of when it changes. The register is held between writes, and the toggle reaches the core two cycles after the register changes, so the copy takes the new value at most two cycles early. Only a simulation with delays could show the unsynchronized copy.
+   * - seed 1 12, ``u_tracker.g_group[0].u_move`` treats the last grant as index 1 when it was 0
+     - Thread 1 can be passed over in favour of thread 0 while both stay eligible. The interface leaves the order of different threads free, sets no bound on how long one may wait, and the throughput runs are unchanged.
+   * - seed 1 20, entry 0 of the outbound FIFO clocked by the inverted ``core_clk``, and seed 2 21, return buffer 0 written on the inverted ``core_clk``
+     - The entry or the buffer takes the same data half a cycle before the rising edge. Both are read only after a pointer has crossed, so no simulation without delays can see the difference.
+   * - seed 1 111 (control), the index of site 3's words is not held in reset by a core reset
+     - The index then moves only if a beat of site 3 is taken at a reset edge. The lanes in the packer are cleared at the first edge of the reset, and the next edge of the reset clears the index again, since every reset lasts at least 20 ns.
+   * - seed 2 1, thread queue heads reset to 3 instead of 0
+     - The queues are rings addressed from their heads, so every position is relative to where the ring starts.
+   * - seed 2 10, ``u_stop.ack_wait`` inverted
+     - The core then waits for a high acknowledge only every other cycle, which delays a clear by at most one core cycle. A second clear against the same acknowledge needs a new request while the old acknowledge is still high, which the clock generator cannot give, since it lowers ``stop_ack`` before it restarts ``dut_clk``.
+   * - seed 2 97 and 105 (control), site 3's beat waits for a pending beat of site 2 in the packer
+     - Order is kept, and an input entry still leaves within two core cycles, faster than ``dut_clk`` brings entries. The ``zero_word`` run's calls of 3 to 15 words keep one beat per ``host_clk`` cycle with either mutant (runs of the mutant itself).
+   * - seed 2 99 (control), entry 3 of the return FIFO written in every cycle that the write pointer rests on it
+     - While the FIFO has room that entry is not yet published, and the next push overwrites it. The FIFO fills only while the core walks the tags after a host reset, when every waiting return carries an old epoch, so the entry is dropped and counted in RETURNS_DROPPED once, whichever of the two returns it holds.
+
+The bench runs that were added against the survivors of the three draws, and the mutants they were seen to catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - scenario
+     - run
+     - caught
+   * - short extra stops with ``dut_clk`` stopped high
+     - ``stop``
+     - default 14 (``u_stop.empty_before`` stuck at 1): "stop_req fell while a blocking call still waits for its result"
+   * - each context macro filled alone
+     - ``one_thread``
+     - default 5 (a node of the high free-tag search of macro 0, tags 68 and 69, stuck at 0): "tag 63 sent again while call 19565 holds it"
+   * - a return for every tag while none is outstanding
+     - ``one_thread``
+     - seed 1 25 (tag 36 never freed): RETURNS_DROPPED one short, SEQUENCE_ERRORS 1
+   * - staging slots of sites 3 and 0 held by waiting calls
+     - ``same_edge``
+     - seed 1 3 (slot 87 freed whenever a slot of 80 to 95 drains): a waiting call sent with the words of a later one
 
 
 Figures
@@ -234,7 +320,7 @@ Runs that fail stand in tb/pending with their cause.
 Coverage
 --------
 
-Line and branch coverage of the RTL over all twelve runs, from ``signoff run signoff/cme_engine.toml --only coverage`` in run ``bench_mutants``:
+Line and branch coverage of the RTL over all twelve runs, from ``signoff run signoff/cme_engine.toml --only coverage`` in run ``bench_survivors_coverage``:
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +332,15 @@ Line and branch coverage of the RTL over all twelve runs, from ``signoff run sig
      - 859 of 859 (100 %)
      - at least 90 %
    * - branches
-     - 262 of 264 (99.2 %)
+     - 264 of 264 (100 %)
      - at least 90 %
 
-The two branches not taken are the ``scan_clk`` arm of ``cme_clock_mux``, which needs ``test_mode``, and the idle arm of the read capture in ``cme_apb_regs``, which needs a setup phase of two cycles with ``apb_psel`` high and ``apb_penable`` low. APB4 has no such phase, so no transfer of the bench reaches it, back to back or not.
+The ``scan_clk`` arm of ``cme_clock_mux`` is taken by the test-mode part of the ``reset_apb`` run, and the idle arm of the read capture in ``cme_apb_regs`` by the accesses with a setup phase of two cycles in the ``errors`` run.
 
 Not covered
 -----------
 
-* Scan shift and capture, and ``test_mode``.
+* Scan shift and capture. Test mode is run only with ``scan_en`` low and functional traffic, at the two ends of the ``scan_clk`` duty range.
 * ``dut_clk`` periods longer than 2 ns, and THREADS other than 32.
 * STATUS bit 2 while a flush runs, since the specification gives the flush no duration.
 * The rule that a thread holding a blocking call is served before other threads, other than when every thread becomes eligible at one CONFIG write.
@@ -262,3 +348,5 @@ Not covered
 * That ``csN_ready`` does not depend on ``csN_valid`` or ``csN_last``, other than through the drivers' random valid patterns.
 * The exact cycle at which the call sites become ready after a reset, and that no more than 32 calls with words per site, or no more than 256 outstanding calls, are taken.
 * Counter wrap.
+* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails twice in ``reset_core`` and three times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
+* The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.

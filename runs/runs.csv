@@ -23,3 +23,11 @@ signoff_run1,2026-12-22,690de6e,signoff,,,,,11,,"SIGNOFF FAIL, 20 passed: struct
 signoff_run2,2026-12-22,d575409,signoff,0.0726,,0.0164,,0,11106.3,"SIGNOFF FAIL, 25 passed: gatesim (stop_req rise at 0 ns), structure (s_axis_ret_tlast), ir 4.56 % at the return buffers"
 signoff_run3,2026-12-22,ff7b905,signoff,0.0569,0.0,0.0172,0,0,11160.7,"SIGNOFF PASS, 28 passed; IR 1.96 %, power 74.5 mW, 58,861 cells, 53.3 %; own checks pass"
 ci_clean_clone_2,2026-12-22,623b2bb,placement,0.0723,0.0,,,,17416,"make ci in a clean clone with an empty HOME: model tests, bench 19/19, mutants 26/30, coverage 100 %/99.2 %, place 52,804 cells, equivalence, early PARTIAL (4 passed), floorplan and design checks with their bad inputs, metrics bad inputs, reset check; 6 min 48 s"
+bench_mutants_seed0,2026-12-22,c6a42d8,bench,,,,,,,"signoff --only lock,design,bench,mutants, default draw: 26 of 30 (86.7 %), control 20 of 20; survivors 5, 12, 14, 25; lock failed on the limits file that c5ab804 takes in; bench runs 7.8 s"
+bench_mutants_seed1,2026-12-22,c5ab804,bench,,,,,,,"the same with --seed 1: 24 of 30 (80 %, below the 85 % bar), control 19 of 20; survivors 2, 3, 10, 12, 20, 25 and 111 (control)"
+bench_mutants_seed2,2026-12-22,c5ab804,bench,,,,,,,"the same with --seed 2: 27 of 30 (90 %), control 16 of 20; survivors 1, 10, 21 and 97, 99, 105, 109 (control)"
+bench_survivors_seed0,2026-12-22,885d42b,bench,,,,,,,"default draw: 28 of 30 (93.3 %), control 20 of 20; 5 caught by one_thread, 14 by stop; survivors 12, 25; bench 19 of 19 items, runs 7.2 s"
+bench_survivors_seed1,2026-12-22,885d42b,bench,,,,,,,"--seed 1: 26 of 30 (86.7 %), control 19 of 20; 3 caught by same_edge, 25 by one_thread; survivors 2, 10, 12, 20, 111"
+bench_survivors_seed2,2026-12-22,885d42b,bench,,,,,,,"--seed 2: 27 of 30 (90 %), control 16 of 20; survivors unchanged"
+bench_survivors_coverage,2026-12-22,885d42b,bench,,,,,,,"signoff --only coverage: lines 859 of 859, branches 264 of 264"
+stop_rules,2026-12-22,885d42b,bench,,,,,,,"make stop-rules: 12 of 12 runs pass, 2,657 rule checks, 21.9 s; publish_one_step of the input FIFO fails 2 times in reset_core and 3 in reset_dut, listed only"

@@ -27,8 +27,8 @@ The flow figures come from the run of commit ff7b905 (`make signoff` on the layo
 | static IR drop at most 3 % per rail | 1.96 % (13.7 mV) | sign-off `ir` |
 | DRC, LVS, routing, antennas | 0 markers beyond stock, LVS pass, 0 router violations, no antenna rules in the kit | sign-off `drc`, `lvs`, `routing`, `antenna` |
 | power of the workload | 74.5 mW, 58.6 mW of it in the macros | sign-off `power` |
-| bench catches 85 % of mutants, 70 % in control logic | 26 of 30 (86.7 %), control 20 of 20 | sign-off `mutants` |
-| line and branch coverage at least 90 % | lines 100 %, branches 99.2 % | sign-off `coverage` |
+| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; `--seed 1` 26 of 30, control 19 of 20; `--seed 2` 27 of 30, control 16 of 20 | sign-off `mutants`, runs `bench_survivors_seed0` to `_seed2` |
+| line and branch coverage at least 90 % | lines 100 %, branches 100 % | sign-off `coverage`, run `bench_survivors_coverage` |
 | every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,926 flops | `make scan-flush` on `final.v` |
 | no control output unknown after reset | none on the RTL or on `final.v` | `make reset-check`, `make reset-check-netlist` |
 
@@ -38,7 +38,7 @@ Closed: the specification, interface and review table (R1 to R10), the protocol 
 
 Open, or judged only in part:
 
-- Four mutants survive (86.7 % caught); each has its reason in doc/verification.rst. Two branches stay uncovered (the `scan_clk` arm of the clock mux and a two-cycle APB setup).
+- Two mutants of the default draw survive (93.3 % caught), and 3 and 7 of the draws `--seed 1` and `--seed 2`; each has its reason in doc/verification.rst. The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped (doc/verification.rst, Not covered).
 - The sign-off's DRC ran on 77 of the die's 384 windows; the macros have typical views only, so paths through them and their power are estimates; crosstalk is not analysed.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 - The die outline that 50 % utilization gives at freeze is stated in doc/plan.rst (RTL freeze); it is not yet part of the locked limits.
@@ -51,12 +51,13 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` (6 min 48 s in a clean clone of commit 623b2bb): the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check) |
+| `make ci` | the test command, run by `.ci/run` (6 min 48 s in a clean clone of commit 623b2bb): the checks that continuous integration runs (model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs, the metrics' bad inputs, the reset check, the stop request rules and their bad input) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow` |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, scan trace and flush, reset check |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks |
+| `make stop-rules`, `make stop-rules-fails` | every bench run with the rules of the `stop_req` merge checked inside the engine, and the `stop` run on an RTL copy with a planted fault |
 | `make picture` | the layout picture above |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
