@@ -110,8 +110,8 @@ scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 
 # The stop_req merge rules, checked by a wrapper around the testbench, which the sign-off's bench may not
 # be. Every run of design.json's bench passes through it and must end with both pass lines. The RTL's own
-# assertions are evaluated here too; any that fail are listed, and failed the target only with
-# RULES_STRICT=1 (see the Verification plan, Not covered).
+# assertions are evaluated here too. Those that fail are listed by their place in the RTL, and fail the
+# target only with RULES_STRICT=1 (see the Verification plan, Not covered). Any other failed exit fails it.
 RULES_TB := tb/rules/stop_rules_tb.sv
 RULES_DIR := $(SIM_DIR)/stop_rules
 RULES_STRICT ?= 0
@@ -122,10 +122,11 @@ RULES_RTL = $(patsubst rtl/%,$(RULES_RTL_DIR)/%,$(RTL))
 
 .PHONY: stop-rules stop-rules-fails
 
-# $(1): run folder, $(2): plusargs with commas
+# $(1): run folder, $(2): plusargs with commas; the exit status is kept beside the log
 define rules_run
 	$(call SIM_RTL,stop_rules_tb,-I tb $(SIM_DIR)/cells.v $(MACRO_MODELS) $(RULES_RTL) $(BENCH_FILES) $(RULES_TB),\
-		$(subst $(comma), ,$(2)) +period_ns=0.9411) > $(1)/$(subst +,,$(2)).log 2>&1 || true
+		$(subst $(comma), ,$(2)) +period_ns=0.9411) > $(1)/$(subst +,,$(2)).log 2>&1 \
+		&& echo 0 > $(1)/$(subst +,,$(2)).status || echo $$? > $(1)/$(subst +,,$(2)).status
 endef
 comma := ,
 
@@ -139,14 +140,15 @@ stop-rules: $(SIM_DIR)/cells.v
 	for log in $(RULES_DIR)/*.log; do \
 		run=$$(basename $$log .log); \
 		line=$$(grep -h '^STOP RULES [0-9]' $$log || echo 'STOP RULES no result'); \
-		asserts=$$(grep -c 'concurrent assertion failed' $$log || true); \
+		exit_status=$$(cat $(RULES_DIR)/$$run.status); \
+		asserts=$$(grep -c 'rtl/[a-z_]*\.sv:[0-9]*' $$log || true); \
 		grep -h 'STOP RULE [0-9]' $$log | head -5 || true; \
 		if grep -q '^BENCH PASS$$' $$log && grep -q '^STOP RULES PASS$$' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
-		if [ "$$asserts" != 0 ]; then \
-			grep -h -A1 'concurrent assertion failed' $$log | grep -o 'Scope: .*' | sort | uniq -c | sed 's/^/    RTL assertion: /' || true; \
-			if [ "$(RULES_STRICT)" = 1 ]; then verdict=FAIL; status=1; fi; \
+		if [ "$$exit_status" != 0 ]; then \
+			grep -ho 'rtl/[a-z_]*\.sv:[0-9]*' $$log | sort | uniq -c | sed 's/^/    RTL assertion at /' || true; \
+			if [ "$(RULES_STRICT)" = 1 ] || [ "$$asserts" = 0 ]; then verdict=FAIL; status=1; fi; \
 		fi; \
-		echo "$$verdict  $$run: $$line, $$asserts RTL assertion failures" | tee -a $(RULES_DIR)/summary.txt; \
+		echo "$$verdict  $$run: $$line, exit $$exit_status, $$asserts RTL assertion failures" | tee -a $(RULES_DIR)/summary.txt; \
 	done; \
 	cat $(RULES_DIR)/summary.txt | head -1; \
 	exit $$status
