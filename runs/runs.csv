@@ -29,3 +29,11 @@ coverage_lane_order,2026-12-22,54cafca,coverage,,,,,,,"lines 859 of 859 (100 %),
 review_faults,2026-12-22,59a37c1,bench,,,,,,,"10 review faults (R2-R6, S1-S5), each seen to fail its named run in a patched copy, built by Verilator and by the sign-off's bench check; the R1 patch passes all 12 runs and has no fault; the release faults check was not run"
 views_models_old_outline,2026-12-22,4e6a2c4,views,,,,,,,"make check-models PASS on the old-outline layout of ff7b905: 66 port-group slacks of the nine models within 4.22 ps of the flat run; the SS models against the FF flat run up to 332 ps apart (make check-models-fails); abstract with 808 of 808 reserved M7 tracks open"
 review_r1_margin,2026-12-22,115c833,bench,,,,,,,"R1 ready flag undone (ready at the reservation, and also in its own cycle): 12 runs pass by hand and 19 of 19 bench items in the sign-off; a monitor in a copy gives load to bank write at most 2 core cycles and take to first data read at least 10 on the RTL, 9 and 8 on the two patches; a directed bank-6 phase passes on all three; R1 has no fault"
+bench_mutants_seed0,2026-12-22,c6a42d8,bench,,,,,,,"signoff --only lock,design,bench,mutants, default draw: 26 of 30 (86.7 %), control 20 of 20; survivors 5, 12, 14, 25; lock failed on the limits file that c5ab804 takes in; bench runs 7.8 s"
+bench_mutants_seed1,2026-12-22,c5ab804,bench,,,,,,,"the same with --seed 1: 24 of 30 (80 %, below the 85 % bar), control 19 of 20; survivors 2, 3, 10, 12, 20, 25 and 111 (control)"
+bench_mutants_seed2,2026-12-22,c5ab804,bench,,,,,,,"the same with --seed 2: 27 of 30 (90 %), control 16 of 20; survivors 1, 10, 21 and 97, 99, 105, 109 (control)"
+bench_survivors_seed0,2026-12-22,885d42b,bench,,,,,,,"default draw: 28 of 30 (93.3 %), control 20 of 20; 5 caught by one_thread, 14 by stop; survivors 12, 25; bench 19 of 19 items, runs 7.2 s"
+bench_survivors_seed1,2026-12-22,885d42b,bench,,,,,,,"--seed 1: 26 of 30 (86.7 %), control 19 of 20; 3 caught by same_edge, 25 by one_thread; survivors 2, 10, 12, 20, 111"
+bench_survivors_seed2,2026-12-22,885d42b,bench,,,,,,,"--seed 2: 27 of 30 (90 %), control 16 of 20; survivors unchanged"
+bench_survivors_coverage,2026-12-22,885d42b,bench,,,,,,,"signoff --only coverage: lines 859 of 859, branches 264 of 264"
+stop_rules,2026-12-22,885d42b,bench,,,,,,,"make stop-rules: 12 of 12 runs pass, 2,657 rule checks, 21.9 s; publish_one_step of the input FIFO fails 2 times in reset_core and 3 in reset_dut, listed only"

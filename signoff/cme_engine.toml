@@ -160,4 +160,10 @@ release = true
 name = "review_s5_packet_reset"
 patch = "tests/faults/review_s5_packet_reset.patch"
 fails = "bench:run/test=reset_core,seed=4"
+
+[[fault]]
+name = "stop_set_before_clear_seen"
+patch = "tests/faults/stop_set_before_clear_seen.patch"
+command = "make stop-rules"
+says = "the set toggle moved before the dut side had seen the last clear"
 release = true

@@ -1047,6 +1047,197 @@ class tb_tests;
     counter_round();
   endtask
 
+  // The core clears a short extra stop as soon as the acknowledge is seen, unless the input queue was
+  // busy in the cycle before. With dut_clk stopped high at once, the acknowledge can arrive in the core
+  // cycle between the entries of the last two edges, and the later entry holds a blocking call.
+  task stop_ack_in_input_gap();
+    set_attributes(32'h0000_0006, 32'h0000_0008);
+    host_latency(5, 30);
+    u_clock.stop_high = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      u_clock.ack_delay = 0.05 * (i % 16);
+      hold_sites(1'b1);
+      push_call(0, make_call(draw(THREADS), 1, 0));
+      push_call(0, make_call(draw(THREADS), 2, 0));
+      for (int k = 0; k < 12; k++)
+        push_call(1, make_call(draw(THREADS), 3 + draw(4), 0));
+      hold_sites(1'b0);
+
+      // a blocking call at one of the first edges after the restart
+      wait (stop_req);
+      wait (!stop_req);
+      @(posedge dut_clk);
+      repeat (i % 3)
+        @(posedge dut_clk);
+      #0.5;
+      push_call(2, make_call(draw(THREADS), 1 + draw(2), 0));
+      wait_calls_done();
+    end
+    u_clock.stop_high = 1'b0;
+    u_clock.ack_delay = 0.3;
+    read_registers();
+  endtask
+
+  // Dropped returns with tags of the other macro keep the scatter reading that macro, so every new tag
+  // comes from this one until it runs out. Its low and high free-tag candidates then walk towards each
+  // other, and every tag of the macro is a candidate once.
+  task fill_context_macro(int macro);
+    logic [127:0] beat;
+    int free_left;
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    #100.0;
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b1;
+    for (int i = 0; i < 600; i++) begin
+      beat = {next_random(random_state), next_random(random_state)};
+      beat[71:64] = 8'(128 * (1 - macro) + draw(128));
+      beat[127:96] = u_score.epoch + 32'd1000;
+      u_host.push_raw(beat);
+    end
+    for (int i = 0; i < 5 * THREADS; i++)
+      push_call(i % 4, make_call((i / 4) % THREADS, i % 3, 0));
+    #400.0;
+    free_left = 0;
+    for (int k = 128 * macro; k < 128 * macro + 128; k++)
+      if (u_score.tag_owner[k] < 0)
+        free_left++;
+    $display("context macro %0d filled alone: %0d calls outstanding, %0d of its tags free", macro,
+             u_score.outstanding_calls(), free_left);
+    u_score.check(free_left <= 5, $sformatf("context macro %0d still has %0d free tags", macro, free_left));
+    for (int t = 0; t < THREADS; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_calls_done();
+  endtask
+
+  // a word call and 0-word calls of thread 29 in one input entry, at every place in its queue
+  task one_thread_mixed_entry();
+    apb_write(ADDR_CONFIG, 32'h0000_00FF);
+    #100.0;
+    host_latency(2, 6);
+    for (int round = 0; round < 16; round++) begin
+      hold_sites(1'b1);
+      for (int k = 0; k <= round % 4; k++)
+        push_call(k, make_call(29, 3, 0));
+      hold_sites(1'b0);
+      #(4.0 * (round % 3));
+      hold_sites(1'b1);
+      push_call(0, make_call(29, 4, 1 + round % 3));
+      push_call(1, make_call(29, 5, 0));
+      push_call(2, make_call(29, 6, 0));
+      if (round % 2 == 1)
+        push_call(3, make_call(29, 7, 0));
+      hold_sites(1'b0);
+      wait_calls_done();
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    read_registers();
+  endtask
+
+  // register accesses whose setup phase lasts two apb_clk cycles
+  task apb_long_setup();
+    logic [31:0] value;
+    u_apb.setup_cycles = 2;
+    read_registers();
+    apb_write(ADDR_CONFIG, 32'h0000_0006);
+    apb_read(ADDR_CONFIG, value);
+    apb_read(12'h00C, value);
+    apb_write(ADDR_STATUS, 32'h0000_0001);
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+    u_apb.setup_cycles = 1;
+  endtask
+
+  // calls and answers with every domain on scan_clk, at 40 % and 60 % high phase
+  task test_mode_traffic();
+    int target;
+    int first;
+    traffic_off();
+    wait_quiet();
+    scan_high = 0.4 * SCAN_PERIOD;
+    target = scan_applied + 1;
+    scan_requested = target;
+    while (scan_applied < target)
+      #1.0;
+    #(4 * SCAN_PERIOD);
+    u_score.trust_counters();
+    read_registers();
+    set_attributes(32'h0000_0000, 32'h0F0F_0F0F);
+    host_latency(1, 8);
+    consumers(80);
+    for (int phase = 0; phase < 2; phase++) begin
+      first = u_score.call_count;
+      traffic(4'hF, 0, THREADS - 1, 6, 30, 20, 10);
+      #1500.0;
+      wait_quiet(40000.0);
+      read_registers();
+      $display("test mode, scan_clk high %0.1f ns of %0.1f ns: %0d calls", scan_high, SCAN_PERIOD,
+               u_score.call_count - first);
+      u_score.check(u_score.call_count - first >= 50,
+                    $sformatf("only %0d calls in test mode", u_score.call_count - first));
+      scan_high = 0.6 * SCAN_PERIOD;
+    end
+  endtask
+
+  // long calls on every site: the sites bring more beats than one per host_clk cycle
+  task long_call_throughput();
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    host_latency(2, 10);
+    traffic(4'hF, 0, THREADS - 1, 15, 100, 0, 0);
+    #300.0;
+    u_score.start_outbound_window();
+    repeat (1000) @(posedge host_clk);
+    u_score.measure_outbound = 1'b0;
+    $display("calls of 3 to 15 words: %0d beats per 1000 host_clk cycles",
+             per_kilo(u_score.window_beats, u_score.window_host_cycles));
+    u_score.check(per_kilo(u_score.window_beats, u_score.window_host_cycles) >= 1000,
+                  "calls of 3 to 15 words send less than one beat per host_clk cycle");
+    wait_quiet();
+  endtask
+
+  // Waiting calls hold the first 24 staging slots of site 3 and the first 20 of site 0. Site 0's next
+  // calls then pass through slots of the rows that site 3 still holds, and site 3's next calls must take
+  // slots above its own.
+  task staging_slots_held();
+    set_attributes(32'h0000_0000, 32'h0000_0000);
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int t = 16; t < 27; t++) begin
+      u_host.hold_thread[t] = 1'b1;
+      push_call((t < 22) ? 3 : 0, make_call(t, 1, 0));
+      for (int k = 0; k < 4; k++)
+        push_call((t < 22) ? 3 : 0, make_call(t, 2 + k, 2));
+    end
+    wait_sites();
+    #100.0;
+    for (int i = 0; i < 8; i++)
+      push_call(0, make_call(i, 3, 1 + i % 3));
+    wait_sites();
+    for (int i = 0; i < 8; i++)
+      push_call(3, make_call(8 + i, 4, 1 + i % 3));
+    wait_sites();
+    #100.0;
+    for (int t = 16; t < 27; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_calls_done();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
+  // once every tag has been used, a return for each of them while none is outstanding must be dropped
+  task return_every_tag();
+    logic [127:0] beat;
+    wait_quiet();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      beat = {next_random(random_state), next_random(random_state)};
+      beat[71:64] = 8'(tag);
+      beat[72] = 1'b0;
+      beat[95:73] = '0;
+      beat[127:96] = u_score.epoch;
+      u_host.push_raw(beat);
+    end
+    wait_quiet();
+    read_registers();
+  endtask
+
   task run(string name);
     bring_up();
     case (name)
@@ -1065,9 +1256,24 @@ class tb_tests;
       default: u_score.fail({"unknown test ", name});
     endcase
 
-    // the sign-off allows twelve runs, so this phase ends the same_edge run
-    if (name == "same_edge")
-      test_lane_order();
+    // directed cases behind some runs, since the sign-off allows twelve runs
+    case (name)
+      "stop": stop_ack_in_input_gap();
+      "errors": apb_long_setup();
+      "one_thread": begin
+        one_thread_mixed_entry();
+        fill_context_macro(0);
+        fill_context_macro(1);
+        return_every_tag();
+      end
+      "zero_word": long_call_throughput();
+      "same_edge": begin
+        staging_slots_held();
+        test_lane_order();
+      end
+      "reset_apb": test_mode_traffic();
+      default: ;
+    endcase
   endtask
 
 endclass
