@@ -466,7 +466,7 @@ reports the worst setup and hold slack of these port groups:
    * - east
      - ``m_axis_call_``, ``s_axis_ret_``
    * - south
-     - ``apb_`` (without ``apb_clk`` and ``apb_rst_n``), ``stop_req``, ``stop_ack``
+     - ``apb_`` (without ``apb_clk`` and ``apb_rst_n``), ``stop_req``
    * - scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, expected in ``shift`` and ``capture`` only
 
@@ -474,7 +474,11 @@ reports the worst setup and hold slack of these port groups:
 A model's slack must lie within 5 ps, or 1 % of the period of the clock that the worst path's port budget
 is on if that is larger, of the flat one. The check fails on any slack outside that limit, on a group that
 is expected in the mode and missing on either side, and, as unable to run, on a missing session table or a
-line that it cannot read. Clock and reset ports are not compared.
+line that it cannot read. Clock and reset ports are not compared, nor is ``stop_ack``. Its bound ignores
+clock latency, while a model's setup arc has the synchronizer's clock latency folded in, so the model reads
+that path about one insertion delay easier than the flat layout does (474.2 ps against 428.4 ps of slack at
+SS in func, on the layout of the frozen outline, where ``stop_ack`` was the worst south path). The top must
+bound ``stop_ack`` from the flat figure, as the integration notes say.
 
 ``make check-models-fails`` compares the SS models in ``func`` with the FF flat run and passes only if
 slacks outside the limit are reported. It also expects the comparison to fail on a table that lost the east

@@ -369,7 +369,12 @@ block was timed with. Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and e
 
 Three paths are bounded inside the block rather than budgeted at the pin. The fall of ``stop_req`` is
 launched by ``core_clk`` and reaches the pin within 2,000 ps. ``stop_ack`` reaches its first synchronizer
-within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`` period. The four raw
+within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`` period. The timing
+models cannot carry this bound, because their setup arc at ``stop_ack`` has the synchronizer's clock
+latency folded in while the bound ignores clock latency, so a top timed with a model reads the path about
+one insertion delay easier than it is. The top must bound ``stop_ack`` from the pin to the block's edge with
+the flat figure: the path from the pin to the synchronizer takes the 2,041.1 ps bound less its slack
+(428.4 ps at SS in func on the layout of the frozen outline). The four raw
 resets reach all their synchronizers within 941.1 ps.
 
 The sign-off's clock check of commit ff7b905 reports the mean clock arrival at the port registers, the

@@ -52,11 +52,13 @@ if {$side eq "flat"} {
 
 read_sdc $sdc
 
-# port groups
+# Port groups. stop_ack is left out: its bound ignores clock latency, while a model's setup arc has the
+# synchronizer's clock latency folded in, so the model reads that path about one insertion delay easier
+# than the flat layout does, and the top must bound it from the flat figure.
 set groups {
     west {^(cs|rp)\d_}
     east {^(m_axis_call|s_axis_ret)_}
-    south {^(apb_(?!clk$|rst_n$)|stop_(req|ack)$)}
+    south {^(apb_(?!clk$|rst_n$)|stop_req$)}
     scan {^(scan_in|scan_out|scan_en$|test_mode$)}
 }
 
