@@ -178,50 +178,73 @@ if each fails and names the reason expected.
 Results
 -------
 
-Three databases have been measured, all with ``METRICS_SPEF=estimate``, since none is routed. Run
-``place`` is ``place.odb`` and ``place.def`` from ``make place`` at commit 78dbd17, with ideal clocks.
-Runs ``cts-1`` and ``cts-2`` are ``cts.odb`` and ``cts.def`` of the clock-tree stage in the shared build
-folder, each copied into this build when it appeared; ``cts-2`` followed a second run of placement and
-clock-tree synthesis there. Placement parasitics and typical-only macro views make every timing figure
-below an estimate.
+The figures below are those of the routed layout on the frozen outline, measured by ``make signoff`` at
+commit 71e2451 on ``final.odb``, ``final.def`` and ``final.spef``, with the clocks propagated. The run
+record Layout on the frozen outline (``runs/outline_move.rst``) compares them with the layout of commit
+ff7b905 on the earlier outline. Paths through the macros rest on their typical-only views and are
+estimates.
+
+Worst hold slack by corner and mode, with the failing endpoints and the worst endpoint (ps):
 
 .. list-table::
    :header-rows: 1
 
-   * - measurement
-     - run ``place``
-     - run ``cts-1``
-     - run ``cts-2``
-   * - clock trees
-     - none, ideal clocks: fails
-     - ``core_clk`` latest 403.9 ps at SS, skew up to 106.1 ps: fails
-     - ``core_clk`` latest 359.5 ps at SS, skew 82.8 ps at SS: fails
-   * - hold, func (SS, TT, FF)
-     - 41.3, 7.6, -11.7 ps: fails
-     - 38.5, 21.6, 10.5 ps: passes
-     - 33.5, 17.9, 10.0 ps: passes
-   * - hold, shift and capture, data checks (SS, TT, FF)
-     - 7.5, 1.2, -11.7 ps
-     - -47.8, -29.7, -24.2 ps
-     - 30.4, 1.2, -16.7 ps
-   * - hold, shift and capture, all checks
-     - about -6,000 ps at a clock gating check on the ``core_clk`` mux: fails
-     - about -5,900 ps at the same check: fails
-     - about -5,900 ps at the same check: fails
-   * - hold buffers
-     - 17, 0.01 %: passes
-     - 12,116, 963.4 of 11,735.9 um2, 8.21 %: fails
-     - 3,550, 295.4 of 11,112.0 um2, 2.66 %: passes
-   * - SLVT share
-     - 2,308 of 54,309 cells, 4.25 %: passes
-     - 2,360 of 66,176, 3.57 %: passes
-     - 1,539 of 57,785, 2.66 %: passes
-   * - utilization (beside macros and halos)
-     - 51.33 % (41.28 %): passes
-     - 55.01 % (46.13 %): passes
-     - 53.18 % (43.71 %): passes
+   * - corner
+     - mode
+     - worst hold slack
+     - failing endpoints
+     - worst endpoint (clock)
+   * - SS
+     - func
+     - 46.0
+     - 0
+     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``dut_clk``)
+   * - SS
+     - shift
+     - 46.0
+     - 0
+     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``scan_clk``)
+   * - SS
+     - capture
+     - 46.0
+     - 0
+     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``scan_clk``)
+   * - TT
+     - func
+     - 30.5
+     - 0
+     - ``u_packer.reserve_staging_slot[2]`` SI (``core_clk``)
+   * - TT
+     - shift
+     - 30.5
+     - 0
+     - ``u_packer.reserve_staging_slot[2]`` SI (``scan_clk``)
+   * - TT
+     - capture
+     - 30.5
+     - 0
+     - ``u_packer.reserve_staging_slot[2]`` SI (``scan_clk``)
+   * - FF
+     - func
+     - 17.1
+     - 0
+     - ``u_host_if.u_outbound.g_packet_read.rd_in_packet`` SI (``host_clk``)
+   * - FF
+     - shift
+     - 15.5
+     - 0
+     - ``u_ingress.u_fifo.g_entry[1].value[289]`` D (``scan_clk``)
+   * - FF
+     - capture
+     - 15.5
+     - 0
+     - ``u_ingress.u_fifo.g_entry[1].value[289]`` D (``scan_clk``)
 
-Clock trees of run ``cts-2``, late arrival at the flop and latch clock pins in functional mode (ps):
+Hold repair left 5,435 buffers of 442.0 um2, 3.93 % of the 11,256.5 um2 of standard cells, against the
+limit of 8 %. The worst hold slack in shift and capture equals that in func at SS and TT, because the same
+scan-input and data paths are worst, each timed from its own clock. No corner ends within 5 ps of zero.
+
+Clock trees in functional mode, at the flop and latch clock pins (ps):
 
 .. list-table::
    :header-rows: 1
@@ -236,56 +259,42 @@ Clock trees of run ``cts-2``, late arrival at the flop and latch clock pins in f
      - skew at FF
    * - ``core_clk``
      - 11,915
-     - 359.5
-     - 230.6
-     - 293.4
-     - 82.8
-     - 79.0
-     - 79.7
+     - 326.1
+     - 236.2
+     - 253.7
+     - 37.6
+     - 31.8
+     - 29.3
    * - ``host_clk``
      - 1,028
-     - 256.9
-     - 191.8
-     - 200.3
-     - 22.1
-     - 17.0
-     - 16.7
+     - 255.3
+     - 190.0
+     - 193.6
+     - 20.5
+     - 16.1
+     - 14.6
    * - ``dut_clk``
      - 5,468
-     - 308.2
-     - 227.1
-     - 245.0
-     - 47.7
-     - 39.1
-     - 38.0
+     - 298.5
+     - 221.5
+     - 229.6
+     - 27.8
+     - 20.9
+     - 18.1
    * - ``apb_clk``
      - 540
-     - 213.8
-     - 162.3
-     - 167.2
-     - 7.0
-     - 6.9
-     - 7.5
+     - 237.6
+     - 180.1
+     - 182.5
+     - 20.9
+     - 16.0
+     - 13.2
 
-The registers include three lockup latches. In run ``cts-2`` the twelve macro clock pins of ``core_clk``
-arrive between 31.0 ps before and 16.8 ps after the mean register arrival at TT, and the two ``rclk`` pins
-26 to 45 ps before that of ``dut_clk``. In capture mode the mean ``scan_clk`` arrival per domain at TT is
-282.3 ps (core), 288.0 ps (host), 298.8 ps (dut) and 281.7 ps (apb), a spread of 17.0 ps; the spread is
-21.9 ps at SS and 16.1 ps at FF. In run ``cts-1`` the macro pins of ``core_clk`` lay between 78.1 ps before
-and 33.4 ps after the mean at TT, and the capture spread was 32.6 to 38.4 ps.
+The registers include three lockup latches. The twelve macro clock pins of ``core_clk`` arrive 21.0 to
+40.4 ps before the mean register arrival at SS and 16.3 to 30.3 ps before it at TT, and the two ``rclk``
+pins 34.5 to 37.0 ps before that of ``dut_clk`` at SS. In capture mode the mean ``scan_clk`` arrival per
+domain spreads by 27.5 ps at SS, 22.7 ps at TT and 20.4 ps at FF.
 
-The router's tree report in the log of run ``cts-1`` gives 424.1 ps for the latest ``core_clk`` register
-at SS with the late derate, which is 403.9 ps times 1.05. Hold repair reported 12,122 hold buffers over
-placement and the clock-tree stage of that run, and 12,116 instances named ``hold`` and a number remain in
-its DEF, all ``BUFx2`` or ``BUFx4``; in run ``cts-2`` 3,573 were reported and 3,550 remain. The difference
-is buffers that later repair removed.
-
-In shift and capture the functional clock ports are not clocks, so the test constraints give them the
-tester's input delays against ``scan_clk``. The timer then infers a clock gating check at each clock mux,
-where the functional clock port meets ``scan_clk``, and times it against the falling edge of ``scan_clk``
-with its 1 ns source latency. This miss of about 6 ns belongs to the test constraints, not to the layout,
-but it hides the test-mode figures behind it in the worst column. The data and removal columns give those.
-
-Not run yet: every measurement on the routed database and its extracted SPEF. The SPEF branch of the
-timing sessions was run once on a SPEF written from placement estimates of a trial tree, which gave the
-same figures as the estimates themselves.
+SLVT cells are 3.18 % of the standard cells (1,901), against the limit of 25 %. Cells, taps and macros fill
+50.22 % of the core, within the 49 to 51 % that the fixed outline allows, and the standard cells and taps
+fill 40.67 % of the core outside the macros and their halos.
