@@ -4,14 +4,13 @@ Integration notes
 ``cme_engine`` is a hard block of the host interface chip, placed twice, once for each host link. It is
 built flat in ASAP7 with twelve SRAM macros, routes its signals on M2 to M7 and carries only supply on M8
 and M9. The top level receives it as the hand-off views of the flow: GDS, a LEF abstract, a Liberty timing
-model for the slow and the fast corner, the netlist, the SPEF and the constraints of each mode as timed
+model for each mode at SS, TT and FF, the netlist, the SPEF and the constraints of each mode as timed
 (Implementation flow, section Final views and GDS).
 
-The figures of the layout in these notes come from the routed and signed-off layout of commit ff7b905,
-which was built on the earlier outline of 154.98 um by 232.47 um. The block is being laid out again on the
-frozen outline of 159.948 um by 239.922 um, and each figure that names a layout run below will be replaced
-by that of the new layout. Rules, sizes and budgets that come from the specification or the constraints do
-not change with the outline.
+The figures of the layout in these notes come from the layout of commit 71e2451 on the frozen outline,
+built by ``make final gds views`` and signed off by ``make signoff``. Its flow inputs are those of commit
+b66c03a, and the later commits changed only checks and documents. Rules, sizes and budgets that come from
+the specification or the constraints do not change with the outline.
 
 Outline
 -------
@@ -27,15 +26,14 @@ Outline
      - 159.948 x 239.922
      - 155.628 x 233.55 (2,882 sites by 865 rows)
      - Engine specification, section RTL freeze
-   * - earlier, of the layout of commit ff7b905
-     - 154.98 x 232.47
-     - 150.66 x 225.99
-     - sign-off run of commit ff7b905 (run record First sign-off run)
+   * - layout of commit 71e2451
+     - 159.948 x 239.922
+     - 155.628 x 233.55, lower left corner at (2.16, 3.24)
+     - ``final.def`` of the layout, its die area and rows
 
-The outline is a 3:2 rectangle with its long edges west and east. On the earlier outline the core lies
-2.16 um inside the die on the west and east and 3.24 um inside it on the south and north, and the frozen
-outline keeps the west and east margins. The LEF abstract has its origin at the lower left corner of the
-die.
+The outline is a 3:2 rectangle with its long edges west and east. The core lies 2.16 um inside the die on
+the west and east, 3.24 um inside it on the south and 3.132 um on the north. The LEF abstract has its
+origin at the lower left corner of the die.
 
 Pins
 ----
@@ -92,10 +90,11 @@ away from mid-height. Every bus is placed with its highest bit first in the orde
 ``m_axis_call_tdata[127]`` is the highest of its bus and ``s_axis_ret_tdata[0]`` the lowest pin of the east
 edge.
 
-In the DEF of the layout of commit ff7b905 the pins stand 0.336 um apart on the west edge (0.288 um at a
-few steps), 0.816 um to 0.864 um on the east edge, 1.584 um to 1.632 um on the south edge and 4.176 um to
-4.224 um on the north edge, and ``core_clk`` is at 116.22 um. These pitches will widen slightly on the
-frozen outline.
+In the DEF of the layout of commit 71e2451 the pins stand 0.336 um to 0.384 um apart on the west edge,
+0.864 um to 0.912 um on the east edge, 1.632 um to 1.68 um on the south edge and 4.32 um to 4.368 um on the
+north edge. The steps beside the pins at mid-height differ (0.624 um and 0.72 um on the west edge, 0.528 um
+to 1.2 um on the east edge). The centre of ``core_clk`` is at y = 119.964 um, that of ``host_clk`` at
+y = 120.204 um.
 
 Routing over the block
 ----------------------
@@ -116,34 +115,48 @@ M9 carry the block's supply mesh only.
    * - first track
      - 0.016 um east of the die's west edge
    * - reserved tracks
-     - every third, starting with the first, at x = 0.016 + 0.192 k um (k = 0, 1, 2 and on)
+     - every third, starting with the first, at x = 0.016 + 0.192 k um (k = 0 to 832, the last at
+       159.76 um)
    * - period of the reserved tracks
      - 0.192 um
    * - blockage on each reserved track
      - 0.032 um wide (one M7 wire), over the full height of the die
-   * - reserved on the layout of commit ff7b905
-     - 808 of 2,422 tracks
+   * - reserved on the layout of commit 71e2451
+     - 833 of 2,499 tracks
 
-Pitch, first track and count are those of the DEF's tracks of the layout of commit ff7b905. The flow takes
-the tracks from the kit's grid and reserves every third one (Implementation flow, section Reserved M7
-tracks), so the rule holds on the frozen outline and only the count grows with the die width. The router
-keeps every signal wire of the block off the reserved tracks, and the floorplan check keeps every supply
-via clear of them.
+Pitch, first track, count and blockages are those of the DEF of the layout of commit 71e2451, which holds
+833 M7 blockages, one on each reserved track. The flow takes the tracks from the kit's grid and reserves
+every third one (Implementation flow, section Reserved M7 tracks), so the count follows the die width. The
+router keeps every signal wire of the block off the reserved tracks, and the floorplan check keeps every
+supply via clear of them.
 
-Note that the LEF abstract of the layout of commit ff7b905 covers M1 to M9 over the whole die with
-obstructions, the reserved tracks included. A top-level router that reads that abstract will not use the
-tracks, so the obstruction on M7 must be opened along the reserved tracks, at the top or in the abstract,
-before the buses are routed.
+The LEF abstract of the layout of commit 71e2451 (``build/flow/views/cme_engine.lef``, written by
+``scripts/abstract_lef.py`` in ``make views``) leaves the reserved tracks open:
+
+- M1 to M6 are obstructed over the whole die.
+- On M7 each of the 833 reserved tracks is open over 0.096 um, its wire and the layer's spacing on either
+  side, from the south to the north edge (the first, at the west edge, over 0.064 um). The strips between
+  the open tracks are obstructed and carry ``DESIGNRULEWIDTH 0.032``, so a top router applies the spacing
+  of a single M7 wire beside them.
+- M8 and M9 carry no obstruction. They hold only the pin shapes of VDD and VSS (19,259 and 22,282
+  rectangles): the M9 straps, the M8 straps, the macros' M8 straps and the via pads.
+- The 1,059 signal pins are those of the DEF, on the same layer and in the same place.
+
+The script found no shape of the block inside an open track and no signal shape above M7.
+``make check-abstract`` passes on this abstract with 833 of 833 reserved tracks free from edge to edge,
+and ``make check-abstract-route`` routed its two crossings on the reserved tracks at x = 53.584 um and
+106.768 um with no violation. A top-level router that reads the abstract can therefore route the buses
+over the block as it is.
 
 Supply
 ------
 
 VDD and VSS reach the block only through its M9 straps, which are its supply pins. The straps run north to
-south over the full height of the die. Under them, M8 straps run west to east across the full width, join
-every M9 strap of their net, and end at the west and east die edges, where the abstract gives their ends
-as pin shapes too. Via stacks of one cut column join the M2 rails to the M9 straps of their net, and M8
-straps 1.6 um wide at a pitch of 5.4 um over each macro feed the M5 straps that reach the macro's M4
-supply pins.
+south over the full height of the die. Under them, M8 straps run west to east, join every M9 strap of
+their net that they cross, and end at the west and east die edges, where the abstract gives their ends as
+pin shapes too. Most M8 straps are broken over the macros, between the M9 straps of their net on either
+side. Via stacks of one cut column join the M2 rails to the M9 straps of their net, and M8 straps 1.6 um
+wide at a pitch of 5.4 um over each macro feed the M5 straps that reach the macro's M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +166,13 @@ supply pins.
      - width (um)
      - pitch (um)
      - first centre (um)
-     - straps on the layout of commit ff7b905
+     - straps on the layout of commit 71e2451
    * - VSS
      - M9
      - 1.6
      - 10.752
      - x = 4.912
-     - 14
+     - 15
    * - VDD
      - M9
      - 1.6
@@ -171,7 +184,7 @@ supply pins.
      - 0.12
      - 11.34
      - y = 5.535
-     - 20
+     - 21
    * - VDD
      - M8
      - 0.12
@@ -180,13 +193,14 @@ supply pins.
      - 20
 
 The first M9 strap lies 2.752 um east of the core's west edge and the first M8 strap 2.295 um north of the
-core's south edge. VDD and VSS straps of a layer alternate at half the pitch. The pitches and offsets come
-from the flow's settings and stay on the frozen outline, while the strap counts follow the die.
+core's south edge. VDD and VSS straps of a layer alternate at half the pitch, and the last are the VSS
+straps at x = 155.44 um and y = 232.335 um. Widths, pitches and first centres come from the flow's
+settings, and the counts follow from the die.
 
-The top connects to every M9 strap of both nets. The sign-off's static drop analysis of commit ff7b905
-held every M9 pin shape at the ideal supply, so its figure assumes that each strap is fed along its
-length. A strap that the top feeds only at its ends adds its own drop, which then belongs to the top's
-share.
+The top connects to every M9 strap of both nets. The sign-off's static drop analysis of the layout of
+commit 71e2451 held every M9 pin shape at the ideal supply (42 of VDD, 45 of VSS), so its figure assumes
+that each strap is fed along its length. A strap that the top feeds only at its ends adds its own drop,
+which then belongs to the top's share.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +209,22 @@ share.
      - worst static drop
      - where
    * - VDD
-     - 1.91 % (13.4 mV)
-     - return buffer 0, at (21.46, 152.16) um
+     - 2.32 % (16.2 mV)
+     - a ``core_clk`` leaf buffer at the east edge of the bank channel, beside bank 3, at
+       (122.74, 169.83) um
    * - VSS
-     - 1.96 % (13.7 mV)
-     - a ``core_clk`` leaf buffer, at (75.11, 82.62) um
+     - 2.97 % (20.8 mV)
+     - the root buffer of a gated ``core_clk`` branch (entry 20 of the outbound queue), at
+       (122.63, 170.10) um
 
-These are the figures of the sign-off run of commit ff7b905 (run record First sign-off run), with the
-power of the bench's workload, which the sign-off computes at TT. The specification holds the static drop
-to 3 % per rail of the 0.7 V supply, and in the chip that limit is shared, since the drop of the top's grid
-adds to that of the block. The block uses 1.96 %, which leaves the top 1.04 % (7.3 mV) from the chip's
-supply to the block's M9 straps.
+These are the figures of the sign-off run of the layout of commit 71e2451 (``make signoff``), with the
+power of the bench's workload, which the sign-off computes at TT. The per-node voltages are in the
+sign-off's drop folder (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``), and both worst points lie at the
+row ends against the west side of the halo of bank 3. The specification holds the static drop to 3 % per
+rail of the 0.7 V supply, and in the chip that limit is shared, since the drop of the top's grid adds to
+that of the block. The block uses 2.97 %, which leaves the top 0.03 % (0.2 mV) from the chip's supply to
+the block's M9 straps. Note that this leaves the top almost nothing, so the block's share has to come
+down before the chip's drop can be closed.
 
 Clocks
 ------
@@ -237,11 +256,12 @@ asynchronous and pass a clock mux at the root of their tree, where ``test_mode``
 
 The table below gives the insertion delay of each tree from its clock pin to the clock pins of the block's
 flops and latches, at each corner. The figures are nominal tree delays, without the derates of the
-constraints, on the extracted parasitics of the layout of commit ff7b905, and come from run
-``insertion_ff7b905`` of the run table (``scripts/clock_insertion.tcl`` in the router's shell, one session
-for each corner and mode). They agree within 0.1 ps with the clock figures of the project's metrics on
-that layout at SS and TT (run record First sign-off run). ``scan_clk`` is given in capture mode, where it
-reaches every register through the four clock muxes.
+constraints, on the extracted parasitics of the layout of commit 71e2451 (``final.odb`` and
+``final.spef``), and come from run ``insertion_71e2451`` of the run table (``scripts/clock_insertion.tcl``
+in the router's shell, one session for each corner and mode). The four functional clocks and the macro
+leads are the same, to 0.1 ps, as the clock figures of ``make metrics`` on that layout at all three
+corners. ``scan_clk`` is given in capture mode, where it reaches every register through the four clock
+muxes.
 
 .. list-table::
    :header-rows: 1
@@ -255,33 +275,33 @@ reaches every register through the four clock muxes.
    * - ``core_clk``
      - 11,915
      - SS, TT, FF
-     - 280.4, 219.6, 186.1
-     - 298.0, 231.7, 197.2
-     - 311.1, 243.4, 208.4
+     - 288.5, 221.9, 186.8
+     - 305.0, 236.2, 200.1
+     - 326.1, 253.7, 216.1
    * - ``host_clk``
      - 1,028
      - SS, TT, FF
-     - 217.2, 166.8, 140.6
-     - 240.2, 184.2, 154.8
-     - 244.2, 189.2, 161.3
+     - 234.8, 177.5, 147.3
+     - 250.3, 190.0, 158.1
+     - 255.3, 193.6, 161.9
    * - ``dut_clk``
      - 5,468
      - SS, TT, FF
-     - 268.7, 208.5, 176.5
-     - 281.1, 218.5, 185.4
-     - 287.6, 223.5, 190.0
+     - 270.7, 208.7, 175.6
+     - 288.0, 221.5, 186.4
+     - 298.5, 229.6, 193.7
    * - ``apb_clk``
      - 540
      - SS, TT, FF
-     - 216.2, 165.0, 138.2
-     - 219.8, 168.2, 141.3
-     - 227.6, 175.3, 148.0
+     - 216.7, 166.5, 140.5
+     - 234.8, 180.1, 151.5
+     - 237.6, 182.5, 153.8
    * - ``scan_clk`` (capture)
      - 18,951
      - SS, TT, FF
-     - 329.7, 254.4, 214.2
-     - 359.7, 278.4, 235.3
-     - 374.9, 289.8, 248.0
+     - 335.9, 256.9, 214.7
+     - 370.0, 286.2, 241.9
+     - 389.5, 303.0, 257.9
 
 The macro clock pins are built ahead of the flops, because every macro input needs 50 ps of hold. The flow
 aims at a lead of 30 ps over the mean register arrival of the same clock. The lead is part of the block's
@@ -298,14 +318,14 @@ measured:
      - lead at FF (ps)
    * - ``core_clk``
      - 12 (8 banks, 2 context macros, the write clocks of 2 return buffers)
-     - 28.3 to 35.9
-     - 21.6 to 28.9
-     - 17.7 to 25.9
+     - 21.0 to 40.4
+     - 16.3 to 30.3
+     - 13.8 to 25.5
    * - ``dut_clk``
      - 2 (the read clocks of the return buffers)
-     - 36.7 to 38.5
-     - 28.5 to 29.6
-     - 24.3 to 25.0
+     - 34.5 to 37.0
+     - 26.1 to 28.9
+     - 21.8 to 25.0
 
 Port budgets
 ------------
@@ -377,8 +397,8 @@ the flat figure: the path from the pin to the synchronizer takes the 2,041.1 ps 
 (428.4 ps at SS in func on the layout of the frozen outline). The four raw
 resets reach all their synchronizers within 941.1 ps.
 
-The sign-off's clock check of commit ff7b905 reports the mean clock arrival at the port registers, the
-reference of the budgets above:
+The sign-off's clock check of the layout of commit 71e2451 (``make signoff``) reports the mean clock
+arrival at the port registers, the reference of the budgets above:
 
 .. list-table::
    :header-rows: 1
@@ -390,34 +410,35 @@ reference of the budgets above:
      - FF (ps)
    * - ``core_clk``
      - 2
-     - 282.8
-     - 220.5
-     - 188.2
+     - 292.3
+     - 227.3
+     - 193.2
    * - ``host_clk``
      - 1,001
-     - 229.4
-     - 176.1
-     - 148.2
+     - 238.2
+     - 180.9
+     - 150.7
    * - ``dut_clk``
      - 3,216
-     - 263.3
-     - 205.2
-     - 174.3
+     - 270.6
+     - 209.0
+     - 176.4
    * - ``apb_clk``
      - 301
-     - 207.6
-     - 159.7
-     - 134.6
+     - 222.7
+     - 171.3
+     - 144.2
    * - ``scan_clk`` (shift)
-     - 7,012
-     - 342.6
-     - 266.0
-     - 225.4
+     - 7,011
+     - 349.8
+     - 271.5
+     - 230.0
 
-The timing models of the hand-off views were written from the functional constraints at the slow and the
-fast corner. They leave out the exceptions that end at a pin or pass a point inside the block (among them
+The timing models of the hand-off views were written from the stand-alone constraints of each mode at SS,
+TT and FF. They leave out the exceptions that end at a pin or pass a point inside the block (among them
 the bound on the fall of ``stop_req``), which makes those paths tighter in the model than in the block's
-sign-off. There is no model for TT.
+sign-off. On the layout of commit 71e2451 the 66 port-group slacks of the nine models lie within 6.51 ps
+of the flat layout's, and within the model check's limit (``make check-models``).
 
 Resets
 ------
@@ -505,9 +526,9 @@ stopped, so the clock generator must take it as an asynchronous input.
 The request rises at the next ``dut_clk`` edge after the acceptance, or at the second or third edge when a
 clear of an earlier request is still on its way to the dut domain, so it is up within three ``dut_clk``
 cycles of the acceptance. The bench's stop run measured a latency of two cycles in the sign-off run of
-commit ff7b905. The fall has no fixed latency. It comes no sooner than the two synchronizer stages of the
-acknowledge and two more ``core_clk`` cycles in which the input queue must stay empty, and otherwise waits
-for the host's answers. No run records its distribution.
+the layout of commit 71e2451. The fall has no fixed latency. It comes no sooner than the two synchronizer
+stages of the acknowledge and two more ``core_clk`` cycles in which the input queue must stay empty, and
+otherwise waits for the host's answers. No run records its distribution.
 
 A blocking call accepted while ``stop_req`` is high is covered by that request. The block then raises the
 request once more after the clear and clears it again as soon as it sees ``stop_ack``, which costs one
@@ -578,10 +599,10 @@ The 22 flops of the reset synchronizers are plain flops on no chain.
      - inverted
 
 The chains hold 18,926 flops. A load therefore takes 1,183 ``scan_clk`` cycles. These are the chains of
-the routed netlist of commit ff7b905, from the scan trace of ``make scan-chains``, and every chain shifted
-a pattern unchanged in the zero-delay flush (Netlist simulations, section Results). The chain lengths
-follow from the number of flops, which the frozen RTL fixes, and are expected to hold on the new layout,
-while the order of the flops along each chain will change.
+the routed netlist of the layout of commit 71e2451, from the scan trace of ``make scan-chains``, and every
+chain shifted 1,439 bits unchanged in the zero-delay flush of ``make scan-flush`` on the same netlist
+(Netlist simulations, section Flush). Lengths and lockup latches are the same as on the layout of commit
+ff7b905.
 
 Estimates
 ---------
@@ -591,9 +612,9 @@ late derate in place of the cells' 5 %. The following rest on those views and ar
 
 * setup and hold at every macro pin and on every path through a macro, at every corner, including the
   50 ps of input hold that sets the macro clock lead,
-* the paths through the macros in the slow and fast timing models of the hand-off views,
-* the power of the macros, 58.6 mW of the 74.5 mW of the bench's workload in the sign-off run of commit
-  ff7b905, and the static drop that rests on it, which is largest at return buffer 0 on VDD.
+* the paths through the macros in the timing models of the hand-off views,
+* the power of the macros, 58.6 mW of the 75.2 mW of the bench's workload in the sign-off run of the
+  layout of commit 71e2451, and the static drop that rests on it, which is largest beside bank 3 on VSS.
 
 The macros are abstracts with no layout, so the sign-off's DRC and LVS took them as their LEF pins, and
 the crossings inside a return buffer, whose write and read clocks are unrelated, were not seen by the
@@ -602,9 +623,7 @@ crossing check.
 Not measured
 ------------
 
-* Any figure of the layout on the frozen outline: insertion, lead, drop, pin pitch, track and strap
-  counts.
 * The static drop at SS or FF, and any dynamic drop.
 * The latency of the fall of ``stop_req`` over a workload.
-* The reserved M7 tracks against an abstract with the obstruction opened, and a top-level route over the
-  block.
+* A top-level route of the top's own buses over the block. The abstract route check crosses it on two
+  reserved tracks only.
