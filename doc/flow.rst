@@ -207,19 +207,19 @@ the macros by their cell and orders each kind by instance name.
      - orientation
      - why
    * - banks 0, 2, 4, 6
-     - x 82.944, y 192.24, 149.04, 105.84, 62.64
+     - x 79.488, y 192.24, 149.04, 105.84, 62.64
      - mirrored
      - west column of the east half, facing the bank channel
    * - banks 1, 3, 5, 7
-     - x 124.416, same rows
+     - x 120.96, same rows
      - upright
      - east column, facing the bank channel; bank pair p (banks 2p and 2p + 1) shares a row
    * - context macro 0
-     - 82.944, 4.32
+     - 79.488, 4.32
      - mirrored
      - foot of the west column, beside the return stream pins
    * - context macro 1
-     - 124.416, 4.32
+     - 120.96, 4.32
      - upright
      - foot of the east column
    * - return buffers 0 and 1
@@ -229,12 +229,13 @@ the macros by their cell and orders each kind by instance name.
 
 The bank channel is 24.75 um wide and 171.6 um long. It holds the bank controller, the drain datapath and
 the hold buffers of the bank inputs: each bank has 74 inputs, and up to five hold buffers an input for the
-50 ps hold of the macros take about 260 um2 over the eight banks. The 16.65 um strip between the east column
+50 ps hold of the macros take about 260 um2 over the eight banks. The 20.1 um strip between the east column
 and the east edge holds the host ends of both host FIFOs, whose 5,200 flops take about 1,900 um2 as scan
 flops. The return buffers stand 15.1 um inside the west edge of the core, which leaves a lane for the
 call-site capture registers beside the 668 west pins, and 45.4 um apart, so that ``core_clk`` and the logic
 of the middle sites pass between them. The centre between the return buffers and the west bank column is
-57.3 um wide. Between the context macros and the lowest bank row a 36.7 um band carries the return path
+53.85 um wide. The columns stand where the M9 straps reach the ends of the channel's rows (Engine
+specification, Floorplan). Between the context macros and the lowest bank row a 36.7 um band carries the return path
 from the south-east to the west strip. The banks' top row ends 2.55 um below the core's north edge.
 
 Every macro keeps a halo of 1.08 um on all sides. Rows are cut around macro and halo, so that no cell is
@@ -696,7 +697,7 @@ layer above.
 State of the flow
 -----------------
 
-The flow runs from the RTL to GDS and its hand-off views. The figures of the last run, and what the
-sign-off found on it, are in the run records Clock trees and routing and First sign-off run, the views'
-check on the old outline in Timing models on the old outline, and the README gives what is closed and
-open.
+The flow runs from the RTL to GDS and its hand-off views on the frozen outline. The figures of the last
+runs, and what the sign-off found on them, are in the run records Layout on the frozen outline and Release
+1.0, the first layout's in Clock trees and routing and First sign-off run, and the views' check on the
+first outline in Timing models on the old outline. The README gives what is closed and open.

@@ -12,7 +12,7 @@ set utilization_above 0.005
 set macro_halo 1.08
 set bank_channel 24.0
 set west_strip 16.4
-set east_strip 15.0
+set east_strip 20.1
 set return_buffer_gap 44.0
 
 # routing
