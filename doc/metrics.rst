@@ -179,10 +179,10 @@ Results
 -------
 
 The figures below are those of the routed layout on the frozen outline, measured by ``make signoff`` at
-commit 71e2451 on ``final.odb``, ``final.def`` and ``final.spef``, with the clocks propagated. The run
-record Layout on the frozen outline (``runs/outline_move.rst``) compares them with the layout of commit
-ff7b905 on the earlier outline. Paths through the macros rest on their typical-only views and are
-estimates.
+commit 212f68b (run ``signoff_outline_3``) on ``final.odb``, ``final.def`` and ``final.spef``, with the
+clocks propagated. The run record Layout on the frozen outline (``runs/outline_move.rst``) compares them
+with the layout of commit ff7b905 on the earlier outline. Paths through the macros rest on their
+typical-only views and are estimates.
 
 Worst hold slack by corner and mode, with the failing endpoints and the worst endpoint (ps):
 
@@ -196,53 +196,53 @@ Worst hold slack by corner and mode, with the failing endpoints and the worst en
      - worst endpoint (clock)
    * - SS
      - func
-     - 46.0
+     - 52.8
      - 0
-     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``dut_clk``)
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (dut_clk)
    * - SS
      - shift
-     - 46.0
+     - 52.8
      - 0
-     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``scan_clk``)
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (scan_clk)
    * - SS
      - capture
-     - 46.0
+     - 52.8
      - 0
-     - ``u_ingress.u_fifo.g_entry[6].value[232]`` SI (``scan_clk``)
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (scan_clk)
    * - TT
      - func
-     - 30.5
+     - 33.1
      - 0
-     - ``u_packer.reserve_staging_slot[2]`` SI (``core_clk``)
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (host_clk)
    * - TT
      - shift
-     - 30.5
+     - 33.1
      - 0
-     - ``u_packer.reserve_staging_slot[2]`` SI (``scan_clk``)
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (scan_clk)
    * - TT
      - capture
-     - 30.5
+     - 33.1
      - 0
-     - ``u_packer.reserve_staging_slot[2]`` SI (``scan_clk``)
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (scan_clk)
    * - FF
      - func
-     - 17.1
+     - 18.9
      - 0
-     - ``u_host_if.u_outbound.g_packet_read.rd_in_packet`` SI (``host_clk``)
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (dut_clk)
    * - FF
      - shift
-     - 15.5
+     - 18.9
      - 0
-     - ``u_ingress.u_fifo.g_entry[1].value[289]`` D (``scan_clk``)
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (scan_clk)
    * - FF
      - capture
-     - 15.5
+     - 18.9
      - 0
-     - ``u_ingress.u_fifo.g_entry[1].value[289]`` D (``scan_clk``)
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (scan_clk)
 
-Hold repair left 5,435 buffers of 442.0 um2, 3.93 % of the 11,256.5 um2 of standard cells, against the
-limit of 8 %. The worst hold slack in shift and capture equals that in func at SS and TT, because the same
-scan-input and data paths are worst, each timed from its own clock. No corner ends within 5 ps of zero.
+Hold repair left 6,968 buffers, 4.81 % of the standard-cell area, against the limit of
+8 %. The worst hold slack in shift and capture equals that in func, because the same paths are worst,
+each timed from its own clock. No corner ends within 5 ps of zero.
 
 Clock trees in functional mode, at the flop and latch clock pins (ps):
 
@@ -259,42 +259,41 @@ Clock trees in functional mode, at the flop and latch clock pins (ps):
      - skew at FF
    * - ``core_clk``
      - 11,915
-     - 326.1
-     - 236.2
-     - 253.7
-     - 37.6
-     - 31.8
-     - 29.3
+     - 285.9
+     - 209.3
+     - 224.5
+     - 32.1
+     - 29.2
+     - 28.2
    * - ``host_clk``
      - 1,028
-     - 255.3
-     - 190.0
-     - 193.6
-     - 20.5
-     - 16.1
-     - 14.6
+     - 257.4
+     - 195.2
+     - 200.0
+     - 32.2
+     - 25.5
+     - 22.1
    * - ``dut_clk``
      - 5,468
-     - 298.5
-     - 221.5
-     - 229.6
-     - 27.8
-     - 20.9
-     - 18.1
+     - 272.0
+     - 203.9
+     - 210.8
+     - 17.2
+     - 15.7
+     - 16.4
    * - ``apb_clk``
      - 540
-     - 237.6
-     - 180.1
-     - 182.5
-     - 20.9
-     - 16.0
-     - 13.2
+     - 214.4
+     - 165.0
+     - 166.8
+     - 7.1
+     - 5.3
+     - 4.3
 
-The registers include three lockup latches. The twelve macro clock pins of ``core_clk`` arrive 21.0 to
-40.4 ps before the mean register arrival at SS and 16.3 to 30.3 ps before it at TT, and the two ``rclk``
-pins 34.5 to 37.0 ps before that of ``dut_clk`` at SS. In capture mode the mean ``scan_clk`` arrival per
-domain spreads by 27.5 ps at SS, 22.7 ps at TT and 20.4 ps at FF.
+The registers include three lockup latches. The twelve macro clock pins of ``core_clk`` arrive
+10.6 to 36.5 ps before the mean register arrival at SS and 4.9 to 28.8 ps before it at TT, and
+the two ``rclk`` pins 33.9 to 34.7 ps before that of ``dut_clk`` at SS. In capture mode the mean ``scan_clk``
+arrival per domain spreads by 20.0 ps at SS, 13.8 ps at TT and 10.9 ps at FF.
 
-SLVT cells are 3.18 % of the standard cells (1,901), against the limit of 25 %. Cells, taps and macros fill
-50.22 % of the core, within the 49 to 51 % that the fixed outline allows, and the standard cells and taps
-fill 40.67 % of the core outside the macros and their halos.
+SLVT cells are 2.69 % of the standard cells, against the limit of 25 %. Cells, taps and macros fill
+50.41 % of the core, within the 49 to 51 % that the fixed outline allows.
