@@ -369,10 +369,13 @@ Repair on the routed design
 ---------------------------
 
 ``make eco`` extracts the routed design with the platform's rules, reads the SPEF into every scene and
-repairs hold in every mode and then setup, with a hold margin of 5 ps. The changed cells are legalized and
-their nets routed again incrementally. On the last run the extracted routed design met hold by 9.9 ps
-before this stage and by 17.3 ps after it, against the flow's margin, and setup by 49.7 ps (``make
-final``); the stage added 631 hold buffers.
+repairs slew and capacitance with a 10 % margin, then hold in every mode and then setup, with a hold margin
+of 5 ps. For the slew repair ``scan_en`` is freed from its case analysis and the scan-out port buffers from
+their dont_touch. Case analysis holds ``scan_en`` in every mode, so the timer gives its tree no transition
+and no earlier repair sees its slew, while the sign-off times it all the same. The changed cells are
+legalized and their nets routed again incrementally. On the final layout (commit 212f68b) the extracted
+routed design met hold by 12.4 ps before this stage and by 18.9 ps after it, and setup by 27.5 ps
+(``make final``).
 
 Final views and GDS
 -------------------

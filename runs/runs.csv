@@ -38,3 +38,9 @@ bench_survivors_seed2,2026-12-22,885d42b,bench,,,,,,,"--seed 2: 27 of 30 (90 %),
 bench_survivors_coverage,2026-12-22,885d42b,bench,,,,,,,"signoff --only coverage: lines 859 of 859, branches 264 of 264"
 stop_rules,2026-12-22,885d42b,bench,,,,,,,"make stop-rules: 12 of 12 runs pass, 2,657 rule checks, 21.9 s; publish_one_step of the input FIFO fails 2 times in reset_core and 3 in reset_dut, listed only"
 insertion_71e2451,2026-12-22,71e2451,final,,,,,,,"clock insertion per corner by scripts/clock_insertion.tcl on final.odb and final.spef of the layout of commit 71e2451 on the frozen outline, one session per corner and mode, 2 threads: core_clk latest 326.1, 253.7, 216.1 ps at SS, TT, FF; scan_clk in capture latest 389.5, 303.0, 257.9 ps; core_clk macro lead 21.0 to 40.4, 16.3 to 30.3, 13.8 to 25.5 ps; dut_clk macro lead 34.5 to 37.0, 26.1 to 28.9, 21.8 to 25.0 ps; functional clocks and leads as in make metrics"
+signoff_outline_1,2026-12-22,a04c05c,signoff,0.0469,0.0,0.0163,0,0,11256.2,"frozen outline, columns at x 82.944 and 124.416 um: SIGNOFF FAIL on electrical (40 scan enables at 328 ps at SS) and record; die 38,375 um2, goal met; IR 2.97 %"
+signoff_outline_2,2026-12-22,71e2451,signoff,0.0464,0.0,0.0163,0,0,11256.5,"as outline_1 with scan_en freed for the ECO slew repair: SIGNOFF PASS, 29 passed; own checks pass; IR 2.97 % (20.8 mV) beside bank 3"
+drc_seeds_71e2451,2026-12-22,71e2451,signoff,,,,,0,,"signoff --only drc --seed 1 to 5: each 77 windows, 0 markers beyond stock"
+signoff_outline_b,2026-12-22,212f68b,signoff,,,,0,,,"columns back at x 79.488 and 120.96 um: IR 2.09 %; electrical failed on scan_out_buffer_10 at 324.1 ps at SS; run stopped"
+signoff_outline_3,2026-12-22,212f68b,signoff,0.0318,0.0,0.0182,0,0,11323.6,"SIGNOFF PASS, 29 passed, recorded; own checks pass; IR 2.09 % (14.7 mV), power 74.8 mW, 61,142 cells, 50.4 %, hold buffers 6,968 (4.81 %)"
+drc_seeds_212f68b,2026-12-22,212f68b,signoff,,,,,0,,"signoff --only drc --seed 1 to 5: each 77 windows, 0 markers beyond stock; 217 distinct windows with the default draw"
