@@ -548,8 +548,10 @@ the specification's limits, their completeness and exceptions, and the tap rule.
      - cells, taps and macros fill 50 % of the core, within 5 points
    * - macros
      - 8 banks, 2 context macros and 2 return buffers are fixed; return buffers are mirrored in the west half;
-       banks and context macros stand in two columns in the east half, the west column mirrored and the east
-       column upright, with the channel of the settings between them (within 1.8 um)
+       banks and context macros stand in two columns centred in the east half, the west column mirrored and
+       the east column upright, with the channel of the settings between them (within 1.8 um); the west
+       column's edge may cross the centre line, since the columns stand where the M9 straps reach the
+       channel's rows (0.49 um on the final layout)
    * - keep-outs
      - every macro has a halo of 1.08 um, and no row and no cell lies inside a macro or its halo
    * - pins

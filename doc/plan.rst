@@ -236,7 +236,7 @@ The outline is a 3:2 rectangle with its long edges west and east, sized for 50 %
 
 The first layout had a core of 150.66 um by 225.99 um, sized from the first synthesis. The frozen core is 4.968 um wider and 7.56 um higher. The macros are placed by the same queries from the core's edges, and the widths of the bank channel (24.75 um), the west strip and the return-buffer gap (45.4 um) are kept, because what they hold did not change: the bank controller, the drain datapath and the bank inputs' hold buffers in the channel, the call-site capture registers beside the 668 west pins, and ``core_clk`` with the logic of the middle sites between the return buffers. In the first layout the centre and the channel were placed at about the same density (45 % and 47 % of their strips, counting the height of the core), so the channel needs no more room than before. The extra width, 4.968 um, goes to the east strip (20.1 um), which holds the host FIFO ends beside the 264 east pins, and the bank columns keep the places of the first layout. The M9 straps stand at fixed places from the core's west edge, a VDD strap every 10.752 um and a VSS strap midway, so the columns' places decide where the rows of the bank channel end against the straps. A first layout on the frozen outline gave the width to the centre, which moved both columns 3.456 um east. The channel's rows then ended 5.5 um from the nearest VDD strap, with the roots of the ``core_clk`` tree at their ends, and the static drop rose from 1.96 % to 2.97 % of the 3 % limit. With the columns at their first places the drop is 2.09 % (run record Layout on the frozen outline). The centre keeps its first width of 53.85 um, at which the tracker, packer and scatter were placed at 45 % density. The bank rows stay anchored 2 um below the core's north edge, within the snap of the 2.16 um macro grid, so the extra height goes to the band between the context macros and the lowest bank row (36.7 um, 8.64 um more). That band carries the return path from the context macros and the ``s_axis_ret_`` pins in the south-east to the return buffers in the west strip.
 
-The dut logic and the two return buffers sit in a west strip, mirrored so that their pins face east toward the core logic. The tracker, packer and scatter fill the centre. The eight banks stand in the east half in two columns of four, the west column mirrored and the east column upright, so that both columns face a shared channel that holds the bank controller and the drain datapath. The host FIFOs and stream registers sit on the east edge, and the two context macros in the south-east beside the return stream pins.
+The dut logic and the two return buffers sit in a west strip, mirrored so that their pins face east toward the core logic. The tracker, packer and scatter fill the centre. The eight banks stand in the east half in two columns of four (the west column's edge lies 0.49 um west of the centre line), the west column mirrored and the east column upright, so that both columns face a shared channel that holds the bank controller and the drain datapath. The host FIFOs and stream registers sit on the east edge, and the two context macros in the south-east beside the return stream pins.
 
 .. list-table::
    :header-rows: 1

@@ -194,8 +194,9 @@ def check_macros(report, design, settings, sizes):
             if one["orient"] != expected:
                 wrong.append(f"{name} {one['orient']} (the {'west' if one['x'] == west else 'east'} column is {expected})")
         channel = east - (west + sizes["fakeram_256x64"][0])
-        if west < middle or abs(channel - settings["bank_channel"]) > 1.8:
-            wrong.append(f"columns at x {west:.2f} and {east:.2f} with a {channel:.2f} um channel, not in the east half with {settings['bank_channel']:.2f}")
+        # the columns stand where the M9 straps reach the channel's rows, so the west one may cross the centre line
+        if west + sizes["fakeram_256x64"][0] / 2 < middle or abs(channel - settings["bank_channel"]) > 1.8:
+            wrong.append(f"columns at x {west:.2f} and {east:.2f} with a {channel:.2f} um channel, not centred in the east half with {settings['bank_channel']:.2f}")
     report.item("macro orientation", not wrong, "; ".join(wrong) or "return buffers face east, the two columns face their channel")
 
     # keep-outs: the halo of the settings, no row and no cell inside it
