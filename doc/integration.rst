@@ -7,10 +7,13 @@ and M9. The top level receives it as the hand-off views of the flow: GDS, a LEF 
 model for each mode at SS, TT and FF, the netlist, the SPEF and the constraints of each mode as timed
 (Implementation flow, section Final views and GDS).
 
-The figures of the layout in these notes come from the layout of commit 71e2451 on the frozen outline,
-built by ``make final gds views`` and signed off by ``make signoff``. Its flow inputs are those of commit
-b66c03a, and the later commits changed only checks and documents. Rules, sizes and budgets that come from
-the specification or the constraints do not change with the outline.
+The figures of the layout in these notes come from the layout of commit 212f68b on the frozen outline,
+built by ``make final gds views`` and signed off by ``make signoff`` in run ``signoff_outline_3``. Its flow
+inputs are those of commit 212f68b, and the later commits changed only documents. It has the outline of
+the earlier layout of commit 71e2451, but its bank columns stand at x = 79.488 um and 120.96 um, its east
+strip is 20.1 um wide, and its ECO stage repaired the slew of the scan-out port buffers (run record Layout
+on the frozen outline, section Runs). Rules, sizes and budgets that come from the specification or the
+constraints do not change with the outline.
 
 Outline
 -------
@@ -26,7 +29,7 @@ Outline
      - 159.948 x 239.922
      - 155.628 x 233.55 (2,882 sites by 865 rows)
      - Engine specification, section RTL freeze
-   * - layout of commit 71e2451
+   * - layout of commit 212f68b
      - 159.948 x 239.922
      - 155.628 x 233.55, lower left corner at (2.16, 3.24)
      - ``final.def`` of the layout, its die area and rows
@@ -90,7 +93,7 @@ away from mid-height. Every bus is placed with its highest bit first in the orde
 ``m_axis_call_tdata[127]`` is the highest of its bus and ``s_axis_ret_tdata[0]`` the lowest pin of the east
 edge.
 
-In the DEF of the layout of commit 71e2451 the pins stand 0.336 um to 0.384 um apart on the west edge,
+In the DEF of the layout of commit 212f68b the pins stand 0.336 um to 0.384 um apart on the west edge,
 0.864 um to 0.912 um on the east edge, 1.632 um to 1.68 um on the south edge and 4.32 um to 4.368 um on the
 north edge. The steps beside the pins at mid-height differ (0.624 um and 0.72 um on the west edge, 0.528 um
 to 1.2 um on the east edge). The centre of ``core_clk`` is at y = 119.964 um, that of ``host_clk`` at
@@ -121,16 +124,16 @@ M9 carry the block's supply mesh only.
      - 0.192 um
    * - blockage on each reserved track
      - 0.032 um wide (one M7 wire), over the full height of the die
-   * - reserved on the layout of commit 71e2451
+   * - reserved on the layout of commit 212f68b
      - 833 of 2,499 tracks
 
-Pitch, first track, count and blockages are those of the DEF of the layout of commit 71e2451, which holds
+Pitch, first track, count and blockages are those of the DEF of the layout of commit 212f68b, which holds
 833 M7 blockages, one on each reserved track. The flow takes the tracks from the kit's grid and reserves
 every third one (Implementation flow, section Reserved M7 tracks), so the count follows the die width. The
 router keeps every signal wire of the block off the reserved tracks, and the floorplan check keeps every
 supply via clear of them.
 
-The LEF abstract of the layout of commit 71e2451 (``build/flow/views/cme_engine.lef``, written by
+The LEF abstract of the layout of commit 212f68b (``build/flow/views/cme_engine.lef``, written by
 ``scripts/abstract_lef.py`` in ``make views``) leaves the reserved tracks open:
 
 - M1 to M6 are obstructed over the whole die.
@@ -138,15 +141,16 @@ The LEF abstract of the layout of commit 71e2451 (``build/flow/views/cme_engine.
   side, from the south to the north edge (the first, at the west edge, over 0.064 um). The strips between
   the open tracks are obstructed and carry ``DESIGNRULEWIDTH 0.032``, so a top router applies the spacing
   of a single M7 wire beside them.
-- M8 and M9 carry no obstruction. They hold only the pin shapes of VDD and VSS (19,259 and 22,282
+- M8 and M9 carry no obstruction. They hold only the pin shapes of VDD and VSS (19,229 and 20,886
   rectangles): the M9 straps, the M8 straps, the macros' M8 straps and the via pads.
 - The 1,059 signal pins are those of the DEF, on the same layer and in the same place.
 
-The script found no shape of the block inside an open track and no signal shape above M7.
-``make check-abstract`` passes on this abstract with 833 of 833 reserved tracks free from edge to edge,
-and ``make check-abstract-route`` routed its two crossings on the reserved tracks at x = 53.584 um and
-106.768 um with no violation. A top-level router that reads the abstract can therefore route the buses
-over the block as it is.
+The script found no shape of the block inside an open track and no signal shape above M7. The floorplan
+check that ``make check-abstract`` runs (``scripts/check_floorplan.py`` on the abstract and the DEF of the
+layout of commit 212f68b) passes with 833 of 833 reserved tracks free from edge to edge and 1,059 of 1,059
+signal pins in place, and ``make check-abstract-route`` on the same abstract routed its two crossings on the
+reserved tracks at x = 53.584 um and 106.768 um with no violation. A top-level router that reads the
+abstract can therefore route the buses over the block as it is.
 
 Supply
 ------
@@ -166,7 +170,7 @@ wide at a pitch of 5.4 um over each macro feed the M5 straps that reach the macr
      - width (um)
      - pitch (um)
      - first centre (um)
-     - straps on the layout of commit 71e2451
+     - straps on the layout of commit 212f68b
    * - VSS
      - M9
      - 1.6
@@ -198,9 +202,9 @@ straps at x = 155.44 um and y = 232.335 um. Widths, pitches and first centres co
 settings, and the counts follow from the die.
 
 The top connects to every M9 strap of both nets. The sign-off's static drop analysis of the layout of
-commit 71e2451 held every M9 pin shape at the ideal supply (42 of VDD, 45 of VSS), so its figure assumes
-that each strap is fed along its length. A strap that the top feeds only at its ends adds its own drop,
-which then belongs to the top's share.
+commit 212f68b (run ``signoff_outline_3``) held every M9 pin shape at the ideal supply (42 of VDD, 45 of
+VSS), so its figure assumes that each strap is fed along its length. A strap that the top feeds only at its
+ends adds its own drop, which then belongs to the top's share.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +213,34 @@ which then belongs to the top's share.
      - worst static drop
      - where
    * - VDD
-     - 2.32 % (16.2 mV)
-     - a ``core_clk`` leaf buffer at the east edge of the bank channel, beside bank 3, at
-       (122.74, 169.83) um
+     - 2.09 % (14.7 mV)
+     - the ``core_clk`` leaf buffer ``clkbuf_leaf_3__20063_`` at the west end of the rows of the bank
+       channel, at (98.01, 93.15) um
    * - VSS
-     - 2.97 % (20.8 mV)
-     - the root buffer of a gated ``core_clk`` branch (entry 20 of the outbound queue), at
-       (122.63, 170.10) um
+     - 1.65 % (11.6 mV)
+     - return buffer 0 (``u_return_port.g_buffer[0].u_buffer.u_ram``), at (21.46, 156.48) um
 
-These are the figures of the sign-off run of the layout of commit 71e2451 (``make signoff``), with the
-power of the bench's workload, which the sign-off computes at TT. The per-node voltages are in the
-sign-off's drop folder (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``), and both worst points lie at the
-row ends against the west side of the halo of bank 3. The specification holds the static drop to 3 % per
-rail of the 0.7 V supply, and in the chip that limit is shared, since the drop of the top's grid adds to
-that of the block. The block uses 2.97 %, which leaves the top 0.03 % (0.2 mV) from the chip's supply to
-the block's M9 straps. Note that this leaves the top almost nothing, so the block's share has to come
-down before the chip's drop can be closed.
+These are the figures of the sign-off run ``signoff_outline_3`` of the layout of commit 212f68b
+(``make signoff``), with the power of the bench's workload, 74.8 mW, which the sign-off computes at TT.
+The per-node voltages are in the sign-off's drop folder (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``).
+The specification holds the static drop to 3 % per rail of the 0.7 V supply, and in the chip that limit is
+shared, since the drop of the top's grid adds to that of the block. The table below gives the share that
+the block leaves the top, from the chip's supply to the block's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - block's drop
+     - left to the top
+   * - VDD
+     - 2.09 % (14.7 mV)
+     - 0.91 % (6.3 mV)
+   * - VSS
+     - 1.65 % (11.6 mV)
+     - 1.35 % (9.4 mV)
+
+VDD is the tighter rail, so the top has about 0.9 % of the 3 % for its own grid.
 
 Clocks
 ------
@@ -256,8 +272,8 @@ asynchronous and pass a clock mux at the root of their tree, where ``test_mode``
 
 The table below gives the insertion delay of each tree from its clock pin to the clock pins of the block's
 flops and latches, at each corner. The figures are nominal tree delays, without the derates of the
-constraints, on the extracted parasitics of the layout of commit 71e2451 (``final.odb`` and
-``final.spef``), and come from run ``insertion_71e2451`` of the run table (``scripts/clock_insertion.tcl``
+constraints, on the extracted parasitics of the layout of commit 212f68b (``final.odb`` and
+``final.spef``), and come from run ``insertion_212f68b`` of the run table (``scripts/clock_insertion.tcl``
 in the router's shell, one session for each corner and mode). The four functional clocks and the macro
 leads are the same, to 0.1 ps, as the clock figures of ``make metrics`` on that layout at all three
 corners. ``scan_clk`` is given in capture mode, where it reaches every register through the four clock
@@ -275,33 +291,33 @@ muxes.
    * - ``core_clk``
      - 11,915
      - SS, TT, FF
-     - 288.5, 221.9, 186.8
-     - 305.0, 236.2, 200.1
-     - 326.1, 253.7, 216.1
+     - 253.8, 195.3, 164.6
+     - 270.0, 209.3, 177.5
+     - 285.9, 224.5, 192.8
    * - ``host_clk``
      - 1,028
      - SS, TT, FF
-     - 234.8, 177.5, 147.3
-     - 250.3, 190.0, 158.1
-     - 255.3, 193.6, 161.9
+     - 225.2, 174.5, 148.1
+     - 251.4, 195.2, 165.8
+     - 257.4, 200.0, 170.2
    * - ``dut_clk``
      - 5,468
      - SS, TT, FF
-     - 270.7, 208.7, 175.6
-     - 288.0, 221.5, 186.4
-     - 298.5, 229.6, 193.7
+     - 254.8, 195.1, 163.7
+     - 264.1, 203.9, 172.6
+     - 272.0, 210.8, 180.1
    * - ``apb_clk``
      - 540
      - SS, TT, FF
-     - 216.7, 166.5, 140.5
-     - 234.8, 180.1, 151.5
-     - 237.6, 182.5, 153.8
+     - 207.2, 161.5, 137.8
+     - 212.7, 165.0, 140.3
+     - 214.4, 166.8, 142.2
    * - ``scan_clk`` (capture)
      - 18,951
      - SS, TT, FF
-     - 335.9, 256.9, 214.7
-     - 370.0, 286.2, 241.9
-     - 389.5, 303.0, 257.9
+     - 316.4, 244.9, 207.3
+     - 338.5, 263.0, 223.4
+     - 358.7, 278.3, 237.2
 
 The macro clock pins are built ahead of the flops, because every macro input needs 50 ps of hold. The flow
 aims at a lead of 30 ps over the mean register arrival of the same clock. The lead is part of the block's
@@ -318,14 +334,14 @@ measured:
      - lead at FF (ps)
    * - ``core_clk``
      - 12 (8 banks, 2 context macros, the write clocks of 2 return buffers)
-     - 21.0 to 40.4
-     - 16.3 to 30.3
-     - 13.8 to 25.5
+     - 10.6 to 36.5
+     - 4.9 to 28.8
+     - 1.6 to 25.4
    * - ``dut_clk``
      - 2 (the read clocks of the return buffers)
-     - 34.5 to 37.0
-     - 26.1 to 28.9
-     - 21.8 to 25.0
+     - 33.9 to 34.7
+     - 26.7 to 27.0
+     - 23.0 to 23.1
 
 Port budgets
 ------------
@@ -393,12 +409,13 @@ within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`
 models cannot carry this bound, because their setup arc at ``stop_ack`` has the synchronizer's clock
 latency folded in while the bound ignores clock latency, so a top timed with a model reads the path about
 one insertion delay easier than it is. The top must bound ``stop_ack`` from the pin to the block's edge with
-the flat figure: the path from the pin to the synchronizer takes the 2,041.1 ps bound less its slack
-(428.4 ps at SS in func on the layout of the frozen outline). The four raw
-resets reach all their synchronizers within 941.1 ps.
+the flat figure, so the path from the pin to the synchronizer takes the 2,041.1 ps bound less its flat
+slack. That slack was 428.4 ps at SS in func on the layout of commit 71e2451 and was not re-measured on the
+layout of commit 212f68b, whose final timing report (``make final``) gives the path at FF only, with
+655.6 ps of slack in func. The four raw resets reach all their synchronizers within 941.1 ps.
 
-The sign-off's clock check of the layout of commit 71e2451 (``make signoff``) reports the mean clock
-arrival at the port registers, the reference of the budgets above:
+The sign-off's clock check of the layout of commit 212f68b (run ``signoff_outline_3``, ``make signoff``)
+reports the mean clock arrival at the port registers, the reference of the budgets above:
 
 .. list-table::
    :header-rows: 1
@@ -410,34 +427,34 @@ arrival at the port registers, the reference of the budgets above:
      - FF (ps)
    * - ``core_clk``
      - 2
-     - 292.3
-     - 227.3
-     - 193.2
+     - 259.0
+     - 201.4
+     - 171.4
    * - ``host_clk``
      - 1,001
-     - 238.2
-     - 180.9
-     - 150.7
+     - 240.6
+     - 187.1
+     - 159.2
    * - ``dut_clk``
      - 3,216
-     - 270.6
-     - 209.0
-     - 176.4
+     - 252.1
+     - 195.0
+     - 165.3
    * - ``apb_clk``
      - 301
-     - 222.7
-     - 171.3
-     - 144.2
+     - 204.1
+     - 159.3
+     - 135.9
    * - ``scan_clk`` (shift)
-     - 7,011
-     - 349.8
-     - 271.5
-     - 230.0
+     - 7,008
+     - 323.8
+     - 252.1
+     - 214.4
 
 The timing models of the hand-off views were written from the stand-alone constraints of each mode at SS,
 TT and FF. They leave out the exceptions that end at a pin or pass a point inside the block (among them
 the bound on the fall of ``stop_req``), which makes those paths tighter in the model than in the block's
-sign-off. On the layout of commit 71e2451 the 66 port-group slacks of the nine models lie within 6.51 ps
+sign-off. On the layout of commit 212f68b the 66 port-group slacks of the nine models lie within 4.83 ps
 of the flat layout's, and within the model check's limit (``make check-models``).
 
 Resets
@@ -525,10 +542,10 @@ stopped, so the clock generator must take it as an asynchronous input.
 
 The request rises at the next ``dut_clk`` edge after the acceptance, or at the second or third edge when a
 clear of an earlier request is still on its way to the dut domain, so it is up within three ``dut_clk``
-cycles of the acceptance. The bench's stop run measured a latency of two cycles in the sign-off run of
-the layout of commit 71e2451. The fall has no fixed latency. It comes no sooner than the two synchronizer
-stages of the acknowledge and two more ``core_clk`` cycles in which the input queue must stay empty, and
-otherwise waits for the host's answers. No run records its distribution.
+cycles of the acceptance. The bench's stop run measured a latency of two cycles in the sign-off run
+``signoff_outline_3`` of the layout of commit 212f68b. The fall has no fixed latency. It comes no sooner
+than the two synchronizer stages of the acknowledge and two more ``core_clk`` cycles in which the input
+queue must stay empty, and otherwise waits for the host's answers. No run records its distribution.
 
 A blocking call accepted while ``stop_req`` is high is covered by that request. The block then raises the
 request once more after the clear and clears it again as soon as it sees ``stop_ack``, which costs one
@@ -599,10 +616,10 @@ The 22 flops of the reset synchronizers are plain flops on no chain.
      - inverted
 
 The chains hold 18,926 flops. A load therefore takes 1,183 ``scan_clk`` cycles. These are the chains of
-the routed netlist of the layout of commit 71e2451, from the scan trace of ``make scan-chains``, and every
+the routed netlist of the layout of commit 212f68b, from the scan trace of ``make scan-chains``, and every
 chain shifted 1,439 bits unchanged in the zero-delay flush of ``make scan-flush`` on the same netlist
-(Netlist simulations, section Flush). Lengths and lockup latches are the same as on the layout of commit
-ff7b905.
+(Netlist simulations, section Flush). Lengths and lockup latches are the same as on the layouts of commits
+ff7b905 and 71e2451.
 
 Estimates
 ---------
@@ -613,8 +630,9 @@ late derate in place of the cells' 5 %. The following rest on those views and ar
 * setup and hold at every macro pin and on every path through a macro, at every corner, including the
   50 ps of input hold that sets the macro clock lead,
 * the paths through the macros in the timing models of the hand-off views,
-* the power of the macros, 58.6 mW of the 75.2 mW of the bench's workload in the sign-off run of the
-  layout of commit 71e2451, and the static drop that rests on it, which is largest beside bank 3 on VSS.
+* the power of the macros, 58.6 mW of the 74.8 mW of the bench's workload in the sign-off run
+  ``signoff_outline_3`` of the layout of commit 212f68b, and the static drop that rests on it, which is
+  largest on VDD at the west end of the rows of the bank channel.
 
 The macros are abstracts with no layout, so the sign-off's DRC and LVS took them as their LEF pins, and
 the crossings inside a return buffer, whose write and read clocks are unrelated, were not seen by the
@@ -627,3 +645,4 @@ Not measured
 * The latency of the fall of ``stop_req`` over a workload.
 * A top-level route of the top's own buses over the block. The abstract route check crosses it on two
   reserved tracks only.
+* The slack of the path from ``stop_ack`` to its synchronizer at SS and TT on the layout of commit 212f68b.

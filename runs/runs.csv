@@ -38,3 +38,4 @@ bench_survivors_seed2,2026-12-22,885d42b,bench,,,,,,,"--seed 2: 27 of 30 (90 %),
 bench_survivors_coverage,2026-12-22,885d42b,bench,,,,,,,"signoff --only coverage: lines 859 of 859, branches 264 of 264"
 stop_rules,2026-12-22,885d42b,bench,,,,,,,"make stop-rules: 12 of 12 runs pass, 2,657 rule checks, 21.9 s; publish_one_step of the input FIFO fails 2 times in reset_core and 3 in reset_dut, listed only"
 insertion_71e2451,2026-12-22,71e2451,final,,,,,,,"clock insertion per corner by scripts/clock_insertion.tcl on final.odb and final.spef of the layout of commit 71e2451 on the frozen outline, one session per corner and mode, 2 threads: core_clk latest 326.1, 253.7, 216.1 ps at SS, TT, FF; scan_clk in capture latest 389.5, 303.0, 257.9 ps; core_clk macro lead 21.0 to 40.4, 16.3 to 30.3, 13.8 to 25.5 ps; dut_clk macro lead 34.5 to 37.0, 26.1 to 28.9, 21.8 to 25.0 ps; functional clocks and leads as in make metrics"
+insertion_212f68b,2026-12-23,212f68b,final,,,,,,,"clock insertion per corner by scripts/clock_insertion.tcl on final.odb and final.spef of the layout of commit 212f68b on the frozen outline, one session per corner and mode, 2 threads: core_clk latest 285.9, 224.5, 192.8 ps at SS, TT, FF; scan_clk in capture latest 358.7, 278.3, 237.2 ps; core_clk macro lead 10.6 to 36.5, 4.9 to 28.8, 1.6 to 25.4 ps; dut_clk macro lead 33.9 to 34.7, 26.7 to 27.0, 23.0 to 23.1 ps; functional clocks and leads as in make metrics"
