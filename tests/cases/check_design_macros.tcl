@@ -29,8 +29,10 @@ $bank setOrient MX
 $bank setLocation $x $y
 $bank setPlacementStatus $status
 
-# past the east edge of the core
-move [macro {u_tracker.g_macro\[1\].u_context.u_ram}] 19.008 0
+# past the east edge of the core, by one grid step
+set context [macro {u_tracker.g_macro\[1\].u_context.u_ram}]
+set beyond [expr {[ord::dbu_to_microns [[$block getCoreArea] xMax]] - [ord::dbu_to_microns [[$context getBBox] xMax]] + 1.728}]
+move $context $beyond 0
 
 # one site off the grid
 move [macro {u_return_port.g_buffer\[1\].u_buffer.u_ram}] 0.054 0
