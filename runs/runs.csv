@@ -45,3 +45,6 @@ signoff_outline_b,2026-12-22,212f68b,signoff,,,,0,,,"columns back at x 79.488 an
 signoff_outline_3,2026-12-22,212f68b,signoff,0.0318,0.0,0.0182,0,0,11323.6,"SIGNOFF PASS, 29 passed, recorded; own checks pass; IR 2.09 % (14.7 mV), power 74.8 mW, 61,142 cells, 50.4 %, hold buffers 6,968 (4.81 %)"
 drc_seeds_212f68b,2026-12-22,212f68b,signoff,,,,,0,,"signoff --only drc --seed 1 to 5: each 77 windows, 0 markers beyond stock; 217 distinct windows with the default draw"
 insertion_212f68b,2026-12-23,212f68b,final,,,,,,,"clock insertion per corner by scripts/clock_insertion.tcl on final.odb and final.spef of the layout of commit 212f68b on the frozen outline, one session per corner and mode, 2 threads: core_clk latest 285.9, 224.5, 192.8 ps at SS, TT, FF; scan_clk in capture latest 358.7, 278.3, 237.2 ps; core_clk macro lead 10.6 to 36.5, 4.9 to 28.8, 1.6 to 25.4 ps; dut_clk macro lead 33.9 to 34.7, 26.7 to 27.0, 23.0 to 23.1 ps; functional clocks and leads as in make metrics"
+release_1_0,2026-12-22,b244646,signoff,0.0318,0.0,0.0182,0,0,11323.6,"signoff run --release in a clean clone after make final gds views: SIGNOFF PASS, 29 passed, faults 11 of 11, record 20 of 20; own checks of make signoff pass in the same clone"
+ci_clean_clone_3,2026-12-22,8c5d5e2,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 500 s"
+ci_clean_clone_b244646,2026-12-22,b244646,placement,,,,,,,".ci/run failed on check-design-fails: the bad context macro no longer left the core after the east strip widened; fixed in 8c5d5e2"

@@ -6,7 +6,7 @@
 
 *Floorplan of the routed layout of commit 212f68b on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.0** is commit dd819e6. The routed layout of commit 212f68b is **signed off**: `make signoff` ends with SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passes. The release run `signoff run signoff/cme_engine.toml --release` from a clean clone of dd819e6 is recorded in [Release 1.0](runs/release_1_0.rst). The RTL is frozen from commit c0aa91c.
+**Release 1.0** is commit 8c5d5e2, the routed layout of commit 212f68b with its hand-off views. It is **signed off**: `make signoff` ends with SIGNOFF PASS (29 checks passed, the rest not applicable) and every project check passes, and the release run `signoff run signoff/cme_engine.toml --release` in a clean clone, faults included, ends with SIGNOFF PASS (29 passed, 11 of 11 faults caught, 20 of 20 recorded figures within tolerance), and the project's own checks pass in the same clone (run record [Release 1.0](runs/release_1_0.rst), made on commit b244646, whose sign-off inputs equal those of 8c5d5e2). The RTL is frozen from commit c0aa91c.
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ The RTL is frozen from commit c0aa91c, the last RTL change, which gated `rpN_err
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs (the abstract rule's bad input included), the metrics' bad inputs, the reset check, the stop-request rules and their bad input (timed in the run record Release 1.0) |
+| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan and design checks and their bad inputs (the abstract rule's bad input included), the metrics' bad inputs, the reset check, the stop-request rules and their bad input (500 s in a clean clone of 8c5d5e2) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow`; `views` writes the abstract, nine timing models and three stand-alone SDC files into `build/flow/views` |
 | `make handoff` | the GDS, netlist, SPEF and views collected in `build/handoff`, with a list of the files, their sizes and the commit |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, scan trace and flush, reset check, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
