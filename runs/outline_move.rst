@@ -36,7 +36,7 @@ Runs
    * - ``signoff_outline_3``
      - 212f68b
      - as ``signoff_outline_b``, with the scan-out port buffers open to the ECO stage's slew repair
-     - see Results
+     - SIGNOFF PASS, 29 passed, recorded; own checks pass; IR drop 2.09 %
 
 Findings and fixes by class
 ---------------------------
