@@ -23,6 +23,7 @@
   "rtl/cme_stop.sv",
   "rtl/cme_stop_merge.sv",
   "rtl/cme_sync.sv",
+  "rtl/cme_tie.sv",
   "rtl/cme_tracker.sv",
   "rtl/cme_engine.sv"
  ],

@@ -34,8 +34,10 @@ module cme_apb_regs (
   input  logic        event_return_taken
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h434D_4501;
+  localparam logic [23:0] BLOCK_ID = 24'h434D_45;
+  localparam logic [7:0]  REVISION = 8'h01;
 
+  logic [7:0]       revision;
   logic [9:0]       word;
   logic             write;
   logic             captured_q;
@@ -81,6 +83,17 @@ module cme_apb_regs (
   logic [31:0]      returns_taken;
   logic [31:0]      stops;
 
+  // revision byte
+  // Each bit comes from a tie cell of its own, kept through synthesis, so that a metal-only change can
+  // set the revision of a later part.
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    cme_tie #(
+      .VALUE(REVISION[b])
+    ) u_tie (
+      .value(revision[b])
+    );
+  end
+
   // address decode
   assign word = apb_paddr[11:2];
   assign write = apb_psel && apb_penable && apb_pwrite && captured_q && mapped;
@@ -109,7 +122,7 @@ module cme_apb_regs (
   always_comb begin
     read_value = '0;
     case (1'b1)
-      select_id:              read_value = BLOCK_ID;
+      select_id:              read_value = {BLOCK_ID, revision};
       select_config:          read_value = {24'd0, config_value};
       select_status:          read_value = {29'd0, flush_seen, stop_seen, attr_dirty || (attr_request != attr_ack_seen)};
       select_blocking:        read_value = blocking_value;
