@@ -41,6 +41,12 @@ set_design_rules -same_polarity
 # Reset synchronizers stay a module of their own, so that the scan swap can find and skip their flops.
 set_keep_hierarchy cme_reset_sync
 
+# Each revision bit keeps a tie cell of its own behind a closed border, so that the constant does not fold
+# into the ID read mux and a metal-only change can later reconnect the bit. A tie cell for each constant
+# port drives the bit directly, without the default buffer after a shared tie cell.
+set_keep_hierarchy -in_place cme_tie
+set_tie_cells -per_port
+
 read_rtl -top $top $rtl_files
 
 read_sdc -read_dir /opt/signoff $sdc
