@@ -24,7 +24,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 FUNC_SDC := constraints/cme_engine_func.sdc
 COMMON_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/grid.tcl flow/reserve.tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/spares.tcl flow/revision.tcl
 CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/cts.tcl flow/stitch.tcl
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/route.tcl
 ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/eco.tcl
@@ -164,7 +164,7 @@ coverage:
 # The full sign-off on the routed layout, then the project's own checks of what it does not measure. Every
 # check runs, and the target fails if any of them does.
 # RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
-SIGNOFF_OWN := metrics scan-chains scan-flush reset-check reset-check-netlist check-abstract check-abstract-route check-models
+SIGNOFF_OWN := metrics check-spares scan-chains scan-flush reset-check reset-check-netlist check-abstract check-abstract-route check-models
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
@@ -179,7 +179,7 @@ model-tests:
 model:
 	$(MAKE) -C formal model
 
-ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-design check-design-fails \
+ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-spares-placed check-spares-fails check-design check-design-fails \
 	metrics-fails reset-check reset-check-fails stop-rules stop-rules-fails
 
 clean:

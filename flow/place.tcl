@@ -4,8 +4,12 @@ read_db $out_dir/floorplan.odb
 read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 
-# global placement
+# spare clusters, fixed before placement so that closure is made around them
+source $flow_dir/spares.tcl
+
+# global placement, then the revision tie cells and their twins fixed where they landed
 global_placement -timing_driven -density $place_density
+source $flow_dir/revision.tcl
 
 # port buffers, electrical repair
 buffer_ports

@@ -40,6 +40,28 @@ set macro_m8_pitch 5.4
 # placement
 set place_density 0.60
 
+# spare cells
+set spare_mix {
+    tielo TIELOx1_ASAP7_75t_R 2
+    tiehi TIEHIx1_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    inv INVx1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    buffer BUFx3_ASAP7_75t_R 1
+    scanflop SDFHx1_ASAP7_75t_R 1
+    flop DFFHQNx1_ASAP7_75t_R 1
+    resetflop DFFASRHQNx1_ASAP7_75t_R 1
+}
+set spare_low_ties 2
+set spare_strips {west buffers centre bankwest channel bankeast east}
+set spare_half_width 13.0
+set spare_row_pitch 22.0
+set spare_reach 25.0
+
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL

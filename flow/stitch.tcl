@@ -16,9 +16,10 @@ foreach clock $domains {
     dict set flops $clock $members
 }
 
+# spare scan flops stay off the chains, their inputs tied
 set unassigned 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr unassigned
     }
 }

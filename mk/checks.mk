@@ -1,4 +1,4 @@
-.PHONY: check-design check-design-fails
+.PHONY: check-design check-design-fails check-spares check-spares-placed check-spares-fails
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb
 CLOCK_TREE_BUILT ?= 0
@@ -61,3 +61,26 @@ check-design-fails: $(FLOW_DIR)/place.def
 		|| { echo "not detected: a cell off the grid"; exit 1; }
 	rm -f $(CHECK_CASE_DIR)/*.odb
 	echo "every rule of the design check failed on its bad input"
+
+# Spare clusters and revision tie cells: the routed layout against the placed one, where the spares were
+# put, and the placed layout alone in CI.
+REVISION := 0x01
+SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --revision $(REVISION)
+SPARE_RULES := "spare clusters" "spare reach channel" "spare regions" "spare inputs tied" "spare outputs open" \
+	"spares off scan chains" "spares off clock trees" "spares kept" "revision cells"
+
+check-spares: $(FLOW_DIR)/final.def
+	$(SPARE_CHECK) --def $(FLOW_DIR)/final.def --placed $(FLOW_DIR)/place.def
+
+check-spares-placed: $(FLOW_DIR)/place.def
+	$(SPARE_CHECK) --def $(FLOW_DIR)/place.def --placed $(FLOW_DIR)/place.def
+
+# one placed layout that breaks every rule once, each of which must be named
+check-spares-fails: $(FLOW_DIR)/place.def
+	python3 tests/cases/spares_bad.py $(FLOW_DIR)/place.def $(BUILD)/spares_bad.def
+	! $(SPARE_CHECK) --def $(BUILD)/spares_bad.def --placed $(FLOW_DIR)/place.def > $(BUILD)/spares_bad.txt
+	for rule in $(SPARE_RULES); do \
+		grep -q "^FAIL  $$rule:" $(BUILD)/spares_bad.txt || { echo "not detected: $$rule"; exit 1; }; \
+	done
+	rm -f $(BUILD)/spares_bad.def
+	echo "every rule of the spare check failed on its bad input"

@@ -287,7 +287,9 @@ def check_scan(report, design, reset_syncs):
     def in_reset_sync(name):
         return any(name.startswith(prefix + "/") for prefix in reset_syncs)
 
-    flops = {name: one["master"] for name, one in design["components"].items() if re.match(r"(DFF|SDF|ASYNC_DFF)", one["master"])}
+    # spare flops are held to their own rules by the spare check
+    flops = {name: one["master"] for name, one in design["components"].items()
+             if re.match(r"(DFF|SDF|ASYNC_DFF)", one["master"]) and not name.startswith("spare_")}
     plain = sorted(name for name, master in flops.items() if not master.startswith("SDF") and not in_reset_sync(name))
     scanned_syncs = sorted(name for name, master in flops.items() if master.startswith("SDF") and in_reset_sync(name))
     scan = sum(master.startswith("SDF") for master in flops.values())

@@ -277,7 +277,8 @@ def main():
     errors = []
     chains = [trace_chain(netlist, i, errors) for i in range(args.chains)]
 
-    scan_flops = {n for n, inst in netlist.instances.items() if SCAN_FLOP.match(inst.cell)}
+    # spare flops stay off the chains; the spare check holds their inputs tied
+    scan_flops = {n for n, inst in netlist.instances.items() if SCAN_FLOP.match(inst.cell) and not n.startswith("spare_")}
     seen = {}
     for chain in chains:
         if chain is None:
