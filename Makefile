@@ -15,6 +15,7 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 include mk/checks.mk
 include mk/metrics.mk
+include mk/hold.mk
 include mk/sims.mk
 include mk/views.mk
 
