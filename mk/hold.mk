@@ -19,10 +19,13 @@ define hold_sessions
 	echo "hold sessions: $$(( $$(date +%s) - started )) s"
 endef
 
+# the databases saved before the routed one, which tell the stage that added each buffer
+HOLD_STAGE_DEFS ?= $(addprefix $(dir $(METRICS_DEF)),place.def cts.def route.def)
+
 hold-breakdown:
 	$(call hold_sessions,$(METRICS_DIR)/hold_breakdown,$(HOLD_SESSIONS),$(METRICS_SPEF))
 	$(HOLD_BREAKDOWN) --sessions $(METRICS_DIR)/hold_breakdown --def $(METRICS_DEF) --settings flow/settings.tcl \
-		--out $(METRICS_DIR)/hold_breakdown.txt
+		--stage-defs $(HOLD_STAGE_DEFS) --out $(METRICS_DIR)/hold_breakdown.txt
 
 # The summary must pass on three small sessions of one traced buffer against a DEF that holds only that
 # buffer, and fail on the same sessions against a DEF with a second hold buffer, on eight sessions, on a

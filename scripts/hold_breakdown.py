@@ -178,6 +178,15 @@ def breakdown(arguments):
         if first["buffers"][name][1] == "logic":
             through_logic += 1
 
+    # stage that added each buffer, from the databases saved before it
+    added_by = {name: "eco" for name in names}
+    for stage_def in reversed(arguments.stage_defs):
+        stage = Path(stage_def).stem
+        for name, _ in read_def(stage_def)["components"]:
+            if name in added_by:
+                added_by[name] = stage
+    stages = [Path(stage_def).stem for stage_def in arguments.stage_defs] + ["eco"]
+
     buffer_area = {name: area(masters, master) for name, master in in_def.items()}
     total_area = sum(buffer_area.values())
     counts = Counter(classes.values())
@@ -208,6 +217,14 @@ def breakdown(arguments):
                f"path through them")
     table.note(f"buffers reaching their endpoints through logic other than buffers: {through_logic}")
     table.note("")
+
+    rows = []
+    for key, label in CLASSES.items():
+        rows.append([label] + [sum(1 for name in names if classes[name] == key and added_by[name] == stage)
+                               for stage in stages])
+    rows.append(["all"] + [sum(1 for name in names if added_by[name] == stage) for stage in stages])
+    table.note("path class by the stage that added the buffer, the first saved DEF that holds its name")
+    table.rows(["class"] + stages, rows)
 
     rows = []
     for corner, mode in SESSIONS:
@@ -260,6 +277,7 @@ def main():
     parser.add_argument("--sessions", required=True, help="folder of the timing sessions' outputs")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, for the hold margin")
+    parser.add_argument("--stage-defs", nargs="*", default=[], help="DEF files of the earlier stages, in flow order")
     parser.add_argument("--worst", type=int, default=100, help="worst endpoints ranked in each session")
     parser.add_argument("--out", help="file that takes the tables")
     arguments = parser.parse_args()
