@@ -181,9 +181,15 @@ model:
 	$(MAKE) -C formal model
 
 ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-spares-placed check-spares-fails check-design check-design-fails \
-	metrics-fails reset-check reset-check-fails stop-rules stop-rules-fails
+	metrics-fails hold-breakdown-fails reset-check reset-check-fails id-read id-read-fails stop-rules stop-rules-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
 
 FORCE:
+
+# The reach of each combinational spare at SS, from which the specification's spare spacing is derived:
+# a fix may add an eighth of the core_clk period.
+SPARE_LOGIC := NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 BUFx3
+spare-reach:
+	python3 scripts/spare_reach.py --period 941.1 --share 0.125 $(addsuffix _ASAP7_75t_R,$(SPARE_LOGIC))

@@ -297,3 +297,366 @@ arrival per domain spreads by 20.0 ps at SS, 13.8 ps at TT and 10.9 ps at FF.
 
 SLVT cells are 2.69 % of the standard cells, against the limit of 25 %. Cells, taps and macros fill
 50.41 % of the core, within the 49 to 51 % that the fixed outline allows.
+
+Hold buffers by path class
+--------------------------
+
+Hold repair leaves 6,968 buffers in the routed layout of release 1.0, 544.2 um2 or 4.81 % of the
+standard-cell area (section Hold). They are placed by the repair of the clock tree stage on
+placement parasitics, of the routing stage on global routes, both with a margin of 10 ps, and of the ECO
+stage on the extracted wires with a margin of 5 ps. ``make hold-breakdown`` sorts them by the class of path
+that each one fixes and by the corner and mode that need it, and writes ``build/metrics/hold_breakdown.txt``.
+
+Sessions
+~~~~~~~~
+
+The target runs nine sessions of the router's timer, SS, TT and FF in func, shift and capture, two at a time
+with four threads each. Each session is set up as the metrics sessions are, with the Liberty of its corner
+alone, the mode's constraints, ``final.odb`` and ``final.spef`` (``METRICS_ODB``, ``METRICS_SPEF``), and
+clock trees traced from the clock muxes. The trace gives every register, latch, clock gate and macro clock
+pin its functional domain, whatever the mode.
+
+Each session follows every instance named ``hold`` and a number (as in section Hold) from its
+output through further hold buffers, and through any other logic, to the register, latch and macro inputs,
+output ports and gating checks that it serves. It then times the worst hold path through the buffer's output
+and the worst hold path through any hold buffer to each endpoint served. The delay of the hold buffers on a
+path is the sum of their input-to-output arcs, and the path's slack less this delay estimates its slack
+without them.
+
+A buffer is given the session in which the worst hold path through it has the smallest slack. Slacks are
+compared at 0.01 ps, and a tie goes to the first session in the order of the hold table, SS before TT and
+FF, and func before shift and capture within a corner. The buffer's class is that of its worst path in that
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path through the buffer
+   * - scan shift
+     - ends at the SI pin of a scan flop (``SDF`` cells)
+   * - macro input
+     - ends at an input pin of a macro
+   * - capture-mode path between former domains
+     - ends at a data pin and starts at a register of another functional domain
+   * - functional path inside one domain
+     - ends at a data pin and starts at a register of the same domain
+   * - input port, test-mode input delay
+     - ends at a data pin and starts at an input port
+   * - output port
+     - ends at an output port
+   * - reset pin
+     - ends at an asynchronous reset pin (removal check)
+   * - other
+     - ends at a scan enable or a gating check on a clock tree, or no hold path passes the buffer
+
+Paths between two functional domains have no hold check in func mode, so they are timed for hold in shift
+and capture alone, where every domain runs on ``scan_clk``. Paths from input ports form a class of their own
+because the test modes give every input other than the clocks a minimum delay of 0 ps at the mean
+``scan_clk`` arrival, against 100 ps on the call-site inputs and 40 ps on the host inputs in func mode.
+
+The summary compares the buffers of the sessions with the hold buffers of ``final.def`` (``METRICS_DEF``)
+by name and cell, and fails unless they agree and the classes add up to their number. It also fails on a
+missing or stopped session, a line that does not parse, an endpoint without a timing row or a ranking that
+is not complete. It reads the stage that added each buffer from the first of ``place.def``, ``cts.def`` and
+``route.def`` beside ``final.def`` that holds its name. ``make hold-breakdown-fails`` runs the summary on
+small sessions in ``tests/cases/hold_breakdown`` and must see it pass on a consistent input and fail on a
+DEF with a hold buffer that the sessions do not trace, on eight sessions, on a line that does not parse and
+on a session that stops for want of parasitics.
+
+Results
+~~~~~~~
+
+The figures come from ``make hold-breakdown`` on the release 1.0 layout, rebuilt from commit c0fed8b by
+``make final gds views``, with ``final.odb``, ``final.spef`` and ``final.def`` of that build. The rebuild
+has the 6,968 hold buffers and the worst hold slack of every corner and mode given in section
+section Results. The nine sessions took 20 s, 4 to 6 s each, and the whole target 34 s.
+
+Hold buffers by class, with the buffers whose worst path would be within 10 ps without its hold buffers
+(estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - share
+     - area (um2)
+     - area share
+     - within 10 ps without
+   * - scan shift
+     - 3,163
+     - 45.39 %
+     - 232.4
+     - 42.72 %
+     - 141
+   * - macro input
+     - 391
+     - 5.61 %
+     - 30.1
+     - 5.54 %
+     - 156
+   * - capture-mode path between former domains
+     - 1,040
+     - 14.93 %
+     - 87.7
+     - 16.12 %
+     - 472
+   * - functional path inside one domain
+     - 45
+     - 0.65 %
+     - 3.6
+     - 0.66 %
+     - 7
+   * - input port, test-mode input delay
+     - 2,306
+     - 33.09 %
+     - 188.6
+     - 34.66 %
+     - 2,215
+   * - output port
+     - 19
+     - 0.27 %
+     - 1.4
+     - 0.25 %
+     - 0
+   * - reset pin
+     - 4
+     - 0.06 %
+     - 0.3
+     - 0.06 %
+     - 3
+   * - other
+     - 0
+     - 0.00 %
+     - 0.0
+     - 0.00 %
+     - 0
+   * - all
+     - 6,968
+     - 100.00 %
+     - 544.2
+     - 100.00 %
+     - 2,994
+
+37 buffers serve endpoints of more than one class and are counted under the class of their worst path. 313
+buffers reach their endpoints through logic other than buffers.
+
+Hold buffers by the stage that added them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - clock tree
+     - routing
+     - ECO
+   * - scan shift
+     - 159
+     - 2,988
+     - 16
+   * - macro input
+     - 326
+     - 65
+     - 0
+   * - capture-mode path between former domains
+     - 666
+     - 365
+     - 9
+   * - functional path inside one domain
+     - 14
+     - 31
+     - 0
+   * - input port, test-mode input delay
+     - 2,247
+     - 17
+     - 42
+   * - output port
+     - 0
+     - 10
+     - 9
+   * - reset pin
+     - 3
+     - 1
+     - 0
+   * - all
+     - 3,415
+     - 3,477
+     - 76
+
+Hold buffers by the session that needs them, and the endpoints served by hold buffers in each session with
+those that would be within the 10 ps and 5 ps margins without their hold buffers (estimate). No buffered
+endpoint is within 10 ps as built in any session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - buffers
+     - buffered endpoints
+     - worst slack (ps)
+     - within 10 ps without
+     - within 5 ps without
+   * - SS
+     - func
+     - 0
+     - 8,243
+     - 54.1
+     - 0
+     - 0
+   * - SS
+     - shift
+     - 0
+     - 8,311
+     - 54.1
+     - 2,422
+     - 2,280
+   * - SS
+     - capture
+     - 0
+     - 8,311
+     - 54.1
+     - 2,422
+     - 2,280
+   * - TT
+     - func
+     - 0
+     - 8,243
+     - 33.8
+     - 11
+     - 3
+   * - TT
+     - shift
+     - 0
+     - 8,311
+     - 33.8
+     - 2,812
+     - 2,570
+   * - TT
+     - capture
+     - 0
+     - 8,311
+     - 33.8
+     - 2,812
+     - 2,570
+   * - FF
+     - func
+     - 3,556
+     - 8,243
+     - 20.6
+     - 203
+     - 77
+   * - FF
+     - shift
+     - 3,408
+     - 8,311
+     - 20.6
+     - 3,639
+     - 3,185
+   * - FF
+     - capture
+     - 4
+     - 8,311
+     - 20.6
+     - 3,639
+     - 3,185
+
+Every buffer is needed at FF. The smallest slack of 3,554 buffers is the same in all three modes, that of
+3,408 buffers is the same in shift and capture, and 2 buffers in func and 4 in capture have it in that mode
+alone. The table's order therefore puts most scan-shift buffers (3,120), the macro inputs and the paths
+inside one domain at func, and the paths between domains, from input ports and to output ports at shift.
+
+SI pins among the 100 worst hold endpoints of each session, whether buffered or not, and the worst endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - SI share
+     - worst slack (ps)
+     - worst endpoint (clock)
+   * - SS
+     - func
+     - 93 %
+     - 52.8
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (dut_clk)
+   * - SS
+     - shift
+     - 93 %
+     - 52.8
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (scan_clk)
+   * - SS
+     - capture
+     - 93 %
+     - 52.8
+     - ``u_dut_power_on_reset/settle$_DFF_PN0_/D`` (scan_clk)
+   * - TT
+     - func
+     - 98 %
+     - 33.1
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (host_clk)
+   * - TT
+     - shift
+     - 98 %
+     - 33.1
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (scan_clk)
+   * - TT
+     - capture
+     - 98 %
+     - 33.1
+     - ``u_host_if.u_outbound.u_publish_sync.capture[3]$_DFF_P_/SI`` (scan_clk)
+   * - FF
+     - func
+     - 98 %
+     - 18.9
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (dut_clk)
+   * - FF
+     - shift
+     - 98 %
+     - 18.9
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (scan_clk)
+   * - FF
+     - capture
+     - 98 %
+     - 18.9
+     - ``u_ingress.u_fifo.g_entry[5].value[156]$_DFF_P_/SI`` (scan_clk)
+
+Reading
+~~~~~~~
+
+Scan shift is the largest class, with 3,163 buffers and 42.7 % of the hold-buffer area. The timer checks an
+SI pin alike in every mode, although the pin is only selected in shift, so these buffers fall to func by the
+table's order. Most of them, 2,988, were added by the routing stage's repair on global routes. On the
+extracted wires only 141 of them lie on paths that would come within 10 ps without their hold buffers. The
+median worst path through a scan-shift buffer has 34.0 ps of slack at FF and would keep 18.6 ps without
+its hold buffers. The SI pins also make 93 to 98 % of the 100 worst hold endpoints in every session, so the
+scan paths are the closest hold checks of the layout.
+
+The input ports take 2,306 buffers and 34.7 % of the area, almost all added at the clock tree stage. They
+serve the call-site data and headers (1,316 buffers), the return stream's data (752) and the APB write
+data and strobes (151), and 2,215 of them would be within 10 ps without their hold buffers. They are needed
+only because the test modes take a minimum input delay of 0 ps. The paths between former domains take 1,040
+buffers, mostly from ``dut_clk`` into ``core_clk`` (558) and from ``core_clk`` into ``host_clk`` (221).
+Functional paths inside one domain need only 45 buffers, and the macro inputs 391 for the 50 ps hold of the
+macros.
+
+For a later power and area job, the scan-shift buffers from the routing stage are the largest group that
+the estimate finds unneeded on the extracted layout, and the input-port buffers would go if the tester's
+input timing allowed a minimum delay closer to that of func mode. Nothing is to be recovered now. The
+layout is released and signed off with these buffers, and any removal must be timed again in every mode
+and corner with a new extraction and signed off.
+
+Not measured
+~~~~~~~~~~~~
+
+- No buffer was removed for these figures. The columns "within 10 ps without" and "within 5 ps without"
+  subtract the buffers' arc delays from the slack, which leaves out the change of load and slew at the
+  driver. A trial that removed 40 single SI buffers in a scratch session at FF func, with part of the wire
+  parasitics lost by the removal, timed their endpoints 0.1 to 4.8 ps better than the estimate.
+- The class of a buffer rests on its worst path in one session. A buffer in a chain counts with its chain,
+  and the 313 buffers that reach their endpoints through other logic take the class of the worst path
+  through them.
+- The sign-off was not run on the rebuild. The slacks are the router timer's, as in the metrics, and paths
+  to and from the macros rest on their typical views. The SPEF leaves 153 drivers without parasitics.

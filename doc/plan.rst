@@ -266,6 +266,91 @@ Scan flops replace every flip-flop except the reset synchronizers. Sixteen chain
 
 All four functional trees are built to one insertion target of about 250 ps at TT, which must stay within the 350 ps limit at SS. Skew is held to 80 ps within each of the core, host and dut domains. In capture mode the latency starts at the ``scan_clk`` pin, and the four ``scan_clk`` branches to the muxes differ by up to 230 um of wire. Those branches are balanced with delay in the test path alone, in a clock run of its own for capture mode, so that the former crossings meet hold with few buffers while functional insertion is unchanged.
 
+Spare cells
+-----------
+
+The block is laid out ready for a metal-only fix after tape-out. Spare cells stand in clusters over the whole standard-cell area, placed and fixed before global placement, so that the clock trees, timing repair and routing are made with them in place. A fix connects spare and tie cells by changing metal and vias alone (Integration notes, section ECO readiness).
+
+Each cluster holds the cells below, on two rows, 4.374 um wide: the tie and logic cells on the lower row and the three flops on the upper. The logic kinds are those that a small fix needs and that synthesis uses most, in the drive that the netlist uses most (x1). The buffer is BUFx3, the drive that placement repair chooses most often. There is a flop of every kind in the netlist: the scan flop, the plain flop of the reset synchronizers and the flop with asynchronous set and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - tie low
+     - TIELOx1
+     - 2
+   * - tie high
+     - TIEHIx1
+     - 1
+   * - two-input NAND
+     - NAND2x1
+     - 2
+   * - two-input NOR
+     - NOR2x1
+     - 2
+   * - inverter
+     - INVx1
+     - 2
+   * - AND-OR-invert
+     - AOI21x1, AOI22x1
+     - 1 each
+   * - OR-AND-invert
+     - OAI21x1, OAI22x1
+     - 1 each
+   * - buffer
+     - BUFx3
+     - 1
+   * - scan flop
+     - SDFHx1
+     - 1
+   * - flop
+     - DFFHQNx1
+     - 1
+   * - flop with asynchronous set and reset
+     - DFFASRHQNx1
+     - 1
+
+Every spare input is tied within its cluster: the logic cells alternate between the two tie-low cells, the flops' clock, data, scan-enable and scan inputs are tied low, and their reset and set inputs high, so that no spare toggles or joins a scan chain or a clock tree. Outputs stay open. Spares and their tie nets are marked dont_touch, so that repair neither resizes nor uses them. Each cell is named ``spare_REGION_yHHH_KIND_N``, where REGION is the strip that holds the cluster (below), HHH the cluster's lower edge in whole microns from the die's south edge, KIND the first column of the table (``tielo``, ``tiehi``, ``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``buffer``, ``scanflop``, ``flop``, ``resetflop``) and N the index within the cluster. The tie nets are ``spare_REGION_yHHH_low0``, ``_low1`` and ``_high``.
+
+Spacing
+~~~~~~~
+
+A fix may add an eighth of the ``core_clk`` period, 117.6 ps, to a path at SS. The detour to a spare at a Manhattan distance D and back costs the extra load on the tapped driver (taken as a NAND2x1), two unbuffered wires of length D on the flow's signal wire values, and the spare's own delay into a scan flop's data pin. The distance at which this reaches 117.6 ps is the spare's reach (``make spare-reach``, from the slow Liberty). The slowest kind, NAND2x1, reaches 26.2 um, with its output transition at 97 ps, well within the 320 ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - reach (um)
+   * - NAND2x1
+     - 26.2
+   * - OAI22x1
+     - 26.4
+   * - AOI22x1
+     - 26.5
+   * - OAI21x1
+     - 27.0
+   * - AOI21x1
+     - 27.5
+   * - NOR2x1
+     - 28.8
+   * - INVx1
+     - 28.9
+   * - BUFx3
+     - 35.3
+
+Every point of the standard-cell area must therefore lie within 25 um, measured as Manhattan distance to the centre of a complete cluster. The macro columns divide the core into seven strips: the west strip by the call-site and return ports, the return-buffer column, the centre, the band below the west bank column, the bank channel, the band below the east bank column and the east strip by the host streams. Each strip holds columns of clusters no more than 13 um from any point of the strip (two columns in the centre, one elsewhere), on 11 rows 21.23 um apart. A cluster whose row falls in a macro halo moves to the nearer end of that macro, within half a row pitch, or is left out, and no spare stands in a halo.
+
+This gives 64 clusters (west strip 10, return-buffer column 8, centre 20, bands below the banks 3 each, bank channel 10, east strip 10), 1,088 cells and 141.8 um2, about 1.3 % of the standard-cell area, which raises utilization by 0.4 points. The farthest point of the standard-cell area lies 24.5 um from a complete cluster, in the centre. The spare check (``make check-spares``) holds the layout to these rules and fails on a strip whose farthest point exceeds 25 um, a region among the west strip, the bank channel and the east strip without a cluster, an incomplete cluster, a floating or wrongly tied spare input, a connected spare output, a spare on a chain or a clock tree, and a spare that was moved or resized after placement.
+
+Revision byte
+~~~~~~~~~~~~~
+
+The revision in the low byte of ID (0x01) reaches the read mux on eight nets of its own, ``revision_0`` to ``revision_7``. Each is driven by the tie cell of one ``cme_tie`` instance, which synthesis keeps, and the cell's twin of the opposite value stands fixed on the next site with its output open. A metal-only change sets any revision by moving a bit's net from its tie cell to the twin. The spare check holds the eight pairs to the revision that the build gives.
+
 Sign-off
 --------
 
@@ -275,5 +360,7 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit c0aa91c. Its last change held ``rpN_error`` and ``m_axis_call_tlast`` low while their valid is low, after the four-state reset check had found both unknown after reset. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
+One change was made after the freeze. The revision byte of ID was constant logic that synthesis folded into the read mux, so a metal-only fix could not set a new revision. Each revision bit now has a tie cell of its own with an opposite-value twin beside it (section Spare cells, and run record RTL change after freeze: revision tie cells).
 
 At the freeze the first full pass gives these areas (sign-off run of commit ff7b905): 11,160.7 um2 of standard cells with scan, clock trees, repair and hold buffers (taps, fillers and decaps aside), 185.7 um2 of taps and 6,808.4 um2 of macros, 18,154.8 um2 in all, in a core of 150.66 um by 225.99 um (34,047.7 um2, 53.3 % used). At 50 % utilization the core is 155.628 um by 233.55 um (2,882 sites by 865 rows, 49.9 %) and the die, with the same west and east margins and the 3:2 outline, 159.948 um by 239.922 um, with its long edges west and east. The block is laid out on this outline from then on (run record Layout on the frozen outline).

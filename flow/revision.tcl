@@ -15,7 +15,8 @@ if {[dict size $ties] != 8} {
 }
 
 # Each tie cell gets a twin of the opposite value on the next site of its row, output open. Both are fixed
-# where global placement put the tie cell, so that a metal-only change can move the bit's net to the twin.
+# where global placement put the tie cell, so that a metal-only change can move the bit's net, renamed
+# revision_N, to the twin.
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -78,6 +79,7 @@ dict for {bit tie} $ties {
     dict lappend taken $try_y [list $try_x [expr {$try_x + $width}]]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
+            [$iterm getNet] rename revision_$bit
             [$iterm getNet] setDoNotTouch 1
         }
     }

@@ -7,7 +7,7 @@ CHECK_CASES := tests/cases
 CHECK_CASE_DIR = $(BUILD)/check_design_cases
 
 # the inputs that the sign-off's crossing list declares as asynchronous resets
-ASYNC_INPUTS := $(shell python3 -c 'import sys, tomllib; print(" ".join(p for c in tomllib.load(open(sys.argv[1], "rb")).get("crossing", []) if c["scheme"] == "reset" for p in c["from"]))' signoff/cme_engine.toml)
+ASYNC_INPUTS := $(shell python3 -c 'import sys, tomllib; print(" ".join(p for c in tomllib.load(open(sys.argv[1], "rb")).get("crossing", []) if c["scheme"] == "reset" for p in c["from"]))' signoff/cme_engine.common.toml)
 
 # The design check on a database: $(1) constraints or layout, $(2) report folder, $(3) database, $(4) log,
 # $(5) more of the environment. A log without its closing verdict counts as a failure.

@@ -168,3 +168,24 @@ stop-rules-fails: $(SIM_DIR)/cells.v
 		|| { tail -20 $(RULES_BAD)/sim.log; echo "the stop rules did not fire on the planted fault"; exit 1; }
 	grep -h '^BENCH \(PASS\|FAIL\)$$\|^STOP RULES [0-9]' $(RULES_BAD)/sim.log
 	echo "the stop rules fired on the RTL with the planted fault, as they must"
+
+# The bench's reset_apb run, which reads and checks ID, on the RTL or on a netlist, with the revision byte
+# that the design must give. It passes only with the bench's pass line.
+ID_DESIGN ?= $(RTL)
+ID_REVISION ?= 01
+ID_DIR ?= $(SIM_DIR)/id_read
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+.PHONY: id-read id-read-fails
+id-read: $(SIM_DIR)/cells.v
+	rm -rf $(ID_DIR) && mkdir -p $(ID_DIR)
+	$(call SIM_NETLIST,cme_engine_tb,+incdir+tb $(SIM_DIR)/cells.v $(MACRO_MODELS) $(ID_DESIGN) $(BENCH_FILES),\
+		+test=reset_apb +seed=6 +period_ns=0.9411 +revision=$(ID_REVISION)) > $(ID_DIR)/sim.log 2>&1 \
+		|| { grep -m5 -i 'error\|mismatch\|fail' $(ID_DIR)/sim.log; echo "ID read failed, log in $(ID_DIR)/sim.log"; exit 1; }
+	grep -q '^BENCH PASS$$' $(ID_DIR)/sim.log || { tail -20 $(ID_DIR)/sim.log; echo "no pass line in $(ID_DIR)/sim.log"; exit 1; }
+	grep -E '^(test|checks) ' $(ID_DIR)/sim.log
+
+# the RTL, which gives revision 01, must fail a read that expects 02
+id-read-fails: $(SIM_DIR)/cells.v
+	! $(MAKE) --no-print-directory id-read ID_REVISION=02 ID_DIR=$(SIM_DIR)/id_read_bad > /dev/null 2>&1
+	grep -q 'register 000 read 434d4501, expected 434d4502' $(SIM_DIR)/id_read_bad/sim.log
+	echo "the ID read failed on the RTL against revision 02, as it must"

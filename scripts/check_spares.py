@@ -213,8 +213,8 @@ def main():
             problems.append(f"bit {bit}: {tie['master']} with twin {twin['master']}, revision {arguments.revision} needs {expected}")
         net = net_of.get((name, TIE_OUTPUT[tie["master"][:5]]))
         loads = [pin for pin in pins_of.get(net, []) if pin[0] != name]
-        if net is None or not loads or net in nets:
-            problems.append(f"bit {bit}: net {net} with {len(loads)} loads")
+        if net != f"revision_{bit}" or not loads or net in nets:
+            problems.append(f"bit {bit}: net {net} with {len(loads)} loads, revision_{bit} expected")
         nets.add(net)
         if net_of.get((f"revision_twin_{bit}", TIE_OUTPUT.get(twin["master"][:5], "?"))) is not None:
             problems.append(f"bit {bit}: twin output connected")
@@ -222,7 +222,7 @@ def main():
         if abs(tie_box[1] - twin_box[1]) > 1e-3 or min(abs(tie_box[2] - twin_box[0]), abs(twin_box[2] - tie_box[0])) > 1e-3 \
                 or tie["status"] != "FIXED" or twin["status"] != "FIXED":
             problems.append(f"bit {bit}: twin not fixed beside the tie cell")
-    report.item("revision cells", not problems, f"eight tie cells for revision {arguments.revision}, each on a net of its own with its twin beside it"
+    report.item("revision cells", not problems, f"eight tie cells for revision {arguments.revision}, each on its net revision_N with its twin beside it"
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
     print(f"{'SPARES FAIL' if report.failures else 'SPARES PASS'}: {report.failures} checks failed")

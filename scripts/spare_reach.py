@@ -119,7 +119,7 @@ def main():
     arguments = parser.parse_args()
     budget = arguments.period * arguments.share
     cells = read_cells(set(arguments.spares) | {DRIVER, SINK[0]})
-    print(f"budget {budget:.1f} ps ({arguments.share:.0%} of {arguments.period} ps) at SS, driver {DRIVER}, "
+    print(f"budget {budget:.1f} ps ({arguments.share:.1%} of {arguments.period} ps) at SS, driver {DRIVER}, "
           f"sink {SINK[0]}/{SINK[1]}, wire {WIRE_RESISTANCE} ohm/um and {WIRE_CAPACITANCE} fF/um")
     print(f"{'spare':<22} {'reach um':>8} {'added ps':>8} {'slew ps':>8}")
     reaches = []

@@ -963,6 +963,15 @@ module tb_scoreboard (
     return 1'b1;
   endfunction
 
+  // The revision byte is 01 unless +revision=NN names a part changed in metal.
+  logic [31:0] id_expected;
+  initial begin
+    logic [7:0] revision;
+    id_expected = ID_VALUE;
+    if ($value$plusargs("revision=%h", revision))
+      id_expected[7:0] = revision;
+  end
+
   function automatic void read_check(logic [11:0] address, logic [31:0] value);
     logic [31:0] expected;
     logic [31:0] mask;
@@ -970,7 +979,7 @@ module tb_scoreboard (
     mask = '1;
     expected = '0;
     case (address)
-      ADDR_ID: expected = ID_VALUE;
+      ADDR_ID: expected = id_expected;
       ADDR_CONFIG: expected = config_value;
       ADDR_ATTR_BLOCKING: expected = attr_blocking;
       ADDR_ATTR_RESULT: expected = attr_result;

@@ -1,0 +1,12 @@
+include = ["signoff/cme_engine.limits.toml", "signoff/cme_engine.common.toml"]
+
+[files]
+synth = "build/synth/cme_engine.v"
+def = "build/metal_eco/revision_0x02/eco.def"
+gds = "build/metal_eco/revision_0x02/eco.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M1", "M8", "V8", "M9"]
+reason = "a metal-only change moves connections to spare and tie cells that are already placed, so every cell, the fill, the pins, the outline and the supply layers stay as in the base"
