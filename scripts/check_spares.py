@@ -67,12 +67,11 @@ def main():
         sys.exit(f"cannot judge {arguments.def_file}: no die area, rows or components")
     report = Report()
 
-    # nets by pin
-    net_of = {}
-    for net, info in design["nets"].items():
-        for instance, pin in info["pins"]:
-            net_of[(instance.replace("\\", ""), pin)] = net
-    pins_of = {net: [(instance.replace("\\", ""), pin) for instance, pin in info["pins"]] for net, info in design["nets"].items()}
+    # nets by pin; the points of routed wires are no pins
+    pins_of = {net: [(instance.replace("\\", ""), pin) for instance, pin in info["pins"]
+                     if instance != "*" and not re.fullmatch(r"-?\d+", instance)]
+               for net, info in design["nets"].items()}
+    net_of = {pin: net for net, pins in pins_of.items() for pin in pins}
 
     # clusters and their mix
     spares = {name: one for name, one in components.items() if name.startswith("spare_")}
