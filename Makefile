@@ -18,6 +18,7 @@ include mk/metrics.mk
 include mk/hold.mk
 include mk/sims.mk
 include mk/views.mk
+include mk/eco_trial.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml

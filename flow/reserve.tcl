@@ -17,6 +17,7 @@ for {set index 0} {$index < [llength $tracks]} {incr index $reserved_track_perio
 set period [expr {[lindex $tracks $reserved_track_period] - [lindex $tracks 0]}]
 set first [lindex $tracks 0]
 set removed 0
+set moved 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set crowded {}
@@ -59,13 +60,57 @@ foreach net_name {VDD VSS} {
                 }
             }
         }
+
+        # A rail that lost such a stack would reach its next strap of the net only a strap pitch away, and
+        # a clock buffer at its end dropped 3.2 % there. The rail gets a copy of its nearest full stack,
+        # moved by whole strap pitches onto the centre of the strap it lost, which keeps the copy on the
+        # track grid.
+        set pitch [ord::microns_to_dbu $strap_pitch]
+        set stacks {}
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M6"} {
+                lassign [$sbox getViaXY] x y
+                dict lappend stacks $y $x
+            }
+        }
+        dict for {x ys} $crowded {
+            foreach y [lsort -unique $ys] {
+                if {![dict exists $stacks $y]} continue
+                set source {}
+                foreach candidate [dict get $stacks $y] {
+                    if {abs($candidate - $x) >= $pitch / 2 && ($source eq "" || abs($candidate - $x) < abs($source - $x))} {
+                        set source $candidate
+                    }
+                }
+                if {$source eq ""} continue
+                set shift [expr {round(($x - $source) / double($pitch)) * $pitch}]
+                set copies {}
+                foreach sbox [$swire getWires] {
+                    if {[$sbox xMin] >= $source - $reach && [$sbox xMax] <= $source + $reach
+                            && [$sbox yMin] >= $y - $reach && [$sbox yMax] <= $y + $reach} {
+                        lappend copies $sbox
+                    }
+                }
+                foreach sbox $copies {
+                    if {[$sbox isVia]} {
+                        lassign [$sbox getViaXY] via_x via_y
+                        set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+                        odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$sbox getWireShapeType]
+                    } else {
+                        odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $shift}] [$sbox yMin] \
+                            [expr {[$sbox xMax] + $shift}] [$sbox yMax] [$sbox getWireShapeType]
+                    }
+                }
+                incr moved
+            }
+        }
     }
 }
 
 foreach x $reserved {
     odb::dbObstruction_create $block $tech_layer [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
 }
-puts "reserved [llength $reserved] of [llength $tracks] $reserved_layer tracks, removed $removed shapes of crowded via stacks"
+puts "reserved [llength $reserved] of [llength $tracks] $reserved_layer tracks, removed $removed shapes of crowded via stacks, $moved stacks rebuilt on their straps"
 
 # The via columns that join a macro's M5 straps to its M8 straps carry no M7 beyond their end cuts, and the
 # rules want 11 nm of M7 on two opposite sides of every V7 cut. Each column gets an M7 piece 12 nm longer
