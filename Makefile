@@ -17,6 +17,7 @@ include mk/checks.mk
 include mk/metrics.mk
 include mk/sims.mk
 include mk/views.mk
+include mk/metal_eco.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml
