@@ -3,7 +3,7 @@ ifeq ($(and $(BUILD),$(FLOW_DIR),$(STAMPS),$(PNR)),)
 $(error include mk/metal_eco.mk after BUILD, FLOW_DIR, STAMPS and the tools' make include)
 endif
 
-METAL_ECO_TARGETS := metal-eco
+METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails
 ifneq ($(filter $(METAL_ECO_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(ECO)),)
 $(error give the change list as ECO=eco/NAME.txt)
@@ -14,6 +14,7 @@ METAL_ECO_NAME := $(basename $(notdir $(ECO)))
 METAL_ECO_DIR := $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_STAMP := $(STAMPS)/metal_eco_$(METAL_ECO_NAME)
 METAL_ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/modes.tcl flow/cell_placement.tcl flow/metal_eco.tcl
+METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
 METAL_ECO_CASES := tests/cases
 
 .PHONY: $(METAL_ECO_TARGETS) metal-eco-fails
@@ -62,3 +63,45 @@ metal-eco-fails: $(FLOW_DIR)/final.def
 		grep '^METAL ECO FAIL' $$log; \
 	done
 	echo "the stage refused every bad change list"
+
+# the layers below V1, M1 and the supply layers, base against ECO
+check-base-layers: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
+	python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_DIR)/eco.gds \
+		| tee $(METAL_ECO_DIR)/base_layers.txt
+
+# The check must fail on three bad layouts made from the ECO's database (a cell moved by one site, a cell
+# resized and a cell added), on a missing file, on an unreadable one and on another top cell. The stage's
+# placement comparison must also see each of the three edits.
+check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
+	rm -rf $(METAL_ECO_BAD) && mkdir -p $(METAL_ECO_BAD)
+	for case in moved resized added; do \
+		DESIGN_DB=$(METAL_ECO_DIR)/eco.odb BAD_DEF=$(METAL_ECO_BAD)/$$case.def \
+			$(PNR) $(METAL_ECO_CASES)/metal_eco_$$case.tcl > $(METAL_ECO_BAD)/$$case.log 2>&1 \
+			|| { tail -5 $(METAL_ECO_BAD)/$$case.log; exit 1; }; \
+		grep -q '^placement changes: [1-9]' $(METAL_ECO_BAD)/$$case.log \
+			|| { tail -5 $(METAL_ECO_BAD)/$$case.log; echo "the placement comparison missed the $$case cell"; exit 1; }; \
+		$(call merge_layout,$(METAL_ECO_BAD)/$$case.def,$(METAL_ECO_BAD)/$$case.gds); \
+		if python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
+				> $(METAL_ECO_BAD)/$$case.txt; then \
+			cat $(METAL_ECO_BAD)/$$case.txt; echo "the $$case layout passed"; exit 1; \
+		fi; \
+		tail -1 $(METAL_ECO_BAD)/$$case.txt | grep -q '^BASE LAYERS FAIL$$' \
+			&& grep -q '^FAIL  [0-9]*/[0-9]* .* XOR [0-9.]*[1-9][0-9.]* um2' $(METAL_ECO_BAD)/$$case.txt \
+			|| { cat $(METAL_ECO_BAD)/$$case.txt; echo "the $$case layout failed for another reason"; exit 1; }; \
+		echo "$$case:"; grep '^FAIL' $(METAL_ECO_BAD)/$$case.txt; \
+	done
+	echo not a layout > $(METAL_ECO_BAD)/unreadable.gds
+	python3 -c 'import klayout.db as db; layout = db.Layout(); layout.create_cell("other_top"); layout.write("$(METAL_ECO_BAD)/other_top.gds")'
+	for case in no_such unreadable other_top; do \
+		if python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
+				> $(METAL_ECO_BAD)/$$case.txt; then \
+			echo "$$case.gds passed"; exit 1; \
+		fi; \
+		tail -1 $(METAL_ECO_BAD)/$$case.txt | grep -q '^BASE LAYERS FAIL$$' || { cat $(METAL_ECO_BAD)/$$case.txt; exit 1; }; \
+		grep '^FAIL' $(METAL_ECO_BAD)/$$case.txt; \
+	done
+	grep -q '^FAIL  cannot read .*no_such.gds' $(METAL_ECO_BAD)/no_such.txt \
+		&& grep -q '^FAIL  cannot read .*unreadable.gds' $(METAL_ECO_BAD)/unreadable.txt \
+		&& grep -q '^FAIL  top cell: cme_engine .* other_top ' $(METAL_ECO_BAD)/other_top.txt \
+		|| { echo "a missing or unreadable file or another top cell was not refused"; exit 1; }
+	echo "the base-layer check failed on the moved, resized and added cell, on a missing and an unreadable file and on another top cell"
