@@ -25,7 +25,7 @@ BASE_LAYERS = [
     (97, "SLVT", "threshold marker of the SLVT cells"),
     (98, "LVT", "threshold marker of the LVT cells"),
     (100, "boundary", "cell outlines, which move with any placement change"),
-    (235, "die area", "die and macro outlines, fixed by the floorplan"),
+    (235, "die area", "the die outline, fixed by the floorplan"),
     (75, "V7", "power grid only, above the signal routing"),
     (80, "M8", "power grid only, above the signal routing"),
     (85, "V8", "power grid only, above the signal routing"),
