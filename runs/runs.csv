@@ -48,3 +48,4 @@ insertion_212f68b,2026-12-23,212f68b,final,,,,,,,"clock insertion per corner by 
 release_1_0,2026-12-22,b244646,signoff,0.0318,0.0,0.0182,0,0,11323.6,"signoff run --release in a clean clone after make final gds views: SIGNOFF PASS, 29 passed, faults 11 of 11, record 20 of 20; own checks of make signoff pass in the same clone"
 ci_clean_clone_3,2026-12-22,8c5d5e2,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 500 s"
 ci_clean_clone_b244646,2026-12-22,b244646,placement,,,,,,,".ci/run failed on check-design-fails: the bad context macro no longer left the core after the east strip widened; fixed in 8c5d5e2"
+metal_eco_scratch,2026-12-23,16e9b44,metal eco,0.0275,0.0,0.0189,,0,,"make metal-eco ECO=tests/cases/metal_eco_scratch.txt on release 1.0 rebuilt at c0fed8b, 4 threads: 164 s, 3 nets routed again, 0 violations, placement as the base, timing as the base; check-base-layers pass in 297 s; check-base-layers-fails failed the moved, resized and added layouts in 1093 s; metal-eco-fails refused 7 lists in 14 s"
