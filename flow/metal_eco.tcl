@@ -113,6 +113,30 @@ puts "eco list: [llength $edits] changes, [llength $new_nets] new nets"
 # edits
 global_route -start_incremental
 
+# Spares, revision tie cells and their tie nets are dont_touch, so that repair leaves them alone. The flag
+# is lifted on what the list names for the edit and set again after it.
+set held {}
+foreach words $edits {
+    lassign $words command first second third
+    set objects [list [$block findInst $first]]
+    if {$command eq "connect"} {
+        lappend objects [$block findNet $third]
+    } elseif {$command eq "disconnect"} {
+        set net [[[$block findInst $first] findITerm $second] getNet]
+        if {$net ne "NULL"} {
+            lappend objects $net
+        }
+    } else {
+        set objects {}
+    }
+    foreach object $objects {
+        if {$object ne "NULL" && [$object isDoNotTouch] && $object ni $held} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+}
+
 set touched {}
 foreach words $edits {
     lassign $words command first second third
@@ -133,6 +157,9 @@ foreach words $edits {
     puts "eco edit: [join $words]"
 }
 set touched [lsort -unique [concat $touched $new_nets]]
+foreach object $held {
+    $object setDoNotTouch 1
+}
 
 # one driver and a load on every net that changed
 foreach name $touched {
