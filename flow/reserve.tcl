@@ -86,7 +86,9 @@ foreach net_name {VDD VSS} {
                 set shift [expr {round(($x - $source) / double($pitch)) * $pitch}]
                 set copies {}
                 foreach sbox [$swire getWires] {
-                    if {[$sbox xMin] >= $source - $reach && [$sbox xMax] <= $source + $reach
+                    if {[$sbox isVia] && [$sbox getViaXY] eq [list $source $y]} {
+                        lappend copies $sbox
+                    } elseif {[$sbox xMin] >= $source - $reach && [$sbox xMax] <= $source + $reach
                             && [$sbox yMin] >= $y - $reach && [$sbox yMax] <= $y + $reach} {
                         lappend copies $sbox
                     }
