@@ -621,6 +621,132 @@ chain shifted 1,439 bits unchanged in the zero-delay flush of ``make scan-flush`
 (Netlist simulations, section Flush). Lengths and lockup latches are the same as on the layouts of commits
 ff7b905 and 71e2451.
 
+ECO readiness
+-------------
+
+The block is ready for a metal-only fix after tape-out: spare cells and revision tie cells stand in the
+layout, so that a change can be made on the metal and via masks alone, with the masks below V1 and the
+supply layers reused (Engine specification, section Spare cells). The figures below are those of the layout
+of release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+64 clusters of 17 cells stand over the standard-cell area, 1,088 cells and 141.8 um2 in all. Every point
+of the standard-cell area lies within 25 um of a complete cluster, measured as Manhattan distance to the
+cluster's centre, which keeps the detour of a fix through the slowest spare within an eighth of the
+``core_clk`` period at SS. A cluster holds two tie-low cells and one tie-high cell, two each of NAND2x1,
+NOR2x1 and INVx1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and BUFx3, and one scan flop (SDFHx1),
+one plain flop (DFFHQNx1) and one flop with asynchronous set and reset (DFFASRHQNx1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - x of the strip (um)
+     - clusters
+     - farthest point (um)
+   * - ``west``, beside the call-site and return ports
+     - 2.16 to 16.2
+     - 10
+     - 18.5
+   * - ``buffers``, the return-buffer column
+     - 16.2 to 26.72
+     - 8
+     - 16.8
+   * - ``centre1``, ``centre2``
+     - 26.72 to 78.408
+     - 20
+     - 24.5
+   * - ``bankwest``, below the west bank column
+     - 78.408 to 97.288
+     - 3
+     - 20.9
+   * - ``channel``, the bank channel
+     - 97.288 to 119.88
+     - 10
+     - 22.8
+   * - ``bankeast``, below the east bank column
+     - 119.88 to 138.76
+     - 3
+     - 20.6
+   * - ``east``, beside the host streams
+     - 138.76 to 157.788
+     - 10
+     - 21.0
+
+A spare is named ``spare_STRIP_yHHH_KIND_N``, after its strip, the lower edge of its cluster in whole
+microns, its kind and its index, for example ``spare_channel_y122_nand2_1``. The logic cells' inputs are on
+the cluster's tie-low nets ``spare_STRIP_yHHH_low0`` and ``_low1``, the flops' reset and set inputs on
+``spare_STRIP_yHHH_high``, and every output is open. A fix takes a spare's inputs off the tie nets and its
+output to the logic. The spares and their tie nets are marked dont_touch in the database, and the
+spare check (``make check-spares``) confirms on the routed layout that none was moved, resized, stitched
+into a scan chain or put on a clock tree.
+
+Revision
+~~~~~~~~
+
+The revision in the low byte of ID (0x01) comes from eight tie cells, each on its own net to the ID read
+mux, with an opposite-value twin fixed on the next site and its output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - net
+     - tie cell
+     - twin
+     - place (um)
+   * - 0
+     - ``revision_0``
+     - ``u_apb_regs.g_revision[0].u_tie/_1_`` (TIEHIx1)
+     - ``revision_twin_0`` (TIELOx1)
+     - (54.216, 12.15)
+   * - 1 to 7
+     - ``revision_1`` to ``revision_7``
+     - ``u_apb_regs.g_revision[N].u_tie/_1_`` (TIELOx1)
+     - ``revision_twin_1`` to ``_7`` (TIEHIx1)
+     - x 68.256 to 74.466, y 14.58 to 16.74
+
+A metal-only change sets any revision by moving a bit's net from its tie cell's output to the twin's output.
+The change list ``eco/revision_0x02.txt`` does so for bits 0 and 1, which gives 0x02:
+
+.. code-block:: text
+
+   disconnect u_apb_regs.g_revision\[0\].u_tie/_1_ H
+   connect revision_twin_0 L revision_0
+   disconnect u_apb_regs.g_revision\[1\].u_tie/_1_ L
+   connect revision_twin_1 H revision_1
+
+``make metal-eco ECO=eco/NAME.txt`` applies such a list to the routed layout and routes the changed nets
+again (Metal-only ECO stage). A revision change should go with every metal fix, so that the two parts can
+be told apart by reading ID.
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in a metal-only change
+   * - wells to V0, M1, and the cell and die outlines
+     - unchanged: they carry the cells, which keep their masters, places and orientations, the taps and the
+       fill
+   * - V1 to V6, M2 to M7
+     - may change: the router's signal layers, from the via onto a cell's M1 pin up to M7
+   * - V7, M8, V8, M9
+     - unchanged: the supply grid and the block's supply pins
+   * - every third M7 track
+     - stays open: the blockages of the reserved tracks are in the database, so the stage's routing keeps
+       off them as the flow's did, and the top's buses over the block are not disturbed
+
+``make check-base-layers ECO=eco/NAME.txt`` compares the GDS of the ECO with that of the base on every
+layer that must not change, and the sign-off configuration ``signoff/cme_engine_eco.toml`` holds the ECO
+layout to the base with the sign-off's frozen check (the same cells in the same places, fill, pins and
+outline, and the wires of M1, M8, V8 and M9). After a metal fix the top level takes the block's new GDS,
+netlist, SPEF and timing models. The abstract, the pins and the reserved tracks do not change.
+
 Estimates
 ---------
 

@@ -4,18 +4,27 @@ TRIAL_ECO := eco/revision_0x02.txt
 TRIAL_DIR = $(BUILD)/metal_eco/revision_0x02
 TRIAL_RTL_DIR = $(BUILD)/eco_trial/rtl
 
-.PHONY: eco-trial eco-trial-equivalence eco-trial-id-read eco-trial-signoff
+.PHONY: eco-trial eco-trial-design eco-trial-equivalence eco-trial-id-read eco-trial-signoff
 
 eco-trial:
 	$(MAKE) --no-print-directory metal-eco check-base-layers ECO=$(TRIAL_ECO)
-	$(MAKE) --no-print-directory eco-trial-equivalence eco-trial-id-read eco-trial-signoff
+	$(MAKE) --no-print-directory eco-trial-id-read eco-trial-signoff
 
-# the ECO netlist against the RTL with revision 0x02
-eco-trial-equivalence:
-	test -f $(TRIAL_DIR)/eco.v || { echo "no ECO netlist: make metal-eco ECO=$(TRIAL_ECO) first"; exit 1; }
+# The RTL with revision 0x02, and a design file that names it in place of the released register file.
+eco-trial-design:
 	rm -rf $(TRIAL_RTL_DIR) && mkdir -p $(TRIAL_RTL_DIR)
 	sed "s/REVISION = 8'h01;/REVISION = 8'h02;/" rtl/cme_apb_regs.sv > $(TRIAL_RTL_DIR)/cme_apb_regs.sv
 	grep -q "REVISION = 8'h02;" $(TRIAL_RTL_DIR)/cme_apb_regs.sv
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [sys.argv[1] if name == "rtl/cme_apb_regs.sv" else name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=1)' $(TRIAL_RTL_DIR)/cme_apb_regs.sv $(BUILD)/eco_trial/design.json
+	grep -q '"$(TRIAL_RTL_DIR)/cme_apb_regs.sv"' $(BUILD)/eco_trial/design.json
+
+# The ECO netlist against the RTL with revision 0x02 by the equivalence checker. On a routed netlist, with
+# its scan chains, lockup latches and clock trees, the checker found no relation between the registers
+# within its budget, so the sign-off's rtl check below gives the trial's verdict.
+eco-trial-equivalence: eco-trial-design
+	test -f $(TRIAL_DIR)/eco.v || { echo "no ECO netlist: make metal-eco ECO=$(TRIAL_ECO) first"; exit 1; }
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR)_trial,$(TRIAL_DIR)/eco.v,$(filter-out rtl/cme_apb_regs.sv,$(RTL)) $(TRIAL_RTL_DIR)/cme_apb_regs.sv,$(SYNTH_DIR)/stages)
 
 # the bench's ID read on the ECO netlist, which must give 0x434D4502
@@ -23,7 +32,8 @@ eco-trial-id-read:
 	test -f $(TRIAL_DIR)/eco.v || { echo "no ECO netlist: make metal-eco ECO=$(TRIAL_ECO) first"; exit 1; }
 	$(MAKE) --no-print-directory id-read ID_DESIGN=$(TRIAL_DIR)/eco.v ID_REVISION=02 ID_DIR=$(SIM_DIR)/id_read_trial
 
-# the sign-off's frozen base and the timing of every mode and corner, on the ECO layout
-eco-trial-signoff:
+# The sign-off on the ECO layout: the frozen base, the netlist against the RTL with revision 0x02, LVS, and
+# the timing and electrical rules of every mode and corner.
+eco-trial-signoff: eco-trial-design
 	test -f $(TRIAL_DIR)/eco.gds || { echo "no ECO layout: make metal-eco ECO=$(TRIAL_ECO) first"; exit 1; }
-	signoff run signoff/cme_engine_eco.toml --only frozen,slack,electrical,routing --out $(BUILD)/signoff/eco_trial
+	signoff run signoff/cme_engine_eco.toml --only frozen,rtl,lvs,slack,electrical,routing --out $(BUILD)/signoff/eco_trial

@@ -1,4 +1,5 @@
 include = ["signoff/cme_engine.limits.toml", "signoff/cme_engine.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/cme_engine.v"

@@ -1,5 +1,8 @@
 include = ["signoff/cme_engine.limits.toml", "signoff/cme_engine.common.toml"]
 
+# the RTL with revision 0x02, written by make eco-trial-design
+design = "build/eco_trial/design.json"
+
 [files]
 synth = "build/synth/cme_engine.v"
 def = "build/metal_eco/revision_0x02/eco.def"
