@@ -19,16 +19,17 @@ report_worst_slack -min -digits 1
 # repair, and the changed nets routed again
 global_route -start_incremental
 
-# Slew and capacitance again on the extracted wires, with scan_en free. Case analysis holds scan_en in
-# every mode, so the timer gives its tree no transition and earlier repair passed over it; the sign-off
-# times its slew all the same, and found 40 scan enables at 328 ps against the 320 ps limit at SS.
+# Slew and capacitance again on the extracted wires, with scan_en and test_mode free. Case analysis holds
+# both in every mode, so the timer gives their trees no transition and earlier repair passed over them; the
+# sign-off times their slew all the same, and found 40 scan enables at 328 ps and the inverted test_mode of
+# the reset synchronizers at 339 ps against the 320 ps limit at SS.
 # The scan-out port buffers, kept as stitched, drive the wire from the chain's last flop to the north edge,
 # so they are opened to the same repair.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_touch [get_cells scan_out_buffer_*]
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_touch [get_cells scan_out_buffer_*]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_modes $hold_modes -hold -hold_margin $eco_hold_margin
 repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
