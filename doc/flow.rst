@@ -20,7 +20,8 @@ each stage, and their command lines, are given in ``tools/README.rst``.
      - outline, macros, rows and taps, pins, scan flops, power grid, reserved M7 tracks
      - ``floorplan.odb``
    * - ``make place``
-     - timing-driven placement, port buffers, electrical and setup repair
+     - spare clusters, timing-driven placement, revision tie cells and their twins, port buffers,
+       electrical and setup repair
      - ``place.odb``, ``place.v``
    * - ``make cts``
      - clock trees with the macro clock lead, scan chains, the ``scan_clk`` branches, repair in every mode
@@ -45,6 +46,9 @@ each stage, and their command lines, are given in ``tools/README.rst``.
    * - ``make signoff``
      - the full sign-off run, then the project's own checks (Checks)
      - ``build/signoff/cme_engine``, ``build/metrics``, ``build/sims``
+   * - ``make metal-eco ECO=eco/NAME.txt``
+     - a metal-only change on the routed layout, outside the flow (Metal-only ECO stage)
+     - ``build/metal_eco/NAME``
 
 From synthesis to the GDS the stages take about 14 minutes with 4 threads (8 for routing and later); the
 sign-off run takes about 15 more.
@@ -291,8 +295,11 @@ Two placements are forced by the via stacks. The M8 straps lie midway between tw
 number of rows) apart, because an M8 strap over a rail would block every stack from that rail and leave it
 cut off. The M9 strap centres, and so the single cut column of each stack through M7, lie midway between
 two reserved M7 tracks. Where an M9 strap meets the end of a row beside a macro's halo, the stack lands on a
-part of the strap and off that grid; such stacks are removed before the tracks are reserved, and every rail
-that they served keeps others.
+part of the strap and off that grid; such stacks are removed before the tracks are reserved. Each is then
+rebuilt on the centre of its strap, as a copy of the nearest full stack of the same row moved by whole strap
+pitches, so that the copy keeps the track grid. Without the copies the rails at the west end of the east
+strip were fed only by the next VDD strap, 11 um away, and a clock buffer at a row's end dropped 3.24 % of
+VDD at sign-off (run record Release 1.1).
 
 Inside every macro, M5 straps 0.12 um wide every 2.304 um join the macro's M4 supply pins, and M8 straps
 1.6 um wide over the macro join them to the M9 straps. The grid is checked for shapes that are cut off from
@@ -308,7 +315,11 @@ to M7, and M8 and M9 carry supply only.
 Placement
 ---------
 
-Global placement is timing-driven with a target density of 0.60 around the fixed macros and pins. Every
+The spare clusters are placed first, at the places that the specification's section Spare cells gives,
+with every input tied, fixed and marked dont_touch (``flow/spares.tcl``). Global placement is then
+timing-driven with a target density of 0.60 around the fixed macros, spares and pins. The eight revision
+tie cells are fixed where global placement put them, each with its opposite-value twin on the next site, and
+their nets are named ``revision_0`` to ``revision_7`` (``flow/revision.tcl``). Every
 port that switches gets a buffer, then slew, capacitance and fanout are repaired and the cells are
 legalized. Setup is repaired at the slow corner on placement parasitics, with the same barred cells as in
 synthesis; scan flops and clock gates may change size. The stage reports the worst paths of each clock, the
@@ -525,9 +536,42 @@ Checks
 ------
 
 ``make signoff`` runs the sign-off command on the routed layout and then the project's own checks of what it
-does not measure: the clock-tree, hold, SLVT and utilization metrics (Layout metrics), the scan trace and
-flush on ``final.v`` and the four-state reset check on the RTL and on ``final.v`` (Netlist simulations). It
-runs them all and fails if any fails.
+does not measure: the clock-tree, hold, SLVT and utilization metrics (Layout metrics), the spare check on
+``final.def`` against ``place.def``, the scan trace and flush on ``final.v`` and the four-state reset check
+on the RTL and on ``final.v`` (Netlist simulations), the abstract's reserved tracks and the timing models.
+It runs them all and fails if any fails.
+
+``make check-spares`` holds the spare clusters and the revision tie cells of the routed layout to the
+specification's section Spare cells (``scripts/check_spares.py``), and ``make check-spares-placed`` does so
+for ``place.def`` in CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds when
+   * - spare clusters
+     - every cluster holds the mix of ``spare_mix`` in ``flow/settings.tcl``, each cell fixed
+   * - spare reach STRIP
+     - every point of the strip's rows, outside macro halos, lies within ``spare_reach`` (25 um) of the
+       centre of a complete cluster, by Manhattan distance
+   * - spare regions
+     - the west strip, the bank channel and the east strip each hold a cluster
+   * - spare inputs tied
+     - every spare input is on a tie net of its own cluster, low but for the flops' reset and set, and the
+       tie cells drive nothing else
+   * - spare outputs open
+     - no spare output is connected
+   * - spares off scan chains, spares off clock trees
+     - the spare flops' scan inputs, scan enables and clocks are tied low
+   * - spares kept
+     - every spare of ``place.def`` is in the layout with the same master, place, orientation and status
+   * - revision cells
+     - each revision bit N has its tie cell of the value that the build gives on net ``revision_N``, with a
+       load, and its opposite-value twin fixed on the next site with its output open
+
+``make check-spares-fails`` writes a copy of ``place.def`` that breaks every rule once
+(``tests/cases/spares_bad.py``) and passes only if each rule is reported.
 
 ``make equivalence`` proves the placed netlist equal to the RTL in functional mode, with ``scan_en`` held at 0
 and ``scan_out`` taken off both sides.
@@ -702,7 +746,7 @@ layer above.
 State of the flow
 -----------------
 
-The flow runs from the RTL to GDS and its hand-off views on the frozen outline. The figures of the last
-runs, and what the sign-off found on them, are in the run records Layout on the frozen outline and Release
-1.0, the first layout's in Clock trees and routing and First sign-off run, and the views' check on the
+The flow runs from the RTL to GDS and its hand-off views on the frozen outline, with the spare cells and the
+revision tie cells. The figures of the last runs, and what the sign-off found on them, are in the run
+records Release 1.1, Layout on the frozen outline and Release 1.0, the first layout's in Clock trees and routing and First sign-off run, and the views' check on the
 first outline in Timing models on the old outline. The README gives what is closed and open.

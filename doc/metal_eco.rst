@@ -58,7 +58,9 @@ Stage
 
 ``make metal-eco ECO=eco/NAME.txt`` runs ``flow/metal_eco.tcl`` with the router and writes into
 ``build/metal_eco/NAME``. The stage reads ``final.odb`` and records the master, location and orientation
-of every instance. It opens incremental global routing, makes the edits, destroys the wires of every net
+of every instance. The spares, the revision tie cells and their tie nets are marked dont_touch against
+repair, so the stage lifts the mark on the instances and nets that the list names and sets it again after
+the edits. It opens incremental global routing, makes the edits, destroys the wires of every net
 whose pins changed and closes incremental global routing, which routes those nets again. Detailed routing
 follows with the router's violation report. No repair, buffering, legalization or fill is run.
 

@@ -30,6 +30,8 @@ DENSITY_COLOURS = [0xe6edf5, 0xcbd9ea, 0xadc3df, 0x8eaad2]
 RESERVED_COLOUR = 0xd7301f
 TRACK_COLOUR = 0xb0b0b0
 TEXT_COLOUR = 0x202020
+SPARE_COLOUR = 0x1a9850
+REVISION_COLOUR = 0x000000
 
 
 def read_settings(path):
@@ -245,6 +247,23 @@ def main():
         picture.top.shapes(picture.layer(DENSITY_COLOURS[level])).insert(region.merged() & db.Region(core_box))
     picture.box(picture.layer(0x909090, fill=False), *core)
 
+    # spare clusters, a square at the centre of each, and the revision tie cells
+    clusters = {}
+    revision = []
+    for name, cell, x, y, orientation in design["components"]:
+        width, height = cells[cell]["size"]
+        if name.startswith("spare_"):
+            box = clusters.setdefault(name.rsplit("_", 2)[0], [um(x), um(y), um(x) + width, um(y) + height])
+            box[:] = [min(box[0], um(x)), min(box[1], um(y)), max(box[2], um(x) + width), max(box[3], um(y) + height)]
+        elif name.startswith("revision_twin_"):
+            revision.append((um(x), um(y)))
+    spare_layer = picture.layer(SPARE_COLOUR, above=1)
+    for x0, y0, x1, y1 in clusters.values():
+        middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+        picture.box(spare_layer, middle_x - 1.4, middle_y - 1.4, middle_x + 1.4, middle_y + 1.4)
+    for x, y in revision:
+        picture.box(picture.layer(REVISION_COLOUR, above=1), x - 0.8, y - 0.8, x + 0.8, y + 0.8)
+
     # macros, labelled by function and numbered in name order, with a bar on their pin edge
     found = {kind: len(macros.get(kind, [])) for kind in MACRO_KINDS}
     if sum(found.values()) == 0:
@@ -342,10 +361,11 @@ def main():
         picture.label(text, x + 5.0, y, size, anchor="left")
         x += 5.0 + picture.text_width(text + " ", size)
     picture.label("dark bar: macro pin edge", die[0], top - 2.5 * line, size, anchor="left")
+    picture.label(f"green: {len(clusters)} spare clusters, black: revision cells", die[0], top - 3.5 * line, size, anchor="left")
     order = list(SIDES)
     text = "pins " + ", ".join(f"{layer} " + " and ".join(sorted(sides, key=order.index))
                                for layer, sides in sorted(pin_layers.items()))
-    picture.label(text, die[0], top - 3.5 * line, size, anchor="left")
+    picture.label(text, die[0], top - 4.5 * line, size, anchor="left")
 
     # A reserved track is narrower than a pixel of the picture, so a strip of them is drawn magnified.
     layer_name = settings["reserved_layer"]
