@@ -7,13 +7,45 @@ and M9. The top level receives it as the hand-off views of the flow: GDS, a LEF 
 model for each mode at SS, TT and FF, the netlist, the SPEF and the constraints of each mode as timed
 (Implementation flow, section Final views and GDS).
 
-The figures of the layout in these notes come from the layout of commit 212f68b on the frozen outline,
-built by ``make final gds views`` and signed off by ``make signoff`` in run ``signoff_outline_3``. Its flow
-inputs are those of commit 212f68b, and the later commits changed only documents. It has the outline of
-the earlier layout of commit 71e2451, but its bank columns stand at x = 79.488 um and 120.96 um, its east
-strip is 20.1 um wide, and its ECO stage repaired the slew of the scan-out port buffers (run record Layout
-on the frozen outline, section Runs). Rules, sizes and budgets that come from the specification or the
-constraints do not change with the outline.
+The figures of the layout in these notes come from the layout of release 1.0 (commit 212f68b) on the frozen
+outline, built by ``make final gds views`` and signed off by ``make signoff`` in run ``signoff_outline_3``,
+but for the section ECO readiness, which gives release 1.1. It has the outline of the earlier layout of
+commit 71e2451, but its bank columns stand at x = 79.488 um and 120.96 um, its east strip is 20.1 um wide,
+and its ECO stage repaired the slew of the scan-out port buffers (run record Layout on the frozen outline,
+section Runs). Rules, sizes and budgets that come from the specification or the constraints do not change
+with the outline.
+
+Release 1.1 (layout of commit 760d68c, run ``signoff_1_1``) keeps the outline, the macros, the pins, the
+reserved M7 tracks, the straps and the constraints of release 1.0. It adds the spare clusters and the
+revision tie cells, and rebuilds 132 supply stacks at the macro keep-outs. Its figures that differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - static drop, VDD
+     - 2.09 % (14.7 mV)
+     - 1.91 % (13.4 mV)
+   * - power of the workload
+     - 74.8 mW
+     - 76.4 mW
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 285.9 ps, 209.3 ps
+     - 307.0 ps, 224.0 ps
+   * - mean ``scan_clk`` arrival in capture at SS (core, host, dut, apb)
+     - as in section Clocks
+     - 352.9, 355.9, 358.9, 338.5 ps
+   * - setup and hold slack (sign-off)
+     - +31.8 ps (func SS), +18.2 ps (FF)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+   * - timing models against flat timing
+     - 66 port-group slacks within 4.83 ps
+     - 66 port-group slacks within 5.75 ps (apb_clk, limit 100 ps)
+
+The figures of the sections below that come from a run on a layout name that layout. A top that
+integrates release 1.1 takes its timing from the models of release 1.1, which ``make handoff`` collects.
 
 Outline
 -------
