@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
+The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. ``+revision=NN`` makes the ID read expect revision NN in place of 01, for a part whose revision was changed in metal; ``make id-read`` runs the ``reset_apb`` run so on the RTL or on a netlist. A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
 
 Testbench
 ---------
