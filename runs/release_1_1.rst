@@ -140,9 +140,66 @@ is 0 wherever the worst slack is positive, which it is in every mode and corner 
      - 74.8 mW (58.6)
      - 76.4 mW (58.6)
 
-The clock trees are about 20 ps later at SS than on release 1.0 and within the 350 ps limit; the tree builder
-saw a different placement around the fixed spare clusters. Hold buffers fell by 2,451. The hold breakdown
-of release 1.0 (Layout metrics, section Hold buffers by path class) put 3,163 of its buffers on scan-shift
-paths, most of them added by the routing stage's repair on global routes; this layout's chains and routes
-needed fewer. Synthesis chose more LVT and SLVT cells for the same RTL, which moved SLVT from 2.69 % to
-5.05 %. The 1.6 mW more of workload power lies in the standard cells; it was not broken down further.
+The clock trees are 20 to 30 ps later at SS than on release 1.0, within the 350 ps limit. Hold buffers fell
+by 2,451. ``make hold-breakdown`` on both layouts (Layout metrics, section Hold buffers by path class) puts
+the fall on scan-shift paths: 1,149 buffers against 3,163, of which the routing stage's repair on global
+routes added 481 against 2,988. Input ports under the test-mode input delay took 1,822 against 2,306, macro
+inputs 512 against 391 and output ports 190 against 19. Why the routing stage needed fewer scan-shift
+buffers on this layout was not traced. Synthesis chose more LVT and SLVT cells for the RTL with the revision
+cells, which moved SLVT from 2.69 % to 5.05 %. The 1.6 mW more of workload power lies in the standard cells,
+7.7 mW of it in the clock network against 6.6 mW in the first run of this release; it was not broken down
+further.
+
+Metal-only trial
+----------------
+
+The stage was tried on a scratch build of the release layout with ``make eco-trial``, which changes the
+revision from 0x01 to 0x02 by ``eco/revision_0x02.txt``: bit 0 moves from its tie-high cell to the tie-low
+twin, and bit 1 from its tie-low cell to the tie-high twin. The trial is not part of the release, whose
+layout keeps revision 0x01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make metal-eco ECO=eco/revision_0x02.txt``
+     - 4 edits, nets ``revision_0`` and ``revision_1`` each with one driver (the twin) and one load; 2 nets
+       routed again and no other, 0 router violations; 647,641 instances as in the base
+   * - the stage's timing on its own extraction (ps)
+     - setup 61.1 (func slow), 308.3 (func fast); hold 46.2 (slow), 17.5 (fast); TNS 0 in every mode, as the
+       base
+   * - ``make check-base-layers``
+     - BASE LAYERS PASS: all 27 compared layers and datatypes equal, below V1, M1, V7, M8, V8 and M9
+   * - ID read on ``eco.v`` with ``+revision=02`` (``make eco-trial-id-read``)
+     - BENCH PASS, 16,473 checks, 0 errors: ID reads 0x434D4502
+   * - ``signoff run signoff/cme_engine_eco.toml --only frozen,rtl,lvs,slack,electrical,routing``
+     - ``rtl`` 6 of 6 against the RTL with revision 0x02, ``lvs`` 7 of 7, ``slack`` 69 of 69, ``electrical``
+       28 of 28, ``routing`` 6 of 6; ``frozen`` failed on M1 (below)
+   * - ``signoff run signoff/cme_engine_eco.toml --only frozen``, M1 left out of the frozen layers
+     - ``frozen`` 7 of 7: base layers, pins, outline and the wires of V7, M8, V8 and M9 unchanged; figures
+       cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 2
+
+The sign-off's slack of the ECO layout equals that of the base in every mode and corner (setup +70.7,
++251.6 and +306.5 ps in func at SS, TT and FF, hold +45.7, +27.9 and +17.2 ps), because the changed nets
+are constant. The frozen check first listed M1 among the frozen layers. It then reported the two new V1
+vias that land the rerouted nets on the twins' M1 pins as changes on M1:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 236 s
+           fail layer/M1: 2 changes: revision_0 (VIA12 new at 54.513 12.375), revision_1 (VIA12 new at 69.363 16.821)
+
+A metal-only change always lands on a cell's M1 pin through V1, so M1 was taken out of the configuration's
+frozen layers, with that reason written in it. The M1 shapes themselves are held by the base-layer check,
+which compares M1 of the two GDS files and found them equal. The frozen check's figures give
+``cells_added`` and ``cells_removed`` of 2 each beside ``base_layers`` with 0 changes; they are reported
+here as printed, and the stage's own comparison found the same 647,641 instances with the same masters,
+places and orientations as the base.
+
+The equivalence checker was also run on ``eco.v`` against the RTL with revision 0x02 (``make
+eco-trial-equivalence``), with its 1,200 s budget, and again with the four resets named and 2,400 s. Both
+ended INCONCLUSIVE (exit 2): no relation between the registers was found, with the three lockup latches of
+the scan chains and the 192 spare flops without a partner. That is no answer, not a pass; the trial's
+equivalence verdict is the sign-off's ``rtl`` check above. The checker proves the placed netlist, before
+the chains are stitched, in ``make equivalence``.

@@ -49,3 +49,8 @@ release_1_0,2026-12-22,b244646,signoff,0.0318,0.0,0.0182,0,0,11323.6,"signoff ru
 ci_clean_clone_3,2026-12-22,8c5d5e2,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 500 s"
 ci_clean_clone_b244646,2026-12-22,b244646,placement,,,,,,,".ci/run failed on check-design-fails: the bad context macro no longer left the core after the east strip widened; fixed in 8c5d5e2"
 metal_eco_scratch,2026-12-23,16e9b44,metal eco,0.0275,0.0,0.0189,,0,,"make metal-eco ECO=tests/cases/metal_eco_scratch.txt on release 1.0 rebuilt at c0fed8b, 4 threads: 164 s, 3 nets routed again, 0 violations, placement as the base, timing as the base; check-base-layers pass in 297 s; check-base-layers-fails failed the moved, resized and added layouts in 1093 s; metal-eco-fails refused 7 lists in 14 s"
+signoff_1_1_first,2026-12-23,a612063,signoff,0.0678,0.0,0.0162,,0,11329.0,"make signoff RECORD=1 on the first layout with spares and revision cells: SIGNOFF FAIL on ir, VDD 3.24 % at a clock leaf buffer at the west end of an east-strip row fed from 11 um away; supply stacks at macro keep-outs rebuilt on their straps"
+signoff_1_1_second,2026-12-23,0a0bd8f,signoff,0.0699,0.0,0.0172,,0,,"make signoff RECORD=1 with the rebuilt stacks: ir 1.91 %, SIGNOFF FAIL on electrical, 9 pins of the inverted test_mode net at up to 339 ps of slew at SS; the ECO stage frees test_mode for slew repair"
+signoff_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"make signoff RECORD=1 on the release 1.1 layout (flow inputs of e0672b2): SIGNOFF PASS, 29 passed, lock compared; every own check passed; ir 1.91 %, 76.4 mW, 60,459 placed cells, 4,517 hold buffers (3.15 %); overflow is global-route edges over adjusted capacity after repair"
+eco_trial_revision_0x02,2026-12-23,914f4bd,metal eco,0.0707,0.0,0.0172,,0,,"make eco-trial on the release 1.1 layout: 2 nets routed again, 0 violations, base layers pass, ID read 0x434D4502 on eco.v, sign-off rtl, lvs, slack, electrical, routing pass; frozen passed once M1 was left out of its layers; equivalence checker inconclusive on the routed netlist"
+hold_breakdown_1_1,2026-12-23,914f4bd,final,,,,,,,"make hold-breakdown on the release 1.1 layout: 4,517 buffers, scan shift 1,149, input ports 1,822, capture-mode between domains 794, macro inputs 512, output ports 190, in one domain 42, removal 8"
