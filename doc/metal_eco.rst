@@ -195,5 +195,6 @@ Not covered
 The stage counts the router's violations and checks that each changed net has a wire, but does not trace
 the wires from pin to pin: opens and shorts are left to the sign-off's LVS on the ECO layout. The kit has
 no antenna rules, so none are checked. The timing summary is the flow's own and does not replace the
-sign-off's timing. The base layout of release 1.0 has no spare cells, so the stage has only been tried on
-synthesis tie cells, and ``create_net`` only in a refused list.
+sign-off's timing. On release 1.1 the stage has been tried with the revision cells (``eco/revision_0x02.txt``, run record
+Release 1.1, section Metal-only trial); no change list has yet used a spare logic cell, and ``create_net``
+has been tried only in a refused list.
