@@ -708,7 +708,7 @@ one plain flop (DFFHQNx1) and one flop with asynchronous set and reset (DFFASRHQ
      - 21.0
 
 A spare is named ``spare_STRIP_yHHH_KIND_N``, after its strip, the lower edge of its cluster in whole
-microns, its kind and its index, for example ``spare_channel_y122_nand2_1``. The logic cells' inputs are on
+microns, its kind and its index, for example ``spare_channel_y132_nand2_1``. The logic cells' inputs are on
 the cluster's tie-low nets ``spare_STRIP_yHHH_low0`` and ``_low1``, the flops' reset and set inputs on
 ``spare_STRIP_yHHH_high``, and every output is open. A fix takes a spare's inputs off the tie nets and its
 output to the logic. The spares and their tie nets are marked dont_touch in the database, and the

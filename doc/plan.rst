@@ -344,7 +344,7 @@ A fix may add an eighth of the ``core_clk`` period, 117.6 ps, to a path at SS. T
 
 Every point of the standard-cell area must therefore lie within 25 um, measured as Manhattan distance to the centre of a complete cluster. The macro columns divide the core into seven strips: the west strip by the call-site and return ports, the return-buffer column, the centre, the band below the west bank column, the bank channel, the band below the east bank column and the east strip by the host streams. Each strip holds columns of clusters no more than 13 um from any point of the strip (two columns in the centre, one elsewhere), on 11 rows 21.23 um apart. A cluster whose row falls in a macro halo moves to the nearer end of that macro, within half a row pitch, or is left out, and no spare stands in a halo.
 
-This gives 64 clusters (west strip 10, return-buffer column 8, centre 20, bands below the banks 3 each, bank channel 10, east strip 10), 1,088 cells and 141.8 um2, about 1.3 % of the standard-cell area, which raises utilization by 0.4 points. The farthest point of the standard-cell area lies 24.5 um from a complete cluster, in the centre. The spare check (``make check-spares``) holds the layout to these rules and fails on a strip whose farthest point exceeds 25 um, a region among the west strip, the bank channel and the east strip without a cluster, an incomplete cluster, a floating or wrongly tied spare input, a connected spare output, a spare on a chain or a clock tree, and a spare that was moved or resized after placement.
+This gives 64 clusters (west strip 10, return-buffer column 8, centre 20, bands below the banks 3 each, bank channel 10, east strip 10), 1,088 cells and 141.8 um2, 1.2 % of the standard-cell area of release 1.1, which raises utilization by 0.4 points. The farthest point of the standard-cell area lies 24.5 um from a complete cluster, in the centre. The spare check (``make check-spares``) holds the layout to these rules and fails on a strip whose farthest point exceeds 25 um, a region among the west strip, the bank channel and the east strip without a cluster, an incomplete cluster, a floating or wrongly tied spare input, a connected spare output, a spare on a chain or a clock tree, and a spare that was moved or resized after placement.
 
 Revision byte
 ~~~~~~~~~~~~~
