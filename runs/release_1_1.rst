@@ -203,3 +203,26 @@ ended INCONCLUSIVE (exit 2): no relation between the registers was found, with t
 the scan chains and the 192 spare flops without a partner. That is no answer, not a pass; the trial's
 equivalence verdict is the sign-off's ``rtl`` check above. The checker proves the placed netlist, before
 the chains are stitched, in ``make equivalence``.
+
+Release run
+-----------
+
+The release run was made in a clean clone of commit 760d68c, placed beside the locked limits so that the
+lock check compares them, with an empty build folder: ``make final gds views`` built the layout from the
+RTL, and ``signoff run signoff/cme_engine.toml --release`` then ran every check, the faults included. It
+ended with SIGNOFF PASS: 30 checks passed, among them ``lock`` (2 of 2, the project's copies equal to the
+locked files), the 11 faults (the ten review findings and the stop-request rule, 200 s) and ``record``
+(20 of 20 figures within tolerance of runs/signoff.csv, which ``signoff_1_1`` recorded on the same
+commit), with frozen, antenna, rebuilt and levels not applicable. The check lines, as the command printed
+them, are in ``runs/release_1_1_report.txt``. The clone's ``final.def`` equals that of the working build of
+``signoff_1_1``, dates aside. In the same clone the project's own checks that ``make signoff`` runs after the
+sign-off passed (``make -k metrics check-spares scan-chains scan-flush reset-check reset-check-netlist
+check-abstract check-abstract-route check-models``, exit 0): the metrics tables, equal to those of
+``signoff_1_1``, the spare check, the scan trace and flush of 16 chains, the reset check on the RTL and on
+``final.v``, the abstract's reserved tracks, the routed top across the abstract, and 66 port-group slacks
+of the nine models. The later commits change only documents and the trial's configuration, which the
+release run does not read.
+
+The hand-off folder of release 1.1 (``make handoff`` on the layout of ``signoff_1_1``) holds the GDS, the
+abstract, the netlist, the SPEF, the nine timing models and the three stand-alone SDC files, with their
+sizes and hashes in ``files.txt``.

@@ -54,3 +54,4 @@ signoff_1_1_second,2026-12-23,0a0bd8f,signoff,0.0699,0.0,0.0172,,0,,"make signof
 signoff_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"make signoff RECORD=1 on the release 1.1 layout (flow inputs of e0672b2): SIGNOFF PASS, 29 passed, lock compared; every own check passed; ir 1.91 %, 76.4 mW, 60,459 placed cells, 4,517 hold buffers (3.15 %); overflow is global-route edges over adjusted capacity after repair"
 eco_trial_revision_0x02,2026-12-23,914f4bd,metal eco,0.0707,0.0,0.0172,,0,,"make eco-trial on the release 1.1 layout: 2 nets routed again, 0 violations, base layers pass, ID read 0x434D4502 on eco.v, sign-off rtl, lvs, slack, electrical, routing pass; frozen passed once M1 was left out of its layers; equivalence checker inconclusive on the routed netlist"
 hold_breakdown_1_1,2026-12-23,914f4bd,final,,,,,,,"make hold-breakdown on the release 1.1 layout: 4,517 buffers, scan shift 1,149, input ports 1,822, capture-mode between domains 794, macro inputs 512, output ports 190, in one domain 42, removal 8"
+release_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"signoff run --release in a clean clone beside the locked limits after make final gds views: SIGNOFF PASS, 30 passed, lock compared, faults 11 of 11, record 20 of 20; final.def equal to the working build's; own checks of make signoff pass in the same clone"

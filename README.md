@@ -6,7 +6,7 @@
 
 *Floorplan of the routed layout of release 1.1 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.1** is the layout built from commit 760d68c, the release 1.0 design made ready for metal-only ECOs: spare clusters placed before clock-tree synthesis and repair, eight revision tie cells with opposite-value twins, a metal-only ECO stage with its base-layer check, and the supply stacks at the macro keep-outs rebuilt. It is **signed off**: `make signoff` on that commit ends with SIGNOFF PASS (29 checks passed, the lock compared, the rest not applicable) and every project check passes (run `signoff_1_1`), and the release run `signoff run signoff/cme_engine.toml --release` in a clean clone with the locked files beside it, faults included, ends as given in the run record [Release 1.1](runs/release_1_1.rst). A metal-only change from revision 0x01 to 0x02 was tried on a scratch build and is not part of the release.
+**Release 1.1** is the layout built from commit 760d68c, the release 1.0 design made ready for metal-only ECOs: spare clusters placed before clock-tree synthesis and repair, eight revision tie cells with opposite-value twins, a metal-only ECO stage with its base-layer check, and the supply stacks at the macro keep-outs rebuilt. It is **signed off**: `make signoff` on that commit ends with SIGNOFF PASS (29 checks passed, the lock compared, the rest not applicable) and every project check passes (run `signoff_1_1`), and the release run `signoff run signoff/cme_engine.toml --release` in a clean clone of that commit beside the locked limits, faults included, ends with SIGNOFF PASS (30 passed, the lock compared, 11 of 11 faults caught, 20 of 20 recorded figures within tolerance), with the project's own checks passing in the same clone (run record [Release 1.1](runs/release_1_1.rst)). Later commits change only documents and the trial's configuration. A metal-only change from revision 0x01 to 0x02 was tried on a scratch build and is not part of the release.
 
 **Release 1.0** is commit 8c5d5e2 (run record [Release 1.0](runs/release_1_0.rst)). It is rebuilt by `git checkout 8c5d5e2` and `make final gds views`, which gives its layout of commit 212f68b; it has no spare cells and its revision byte is constant logic.
 
