@@ -659,7 +659,8 @@ mode. The full lists go to ``build/flow``: ``check_MODE_sdc.rpt`` holds every me
      - ``check_setup`` finds no unconstrained endpoint; pins held by case analysis are not endpoints
    * - timing setup
      - ``check_setup`` gives no other warning (an input or output without a delay, an unclocked register, a
-       loop and the like), and each line of its report is understood
+       loop and the like), and each line of its report is understood; the clock pins of the spare flops,
+       which are tied low and held by the spare check, are noted and not counted
    * - macros fixed
      - every macro is fixed (``FIXED`` in DEF, ``FIRM`` or ``LOCKED`` in the database)
    * - macros in core

@@ -116,6 +116,15 @@ if {$::env(CHECK) eq "constraints"} {
                 if {[llength $objects] > 0} {
                     verdict "timing setup ($mode)" $objects "[llength $objects] $kind"
                 }
+            } elseif {[string match "unclocked register/latch pin*" $kind]} {
+
+                # the spare flops' clocks are tied low, which the spare check holds
+                set spares [lmap pin $objects {expr {[string match spare_*/CLK $pin] ? $pin : [continue]}}]
+                set objects [lmap pin $objects {expr {[string match spare_*/CLK $pin] ? [continue] : $pin}}]
+                puts "NOTE  timing setup ($mode): [llength $spares] clock pins of spare flops tied low"
+                if {[llength $objects] > 0} {
+                    verdict "timing setup ($mode)" $objects "[llength $objects] $kind"
+                }
             } else {
                 verdict "timing setup ($mode)" $objects "[llength $objects] $kind"
             }

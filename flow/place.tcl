@@ -10,6 +10,7 @@ source $flow_dir/spares.tcl
 # global placement, then the revision tie cells and their twins fixed where they landed
 global_placement -timing_driven -density $place_density
 source $flow_dir/revision.tcl
+global_connect
 
 # port buffers, electrical repair
 buffer_ports

@@ -197,10 +197,13 @@ which compares M1 of the two GDS files and found them equal. The frozen check's 
 here as printed, and the stage's own comparison found the same 647,641 instances with the same masters,
 places and orientations as the base.
 
-The equivalence checker was also run on ``eco.v`` against the RTL with revision 0x02 (``make
-eco-trial-equivalence``), with its 1,200 s budget, and again with the four resets named and 2,400 s. Both
-ended INCONCLUSIVE (exit 2): no relation between the registers was found, with the three lockup latches of
-the scan chains and the 192 spare flops without a partner. That is no answer, not a pass; the trial's
+The equivalence checker was also run on the ECO netlist against the RTL with revision 0x02 (``make
+eco-trial-equivalence``), first on the same change made to the layout built before the rebuilt stacks got
+their top vias, whose logic equals this layout's, with its 1,200 s budget, and again with the four resets
+named and 2,400 s, then on the ECO netlist of the release layout with 1,200 s. All three
+gave no answer: the checker found no relation between the registers within its budget, and left the three
+lockup latches of the scan chains and the 192 spare flops without a partner (its verdict lines are in
+``tools/logs/eqcheck_revision_trial.txt``). No answer is not a pass; the trial's
 equivalence verdict is the sign-off's ``rtl`` check above. The checker proves the placed netlist, before
 the chains are stitched, in ``make equivalence``.
 
