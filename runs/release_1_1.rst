@@ -229,3 +229,22 @@ release run does not read.
 The hand-off folder of release 1.1 (``make handoff`` on the layout of ``signoff_1_1``) holds the GDS, the
 abstract, the netlist, the SPEF, the nine timing models and the three stand-alone SDC files, with their
 sizes and hashes in ``files.txt``.
+
+CI and the placed layout
+------------------------
+
+``.ci/run`` in a clean clone of commit f1b5953 with an empty HOME failed on ``check-design`` (495 s), on the
+placed layout that CI builds:
+
+.. code-block:: text
+
+   FAIL  timing setup (func): 192 unclocked register/latch pins: spare_bankeast_y038_flop_0/CLK; ...
+   FAIL  supply pins: 61503 instances, 2192 supply pins off VDD or VSS: spare_west_y015_tielo_0/VDD is unconnected; ...
+
+The spares and the revision twins are created after the floorplan connected the supplies, and their supply
+pins stayed off VDD and VSS until the routing stage connected them again after the fill. The place stage
+now connects them as soon as they are placed. The spare flops' clocks are tied low by design, so the design
+check notes them and leaves them to the spare check. Commit 1a1ca86 holds both changes. Its layout, rebuilt
+from the floorplan of ``signoff_1_1`` (``make final gds views``), has a ``final.def`` and a ``final.v`` equal
+to those of ``signoff_1_1``, dates aside; the placed DEF differs only in listing the supply connections.
+``.ci/run`` then passed in a clean clone of 1a1ca86 with an empty HOME in 513 s.

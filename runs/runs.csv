@@ -55,3 +55,6 @@ signoff_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"make sign
 eco_trial_revision_0x02,2026-12-23,914f4bd,metal eco,0.0707,0.0,0.0172,,0,,"make eco-trial on the release 1.1 layout: 2 nets routed again, 0 violations, base layers pass, ID read 0x434D4502 on eco.v, sign-off rtl, lvs, slack, electrical, routing pass; frozen passed once M1 was left out of its layers; equivalence checker inconclusive on the routed netlist"
 hold_breakdown_1_1,2026-12-23,914f4bd,final,,,,,,,"make hold-breakdown on the release 1.1 layout: 4,517 buffers, scan shift 1,149, input ports 1,822, capture-mode between domains 794, macro inputs 512, output ports 190, in one domain 42, removal 8"
 release_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"signoff run --release in a clean clone beside the locked limits after make final gds views: SIGNOFF PASS, 30 passed, lock compared, faults 11 of 11, record 20 of 20; final.def equal to the working build's; own checks of make signoff pass in the same clone"
+ci_clean_clone_f1b5953,2026-12-23,f1b5953,placement,,,,,,,".ci/run failed on check-design in 495 s: 2,192 supply pins of the spares and revision twins unconnected on the placed layout, and 192 spare flop clocks unclocked; fixed in 1a1ca86"
+rebuild_1a1ca86,2026-12-23,1a1ca86,final,0.0611,0.0,0.0175,,,,"make final gds views from the floorplan of signoff_1_1 with the supplies connected at placement: final.def and final.v equal to signoff_1_1's, dates aside"
+ci_clean_clone_1a1ca86,2026-12-23,1a1ca86,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 513 s"
