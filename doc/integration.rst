@@ -776,7 +776,7 @@ Layers of a metal-only change
 ``make check-base-layers ECO=eco/NAME.txt`` compares the GDS of the ECO with that of the base on every
 layer that must not change, and the sign-off configuration ``signoff/cme_engine_eco.toml`` holds the ECO
 layout to the base with the sign-off's frozen check (the same cells in the same places, fill, pins and
-outline, and the wires of M1, M8, V8 and M9). After a metal fix the top level takes the block's new GDS,
+outline, and the wires of V7, M8, V8 and M9). After a metal fix the top level takes the block's new GDS,
 netlist, SPEF and timing models. The abstract, the pins and the reserved tracks do not change.
 
 Estimates
