@@ -271,7 +271,7 @@ Spare cells
 
 The block is laid out ready for a metal-only fix after tape-out. Spare cells stand in clusters over the whole standard-cell area, placed and fixed before global placement, so that the clock trees, timing repair and routing are made with them in place. A fix connects spare and tie cells by changing metal and vias alone (Integration notes, section ECO readiness).
 
-Each cluster holds the cells below, on two rows, 4.374 um wide: the tie and logic cells on the lower row and the three flops on the upper. The logic kinds are those that a small fix needs and that synthesis uses most, in the drive that the netlist uses most (x1). The buffer is BUFx3, the drive that placement repair chooses most often. There is a flop of every kind in the netlist: the scan flop, the plain flop of the reset synchronizers and the flop with asynchronous set and reset.
+Each cluster holds the cells below, on two rows, 4.374 um wide: the tie and logic cells on the lower row and the three flops on the upper. The logic kinds are those that a small fix needs and that synthesis uses most, in the drive that the netlist uses most (x1). The buffer is BUFx3, the drive that placement repair chooses most often. There is a flop of every kind in the netlist: the scan flop that every register becomes, the flop with asynchronous set and reset of the reset synchronizers, and the plain flop that synthesis maps registers to before the scan swap, for a register that a fix keeps off the chains.
 
 .. list-table::
    :header-rows: 1
