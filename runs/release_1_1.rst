@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is the release 1.0 design made ready for metal-only ECOs, on the frozen outline. Its layout is
-built from commit 760d68c. Against release 1.0 it adds the spare clusters and the revision tie cells
+Release 1.1 is the release 1.0 design made ready for metal-only ECOs, on the frozen outline. It is commit
+1a1ca86, whose layout equals that of commit 760d68c, which was signed off first. Against release 1.0 it adds the spare clusters and the revision tie cells
 (Engine specification, section Spare cells), the RTL change that the revision cells need (run record RTL
 change after freeze: revision tie cells), the spare check, the metal-only ECO stage with its base-layer
 check, and two fixes that the sign-off runs of this release found: supply stacks rebuilt at the macro
@@ -216,8 +216,8 @@ RTL, and ``signoff run signoff/cme_engine.toml --release`` then ran every check,
 ended with SIGNOFF PASS: 30 checks passed, among them ``lock`` (2 of 2, the project's copies equal to the
 locked files), the 11 faults (the ten review findings and the stop-request rule, 200 s) and ``record``
 (20 of 20 figures within tolerance of runs/signoff.csv, which ``signoff_1_1`` recorded on the same
-commit), with frozen, antenna, rebuilt and levels not applicable. The check lines, as the command printed
-them, are in ``runs/release_1_1_report.txt``. The clone's ``final.def`` equals that of the working build of
+commit), with frozen, antenna, rebuilt and levels not applicable. Its check lines are not kept; those of
+the second release run below, on the same layout, are. The clone's ``final.def`` equals that of the working build of
 ``signoff_1_1``, dates aside. In the same clone the project's own checks that ``make signoff`` runs after the
 sign-off passed (``make -k metrics check-spares scan-chains scan-flush reset-check reset-check-netlist
 check-abstract check-abstract-route check-models``, exit 0): the metrics tables, equal to those of
@@ -248,3 +248,15 @@ check notes them and leaves them to the spare check. Commit 1a1ca86 holds both c
 from the floorplan of ``signoff_1_1`` (``make final gds views``), has a ``final.def`` and a ``final.v`` equal
 to those of ``signoff_1_1``, dates aside; the placed DEF differs only in listing the supply connections.
 ``.ci/run`` then passed in a clean clone of 1a1ca86 with an empty HOME in 513 s.
+
+Release run of commit 1a1ca86
+-----------------------------
+
+The release run was made again in a clean clone of commit 1a1ca86, placed beside the locked limits, with
+an empty build folder, by ``make final gds views`` and ``signoff run signoff/cme_engine.toml --release``.
+The clone's ``final.def`` equals that of ``signoff_1_1``, dates aside. It ended with SIGNOFF PASS: 30 checks
+passed, among them ``lock`` (2 of 2), the 11 faults (167 s) and ``record`` (20 of 20), with frozen,
+antenna, rebuilt and levels not applicable. The check lines, as the command printed them, are in
+``runs/release_1_1_report.txt``. In the same clone the project's own checks of ``make signoff``
+passed (exit 0): the metrics, the spare check, the scan trace and flush, the reset check on the RTL and on
+``final.v``, the abstract's reserved tracks, the routed top across the abstract and the model check.

@@ -58,3 +58,4 @@ release_1_1,2026-12-23,760d68c,signoff,0.0707,0.0,0.0172,19,0,11406.6,"signoff r
 ci_clean_clone_f1b5953,2026-12-23,f1b5953,placement,,,,,,,".ci/run failed on check-design in 495 s: 2,192 supply pins of the spares and revision twins unconnected on the placed layout, and 192 spare flop clocks unclocked; fixed in 1a1ca86"
 rebuild_1a1ca86,2026-12-23,1a1ca86,final,0.0611,0.0,0.0175,,,,"make final gds views from the floorplan of signoff_1_1 with the supplies connected at placement: final.def and final.v equal to signoff_1_1's, dates aside"
 ci_clean_clone_1a1ca86,2026-12-23,1a1ca86,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 513 s"
+release_1_1_1a1ca86,2026-12-23,1a1ca86,signoff,0.0707,0.0,0.0172,19,0,11406.6,"signoff run --release in a clean clone beside the locked limits after make final gds views: SIGNOFF PASS, 30 passed, lock compared, faults 11 of 11, record 20 of 20; final.def equal to signoff_1_1's; own checks of make signoff pass in the same clone"

@@ -6,13 +6,13 @@
 
 *Floorplan of the routed layout of release 1.1 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.1** is the layout built from commit 760d68c, the release 1.0 design made ready for metal-only ECOs: spare clusters placed before clock-tree synthesis and repair, eight revision tie cells with opposite-value twins, a metal-only ECO stage with its base-layer check, and the supply stacks at the macro keep-outs rebuilt. It is **signed off**: `make signoff` on that commit ends with SIGNOFF PASS (29 checks passed, the lock compared, the rest not applicable) and every project check passes (run `signoff_1_1`), and the release run `signoff run signoff/cme_engine.toml --release` in a clean clone of that commit beside the locked limits, faults included, ends with SIGNOFF PASS (30 passed, the lock compared, 11 of 11 faults caught, 20 of 20 recorded figures within tolerance), with the project's own checks passing in the same clone (run record [Release 1.1](runs/release_1_1.rst)). Later commits change only documents and the trial's configuration. A metal-only change from revision 0x01 to 0x02 was tried on a scratch build and is not part of the release.
+**Release 1.1** is commit 1a1ca86, the release 1.0 design made ready for metal-only ECOs: spare clusters placed before clock-tree synthesis and repair, eight revision tie cells with opposite-value twins, a metal-only ECO stage with its base-layer check, and the supply stacks at the macro keep-outs rebuilt. It is **signed off**: `make signoff` on commit 760d68c, whose layout 1a1ca86 rebuilds unchanged (`final.def` and `final.v` equal), ends with SIGNOFF PASS (29 checks passed, the lock compared, the rest not applicable) and every project check passes (run `signoff_1_1`). The release run `signoff run signoff/cme_engine.toml --release` in a clean clone of 1a1ca86 beside the locked limits, faults included, ends with SIGNOFF PASS (30 passed, the lock compared, 11 of 11 faults caught, 20 of 20 recorded figures within tolerance), with the project's own checks passing in the same clone, and so did an earlier one on 760d68c (run record [Release 1.1](runs/release_1_1.rst)). `.ci/run` passed in a clean clone of 1a1ca86 with an empty HOME in 513 s. Later commits change only documents. A metal-only change from revision 0x01 to 0x02 was tried on a scratch build and is not part of the release.
 
 **Release 1.0** is commit 8c5d5e2 (run record [Release 1.0](runs/release_1_0.rst)). It is rebuilt by `git checkout 8c5d5e2` and `make final gds views`, which gives its layout of commit 212f68b; it has no spare cells and its revision byte is constant logic.
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` at commit 760d68c (run `signoff_1_1`, on the layout of `make final gds views` of the same flow inputs); the sign-off figures are in runs/signoff.csv, and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
+The figures come from `make signoff RECORD=1` at commit 760d68c (run `signoff_1_1`, on the layout of `make final gds views` of the same flow inputs, which commit 1a1ca86 rebuilds unchanged); the sign-off figures are in runs/signoff.csv, and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
 
 | target (the specification's) | result | run |
 |---|---|---|
@@ -81,7 +81,7 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID read on the RTL and its bad input, the stop-request rules and their bad input |
+| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID read on the RTL and its bad input, the stop-request rules and their bad input (513 s in a clean clone of 1a1ca86) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow`; `views` writes the abstract, nine timing models and three stand-alone SDC files into `build/flow/views` |
 | `make handoff` | the GDS, netlist, SPEF and views collected in `build/handoff`, with a list of the files, their sizes and the commit |
 | `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, the spare check, scan trace and flush, reset check, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
