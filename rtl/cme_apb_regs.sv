@@ -14,6 +14,7 @@ module cme_apb_regs (
   output logic        apb_pslverr,
 
   input  logic        stop_req,
+  input  logic        stop_ack,
   input  logic        flush_busy,
 
   input  logic        dut_clk,
@@ -35,7 +36,7 @@ module cme_apb_regs (
 );
 
   localparam logic [23:0] BLOCK_ID = 24'h434D_45;
-  localparam logic [7:0]  REVISION = 8'h01;
+  localparam logic [7:0]  REVISION = 8'h02;
 
   logic [7:0]       revision;
   logic [9:0]       word;
@@ -67,6 +68,7 @@ module cme_apb_regs (
   logic             attr_start;
   logic [63:0]      attr_transfer;
   logic             stop_seen;
+  logic             stop_ack_seen;
   logic             flush_seen;
   logic [1:0]       settle_count;
   logic             settled;
@@ -124,7 +126,7 @@ module cme_apb_regs (
     case (1'b1)
       select_id:              read_value = {BLOCK_ID, revision};
       select_config:          read_value = {24'd0, config_value};
-      select_status:          read_value = {29'd0, flush_seen, stop_seen, attr_dirty || (attr_request != attr_ack_seen)};
+      select_status:          read_value = {28'd0, stop_ack_seen, flush_seen, stop_seen, attr_dirty || (attr_request != attr_ack_seen)};
       select_blocking:        read_value = blocking_value;
       select_result:          read_value = result_value;
       select_calls_dropped:   read_value = calls_dropped;
@@ -289,6 +291,22 @@ module cme_apb_regs (
     .rst_n    (apb_rst_n),
     .data_in  ({flush_busy, stop_req}),
     .data_out ({flush_seen, stop_seen})
+  );
+
+  // the clock generator's acknowledge for STATUS bit 3 (revision 0x02)
+  // A two-flop synchronizer with the same synchronous APB reset as the status synchronizer above. The bit
+  // follows stop_ack within three apb_clk cycles: the first edge after a change may miss it, the second
+  // captures it at the latest, and the third moves it to the settle stage, where the next read samples it.
+  // It was added after the RTL freeze as a metal-only change, so the layout builds it from spare cells:
+  // two spare flip-flops, and NAND, NOR, inverter and AND-OR-invert spares for the reset gating and the
+  // read term.
+  cme_sync #(
+    .WIDTH (1)
+  ) u_stop_ack_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_rst_n),
+    .data_in  (stop_ack),
+    .data_out (stop_ack_seen)
   );
 
   // event counts

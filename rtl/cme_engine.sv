@@ -611,6 +611,7 @@ module cme_engine #(
     .apb_pready               (apb_pready),
     .apb_pslverr              (apb_pslverr),
     .stop_req                 (stop_req),
+    .stop_ack                 (stop_ack),
     .flush_busy               (flush_busy),
     .dut_clk                  (dut_root),
     .dut_apb_rst_n            (dut_apb_rst_n),
