@@ -12,6 +12,11 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 
+# the signed-off layout, release 1.1's with the change list on top (mk/release.mk)
+LAYOUT_DIR := $(BUILD)/layout
+RELEASE_ECO := eco/stop_ack_status.txt
+ECO ?= $(RELEASE_ECO)
+
 include tools/tools.mk
 include mk/checks.mk
 include mk/metrics.mk
@@ -20,6 +25,7 @@ include mk/sims.mk
 include mk/views.mk
 include mk/metal_eco.mk
 include mk/eco_trial.mk
+include mk/release.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/cme_engine.toml
@@ -128,7 +134,7 @@ views: $(VIEW_FILES)
 
 # The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
 # GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
-picture: $(FLOW_DIR)/final.def scripts/layout_picture.py flow/settings.tcl
+picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py flow/settings.tcl
 	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings flow/settings.tcl --out doc/layout_final.png
 
 # the placed netlist against the RTL

@@ -86,8 +86,9 @@ set_output_delay {*}$apb_edge -max 4000 $south_outputs
 set_output_delay {*}$apb_edge -min 0 $south_outputs
 
 # asynchronous inputs
-# stop_ack rises only after dut_clk has stopped and goes straight into a core_clk synchronizer. Its bound is the
-# acknowledge's own budget on dut_clk plus one core_clk period for the wire to the first synchronizer stage.
+# stop_ack rises only after dut_clk has stopped and goes straight into a core_clk synchronizer, and into an
+# apb_clk one for STATUS. Its bound is the acknowledge's own budget on dut_clk plus one core_clk period for the
+# wire to the first synchronizer stage, and holds for both.
 set_max_delay 2041.1 -ignore_clock_latency -from [get_ports stop_ack]
 
 # The raw resets are asserted asynchronously and released through synchronizers of every clock that uses them.

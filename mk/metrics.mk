@@ -1,7 +1,7 @@
 # layout metrics that the sign-off command does not measure
-METRICS_ODB ?= $(FLOW_DIR)/final.odb
-METRICS_DEF ?= $(FLOW_DIR)/final.def
-METRICS_SPEF ?= $(FLOW_DIR)/final.spef
+METRICS_ODB ?= $(LAYOUT_DIR)/final.odb
+METRICS_DEF ?= $(LAYOUT_DIR)/final.def
+METRICS_SPEF ?= $(LAYOUT_DIR)/final.spef
 METRICS_DIR ?= $(BUILD)/metrics
 METRICS = python3 scripts/metrics.py
 

@@ -1,9 +1,9 @@
 # rule targets below are expanded as they are read
-ifeq ($(and $(BUILD),$(FLOW_DIR),$(PNR)),)
-$(error include mk/views.mk after BUILD, FLOW_DIR and the tools' make include)
+ifeq ($(and $(BUILD),$(LAYOUT_DIR),$(PNR)),)
+$(error include mk/views.mk after BUILD, LAYOUT_DIR and the tools' make include)
 endif
 
-VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_DIR := $(LAYOUT_DIR)/views
 HANDOFF_DIR := $(BUILD)/handoff
 MODEL_CHECK_DIR := $(BUILD)/check_models
 ROUTE_CHECK_DIR := $(BUILD)/check_abstract_route
@@ -22,9 +22,9 @@ VIEW_FILES := $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv $(VIEWS_DIR)/model_$(mode).sdc)
 
 # reference pins and mean register clock arrivals of each mode, at the three corners
-$(VIEWS_DIR)/arrivals_%.tsv: $(FLOW_DIR)/final.def flow/arrivals.tcl $(VIEW_SESSION) $(VIEW_CONSTRAINTS)
+$(VIEWS_DIR)/arrivals_%.tsv: $(LAYOUT_DIR)/final.def flow/arrivals.tcl $(VIEW_SESSION) $(VIEW_CONSTRAINTS)
 	mkdir -p $(@D)
-	FLOW_OUT=$(FLOW_DIR) VIEW_MODE=$* $(PNR) flow/arrivals.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+	FLOW_OUT=$(LAYOUT_DIR) VIEW_MODE=$* $(PNR) flow/arrivals.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # each mode's constraints standing alone, and a copy without input drivers for the timing models
 $(VIEWS_DIR)/cme_engine_%.sdc: $(VIEWS_DIR)/arrivals_%.tsv scripts/handoff_sdc.py $(VIEW_CONSTRAINTS)
@@ -36,21 +36,21 @@ $(VIEWS_DIR)/model_%.sdc: $(VIEWS_DIR)/arrivals_%.tsv scripts/handoff_sdc.py $(V
 
 # one timing model for each mode and corner, each in a session of its own
 define model_rule
-$(VIEWS_DIR)/cme_engine_$(1)_$(call lower,$(2)).lib: $(VIEWS_DIR)/model_$(1).sdc $(FLOW_DIR)/final.def flow/views.tcl $(VIEW_SESSION)
-	FLOW_OUT=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< $(PNR) flow/views.tcl > $$(@:.lib=.log) 2>&1 \
+$(VIEWS_DIR)/cme_engine_$(1)_$(call lower,$(2)).lib: $(VIEWS_DIR)/model_$(1).sdc $(LAYOUT_DIR)/final.def flow/views.tcl $(VIEW_SESSION)
+	FLOW_OUT=$(LAYOUT_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< $(PNR) flow/views.tcl > $$(@:.lib=.log) 2>&1 \
 		|| { tail -20 $$(@:.lib=.log); exit 1; }
 	grep -q 'library (cme_engine_$(1)_$(call lower,$(2)))' $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 # the abstract, with every reserved M7 track open
-$(VIEW_ABSTRACT): $(FLOW_DIR)/final.def scripts/abstract_lef.py flow/settings.tcl
+$(VIEW_ABSTRACT): $(LAYOUT_DIR)/final.def scripts/abstract_lef.py flow/settings.tcl
 	mkdir -p $(@D)
 	python3 scripts/abstract_lef.py --def $< --settings flow/settings.tcl --out $@ > $(@:.lef=.log)
 	cat $(@:.lef=.log)
 
 # the layout and its views in one folder, with a list of the files
-HANDOFF_LAYOUT := $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+HANDOFF_LAYOUT := $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
 handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for file in $(HANDOFF_LAYOUT); do cp $$file $(HANDOFF_DIR)/cme_engine.$${file##*.}; done
@@ -59,8 +59,7 @@ handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)
 	changed=$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes' || true); \
 	{ \
 		echo "views of commit $$commit$$changed"; \
-		if test -f $(STAMPS)/final; then echo "layout of this tree's flow, final stage stamp $$(sha256sum < $(STAMPS)/final | cut -c 1-12)"; \
-		else echo "layout as found in $(FLOW_DIR), not built by this tree's flow (no final stage stamp)"; fi; \
+		echo "layout: $$(cat $(LAYOUT_DIR)/source.txt)"; \
 		echo; \
 		cd $(HANDOFF_DIR); \
 		for file in $$(ls | grep -v '^files.txt$$'); do \
@@ -84,16 +83,16 @@ define model_sessions
 				--corner $$corner --out $${session}_flat.sdc; \
 			python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
 				--corner $$corner --without 'get_lib_cells' --out $${session}_model.sdc; \
-			FLOW_OUT=$(FLOW_DIR) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_flat.sdc \
+			FLOW_OUT=$(LAYOUT_DIR) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_flat.sdc \
 				CHECK_OUT=$${session}_flat.tsv $(PNR) scripts/port_slack.tcl > $${session}_flat.log 2>&1 || rm -f $${session}_flat.tsv; \
 			CHECK_SIDE=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_model.sdc CHECK_MODEL=$$model \
-				CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_OUT=$${session}_model.tsv $(PNR) scripts/port_slack.tcl \
+				CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_OUT=$${session}_model.tsv $(PNR) scripts/port_slack.tcl \
 				> $${session}_model.log 2>&1 || rm -f $${session}_model.tsv; \
 		done; \
 	done
 endef
 
-check-models: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(FLOW_DIR)/final.v
+check-models: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(LAYOUT_DIR)/final.v
 	$(call model_sessions,$(MODEL_CHECK_DIR),$(VIEW_MODES),$(VIEW_CORNERS))
 	python3 scripts/model_check.py --sessions $(MODEL_CHECK_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 		--out $(MODEL_CHECK_DIR)/report.txt
@@ -102,7 +101,7 @@ check-models: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_
 # also fail on a table that lost a group, and, as unable to run, on a missing session and on a table
 # with a line that it cannot read.
 MODEL_CHECK_BAD := $(MODEL_CHECK_DIR)_bad
-check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(FLOW_DIR)/final.v
+check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arrivals_$(mode).tsv) $(LAYOUT_DIR)/final.v
 	$(call model_sessions,$(MODEL_CHECK_BAD)/corner,func,FF,SS)
 	! python3 scripts/model_check.py --sessions $(MODEL_CHECK_BAD)/corner --modes func --corners FF \
 		--out $(MODEL_CHECK_BAD)/corner.txt > /dev/null
@@ -130,7 +129,7 @@ check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arr
 check-floorplan-fails: check-abstract-fails
 
 check-abstract: $(VIEW_ABSTRACT)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl --abstract $(VIEW_ABSTRACT)
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl --abstract $(VIEW_ABSTRACT)
 
 # The rule must fail on an abstract that obstructs all of M7, and on one that is missing.
 check-abstract-fails:
@@ -153,9 +152,9 @@ check-abstract-route: $(VIEW_ABSTRACT)
 
 # The same top must fail on the router's own abstract of the block, which obstructs all of M7.
 ROUTE_CHECK_BAD := $(ROUTE_CHECK_DIR)_bad
-check-abstract-route-fails: $(FLOW_DIR)/final.def
+check-abstract-route-fails: $(LAYOUT_DIR)/final.def
 	rm -rf $(ROUTE_CHECK_BAD) && mkdir -p $(ROUTE_CHECK_BAD)
-	DESIGN_DB=$(FLOW_DIR)/final.odb BAD_LEF=$(ROUTE_CHECK_BAD)/bloated.lef $(PNR) tests/cases/abstract_router_bloated.tcl \
+	DESIGN_DB=$(LAYOUT_DIR)/final.odb BAD_LEF=$(ROUTE_CHECK_BAD)/bloated.lef $(PNR) tests/cases/abstract_router_bloated.tcl \
 		> $(ROUTE_CHECK_BAD)/bloated.log 2>&1 || { tail -5 $(ROUTE_CHECK_BAD)/bloated.log; exit 1; }
 	! ROUTE_ABSTRACT=$(ROUTE_CHECK_BAD)/bloated.lef ROUTE_OUT=$(ROUTE_CHECK_BAD) $(PNR) scripts/abstract_route.tcl > $(ROUTE_CHECK_BAD)/route.log 2>&1
 	grep -q '^FAIL  abstract route' $(ROUTE_CHECK_BAD)/route.log \

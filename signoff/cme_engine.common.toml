@@ -31,7 +31,7 @@ reason = "scan flops replace the flip-flops after the floorplan and the chains a
 [[crossing]]
 scheme = "synchroniser"
 from = ["stop_ack"]
-reason = "an outside pin that rises only while dut_clk is stopped, taken by a core_clk synchronizer"
+reason = "an outside pin that rises only while dut_clk is stopped, taken by a core_clk synchronizer for the stop and by an apb_clk synchronizer for STATUS bit 3"
 
 [[crossing]]
 scheme = "reset"

@@ -1,10 +1,18 @@
 include = ["signoff/cme_engine.limits.toml", "signoff/cme_engine.common.toml"]
 design = "design.json"
 
+# release 1.2: release 1.1's layout with the metal-only change of eco/stop_ack_status.txt (make layout), against
+# a netlist synthesised from the changed RTL
 [files]
 synth = "build/synth/cme_engine.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[frozen]
+start = "build/base/src/build/flow/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change moves connections to spare and tie cells that are already placed, so every cell, the fill, the pins, the outline and the supply layers stay as in release 1.1; M1 is left out because a changed net lands on a cell's M1 pin through a new V1 via, and the project's base-layer check holds the M1 shapes of the GDS"
 
 [[fault]]
 name = "review_r2_tag_macro"

@@ -1,0 +1,41 @@
+# Release 1.2 is the routed layout of release 1.1 with a metal-only change on top. The RTL has changed since
+# release 1.1, so the base is built from release 1.1's own sources, in a folder of its own, and its final.def
+# must equal the one that release 1.1 signed off before the change is applied.
+BASE_COMMIT := 1a1ca86de2c373407c2601ca38c09e13aabac024
+BASE_SRC := $(BUILD)/base/src
+BASE_FLOW := $(BASE_SRC)/build/flow
+BASE_DEF_SUM := eco/base_final_def.sha256
+
+.PHONY: base base-sources check-base-def layout
+
+# step 1: release 1.1's sources, and its flow run in them
+# The base's own make must not see this make's variables, or it would build into another folder.
+base-sources:
+	if test "$$(cat $(BASE_SRC)/.commit 2>/dev/null)" != $(BASE_COMMIT); then \
+		git cat-file -e $(BASE_COMMIT)^{commit} || { echo "the clone does not hold commit $(BASE_COMMIT)"; exit 1; }; \
+		rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC); \
+		git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC); \
+		echo $(BASE_COMMIT) > $(BASE_SRC)/.commit; \
+	fi
+
+base: base-sources
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make final gds
+	$(MAKE) --no-print-directory check-base-def
+
+# step 2: the base equals release 1.1
+check-base-def:
+	test -f $(BASE_FLOW)/final.def || { echo "no base layout: make base"; exit 1; }
+	echo "$$(cut -d ' ' -f 1 $(BASE_DEF_SUM))  $(BASE_FLOW)/final.def" | sha256sum --check --strict
+
+# step 3: the change list on the base, and the signed-off layout's folder
+# The folder holds the ECO's files under the names that the checks and views read, and the base's earlier
+# databases, which the hold breakdown and the spare check compare against.
+layout:
+	$(MAKE) --no-print-directory base
+	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def
+
+$(LAYOUT_DIR)/final.def: $(METAL_ECO_DIR)/eco.gds
+	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	for kind in odb v spef gds def; do ln $(METAL_ECO_DIR)/eco.$$kind $(LAYOUT_DIR)/final.$$kind; done
+	for stage in place cts route; do ln $(BASE_FLOW)/$$stage.def $(LAYOUT_DIR)/$$stage.def; done
+	echo "$(ECO) on release 1.1 ($(BASE_COMMIT))" > $(LAYOUT_DIR)/source.txt
