@@ -64,20 +64,19 @@ connect spare_centre2_y015_nor2_0 B net3057
 create_net status_load
 connect spare_centre2_y015_nor2_0 Y status_load
 
-# The apb_prdata[3] flop also holds the inverse of its RTL register, so its old D (_23177_) is the inverse
-# of the next read data. The new D is that value with the status term cleared in: old D and not (status
-# load and stop_ack_seen).
-disconnect spare_centre2_y015_inv_0 A
-connect spare_centre2_y015_inv_0 A _23177_
-create_net prdata3_next
-connect spare_centre2_y015_inv_0 Y prdata3_next
+# The apb_prdata[3] register holds its RTL value, so its old D (_23177_) is the next read data bit. The new D
+# ors the status term in: not (status load and stop_ack_seen, or old D), inverted.
 disconnect spare_centre2_y015_aoi21_0 A1
 connect spare_centre2_y015_aoi21_0 A1 status_load
 disconnect spare_centre2_y015_aoi21_0 A2
 connect spare_centre2_y015_aoi21_0 A2 stop_ack_seen
 disconnect spare_centre2_y015_aoi21_0 B
-connect spare_centre2_y015_aoi21_0 B prdata3_next
+connect spare_centre2_y015_aoi21_0 B _23177_
 create_net prdata3_next_n
 connect spare_centre2_y015_aoi21_0 Y prdata3_next_n
+disconnect spare_centre2_y015_inv_0 A
+connect spare_centre2_y015_inv_0 A prdata3_next_n
+create_net prdata3_next
+connect spare_centre2_y015_inv_0 Y prdata3_next
 disconnect u_apb_regs.apb_prdata\[3\]$_SDFFE_PP0P_ D
-connect u_apb_regs.apb_prdata\[3\]$_SDFFE_PP0P_ D prdata3_next_n
+connect u_apb_regs.apb_prdata\[3\]$_SDFFE_PP0P_ D prdata3_next

@@ -39,3 +39,31 @@ $(LAYOUT_DIR)/final.def: $(METAL_ECO_DIR)/eco.gds
 	for kind in odb v spef gds def; do ln $(METAL_ECO_DIR)/eco.$$kind $(LAYOUT_DIR)/final.$$kind; done
 	for stage in place cts route; do ln $(BASE_FLOW)/$$stage.def $(LAYOUT_DIR)/$$stage.def; done
 	echo "$(ECO) on release 1.1 ($(BASE_COMMIT))" > $(LAYOUT_DIR)/source.txt
+
+# The change adds no flop to a chain and moves none: every stage of the 16 chains must stand in the same
+# order as in the base. The flops off the chains are listed by kind.
+SCAN_COMPARE_DIR := $(BUILD)/scan_compare
+.PHONY: scan-chains-unchanged scan-chains-unchanged-fails unscanned-flops
+
+define chain_stages
+	python3 scripts/scan_chains.py $(1) --stages $(2) > $(2:.txt=_trace.txt) || { cat $(2:.txt=_trace.txt); exit 1; }
+endef
+
+scan-chains-unchanged:
+	rm -rf $(SCAN_COMPARE_DIR) && mkdir -p $(SCAN_COMPARE_DIR)
+	$(call chain_stages,$(BASE_FLOW)/final.v,$(SCAN_COMPARE_DIR)/base.txt)
+	$(call chain_stages,$(LAYOUT_DIR)/final.v,$(SCAN_COMPARE_DIR)/layout.txt)
+	cmp $(SCAN_COMPARE_DIR)/base.txt $(SCAN_COMPARE_DIR)/layout.txt
+	echo "$$(wc -l < $(SCAN_COMPARE_DIR)/layout.txt) chain stages, in the same order as release 1.1's"
+
+# A layout netlist with one SI pin moved to another chain must differ.
+scan-chains-unchanged-fails:
+	mkdir -p $(SCAN_COMPARE_DIR)/bad
+	python3 scripts/scan_break.py $(LAYOUT_DIR)/final.v tests/cases/sims_scan_si_moved.txt --out $(SCAN_COMPARE_DIR)/bad/netlist.v
+	! python3 scripts/scan_chains.py $(SCAN_COMPARE_DIR)/bad/netlist.v --stages $(SCAN_COMPARE_DIR)/bad/stages.txt \
+		> $(SCAN_COMPARE_DIR)/bad/trace.txt || ! cmp -s $(SCAN_COMPARE_DIR)/base.txt $(SCAN_COMPARE_DIR)/bad/stages.txt
+	echo "a netlist with one SI pin moved does not pass as unchanged"
+
+unscanned-flops: scan-chains-unchanged
+	python3 scripts/unscanned_flops.py $(LAYOUT_DIR)/final.v --stages $(SCAN_COMPARE_DIR)/layout.txt \
+		--out $(SCAN_COMPARE_DIR)/unscanned.txt
