@@ -137,10 +137,6 @@ foreach domain $domains {
     dict set sinks $domain [tree_sinks [dict get $roots $domain]]
 }
 
-# The clocks are propagated only on a database that has clock trees, found as buffers behind the muxes.
-set ::clock_tree_built [expr {$tree_cells > 0}]
-read_sdc $repository/constraints/cme_engine_$mode.sdc
-
 # parasitics
 if {$parasitics eq "estimate"} {
     source $platform/setRC.tcl
@@ -156,6 +152,12 @@ if {$parasitics eq "estimate"} {
     }
     set parasitics_source "[file tail $parasitics] ($none drivers without parasitics, $partly in part)"
 }
+
+# The constraints come after the parasitics, because the port budgets take their reference register from
+# the mean clock arrival, which must be timed with the wires. The clocks are propagated only on a database
+# that has clock trees, found as buffers behind the muxes.
+set ::clock_tree_built [expr {$tree_cells > 0}]
+read_sdc $repository/constraints/cme_engine_$mode.sdc
 
 proc write_header {channel} {
     puts $channel "# database [file tail $::database]"
