@@ -51,3 +51,4 @@ define EQUIVALENCE
 endef
 comma := ,
 space := $(subst ,, )
+include tools/equivalence.mk
