@@ -79,10 +79,10 @@ equivalence-eco-synth:
 	test "$$(cat $(EQV_SYNTH_DIR)/exit_code)" = 0 || { echo "EQUIVALENCE ECO SYNTH FAIL (exit $$(cat $(EQV_SYNTH_DIR)/exit_code))"; exit 1; }
 	echo "EQUIVALENCE ECO SYNTH PASS"
 
-# Both jobs pass on the ECO netlist with the read term mended (EQV_MEND), and each fails on every bad case
-# made from that netlist, with a port difference at the port that the case's first line names. EQV_MEND is
-# emptied once the layout carries the mended change list.
-EQV_MEND ?= tests/cases/equivalence_eco_mended.txt
+# Both jobs pass on the ECO netlist, and each fails on every bad case made from that netlist, with a port
+# difference at the port that the case's first line names. EQV_MEND names change lists applied to every
+# candidate of the cases first, if any.
+EQV_MEND ?=
 EQV_BAD_CASES := tests/cases/equivalence_eco_aoi21_swapped.txt tests/cases/equivalence_eco_one_stage.txt
 EQV_CASES_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence_eco_cases
 equivalence-eco-fails:
