@@ -1,6 +1,6 @@
 # rule targets below are expanded as they are read
-ifeq ($(and $(BUILD),$(FLOW_DIR),$(STAMPS),$(PNR)),)
-$(error include mk/metal_eco.mk after BUILD, FLOW_DIR, STAMPS and the tools' make include)
+ifeq ($(and $(BUILD),$(STAMPS),$(PNR)),)
+$(error include mk/metal_eco.mk after BUILD, STAMPS and the tools' make include)
 endif
 
 METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails
@@ -10,6 +10,13 @@ $(error give the change list as ECO=eco/NAME.txt)
 endif
 endif
 
+# The base is the routed layout of release 1.1, built from its own sources in a folder of its own. The
+# stage reads it there and never names this tree's flow rules, which would rebuild the base from the
+# current RTL. Those files belong to another build and are only read.
+ECO_BASE_SRC ?= $(BUILD)/base/src
+ECO_BASE_DIR ?= $(ECO_BASE_SRC)/build/flow
+ECO_BASE_FILES := final.odb final.def final.gds place.def
+
 METAL_ECO_NAME := $(basename $(notdir $(ECO)))
 METAL_ECO_DIR := $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_STAMP := $(STAMPS)/metal_eco_$(METAL_ECO_NAME)
@@ -17,7 +24,14 @@ METAL_ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/modes.tcl
 METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
 METAL_ECO_CASES := tests/cases
 
-.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails
+.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base
+
+# every file of the base that the targets below read
+metal-eco-base:
+	@for file in $(ECO_BASE_FILES); do \
+		test -f $(ECO_BASE_DIR)/$$file || { \
+			echo "METAL ECO FAIL: no base $(ECO_BASE_DIR)/$$file; make base builds the release 1.1 layout there"; exit 1; }; \
+	done
 
 # a routed DEF to GDS, as make gds does: $(1) DEF, $(2) GDS
 define merge_layout
@@ -27,17 +41,16 @@ python3 scripts/merge_gds.py --def $(1) --tech $(PLATFORM)/KLayout/asap7.lyt --l
 endef
 
 # The stage runs on $(THREADS) threads rather than the routing stages' eight, so that it can share the
-# machine. The setting is private to the stage, because the stamps of the base's stages record their own
-# thread counts and would otherwise be renewed, which rebuilds the base.
+# machine.
 metal-eco: $(METAL_ECO_DIR)/eco.gds
 
-$(METAL_ECO_STAMP): $(FLOW_DIR)/final.def FORCE
-	$(call content_stamp,$(FLOW_DIR)/final.odb $(ECO) $(METAL_ECO_SCRIPTS) $(MODE_SDCS))
+$(METAL_ECO_STAMP): FORCE | metal-eco-base
+	$(call content_stamp,$(ECO_BASE_DIR)/final.odb $(ECO) $(METAL_ECO_SCRIPTS) $(MODE_SDCS))
 
 $(METAL_ECO_DIR)/eco.def: private ROUTE_THREADS := $(THREADS)
 $(METAL_ECO_DIR)/eco.def: $(METAL_ECO_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
-	FLOW_OUT=$(@D) ECO_BASE=$(FLOW_DIR) ECO_LIST=$(ECO) $(PNR_ROUTE) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 \
+	FLOW_OUT=$(@D) ECO_BASE=$(ECO_BASE_DIR) ECO_LIST=$(ECO) $(PNR_ROUTE) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 \
 		|| { tail -20 $(@D)/metal_eco.log; exit 1; }
 	grep -E '^eco (list|net|route|placement)' $(@D)/metal_eco.log
 	cat $(@D)/timing.rpt
@@ -47,14 +60,14 @@ $(METAL_ECO_DIR)/eco.gds: $(METAL_ECO_DIR)/eco.def scripts/merge_gds.py
 
 # Every bad list must be refused for the reason given in its first line, and leave no database.
 METAL_ECO_LISTS_BAD := $(BUILD)/metal_eco/bad_lists
-metal-eco-fails: $(FLOW_DIR)/final.def
+metal-eco-fails: | metal-eco-base
 	rm -rf $(METAL_ECO_LISTS_BAD) && mkdir -p $(METAL_ECO_LISTS_BAD)
 	for list in $(METAL_ECO_CASES)/metal_eco_bad_*.txt; do \
 		name=$$(basename $$list .txt); \
 		log=$(METAL_ECO_LISTS_BAD)/$$name.log; \
 		reason=$$(sed -n '1s/^# refused: //p' $$list); \
 		test -n "$$reason" || { echo "$$list gives no reason in its first line"; exit 1; }; \
-		if FLOW_OUT=$(METAL_ECO_LISTS_BAD)/$$name ECO_BASE=$(FLOW_DIR) ECO_LIST=$$list \
+		if FLOW_OUT=$(METAL_ECO_LISTS_BAD)/$$name ECO_BASE=$(ECO_BASE_DIR) ECO_LIST=$$list \
 				$(PNR) flow/metal_eco.tcl > $$log 2>&1; then \
 			echo "$$list was accepted"; exit 1; \
 		fi; \
@@ -65,14 +78,14 @@ metal-eco-fails: $(FLOW_DIR)/final.def
 	echo "the stage refused every bad change list"
 
 # the layers below V1, M1 and the supply layers, base against ECO
-check-base-layers: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
-	python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_DIR)/eco.gds \
+check-base-layers: $(METAL_ECO_DIR)/eco.gds | metal-eco-base
+	python3 scripts/check_base_layers.py --base $(ECO_BASE_DIR)/final.gds --eco $(METAL_ECO_DIR)/eco.gds \
 		| tee $(METAL_ECO_DIR)/base_layers.txt
 
 # The check must fail on three bad layouts made from the ECO's database (a cell moved by one site, a cell
 # resized and a cell added), on a missing file, on an unreadable one and on another top cell. The stage's
 # placement comparison must also see each of the three edits.
-check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
+check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds | metal-eco-base
 	rm -rf $(METAL_ECO_BAD) && mkdir -p $(METAL_ECO_BAD)
 	for case in moved resized added; do \
 		DESIGN_DB=$(METAL_ECO_DIR)/eco.odb BAD_DEF=$(METAL_ECO_BAD)/$$case.def \
@@ -81,7 +94,7 @@ check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
 		grep -q '^placement changes: [1-9]' $(METAL_ECO_BAD)/$$case.log \
 			|| { tail -5 $(METAL_ECO_BAD)/$$case.log; echo "the placement comparison missed the $$case cell"; exit 1; }; \
 		$(call merge_layout,$(METAL_ECO_BAD)/$$case.def,$(METAL_ECO_BAD)/$$case.gds); \
-		if python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
+		if python3 scripts/check_base_layers.py --base $(ECO_BASE_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
 				> $(METAL_ECO_BAD)/$$case.txt; then \
 			cat $(METAL_ECO_BAD)/$$case.txt; echo "the $$case layout passed"; exit 1; \
 		fi; \
@@ -93,7 +106,7 @@ check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds $(FLOW_DIR)/final.gds
 	echo not a layout > $(METAL_ECO_BAD)/unreadable.gds
 	python3 -c 'import klayout.db as db; layout = db.Layout(); layout.create_cell("other_top"); layout.write("$(METAL_ECO_BAD)/other_top.gds")'
 	for case in no_such unreadable other_top; do \
-		if python3 scripts/check_base_layers.py --base $(FLOW_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
+		if python3 scripts/check_base_layers.py --base $(ECO_BASE_DIR)/final.gds --eco $(METAL_ECO_BAD)/$$case.gds \
 				> $(METAL_ECO_BAD)/$$case.txt; then \
 			echo "$$case.gds passed"; exit 1; \
 		fi; \
