@@ -110,6 +110,23 @@ if {[llength $edits] == 0} {
 }
 puts "eco list: [llength $edits] changes, [llength $new_nets] new nets"
 
+# wires of the base, to find the nets that routing changed
+proc wire_data {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return [join $data ,]
+}
+set base_wires [dict create]
+foreach net [$block getNets] {
+    dict set base_wires [$net getName] [wire_data $net]
+}
+
 # edits
 global_route -start_incremental
 
@@ -191,6 +208,15 @@ foreach name $touched {
         odb::dbWire_destroy $wire
     }
 }
+
+# The layer range is set on the changed nets alone. The detailed router's own -bottom_routing_layer and
+# -top_routing_layer hold every net and route again each net with wire above the top, most of the base.
+# ECO_TOP_LAYER narrows the range for the stage's bad input.
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+    set eco_top_layer $::env(ECO_TOP_LAYER)
+}
+set eco_layers $eco_bottom_layer-$eco_top_layer
+set_net_routing -layers $eco_layers [lmap name $touched {$block findNet $name}]
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the list did not touch,
@@ -244,7 +270,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
     global_route -end_incremental
 }
-puts "eco route: [llength $touched] changed nets, [llength [lsort -unique $rerouted]] other nets routed again"
+set rerouted [lsort -unique $rerouted]
+puts "eco route: [llength $touched] changed nets, [llength $rerouted] other nets routed again"
 
 foreach name $touched {
     if {[[$block findNet $name] getWire] eq "NULL"} {
@@ -264,6 +291,65 @@ puts "eco route violations: $violations"
 if {$violations} {
     stop "$violations routing violations, listed in $out_dir/eco_drc.rpt"
 }
+
+# The router keeps to a net's range only as far as it can, so the layers are checked here. A changed net
+# may land on M1 pins through V1, but has no M1 wire and nothing above the top layer.
+proc wire_layers {wire} {
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne "" && $point ne $last} {
+                lappend layers [[$decoder getLayer] getName]
+            }
+            set last $point
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            lappend layers [[$decoder getLayer] getName]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getType] eq "CUT"} {
+                    lappend layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return [lsort -unique $layers]
+}
+set tech [ord::get_db_tech]
+set top_number [[$tech findLayer $eco_top_layer] getNumber]
+set used {}
+foreach name $touched {
+    set layers [wire_layers [[$block findNet $name] getWire]]
+    puts "eco layers: $name [join $layers]"
+    foreach layer $layers {
+        if {$layer eq "M1" || [[$tech findLayer $layer] getNumber] > $top_number} {
+            stop "net $name has wire on $layer, outside $eco_layers and its vias"
+        }
+        lappend used $layer
+    }
+}
+set used [lsort -command {apply {{a b} {expr {[[$::tech findLayer $a] getNumber] - [[$::tech findLayer $b] getNumber]}}}} -unique $used]
+puts "eco layers: changed nets on [join $used], range $eco_layers"
+
+# The router may move the wires of other nets to make way, and those nets keep their own layers.
+set moved {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name in $touched || $name in $rerouted} {
+        continue
+    }
+    if {![dict exists $base_wires $name] || [dict get $base_wires $name] ne [wire_data $net]} {
+        lappend moved $name
+    }
+}
+puts "eco route: [llength $moved] other nets with changed wires[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {, }]" : ""}]"
 
 # no cell added, removed, resized or moved
 set changes [placement_changes $base_cells [cell_placement $block]]

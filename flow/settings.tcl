@@ -71,3 +71,9 @@ set macro_clock_lead 30.0
 set hold_margin 10
 set eco_hold_margin 5
 set thread_count 4
+
+# metal-only ECO
+# A metal-only change is priced by its masks, so its nets keep to these layers. Every cell pin is on M1,
+# so V1 and M2 change with any change.
+set eco_bottom_layer M2
+set eco_top_layer M3

@@ -52,13 +52,14 @@ $(METAL_ECO_DIR)/eco.def: $(METAL_ECO_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_OUT=$(@D) ECO_BASE=$(ECO_BASE_DIR) ECO_LIST=$(ECO) $(PNR_ROUTE) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 \
 		|| { tail -20 $(@D)/metal_eco.log; exit 1; }
-	grep -E '^eco (list|net|route|placement)' $(@D)/metal_eco.log
+	grep -E '^eco (list|net|layers|route|placement)' $(@D)/metal_eco.log
 	cat $(@D)/timing.rpt
 
 $(METAL_ECO_DIR)/eco.gds: $(METAL_ECO_DIR)/eco.def scripts/merge_gds.py
 	$(call merge_layout,$<,$@)
 
-# Every bad list must be refused for the reason given in its first line, and leave no database.
+# Every bad list must be refused for the reason given in its first line, and leave no database. A route
+# that the router cannot keep to M2 alone must be refused too.
 METAL_ECO_LISTS_BAD := $(BUILD)/metal_eco/bad_lists
 metal-eco-fails: | metal-eco-base
 	rm -rf $(METAL_ECO_LISTS_BAD) && mkdir -p $(METAL_ECO_LISTS_BAD)
@@ -76,6 +77,12 @@ metal-eco-fails: | metal-eco-base
 		grep '^METAL ECO FAIL' $$log; \
 	done
 	echo "the stage refused every bad change list"
+	FLOW_OUT=$(METAL_ECO_LISTS_BAD)/layers ECO_BASE=$(ECO_BASE_DIR) ECO_LIST=$(METAL_ECO_CASES)/metal_eco_layers.txt ECO_TOP_LAYER=M2 \
+		$(PNR) flow/metal_eco.tcl > $(METAL_ECO_LISTS_BAD)/layers.log 2>&1 && { echo "a route above M2 was accepted"; exit 1; } || true
+	grep '^METAL ECO FAIL: net .* has wire on M3, outside M2-M2' $(METAL_ECO_LISTS_BAD)/layers.log \
+		|| { tail -5 $(METAL_ECO_LISTS_BAD)/layers.log; echo "the range M2-M2 failed for another reason"; exit 1; }
+	test ! -e $(METAL_ECO_LISTS_BAD)/layers/eco.odb || { echo "the range M2-M2 left a database"; exit 1; }
+	echo "the stage refused wire outside the ECO's layer range"
 
 # the layers below V1, M1 and the supply layers, base against ECO
 check-base-layers: $(METAL_ECO_DIR)/eco.gds | metal-eco-base
