@@ -3,7 +3,7 @@ ifeq ($(and $(BUILD),$(STAMPS),$(PNR)),)
 $(error include mk/metal_eco.mk after BUILD, STAMPS and the tools' make include)
 endif
 
-METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails
+METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails eco-masks
 ifneq ($(filter $(METAL_ECO_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(ECO)),)
 $(error give the change list as ECO=eco/NAME.txt)
@@ -24,7 +24,7 @@ METAL_ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/modes.tcl
 METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
 METAL_ECO_CASES := tests/cases
 
-.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base
+.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base eco-masks-fails
 
 # every file of the base that the targets below read
 metal-eco-base:
@@ -125,3 +125,29 @@ check-base-layers-fails: $(METAL_ECO_DIR)/eco.gds | metal-eco-base
 		&& grep -q '^FAIL  top cell: cme_engine .* other_top ' $(METAL_ECO_BAD)/other_top.txt \
 		|| { echo "a missing or unreadable file or another top cell was not refused"; exit 1; }
 	echo "the base-layer check failed on the moved, resized and added cell, on a missing and an unreadable file and on another top cell"
+
+# Every layer and datatype of the ECO's GDS against the base's, by XOR, with the masks that changed: the
+# record that prices the change.
+eco-masks: $(METAL_ECO_DIR)/masks.txt
+
+$(METAL_ECO_DIR)/masks.txt: $(METAL_ECO_DIR)/eco.gds scripts/eco_masks.py | metal-eco-base
+	python3 scripts/eco_masks.py --base $(ECO_BASE_DIR)/final.gds --eco $< --layers $(PLATFORM)/KLayout/asap7.lyp \
+		--threads $(THREADS) --out $@ > $(@D)/masks.log || { tail -3 $(@D)/masks.log; exit 1; }
+	grep -E '^(changed|MASKS)' $@
+
+# A missing and an unreadable GDS must fail the record and leave none.
+METAL_ECO_MASKS_BAD := $(BUILD)/metal_eco/bad_masks
+eco-masks-fails: | metal-eco-base
+	rm -rf $(METAL_ECO_MASKS_BAD) && mkdir -p $(METAL_ECO_MASKS_BAD)
+	echo not a layout > $(METAL_ECO_MASKS_BAD)/unreadable.gds
+	for case in no_such unreadable; do \
+		if python3 scripts/eco_masks.py --base $(ECO_BASE_DIR)/final.gds --eco $(METAL_ECO_MASKS_BAD)/$$case.gds \
+				--layers $(PLATFORM)/KLayout/asap7.lyp --out $(METAL_ECO_MASKS_BAD)/$$case.txt > $(METAL_ECO_MASKS_BAD)/$$case.log; then \
+			echo "$$case.gds gave a record"; exit 1; \
+		fi; \
+		grep -q "^MASKS FAIL: cannot read .*$$case.gds" $(METAL_ECO_MASKS_BAD)/$$case.log \
+			|| { cat $(METAL_ECO_MASKS_BAD)/$$case.log; echo "$$case.gds failed for another reason"; exit 1; }; \
+		test ! -e $(METAL_ECO_MASKS_BAD)/$$case.txt || { echo "$$case.gds left a record"; exit 1; }; \
+		cat $(METAL_ECO_MASKS_BAD)/$$case.log; \
+	done
+	echo "the mask record failed on a missing and an unreadable GDS"
