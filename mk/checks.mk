@@ -1,4 +1,4 @@
-.PHONY: check-design check-design-fails check-spares check-spares-placed check-spares-fails
+.PHONY: check-design check-design-fails check-spares check-spares-placed check-spares-fails check-spares-eco check-spares-eco-fails
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb
 CLOCK_TREE_BUILT ?= 0
@@ -84,3 +84,41 @@ check-spares-fails: $(FLOW_DIR)/place.def
 	done
 	rm -f $(BUILD)/spares_bad.def
 	echo "every rule of the spare check failed on its bad input"
+
+# The spares of a metal-only ECO, on its layout: those that the list names may be connected as it says,
+# and every other spare keeps to the rules. REVISION is the revision that the ECO gives.
+check-spares-eco:
+	test -f $(METAL_ECO_DIR)/eco.def || { echo "no ECO layout: make metal-eco ECO=$(ECO) first"; exit 1; }
+	$(SPARE_CHECK) --def $(METAL_ECO_DIR)/eco.def --placed $(ECO_BASE_DIR)/place.def --eco $(ECO)
+
+# The list rule on the revision 0x02 trial: a list that leaves out a used twin and one that names a spare
+# that the layout leaves tied must fail it for the reason in their first line. A spare inverter and NAND2
+# connected on a copy of the base must pass with the list that names them and fail with the trial's list.
+SPARE_ECO_DIR = $(BUILD)/spares_eco
+TRIAL_SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --revision 0x02 --placed $(ECO_BASE_DIR)/place.def
+
+# $(1) case, $(2) layout
+define SPARE_ECO_FAILS
+reason=$$(sed -n '1s/^# fails: //p' $(CHECK_CASES)/spares_eco_$(1).txt); \
+test -n "$$reason" || { echo "spares_eco_$(1).txt gives no reason in its first line"; exit 1; }; \
+if $(TRIAL_SPARE_CHECK) --def $(2) --eco $(CHECK_CASES)/spares_eco_$(1).txt > $(SPARE_ECO_DIR)/$(1).txt; then \
+	echo "spares_eco_$(1).txt passed"; exit 1; \
+fi; \
+grep -F -- "$$reason" $(SPARE_ECO_DIR)/$(1).txt | grep -q '^FAIL  eco list:' \
+	|| { grep '^FAIL' $(SPARE_ECO_DIR)/$(1).txt; echo "spares_eco_$(1).txt failed for another reason"; exit 1; }; \
+echo "spares_eco_$(1).txt:"; grep '^FAIL' $(SPARE_ECO_DIR)/$(1).txt
+endef
+
+check-spares-eco-fails:
+	test -f $(TRIAL_DIR)/eco.def || { echo "no trial layout: make metal-eco ECO=$(TRIAL_ECO) first"; exit 1; }
+	rm -rf $(SPARE_ECO_DIR) && mkdir -p $(SPARE_ECO_DIR)
+	for case in unlisted unused; do \
+		$(call SPARE_ECO_FAILS,$$case,$(TRIAL_DIR)/eco.def); \
+	done
+	python3 $(CHECK_CASES)/spares_eco_def.py $(CHECK_CASES)/spares_eco_inverter.txt $(ECO_BASE_DIR)/final.def $(SPARE_ECO_DIR)/inverter.def
+	$(TRIAL_SPARE_CHECK) --def $(SPARE_ECO_DIR)/inverter.def --eco $(CHECK_CASES)/spares_eco_inverter.txt > $(SPARE_ECO_DIR)/inverter.txt \
+		|| { grep '^FAIL' $(SPARE_ECO_DIR)/inverter.txt; echo "the inverter layout failed with its own list"; exit 1; }
+	grep '^PASS  eco list:' $(SPARE_ECO_DIR)/inverter.txt
+	$(call SPARE_ECO_FAILS,trial_only,$(SPARE_ECO_DIR)/inverter.def)
+	rm -f $(SPARE_ECO_DIR)/inverter.def
+	echo "the list rule failed on used spares left out of the list and on a listed spare that the layout leaves tied"

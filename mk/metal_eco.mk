@@ -3,7 +3,7 @@ ifeq ($(and $(BUILD),$(STAMPS),$(PNR)),)
 $(error include mk/metal_eco.mk after BUILD, STAMPS and the tools' make include)
 endif
 
-METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails eco-masks
+METAL_ECO_TARGETS := metal-eco check-base-layers check-base-layers-fails eco-masks check-spares-eco
 ifneq ($(filter $(METAL_ECO_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(ECO)),)
 $(error give the change list as ECO=eco/NAME.txt)

@@ -34,6 +34,31 @@ def read_spare_settings(path):
     return settings
 
 
+def read_eco_list(path):
+    """The last net that the list gives each pin it names (None for open), and the nets it connects to."""
+    pins, nets = {}, set()
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"cannot judge: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].replace("\\", "").split()
+        if not words:
+            continue
+        if words[0] == "create_net" and len(words) == 2:
+            continue
+        if words[0] == "disconnect" and len(words) == 3:
+            pins[(words[1], words[2])] = None
+        elif words[0] == "connect" and len(words) == 4:
+            pins[(words[1], words[2])] = words[3]
+            nets.add(words[3])
+        else:
+            sys.exit(f"cannot judge: {path}:{number} is no change of a metal-only ECO: {line.strip()}")
+    if not pins:
+        sys.exit(f"cannot judge: {path} names no pin")
+    return pins, nets
+
+
 def read_directions(masters):
     directions = {}
     for lef in sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")):
@@ -57,8 +82,11 @@ def main():
     parser.add_argument("--placed", required=True, help="the placed DEF where the spares were first put")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--revision", required=True, help="the revision that the tie cells must give, such as 0x01")
+    parser.add_argument("--eco", help="the change list of a metal-only ECO, whose spares may be connected as it says")
     arguments = parser.parse_args()
     settings = read_spare_settings(arguments.settings)
+    listed, listed_nets = read_eco_list(arguments.eco) if arguments.eco else ({}, set())
+    listed_instances = {instance for instance, _ in listed}
     design = read_def(arguments.def_file)
     placed = read_def(arguments.placed)
     sizes = read_sizes()
@@ -72,6 +100,18 @@ def main():
                      if instance != "*" and not re.fullmatch(r"-?\d+", instance)]
                for net, info in design["nets"].items()}
     net_of = {pin: net for net, pins in pins_of.items() for pin in pins}
+    plain = {net: net.replace("\\", "") for net in pins_of}
+
+    # pins that the list names, on the net it gives them; a load that it puts on a tie net is no fault of the tie
+    unlike = []
+    for (instance, pin), net in sorted(listed.items(), key=str):
+        found = net_of.get((instance, pin))
+        if (plain[found] if found else None) != net:
+            unlike.append(f"{instance}/{pin} on {plain[found] if found else 'no net'}, the list gives {net or 'no net'}")
+
+    def foreign(net, prefix):
+        return [pin for pin in pins_of.get(net, []) if not pin[0].startswith(prefix + "_")
+                and listed.get(pin, "") != plain.get(net)]
 
     # clusters and their mix
     spares = {name: one for name, one in components.items() if name.startswith("spare_")}
@@ -143,6 +183,8 @@ def main():
     # inputs tied within the cluster, outputs open
     directions = read_directions({one["master"] for one in spares.values()})
     floating, wrong_tie, driven, scan, clock = [], [], [], [], []
+    used = {instance for (instance, pin), net in listed.items() if net and (instance in spares or instance.startswith("revision_twin_"))
+            and plain.get(net_of.get((instance, pin))) == net}
     for name, one in sorted(spares.items()):
         master = one["master"]
         cluster = SPARE_NAME.match(name)
@@ -150,15 +192,16 @@ def main():
         tie = next((kind for kind in TIE_OUTPUT if master.startswith(kind)), None)
         for pin, direction in directions[master].items():
             net = net_of.get((name, pin))
-            if pin in ("VDD", "VSS"):
+            if pin in ("VDD", "VSS") or (name, pin) in listed:
                 continue
             if direction == "OUTPUT":
                 if tie:
-                    loads = [load for load in pins_of.get(net, []) if load != (name, pin)]
-                    if net is None or any(not load[0].startswith(prefix + "_") for load in loads):
+                    if net is None or foreign(net, prefix):
                         wrong_tie.append(f"{name}/{pin} drives {'nothing' if net is None else 'outside its cluster'}")
+                        used.add(name)
                 elif net is not None:
                     driven.append(f"{name}/{pin} on {net}")
+                    used.add(name)
                 continue
             if net is None:
                 floating.append(f"{name}/{pin}")
@@ -166,8 +209,9 @@ def main():
             drivers = [(instance, driver) for instance, driver in pins_of[net]
                        if instance.startswith(prefix + "_") and driver in TIE_OUTPUT.values()]
             expected = "H" if pin in ("RESETN", "SETN") else "L"
-            tied = len(drivers) == 1 and drivers[0][1] == expected and all(instance.startswith(prefix + "_") for instance, _ in pins_of[net])
+            tied = len(drivers) == 1 and drivers[0][1] == expected and not foreign(net, prefix)
             if not tied:
+                used.add(name)
                 wrong = f"{name}/{pin} on {net}"
                 if pin in ("SI", "SE"):
                     scan.append(wrong)
@@ -196,7 +240,8 @@ def main():
     report.item("spares kept", first and not changed, f"{len(first)} spares of {Path(arguments.placed).name} compared"
                 + (f"; {'; '.join(changed[:4])}" if changed else ""))
 
-    # revision tie cells and their twins
+    # Revision tie cells and their twins. The tie cell drives its bit, and a list may move the bit to the
+    # twin; the cell that drives must give the revision's value and the other must be open.
     revision = int(arguments.revision, 0)
     problems, nets = [], set()
     for bit in range(8):
@@ -208,21 +253,40 @@ def main():
             problems.append(f"bit {bit}: {len(ties)} tie cells, twin {'missing' if twin is None else 'present'}")
             continue
         name, tie = ties[0]
-        if not tie["master"].startswith(expected) or twin["master"].startswith(expected) or not twin["master"].startswith("TIE"):
-            problems.append(f"bit {bit}: {tie['master']} with twin {twin['master']}, revision {arguments.revision} needs {expected}")
-        net = net_of.get((name, TIE_OUTPUT[tie["master"][:5]]))
-        loads = [pin for pin in pins_of.get(net, []) if pin[0] != name]
+        if {tie["master"][:5], twin["master"][:5]} != set(TIE_OUTPUT):
+            problems.append(f"bit {bit}: {tie['master']} with twin {twin['master']}, not one of each value")
+            continue
+        outputs = {cell: net_of.get((cell, TIE_OUTPUT[one["master"][:5]])) for cell, one in ((name, tie), (f"revision_twin_{bit}", twin))}
+        driving = [cell for cell, net in outputs.items() if net is not None]
+        if len(driving) != 1:
+            problems.append(f"bit {bit}: {len(driving)} of the tie cell and its twin connected")
+            continue
+        driver = driving[0]
+        net = outputs[driver]
+        if not components[driver]["master"].startswith(expected):
+            problems.append(f"bit {bit}: {driver} ({components[driver]['master']}) drives, revision {arguments.revision} needs {expected}")
+        if driver != name:
+            used.add(driver)
+            if not {name, driver} <= listed_instances:
+                problems.append(f"bit {bit}: the twin drives, and the ECO list {'names not both cells' if listed else 'is not given'}")
+        loads = [pin for pin in pins_of.get(net, []) if pin[0] != driver]
         if net != f"revision_{bit}" or not loads or net in nets:
             problems.append(f"bit {bit}: net {net} with {len(loads)} loads, revision_{bit} expected")
         nets.add(net)
-        if net_of.get((f"revision_twin_{bit}", TIE_OUTPUT.get(twin["master"][:5], "?"))) is not None:
-            problems.append(f"bit {bit}: twin output connected")
         tie_box, twin_box = bounds(tie, sizes), bounds(twin, sizes)
         if abs(tie_box[1] - twin_box[1]) > 1e-3 or min(abs(tie_box[2] - twin_box[0]), abs(twin_box[2] - tie_box[0])) > 1e-3 \
                 or tie["status"] != "FIXED" or twin["status"] != "FIXED":
             problems.append(f"bit {bit}: twin not fixed beside the tie cell")
     report.item("revision cells", not problems, f"eight tie cells for revision {arguments.revision}, each on its net revision_N with its twin beside it"
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+    # every pin of the list as it says, and every used spare in it
+    if arguments.eco:
+        unlisted = [f"{name} used but not in the list" for name in sorted(used - listed_instances)]
+        report.item("eco list", not unlike and not unlisted,
+                    f"{len(listed) - len(unlike)} of the {len(listed)} pins of {Path(arguments.eco).name} on the nets it gives, {len(used)} spares and twins used, "
+                    f"{len(used & listed_instances)} of them in the list"
+                    + (f"; {'; '.join((unlike + unlisted)[:4])}" if unlike or unlisted else ""))
 
     print(f"{'SPARES FAIL' if report.failures else 'SPARES PASS'}: {report.failures} checks failed")
     sys.exit(1 if report.failures else 0)
