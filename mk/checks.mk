@@ -85,8 +85,8 @@ check-spares-fails: $(FLOW_DIR)/place.def
 	rm -f $(BUILD)/spares_bad.def
 	echo "every rule of the spare check failed on its bad input"
 
-# The spares of a metal-only ECO, on its layout: those that the list names may be connected as it says,
-# and every other spare keeps to the rules. REVISION is the revision that the ECO gives.
+# The spares of a metal-only ECO on its layout. Those that the list names may be connected as it says, and
+# every other spare keeps to the rules. REVISION is the revision that the ECO gives.
 check-spares-eco:
 	test -f $(METAL_ECO_DIR)/eco.def || { echo "no ECO layout: make metal-eco ECO=$(ECO) first"; exit 1; }
 	$(SPARE_CHECK) --def $(METAL_ECO_DIR)/eco.def --placed $(ECO_BASE_DIR)/place.def --eco $(ECO)

@@ -35,8 +35,8 @@ def read_spare_settings(path):
 
 
 def read_eco_list(path):
-    """The last net that the list gives each pin it names (None for open), and the nets it connects to."""
-    pins, nets = {}, set()
+    """The last net that the list gives each pin it names, None for an open pin."""
+    pins = {}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -51,12 +51,11 @@ def read_eco_list(path):
             pins[(words[1], words[2])] = None
         elif words[0] == "connect" and len(words) == 4:
             pins[(words[1], words[2])] = words[3]
-            nets.add(words[3])
         else:
             sys.exit(f"cannot judge: {path}:{number} is no change of a metal-only ECO: {line.strip()}")
     if not pins:
         sys.exit(f"cannot judge: {path} names no pin")
-    return pins, nets
+    return pins
 
 
 def read_directions(masters):
@@ -85,7 +84,7 @@ def main():
     parser.add_argument("--eco", help="the change list of a metal-only ECO, whose spares may be connected as it says")
     arguments = parser.parse_args()
     settings = read_spare_settings(arguments.settings)
-    listed, listed_nets = read_eco_list(arguments.eco) if arguments.eco else ({}, set())
+    listed = read_eco_list(arguments.eco) if arguments.eco else {}
     listed_instances = {instance for instance, _ in listed}
     design = read_def(arguments.def_file)
     placed = read_def(arguments.placed)
@@ -102,13 +101,14 @@ def main():
     net_of = {pin: net for net, pins in pins_of.items() for pin in pins}
     plain = {net: net.replace("\\", "") for net in pins_of}
 
-    # pins that the list names, on the net it gives them; a load that it puts on a tie net is no fault of the tie
+    # pins of the list, each on the net that it gives
     unlike = []
     for (instance, pin), net in sorted(listed.items(), key=str):
         found = net_of.get((instance, pin))
         if (plain[found] if found else None) != net:
             unlike.append(f"{instance}/{pin} on {plain[found] if found else 'no net'}, the list gives {net or 'no net'}")
 
+    # A load that the list puts on a cluster's tie net is no fault of the tie or of the other spares on it.
     def foreign(net, prefix):
         return [pin for pin in pins_of.get(net, []) if not pin[0].startswith(prefix + "_")
                 and listed.get(pin, "") != plain.get(net)]
@@ -240,8 +240,8 @@ def main():
     report.item("spares kept", first and not changed, f"{len(first)} spares of {Path(arguments.placed).name} compared"
                 + (f"; {'; '.join(changed[:4])}" if changed else ""))
 
-    # Revision tie cells and their twins. The tie cell drives its bit, and a list may move the bit to the
-    # twin; the cell that drives must give the revision's value and the other must be open.
+    # Revision tie cells and their twins. A list may move a bit from its tie cell to the twin, and the cell
+    # that drives must then give the revision's value while the other stays open.
     revision = int(arguments.revision, 0)
     problems, nets = [], set()
     for bit in range(8):

@@ -76,7 +76,7 @@ class Area(db.TileOutputReceiver):
         self.total += value
 
 
-# XOR area in tiles on several threads; each tile counts only the area inside its own box
+# XOR area in tiles on several threads, each tile counting the area inside its own box
 def xor_area(base, base_top, base_index, eco, eco_top, eco_index, threads):
     processor = db.TilingProcessor()
     processor.input("base", base, base_top.cell_index(), base_index)
