@@ -11,6 +11,9 @@ SEQUENCE_MODULO = 256
 COUNT_LAG_NS = 40.0
 CONFIG_LAG_NS = 40.0
 RETURN_LOSS_NS = 40.0
+APB_PERIOD_NS = 10.0
+APB_RESET_REFILL_EDGES = 6
+ACK_HISTORY_NS = 200.0
 MAX_INTERPRETATIONS = 512
 DRAIN_READINGS = 16
 
@@ -18,7 +21,7 @@ DOMAINS = ("core", "host", "dut", "apb")
 WORD_MASK = (1 << 64) - 1
 REGISTER_MASK = (1 << 32) - 1
 
-ID_VALUE = 0x434D4501
+ID_VALUE = 0x434D4502
 CONFIG_RESET = 0x00000008
 REGISTERS = {
     0x000: "ID",
@@ -188,6 +191,7 @@ class Engine:
         self.maybe_counted = {name: [] for name in COUNTERS}
         self.cleared = {name: (-math.inf, -math.inf) for name in COUNTERS}
         self.apb_reset_start = None
+        self.apb_reset_end = -math.inf
 
         # clock stop
         self.stop_req = False
@@ -197,6 +201,7 @@ class Engine:
         self.extra_owed = False
         self.extra_allowed = False
         self.released_by_reset = False
+        self.ack_history = [(-math.inf, False)]
 
     def copy(self):
         return copy.deepcopy(self)
@@ -226,8 +231,9 @@ class Engine:
             return self.apb_write(time, number(event["addr"]), number(event["data"]),
                                   number(event.get("strb", 0xF)), optional(event, "slverr"))
         if kind == "apb_read":
+            setup = float(event["setup"]) if "setup" in event else None
             return self.apb_read(time, number(event["addr"]), optional(event, "data"),
-                                 optional(event, "slverr"))
+                                 optional(event, "slverr"), setup)
         if kind == "reset":
             return self.reset(time, event["domain"], int(event["level"]) == 0)
         if kind == "stop_req":
@@ -327,7 +333,7 @@ class Engine:
             self._clear(name, time, time)
         return [self]
 
-    def apb_read(self, time, address, data=None, slverr=None):
+    def apb_read(self, time, address, data=None, slverr=None, setup=None):
         self.time = time
         self._apb_ready()
         name = REGISTERS.get(address)
@@ -342,8 +348,9 @@ class Engine:
         if name in fixed and data != fixed[name]:
             raise Mismatch("apb", f"{name} read 0x{data:08X}, expected 0x{fixed[name]:08X}")
         if name == "STATUS":
-            if data >> 3:
+            if data >> 4:
                 raise Mismatch("apb", f"STATUS read 0x{data:08X} with reserved bits set")
+            self._check_ack_bit(time, time - APB_PERIOD_NS if setup is None else setup, data >> 3 & 1)
             if not data & 1 and self.attr_pending:
                 self.site_attr = self.attr_pending[-1]
                 self.attr_pending = []
@@ -379,6 +386,7 @@ class Engine:
         if domain in ("core", "dut") and self.stop_req:
             raise Mismatch("stop", f"stop_req still high at the end of the {domain} reset")
         if domain == "apb":
+            self.apb_reset_end = time
             self.site_attr = (0, 0)
             self.attr_pending = []
             for name in COUNTERS:
@@ -426,6 +434,9 @@ class Engine:
         if not level and self.stop_req:
             raise Mismatch("trace", "stop_ack fell while stop_req is high")
         self.stop_ack = bool(level)
+        self.ack_history.append((time, self.stop_ack))
+        while len(self.ack_history) > 2 and self.ack_history[1][0] < time - ACK_HISTORY_NS:
+            self.ack_history.pop(0)
         return [self]
 
     def finish(self, complete=True):
@@ -806,6 +817,25 @@ class Engine:
         self.rise_for = None
         self.extra_owed = False
         self.extra_allowed = False
+
+    def _check_ack_bit(self, time, setup, seen):
+        """STATUS bit 3 shows stop_ack as the synchronizer held it when the setup phase was sampled."""
+        # A read may show the level of any moment from three apb_clk edges before its first setup edge to
+        # two edges before its last, the capture and settle stages with the capture edge allowed to miss.
+        low = setup - 3 * APB_PERIOD_NS
+        high = time - 3 * APB_PERIOD_NS
+        levels = set()
+        for moment, level in self.ack_history:
+            if moment < low:
+                levels = {level}
+            elif moment <= high:
+                levels.add(level)
+        refill = self.apb_reset_end + APB_RESET_REFILL_EDGES * APB_PERIOD_NS
+        if setup <= refill:
+            levels.add(False)
+        if bool(seen) not in levels:
+            held = "high" if levels == {True} else "low"
+            raise Mismatch("apb", f"STATUS bit 3 read {seen}, but stop_ack was {held} from {low:g} to {high:g} ns")
 
     def _apb_ready(self):
         if self.in_reset["apb"]:

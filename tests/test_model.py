@@ -229,3 +229,70 @@ def test_too_many_readings_fail(monkeypatch):
     monkeypatch.setattr(cme_model, "MAX_INTERPRETATIONS", 1)
     mismatch = cme_model.check(load(ROOT / "tests" / "cases" / "return_before_host_reset.json"))
     assert mismatch is not None and mismatch.rule == "undecided", str(mismatch)
+
+
+# STATUS bit 3 against a clocked synchronizer
+
+def acknowledged_stop(rise, fall, reads):
+    """A stop acknowledged at `rise` and released at `fall`, with the given STATUS reads (time, setup, data)."""
+    events = [
+        {"t": 0, "ev": "apb_write", "addr": "0x010", "data": "0x8"},
+        {"t": 20, "ev": "dut", "cs": {"0": call_beat(1, 3)}},
+        {"t": 22, "ev": "dut"},
+        {"t": 22.5, "ev": "stop_req", "level": 1},
+        packet(30, 1, 3, 0, 0, 0, result=1, blocking=1),
+        {"t": 40, "ev": "return", "tag": 0, "epoch": 0, "result": 5, "error": 0},
+        {"t": rise, "ev": "stop_ack", "level": 1},
+        {"t": fall - 2, "ev": "stop_req", "level": 0},
+        {"t": fall, "ev": "stop_ack", "level": 0},
+    ]
+    for moment, setup, data in reads:
+        events.append({"t": moment, "setup": setup, "ev": "apb_read", "addr": "0x008", "data": data})
+    events.sort(key=lambda event: event["t"])
+    end = max(event["t"] for event in events) + 10
+    events.append({"t": end, "ev": "dut", "rp": {"0": {"data": 5, "header": {"thread": 1, "function": 3},
+                                                       "error": 0}}})
+    return {"complete": True, "events": events}
+
+
+def clocked_reads(stages, phase, rise, fall, count=40):
+    """Back-to-back reads at every apb_clk edge, each showing stop_ack as a chain of `stages` flops held it."""
+    period = cme_model.APB_PERIOD_NS
+    edges = [phase + period * index for index in range(count + 2)]
+    reads = []
+    for index in range(stages + 1, count):
+        sampled = edges[index - stages]
+        level = int(rise < sampled < fall)
+        reads.append((edges[index + 1], edges[index], level << 3))
+    return reads
+
+
+@pytest.mark.parametrize("stages,rule", [(2, None), (3, None), (1, "apb"), (0, "apb"), (4, "apb")],
+                         ids=["two flops", "first edge missed", "one flop", "no synchronizer", "three flops"])
+@pytest.mark.parametrize("phase", [41.0, 43.5, 47.9])
+def test_status_ack_bit_follows_within_the_bound(stages, rule, phase):
+    rise, fall = 103.0, 247.0
+    trace = acknowledged_stop(rise, fall, clocked_reads(stages, phase, rise, fall))
+    mismatch = cme_model.check(trace)
+    if rule is None:
+        assert mismatch is None, str(mismatch)
+    else:
+        assert mismatch is not None and mismatch.rule == rule, str(mismatch)
+        assert "STATUS bit 3" in mismatch.message
+
+
+@pytest.mark.parametrize("setup,data,rule", [
+    (235, 0, None), (285, 0, None), (285, 8, None), (295, 0, "apb"), (295, 8, None),
+], ids=["first read after the reset", "last read that may refill", "refilled early",
+        "still low after the refill", "refilled"])
+def test_status_ack_bit_after_an_apb_reset(setup, data, rule):
+    trace = acknowledged_stop(103.0, 400.0, [(setup + 10, setup, data)])
+    events = trace["events"]
+    position = next(index for index, event in enumerate(events) if event["t"] > 200)
+    events[position:position] = [{"t": 200, "ev": "reset", "domain": "apb", "level": 0},
+                                 {"t": 225, "ev": "reset", "domain": "apb", "level": 1}]
+    mismatch = cme_model.check(trace)
+    if rule is None:
+        assert mismatch is None, str(mismatch)
+    else:
+        assert mismatch is not None and mismatch.rule == rule, str(mismatch)
