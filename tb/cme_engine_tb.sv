@@ -504,6 +504,7 @@ module cme_engine_tb;
              u_score.results_presented[0] + u_score.results_presented[1]
              + u_score.results_presented[2] + u_score.results_presented[3],
              u_score.stop_rises, u_score.register_reads);
+    $display("STATUS bit 3 checks %0d", u_score.status_ack_checks);
     if (u_score.errors == 0 && u_score.checks > 0)
       $display("BENCH PASS");
     else

@@ -24,7 +24,7 @@ package tb_pkg;
   localparam logic [11:0] ADDR_RETURNS_TAKEN = 12'h030;
   localparam logic [11:0] ADDR_STOPS = 12'h034;
 
-  localparam logic [31:0] ID_VALUE = 32'h434D4501;
+  localparam logic [31:0] ID_VALUE = 32'h434D4502;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_0008;
 
   // counter indices, in address order from CALLS_DROPPED

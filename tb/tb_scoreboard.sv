@@ -57,6 +57,7 @@ module tb_scoreboard (
   localparam int READY_PATIENCE = 100;
   localparam int RETURN_READY_PATIENCE = 600;
   localparam int APB_RESET_GRACE = 3;
+  localparam int STATUS_REFILL_EDGES = 6;
   localparam int EXTRA_STOP_EDGES = 8;
   localparam realtime STOP_CLEAR_LIMIT = 2000.0;
 
@@ -154,6 +155,7 @@ module tb_scoreboard (
 
   // resets
   realtime dut_reset_time = 0.0;
+  longint dut_edges_at_dut_reset = -100;
   realtime core_reset_time = 0.0;
   realtime host_reset_time = -1.0e9;
   realtime apb_reset_release_time = 0.0;
@@ -165,6 +167,7 @@ module tb_scoreboard (
   bit return_ready_seen = 1'b0;
   bit return_ready_watch = 1'b1;
   int apb_edges_since_release = 0;
+  longint apb_release_edge = -100;
   int apb_wait_states = 0;
   bit dut_reset_since_edge = 1'b0;
   bit host_reset_since_edge = 1'b0;
@@ -963,7 +966,84 @@ module tb_scoreboard (
     return 1'b1;
   endfunction
 
-  // The revision byte is 01 unless +revision=NN names a part changed in metal.
+  // STATUS bit 3 and stop_ack
+
+  // Edges are numbered from the start of the run, and the last change of stop_ack keeps the number of
+  // edges that came before it. The log holds the first setup edge and value of each STATUS read.
+  localparam int EDGE_RING = 64;
+  localparam realtime ACK_HISTORY = 400.0;
+  longint apb_edges = 0;
+  realtime apb_edge_time [EDGE_RING];
+  bit setup_open = 1'b0;
+  longint setup_first_edge = 0;
+  bit ack_level_before = 1'b0;
+  realtime ack_change_time [$];
+  bit ack_change_level [$];
+  longint last_ack_change_edge = 0;
+  int status_ack_checks = 0;
+  longint status_setup_log [$];
+  logic [31:0] status_value_log [$];
+
+  always @(stop_ack) begin
+    if (!$isunknown(stop_ack)) begin
+      ack_change_time.push_back($realtime);
+      ack_change_level.push_back(stop_ack);
+      last_ack_change_edge = apb_edges;
+      while (ack_change_time.size() > 1 && $realtime - ack_change_time[1] > ACK_HISTORY) begin
+        ack_level_before = ack_change_level.pop_front();
+        void'(ack_change_time.pop_front());
+      end
+    end
+  end
+
+  function automatic realtime apb_edge_at(longint index);
+    if (index < 1 || index <= apb_edges - EDGE_RING)
+      return -1.0e9;
+    return apb_edge_time[index % EDGE_RING];
+  endfunction
+
+  // the levels that stop_ack held at some moment from low to high, both included
+  function automatic logic [1:0] ack_levels(realtime low, realtime high);
+    logic [1:0] levels;
+    bit level;
+    level = ack_level_before;
+    levels = '0;
+    foreach (ack_change_time[i]) begin
+      if (ack_change_time[i] < low)
+        level = ack_change_level[i];
+      else if (ack_change_time[i] <= high)
+        levels[ack_change_level[i]] = 1'b1;
+    end
+    levels[level] = 1'b1;
+    return levels;
+  endfunction
+
+  // A read shows stop_ack as the synchronizer's second stage held it when the read data was taken: the
+  // level at the edge two before, or three before when the first stage missed the change. The data may be
+  // taken at any edge from the first setup edge to the one before the access phase completes.
+  function automatic void check_ack_bit(bit seen, bit waited);
+    realtime low;
+    realtime high;
+    logic [1:0] levels;
+    low = apb_edge_at(setup_first_edge - 3);
+    high = apb_edge_at(apb_edges - 3);
+    levels = ack_levels(low, high);
+
+    // after an APB reset the synchronizer starts from 0 and refills
+    if (setup_first_edge <= apb_release_edge + STATUS_REFILL_EDGES)
+      levels[0] = 1'b1;
+    status_ack_checks++;
+    checks++;
+    if (!levels[seen])
+      fail($sformatf("STATUS bit 3 read %0d, but stop_ack was %0d from %0.3f to %0.3f ns (setup at apb edge %0d)",
+                     seen, !seen, low, high, setup_first_edge));
+
+    // a read whose setup phase fell in the reset takes the reset value
+    if (waited && seen)
+      fail("STATUS bit 3 read 1 in the read set up before the end of an APB reset, expected its reset value 0");
+  endfunction
+
+  // The revision byte is 02 unless +revision=NN names another.
   logic [31:0] id_expected;
   initial begin
     logic [7:0] revision;
@@ -972,7 +1052,7 @@ module tb_scoreboard (
       id_expected[7:0] = revision;
   end
 
-  function automatic void read_check(logic [11:0] address, logic [31:0] value);
+  function automatic void read_check(logic [11:0] address, logic [31:0] value, bit waited);
     logic [31:0] expected;
     logic [31:0] mask;
     int index;
@@ -984,20 +1064,29 @@ module tb_scoreboard (
       ADDR_ATTR_BLOCKING: expected = attr_blocking;
       ADDR_ATTR_RESULT: expected = attr_result;
       ADDR_STATUS: begin
-        // bit 0: attribute copy pending
+        // bit 0: attribute copy pending, restarted by a dut reset too
         if (attr_write_changed && dut_edges == dut_edges_at_attr_write && $realtime - attr_write_time > 30.0
             && $realtime - apb_reset_release_time > 300.0)
           expected[0] = 1'b1;
         else if (!(dut_edges >= dut_edges_at_attr_write + 40 && $realtime - attr_tenth_edge_time > 100.0
-                   && $realtime - apb_reset_release_time > 300.0))
+                   && $realtime - apb_reset_release_time > 300.0 && dut_edges >= dut_edges_at_dut_reset + 40))
           mask[0] = 1'b0;
         // bit 1: stop_req
         expected[1] = stop_req;
-        if ($realtime - stop_change_time < STATUS_SETTLE)
+        if ($realtime - stop_change_time < STATUS_SETTLE || setup_first_edge <= apb_release_edge + STATUS_REFILL_EDGES)
           mask[1] = 1'b0;
         // bit 2: host-reset flush
         if ($realtime - host_reset_time < 2.0 * FLUSH_TIME)
           mask[2] = 1'b0;
+        // bit 3: stop_ack
+        mask[3] = 1'b0;
+        check_ack_bit(value[3], waited);
+        status_setup_log.push_back(setup_first_edge);
+        status_value_log.push_back(value);
+        if (status_setup_log.size() > 256) begin
+          void'(status_setup_log.pop_front());
+          void'(status_value_log.pop_front());
+        end
       end
       default: begin
         index = (int'(address) - int'(ADDR_CALLS_DROPPED)) / 4;
@@ -1043,6 +1132,17 @@ module tb_scoreboard (
 
   always @(posedge apb_clk) begin
     bit writable;
+    bit waited;
+    apb_edges++;
+    apb_edge_time[apb_edges % EDGE_RING] = $realtime;
+    if (psel && !penable) begin
+      if (!setup_open)
+        setup_first_edge = apb_edges;
+      setup_open = 1'b1;
+    end else begin
+      setup_open = 1'b0;
+    end
+    waited = apb_wait_states > 0;
     if (!apb_rst_n) begin
       check(!pready, "apb_pready high during apb reset");
       apb_edges_since_release = 0;
@@ -1066,7 +1166,7 @@ module tb_scoreboard (
         check(pslverr == (pwrite ? !writable : !address_listed(paddr)),
               $sformatf("pslverr %0d for a %s of %03h", pslverr, pwrite ? "write" : "read", paddr));
         if (!pwrite && address_listed(paddr))
-          read_check(paddr, prdata);
+          read_check(paddr, prdata, waited);
         if (pwrite && writable)
           write_apply(paddr, pwdata, pstrb);
       end
@@ -1079,6 +1179,7 @@ module tb_scoreboard (
     if (trace)
       $display("%0.3f dut reset", $realtime);
     dut_reset_time = $realtime;
+    dut_edges_at_dut_reset = dut_edges;
     dut_reset_since_edge = 1'b1;
     for (int s = 0; s < SITES; s++) begin
       beats_seen[s] = 0;
@@ -1214,6 +1315,7 @@ module tb_scoreboard (
 
   always @(posedge apb_rst_n) begin
     apb_reset_release_time = $realtime;
+    apb_release_edge = apb_edges;
     dut_edges_at_apb_release = dut_edges;
   end
 

@@ -18,6 +18,10 @@ module tb_stop_clock (
   // stop with dut_clk held high after the edge that raised stop_req, and acknowledge from that edge
   bit stop_high = 1'b0;
 
+  // the acknowledge waits while ack_hold is set, and its fall while release_hold is set
+  bit ack_hold = 1'b0;
+  bit release_hold = 1'b0;
+
   // a random part of the acknowledge delay, in steps of 10 ps
   int ack_spread_steps = 0;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -90,12 +94,14 @@ module tb_stop_clock (
         delay = delay + 0.01 * spread;
       end
       #(delay);
+      wait (!ack_hold || !stop_req);
 
       // a reset may have withdrawn the request meanwhile
       if (stop_req) begin
         stop_ack = 1'b1;
         stops = stops + 1;
         wait (!stop_req);
+        wait (!release_hold);
         #(release_delay);
         stop_ack = 1'b0;
       end

@@ -834,6 +834,7 @@ class tb_tests;
     for (int i = 0; i < 3; i++)
       reset_in_slow_stop(DOMAIN_DUT);
     reset_with_filled_slot(DOMAIN_DUT);
+    reset_in_held_ack(DOMAIN_DUT);
     counter_round();
   endtask
 
@@ -883,6 +884,7 @@ class tb_tests;
     for (int i = 0; i < 3; i++)
       reset_in_slow_stop(DOMAIN_CORE);
     reset_with_filled_slot(DOMAIN_CORE);
+    reset_in_held_ack(DOMAIN_CORE);
     counter_round();
   endtask
 
@@ -997,6 +999,10 @@ class tb_tests;
     apb_reset_pulse();
     read_registers();
     #300.0;
+
+    // in a stop held by an unanswered call, with STATUS read from the release on
+    apb_reset_in_held_stop(0);
+    apb_reset_in_held_stop(1);
 
     // in quiet, the counters read zero
     wait_quiet();
@@ -1238,6 +1244,214 @@ class tb_tests;
     read_registers();
   endtask
 
+  // STATUS bit 3
+
+  task wait_halted(realtime limit = 3000.0);
+    realtime start;
+    start = $realtime;
+    while (!u_clock.halted && $realtime - start < limit)
+      #1.0;
+    u_score.check(u_clock.halted, "dut_clk did not stop for the blocking call");
+  endtask
+
+  // Eight STATUS reads back to back, set up at every other apb_clk edge from the second after the start.
+  // The clock generator lets its held acknowledge rise, or fall, offset ns after edge change_after.
+  task status_train(bit rising, int change_after, realtime offset);
+    int target;
+    longint change_edge;
+    longint distance;
+    bit level;
+    bit before_bound;
+    bit after_bound;
+    string seen;
+    string message;
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1'b1;
+    @(posedge apb_clk);
+    #1.0;
+    u_score.status_setup_log.delete();
+    u_score.status_value_log.delete();
+    u_apb.back_to_back = 1'b1;
+    target = u_apb.completed + 8;
+    repeat (8)
+      u_apb.push({1'b0, ADDR_STATUS, 32'd0, 4'h0});
+    repeat (change_after)
+      @(posedge apb_clk);
+    #(offset);
+    if (rising)
+      u_clock.ack_hold = 1'b0;
+    else
+      u_clock.release_hold = 1'b0;
+    while (u_apb.completed < target)
+      @(posedge apb_clk);
+    #1.0;
+    u_apb.back_to_back = 1'b0;
+    apb_busy = 1'b0;
+    u_score.check(stop_ack == rising, "stop_ack did not follow the clock generator's release");
+
+    // each read by the apb_clk edge, counted from the change, at which its setup phase was sampled
+    change_edge = u_score.last_ack_change_edge;
+    before_bound = 1'b0;
+    after_bound = 1'b0;
+    seen = "";
+    foreach (u_score.status_setup_log[i]) begin
+      distance = u_score.status_setup_log[i] - change_edge;
+      level = u_score.status_value_log[i][3];
+      seen = {seen, $sformatf(" %0d:%0d", distance, level)};
+      message = $sformatf("STATUS bit 3 read %0d with its setup phase at apb_clk edge %0d after stop_ack %s",
+                          level, distance, rising ? "rose" : "fell");
+      if (distance <= 2) begin
+        before_bound |= distance >= 1;
+        u_score.check(level != rising, message);
+      end else if (distance >= 4) begin
+        after_bound = 1'b1;
+        u_score.check(level == rising, message);
+      end
+    end
+    u_score.check(before_bound && after_bound, "the STATUS reads missed one side of the bound");
+    $display("stop_ack %s %0.1f ns after an apb_clk edge; STATUS bit 3 by setup edge after the change:%s",
+             rising ? "rose" : "fell", rising ? offset : offset + u_clock.release_delay, seen);
+  endtask
+
+  // stops whose acknowledge rises and falls at chosen points of the apb_clk cycle, read across each change
+  task status_ack_bound(int rounds);
+    realtime start;
+    set_attributes(32'h0000_0002, 32'h0000_0000);
+    host_latency(4, 8);
+    for (int round = 0; round < rounds; round++) begin
+      u_clock.ack_hold = 1'b1;
+      u_clock.release_hold = 1'b1;
+      push_call(round % SITES, make_call(draw(THREADS), 1, round % 3));
+      wait_halted();
+      #100.0;
+      status_train(1'b1, 3 + round % 2, 0.5 + 2.9 * (round % 4));
+      start = $realtime;
+      while (stop_req && $realtime - start < 1000.0)
+        #1.0;
+      u_score.check(!stop_req, "stop_req stayed high after stop_ack rose");
+      status_train(1'b0, 4 - round % 2, 9.2 - 2.9 * (round % 4));
+      wait_calls_done();
+    end
+  endtask
+
+  // A clock generator that stops dut_clk and holds stop_ack low. STATUS must show the request without the
+  // acknowledge all along, and the call must complete once the acknowledge comes.
+  task status_ack_withheld(realtime hold);
+    logic [31:0] value;
+    int id;
+    int reads;
+    realtime start;
+    set_attributes(32'h0000_0002, 32'h0000_0000);
+    host_latency(4, 8);
+    id = u_score.call_count;
+    u_clock.ack_hold = 1'b1;
+    push_call(1, make_call(draw(THREADS), 1, 2));
+    wait_halted();
+    start = $realtime;
+    #60.0;
+    reads = 0;
+    while ($realtime - start < hold) begin
+      apb_read(ADDR_STATUS, value);
+      reads++;
+      u_score.check(value[1] && !value[3],
+                    $sformatf("STATUS read %h while dut_clk is stopped and stop_ack is held low", value));
+      #(10.0 * draw(6));
+    end
+    u_score.check(stop_req && !stop_ack && u_score.call_count == id + 1 && u_score.call_state[id] == CALL_ANSWERED,
+                  "the blocking call was not answered while stop_ack was held low");
+    $display("stop_ack held low for %0.0f ns with dut_clk stopped: %0d STATUS reads with bit 1 high and bit 3 low",
+             $realtime - start, reads);
+    u_clock.ack_hold = 1'b0;
+    wait_calls_done();
+    #60.0;
+    apb_read(ADDR_STATUS, value);
+    u_score.check(value[3:1] == 3'b000, $sformatf("STATUS read %h after the stop", value));
+  endtask
+
+  // An APB reset while dut_clk is stopped and stop_ack is high, with STATUS read back to back from the
+  // release. With lag 0 the first read is set up before the reset has ended.
+  task apb_reset_in_held_stop(int lag);
+    int thread;
+    int target;
+    longint distance;
+    string seen;
+    traffic_off();
+    wait_quiet();
+    set_attributes(32'h0000_0002, 32'h0000_0000);
+    thread = 20 + lag;
+    u_host.hold_thread[thread] = 1'b1;
+    push_call(0, make_call(thread, 1, 1));
+    wait_stop();
+    #100.0;
+
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1'b1;
+    target = reset_applied + 1;
+    reset_domain = DOMAIN_APB;
+    reset_hold = reset_length();
+    reset_requested = target;
+    wait (reset_applied == target);
+    repeat (lag)
+      @(posedge apb_clk);
+    u_score.status_setup_log.delete();
+    u_score.status_value_log.delete();
+    u_apb.back_to_back = 1'b1;
+    target = u_apb.completed + 8;
+    repeat (8)
+      u_apb.push({1'b0, ADDR_STATUS, 32'd0, 4'h0});
+    while (u_apb.completed < target)
+      @(posedge apb_clk);
+    #1.0;
+    u_apb.back_to_back = 1'b0;
+    apb_busy = 1'b0;
+    seen = "";
+    foreach (u_score.status_setup_log[i]) begin
+      distance = u_score.status_setup_log[i] - u_score.apb_release_edge;
+      seen = {seen, $sformatf(" %0d:%0d%0d", distance, u_score.status_value_log[i][1], u_score.status_value_log[i][3])};
+    end
+    $display("APB reset in a stop; STATUS bits 1 and 3 by setup edge after apb_rst_n rose:%s", seen);
+    u_score.check(stop_req && stop_ack && u_score.status_value_log[7][3:1] == 3'b101,
+                  "STATUS did not show the stop again after the APB reset");
+
+    u_host.hold_thread[thread] = 1'b0;
+    wait_calls_done();
+    wait_attributes();
+  endtask
+
+  // A dut or core reset inside a stop, with the clock generator keeping stop_ack high after the request
+  // falls. STATUS must read bit 1 low and bit 3 high until the acknowledge falls.
+  task reset_in_held_ack(int domain);
+    logic [31:0] value;
+    int thread;
+    traffic_off();
+    wait_quiet();
+    if (!u_score.attr_blocking[1])
+      set_attributes(u_score.attr_blocking | 32'h0000_0002, u_score.attr_result);
+    thread = 24 + draw(8);
+    u_host.hold_thread[thread] = 1'b1;
+    u_clock.release_hold = 1'b1;
+    push_call(2, make_call(thread, 1, 0));
+    wait_stop();
+    pulse_reset(domain, reset_length());
+    #60.0;
+    apb_read(ADDR_STATUS, value);
+    u_score.check(!value[1] && value[3] && stop_ack,
+                  $sformatf("STATUS read %h after a reset inside a stop whose acknowledge is held high", value));
+    $display("%s reset inside a stop with stop_ack held high: STATUS %h", domain == DOMAIN_DUT ? "dut" : "core", value);
+    u_clock.release_hold = 1'b0;
+    u_host.hold_thread[thread] = 1'b0;
+    wait_quiet();
+    apb_read(ADDR_STATUS, value);
+  endtask
+
+  task test_status();
+    status_ack_bound(2);
+    status_ack_withheld(1000.0);
+    apb_reset_in_held_stop(0);
+  endtask
+
   task run(string name);
     bring_up();
     case (name)
@@ -1253,12 +1467,17 @@ class tb_tests;
       "shared_buffer": test_shared_buffer();
       "one_thread": test_one_thread();
       "random": test_random();
+      "status": test_status();
       default: u_score.fail({"unknown test ", name});
     endcase
 
     // directed cases behind some runs, since the sign-off allows twelve runs
     case (name)
-      "stop": stop_ack_in_input_gap();
+      "stop": begin
+        stop_ack_in_input_gap();
+        status_ack_bound(4);
+        status_ack_withheld(2000.0);
+      end
       "errors": apb_long_setup();
       "one_thread": begin
         one_thread_mixed_entry();
