@@ -172,7 +172,7 @@ stop-rules-fails: $(SIM_DIR)/cells.v
 # The bench's reset_apb run, which reads and checks ID, on the RTL or on a netlist, with the revision byte
 # that the design must give. It passes only with the bench's pass line.
 ID_DESIGN ?= $(RTL)
-ID_REVISION ?= 01
+ID_REVISION ?= 02
 ID_DIR ?= $(SIM_DIR)/id_read
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 .PHONY: id-read id-read-fails
@@ -184,8 +184,48 @@ id-read: $(SIM_DIR)/cells.v
 	grep -q '^BENCH PASS$$' $(ID_DIR)/sim.log || { tail -20 $(ID_DIR)/sim.log; echo "no pass line in $(ID_DIR)/sim.log"; exit 1; }
 	grep -E '^(test|checks) ' $(ID_DIR)/sim.log
 
-# the RTL, which gives revision 01, must fail a read that expects 02
+# the RTL, which gives revision 02, must fail a read that expects 01
 id-read-fails: $(SIM_DIR)/cells.v
-	! $(MAKE) --no-print-directory id-read ID_REVISION=02 ID_DIR=$(SIM_DIR)/id_read_bad > /dev/null 2>&1
-	grep -q 'register 000 read 434d4501, expected 434d4502' $(SIM_DIR)/id_read_bad/sim.log
-	echo "the ID read failed on the RTL against revision 02, as it must"
+	! $(MAKE) --no-print-directory id-read ID_REVISION=01 ID_DIR=$(SIM_DIR)/id_read_bad > /dev/null 2>&1
+	grep -q 'register 000 read 434d4502, expected 434d4501' $(SIM_DIR)/id_read_bad/sim.log
+	echo "the ID read failed on the RTL against revision 01, as it must"
+
+# The bench's status run on the RTL or on a netlist: STATUS read across each change of stop_ack in stops
+# whose acknowledge comes at chosen points of the apb_clk cycle, in a stop whose acknowledge is held back for
+# 1 us, and after an APB reset inside a stop. It passes only with the bench's pass line.
+STATUS_DESIGN ?= $(RTL)
+STATUS_REVISION ?= $(ID_REVISION)
+STATUS_DIR ?= $(SIM_DIR)/status_read
+.PHONY: status-read status-read-fails
+status-read: $(SIM_DIR)/cells.v
+	rm -rf $(STATUS_DIR) && mkdir -p $(STATUS_DIR)
+	$(call SIM_NETLIST,cme_engine_tb,+incdir+tb $(SIM_DIR)/cells.v $(MACRO_MODELS) $(STATUS_DESIGN) $(BENCH_FILES),\
+		+test=status +seed=13 +period_ns=0.9411 +revision=$(STATUS_REVISION)) > $(STATUS_DIR)/sim.log 2>&1 \
+		|| { grep -m5 -i 'error\|mismatch\|fail' $(STATUS_DIR)/sim.log; echo "STATUS read failed, log in $(STATUS_DIR)/sim.log"; exit 1; }
+	grep -q '^BENCH PASS$$' $(STATUS_DIR)/sim.log || { grep -m5 'BENCH ERROR' $(STATUS_DIR)/sim.log; tail -3 $(STATUS_DIR)/sim.log; \
+		echo "no pass line in $(STATUS_DIR)/sim.log"; exit 1; }
+	grep -E '^(test|checks|STATUS bit 3 checks|stop_ack|APB reset) ' $(STATUS_DIR)/sim.log
+
+# The run must fail on RTL copies whose STATUS bit 3 is tied low, is taken from stop_ack without its
+# synchronizer, or comes from a synchronizer without its reset, and for that reason.
+STATUS_BAD := $(SIM_DIR)/status_read_bad
+
+# $(1): copy, named as its recipe in tests/cases; $(2): what the failed run must report
+define status_bad_run
+	mkdir -p $(STATUS_BAD)/$(1)
+	sed -f tests/cases/status_bit3_$(1).sed rtl/cme_apb_regs.sv > $(STATUS_BAD)/$(1)/cme_apb_regs.sv
+	test "$$(diff rtl/cme_apb_regs.sv $(STATUS_BAD)/$(1)/cme_apb_regs.sv | grep -c '^<')" = 1 \
+		|| { echo "the $(1) recipe did not change exactly one line"; exit 1; }
+	! $(MAKE) --no-print-directory status-read STATUS_DIR=$(STATUS_BAD)/$(1)/run \
+		STATUS_DESIGN="$(filter-out rtl/cme_apb_regs.sv,$(RTL)) $(STATUS_BAD)/$(1)/cme_apb_regs.sv" > $(STATUS_BAD)/$(1)/make.log 2>&1
+	grep -q '^BENCH FAIL$$' $(STATUS_BAD)/$(1)/run/sim.log && grep -q '$(2)' $(STATUS_BAD)/$(1)/run/sim.log \
+		|| { tail -20 $(STATUS_BAD)/$(1)/run/sim.log; echo "the $(1) copy failed for another reason"; exit 1; }
+	grep -h -m1 '$(2)' $(STATUS_BAD)/$(1)/run/sim.log
+endef
+
+status-read-fails: $(SIM_DIR)/cells.v
+	rm -rf $(STATUS_BAD)
+	$(call status_bad_run,tied_low,STATUS bit 3 read 0. but stop_ack was 1 from)
+	$(call status_bad_run,unsynchronized,STATUS bit 3 read 1. but stop_ack was 0 from)
+	$(call status_bad_run,sync_no_reset,expected its reset value 0)
+	echo "the STATUS read failed on each RTL copy, as it must"
