@@ -110,3 +110,28 @@ Second review
      - medium
      - The epoch is a 32-bit count that only a reset of all four domains clears.
      - bench run ``reset_core`` (two resets before an old answer)
+
+STATUS bit 3
+------------
+
+Revision 0x02 adds STATUS bit 3, ``stop_ack`` through a two-flop ``apb_clk`` synchronizer (Engine interface, APB registers). The two reviews predate it. The cases below are those that the new synchronizer opens, examined when the change was verified. Neither needed a change of the design, and the first is stated in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - B1
+     - An APB reset during a stop, with ``dut_clk`` stopped and ``stop_ack`` high. The reset clears the synchronizer of bit 3 and that of bit 1, and they refill only after the reset ends.
+     - low
+     - Reads set up within six ``apb_clk`` edges of the release may show bits 1 and 3 as 0, and the read that takes the wait state shows bit 3 as 0. Software that reads STATUS at once after its own APB reset can conclude that no stop is in progress. The next reads show the stop again, and in that window bit 0 already reads 1, since the attribute copy that ends the reset waits for ``dut_clk``.
+     - bench runs ``reset_apb`` and ``status`` (APB reset inside a held stop). In both, the reads set up at the second and third edges after the release read bits 1 and 3 as 0, and every read from the fifth edge on reads both as 1
+   * - B2
+     - A dut or core reset during a stop, or ``dut_clk`` stopping, while a change of ``stop_ack`` is on its way through the synchronizer.
+     - low
+     - The synchronizer runs on ``apb_clk`` and only the APB reset clears it, so neither a stopped ``dut_clk`` nor a dut or core reset touches it. A dut or core reset releases ``stop_req`` and bit 1 falls, while bit 3 stays high until the generator lowers ``stop_ack``. Bit 1 low with bit 3 high shows a stop that is ending, as at the end of every stop, and does not mislead.
+     - bench runs ``reset_dut`` and ``reset_core`` (reset inside a stop whose acknowledge is held high), and every STATUS read of every run is checked against ``stop_ack``

@@ -160,7 +160,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - ``dut_clk`` has stopped
+     - ``dut_clk`` has stopped (also STATUS bit 3)
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -296,8 +296,8 @@ APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a 
    * - 0x000
      - ID
      - RO
-     - 0x434D4501
-     - block identifier
+     - 0x434D4502
+     - block identifier, with the revision 0x02 in bits 7:0
    * - 0x004
      - CONFIG
      - RW
@@ -306,8 +306,8 @@ APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a 
    * - 0x008
      - STATUS
      - RO
-     - 0
-     - bit 0 attribute copy pending, bit 1 ``stop_req``, bit 2 host-reset flush running
+     - 0x00000001
+     - engine state, see STATUS bits
    * - 0x010
      - ATTR_BLOCKING
      - RW
@@ -348,6 +348,46 @@ APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a 
      - RC
      - 0
      - rising edges of ``stop_req``
+
+STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0
+     - attribute copy pending
+     - RO
+     - 1
+     - an ATTR_BLOCKING or ATTR_RESULT value, or the zero table that ends an APB reset, has not yet reached the call sites
+   * - 1
+     - ``stop_req``
+     - RO
+     - 0
+     - the engine asks the clock generator to stop ``dut_clk``
+   * - 2
+     - host-reset flush
+     - RO
+     - 0
+     - the engine is answering the calls lost at a host reset
+   * - 3
+     - ``stop_ack``
+     - RO
+     - 0
+     - the clock generator acknowledges a stop (``stop_ack`` through a two-flop ``apb_clk`` synchronizer)
+   * - 31:4
+     - reserved
+     - RO
+     - 0
+     - read as 0
+
+Bit 3 follows a change of ``stop_ack`` within three ``apb_clk`` cycles. The first rising edge of ``apb_clk`` after the change may miss it, the second captures it at the latest, and the third moves it into the second stage, so a read whose setup phase is sampled at any later edge returns the new level. A read takes its data from the second stage, so one whose setup phase is sampled at the first or second edge after the change still returns the old level. An APB reset clears both stages. A read whose setup phase falls before the end of the reset (the transfer that takes a wait state) returns bit 3 as 0, and bits 1 and 3 may read 0 in any read whose setup phase is sampled within the first six rising edges of ``apb_clk`` after ``apb_rst_n`` rises.
+
+During a long stop, bit 1 high with bit 3 low means that the clock generator has not acknowledged, and both bits high mean that the engine still waits for the results of its blocking calls. At the end of a stop bit 1 falls, and bit 3 falls once the generator has lowered ``stop_ack``.
 
 A read of an RC counter returns its value, and any write clears it. Counters are 32 bits and wrap. Counts reach the registers within 40 ns of their event. A write to ATTR_BLOCKING or ATTR_RESULT takes effect at the call sites once STATUS bit 0 is 0 again. Calls accepted before that use the old value. While ``dut_clk`` is stopped, STATUS bit 0 stays 1. A CONFIG write takes effect within 40 ns.
 

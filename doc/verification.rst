@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. ``+revision=NN`` makes the ID read expect revision NN in place of 01, for a part whose revision was changed in metal; ``make id-read`` runs the ``reset_apb`` run so on the RTL or on a netlist. A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
+The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. ``+revision=NN`` makes the ID read expect revision NN in place of 02, for a part whose revision was changed in metal; ``make id-read`` runs the ``reset_apb`` run so on the RTL or on a netlist, and ``make status-read`` runs the ``status`` run (STATUS read). A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
 
 Testbench
 ---------
@@ -32,7 +32,7 @@ Testbench
      - APB4 transfers from a queue of accesses
    * - tb/tb_stop_clock.sv
      - ``tb_stop_clock``
-     - ``dut_clk`` and ``stop_ack``
+     - ``dut_clk`` and ``stop_ack``, whose rise or fall can be held back
    * - tb/tb_scoreboard.sv
      - ``tb_scoreboard``
      - the model of the specification and every check
@@ -66,7 +66,7 @@ Every input of the engine changes 0.2 ns after the clock edge that launches it, 
 
 Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
 
-The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge.
+The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge. Two switches of the generator hold the acknowledge back: one keeps ``stop_ack`` low after ``dut_clk`` has stopped, the other keeps it high after ``stop_req`` has fallen, each until the test releases it. The STATUS runs use them to place a change of ``stop_ack`` at a chosen point of the ``apb_clk`` cycle, and to model a generator that does not acknowledge.
 
 In test mode every bench clock follows ``scan_clk``, so that the drivers and the scoreboard run at the edges that the engine uses. Test mode is entered while all four resets are asserted and ``scan_clk`` is still. ``scan_clk`` then starts, and the resets are released 1 ns after its fourth falling edge. The reset synchronizers are bypassed in test mode, so the release falls in a low phase of ``scan_clk``.
 
@@ -101,7 +101,9 @@ Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvali
 
 The epoch is 1 after all four resets together, whenever they come, and counts every later core and host reset, so a header with any other epoch fails.
 
-Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns, and bit 2 must read 0 more than 1.2 us after a host reset.
+Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed since the write and since the last dut reset, which restarts the copy. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns and the read was set up more than six ``apb_clk`` edges after the release of an APB reset, and bit 2 must read 0 more than 1.2 us after a host reset.
+
+STATUS bit 3 is checked in every STATUS read of every run against the history of ``stop_ack``. The scoreboard numbers the ``apb_clk`` edges, records each change of ``stop_ack`` and the first setup edge of each read. The bit must equal a level that ``stop_ack`` held at some moment from the third edge before the first setup edge to the third edge before the edge that completes the read, which for a setup phase of one cycle is the second edge before the setup edge. This is the bound of the Engine interface (APB registers, STATUS bits) from both sides: a read must not show a change before the synchronizer can hold it, and must show it once the bound has passed. A read set up within six edges after the release of an APB reset may also read 0, and a read whose setup phase fell before the end of the reset, the one that takes a wait state, must read 0. Each run prints the number of these checks (``STATUS bit 3 checks``).
 
 The model resolves what a reset leaves open from what the engine does next. A dut reset loses the accepted calls still in the input queue, which the bench cannot see, so calls accepted before it may be sent or lost, and the function of the bench's calls changes between the two halves of the table at each dut or core reset, so that a lost call never matches a new one. A host reset leaves each unsent call either kept or lost in the outbound queue; a lost call takes its sequence number and gets an error result of 0, so a gap in the sequence numbers or an error result on its port decides it. A return taken less than 40 ns before a host reset may give either its own result or the flush's error result.
 
@@ -121,20 +123,20 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Calls of 0 to 15 words on all sites and all threads, with ``tready`` high and the host answering in 8 to 40 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then blocking calls and back-pressure on both sides for 1.5 us. This run gives the activity for power.
      - throughput
    * - ``+test=stop +seed=2``
-     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Last, 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges.
+     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Then 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges. Then four stops whose acknowledge is held back and released 0.5 to 9.2 ns after an ``apb_clk`` edge, and held high after ``stop_req`` falls and released 0.9 to 9.6 ns after an edge, with eight STATUS reads back to back across each change (STATUS read). Last, a stop whose acknowledge is held low for 2 us after ``dut_clk`` has stopped. Every STATUS read in it must show bit 1 high and bit 3 low, the host must have answered the call meanwhile, and the call must complete once the acknowledge comes.
      - R5
    * - ``+test=reset_dut +seed=3``
-     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early.
-     - R6, R7, S2
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
+     - R6, R7, S2, B2
    * - ``+test=reset_core +seed=4``
-     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` with a core reset.
-     - R6, R7, S1, S5, S6
+     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` and the reset inside a stop with the acknowledge held high, both with a core reset.
+     - R6, R7, S1, S5, S6, B2
    * - ``+test=reset_host +seed=5``
      - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
      - R6, R7, S3
    * - ``+test=reset_apb +seed=6``
-     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls.
-     - R6, R7
+     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Twice, an APB reset inside a stop held by an unanswered call, with eight STATUS reads back to back from the release, the first of them set up before the reset has ended in one of the two. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls.
+     - R6, R7, B1
    * - ``+test=errors +seed=7``
      - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back, and sixteen with a setup phase of two cycles.
      - R9
@@ -209,6 +211,65 @@ The rules read signals inside the engine, which the sign-off's testbench may not
 
 In run ``stop_rules`` all twelve runs passed, with 2,657 rule checks in 21.9 s, 1,185 of them in the ``stop`` run. The bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
 
+With the STATUS phases added, ``make stop-rules`` on 2026-12-23 passed all twelve runs again, with 2,725 rule checks, 1,225 of them in the ``stop`` run.
+
+STATUS read
+-----------
+
+The STATUS phases of the ``stop``, ``reset_dut``, ``reset_core`` and ``reset_apb`` runs follow STATUS bit 3 through every case of the Engine interface (APB registers, STATUS bits). Their reads are checked as every STATUS read is (Checks), and the phases add the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - phase
+     - runs
+     - what must hold
+   * - acknowledge across the bound
+     - ``stop``, ``status``
+     - The generator's acknowledge is held back and let rise at 0.5, 3.4, 6.3 or 9.2 ns after an ``apb_clk`` edge, and later held high after ``stop_req`` falls and let fall at 9.6, 6.7, 3.8 or 0.9 ns after one. Eight STATUS reads back to back are set up at every other edge across each change, on odd edges after it in one stop and even edges in the next. Reads set up at the first or second edge after a change must show the old level, those from the fourth on the new one, and each train must have reads on both sides.
+   * - acknowledge withheld
+     - ``stop``, ``status``
+     - ``dut_clk`` stops and the acknowledge is held low for 2 us (1 us in ``status``), about 200 ``apb_clk`` and 1,000 ``dut_clk`` cycles. Every STATUS read in that time must show bit 1 high and bit 3 low, the host must have answered the call, and the call must complete once the acknowledge comes.
+   * - APB reset inside a stop
+     - ``reset_apb``, ``status``
+     - A stop is held by an unanswered call and the APB domain is reset. Eight reads follow back to back from the release, the first set up before the reset has ended (so taking the wait state) or one edge later. The read that takes the wait state must read bit 3 as 0, and the last read both bits 1 and 3 as 1.
+   * - reset inside a stop
+     - ``reset_dut``, ``reset_core``
+     - A dut or core reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls. 60 ns after the release STATUS must read bit 1 low and bit 3 high.
+
+The ``status`` run (``+test=status +seed=13``) gathers the first three phases into one short run, which is not among the sign-off's twelve. ``make status-read`` runs it in the simulator, on the RTL or on the netlist named by ``STATUS_DESIGN``, expecting the revision of ``STATUS_REVISION`` (that of ``ID_REVISION``, 02, by default), and passes only with ``BENCH PASS``. The dut reset phase is left out of it because the RTL's ``publish_one_step`` assertion fails in the simulator at every reset that ends while ``dut_clk`` is stopped (Not covered). ``make status-read-fails`` runs it on three copies of the RTL made by the sed recipes tests/cases/status_bit3_*.sed, and passes only when each fails with its own message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - copy
+     - change
+     - first failure
+   * - ``tied_low``
+     - bit 3 tied to 0
+     - "STATUS bit 3 read 0, but stop_ack was 1 from 803.100 to 813.100 ns"
+   * - ``unsynchronized``
+     - bit 3 taken from ``stop_ack`` without the synchronizer
+     - "STATUS bit 3 read 1, but stop_ack was 0 from 763.100 to 773.100 ns"
+   * - ``sync_no_reset``
+     - the synchronizer without its reset
+     - "STATUS bit 3 read 1 in the read set up before the end of an APB reset, expected its reset value 0"
+
+Each copy also fails some of the sign-off's runs, seen by hand in Verilator on 2026-12-23: ``tied_low`` fails ``stop``, ``reset_dut``, ``reset_core`` and ``reset_apb``, ``unsynchronized`` fails ``stop`` and ``reset_apb``, and ``sync_no_reset`` fails ``reset_apb``.
+
+``make status-read`` on the RTL on 2026-12-23 ended with ``BENCH PASS`` after 894 checks, 61 of them on bit 3. In every train of the run, the RTL shows a change of ``stop_ack`` in each read set up from the third edge after it on, and in none before, for example:
+
+.. code-block:: text
+
+   stop_ack rose 3.4 ns after an apb_clk edge; STATUS bit 3 by setup edge after the change: -2:0 0:0 2:0 4:1 6:1 8:1 10:1 12:1
+   stop_ack fell 6.7 ns after an apb_clk edge; STATUS bit 3 by setup edge after the change: -1:1 1:1 3:0 5:0 7:0 9:0 11:0 13:0
+   stop_ack held low for 1060 ns with dut_clk stopped: 14 STATUS reads with bit 1 high and bit 3 low
+   APB reset in a stop; STATUS bits 1 and 3 by setup edge after apb_rst_n rose: 2:00 5:11 7:11 9:11 11:11 13:11 15:11 17:11
+
+The same run passed, with the same lines, on the synthesized netlist of the RTL (``make synth``, then ``make status-read STATUS_DESIGN=build/synth/cme_engine.v``). No netlist of a metal-only change that builds bit 3 from spare cells has been run.
+
 Mutants
 -------
 
@@ -233,6 +294,10 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - 27 of 30 (90 %)
      - 16 of 20 (80 %)
      - ``bench_survivors_seed2``
+
+After STATUS bit 3 was added, the draws were run again on the bench with the STATUS phases on 2026-12-23: the default draw by ``make bench``, and ``--seed 1`` to ``--seed 4`` by the same sign-off command with ``-j 4``. The default draw and ``--seed 1`` and ``--seed 2`` gave the figures of the table again, with the same survivors. ``--seed 3`` caught 26 of 30 (86.7 %) and 18 of 20 in control logic (90 %). ``--seed 4`` caught 25 of 30 (83.3 %), below the bar of 85 %, and 17 of 20 in control logic (85 %). The survivors of these two draws lie in the ingress's thread check, the packer, the tracker, the decoder of released calls, the free-tag search, the return port, the link and host reset synchronizers, the stop core and the CONFIG toggle, and have not been analysed.
+
+The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the five draws above lies on them. The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
 Each survivor was simulated against the runs aimed at it. None of the following was seen to change a port in a way that the Engine interface forbids, and each is reasoned as follows.
 
@@ -392,6 +457,8 @@ Line and branch coverage of the RTL over all twelve runs, from ``signoff run sig
      - 264 of 264 (100 %)
      - at least 90 %
 
+With the STATUS phases, the same command on 2026-12-23 gave the same figures.
+
 The ``scan_clk`` arm of ``cme_clock_mux`` is taken by the test-mode part of the ``reset_apb`` run, and the idle arm of the read capture in ``cme_apb_regs`` by the accesses with a setup phase of two cycles in the ``errors`` run.
 
 Not covered
@@ -405,5 +472,5 @@ Not covered
 * That ``csN_ready`` does not depend on ``csN_valid`` or ``csN_last``, other than through the drivers' random valid patterns.
 * The exact cycle at which the call sites become ready after a reset, and that no more than 32 calls with words per site, or no more than 256 outstanding calls, are taken.
 * Counter wrap.
-* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails twice in ``reset_core`` and three times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
+* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails three times in ``reset_core`` and four times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
 * The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.
