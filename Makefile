@@ -170,14 +170,18 @@ bench:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
-# The full sign-off on the routed layout, then the project's own checks of what it does not measure. Every
-# check runs, and the target fails if any of them does.
+# The full sign-off on the signed-off layout (make layout), then the project's own checks of what it does not
+# measure. Every check runs, and the target fails if any of them does.
 # RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
-SIGNOFF_OWN := metrics check-spares scan-chains scan-flush reset-check reset-check-netlist check-abstract check-abstract-route check-models
-signoff: $(FLOW_DIR)/final.gds
+SIGNOFF_OWN := check-base-def check-base-layers eco-masks check-spares-eco metrics scan-chains scan-flush \
+	scan-chains-unchanged unscanned-flops reset-check reset-check-netlist id-read status-read \
+	equivalence-eco equivalence-eco-synth check-abstract check-abstract-route check-models
+signoff:
+	$(MAKE) --no-print-directory layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(FLOW_DIR)/final.v SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		ID_DESIGN=$(LAYOUT_DIR)/final.v STATUS_DESIGN=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
 
 # the reference model's own tests

@@ -64,7 +64,7 @@ check-design-fails: $(FLOW_DIR)/place.def
 
 # Spare clusters and revision tie cells: the routed layout against the placed one, where the spares were
 # put, and the placed layout alone in CI.
-REVISION := 0x01
+REVISION := 0x02
 SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --revision $(REVISION)
 SPARE_RULES := "spare clusters" "spare reach channel" "spare regions" "spare inputs tied" "spare outputs open" \
 	"spares off scan chains" "spares off clock trees" "spares kept" "revision cells"

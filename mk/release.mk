@@ -2,8 +2,8 @@
 # release 1.1, so the base is built from release 1.1's own sources, in a folder of its own, and its final.def
 # must equal the one that release 1.1 signed off before the change is applied.
 BASE_COMMIT := 1a1ca86de2c373407c2601ca38c09e13aabac024
-BASE_SRC := $(BUILD)/base/src
-BASE_FLOW := $(BASE_SRC)/build/flow
+BASE_SRC := $(ECO_BASE_SRC)
+BASE_FLOW := $(ECO_BASE_DIR)
 BASE_DEF_SUM := eco/base_final_def.sha256
 
 .PHONY: base base-sources check-base-def layout

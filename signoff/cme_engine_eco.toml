@@ -4,12 +4,12 @@ include = ["signoff/cme_engine.limits.toml", "signoff/cme_engine.common.toml"]
 design = "build/eco_trial/design.json"
 
 [files]
-synth = "build/synth/cme_engine.v"
+synth = "build/base/src/build/synth/cme_engine.v"
 def = "build/metal_eco/revision_0x02/eco.def"
 gds = "build/metal_eco/revision_0x02/eco.gds"
 
 [frozen]
-start = "build/flow/final.def"
+start = "build/base/src/build/flow/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only change moves connections to spare and tie cells that are already placed, so every cell, the fill, the pins, the outline and the supply layers stay as in the base; M1 is left out because a changed net lands on a cell's M1 pin through a new V1 via, and the base-layer check holds the M1 shapes of the GDS"
