@@ -437,8 +437,10 @@ block was timed with. Inputs are timed as driven by ``BUFx4_ASAP7_75t_L``, and e
 
 Three paths are bounded inside the block rather than budgeted at the pin. The fall of ``stop_req`` is
 launched by ``core_clk`` and reaches the pin within 2,000 ps. ``stop_ack`` reaches its first synchronizer
-within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`` period. The timing
-models cannot carry this bound, because their setup arc at ``stop_ack`` has the synchronizer's clock
+within 2,041.1 ps, which is its 1.1 ns budget on ``dut_clk`` and one ``core_clk`` period. From release
+1.2 it also reaches an ``apb_clk`` synchronizer for STATUS bit 3 under the same bound, and the func models
+carry a setup and hold arc of ``stop_ack`` against ``apb_clk`` beside the one against ``core_clk``. The
+timing models cannot carry this bound, because their setup arc at ``stop_ack`` has the synchronizer's clock
 latency folded in while the bound ignores clock latency, so a top timed with a model reads the path about
 one insertion delay easier than it is. The top must bound ``stop_ack`` from the pin to the block's edge with
 the flat figure, so the path from the pin to the synchronizer takes the 2,041.1 ps bound less its flat
@@ -718,7 +720,8 @@ into a scan chain or put on a clock tree.
 Revision
 ~~~~~~~~
 
-The revision in the low byte of ID (0x01) comes from eight tie cells, each on its own net to the ID read
+The revision in the low byte of ID (0x01 up to release 1.1, 0x02 from release 1.2) comes from eight tie
+cells, each on its own net to the ID read
 mux, with an opposite-value twin fixed on the next site and its output open.
 
 .. list-table::
@@ -741,7 +744,8 @@ mux, with an opposite-value twin fixed on the next site and its output open.
      - x 68.256 to 74.466, y 14.58 to 16.74
 
 A metal-only change sets any revision by moving a bit's net from its tie cell's output to the twin's output.
-The change list ``eco/revision_0x02.txt`` does so for bits 0 and 1, which gives 0x02:
+The trial list ``eco/revision_0x02.txt`` does so for bits 0 and 1, which gives 0x02, and release 1.2's
+change list starts with the same four lines:
 
 .. code-block:: text
 
@@ -774,10 +778,11 @@ Layers of a metal-only change
        off them as the flow's did, and the top's buses over the block are not disturbed
 
 ``make check-base-layers ECO=eco/NAME.txt`` compares the GDS of the ECO with that of the base on every
-layer that must not change, and the sign-off configuration ``signoff/cme_engine_eco.toml`` holds the ECO
-layout to the base with the sign-off's frozen check (the same cells in the same places, fill, pins and
+layer that must not change, and the sign-off configuration of the release (``signoff/cme_engine.toml``
+from release 1.2) holds the ECO layout to the base with the sign-off's frozen check (the same cells in the same places, fill, pins and
 outline, and the wires of V7, M8, V8 and M9). After a metal fix the top level takes the block's new GDS,
 netlist, SPEF and timing models. The abstract, the pins and the reserved tracks do not change.
+Release 1.2's change alters the V1, M2, V2 and M3 masks alone (``make eco-masks``).
 
 Estimates
 ---------

@@ -50,8 +50,9 @@ A trace is a JSON object with ``events`` and an optional ``complete`` flag. Time
      - ``tdata``, or ``result``, ``tag``, ``error``, ``epoch``
      - one transfer on ``s_axis_ret``
    * - ``apb_write``, ``apb_read``
-     - ``addr``, ``data``, ``strb``, ``slverr``
-     - one APB access, with the observed read data and error where given
+     - ``addr``, ``data``, ``strb``, ``slverr``, ``setup``
+     - one APB access, with the observed read data and error where given; ``setup`` is the time (ns) of the
+       edge that sampled the setup phase, one ``apb_clk`` period before the event by default
    * - ``reset``
      - ``domain``, ``level``
      - a reset input changes (level 0 asserts it)
@@ -149,4 +150,4 @@ The specification leaves the following points open. The model makes the choice g
 Limitations
 -----------
 
-The model does not check timing beyond the rules above. It does not check that a thread holding a blocking call is served first, that the head-of-line stall, the input queue or the four waiting calls per thread limit acceptance, that the call sites stay not ready for some edges after a reset, that the input queue is empty before a clear, or the throughput. STATUS bits 1 and 2 are not checked, and STATUS bit 0 is used only to settle the attribute copy. It treats a return near a reset permissively for the counters, and a return that it treats as lost in the FIFO does not undo an earlier ``stop_req`` clear that relied on it. When a call is open to both a dut reset and a host reset, it assumes that a flushed call was flushed at the later host reset. Scan and test modes are outside the model.
+The model does not check timing beyond the rules above. It does not check that a thread holding a blocking call is served first, that the head-of-line stall, the input queue or the four waiting calls per thread limit acceptance, that the call sites stay not ready for some edges after a reset, that the input queue is empty before a clear, or the throughput. STATUS bits 1 and 2 are not checked, and STATUS bit 0 is used only to settle the attribute copy. STATUS bit 3 is checked against the ``stop_ack`` events: a read shows a level that ``stop_ack`` held between three ``apb_clk`` edges and two edges before its setup edge, or 0 within six edges of an APB reset's release. It treats a return near a reset permissively for the counters, and a return that it treats as lost in the FIFO does not undo an earlier ``stop_req`` clear that relied on it. When a call is open to both a dut reset and a host reset, it assumes that a flushed call was flushed at the later host reset. Scan and test modes are outside the model.

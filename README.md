@@ -6,7 +6,15 @@
 
 *Floorplan of the routed layout of release 1.1 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.1** is commit 1a1ca86, the release 1.0 design made ready for metal-only ECOs: spare clusters placed before clock-tree synthesis and repair, eight revision tie cells with opposite-value twins, a metal-only ECO stage with its base-layer check, and the supply stacks at the macro keep-outs rebuilt. It is **signed off**: `make signoff` on commit 760d68c, whose layout 1a1ca86 rebuilds unchanged (`final.def` and `final.v` equal), ends with SIGNOFF PASS (29 checks passed, the lock compared, the rest not applicable) and every project check passes (run `signoff_1_1`). The release run `signoff run signoff/cme_engine.toml --release` in a clean clone of 1a1ca86 beside the locked limits, faults included, ends with SIGNOFF PASS (30 passed, the lock compared, 11 of 11 faults caught, 20 of 20 recorded figures within tolerance), with the project's own checks passing in the same clone, and so did an earlier one on 760d68c (run record [Release 1.1](runs/release_1_1.rst)). `.ci/run` passed in a clean clone of 1a1ca86 with an empty HOME in 513 s. Later commits change only documents. A metal-only change from revision 0x01 to 0x02 was tried on a scratch build and is not part of the release.
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. Its figures and its sign-off are in the run record [Release 1.2](runs/release_1_2.rst), and the sections below give them.
+
+A clean clone rebuilds release 1.2 with `make layout`, in three steps:
+
+1. `make base` takes release 1.1's sources out of the repository's history (`git archive` of commit 1a1ca86 into `build/base/src`) and runs their own flow there (`make final gds`), so the base comes from release 1.1's RTL and scripts, not from the changed RTL;
+2. `make check-base-def` requires that base's `final.def` to equal release 1.1's, whose SHA-256 is committed in `eco/base_final_def.sha256`;
+3. the metal-only ECO stage applies `eco/stop_ack_status.txt` to the base (`make metal-eco`), and `build/layout` then holds the layout that `make signoff` and `make handoff` read.
+
+**Release 1.1** is commit 1a1ca86, the release 1.0 design made ready for metal-only ECOs (run record [Release 1.1](runs/release_1_1.rst)). It was signed off with SIGNOFF PASS in a clean clone beside the locked limits. It is rebuilt by `git checkout 1a1ca86` and `make final gds views`, or as the first step of `make layout` above.
 
 **Release 1.0** is commit 8c5d5e2 (run record [Release 1.0](runs/release_1_0.rst)). It is rebuilt by `git checkout 8c5d5e2` and `make final gds views`, which gives its layout of commit 212f68b; it has no spare cells and its revision byte is constant logic.
 
@@ -75,7 +83,12 @@ Open, or judged only in part:
 
 ## RTL freeze
 
-The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_tlast` by their valid after the four-state reset check found them unknown. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`. One change was made since, in commit d66170e: the revision byte of ID was constant logic that synthesis folded into the read mux, so no metal-only change could set a new revision; each bit now comes from a tie cell of its own (`cme_tie`), and ID still reads 0x434D4501 (run record [RTL change after freeze: revision tie cells](runs/revision_cells.rst)).
+The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_tlast` by their valid after the four-state reset check found them unknown. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`. Two changes were made since:
+
+| commit | change | reason | run record |
+|---|---|---|---|
+| d66170e | each bit of the revision byte comes from a tie cell of its own (`cme_tie`); ID still read 0x434D4501 | the revision byte was constant logic that synthesis folded into the read mux, so no metal-only change could set a new revision | [RTL change after freeze: revision tie cells](runs/revision_cells.rst) |
+| 183bd1e | STATUS bit 3 shows `stop_ack` through a two-flop `apb_clk` synchronizer, and the revision is 0x02 (ID 0x434D4502) | while a blocking call held the design clock, software could not tell a clock generator that never acknowledged from a host that had not answered; the change is built on release 1.1's metal as release 1.2 | [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst) |
 
 ## Use
 
