@@ -6,8 +6,8 @@ import argparse
 import re
 import sys
 
-CAPTURE = "spare_centre2_y015_flop_0"
-SETTLE = "spare_centre2_y015_scanflop_0"
+CAPTURE = "spare_centre2_y038_flop_0"
+SETTLE = "spare_centre2_y038_scanflop_0"
 PRDATA3 = "u_apb_regs.apb_prdata[3]$"
 CAPTURED = "u_apb_regs.captured_q$"
 RESET_BYPASS = "u_apb_reset/u_bypass"
