@@ -94,25 +94,29 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID read on the RTL and its bad input, the stop-request rules and their bad input (513 s in a clean clone of 1a1ca86) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | the flow, each stage saving a database in `build/flow`; `views` writes the abstract, nine timing models and three stand-alone SDC files into `build/flow/views` |
-| `make handoff` | the GDS, netlist, SPEF and views collected in `build/handoff`, with a list of the files, their sizes and the commit |
-| `make signoff` | the full sign-off run, then the project's own checks: clock, hold, SLVT and utilization metrics, the spare check, scan trace and flush, reset check, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
+| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement on the current RTL, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID and STATUS reads on the RTL and their bad inputs, the stop-request rules and their bad input |
+| `make layout` | release 1.2's layout in `build/layout`: `make base` (release 1.1's sources and flow in `build/base/src`), `make check-base-def` (its `final.def` against release 1.1's) and the change list on top (`make metal-eco`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow on the current RTL, each stage saving a database in `build/flow`; it made releases 1.0 and 1.1, and CI runs it through placement |
+| `make views`, `make handoff` | the abstract, nine timing models and three stand-alone SDC files of `build/layout` into `build/layout/views`, and these with the GDS, netlist and SPEF collected in `build/handoff`, with a list of the files, their sizes and the commit |
+| `make signoff` | `make layout`, the full sign-off run, then the project's own checks: base `final.def`, base layers, mask record, spare check with the change list, clock, hold, SLVT and utilization metrics, scan trace, flush and comparison with release 1.1, unscanned flops, reset check, ID and STATUS reads and both equivalence jobs on the ECO netlist, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
+| `make metal-eco ECO=eco/NAME.txt`, `check-base-layers`, `eco-masks`, `check-spares-eco` | a metal-only change on release 1.1's layout (`eco/stop_ack_status.txt` by default), its base layers against the base's, the masks that it alters, and the spare check that knows the list's spares |
+| `make metal-eco-fails`, `check-base-layers-fails`, `eco-masks-fails`, `check-spares-eco-fails` | the bad inputs of the stage, the base-layer check, the mask record and the spare check (the last on the revision 0x02 trial) |
+| `make equivalence-eco`, `equivalence-eco-synth`, `equivalence-eco-fails` | the equivalence checker on the ECO netlist against release 1.1's netlist with the RTL change written in, and against the netlist synthesised from the changed RTL, and the two bad cases |
+| `make scan-chains-unchanged`, `scan-chains-unchanged-fails`, `unscanned-flops` | the chains of the ECO netlist against release 1.1's, its bad input, and the flops off the chains by kind |
 | `make check-models-fails`, `make check-abstract-route-fails` | the bad inputs of the model check and of the routed-top check |
-| `make equivalence` | the placed netlist against the RTL |
-| `make check-spares`, `check-spares-placed`, `check-spares-fails` | the spare clusters and revision cells of the routed or the placed layout, and the check's bad input |
-| `make metal-eco ECO=eco/NAME.txt`, `check-base-layers ECO=...`, `check-base-layers-fails ECO=...`, `metal-eco-fails` | a metal-only change on the routed layout, its base layers against the base's, and the bad inputs of both |
-| `make eco-trial` | the revision 0x02 trial on a scratch build: the stage, the base layers, the ID read on the ECO netlist and the sign-off of the ECO layout (`signoff/cme_engine_eco.toml`) |
-| `make id-read`, `make id-read-fails` | the bench's ID read on the RTL or a netlist (`ID_DESIGN`, `ID_REVISION`), and a read against a wrong revision |
-| `make hold-breakdown`, `make hold-breakdown-fails` | the hold buffers by path class and by the session that needs them, and the summary's bad inputs |
+| `make equivalence` | the placed netlist of the current RTL against the RTL |
+| `make check-spares`, `check-spares-placed`, `check-spares-fails` | the spare clusters and revision cells of the flow's routed or placed layout, and the check's bad input |
+| `make eco-trial` | the revision 0x02 trial of release 1.1, on the base |
+| `make id-read`, `id-read-fails`, `status-read`, `status-read-fails` | the bench's ID read and STATUS read on the RTL or a netlist (`ID_DESIGN`, `STATUS_DESIGN`), and their bad inputs |
+| `make hold-breakdown`, `hold-breakdown-fails`, `hold-port-trace`, `hold-port-trace-fails` | the hold buffers by path class and by the session that needs them, one output port's hold timed with the hold table's and the sign-off's inputs swapped in turn, and the bad inputs of both |
 | `make spare-reach` | the reach of each spare kind at SS, from which the spare spacing is derived |
 | `make early` | the sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks |
 | `make stop-rules` | the stop-request rules, checked over every bench run |
-| `make picture` | the floorplan picture above, from the routed DEF |
+| `make picture` | the floorplan picture above, from `build/layout` |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
-The release run is `signoff run signoff/cme_engine.toml --release` after `make final gds views`, from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them.
+The release run is `signoff run signoff/cme_engine.toml --release` after `make layout views`, from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them.
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, placement and routing, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout's Python module, Verilator, Python 3 with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not part of the repository.
 
