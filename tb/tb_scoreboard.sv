@@ -127,6 +127,9 @@ module tb_scoreboard (
   logic [63:0] rp_prev_data [SITES];
   logic [15:0] rp_prev_header [SITES];
   bit rp_prev_error [SITES];
+  bit rp_held_known [SITES];
+  logic [63:0] rp_held_data [SITES];
+  logic [15:0] rp_held_header [SITES];
   int result_wait_edges [SITES];
   int results_presented [SITES];
 
@@ -224,6 +227,7 @@ module tb_scoreboard (
     for (int s = 0; s < SITES; s++) begin
       beats_seen[s] = 0;
       rp_prev_valid[s] = 1'b0;
+      rp_held_known[s] = 1'b0;
       rp_prev_ready[s] = 1'b0;
       result_wait_edges[s] = 0;
       results_presented[s] = 0;
@@ -527,6 +531,25 @@ module tb_scoreboard (
         check(rp_valid[s] && rp_data[s] == rp_prev_data[s] && rp_header[s] == rp_prev_header[s]
               && rp_error[s] == rp_prev_error[s],
               $sformatf("rp%0d changed before its transfer", s));
+      end
+
+      // Between results the port keeps the last one it presented. The interface leaves rpN_data and rpN_header
+      // free while rpN_valid is low, but the head register loads only with a result, so any other change
+      // there is a spurious load.
+      if (in_reset || dut_reset_since_edge) begin
+        rp_held_known[s] = 1'b0;
+      end else if (rp_valid[s]) begin
+        rp_held_known[s] = 1'b1;
+        rp_held_data[s] = rp_data[s];
+        rp_held_header[s] = rp_header[s];
+      end else if (rp_held_known[s]) begin
+        check(rp_data[s] == rp_held_data[s] && rp_header[s] == rp_held_header[s],
+              $sformatf("rp%0d data %h header %h changed while idle, last result %h header %h", s, rp_data[s],
+                        rp_header[s], rp_held_data[s], rp_held_header[s]));
+      end else begin
+        rp_held_known[s] = 1'b1;
+        rp_held_data[s] = rp_data[s];
+        rp_held_header[s] = rp_header[s];
       end
 
       // results, in acceptance order per site

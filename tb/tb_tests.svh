@@ -805,6 +805,20 @@ class tb_tests;
     wait_quiet();
   endtask
 
+  // A reset while one site alone is inside a 15-word call leaves that packer lane to be abandoned by itself.
+  task reset_inside_call(int domain);
+    for (int s = 0; s < SITES; s++) begin
+      push_call(s, make_call(8 * s + draw(8), 0, 15));
+      while (u_score.beats_seen[s] < 2)
+        #1.0;
+      pulse_reset(domain, reset_length());
+      wait_quiet();
+      for (int site = 0; site < SITES; site++)
+        push_call(site, make_call(8 * site + draw(8), 0, 3));
+      wait_quiet();
+    end
+  endtask
+
   task test_reset_dut();
     reset_traffic();
     for (int i = 0; i < 3; i++) begin
@@ -834,6 +848,7 @@ class tb_tests;
     for (int i = 0; i < 3; i++)
       reset_in_slow_stop(DOMAIN_DUT);
     reset_with_filled_slot(DOMAIN_DUT);
+    reset_inside_call(DOMAIN_DUT);
     reset_in_held_ack(DOMAIN_DUT);
     counter_round();
   endtask
@@ -1090,7 +1105,7 @@ class tb_tests;
   task fill_context_macro(int macro);
     logic [127:0] beat;
     int free_left;
-    set_attributes(32'h0000_0000, 32'h0000_0000);
+    set_attributes(32'h0000_0000, 32'h0000_0006);
     apb_write(ADDR_CONFIG, 32'h0000_0008);
     #100.0;
     for (int t = 0; t < THREADS; t++)
