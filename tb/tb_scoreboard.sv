@@ -543,7 +543,7 @@ module tb_scoreboard (
         rp_held_data[s] = rp_data[s];
         rp_held_header[s] = rp_header[s];
       end else if (rp_held_known[s]) begin
-        check(rp_data[s] == rp_held_data[s] && rp_header[s] == rp_held_header[s],
+        check(rp_data[s] === rp_held_data[s] && rp_header[s] === rp_held_header[s],
               $sformatf("rp%0d data %h header %h changed while idle, last result %h header %h", s, rp_data[s],
                         rp_header[s], rp_held_data[s], rp_held_header[s]));
       end else begin
