@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. ``+revision=NN`` makes the ID read expect revision NN in place of 02, for a part whose revision was changed in metal; ``make id-read`` runs the ``reset_apb`` run so on the RTL or on a netlist, and ``make status-read`` runs the ``status`` run (STATUS read). A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
+The engine is verified at its ports by one self-checking testbench, ``cme_engine_tb``. It was written from the Engine interface specification alone, and every check in it but one (Checks) follows a rule of that document. The bench drives the four call sites, the host streams and the APB port, stops ``dut_clk`` as a clock generator of the emulator would, and compares everything the engine presents with a model of the specification. It builds with Verilator (``--binary --timing``) and also runs in the simulator named in tools/README.rst. Each run takes one entry of plusargs, ``+test=NAME +seed=N``, and ``+period_ns`` sets the ``core_clk`` period. ``+revision=NN`` makes the ID read expect revision NN in place of 02, for a part whose revision was changed in metal; ``make id-read`` runs the ``reset_apb`` run so on the RTL or on a netlist, and ``make status-read`` runs the ``status`` run (STATUS read). A run ends with ``BENCH PASS`` only when no check failed and at least one check was made, and otherwise with ``BENCH FAIL``.
 
 Testbench
 ---------
@@ -85,7 +85,7 @@ The scoreboard follows each call from acceptance to its result. A call is accept
    * - call sites
      - ``csN_ready`` low while the dut or core domain is in reset and while 32 result calls of the site hold slots, and high again within 100 cycles after a reset
    * - return ports
-     - ``rpN_valid`` low in reset; a presented result is held until taken; data, header and error equal the oldest result call of the site; a result that has arrived is presented within 150 ns and 20 cycles
+     - ``rpN_valid`` low in reset; a presented result is held until taken; data, header and error equal the oldest result call of the site; a result that has arrived is presented within 150 ns and 20 cycles; between results ``rpN_data`` and ``rpN_header`` keep the last result presented
    * - outbound stream
      - ``tvalid`` low in host reset; a beat is held until taken; ``tvalid`` stays high inside a packet; header fields, zero fields, epoch, sequence number per thread, unique tag, blocking and result bits as accepted, the outstanding limit of CONFIG; data beats word by word; ``tlast`` on the last beat only
    * - return stream
@@ -96,6 +96,8 @@ The scoreboard follows each call from acceptance to its result. A call is accept
      - ``stop_req`` up at the next edge after a blocking call, or within three cycles while a clear is on its way; never rising without a blocking call; falling only with ``stop_ack`` high and every blocking call answered; a second short stop after a blocking call accepted while ``stop_req`` was high; low during and after a dut or core reset
    * - scan
      - nothing: ``scan_out`` has no meaning in functional use, and carries the chains' last flops in the netlist. The chains are checked by the scan flush (Netlist simulations)
+
+The hold of ``rpN_data`` and ``rpN_header`` between results is the one check that the Engine interface does not ask for, since it leaves both free while ``rpN_valid`` is low. The head register of a return port loads only when a result moves into it, so a change there while the port is idle is a load without a result. The check is dropped at every dut or core reset and starts again from the next value seen. It compares with ``===``, so that a head register never loaded, unknown in the four-state simulator, holds. It was seen to fail on an RTL copy whose head register loads in every cycle that it is free, made by the recipe ``return_head_load_idle.sed`` of the test cases and run by ``make id-read`` with that copy in ``ID_DESIGN``: the ``reset_apb`` run ends with ``BENCH FAIL`` and "rp0 data ... changed while idle" from 734.77 ns.
 
 Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvalid`` and ``apb_pready`` is also checked 50 ps after its reset is asserted, and ``stop_req`` 10 ns after a dut or core reset.
 
@@ -126,7 +128,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Then 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges. Then four stops whose acknowledge is held back and released 0.5 to 9.2 ns after an ``apb_clk`` edge, and held high after ``stop_req`` falls and released 0.9 to 9.6 ns after an edge, with eight STATUS reads back to back across each change (STATUS read). Last, a stop whose acknowledge is held low for 2 us after ``dut_clk`` has stopped. Every STATUS read in it must show bit 1 high and bit 3 low, the host must have answered the call meanwhile, and the call must complete once the acknowledge comes.
      - R5
    * - ``+test=reset_dut +seed=3``
-     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. For each site in turn, a dut reset while that site alone is inside a 15-word call, after which a short call on every site must be sent. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
      - R6, R7, S2, B2
    * - ``+test=reset_core +seed=4``
      - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` and the reset inside a stop with the acknowledge held high, both with a core reset.
@@ -150,7 +152,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
      - R3
    * - ``+test=one_thread +seed=11``
-     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone, with two thirds of its calls result calls: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
      - R4
    * - ``+test=random +seed=12``
      - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
@@ -273,7 +275,7 @@ The same run passed, with the same lines, on the synthesized netlist of the RTL 
 Mutants
 -------
 
-The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic, and ``--seed N`` draws another set. Three draws were run on this bench (``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``, the default draw and ``--seed 1`` and ``--seed 2``). The default draw is the one that ``--seed 0`` gives.
+The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic, and ``--seed N`` draws another set. The table gives four draws of ``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``: the default draw, ``--seed 1``, ``--seed 2`` and ``--seed 4``. The default draw is the one that ``--seed 0`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +296,14 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - 27 of 30 (90 %)
      - 16 of 20 (80 %)
      - ``bench_survivors_seed2``
+   * - ``--seed 4``
+     - 27 of 30 (90 %)
+     - 18 of 20 (90 %)
+     - sign-off ``mutants``, ``--seed 4 -j 4``, 2026-12-23
 
-After STATUS bit 3 was added, the draws were run again on the bench with the STATUS phases on 2026-12-23: the default draw by ``make bench``, and ``--seed 1`` to ``--seed 4`` by the same sign-off command with ``-j 4``. The default draw and ``--seed 1`` and ``--seed 2`` gave the figures of the table again, with the same survivors. ``--seed 3`` caught 26 of 30 (86.7 %) and 18 of 20 in control logic (90 %). ``--seed 4`` caught 25 of 30 (83.3 %), below the bar of 85 %, and 17 of 20 in control logic (85 %). The survivors of these two draws lie in the ingress's thread check, the packer, the tracker, the decoder of released calls, the free-tag search, the return port, the link and host reset synchronizers, the stop core and the CONFIG toggle, and have not been analysed.
+After STATUS bit 3 was added, the draws were run again on the bench with the STATUS phases on 2026-12-23: the default draw by ``make bench``, and ``--seed 1`` to ``--seed 4`` by the same sign-off command with ``-j 4``. The default draw and ``--seed 1`` and ``--seed 2`` gave the figures of the table again, with the same survivors. ``--seed 3`` caught 26 of 30 (86.7 %) and 18 of 20 in control logic (90 %). ``--seed 4`` caught 25 of 30 (83.3 %), below the bar of 85 %, and 17 of 20 in control logic (85 %). The survivors of ``--seed 3`` lie in the ingress's thread check, the host reset synchronizer and link, the stop core and the tracker, and have not been analysed.
+
+The eight survivors of ``--seed 4`` were then analysed, and three of them answered by the bench: the hold of ``rpN_data`` and ``rpN_header`` between results (Checks), a dut reset inside a call of each site alone in the ``reset_dut`` run, and result calls in the context macro fills of the ``one_thread`` run. With these the same command on 2026-12-23 caught 27 of 30 (90 %) and 18 of 20 in control logic (90 %), the figures of the table. The default draw, run on the same bench by the command of ``make bench`` with ``-j 4``, again caught 28 of 30 and 20 of 20 with the same survivors.
 
 The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the five draws above lies on them. The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
@@ -313,7 +321,7 @@ Each survivor was simulated against the runs aimed at it. None of the following 
      - Reached: the ``one_thread`` run reserves 0-word calls of thread 29 with entry 2 just past its tail or holding a word call that is not yet ready. Eligibility is registered and a grant follows three core cycles after the view, so an entry past the tail cannot be granted before it is recomputed. The only effect is that a word call in entry 2 may be released one core cycle earlier, two cycles after its ready mark and after its bank writes.
    * - seed 1 2, ``u_packer.bank_write_valid`` stuck at 1
      - The bank rewrites its last loaded word to its own row in every cycle that the drain leaves the pair free. Every later word of that bank passes the same register, so the row always holds the newest word written to it.
-   * - seed 1 10, ``u_apb_regs.config_toggle_last`` stuck at 0, and seed 2 109, stuck at 1
+   * - seed 1 10 and seed 4 105 (control), ``u_apb_regs.config_toggle_last`` stuck at 0, and seed 2 109, stuck at 1
      - The core copies CONFIG whenever the synchronized toggle has one value instead of when it changes. The register is held between writes, and the toggle reaches the core two cycles after the register changes, so the copy takes the new value at most two cycles early. Only a simulation with delays could show the unsynchronized copy.
    * - seed 1 12, ``u_tracker.g_group[0].u_move`` treats the last grant as index 1 when it was 0
      - Thread 1 can be passed over in favour of thread 0 while both stay eligible. The interface leaves the order of different threads free, sets no bound on how long one may wait, and the throughput runs are unchanged.
@@ -327,6 +335,14 @@ Each survivor was simulated against the runs aimed at it. None of the following 
      - The core then waits for a high acknowledge only every other cycle, which delays a clear by at most one core cycle. A second clear against the same acknowledge needs a new request while the old acknowledge is still high, which the clock generator cannot give, since it lowers ``stop_ack`` before it restarts ``dut_clk``.
    * - seed 2 97 and 105 (control), site 3's beat waits for a pending beat of site 2 in the packer
      - Order is kept, and an input entry still leaves within two core cycles, faster than ``dut_clk`` brings entries. The ``zero_word`` run's calls of 3 to 15 words keep one beat per ``host_clk`` cycle with either mutant (runs of the mutant itself).
+   * - seed 4 9, a node of the high free-tag search of macro 0 never reports a free tag
+     - The tags under that node are still found by the low search of the same macro, which takes the lowest free tag, so no tag is lost and at least 246 calls can still be outstanding (``one_thread``). Only the choice of tag changes, and the Engine interface leaves it free as long as every outstanding tag is unique, which the scoreboard checks.
+   * - seed 4 15, ``g_group[2].u_stay`` treats every thread as following the last grant when that was thread 23
+     - Thread 23 can then be granted again ahead of threads 16 to 22 while it stays eligible, as in seed 1 12. Threads that hold a blocking call still win, since they form the class that is arbitrated first, and the interface leaves the order of other threads free.
+   * - seed 4 16, the first flop of ``u_stop.u_link_sync`` resets to 1
+     - After a dut reset with ``dut_clk`` running, ``dut_link_run`` rises one ``dut_clk`` edge earlier, so ``csN_ready`` rises one edge earlier, as with default 12. By reasoning, the core end of the link is up by then, since it rises a few core cycles after the dut end leaves reset, so a beat taken at that edge reaches the input queue normally. A trial ``reset_dut`` run with calls offered on every site from inside four dut resets passed with the mutant, and was not kept in the bench. The interface fixes no such edge, so this is listed as a weakness.
+   * - seed 4 92 (control), the almost-full term of ``lane_room`` true for every thread that a lane holds
+     - A lane then sees no room while a reservation of its own thread is in flight and no release of that thread is, so the lane waits one core cycle. The input queue is still emptied faster than ``dut_clk`` fills it, the limit of four waiting calls per thread is kept, and the ``one_thread`` run of the mutant itself still gives 1000 beats per 1,000 cycles, its slowest single thread too. No port was seen to change.
    * - seed 2 99 (control), entry 3 of the return FIFO written in every cycle that the write pointer rests on it
      - While the FIFO has room that entry is not yet published, and the next push overwrites it. The FIFO fills only while the core walks the tags after a host reset, when every waiting return carries an old epoch, so the entry is dropped and counted in RETURNS_DROPPED once, whichever of the two returns it holds.
 
@@ -351,6 +367,15 @@ The bench runs that were added against the survivors of the three draws, and the
    * - staging slots of sites 3 and 0 held by waiting calls
      - ``same_edge``
      - seed 1 3 (slot 87 freed whenever a slot of 80 to 95 drains): a waiting call sent with the words of a later one
+   * - ``rpN_data`` and ``rpN_header`` held between results
+     - every run
+     - seed 4 100 (control, site 0's head register loaded in every cycle that it is free): "rp0 data ... changed while idle" in ``shared_buffer`` and ``workload``
+   * - a dut reset while one site alone is inside a 15-word call, for each site
+     - ``reset_dut``
+     - seed 4 1 (a packer lane cleared when another site's call is abandoned, and kept when its own is): "the engine did not drain: queued 4"
+   * - each context macro filled with two thirds result calls
+     - ``one_thread``
+     - seed 4 3 (one output of the decoder of released tags never set, so that tag's call has no return slot): "rp1 does not present the result of call 19630"
 
 
 Review faults
