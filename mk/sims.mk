@@ -229,3 +229,18 @@ status-read-fails: $(SIM_DIR)/cells.v
 	$(call status_bad_run,unsynchronized,STATUS bit 3 read 1. but stop_ack was 0 from)
 	$(call status_bad_run,sync_no_reset,expected its reset value 0)
 	echo "the STATUS read failed on each RTL copy, as it must"
+
+# The bench's hold check of rpN_data and rpN_header between results must fail on an RTL copy whose return
+# head register loads whenever it is free, in the reset_apb run of the ID read.
+RETURN_BAD := $(SIM_DIR)/return_hold_bad
+.PHONY: return-hold-fails
+return-hold-fails: $(SIM_DIR)/cells.v
+	rm -rf $(RETURN_BAD) && mkdir -p $(RETURN_BAD)
+	sed -f tests/cases/return_head_load_idle.sed rtl/cme_return_port.sv > $(RETURN_BAD)/cme_return_port.sv
+	test "$$(diff rtl/cme_return_port.sv $(RETURN_BAD)/cme_return_port.sv | grep -c '^<')" = 1 \
+		|| { echo "the recipe did not change exactly one line"; exit 1; }
+	! $(MAKE) --no-print-directory id-read ID_DIR=$(RETURN_BAD)/run \
+		ID_DESIGN="$(filter-out rtl/cme_return_port.sv,$(RTL)) $(RETURN_BAD)/cme_return_port.sv" > $(RETURN_BAD)/make.log 2>&1
+	grep -q '^BENCH FAIL$$' $(RETURN_BAD)/run/sim.log && grep -h -m1 'changed while idle' $(RETURN_BAD)/run/sim.log \
+		|| { tail -20 $(RETURN_BAD)/run/sim.log; echo "the copy failed for another reason"; exit 1; }
+	echo "the return ports' hold check failed on the copy, as it must"
