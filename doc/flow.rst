@@ -400,12 +400,24 @@ of the floorplan from the routed DEF and the LEF views, since the macros have no
 macros by function with their pin edges, the standard-cell density, the pins by side, and the reserved M7
 tracks, which it takes from the DEF's tracks and the flow's settings.
 
+Release layout
+--------------
+
+From release 1.2 the signed-off layout is not the flow's own. ``make layout`` takes release 1.1's sources out
+of the repository's history into ``build/base/src`` and runs their flow there (``make base``), requires the
+``final.def`` that it gives to equal release 1.1's, whose SHA-256 is committed in
+``eco/base_final_def.sha256`` (``make check-base-def``), applies the change list ``eco/stop_ack_status.txt``
+with the metal-only ECO stage (Metal-only ECO stage), and links the ECO's database, DEF, netlist, SPEF and GDS
+into ``build/layout`` under the flow's names. The views, the metrics, ``make handoff``, ``make picture`` and
+the sign-off read ``build/layout``. The stages above, run on the current RTL, made releases 1.0 and 1.1, and
+CI runs them through placement.
+
 Hand-off views
 --------------
 
 The top level places the block as a hard macro and times it by its models. ``make views`` writes the views
-from the routed layout in ``build/flow`` (``final.odb``, ``final.def``, ``final.spef``) and the committed
-constraints into ``build/flow/views``, and ``make handoff`` copies them, with the GDS, the netlist and the
+from the signed-off layout in ``build/layout`` (``final.odb``, ``final.def``, ``final.spef``) and the committed
+constraints into ``build/layout/views``, and ``make handoff`` copies them, with the GDS, the netlist and the
 SPEF of the final stage, into ``build/handoff``. Every script takes its inputs from the flow folder, so the
 same targets serve any routed outline.
 
@@ -748,6 +760,6 @@ State of the flow
 -----------------
 
 The flow runs from the RTL to GDS and its hand-off views on the frozen outline, with the spare cells and the
-revision tie cells. The figures of the last runs, and what the sign-off found on them, are in the run
-records Release 1.1, Layout on the frozen outline and Release 1.0, the first layout's in Clock trees and routing and First sign-off run, and the views' check on the
+revision tie cells, and release 1.2 adds a metal-only change on release 1.1's layout. The figures of the
+last runs, and what the sign-off found on them, are in the run records Release 1.2, Release 1.1, Layout on the frozen outline and Release 1.0, the first layout's in Clock trees and routing and First sign-off run, and the views' check on the
 first outline in Timing models on the old outline. The README gives what is closed and open.

@@ -44,8 +44,43 @@ revision tie cells, and rebuilds 132 supply stacks at the macro keep-outs. Its f
      - 66 port-group slacks within 4.83 ps
      - 66 port-group slacks within 5.75 ps (apb_clk, limit 100 ps)
 
+Release 1.2 (``make layout``, run ``signoff_1_2``) is release 1.1's layout with a metal-only change on the
+V1, M2, V2 and M3 masks. Every cell, pin, track, strap and constraint of release 1.1 stays. For the top:
+
+- STATUS bit 3 shows ``stop_ack`` within three ``apb_clk`` cycles, and ID reads 0x434D4502 (Engine
+  interface, section APB registers).
+- ``stop_ack`` also reaches an ``apb_clk`` synchronizer, under the same 2,041.1 ps bound, and the func models
+  give ``stop_ack`` a setup and hold arc against ``apb_clk`` beside the one against ``core_clk``
+  (section Port budgets). In shift and capture it stays a tester input on ``scan_clk``.
+- The abstract is unchanged. The GDS, netlist, SPEF, timing models and stand-alone SDC files are those of
+  release 1.2, which ``make handoff`` collects.
+
+Its figures that differ from release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup and hold slack (sign-off)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+   * - power of the workload, macros
+     - 76.4 mW, 58.6 mW
+     - 76.4 mW, 58.6 mW
+   * - static drop, VDD
+     - 1.91 % (13.4 mV)
+     - 1.91 % (13.4 mV)
+   * - wire length
+     - 555,932 um
+     - 556,114 um
+   * - spares in use
+     - none
+     - 10 spare cells and both revision twins
+
 The figures of the sections below that come from a run on a layout name that layout. A top that
-integrates release 1.1 takes its timing from the models of release 1.1, which ``make handoff`` collects.
+integrates release 1.2 takes its timing from the models of release 1.2.
 
 Outline
 -------

@@ -57,9 +57,11 @@ Floorplan):
 Inputs
 ------
 
-The measurements read the routed design: ``build/flow/final.odb`` for the timing sessions,
-``build/flow/final.def`` for the cell counts, and one SPEF, ``build/flow/final.spef``, for all corners,
-which differ by Liberty alone. Make variables name other files.
+The measurements read the signed-off layout: ``build/layout/final.odb`` for the timing sessions,
+``build/layout/final.def`` for the cell counts, and one SPEF, ``build/layout/final.spef``, for all corners,
+which differ by Liberty alone. Make variables name other files. Each session reads the SPEF before the
+constraints, so that the port budgets take their reference register from the wired mean clock arrival
+(run record Output hold at rp0_data[31]: hold table and sign-off).
 
 .. list-table::
    :header-rows: 1

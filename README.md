@@ -4,9 +4,9 @@
 
 ![floorplan of the routed layout](doc/layout_final.png)
 
-*Floorplan of the routed layout of release 1.1 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
+*Floorplan of the routed layout of release 1.2 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. Its figures and its sign-off are in the run record [Release 1.2](runs/release_1_2.rst), and the sections below give them.
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run in a clean clone beside the locked limits is recorded in the run record [Release 1.2](runs/release_1_2.rst). `.ci/run` passed in a clean clone of 46cdf56 with an empty HOME in 446 s.
 
 A clean clone rebuilds release 1.2 with `make layout`, in three steps:
 
@@ -20,13 +20,13 @@ A clean clone rebuilds release 1.2 with `make layout`, in three steps:
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` at commit 760d68c (run `signoff_1_1`, on the layout of `make final gds views` of the same flow inputs, which commit 1a1ca86 rebuilds unchanged); the sign-off figures are in runs/signoff.csv, and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
+The figures come from `make signoff RECORD=1` at commit 6af3e62 (run `signoff_1_2`, on the layout of `make layout`); the sign-off figures are in runs/signoff.csv, and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
 
 | target (the specification's) | result | run |
 |---|---|---|
 | outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | sign-off `bench`, run `workload` |
 | blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | sign-off `bench`, run `stop` |
-| about 50,000 placed cells | 60,459 placed (without taps and fill; 1,088 of them spares), 48,367 after synthesis | sign-off `placement`, `size` |
+| about 50,000 placed cells | 60,459 placed (without taps and fill; 1,088 of them spares, 10 in use), 48,428 after synthesis of the changed RTL | sign-off `placement`, `size` |
 | outline 3:2, long edges west and east, 50 % utilization, fixed at RTL freeze | die 159.948 x 239.922 um (38,375.0 um2, goal 38,300 to 38,450), core 155.628 x 233.55 um, 50.64 % (50.25 % without the spares) | sign-off `placement`, `goals`, `make metrics` |
 | setup and hold in func, shift and capture at SS, TT and FF | setup +70.7 ps (func SS), hold +17.2 ps (FF), 69 of 69 items | sign-off `slack` |
 | hold in every corner and mode, hold buffers at most 8 % of standard-cell area | nine rows below; 4,517 buffers, 3.15 % | `make metrics` (hold table) |
@@ -39,14 +39,15 @@ The figures come from `make signoff RECORD=1` at commit 760d68c (run `signoff_1_
 | routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved and open in the abstract | sign-off `routing`, `make check-floorplan`, `make check-abstract` |
 | DRC, LVS, antennas | 0 markers beyond stock in the default draw, LVS pass, no antenna rules in the kit | sign-off `drc`, `lvs`, `antenna` |
 | power of the workload | 76.4 mW, 58.6 mW of it in the macros | sign-off `power` |
-| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; on release 1.0 also `--seed 1` 26 of 30, control 19 of 20, and `--seed 2` 27 of 30, control 16 of 20 | sign-off `mutants`, runs `bench_survivors_seed0` to `_seed2` |
+| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; also `--seed 1` 26 of 30 (19 of 20), `--seed 2` 27 of 30 (16 of 20), `--seed 3` 26 of 30 (18 of 20), `--seed 4` 27 of 30 (18 of 20) | sign-off `mutants`; draws 3 and 4 by `signoff run --only lock,design,bench,mutants --seed N` on 2026-12-23 (Verification plan) |
 | line and branch coverage at least 90 % | lines 100 %, branches 100 % | sign-off `coverage` |
-| every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,926 flops | `make scan-flush` on `final.v` |
+| every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,926 flops, stages in release 1.1's order; the 2 new flops are off the chains | `make scan-flush`, `make scan-chains-unchanged`, `make unscanned-flops` on `build/layout/final.v` |
 | no control output unknown after reset | none on the RTL or on `final.v` | `make reset-check`, `make reset-check-netlist` |
 | timing models of the three modes at SS, TT and FF agree with flat timing | 66 port-group slacks within 5 ps or 1 % of the period | `make check-models` |
 | spare cells within reach of every point, 1 to 2 % of standard-cell area, kept through repair | 64 clusters of 17 cells, 141.8 um2 (1.24 %), farthest point 24.5 um of the 25 um reach; none moved, resized, on a chain or on a tree | `make check-spares` |
-| revision byte settable by a metal-only change | eight tie cells on nets `revision_0` to `revision_7`, each with its twin; ID reads 0x434D4501 | `make check-spares`, `make id-read` |
-| a metal-only change leaves the base layers unchanged | revision 0x02 trial: base layers equal, frozen base, rtl, LVS, slack of every mode and corner | run record [Release 1.1](runs/release_1_1.rst), section Metal-only trial |
+| revision byte settable by a metal-only change | eight tie cells on nets `revision_0` to `revision_7`, each with its twin; bits 0 and 1 moved to their twins, ID reads 0x434D4502 on the ECO netlist | `make check-spares-eco`, `make id-read` |
+| a metal-only change leaves the base layers unchanged | release 1.2: base layers equal, masks V1, M2, V2 and M3 alone changed, frozen base, `equiv` and `rtl` on the ECO netlist, every check of the sign-off | `make check-base-layers`, `make eco-masks`, sign-off `frozen`, `equiv`, `rtl` |
+| STATUS bit 3 follows `stop_ack` within 3 `apb_clk` cycles | 61 bit-3 checks on the ECO netlist, every STATUS read of the bench checked on the RTL | `make status-read` on `build/layout/final.v`, sign-off `bench`, `gatesim` |
 
 Worst hold slack by corner and mode, from `make metrics` in the same run (ps):
 
@@ -59,26 +60,31 @@ Worst hold slack by corner and mode, from `make metrics` in the same run (ps):
 | TT | shift | 28.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
 | TT | capture | 28.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
 | FF | func | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (apb_clk) |
-| FF | shift | 14.4 | 0 | `rp0_data[31]` (scan_clk) |
-| FF | capture | 14.4 | 0 | `rp0_data[31]` (scan_clk) |
+| FF | shift | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (scan_clk) |
+| FF | capture | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (scan_clk) |
 
-The two hold figures come from two timers. The sign-off's +17.2 ps is OpenROAD's timer, in one session for each mode and corner, on the sign-off's own extraction of `final.def`: the kit's RC rules with the resistance of each via cut set, and minimum RC at FF. The nine rows above are the router's timer (`make metrics`), also one session for each mode and corner, on the flow's `final.spef`, which the same rules give without those via resistances and with one RC set for every corner. The different parasitics move the worst endpoint and its slack by a few picoseconds: on release 1.0 the sign-off gave +18.2 ps at an SI pin in the return ports and the table 18.9 ps at another in the input FIFO. The table's 14.4 ps at FF in shift and capture is the output port `rp0_data[31]` against its test-mode output budget, where the sign-off's worst output hold in the same mode and corner is 55.6 ps, at `rp2_data[13]`; the budgets of both sessions follow the `scan_clk` tree, and the cause of this difference was not traced (listed under Open).
+The two hold figures come from two timers. The sign-off's +17.2 ps is OpenROAD's timer, in one session for each mode and corner, on the sign-off's own extraction of `final.def`, with the resistance of each via cut. The nine rows above are the router's timer (`make metrics`), also one session for each mode and corner, on the flow's SPEF, which has no via resistances. Up to release 1.1 the table gave 14.4 ps at the output port `rp0_data[31]` at FF in shift and capture, where the sign-off gave 56.0 ps there. The run record [Output hold at rp0_data[31]: hold table and sign-off](runs/rp0_hold_trace.rst) traces two causes: for an output delay counted from a reference register, OpenROAD's timer takes that register's early clock arrival at a hold check and the router's timer its late arrival less the shared tree's pessimism (32.9 ps behind the clock muxes), and the metrics sessions read the constraints before the SPEF, so their reference register was chosen without wires (10.6 ps). The sessions now read the SPEF first. Against the mean arrival that the budget names, `rp0_data[31]` holds by 36.6 ps at FF, so the sign-off overstates the test-mode output margins by about 20 ps.
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R10), the protocol models, the reference model, the RTL (frozen), the bench with mutants of three draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check and a revision 0x02 trial, and the hand-off views: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`. `signoff/pending` is empty. The run records [Release 1.1](runs/release_1_1.rst), [RTL change after freeze: revision tie cells](runs/revision_cells.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
+Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with two recorded changes), the bench with mutants of five draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), and the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`. `signoff/pending` is empty. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
 
 Open, or judged only in part:
 
+- tool: the sign-off's mutant draws cannot be directed at lines, and none of the 250 mutants of five draws lies on the new RTL lines (STATUS bit 3, `u_stop_ack_sync`, the revision). The three RTL copies of `make status-read-fails` (bit 3 tied low, no synchronizer, a synchronizer without reset) stand in, and each fails the bench. No pending row is kept, because no sign-off item fails.
 - Review finding R1 has no fault entry: with its fix removed no port changes, because a call's last word is always in its bank at least six core cycles before the drain can read it (runs/review_faults.rst). The other ten high findings and the stop-request rule each have one.
-- Two mutants of the default draw survive, and four and three of the draws `--seed 1` and `--seed 2`; each has its reason in doc/verification.rst. Mutant 12 of the default draw is listed as a weakness: it only moves `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix.
-- The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (doc/verification.rst, Not covered).
-- The timing models cannot carry the latency-free bound on `stop_ack`; the top must apply it from the flat figure (doc/integration.rst). The model check leaves `stop_ack` out for that reason.
-- Some macro clock pins lead the flops by less than the planned 30 ps: 17.0 ps at SS and 11.8 ps at TT at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
-- The equivalence checker gave no answer on the routed netlist of the revision 0x02 trial against the RTL with revision 0x02 (no relation between the registers found within its budget, with and without a named reset); the trial's equivalence verdict is the sign-off's `rtl` check. The checker proves the placed netlist in CI.
-- In the hold table the router's timer gives 14.4 ps at the output port `rp0_data[31]` at FF in shift and capture, where the sign-off's worst output hold is 55.6 ps; the cause was not traced.
+- Mutant survivors: two of the default draw, four, three and three of `--seed 1`, `--seed 2` and `--seed 4`, each with its reason in the Verification plan; the four survivors of `--seed 3` are not analysed. Default mutant 12 and `--seed 4` mutant 16 are weaknesses: they move `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix. The bench's hold check of `rpN_data` and `rpN_header` between results is stricter than the interface.
+- Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
+- The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
+- The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
+- The first rebuild of the release 1.1 base in the clean clone of the release run gave a `final.def` unlike release 1.1's: the routing stage, with the same inputs by its stamp, routed one region differently (326 lines of `route.def`). `make check-base-def` stopped the build there. Routing again from the clock-tree database gave release 1.1's `final.def`, and the release run used that. The cause of the difference was not traced.
+- The equivalence checker's strict run, which pairs registers by name and value, proves nothing on the ECO netlist, because the spare flops give their registers on QN; the verdict rests on its settled run, with the registers free.
+- Stuck-at cost of the two unscanned flops is counted, not measured: at most 60 faults, 0.012 % of the netlist's, and no ATPG was run.
+- Some macro clock pins lead the flops by less than the planned 30 ps: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
+- Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
 - The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS; a fix on a path with less slack needs more than a spare in reach.
-- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on release 1.1 the default draw ran, and on release 1.0 six draws. The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
+- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, and on release 1.0 six draws. The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
+- Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1 and 1.2.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 
 ## RTL freeze
