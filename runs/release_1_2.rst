@@ -213,7 +213,7 @@ the revision trial traces. ``nets_rerouted`` is 22, the changed nets of the stag
      - 307.0 ps, 38.2, 32.1, 23.2 ps
      - 307.0 ps, 38.2, 32.1, 23.2 ps
    * - ``apb_clk`` registers, skew at SS
-     - 540
+     - 540, 10.1 ps
      - 542, 10.1 ps
    * - hold buffers, SLVT
      - 4,517 (3.15 %), 5.05 %
