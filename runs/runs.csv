@@ -59,3 +59,10 @@ ci_clean_clone_f1b5953,2026-12-23,f1b5953,placement,,,,,,,".ci/run failed on che
 rebuild_1a1ca86,2026-12-23,1a1ca86,final,0.0611,0.0,0.0175,,,,"make final gds views from the floorplan of signoff_1_1 with the supplies connected at placement: final.def and final.v equal to signoff_1_1's, dates aside"
 ci_clean_clone_1a1ca86,2026-12-23,1a1ca86,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 513 s"
 release_1_1_1a1ca86,2026-12-23,1a1ca86,signoff,0.0707,0.0,0.0172,19,0,11406.6,"signoff run --release in a clean clone beside the locked limits after make final gds views: SIGNOFF PASS, 30 passed, lock compared, faults 11 of 11, record 20 of 20; final.def equal to signoff_1_1's; own checks of make signoff pass in the same clone"
+eco_stop_ack_y015,2026-12-23,183bd1e,metal-eco,0.0611,0.0,-0.0131,,0,11406.6,"first stop_ack list, synchronizer and read term in spare_centre2_y015 from the stop_ack input buffer: hold -13.1 ps at FF in shift and capture on stop_ack into the first stage; router's timer on the stage's extraction"
+eco_stop_ack_buffers,2026-12-23,183bd1e,metal-eco,0.0611,0.0,0.0175,,0,11406.6,"three spare buffers on stop_ack: hold as the base; sign-off equiv failed at u_apb_regs.apb_prdata[3] (read term of the wrong polarity)"
+eco_stop_ack_mended,2026-12-23,c2adec4,metal-eco,0.0611,0.0,0.0175,,0,11406.6,"read term mended: equiv, rtl, frozen, lvs, slack, electrical, drc, power, ir pass; 12 masks changed (V1 to M7) by nets of the base routed up to M7"
+eco_stop_ack_low_nets,2026-12-23,7eeb53e,metal-eco,0.0611,0.0,0.0175,,0,11406.6,"nets of the base on M1 to M3 only, no buffer: 6 masks (two other nets moved on V3 and M4); with one spare buffer on stop_ack: 4 masks V1 M2 V2 M3, no other net moved (kept)"
+signoff_1_2,2026-12-23,6af3e62,signoff,0.0707,0.0,0.0172,,0,11406.6,"make signoff RECORD=1 on make layout: SIGNOFF PASS, 30 passed, lock compared; every project check passes"
+ci_clean_clone_46cdf56,2026-12-23,46cdf56,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 446 s"
+release_1_2_base_first,2026-12-23,46cdf56,final,0.0611,0.0,0.0175,,,,"clean-clone make layout: the base's route.def differed from release 1.1's in 326 lines with equal stage stamps, so check-base-def failed; routing again from cts.odb gave release 1.1's final.def"
