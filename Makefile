@@ -177,7 +177,7 @@ SIGNOFF_OWN := check-base-def check-base-layers eco-masks check-spares-eco metri
 	scan-chains-unchanged unscanned-flops reset-check reset-check-netlist id-read status-read \
 	equivalence-eco equivalence-eco-synth check-abstract check-abstract-route check-models
 signoff:
-	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory synth layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \

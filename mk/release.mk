@@ -29,16 +29,19 @@ check-base-def:
 
 # step 3: the change list on the base, and the signed-off layout's folder
 # The folder holds the ECO's files under the names that the checks and views read, and the base's earlier
-# databases, which the hold breakdown and the spare check compare against.
+# databases, which the hold breakdown and the spare check compare against. The DEF is copied last, so that
+# the target is newer than the ECO's GDS. The sign-off's synthesised netlist is the changed RTL's
+# (make synth), which the layout does not need.
 layout:
 	$(MAKE) --no-print-directory base
 	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def
 
 $(LAYOUT_DIR)/final.def: $(METAL_ECO_DIR)/eco.gds
 	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
-	for kind in odb v spef gds def; do ln $(METAL_ECO_DIR)/eco.$$kind $(LAYOUT_DIR)/final.$$kind; done
+	for kind in odb v spef gds; do ln $(METAL_ECO_DIR)/eco.$$kind $(LAYOUT_DIR)/final.$$kind; done
 	for stage in place cts route; do ln $(BASE_FLOW)/$$stage.def $(LAYOUT_DIR)/$$stage.def; done
 	echo "$(ECO) on release 1.1 ($(BASE_COMMIT))" > $(LAYOUT_DIR)/source.txt
+	cp $(METAL_ECO_DIR)/eco.def $@
 
 # The change adds no flop to a chain and moves none: every stage of the 16 chains must stand in the same
 # order as in the base. The flops off the chains are listed by kind.

@@ -104,7 +104,7 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make layout` | release 1.2's layout in `build/layout`: `make base` (release 1.1's sources and flow in `build/base/src`), `make check-base-def` (its `final.def` against release 1.1's) and the change list on top (`make metal-eco`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow on the current RTL, each stage saving a database in `build/flow`; it made releases 1.0 and 1.1, and CI runs it through placement |
 | `make views`, `make handoff` | the abstract, nine timing models and three stand-alone SDC files of `build/layout` into `build/layout/views`, and these with the GDS, netlist and SPEF collected in `build/handoff`, with a list of the files, their sizes and the commit |
-| `make signoff` | `make layout`, the full sign-off run, then the project's own checks: base `final.def`, base layers, mask record, spare check with the change list, clock, hold, SLVT and utilization metrics, scan trace, flush and comparison with release 1.1, unscanned flops, reset check, ID and STATUS reads and both equivalence jobs on the ECO netlist, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
+| `make signoff` | `make synth layout`, the full sign-off run, then the project's own checks: base `final.def`, base layers, mask record, spare check with the change list, clock, hold, SLVT and utilization metrics, scan trace, flush and comparison with release 1.1, unscanned flops, reset check, ID and STATUS reads and both equivalence jobs on the ECO netlist, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
 | `make metal-eco ECO=eco/NAME.txt`, `check-base-layers`, `eco-masks`, `check-spares-eco` | a metal-only change on release 1.1's layout (`eco/stop_ack_status.txt` by default), its base layers against the base's, the masks that it alters, and the spare check that knows the list's spares |
 | `make metal-eco-fails`, `check-base-layers-fails`, `eco-masks-fails`, `check-spares-eco-fails` | the bad inputs of the stage, the base-layer check, the mask record and the spare check (the last on the revision 0x02 trial) |
 | `make equivalence-eco`, `equivalence-eco-synth`, `equivalence-eco-fails` | the equivalence checker on the ECO netlist against release 1.1's netlist with the RTL change written in, and against the netlist synthesised from the changed RTL, and the two bad cases |
@@ -122,7 +122,7 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make picture` | the floorplan picture above, from `build/layout` |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
-The release run is `signoff run signoff/cme_engine.toml --release` after `make layout views`, from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them.
+The release run is `signoff run signoff/cme_engine.toml --release` after `make synth layout views` (the sign-off's synthesised netlist is that of the changed RTL), from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them.
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, placement and routing, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout's Python module, Verilator, Python 3 with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not part of the repository.
 
