@@ -233,3 +233,10 @@ and M5 wiring, and the later stages followed it (20 more filler cells). The rout
 final DEF of this tree were removed and ``make layout views`` ran again in the same clone: routing from
 the same clock-tree database then gave release 1.1's ``final.def`` (``OK``), and the ECO's ``final.def``
 equals that of ``signoff_1_2``. Why the routing stage did not repeat once at eight threads was not traced.
+
+The release run of that clone (``signoff run signoff/cme_engine.toml --release``) then failed ``size``,
+``equiv`` and ``gatesim`` with no synthesised netlist: ``make layout views`` does not synthesise the
+changed RTL, whose netlist the configuration names as ``files.synth``, and the working build had it from an
+earlier ``make synth``. The run was stopped, ``make signoff`` and the README's release steps now run
+``make synth`` first (commit aa8fa80), and the same clone, pulled to aa8fa80, ran ``make synth layout
+views`` and the release run again. Its synthesised netlist equals the working build's.
