@@ -240,3 +240,35 @@ changed RTL, whose netlist the configuration names as ``files.synth``, and the w
 earlier ``make synth``. The run was stopped, ``make signoff`` and the README's release steps now run
 ``make synth`` first (commit aa8fa80), and the same clone, pulled to aa8fa80, ran ``make synth layout
 views`` and the release run again. Its synthesised netlist equals the working build's.
+
+The machine that held that clone was replaced before the run ended, and no verdict of it was kept. The
+release run was then made again on the new machine, in a clean clone of commit 7914d6c placed beside the
+locked limits, with an empty build folder. ``make synth layout views`` took 16 minutes. The base's
+``final.def`` passed ``check-base-def`` at the first attempt this time, and the ECO's ``final.def`` has the
+SHA-256 c1a04142cb6960eab270c677a114d481c71245936d80145b6fe0e64472a162f6.
+``signoff run signoff/cme_engine.toml --release`` (run ``release_1_2``, 35 minutes) ended with SIGNOFF
+PASS: 31 checks passed, among them ``lock`` (2 of 2), ``frozen`` (7 of 7), ``equiv`` and ``rtl``, the 11
+faults and ``record`` (20 of 20), with antenna, rebuilt and levels not applicable. Its figures equal those
+of ``signoff_1_2`` (setup +70.7 ps, hold +17.2 ps, 76.43 mW, 48,428 cells after synthesis). The check
+lines and the figures, as the command printed them, are in ``runs/release_1_2_report.txt``.
+
+In the same clone the project's own checks of ``make signoff`` ran beside the release run with
+``make -k`` and the ECO netlist as the reset, scan, ID and STATUS design, and every one passed: the base's
+``final.def``, the base layers (every layer below V1, M1 and the supply layers equal), the mask record (4
+masks changed), the spare check with the change list, the metrics, the scan trace and flush, the 18,929
+chain stages in release 1.1's order, the unscanned flops, the reset check on the RTL and on ``final.v``,
+the ID read, the STATUS read (61 bit-3 checks), both equivalence jobs (EQUIVALENT, exit 0), the abstract,
+the routed top across it and the model check (66 slacks, none outside the limit). ``make handoff`` then
+collected the release 1.2 views of commit 7914d6c in ``build/handoff``:
+
+.. code-block:: text
+
+   cme_engine.gds                  130317808  7ef0993fc6dc0da0
+   cme_engine.lef                    1931415  c528d5d522e015f5
+   cme_engine.spef                  83549668  f704de06336021d9
+   cme_engine.v                     31542317  25902456a4d5fa73
+   cme_engine_func.sdc                  8771  07d98fc2793eea64
+   cme_engine_func_ss.lib            2664136  0b14f21c4f7aa044
+
+The nine timing models are written one mode and one corner to a session, from constraints without input
+drivers (Hand-off views in the flow notes), so the fast models carry the fast corner's delays alone.

@@ -6,7 +6,7 @@
 
 *Floorplan of the routed layout of release 1.2 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run in a clean clone beside the locked limits is recorded in the run record [Release 1.2](runs/release_1_2.rst). `.ci/run` passed in clean clones of 46cdf56 (446 s) and aa8fa80 (409 s) with an empty HOME.
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run, `signoff run signoff/cme_engine.toml --release` in a clean clone of commit 7914d6c beside the locked limits (run `release_1_2`), also ended with SIGNOFF PASS: 31 checks passed, the lock compared, the 11 faults caught and the record within tolerance, and every project check passed in the same clone (run record [Release 1.2](runs/release_1_2.rst)). `.ci/run` passed in clean clones of 46cdf56 (446 s) and aa8fa80 (409 s) with an empty HOME.
 
 A clean clone rebuilds release 1.2 with `make layout`, in three steps:
 
@@ -77,7 +77,7 @@ Open, or judged only in part:
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
-- The first rebuild of the release 1.1 base in the clean clone of the release run gave a `final.def` unlike release 1.1's: the routing stage, with the same inputs by its stamp, routed one region differently (326 lines of `route.def`). `make check-base-def` stopped the build there. Routing again from the clock-tree database gave release 1.1's `final.def`, and the release run used that. The cause of the difference was not traced.
+- The first rebuild of the release 1.1 base in the clean clone of the release run gave a `final.def` unlike release 1.1's: the routing stage, with the same inputs by its stamp, routed one region differently (326 lines of `route.def`). `make check-base-def` stopped the build there. Routing again from the clock-tree database gave release 1.1's `final.def`. The clean clone of the second release run (commit 7914d6c) passed the check at the first attempt. The cause of the difference was not traced.
 - The equivalence checker's strict run, which pairs registers by name and value, proves nothing on the ECO netlist, because the spare flops give their registers on QN; the verdict rests on its settled run, with the registers free.
 - Stuck-at cost of the two unscanned flops is counted, not measured: at most 60 faults, 0.012 % of the netlist's, and no ATPG was run.
 - Some macro clock pins lead the flops by less than the planned 30 ps: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
