@@ -10,6 +10,10 @@ module cme_engine_tb;
   localparam int DOMAIN_APB = 3;
   localparam int DOMAIN_ALL = 4;
   localparam int DOMAIN_HOST_APB = 5;
+  localparam int DOMAIN_ALL_BUT_DUT = 6;
+  localparam int DOMAIN_ALL_BUT_CORE = 7;
+  localparam int DOMAIN_ALL_BUT_HOST = 8;
+  localparam int DOMAIN_ALL_BUT_APB = 9;
 
   // clocks and resets
   realtime core_period = 0.9411;
@@ -417,14 +421,32 @@ module cme_engine_tb;
     u_host.latency_max = high;
   endfunction
 
+  // resets of a domain set, as bits {apb, host, core, dut}
+  function automatic logic [3:0] domain_mask(int domain);
+    case (domain)
+      DOMAIN_DUT: return 4'b0001;
+      DOMAIN_CORE: return 4'b0010;
+      DOMAIN_HOST: return 4'b0100;
+      DOMAIN_APB: return 4'b1000;
+      DOMAIN_HOST_APB: return 4'b1100;
+      DOMAIN_ALL_BUT_DUT: return 4'b1110;
+      DOMAIN_ALL_BUT_CORE: return 4'b1101;
+      DOMAIN_ALL_BUT_HOST: return 4'b1011;
+      DOMAIN_ALL_BUT_APB: return 4'b0111;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
   function automatic void set_reset(int domain, logic level);
-    if (domain == DOMAIN_DUT || domain == DOMAIN_ALL)
+    logic [3:0] mask;
+    mask = domain_mask(domain);
+    if (mask[0])
       dut_rst_n = level;
-    if (domain == DOMAIN_CORE || domain == DOMAIN_ALL)
+    if (mask[1])
       core_rst_n = level;
-    if (domain == DOMAIN_HOST || domain == DOMAIN_ALL || domain == DOMAIN_HOST_APB)
+    if (mask[2])
       host_rst_n = level;
-    if (domain == DOMAIN_APB || domain == DOMAIN_ALL || domain == DOMAIN_HOST_APB)
+    if (mask[3])
       apb_rst_n = level;
   endfunction
 
@@ -443,12 +465,20 @@ module cme_engine_tb;
 
   always @(negedge host_clk) begin
     logic [127:0] probe;
+    logic [3:0] mask;
     if (reset_requested != reset_applied) begin
       #(0.13 + 0.001 * draw(110));
+      mask = domain_mask(reset_domain);
       // the resets at time zero are already asserted and take no hold here
       if (reset_hold > 0.0) begin
+        // Three domains with the core and the host among them: the host reset comes 5 ns ahead, so that its
+        // flush has started and counted the epoch before the core reset holds the flush.
+        if (mask != 4'b1111 && mask[2:1] == 2'b11) begin
+          host_rst_n = 1'b0;
+          #5.0;
+        end
         set_reset(reset_domain, 1'b0);
-        if (reset_domain == DOMAIN_DUT || reset_domain == DOMAIN_CORE || reset_domain == DOMAIN_ALL)
+        if (mask[1:0] != 2'b00)
           next_generation();
         #(reset_hold);
       end

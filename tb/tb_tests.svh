@@ -963,6 +963,14 @@ class tb_tests;
     shared_reset(DOMAIN_HOST_APB);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
     #300.0;
+
+    // every set of three domains, from quiet: only all four together restart the epoch
+    for (int domain = DOMAIN_ALL_BUT_DUT; domain <= DOMAIN_ALL_BUT_APB; domain++) begin
+      wait_quiet();
+      shared_reset(domain);
+      traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+      #200.0;
+    end
     shared_reset(DOMAIN_ALL);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
     #300.0;
