@@ -411,6 +411,16 @@ class tb_tests;
     u_score.check(u_score.count_value[COUNT_CALLS_DROPPED] == 11 && u_score.stop_rises == 0,
                   "the directed malformed calls were not all dropped");
 
+    // 72 calls on every site with a thread out of range, so that each site's drop count passes every bit
+    // of its counter and wraps it
+    for (int i = 0; i < 72; i++)
+      for (int s = 0; s < SITES; s++)
+        push_call(s, make_call(THREADS + draw(128 - THREADS), i % 5, 0));
+    wait_quiet();
+    read_registers();
+    u_score.check(u_score.count_value[COUNT_CALLS_DROPPED] == 11 + 72 * SITES,
+                  $sformatf("CALLS_DROPPED model at %0d after the bulk drops", u_score.count_value[COUNT_CALLS_DROPPED]));
+
     // random malformed calls and host errors
     u_host.error_percent = 30;
     traffic(4'hF, 0, THREADS - 1, 15, 40, 10, 10, '1, 25);
