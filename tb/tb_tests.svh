@@ -880,6 +880,7 @@ class tb_tests;
       reset_in_slow_stop(DOMAIN_DUT);
     reset_with_filled_slot(DOMAIN_DUT);
     reset_inside_call(DOMAIN_DUT);
+    reset_behind_stalled_header();
     reset_in_held_ack(DOMAIN_DUT);
     counter_round();
   endtask
@@ -1298,6 +1299,74 @@ class tb_tests;
     read_registers();
   endtask
 
+  // With CONFIG at 1 and the thread's answers held, one call of the thread is sent and four wait, so that
+  // its next header stalls in the engine until an answer comes.
+  task fill_thread_queue(int thread, int site);
+    u_host.hold_thread[thread] = 1'b1;
+    for (int i = 0; i < 5; i++)
+      push_call(site, make_call(thread, 0, i % 2));
+    wait_until_sent(thread, 1);
+    wait_sites();
+    #40.0;
+    u_score.check(u_score.pending[thread].size() == 4,
+                  $sformatf("thread %0d: %0d calls wait behind the limit of 1", thread, u_score.pending[thread].size()));
+  endtask
+
+  // A dut reset while site 0 is inside a 15-word call whose first beat came with a header of site 2 that
+  // stalls behind its thread. The open call can only be abandoned after that header has gone, once the
+  // answer is let through, well after the link is up again.
+  task reset_behind_stalled_header();
+    int thread;
+    realtime start;
+    traffic_off();
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    thread = 16 + draw(8);
+    fill_thread_queue(thread, 3);
+    hold_sites(1'b1);
+    push_call(0, make_call(draw(8), 0, 15));
+    push_call(2, make_call(thread, 0, 0));
+    hold_sites(1'b0);
+    while (u_score.beats_seen[0] < 3)
+      #1.0;
+    pulse_reset(DOMAIN_DUT, reset_length());
+    #300.0;
+
+    // the waiting calls go out one by one, and the stalled one, which may be lost, after them
+    u_host.hold_thread[thread] = 1'b0;
+    start = $realtime;
+    while ((u_score.pending[thread].size() > 1 || u_score.outstanding[thread].size() > 0)
+           && $realtime - start < 3000.0)
+      #2.0;
+    #300.0;
+    wait_quiet();
+    for (int site = 0; site < SITES; site++)
+      push_call(site, make_call(8 * site + draw(8), 0, 3));
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
+  // For each site, a blocking call that stalls behind its thread's full queue while dut_clk is stopped for
+  // it. The stop must last until the answers are let through and its result is ready.
+  task stop_with_stalled_blocking_call();
+    int thread;
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int site = 0; site < SITES; site++) begin
+      thread = 8 * site + draw(8);
+      fill_thread_queue(thread, (site + 1) % SITES);
+      push_call(site, make_call(thread, 1, site % 2));
+      wait_stop();
+      #200.0;
+      u_score.check(stop_req, $sformatf("stop_req fell while the blocking call of site %0d waited behind thread %0d",
+                                        site, thread));
+      u_host.hold_thread[thread] = 1'b0;
+      wait_calls_done();
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
   // STATUS bit 3
 
   task wait_halted(realtime limit = 3000.0);
@@ -1529,6 +1598,7 @@ class tb_tests;
     case (name)
       "stop": begin
         stop_ack_in_input_gap();
+        stop_with_stalled_blocking_call();
         status_ack_bound(4);
         status_ack_withheld(2000.0);
       end
