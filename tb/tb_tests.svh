@@ -1299,6 +1299,36 @@ class tb_tests;
     read_registers();
   endtask
 
+  // two and then three calls of one thread at one edge, for every thread alone
+  task one_thread_groups();
+    for (int t = 0; t < THREADS; t++)
+      for (int count = 2; count <= 3; count++) begin
+        hold_sites(1'b1);
+        for (int k = 0; k < count; k++)
+          push_call(k, make_call(t, 2 + k, (t + k) % 2));
+        hold_sites(1'b0);
+        wait_calls_done();
+      end
+  endtask
+
+  // Threads 0 to 7 each hold one call sent and four waiting, with their answers held. Calls with words
+  // of threads 16 to 31 on every site must still all be taken and sent, since only a call of a full thread
+  // stops the input queue.
+  task traffic_beside_full_threads();
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int t = 0; t < 8; t++)
+      fill_thread_queue(t, t % SITES);
+    for (int i = 0; i < 64; i++)
+      push_call(i % SITES, make_call(16 + i % 16, 5, 4 + i % 12));
+    wait_sites(3000.0);
+    u_score.check(!sites_busy(), "calls of free threads were held up while threads 0 to 7 wait at their limit");
+    for (int t = 0; t < 8; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
   // With CONFIG at 1 and the thread's answers held, one call of the thread is sent and four wait, so that
   // its next header stalls in the engine until an answer comes.
   task fill_thread_queue(int thread, int site);
@@ -1613,6 +1643,8 @@ class tb_tests;
       "same_edge": begin
         staging_slots_held();
         test_lane_order();
+        one_thread_groups();
+        traffic_beside_full_threads();
       end
       "reset_apb": test_mode_traffic();
       default: ;
