@@ -671,6 +671,7 @@ class tb_tests;
     int slowest;
     int slowest_thread;
     logic [31:0] value;
+    logic [127:0] beat;
     apb_write(ADDR_CONFIG, 32'h0000_00FF);
     #100.0;
     host_latency(2, 6);
@@ -739,6 +740,18 @@ class tb_tests;
     $display("%0d calls outstanding with every answer held", u_score.outstanding_calls());
     u_score.check(u_score.outstanding_calls() >= 246,
                   $sformatf("only %0d calls outstanding with every answer held", u_score.outstanding_calls()));
+
+    // a return with an old epoch for every outstanding tag is dropped, and the tag stays taken
+    for (int t = 0; t < THREADS; t++)
+      for (int i = 0; i < u_score.outstanding[t].size(); i++) begin
+        beat = {next_random(random_state), next_random(random_state)};
+        beat[71:64] = 8'(u_score.call_tag[u_score.outstanding[t][i]]);
+        beat[72] = 1'b0;
+        beat[95:73] = '0;
+        beat[127:96] = u_score.epoch - 32'd1;
+        u_host.push_raw(beat);
+      end
+    #400.0;
     for (int t = 0; t < THREADS; t++)
       u_host.hold_thread[t] = 1'b0;
     wait_calls_done();
