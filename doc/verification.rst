@@ -64,7 +64,7 @@ Every input of the engine changes 0.2 ns after the clock edge that launches it, 
      - 10 ns, high 4 or 6 ns
      - runs only in test mode, ``scan_en`` and ``scan_in`` at 0
 
-Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
+Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. The same pulse is also given to three domains at once, except that the host reset comes 5 ns ahead of the others when the core is among them, so that the flush of the host reset has counted the epoch before the core reset holds it. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
 
 The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge. Two switches of the generator hold the acknowledge back: one keeps ``stop_ack`` low after ``dut_clk`` has stopped, the other keeps it high after ``stop_req`` has fallen, each until the test releases it. The STATUS runs use them to place a change of ``stop_ack`` at a chosen point of the ``apb_clk`` cycle, and to model a generator that does not acknowledge.
 
@@ -125,25 +125,25 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Calls of 0 to 15 words on all sites and all threads, with ``tready`` high and the host answering in 8 to 40 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then blocking calls and back-pressure on both sides for 1.5 us. This run gives the activity for power.
      - throughput
    * - ``+test=stop +seed=2``
-     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Then 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges. Then four stops whose acknowledge is held back and released 0.5 to 9.2 ns after an ``apb_clk`` edge, and held high after ``stop_req`` falls and released 0.9 to 9.6 ns after an edge, with eight STATUS reads back to back across each change (STATUS read). Last, a stop whose acknowledge is held low for 2 us after ``dut_clk`` has stopped. Every STATUS read in it must show bit 1 high and bit 3 low, the host must have answered the call meanwhile, and the call must complete once the acknowledge comes.
+     - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Then 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges. Then, with CONFIG at 1, for each site a blocking call whose thread already has one call sent and four waiting with the answers held, so that its header stalls in the engine while ``dut_clk`` is stopped for it. ``stop_req`` must stay high until the answers are let through and the result is ready. Then four stops whose acknowledge is held back and released 0.5 to 9.2 ns after an ``apb_clk`` edge, and held high after ``stop_req`` falls and released 0.9 to 9.6 ns after an edge, with eight STATUS reads back to back across each change (STATUS read). Last, a stop whose acknowledge is held low for 2 us after ``dut_clk`` has stopped. Every STATUS read in it must show bit 1 high and bit 3 low, the host must have answered the call meanwhile, and the call must complete once the acknowledge comes.
      - R5
    * - ``+test=reset_dut +seed=3``
-     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. For each site in turn, a dut reset while that site alone is inside a 15-word call, after which a short call on every site must be sent. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. For each site in turn, a dut reset while that site alone is inside a 15-word call, after which a short call on every site must be sent. A dut reset while site 0 is inside a 15-word call whose first beat was taken with a header of site 2 that stalls behind its thread (CONFIG at 1, one call sent and four waiting, answers held), with the answers let through 300 ns after the reset and a short call on every site after that. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
      - R6, R7, S2, B2
    * - ``+test=reset_core +seed=4``
      - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` and the reset inside a stop with the acknowledge held high, both with a core reset.
      - R6, R7, S1, S5, S6, B2
    * - ``+test=reset_host +seed=5``
-     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
+     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, then from quiet each set of three domains, all of which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
      - R6, R7, S3
    * - ``+test=reset_apb +seed=6``
      - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Twice, an APB reset inside a stop held by an unanswered call, with eight STATUS reads back to back from the release, the first of them set up before the reset has ended in one of the two. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls.
      - R6, R7, B1
    * - ``+test=errors +seed=7``
-     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back, and sixteen with a setup phase of two cycles.
+     - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Then 72 calls of threads 32 to 127 on every site, which CALLS_DROPPED must count exactly, so that the count of each site passes every bit of its 6-bit transfer counter and wraps it. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back, and sixteen with a setup phase of two cycles.
      - R9
    * - ``+test=same_edge +seed=8``
-     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken. With CONFIG at 1 and answers held, waiting calls hold the first 24 staging slots of site 3 and the first 20 of site 0. Eight calls then pass through site 0's next slots and eight through site 3's, and every waiting call must later be sent with its own words.
+     - Sixteen groups of four short calls offered at one edge, one of them blocking, checked beat by beat. Eight groups of one thread's 1-word and 0-word calls at one edge. An attribute rewrite while calls of that function wait behind a thread at its outstanding limit of 1. All 32 return slots of one site taken while its port holds ready low. For each site in turn, CONFIG at 0 and 32 calls with words on it, which fill its staging slots, while the next site must still have 48 calls taken. With CONFIG at 1 and answers held, waiting calls hold the first 24 staging slots of site 3 and the first 20 of site 0. Eight calls then pass through site 0's next slots and eight through site 3's, and every waiting call must later be sent with its own words. Two and then three calls of one thread at one edge, for each thread alone. Last, with CONFIG at 1, threads 0 to 7 each hold one call sent and four waiting with their answers held, while 64 calls with words of threads 16 to 31 on all sites must all be taken, since only a call of a full thread stops the input queue.
      - R1, R8, S4
    * - ``+test=zero_word +seed=9``
      - 0-word calls on all sites and threads with the host answering in 2 to 10 cycles. Outbound beats are counted over 2,000 ``host_clk`` cycles. Then 0-word result calls on all sites. Last, calls of 3 to 15 words on all sites, which must also give one beat per ``host_clk`` cycle over 1,000 cycles.
@@ -152,7 +152,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
      - R3
    * - ``+test=one_thread +seed=11``
-     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone, with two thirds of its calls result calls: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out, and a return with an old epoch for each outstanding tag must be dropped and leave the tag taken. With CONFIG at 63 and answers held, three threads at a time are offered 66 calls each and must reach exactly 63 outstanding, which sets every bit of a thread's count below 64 at the limit. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone, with two thirds of its calls result calls: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
      - R4
    * - ``+test=random +seed=12``
      - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
@@ -213,7 +213,7 @@ The rules read signals inside the engine, which the sign-off's testbench may not
 
 In run ``stop_rules`` all twelve runs passed, with 2,657 rule checks in 21.9 s, 1,185 of them in the ``stop`` run. The bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
 
-With the STATUS phases added, ``make stop-rules`` on 2026-12-23 passed all twelve runs again, with 2,725 rule checks, 1,225 of them in the ``stop`` run.
+With the STATUS phases added, ``make stop-rules`` on 2026-12-23 passed all twelve runs again, with 2,725 rule checks, 1,225 of them in the ``stop`` run. With the runs added against the mutants of ``--seed 5`` to ``--seed 8`` it passed them again on the same day, with 2,854 rule checks, 1,257 of them in the ``stop`` run, and the same RTL assertion failures in ``reset_core`` and ``reset_dut``.
 
 STATUS read
 -----------
@@ -275,7 +275,7 @@ The same run passed, with the same lines, on the synthesized netlist of the RTL 
 Mutants
 -------
 
-The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic, and ``--seed N`` draws another set. The table gives four draws of ``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``: the default draw, ``--seed 1``, ``--seed 2`` and ``--seed 4``. The default draw is the one that ``--seed 0`` gives.
+The sign-off mutation run draws 30 mutants over all modules and 20 more in control logic, and ``--seed N`` draws another set. The table gives eight draws of ``signoff run signoff/cme_engine.toml --only lock,design,bench,mutants``: the default draw, ``--seed 1``, ``--seed 2``, ``--seed 4`` and ``--seed 5`` to ``--seed 8``. The default draw is the one that ``--seed 0`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +285,9 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - control logic
      - run
    * - default
-     - 28 of 30 (93.3 %)
+     - 27 of 30 (90 %)
      - 20 of 20
-     - ``bench_survivors_seed0``
+     - sign-off mutants, ``--seed 0 -j 4``, 2026-12-23
    * - ``--seed 1``
      - 26 of 30 (86.7 %)
      - 19 of 20 (95 %)
@@ -300,12 +300,30 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - 27 of 30 (90 %)
      - 18 of 20 (90 %)
      - sign-off ``mutants``, ``--seed 4 -j 4``, 2026-12-23
+   * - ``--seed 5``
+     - 26 of 30 (86.7 %)
+     - 18 of 20 (90 %)
+     - sign-off mutants, ``--seed 5 -j 4``, 2026-12-23
+   * - ``--seed 6``
+     - 26 of 30 (86.7 %)
+     - 19 of 20 (95 %)
+     - sign-off mutants, ``--seed 6 -j 4``, 2026-12-23
+   * - ``--seed 7``
+     - 27 of 30 (90 %)
+     - 18 of 20 (90 %)
+     - sign-off mutants, ``--seed 7 -j 4``, 2026-12-23
+   * - ``--seed 8``
+     - 28 of 30 (93.3 %)
+     - 17 of 20 (85 %)
+     - sign-off mutants, ``--seed 8 -j 4``, 2026-12-23
 
 After STATUS bit 3 was added, the draws were run again on the bench with the STATUS phases on 2026-12-23: the default draw by ``make bench``, and ``--seed 1`` to ``--seed 4`` by the same sign-off command with ``-j 4``. The default draw and ``--seed 1`` and ``--seed 2`` gave the figures of the table again, with the same survivors. ``--seed 3`` caught 26 of 30 (86.7 %) and 18 of 20 in control logic (90 %). ``--seed 4`` caught 25 of 30 (83.3 %), below the bar of 85 %, and 17 of 20 in control logic (85 %). The survivors of ``--seed 3`` lie in the ingress's thread check, the host reset synchronizer and link, the stop core and the tracker, and have not been analysed.
 
 The eight survivors of ``--seed 4`` were then analysed, and three of them answered by the bench: the hold of ``rpN_data`` and ``rpN_header`` between results (Checks), a dut reset inside a call of each site alone in the ``reset_dut`` run, and result calls in the context macro fills of the ``one_thread`` run. With these the same command on 2026-12-23 caught 27 of 30 (90 %) and 18 of 20 in control logic (90 %), the figures of the table. The default draw, run on the same bench by the command of ``make bench`` with ``-j 4``, again caught 28 of 30 and 20 of 20 with the same survivors.
 
-The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the five draws above lies on them. The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
+The draws ``--seed 5`` to ``--seed 8`` were first run by the same command with ``-j 4`` on the bench of the ``--seed 4`` changes, on 2026-12-23. ``--seed 5`` caught 23 of 30 (76.7 %) and 17 of 20 in control logic (85 %), and ``--seed 6`` 24 of 30 (80 %) and 18 of 20 (90 %), both below the bar of 85 % over all modules. ``--seed 7`` caught 26 of 30 (86.7 %) and 17 of 20 (85 %), and ``--seed 8`` 27 of 30 (90 %) and 17 of 20 (85 %). Their 31 survivors were analysed against the Engine interface, and 10 of them are answered by the bench runs listed below. With these runs the same command gave the figures of the table for the four draws. The default draw and ``--seed 1``, ``--seed 2`` and ``--seed 4``, run by the same command with ``-j 4`` on the same bench, passed with no mutant on in every run. ``--seed 1``, ``--seed 2`` and ``--seed 4`` gave their figures of the table again, with the same survivors. The default draw caught 27 of 30 (90 %) and 20 of 20, one fewer than before: its mutant 5, a node of the high free-tag search of macro 0 at tags 68 and 69, was caught by the fill of macro 0 in ``one_thread`` and is not caught there any more, since that fill now follows the new phases of the run and its high candidate no longer reaches the node. It is listed with the survivors below. All twelve runs took 12.9 s of simulation in ``signoff run signoff/cme_engine.toml --only lock,design,bench -j 4`` (8.2 s on the bench before these changes, in the ``--seed 5`` run), within the bound of 15 s of design.json.
+
+The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the five draws above lies on them, and none of the 200 mutants of ``--seed 5`` to ``--seed 8`` either, nor any of the seven drawn again in place of mutants that were proved equivalent or set aside (mutant lists of the runs before and after the bench changes). The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
 Each survivor was simulated against the runs aimed at it. None of the following was seen to change a port in a way that the Engine interface forbids, and each is reasoned as follows.
 
@@ -346,7 +364,80 @@ Each survivor was simulated against the runs aimed at it. None of the following 
    * - seed 2 99 (control), entry 3 of the return FIFO written in every cycle that the write pointer rests on it
      - While the FIFO has room that entry is not yet published, and the next push overwrites it. The FIFO fills only while the core walks the tags after a host reset, when every waiting return carries an old epoch, so the entry is dropped and counted in RETURNS_DROPPED once, whichever of the two returns it holds.
 
-The bench runs that were added against the survivors of the three draws, and the mutants they were seen to catch:
+The 21 survivors of ``--seed 5`` to ``--seed 8`` that remain after the bench changes are listed below, with default 5. Each was simulated on the runs aimed at it, some also on an RTL copy with the same change. A survivor whose change at the ports the Engine interface permits, or whose forbidden change the bench does not reach, is a weakness of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - survivor
+     - kind
+     - reason
+   * - seed 5 3, bit 0 of one node index of the high free-tag search of macro 1 stuck at 0
+     - weakness, forbidden change not reached
+     - While the highest free tag of macro 1 lies under that node, the high candidate names the busy tag beside it, and a tag given twice is forbidden. The fill of macro 1 in ``one_thread`` did not expose it, since there the high candidate only walks from the top of the macro to about its middle.
+   * - default 5, a node of the high free-tag search of macro 0, tags 68 and 69, stuck at 0
+     - weakness, forbidden change not reached
+     - The high candidate names a busy tag once it reaches that node, and a tag given twice is forbidden. It was caught by the fill of macro 0 until the phases added to ``one_thread`` against ``--seed 5`` to ``--seed 8`` came before the fill, after which the high candidate stops short of the node.
+   * - seed 6 9, the low free-tag search of macro 1 takes the inverse of the free bit of tag 167
+     - weakness, forbidden change not reached
+     - While tag 167 is free and tag 166 busy, the low candidate skips the pair, which only changes the choice of tag. It names the busy tag 167 once tags 128 to 167 are all busy, and tag 167 can only have been taken by the high candidate, with every tag above it busy. No run fills macro 1 in that order.
+   * - seed 7 27, record 22 of site 3 written in every cycle that the record pointer rests on it
+     - weakness, forbidden change not reached
+     - The pointer rests on a record that holds a call only while site 3 holds 32 result calls with slot 22 the oldest. The record would then take the thread and function of ``cs3_header``, and ``rp3_header`` of that result would be wrong. The bench fills all 32 slots of site 1 only.
+   * - seed 5 96 (control), the drain discards on ``flush_busy`` alone, without the host link
+     - weakness, permitted change
+     - In the one cycle between the fall of the host link and the rise of ``flush_busy``, the drain may still issue a header into the outbound queue, which is in reset, so CALLS_SENT counts one packet that is lost. The engine counts packets when they enter the outbound queue, and those lost in it at a host reset stay counted, so the bench does not compare CALLS_SENT across a host reset. The call itself is answered by the flush as before.
+   * - seed 5 9, the top stage never counts group 3 as following the last grant
+     - weakness, permitted change
+     - Group 3 (threads 24 to 31) is then granted only when no other group requests. The interface leaves the order of different threads free and sets no bound on how long one may wait. Threads that hold a blocking call still form the class that is arbitrated first.
+   * - seed 6 15, ``g_group[3].u_stay`` with bit 0 of a thread index inverted in the last-grant compare
+     - weakness, permitted change
+     - As with seed 4 15, a thread of group 3 can be granted again ahead of the others while it stays eligible. The order of different threads is free.
+   * - seed 8 111 (control), ``top_last_q`` never updated
+     - weakness, permitted change
+     - The top stage always starts its round after group 0, so group 0 waits while other groups request. The order is free and no bound is set.
+   * - seed 7 25, ``group_last_q`` not reset by a core reset
+     - weakness, permitted change
+     - Only the order of the first grants after a core reset changes.
+   * - seed 5 28, group 0 takes the three-call level of thread 6 also when thread 6 is not being committed
+     - weakness, permitted change
+     - The group then picks thread 6 again at once only when it has three eligible calls instead of two, so its second call is released a cycle or more later. The drain queue hides this at the ports, and the interface fixes no release time.
+   * - seed 6 24, bit 3 of the free count of macro 0 stuck at 1 in the macro preference
+     - weakness, permitted change
+     - Only the macro of a new tag changes. A release still needs five free tags in each macro, so at least 246 calls can still be outstanding, and every outstanding tag stays unique.
+   * - seed 7 0, the high free-tag search of macro 1 never sees tag 251 free
+     - weakness, permitted change
+     - As with seed 4 9, the low search still finds the tag, so no tag is lost and only the choice of tag changes.
+   * - seed 7 104 (control), the read arbiter of return buffer 1 keeps site 0 as its last winner
+     - weakness, permitted change
+     - The order in which two ports read buffer 1 changes, which the interface leaves free. Each site reads both buffers in turn, and the ``shared_buffer`` run of the mutant still gives at least 990 results per 1,000 cycles on both ports.
+   * - seed 6 19, the dut power-on reset never asserted in functional mode
+     - weakness, permitted change
+     - After the four resets together the sites keep their old attribute copy until the zero table arrives, which STATUS bit 0 reports, and the interface lets calls accepted before that use the old value. The dut ends of the drop and stop counters keep their old counts, and the APB end takes only differences after it has settled, so the counters read the same.
+   * - seed 5 102 (control), context macro 0 enabled in every cycle
+     - no port change
+     - Macro 0 is then also read in cycles without a read of the scatter. The scatter takes the data one cycle after its own read only, so no output uses the extra reads.
+   * - seed 6 100 (control), entry 21 of the outbound FIFO written in every cycle that the write pointer rests on it
+     - no port change
+     - The write side asks for four free entries before it pushes, so the entry under the write pointer never holds an unread beat. The next push overwrites it before it is published.
+   * - seed 7 99 and seed 8 98 (control), the almost-full term of ``lane_room`` true for every thread that a lane holds
+     - no port change
+     - The same change as seed 4 92, with the same reason.
+   * - seed 5 11, ``apb_psel`` left out of the release of the read capture
+     - no port change
+     - The capture flag then stays set only where a setup phase is followed by no access phase with ``apb_psel`` low, which APB4 does not allow the master. Every legal sequence clears it at the access phase, where ``apb_penable`` is high.
+   * - seed 8 6, the acknowledge wait of the stop core held for one cycle only
+     - no port change
+     - The wait only matters while a new request reaches the core with the acknowledge of the last stop still high in its synchronizer. A new request needs ``dut_clk`` edges after the restart, and the clock generator lowers ``stop_ack`` before it restarts the clock, so the core sees the acknowledge fall at least a ``dut_clk`` cycle before the request.
+   * - seed 8 8, the functional input of the bypass of ``u_dut_apb_reset`` stuck at 1
+     - no port change
+     - In functional mode the bypass gives the settle flop as before. In test mode it gives the raw reset OR the settle flop, and the settle flop is held at 0 while the raw reset is low, so the output is the raw reset, as before.
+   * - seed 8 103 (control), the release wait of the host link never reset
+     - no port change
+     - ``host_clk`` never stops, so the far flag of the host link is already high at the end of every core or host reset of 20 ns or more, and the release wait then takes the value 1 that the mutant keeps.
+
+The bench runs that were added against the survivors, and the mutants they were seen to catch in the sign-off runs of their draws:
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +467,30 @@ The bench runs that were added against the survivors of the three draws, and the
    * - each context macro filled with two thirds result calls
      - ``one_thread``
      - seed 4 3 (one output of the decoder of released tags never set, so that tag's call has no return slot): "rp1 does not present the result of call 19630"
+   * - every set of three domains reset from quiet, the host 5 ns ahead where the core is in the set
+     - ``reset_host``
+     - seed 5 18 (power-on reset term without ``host_rst_n``) and seed 6 14 (without ``dut_rst_n``): "header epoch 1, expected 13" and "header epoch 1, expected 11"
+   * - 72 calls of threads 32 to 127 on every site, counted exactly in CALLS_DROPPED
+     - ``errors``
+     - seed 5 1 (one bit of the count of site 2's drops inverted): "register 020 read 000001ab, expected 0000012b"
+   * - CONFIG at 63, three threads at a time up to the limit
+     - ``one_thread``
+     - seed 5 5 (bit 5 of thread 8's outstanding count stuck at 0): "thread 8 sent with 63 calls outstanding, limit 63"
+   * - a return with an old epoch for every outstanding tag
+     - ``one_thread``
+     - seed 6 29 (an output of the decoder of freed tags enabled without a commit, so that tags of dropped returns are freed): later answers are dropped, first seen as "thread 6 has 62 calls outstanding at a limit of 63", then as results with "error 1, expected ... error 0"
+   * - a dut reset while site 0 is inside a call and a header of site 2 stalls behind its thread
+     - ``reset_dut``
+     - seed 5 95 (control, the abandon of open calls ends with the link): "call 365 data beat 1 is ..., expected ..."
+   * - a blocking call stalled behind its thread while ``dut_clk`` is stopped for it, on each site
+     - ``stop``
+     - seed 6 107 (control, that blocking header not counted as waiting): "stop_req fell while a blocking call still waits for its result"
+   * - two and then three calls of one thread at one edge, for each thread alone
+     - ``same_edge``
+     - seed 7 26 (thread 11 looks at the queue head of thread 27): "call of thread 11 function 3 site 1 sent, none queued"; seed 8 28 (the third-call level of thread 10 always set): "call of thread 10 function 3 site 1 sent, none queued"
+   * - calls with words beside eight threads held at their limit
+     - ``same_edge``
+     - seed 7 107 (control, every lane, not only a header, waits for room in the queue of the thread that its header bits name): "a call site could not finish its calls"
 
 
 Review faults
@@ -482,7 +597,7 @@ Line and branch coverage of the RTL over all twelve runs, from ``signoff run sig
      - 264 of 264 (100 %)
      - at least 90 %
 
-With the STATUS phases, the same command on 2026-12-23 gave the same figures.
+With the STATUS phases, the same command on 2026-12-23 gave the same figures, and so it did with the runs added against the mutants of ``--seed 5`` to ``--seed 8``.
 
 The ``scan_clk`` arm of ``cme_clock_mux`` is taken by the test-mode part of the ``reset_apb`` run, and the idle arm of the read capture in ``cme_apb_regs`` by the accesses with a setup phase of two cycles in the ``errors`` run.
 
@@ -497,5 +612,7 @@ Not covered
 * That ``csN_ready`` does not depend on ``csN_valid`` or ``csN_last``, other than through the drivers' random valid patterns.
 * The exact cycle at which the call sites become ready after a reset, and that no more than 32 calls with words per site, or no more than 256 outstanding calls, are taken.
 * Counter wrap.
+* CALLS_SENT across a host reset, since the engine counts packets when they enter the outbound queue and those lost in it stay counted.
+* A full return ring of any site but site 1, and the free-tag searches of macro 1 over the parts that a fill from an empty macro does not walk (Mutants, the weaknesses of ``--seed 5`` to ``--seed 8``).
 * The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails three times in ``reset_core`` and four times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
 * The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.
