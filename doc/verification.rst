@@ -152,7 +152,7 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - 0-word result calls on sites 0 and 1 at every ``dut_clk`` edge with the host answering in 1 to 2 cycles. Results are counted at both return ports over 1,000 ``dut_clk`` cycles. Then sites 2 and 3 with their ports ready half of the time.
      - R3
    * - ``+test=one_thread +seed=11``
-     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out, and a return with an old epoch for each outstanding tag must be dropped and leave the tag taken. With CONFIG at 63 and answers held, three threads at a time are offered 66 calls each and must reach exactly 63 outstanding, which sets every bit of a thread's count below 64 at the limit. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone, with two thirds of its calls result calls: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED.
+     - CONFIG at 255 and 0-word calls of thread 5 on all four sites. Outbound beats are counted over 2,000 ``host_clk`` cycles, then over 250 cycles for each other thread alone, which must also reach one beat per cycle, then each thread fed from two sites only. With CONFIG at 1 and answers held, six result calls of each thread in turn: one sent, four waiting and one stalled in the input queue, and SEQUENCE_ERRORS must stay 0. With every answer held and eight calls of each thread offered, at least 246 calls must go out, and a return with an old epoch for each outstanding tag must be dropped and leave the tag taken. Then CONFIG at 2 and at 0, where no call may be sent, and back at 8. Sixteen input entries hold a word call and 0-word calls of thread 29, at every place of its queue. Each context macro is then filled alone, with two thirds of its calls result calls: dropped returns with tags of the other macro keep the scatter reading that one, and at most 5 tags of the filled macro may stay free. Last, one return for each of the 256 tags while none is outstanding, every one of which must be dropped and counted in RETURNS_DROPPED. Then, with CONFIG at 63 and answers held, three threads at a time are offered 66 calls each and must reach exactly 63 outstanding, which sets every bit of a thread's count below 64 at the limit. The calls over the limit may stall the sites, which the interface allows, so the run waits on the counts.
      - R4
    * - ``+test=random +seed=12``
      - Fourteen segments of random traffic, each with random sites, threads, lengths, idle cycles, back-pressure, host latency and host errors, some with new attributes or a new CONFIG, and some with a reset of a random domain.
@@ -285,9 +285,9 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
      - control logic
      - run
    * - default
-     - 27 of 30 (90 %)
+     - 28 of 30 (93.3 %)
      - 20 of 20
-     - sign-off mutants, ``--seed 0 -j 4``, 2026-12-23
+     - sign-off mutants, ``--seed 0 -j 3``, 2026-12-23
    * - ``--seed 1``
      - 26 of 30 (86.7 %)
      - 19 of 20 (95 %)
@@ -299,29 +299,29 @@ The sign-off mutation run draws 30 mutants over all modules and 20 more in contr
    * - ``--seed 4``
      - 27 of 30 (90 %)
      - 18 of 20 (90 %)
-     - sign-off ``mutants``, ``--seed 4 -j 4``, 2026-12-23
+     - sign-off ``mutants``, ``--seed 4 -j 3``, 2026-12-23
    * - ``--seed 5``
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
-     - sign-off mutants, ``--seed 5 -j 4``, 2026-12-23
+     - sign-off mutants, ``--seed 5 -j 3``, 2026-12-23
    * - ``--seed 6``
      - 26 of 30 (86.7 %)
      - 19 of 20 (95 %)
-     - sign-off mutants, ``--seed 6 -j 4``, 2026-12-23
+     - sign-off mutants, ``--seed 6 -j 3``, 2026-12-23
    * - ``--seed 7``
      - 27 of 30 (90 %)
      - 18 of 20 (90 %)
-     - sign-off mutants, ``--seed 7 -j 4``, 2026-12-23
+     - sign-off mutants, ``--seed 7 -j 3``, 2026-12-23
    * - ``--seed 8``
      - 28 of 30 (93.3 %)
      - 17 of 20 (85 %)
-     - sign-off mutants, ``--seed 8 -j 4``, 2026-12-23
+     - sign-off mutants, ``--seed 8 -j 3``, 2026-12-23
 
 After STATUS bit 3 was added, the draws were run again on the bench with the STATUS phases on 2026-12-23: the default draw by ``make bench``, and ``--seed 1`` to ``--seed 4`` by the same sign-off command with ``-j 4``. The default draw and ``--seed 1`` and ``--seed 2`` gave the figures of the table again, with the same survivors. ``--seed 3`` caught 26 of 30 (86.7 %) and 18 of 20 in control logic (90 %). ``--seed 4`` caught 25 of 30 (83.3 %), below the bar of 85 %, and 17 of 20 in control logic (85 %). The survivors of ``--seed 3`` lie in the ingress's thread check, the host reset synchronizer and link, the stop core and the tracker, and have not been analysed.
 
 The eight survivors of ``--seed 4`` were then analysed, and three of them answered by the bench: the hold of ``rpN_data`` and ``rpN_header`` between results (Checks), a dut reset inside a call of each site alone in the ``reset_dut`` run, and result calls in the context macro fills of the ``one_thread`` run. With these the same command on 2026-12-23 caught 27 of 30 (90 %) and 18 of 20 in control logic (90 %), the figures of the table. The default draw, run on the same bench by the command of ``make bench`` with ``-j 4``, again caught 28 of 30 and 20 of 20 with the same survivors.
 
-The draws ``--seed 5`` to ``--seed 8`` were first run by the same command with ``-j 4`` on the bench of the ``--seed 4`` changes, on 2026-12-23. ``--seed 5`` caught 23 of 30 (76.7 %) and 17 of 20 in control logic (85 %), and ``--seed 6`` 24 of 30 (80 %) and 18 of 20 (90 %), both below the bar of 85 % over all modules. ``--seed 7`` caught 26 of 30 (86.7 %) and 17 of 20 (85 %), and ``--seed 8`` 27 of 30 (90 %) and 17 of 20 (85 %). Their 31 survivors were analysed against the Engine interface, and 10 of them are answered by the bench runs listed below. With these runs the same command gave the figures of the table for the four draws. The default draw and ``--seed 1``, ``--seed 2`` and ``--seed 4``, run by the same command with ``-j 4`` on the same bench, passed with no mutant on in every run. ``--seed 1``, ``--seed 2`` and ``--seed 4`` gave their figures of the table again, with the same survivors. The default draw caught 27 of 30 (90 %) and 20 of 20, one fewer than before: its mutant 5, a node of the high free-tag search of macro 0 at tags 68 and 69, was caught by the fill of macro 0 in ``one_thread`` and is not caught there any more, since that fill now follows the new phases of the run and its high candidate no longer reaches the node. It is listed with the survivors below. All twelve runs took 12.9 s of simulation in ``signoff run signoff/cme_engine.toml --only lock,design,bench -j 4`` (8.2 s on the bench before these changes, in the ``--seed 5`` run), within the bound of 15 s of design.json.
+The draws ``--seed 5`` to ``--seed 8`` were first run by the same command with ``-j 4`` on the bench of the ``--seed 4`` changes, on 2026-12-23. ``--seed 5`` caught 23 of 30 (76.7 %) and 17 of 20 in control logic (85 %), and ``--seed 6`` 24 of 30 (80 %) and 18 of 20 (90 %), both below the bar of 85 % over all modules. ``--seed 7`` caught 26 of 30 (86.7 %) and 17 of 20 (85 %), and ``--seed 8`` 27 of 30 (90 %) and 17 of 20 (85 %). Their 31 survivors were analysed against the Engine interface, and 10 of them are answered by the bench runs listed below. With these runs the same command gave the figures of the table for the four draws. The default draw and ``--seed 1``, ``--seed 2`` and ``--seed 4``, run by the same command with ``-j 4`` on the same bench, passed with no mutant on in every run. ``--seed 1``, ``--seed 2`` and ``--seed 4`` gave their figures of the table again, with the same survivors. The default draw then caught 27 of 30 (90 %) and 20 of 20, one fewer than before: its mutant 5, a node of the high free-tag search of macro 0 at tags 68 and 69, was caught by the fill of macro 0 in ``one_thread`` and was no longer caught once the phase at a limit of 63 came before that fill. That phase was moved to the end of the run, after the return of every tag. On that bench every draw of the table was run again by the same command with ``-j 3`` on 2026-12-23 and passed with no mutant on in every run: the default draw caught 28 of 30 and 20 of 20 with its earlier survivors 12 and 25, and the other draws gave the figures of the table with the survivors listed here. All twelve runs took 14.0 s of simulation, the sum of the simulator's wall times in ``signoff run signoff/cme_engine.toml --only lock,design,bench -j 4`` on that bench (8.2 s before these changes, in the ``--seed 5`` run), within the bound of 15 s of design.json.
 
 The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the five draws above lies on them, and none of the 200 mutants of ``--seed 5`` to ``--seed 8`` either, nor any of the seven drawn again in place of mutants that were proved equivalent or set aside (mutant lists of the runs before and after the bench changes). The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
@@ -364,7 +364,7 @@ Each survivor was simulated against the runs aimed at it. None of the following 
    * - seed 2 99 (control), entry 3 of the return FIFO written in every cycle that the write pointer rests on it
      - While the FIFO has room that entry is not yet published, and the next push overwrites it. The FIFO fills only while the core walks the tags after a host reset, when every waiting return carries an old epoch, so the entry is dropped and counted in RETURNS_DROPPED once, whichever of the two returns it holds.
 
-The 21 survivors of ``--seed 5`` to ``--seed 8`` that remain after the bench changes are listed below, with default 5. Each was simulated on the runs aimed at it, some also on an RTL copy with the same change. A survivor whose change at the ports the Engine interface permits, or whose forbidden change the bench does not reach, is a weakness of the bench.
+The 21 survivors of ``--seed 5`` to ``--seed 8`` that remain after the bench changes are listed below. Each was simulated on the runs aimed at it, some also on an RTL copy with the same change. A survivor whose change at the ports the Engine interface permits, or whose forbidden change the bench does not reach, is a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +376,6 @@ The 21 survivors of ``--seed 5`` to ``--seed 8`` that remain after the bench cha
    * - seed 5 3, bit 0 of one node index of the high free-tag search of macro 1 stuck at 0
      - weakness, forbidden change not reached
      - While the highest free tag of macro 1 lies under that node, the high candidate names the busy tag beside it, and a tag given twice is forbidden. The fill of macro 1 in ``one_thread`` did not expose it, since there the high candidate only walks from the top of the macro to about its middle.
-   * - default 5, a node of the high free-tag search of macro 0, tags 68 and 69, stuck at 0
-     - weakness, forbidden change not reached
-     - The high candidate names a busy tag once it reaches that node, and a tag given twice is forbidden. It was caught by the fill of macro 0 until the phases added to ``one_thread`` against ``--seed 5`` to ``--seed 8`` came before the fill, after which the high candidate stops short of the node.
    * - seed 6 9, the low free-tag search of macro 1 takes the inverse of the free bit of tag 167
      - weakness, forbidden change not reached
      - While tag 167 is free and tag 166 busy, the low candidate skips the pair, which only changes the choice of tag. It names the busy tag 167 once tags 128 to 167 are all busy, and tag 167 can only have been taken by the high candidate, with every tag above it busy. No run fills macro 1 in that order.
@@ -451,7 +448,7 @@ The bench runs that were added against the survivors, and the mutants they were 
      - default 14 (``u_stop.empty_before`` stuck at 1): "stop_req fell while a blocking call still waits for its result"
    * - each context macro filled alone
      - ``one_thread``
-     - default 5 (a node of the high free-tag search of macro 0, tags 68 and 69, stuck at 0): "tag 63 sent again while call 19565 holds it"
+     - default 5 (a node of the high free-tag search of macro 0, tags 68 and 69, stuck at 0): "tag 64 sent again while call 19571 holds it"
    * - a return for every tag while none is outstanding
      - ``one_thread``
      - seed 1 25 (tag 36 never freed): RETURNS_DROPPED one short, SEQUENCE_ERRORS 1

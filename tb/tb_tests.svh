@@ -756,27 +756,6 @@ class tb_tests;
       u_host.hold_thread[t] = 1'b0;
     wait_calls_done();
 
-    // three threads at a time up to a limit of 63, which sets every bit of a thread's count below 64
-    apb_write(ADDR_CONFIG, 32'h0000_003F);
-    #100.0;
-    for (int first = 0; first < THREADS; first += 3) begin
-      int last_thread;
-      last_thread = (first + 2 < THREADS) ? first + 2 : THREADS - 1;
-      for (int t = first; t <= last_thread; t++)
-        u_host.hold_thread[t] = 1'b1;
-      for (int i = 0; i < 66; i++)
-        for (int t = first; t <= last_thread; t++)
-          push_call((i + t) % 4, make_call(t, i % 3, 0));
-      wait_sites();
-      #150.0;
-      for (int t = first; t <= last_thread; t++) begin
-        u_score.check(u_score.outstanding[t].size() == 63,
-                      $sformatf("thread %0d has %0d calls outstanding at a limit of 63", t, u_score.outstanding[t].size()));
-        u_host.hold_thread[t] = 1'b0;
-      end
-      wait_calls_done();
-    end
-
     // outstanding limits per thread
     apb_write(ADDR_CONFIG, 32'h0000_0002);
     host_latency(20, 60);
@@ -1296,6 +1275,40 @@ class tb_tests;
     apb_write(ADDR_CONFIG, 32'h0000_0008);
   endtask
 
+  // three threads at a time up to a limit of 63, which sets every bit of a thread's count below 64
+  task limit_63_groups();
+    host_latency(2, 6);
+    apb_write(ADDR_CONFIG, 32'h0000_003F);
+    #100.0;
+    for (int first = 0; first < THREADS; first += 3) begin
+      int last_thread;
+      last_thread = (first + 2 < THREADS) ? first + 2 : THREADS - 1;
+      for (int t = first; t <= last_thread; t++)
+        u_host.hold_thread[t] = 1'b1;
+      for (int i = 0; i < 66; i++)
+        for (int t = first; t <= last_thread; t++)
+          push_call((i + t) % 4, make_call(t, i % 3, 0));
+
+      // the calls over the limit may stall the sites, which the interface allows, so wait on the counts
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        int full;
+        full = 0;
+        for (int t = first; t <= last_thread; t++)
+          full += (u_score.outstanding[t].size() >= 63);
+        if (full == last_thread - first + 1)
+          break;
+        #2.0;
+      end
+      #150.0;
+      for (int t = first; t <= last_thread; t++) begin
+        u_score.check(u_score.outstanding[t].size() == 63,
+                      $sformatf("thread %0d has %0d calls outstanding at a limit of 63", t, u_score.outstanding[t].size()));
+        u_host.hold_thread[t] = 1'b0;
+      end
+      wait_calls_done();
+    end
+  endtask
+
   // once every tag has been used, a return for each of them while none is outstanding must be dropped
   task return_every_tag();
     logic [127:0] beat;
@@ -1651,6 +1664,7 @@ class tb_tests;
         fill_context_macro(0);
         fill_context_macro(1);
         return_every_tag();
+        limit_63_groups();
       end
       "zero_word": long_call_throughput();
       "same_edge": begin
