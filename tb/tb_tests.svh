@@ -411,6 +411,16 @@ class tb_tests;
     u_score.check(u_score.count_value[COUNT_CALLS_DROPPED] == 11 && u_score.stop_rises == 0,
                   "the directed malformed calls were not all dropped");
 
+    // 72 calls on every site with a thread out of range, so that each site's drop count passes every bit
+    // of its counter and wraps it
+    for (int i = 0; i < 72; i++)
+      for (int s = 0; s < SITES; s++)
+        push_call(s, make_call(THREADS + draw(128 - THREADS), i % 5, 0));
+    wait_quiet();
+    read_registers();
+    u_score.check(u_score.count_value[COUNT_CALLS_DROPPED] == 11 + 72 * SITES,
+                  $sformatf("CALLS_DROPPED model at %0d after the bulk drops", u_score.count_value[COUNT_CALLS_DROPPED]));
+
     // random malformed calls and host errors
     u_host.error_percent = 30;
     traffic(4'hF, 0, THREADS - 1, 15, 40, 10, 10, '1, 25);
@@ -661,6 +671,7 @@ class tb_tests;
     int slowest;
     int slowest_thread;
     logic [31:0] value;
+    logic [127:0] beat;
     apb_write(ADDR_CONFIG, 32'h0000_00FF);
     #100.0;
     host_latency(2, 6);
@@ -729,6 +740,18 @@ class tb_tests;
     $display("%0d calls outstanding with every answer held", u_score.outstanding_calls());
     u_score.check(u_score.outstanding_calls() >= 246,
                   $sformatf("only %0d calls outstanding with every answer held", u_score.outstanding_calls()));
+
+    // a return with an old epoch for every outstanding tag is dropped, and the tag stays taken
+    for (int t = 0; t < THREADS; t++)
+      for (int i = 0; i < u_score.outstanding[t].size(); i++) begin
+        beat = {next_random(random_state), next_random(random_state)};
+        beat[71:64] = 8'(u_score.call_tag[u_score.outstanding[t][i]]);
+        beat[72] = 1'b0;
+        beat[95:73] = '0;
+        beat[127:96] = u_score.epoch - 32'd1;
+        u_host.push_raw(beat);
+      end
+    #400.0;
     for (int t = 0; t < THREADS; t++)
       u_host.hold_thread[t] = 1'b0;
     wait_calls_done();
@@ -849,6 +872,7 @@ class tb_tests;
       reset_in_slow_stop(DOMAIN_DUT);
     reset_with_filled_slot(DOMAIN_DUT);
     reset_inside_call(DOMAIN_DUT);
+    reset_behind_stalled_header();
     reset_in_held_ack(DOMAIN_DUT);
     counter_round();
   endtask
@@ -963,6 +987,14 @@ class tb_tests;
     shared_reset(DOMAIN_HOST_APB);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
     #300.0;
+
+    // every set of three domains, from quiet: only all four together restart the epoch
+    for (int domain = DOMAIN_ALL_BUT_DUT; domain <= DOMAIN_ALL_BUT_APB; domain++) begin
+      wait_quiet();
+      shared_reset(domain);
+      traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
+      #200.0;
+    end
     shared_reset(DOMAIN_ALL);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
     #300.0;
@@ -1243,6 +1275,40 @@ class tb_tests;
     apb_write(ADDR_CONFIG, 32'h0000_0008);
   endtask
 
+  // three threads at a time up to a limit of 63, which sets every bit of a thread's count below 64
+  task limit_63_groups();
+    host_latency(2, 6);
+    apb_write(ADDR_CONFIG, 32'h0000_003F);
+    #100.0;
+    for (int first = 0; first < THREADS; first += 3) begin
+      int last_thread;
+      last_thread = (first + 2 < THREADS) ? first + 2 : THREADS - 1;
+      for (int t = first; t <= last_thread; t++)
+        u_host.hold_thread[t] = 1'b1;
+      for (int i = 0; i < 66; i++)
+        for (int t = first; t <= last_thread; t++)
+          push_call((i + t) % 4, make_call(t, i % 3, 0));
+
+      // the calls over the limit may stall the sites, which the interface allows, so wait on the counts
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        int full;
+        full = 0;
+        for (int t = first; t <= last_thread; t++)
+          full += (u_score.outstanding[t].size() >= 63);
+        if (full == last_thread - first + 1)
+          break;
+        #2.0;
+      end
+      #150.0;
+      for (int t = first; t <= last_thread; t++) begin
+        u_score.check(u_score.outstanding[t].size() == 63,
+                      $sformatf("thread %0d has %0d calls outstanding at a limit of 63", t, u_score.outstanding[t].size()));
+        u_host.hold_thread[t] = 1'b0;
+      end
+      wait_calls_done();
+    end
+  endtask
+
   // once every tag has been used, a return for each of them while none is outstanding must be dropped
   task return_every_tag();
     logic [127:0] beat;
@@ -1257,6 +1323,104 @@ class tb_tests;
     end
     wait_quiet();
     read_registers();
+  endtask
+
+  // two and then three calls of one thread at one edge, for every thread alone
+  task one_thread_groups();
+    for (int t = 0; t < THREADS; t++)
+      for (int count = 2; count <= 3; count++) begin
+        hold_sites(1'b1);
+        for (int k = 0; k < count; k++)
+          push_call(k, make_call(t, 2 + k, (t + k) % 2));
+        hold_sites(1'b0);
+        wait_calls_done();
+      end
+  endtask
+
+  // Threads 0 to 7 each hold one call sent and four waiting, with their answers held. Calls with words
+  // of threads 16 to 31 on every site must still all be taken and sent, since only a call of a full thread
+  // stops the input queue.
+  task traffic_beside_full_threads();
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int t = 0; t < 8; t++)
+      fill_thread_queue(t, t % SITES);
+    for (int i = 0; i < 64; i++)
+      push_call(i % SITES, make_call(16 + i % 16, 5, 4 + i % 12));
+    wait_sites(3000.0);
+    u_score.check(!sites_busy(), "calls of free threads were held up while threads 0 to 7 wait at their limit");
+    for (int t = 0; t < 8; t++)
+      u_host.hold_thread[t] = 1'b0;
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
+  // With CONFIG at 1 and the thread's answers held, one call of the thread is sent and four wait, so that
+  // its next header stalls in the engine until an answer comes.
+  task fill_thread_queue(int thread, int site);
+    u_host.hold_thread[thread] = 1'b1;
+    for (int i = 0; i < 5; i++)
+      push_call(site, make_call(thread, 0, i % 2));
+    wait_until_sent(thread, 1);
+    wait_sites();
+    #40.0;
+    u_score.check(u_score.pending[thread].size() == 4,
+                  $sformatf("thread %0d: %0d calls wait behind the limit of 1", thread, u_score.pending[thread].size()));
+  endtask
+
+  // A dut reset while site 0 is inside a 15-word call whose first beat came with a header of site 2 that
+  // stalls behind its thread. The open call can only be abandoned after that header has gone, once the
+  // answer is let through, well after the link is up again.
+  task reset_behind_stalled_header();
+    int thread;
+    realtime start;
+    traffic_off();
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    thread = 16 + draw(8);
+    fill_thread_queue(thread, 3);
+    hold_sites(1'b1);
+    push_call(0, make_call(draw(8), 0, 15));
+    push_call(2, make_call(thread, 0, 0));
+    hold_sites(1'b0);
+    while (u_score.beats_seen[0] < 3)
+      #1.0;
+    pulse_reset(DOMAIN_DUT, reset_length());
+    #300.0;
+
+    // the waiting calls go out one by one, and the stalled one, which may be lost, after them
+    u_host.hold_thread[thread] = 1'b0;
+    start = $realtime;
+    while ((u_score.pending[thread].size() > 1 || u_score.outstanding[thread].size() > 0)
+           && $realtime - start < 3000.0)
+      #2.0;
+    #300.0;
+    wait_quiet();
+    for (int site = 0; site < SITES; site++)
+      push_call(site, make_call(8 * site + draw(8), 0, 3));
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
+  // For each site, a blocking call that stalls behind its thread's full queue while dut_clk is stopped for
+  // it. The stop must last until the answers are let through and its result is ready.
+  task stop_with_stalled_blocking_call();
+    int thread;
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int site = 0; site < SITES; site++) begin
+      thread = 8 * site + draw(8);
+      fill_thread_queue(thread, (site + 1) % SITES);
+      push_call(site, make_call(thread, 1, site % 2));
+      wait_stop();
+      #200.0;
+      u_score.check(stop_req, $sformatf("stop_req fell while the blocking call of site %0d waited behind thread %0d",
+                                        site, thread));
+      u_host.hold_thread[thread] = 1'b0;
+      wait_calls_done();
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
   endtask
 
   // STATUS bit 3
@@ -1490,6 +1654,7 @@ class tb_tests;
     case (name)
       "stop": begin
         stop_ack_in_input_gap();
+        stop_with_stalled_blocking_call();
         status_ack_bound(4);
         status_ack_withheld(2000.0);
       end
@@ -1499,11 +1664,14 @@ class tb_tests;
         fill_context_macro(0);
         fill_context_macro(1);
         return_every_tag();
+        limit_63_groups();
       end
       "zero_word": long_call_throughput();
       "same_edge": begin
         staging_slots_held();
         test_lane_order();
+        one_thread_groups();
+        traffic_beside_full_threads();
       end
       "reset_apb": test_mode_traffic();
       default: ;
