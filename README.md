@@ -39,7 +39,7 @@ The figures come from `make signoff RECORD=1` at commit 6af3e62 (run `signoff_1_
 | routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved and open in the abstract | sign-off `routing`, `make check-floorplan`, `make check-abstract` |
 | DRC, LVS, antennas | 0 markers beyond stock in the default draw, LVS pass, no antenna rules in the kit | sign-off `drc`, `lvs`, `antenna` |
 | power of the workload | 76.4 mW, 58.6 mW of it in the macros | sign-off `power` |
-| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; also `--seed 1` 26 of 30 (19 of 20), `--seed 2` 27 of 30 (16 of 20), `--seed 3` 26 of 30 (18 of 20), `--seed 4` 27 of 30 (18 of 20) | sign-off `mutants`; draws 3 and 4 by `signoff run --only lock,design,bench,mutants --seed N` on 2026-12-23 (Verification plan) |
+| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; also `--seed 1` 26 of 30 (19 of 20), `--seed 2` 27 of 30 (16 of 20), `--seed 3` 26 of 30 (18 of 20), `--seed 4` 27 of 30 (18 of 20), `--seed 5` 26 of 30 (18 of 20), `--seed 6` 26 of 30 (19 of 20), `--seed 7` 27 of 30 (18 of 20), `--seed 8` 28 of 30 (17 of 20) | sign-off `mutants` of run `release_1_2b`; the other draws by `signoff run --only lock,design,bench,mutants --seed N -j 3` on 2026-12-23, on the bench of commit d1c9374, `--seed 3` on the bench before the STATUS bit 3 changes (Verification plan) |
 | line and branch coverage at least 90 % | lines 100 %, branches 100 % | sign-off `coverage` |
 | every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,926 flops, stages in release 1.1's order; the 2 new flops are off the chains | `make scan-flush`, `make scan-chains-unchanged`, `make unscanned-flops` on `build/layout/final.v` |
 | no control output unknown after reset | none on the RTL or on `final.v` | `make reset-check`, `make reset-check-netlist` |
@@ -73,7 +73,7 @@ Open, or judged only in part:
 
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines (STATUS bit 3, `u_stop_ack_sync`, the revision). The item was tried again with sign-off 1.6d on 2026-12-23 with four more draws (`--seed 5` to `--seed 8`, `signoff run --only lock,design,bench,mutants -j 4`), and no setting to direct a draw was found in its help. The three RTL copies of `make status-read-fails` (bit 3 tied low, no synchronizer, a synchronizer without reset) stand in, and each fails the bench. No pending row is kept, because no sign-off item fails.
 - Review finding R1 has no fault entry: with its fix removed no port changes, because a call's last word is always in its bank at least six core cycles before the drain can read it (runs/review_faults.rst). The other ten high findings and the stop-request rule each have one.
-- Mutant survivors: two of the default draw, four, three and three of `--seed 1`, `--seed 2` and `--seed 4`, each with its reason in the Verification plan; the four survivors of `--seed 3` are not analysed. Default mutant 12 and `--seed 4` mutant 16 are weaknesses: they move `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix. The bench's hold check of `rpN_data` and `rpN_header` between results is stricter than the interface.
+- Mutant survivors: two of the default draw, four, three and three of `--seed 1`, `--seed 2` and `--seed 4`, and 21 of `--seed 5` to `--seed 8`, each with its reason in the Verification plan; the four survivors of `--seed 3` are not analysed. `--seed 5` and `--seed 6` first caught 23 and 24 of 30, below the bar, and ten survivors of the four new draws were answered by new bench phases. Of those left, seed 5 3, seed 6 9 and seed 7 27 are forbidden changes that the bench does not reach, and ten more change the ports only in ways that the interface permits and the bench does not notice (Verification plan, Mutants). The bench's twelve runs now take 14.0 s of simulation, near the 15 s of the design file. Default mutant 12 and `--seed 4` mutant 16 are weaknesses: they move `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix. The bench's hold check of `rpN_data` and `rpN_header` between results is stricter than the interface.
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
