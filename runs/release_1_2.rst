@@ -272,3 +272,16 @@ collected the release 1.2 views of commit 7914d6c in ``build/handoff``:
 
 The nine timing models are written one mode and one corner to a session, from constraints without input
 drivers (Hand-off views in the flow notes), so the fast models carry the fast corner's delays alone.
+
+The bench then gained the phases against the survivors of ``--seed 5`` to ``--seed 8`` (Verification
+plan, Mutants), which changes the inputs of ``bench``, ``mutants``, ``coverage``, ``gatesim`` and
+``faults``. The release run was therefore made once more, in a clean clone of commit 1a88944 beside the
+locked limits, after ``make synth layout views`` (18 minutes). The base again passed ``check-base-def`` at
+the first attempt, and the ECO's ``final.def`` is the same file as in the run before (SHA-256 c1a04142...).
+``signoff run signoff/cme_engine.toml --release`` (run ``release_1_2b``, 35 minutes) ended with SIGNOFF
+PASS: 31 checks passed, ``lock`` 2 of 2, the 11 faults and ``record`` 20 of 20, with the same figures; the
+default mutant draw caught 28 of 30 and 20 of 20 with survivors 12 and 25, as before. The check lines and
+figures of this run now stand in ``runs/release_1_2_report.txt``. The project's own checks passed again
+in the same clone, with the same results as above. ``make handoff`` gave the views of commit 1a88944. Its
+GDS differs from that of the run before in 1,488 bytes, all of them in the date fields of the library and
+structure records, and every other file of the folder is the same.

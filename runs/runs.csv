@@ -68,3 +68,5 @@ ci_clean_clone_46cdf56,2026-12-23,46cdf56,placement,,,,,,,".ci/run in a clean cl
 release_1_2_base_first,2026-12-23,46cdf56,final,0.0611,0.0,0.0175,,,,"clean-clone make layout: the base's route.def differed from release 1.1's in 326 lines with equal stage stamps, so check-base-def failed; routing again from cts.odb gave release 1.1's final.def"
 release_1_2,2026-12-23,7914d6c,signoff,0.0707,0.0,0.0172,,0,11406.6,"signoff run --release in a clean clone of 7914d6c beside the locked limits, after make synth layout views: SIGNOFF PASS, 31 passed, lock 2/2, faults 11/11, record 20/20; the base final.def passed at the first attempt; every project check passes; make handoff"
 ci_clean_clone_0e8dcc3,2026-12-23,0e8dcc3,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 531 s"
+release_1_2b,2026-12-23,1a88944,signoff,0.0707,0.0,0.0172,,0,11406.6,"signoff run --release in a clean clone of 1a88944 (bench phases against the survivors of seeds 5 to 8) beside the locked limits: SIGNOFF PASS, 31 passed, lock 2/2, faults 11/11, record 20/20, default mutants 28/30 and 20/20; every project check passes; make handoff"
+ci_clean_clone_1a88944,2026-12-23,1a88944,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 635 s"

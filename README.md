@@ -6,7 +6,7 @@
 
 *Floorplan of the routed layout of release 1.2 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
 
-**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run, `signoff run signoff/cme_engine.toml --release` in a clean clone of commit 7914d6c beside the locked limits (run `release_1_2`), also ended with SIGNOFF PASS: 31 checks passed, the lock compared, the 11 faults caught and the record within tolerance, and every project check passed in the same clone (run record [Release 1.2](runs/release_1_2.rst)). `.ci/run` passed in clean clones of 46cdf56 (446 s), aa8fa80 (409 s) and 0e8dcc3 (531 s, on the new machine) with an empty HOME.
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run, `signoff run signoff/cme_engine.toml --release` in a clean clone beside the locked limits, also ended with SIGNOFF PASS: 31 checks passed, the lock compared, the 11 faults caught and the record within tolerance, and every project check passed in the same clone. It ran on commit 7914d6c (run `release_1_2`) and, after the bench changes of the mutant draws `--seed 5` to `--seed 8`, on commit 1a88944 (run `release_1_2b`), with the same layout and figures (run record [Release 1.2](runs/release_1_2.rst)). `.ci/run` passed in clean clones of 46cdf56 (446 s), aa8fa80 (409 s), 0e8dcc3 (531 s) and 1a88944 (635 s) with an empty HOME.
 
 A clean clone rebuilds release 1.2 with `make layout`, in three steps:
 
