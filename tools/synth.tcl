@@ -49,6 +49,12 @@ set_tie_cells -per_port
 
 read_rtl -top $top $rtl_files
 
+# The constraints take the core_clk period from CORE_PERIOD_PS. Synthesis would only warn on an SDC line that
+# fails (SDC-002) and build without the clock, so the variable is checked here, and the Makefile fails on any
+# such warning in the log (SYNTH_LOG_CHECK in tools/tools.mk).
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the core_clk period in ps"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis cuts paths only at the pin that case analysis holds, so it would time the raw resets through

@@ -12,6 +12,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 
 # synthesis: OUT_DIR TOP SDC RTL...
 SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+# A constraint line that synthesis cannot run is only a warning there (SDC-002): any such line fails the stage.
+# $(1): the synthesis log
+SYNTH_LOG_CHECK = ! grep -H "SDC-002" $(1)
 
 # the router's Tcl shell, for the flow's stage scripts
 PNR = laypnr -threads $(THREADS) -no_splash -exit
@@ -52,3 +55,9 @@ endef
 comma := ,
 space := $(subst ,, )
 include tools/equivalence.mk
+
+# The log check must fail on a synthesis log excerpt with one failed constraint line (tools/logs).
+.PHONY: synth-log-check-fails
+synth-log-check-fails:
+	! $(call SYNTH_LOG_CHECK,tools/logs/synth_sdc_002.log) > /dev/null
+	echo "the synthesis log check failed on a log with a failed constraint line"
