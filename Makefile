@@ -8,12 +8,32 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
-STAMPS := $(BUILD)/stamps
 
-# the signed-off layout, release 1.1's with the change list on top (mk/release.mk)
+# Two parts are built from one set of sources. PART=2.0 (the default) is the 1.2 GHz core_clk grade, laid out
+# in full in $(BUILD)/g1200. PART=1.2 is release 1.2 at 1.0625 GHz: release 1.1's routed layout with a
+# metal-only change on top (mk/release.mk), in $(BUILD)/layout, against a netlist synthesised in $(BUILD)/synth.
+# The constraints take the core_clk period from CORE_PERIOD_PS.
+PART ?= 2.0
+ifeq ($(PART),2.0)
+CORE_PERIOD_PS := 833.3
+DESIGN := design_1200.json
+SIGNOFF_CONFIG := signoff/cme_engine_1200.toml
+PART_DIR := $(BUILD)/g1200
+LAYOUT_DIR := $(PART_DIR)/flow
+else ifeq ($(PART),1.2)
+CORE_PERIOD_PS := 941.1
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/cme_engine.toml
+PART_DIR := $(BUILD)
 LAYOUT_DIR := $(BUILD)/layout
+else
+$(error PART is 2.0 or 1.2)
+endif
+export CORE_PERIOD_PS
+SYNTH_DIR := $(PART_DIR)/synth
+FLOW_DIR := $(PART_DIR)/flow
+STAMPS := $(PART_DIR)/stamps
+
 RELEASE_ECO := eco/stop_ack_status.txt
 ECO ?= $(RELEASE_ECO)
 
@@ -27,8 +47,6 @@ include mk/metal_eco.mk
 include mk/eco_trial.mk
 include mk/release.mk
 
-DESIGN := design.json
-SIGNOFF_CONFIG := signoff/cme_engine.toml
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
 COMMON_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl
@@ -48,7 +66,7 @@ all: place
 # the stage's inputs, without their paths, and the tools' versions, and is rewritten only when these differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "threads $(strip $(THREADS) $(2))"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "threads $(strip $(THREADS) $(2))"; echo "core_clk $(CORE_PERIOD_PS) ps"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -79,6 +97,7 @@ $(SYNTH_DIR)/cme_engine.v: $(STAMPS)/synth
 	@test -n "$(RTL)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) cme_engine $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call SYNTH_LOG_CHECK,$(SYNTH_DIR)/synth.log) || { echo "a constraint line failed in synthesis"; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # floorplan: outline, macros, taps, pins, scan flops, power grid, reserved tracks
@@ -138,7 +157,7 @@ picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py flow/settings.tcl
 	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings flow/settings.tcl --out doc/layout_final.png
 
 # the placed netlist against the RTL
-EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
+EQUIVALENCE_DIR = $(shell mkdir -p $(PART_DIR) && readlink -f $(PART_DIR))/equivalence
 equivalence: $(FLOW_DIR)/place.def
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR),$(FLOW_DIR)/place.v,$(RTL),$(SYNTH_DIR)/stages)
 
@@ -173,9 +192,14 @@ coverage:
 # The full sign-off on the signed-off layout (make layout), then the project's own checks of what it does not
 # measure. Every check runs, and the target fails if any of them does.
 # RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
+ifeq ($(PART),1.2)
 SIGNOFF_OWN := check-base-def check-base-layers eco-masks check-spares-eco metrics scan-chains scan-flush \
 	scan-chains-unchanged unscanned-flops reset-check reset-check-netlist id-read status-read \
 	equivalence-eco equivalence-eco-synth check-abstract check-abstract-route check-models
+else
+SIGNOFF_OWN := check-final-def metrics hold-breakdown check-spares scan-chains scan-flush reset-check \
+	reset-check-netlist id-read status-read equivalence check-abstract check-abstract-route check-models
+endif
 signoff:
 	$(MAKE) --no-print-directory synth layout
 	status=0; \
@@ -183,6 +207,11 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		ID_DESIGN=$(LAYOUT_DIR)/final.v STATUS_DESIGN=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
+
+# release 1.2's sign-off, with its own layout, configuration and core_clk period
+.PHONY: signoff-1.2
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff PART=1.2
 
 # the reference model's own tests
 model-tests:
@@ -196,7 +225,7 @@ ci: model-tests bench coverage place equivalence early check-floorplan check-flo
 	metrics-fails hold-breakdown-fails reset-check reset-check-fails id-read id-read-fails status-read status-read-fails return-hold-fails stop-rules stop-rules-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(PART_DIR)/equivalence
 
 FORCE:
 
@@ -204,4 +233,4 @@ FORCE:
 # a fix may add an eighth of the core_clk period.
 SPARE_LOGIC := NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 BUFx3
 spare-reach:
-	python3 scripts/spare_reach.py --period 941.1 --share 0.125 $(addsuffix _ASAP7_75t_R,$(SPARE_LOGIC))
+	python3 scripts/spare_reach.py --period $(CORE_PERIOD_PS) --share 0.125 $(addsuffix _ASAP7_75t_R,$(SPARE_LOGIC))

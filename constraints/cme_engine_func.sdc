@@ -1,6 +1,15 @@
 # core_clk
-create_clock -name core_clk -period 941.1 [get_ports core_clk]
-set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
+# The period in ps is the variable CORE_PERIOD_PS: 941.1 for the 1.0625 GHz part and 833.3 for the 1.2 GHz grade.
+# The sign-off configuration sets it for each mode, and the Makefile exports it to synthesis and the router.
+# Every bound below that follows the core period is derived from it. Without it the constraints stop.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the core_clk period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+# setup uncertainty: 3 % of the period, rounded up to 0.1 ps
+set core_setup_uncertainty [expr {ceil(0.03 * $core_period * 10.0) / 10.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # host_clk
@@ -44,7 +53,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Data nets carry at most 32 loads. BUFx4, the driving cell given to every input and the size that repair
-# uses most, reaches a transition of about 100 ps at the slow corner, a tenth of the core_clk period, at
+# uses most, reaches a transition of about 100 ps at the slow corner, an eighth to a tenth of the core_clk period, at
 # about 32 fF; a load pin with its share of wire is about 1 fF here (0.5 to 0.6 fF of pin and some 0.4 fF
 # of wire). Repair splits a larger net rather than leaning on a bigger driver, and the tree builder keeps its
 # leaves to the same count.
@@ -89,28 +98,28 @@ set_output_delay {*}$apb_edge -min 0 $south_outputs
 # stop_ack rises only after dut_clk has stopped and goes straight into a core_clk synchronizer, and into an
 # apb_clk one for STATUS. Its bound is the acknowledge's own budget on dut_clk plus one core_clk period for the
 # wire to the first synchronizer stage, and holds for both.
-set_max_delay 2041.1 -ignore_clock_latency -from [get_ports stop_ack]
+set_max_delay [expr {1100 + $core_period}] -ignore_clock_latency -from [get_ports stop_ack]
 
 # The raw resets are asserted asynchronously and released through synchronizers of every clock that uses them.
 # The bound keeps each reset's spread to all its synchronizers within one core_clk period.
-set_max_delay 941.1 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n dut_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n dut_rst_n apb_rst_n}]
 
 
 # crossings
 # Every functional crossing goes through a synchronizer, a Gray-coded pointer or data held under a
 # synchronized toggle. Each path between two asynchronous clocks is bounded by the shorter period of the
 # pair, so that a pointer's bits arrive within one cycle of each other, and has no hold check.
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks dut_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks dut_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dut_clk] -to [get_clocks core_clk]
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dut_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dut_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dut_clk]
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks dut_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks dut_clk]

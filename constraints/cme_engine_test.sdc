@@ -31,7 +31,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Data nets carry at most 32 loads. BUFx4, the driving cell given to every input and the size that repair
-# uses most, reaches a transition of about 100 ps at the slow corner, a tenth of the core_clk period, at
+# uses most, reaches a transition of about 100 ps at the slow corner, an eighth to a tenth of the core_clk period, at
 # about 32 fF; a load pin with its share of wire is about 1 fF here (0.5 to 0.6 fF of pin and some 0.4 fF
 # of wire). Repair splits a larger net rather than leaning on a bigger driver, and the tree builder keeps its
 # leaves to the same count.

@@ -2,7 +2,7 @@
 METRICS_ODB ?= $(LAYOUT_DIR)/final.odb
 METRICS_DEF ?= $(LAYOUT_DIR)/final.def
 METRICS_SPEF ?= $(LAYOUT_DIR)/final.spef
-METRICS_DIR ?= $(BUILD)/metrics
+METRICS_DIR ?= $(PART_DIR)/metrics
 METRICS = python3 scripts/metrics.py
 
 .PHONY: metrics metrics-clock metrics-hold metrics-slvt metrics-utilization metrics-fails
@@ -65,3 +65,46 @@ metrics-fails:
 		grep -q "^$${expected#*:}" $(METRICS_BAD)/$${expected%%:*} || { echo "not detected: $$expected"; exit 1; }; \
 	done
 	echo "every metric failed on its bad input for the reason expected"
+
+# The worst core_clk setup paths at func SS by class (scripts/path_classes.py), on one stage's database:
+# PATH_STAGE=place or cts with parasitics estimated from placement, final with the extracted ones.
+PATH_STAGE ?= place
+PATHS_DIR = $(METRICS_DIR)/paths
+.PHONY: path-classes path-classes-fails
+path-classes:
+	mkdir -p $(PATHS_DIR)
+	METRICS_CORNER=SS METRICS_MODE=func METRICS_ODB=$(FLOW_DIR)/$(PATH_STAGE).odb \
+		METRICS_SPEF=$(if $(filter final,$(PATH_STAGE)),$(FLOW_DIR)/final.spef,estimate) \
+		METRICS_OUT=$(PATHS_DIR)/$(PATH_STAGE).tsv $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/$(PATH_STAGE).log 2>&1 \
+		|| { tail -5 $(PATHS_DIR)/$(PATH_STAGE).log; exit 1; }
+	python3 scripts/path_classes.py $(PATHS_DIR)/$(PATH_STAGE).tsv --out $(PATHS_DIR)/$(PATH_STAGE)_classes.txt
+
+# The grouping must fail on a table with a line that does not parse and on one with too few paths.
+path-classes-fails:
+	mkdir -p $(PATHS_DIR)/bad
+	printf 'slack_ps\tcells\n12.0\t3\n' > $(PATHS_DIR)/bad/unparsed.tsv
+	! python3 scripts/path_classes.py $(PATHS_DIR)/bad/unparsed.tsv --out $(PATHS_DIR)/bad/unparsed.txt 2> $(PATHS_DIR)/bad/unparsed.err
+	grep -q "unparsed line" $(PATHS_DIR)/bad/unparsed.err
+	printf '12.0\t3\t100.0\t2.0\tcore_clk\ta/QN\tb/D\tDFFHQNx1_ASAP7_75t_R\tDFFHQNx1_ASAP7_75t_R\tINVx1_ASAP7_75t_R\n' > $(PATHS_DIR)/bad/short.tsv
+	! python3 scripts/path_classes.py $(PATHS_DIR)/bad/short.tsv --out $(PATHS_DIR)/bad/short.txt 2> $(PATHS_DIR)/bad/short.err
+	grep -q "fewer than 100" $(PATHS_DIR)/bad/short.err
+	echo "the path classes failed on a line that does not parse and on too few paths"
+
+# The resolution time of each two-flop synchronizer into core_clk at SS on the routed layout
+# (scripts/sync_resolution.tcl); it must fail to run without parasitics.
+.PHONY: sync-resolution sync-resolution-fails
+sync-resolution:
+	mkdir -p $(METRICS_DIR)/sync
+	METRICS_CORNER=SS METRICS_MODE=func METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(METRICS_SPEF) \
+		METRICS_OUT=$(METRICS_DIR)/sync/resolution.tsv $(PNR) scripts/sync_resolution.tcl > $(METRICS_DIR)/sync/resolution.log 2>&1 \
+		|| { tail -5 $(METRICS_DIR)/sync/resolution.log; exit 1; }
+	{ grep '^#' $(METRICS_DIR)/sync/resolution.tsv; grep -v '^#' $(METRICS_DIR)/sync/resolution.tsv | sort -n | head -6; } \
+		| tee $(METRICS_DIR)/sync/resolution.txt
+
+sync-resolution-fails:
+	mkdir -p $(METRICS_DIR)/sync/bad
+	! METRICS_CORNER=SS METRICS_MODE=func METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(METRICS_DIR)/sync/bad/absent.spef \
+		METRICS_OUT=$(METRICS_DIR)/sync/bad/resolution.tsv $(PNR) scripts/sync_resolution.tcl > $(METRICS_DIR)/sync/bad/resolution.log 2>&1
+	grep -q "no parasitics" $(METRICS_DIR)/sync/bad/resolution.log
+	test ! -f $(METRICS_DIR)/sync/bad/resolution.tsv
+	echo "the resolution report stopped without parasitics and wrote no table"

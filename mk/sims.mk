@@ -5,7 +5,7 @@ ifeq ($(and $(BUILD),$(FLOW_DIR)),)
 $(error include mk/sims.mk after BUILD and FLOW_DIR are set)
 endif
 
-SIM_DIR := $(BUILD)/sims
+SIM_DIR := $(PART_DIR)/sims
 MACRO_MODELS := $(wildcard macros/*.sv)
 RESET_TB := tb/reset/reset_check_tb.sv
 RESET_NETLIST ?= $(FLOW_DIR)/place.v

@@ -4,9 +4,9 @@ $(error include mk/views.mk after BUILD, LAYOUT_DIR and the tools' make include)
 endif
 
 VIEWS_DIR := $(LAYOUT_DIR)/views
-HANDOFF_DIR := $(BUILD)/handoff
-MODEL_CHECK_DIR := $(BUILD)/check_models
-ROUTE_CHECK_DIR := $(BUILD)/check_abstract_route
+HANDOFF_DIR := $(PART_DIR)/handoff
+MODEL_CHECK_DIR := $(PART_DIR)/check_models
+ROUTE_CHECK_DIR := $(PART_DIR)/check_abstract_route
 VIEW_MODES := func shift capture
 VIEW_CORNERS := SS TT FF
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -28,11 +28,11 @@ $(VIEWS_DIR)/arrivals_%.tsv: $(LAYOUT_DIR)/final.def flow/arrivals.tcl $(VIEW_SE
 
 # each mode's constraints standing alone, and a copy without input drivers for the timing models
 $(VIEWS_DIR)/cme_engine_%.sdc: $(VIEWS_DIR)/arrivals_%.tsv scripts/handoff_sdc.py $(VIEW_CONSTRAINTS)
-	python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$*.sdc --arrivals $< --out $@ \
+	python3 scripts/handoff_sdc.py --core-period $(CORE_PERIOD_PS) --sdc constraints/cme_engine_$*.sdc --arrivals $< --out $@ \
 		--title "$* mode of cme_engine, written by scripts/handoff_sdc.py from constraints/cme_engine_$*.sdc and the routed layout"
 
 $(VIEWS_DIR)/model_%.sdc: $(VIEWS_DIR)/arrivals_%.tsv scripts/handoff_sdc.py $(VIEW_CONSTRAINTS)
-	python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$*.sdc --arrivals $< --out $@ --without '^set_driving_cell '
+	python3 scripts/handoff_sdc.py --core-period $(CORE_PERIOD_PS) --sdc constraints/cme_engine_$*.sdc --arrivals $< --out $@ --without '^set_driving_cell '
 
 # one timing model for each mode and corner, each in a session of its own
 define model_rule
@@ -79,9 +79,9 @@ define model_sessions
 		for corner in $(3); do \
 			session=$(1)/$${mode}_$${corner}; \
 			model=$(VIEWS_DIR)/cme_engine_$${mode}_$$(echo $(or $(4),$$corner) | tr A-Z a-z).lib; \
-			python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
+			python3 scripts/handoff_sdc.py --core-period $(CORE_PERIOD_PS) --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
 				--corner $$corner --out $${session}_flat.sdc; \
-			python3 scripts/handoff_sdc.py --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
+			python3 scripts/handoff_sdc.py --core-period $(CORE_PERIOD_PS) --sdc constraints/cme_engine_$$mode.sdc --arrivals $(VIEWS_DIR)/arrivals_$$mode.tsv \
 				--corner $$corner --without 'get_lib_cells' --out $${session}_model.sdc; \
 			FLOW_OUT=$(LAYOUT_DIR) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$${session}_flat.sdc \
 				CHECK_OUT=$${session}_flat.tsv $(PNR) scripts/port_slack.tcl > $${session}_flat.log 2>&1 || rm -f $${session}_flat.tsv; \

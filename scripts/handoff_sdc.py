@@ -10,6 +10,7 @@ CORNERS = ["SS", "TT", "FF"]
 SOURCE = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", re.M)
 SIGNOFF_PROCS = re.compile(r"^source /opt/signoff/sdc\.tcl\s*$\n?", re.M)
 TREE = re.compile(r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n\s*(set_propagated_clock \[all_clocks\])\n\}[ \t]*$", re.M)
+PERIOD = re.compile(r"^# The period in ps is the variable CORE_PERIOD_PS:.*?^set core_period \$::env\(CORE_PERIOD_PS\)[ \t]*$", re.M | re.S)
 EDGE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$\n?", re.M)
 DELAY = re.compile(r"^(set_(?:input|output)_delay) \{\*\}\$(\w+) (-max|-min) (-?[\d.]+) (.*)$", re.M)
 
@@ -81,6 +82,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--corner", choices=CORNERS, help="budgets as plain numbers against the clock ports at this corner")
     parser.add_argument("--without", action="append", default=[], metavar="REGEX", help="leave out every line that matches")
+    parser.add_argument("--core-period", required=True, help="the core_clk period in ps, which the file takes from CORE_PERIOD_PS")
     parser.add_argument("--title", default="")
     arguments = parser.parse_args()
 
@@ -90,6 +92,11 @@ def main():
     text, count = TREE.subn(r"# the clock trees are built\n\1", text)
     if count != 1:
         sys.exit(f"{arguments.sdc}: expected one propagated-clock block, found {count}")
+    text, count = PERIOD.subn(f"# the period in ps\nset core_period {arguments.core_period}", text)
+    if count != 1 and arguments.sdc.endswith("_func.sdc"):
+        sys.exit(f"{arguments.sdc}: expected one core_clk period from CORE_PERIOD_PS, found {count}")
+    if "CORE_PERIOD_PS)" in text:
+        sys.exit(f"{arguments.sdc}: CORE_PERIOD_PS is left unresolved")
     text = resolve(text, arrivals, arguments.corner)
     for pattern in arguments.without:
         text = "".join(line for line in text.splitlines(keepends=True) if not re.search(pattern, line))

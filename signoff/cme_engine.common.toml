@@ -1,15 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/cme_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cme_engine_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/cme_engine_capture.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]

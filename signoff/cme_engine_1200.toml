@@ -1,0 +1,25 @@
+include = ["signoff/cme_engine_1200.limits.toml", "signoff/cme_engine.common.toml", "signoff/cme_engine.faults.toml"]
+name = "cme_engine_1200"
+design = "design_1200.json"
+
+# release 2.0: the 1.2 GHz core_clk grade, laid out in full from the release 1.2 RTL (make layout)
+[files]
+synth = "build/g1200/synth/cme_engine.v"
+def = "build/g1200/flow/final.def"
+gds = "build/g1200/flow/final.gds"
+
+# the core_clk period in ps, which the constraints take from CORE_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/cme_engine_func.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cme_engine_shift.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cme_engine_capture.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
