@@ -30,6 +30,21 @@ else
 $(error PART is 2.0 or 1.2)
 endif
 export CORE_PERIOD_PS
+
+# The flow's settings: release 1.2's as they stand, the grade's with the values of flow/settings_1200.tcl in
+# place (scripts/merge_settings.py). The flow's Tcl reads FLOW_SETTINGS, the checks --settings.
+ifeq ($(PART),2.0)
+SETTINGS := $(PART_DIR)/settings.tcl
+$(shell mkdir -p $(PART_DIR) && python3 scripts/merge_settings.py flow/settings.tcl flow/settings_1200.tcl --out $(SETTINGS).new \
+	&& { cmp -s $(SETTINGS).new $(SETTINGS) && rm $(SETTINGS).new || mv $(SETTINGS).new $(SETTINGS); })
+ifeq ($(wildcard $(SETTINGS)),)
+$(error the grade's settings could not be merged into $(SETTINGS))
+endif
+else
+SETTINGS := flow/settings.tcl
+endif
+FLOW_SETTINGS := $(abspath $(SETTINGS))
+export FLOW_SETTINGS
 SYNTH_DIR := $(PART_DIR)/synth
 FLOW_DIR := $(PART_DIR)/flow
 STAMPS := $(PART_DIR)/stamps
@@ -49,7 +64,7 @@ include mk/release.mk
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
-COMMON_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl
+COMMON_SCRIPTS := flow/setup.tcl $(SETTINGS) flow/rc.tcl
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/grid.tcl flow/reserve.tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/spares.tcl flow/revision.tcl
 CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/cts.tcl flow/stitch.tcl
@@ -153,8 +168,8 @@ views: $(VIEW_FILES)
 
 # The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
 # GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
-picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py flow/settings.tcl
-	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings flow/settings.tcl --out doc/layout_final.png
+picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py $(SETTINGS)
+	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings $(SETTINGS) --out doc/layout_final.png
 
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(PART_DIR) && readlink -f $(PART_DIR))/equivalence
@@ -167,7 +182,7 @@ early: $(FLOW_DIR)/place.def
 
 # the floorplan and scan targets, on the placed layout and the flow's settings
 check-floorplan: $(FLOW_DIR)/place.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --settings $(SETTINGS) \
 		--reset-syncs $(SYNTH_DIR)/reset_sync_instances.txt
 
 # The check must fail on a small floorplan that breaks its rules, and name each broken rule.

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
+# the settings of the part that the Makefile builds (FLOW_SETTINGS), else the flow's own
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 set constraints_dir [file normalize [file join $flow_dir .. constraints]]
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir

@@ -65,7 +65,7 @@ check-design-fails: $(FLOW_DIR)/place.def
 # Spare clusters and revision tie cells: the routed layout against the placed one, where the spares were
 # put, and the placed layout alone in CI.
 REVISION := 0x02
-SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --revision $(REVISION)
+SPARE_CHECK = python3 scripts/check_spares.py --settings $(SETTINGS) --revision $(REVISION)
 SPARE_RULES := "spare clusters" "spare reach channel" "spare regions" "spare inputs tied" "spare outputs open" \
 	"spares off scan chains" "spares off clock trees" "spares kept" "revision cells"
 
@@ -95,7 +95,7 @@ check-spares-eco:
 # that the layout leaves tied must fail it for the reason in their first line. A spare inverter and NAND2
 # connected on a copy of the base must pass with the list that names them and fail with the trial's list.
 SPARE_ECO_DIR = $(BUILD)/spares_eco
-TRIAL_SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --revision 0x02 --placed $(ECO_BASE_DIR)/place.def
+TRIAL_SPARE_CHECK = python3 scripts/check_spares.py --settings $(SETTINGS) --revision 0x02 --placed $(ECO_BASE_DIR)/place.def
 
 # $(1) case, $(2) layout
 define SPARE_ECO_FAILS

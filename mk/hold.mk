@@ -24,7 +24,7 @@ HOLD_STAGE_DEFS ?= $(addprefix $(dir $(METRICS_DEF)),place.def cts.def route.def
 
 hold-breakdown:
 	$(call hold_sessions,$(METRICS_DIR)/hold_breakdown,$(HOLD_SESSIONS),$(METRICS_SPEF))
-	$(HOLD_BREAKDOWN) --sessions $(METRICS_DIR)/hold_breakdown --def $(METRICS_DEF) --settings flow/settings.tcl \
+	$(HOLD_BREAKDOWN) --sessions $(METRICS_DIR)/hold_breakdown --def $(METRICS_DEF) --settings $(SETTINGS) \
 		--stage-defs $(HOLD_STAGE_DEFS) --out $(METRICS_DIR)/hold_breakdown.txt
 
 # The summary must pass on three small sessions of one traced buffer against a DEF that holds only that

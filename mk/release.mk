@@ -85,3 +85,29 @@ scan-chains-unchanged-fails:
 unscanned-flops: scan-chains-unchanged
 	python3 scripts/unscanned_flops.py $(LAYOUT_DIR)/final.v --stages $(SCAN_COMPARE_DIR)/layout.txt \
 		--out $(SCAN_COMPARE_DIR)/unscanned.txt
+
+# Routing repeated from one clock-tree database: the route stage of a flow folder run again in two folders at
+# once, at the pinned thread count, and each route compared with the folder's own. ROUTE_REPEAT_FLOW is the
+# flow folder (release 1.1's base by default), ROUTE_REPEAT_SCRIPTS the folder of its stage scripts.
+ROUTE_REPEAT_FLOW ?= $(BASE_FLOW)
+ROUTE_REPEAT_SCRIPTS ?= $(BASE_SRC)/flow
+ROUTE_REPEAT_DIR ?= $(PART_DIR)/route_repeat
+.PHONY: route-repeat
+route-repeat:
+	test -f $(ROUTE_REPEAT_FLOW)/cts.odb && test -f $(ROUTE_REPEAT_FLOW)/route.def
+	rm -rf $(ROUTE_REPEAT_DIR) && mkdir -p $(ROUTE_REPEAT_DIR)/a $(ROUTE_REPEAT_DIR)/b
+	for run in a b; do cp $(ROUTE_REPEAT_FLOW)/cts.odb $(ROUTE_REPEAT_DIR)/$$run/; done
+	for run in a b; do \
+		( FLOW_OUT=$(ROUTE_REPEAT_DIR)/$$run $(PNR_ROUTE) $(ROUTE_REPEAT_SCRIPTS)/route.tcl > $(ROUTE_REPEAT_DIR)/$$run/route.log 2>&1; \
+			echo $$? > $(ROUTE_REPEAT_DIR)/$$run/exit_code ) & \
+	done; wait
+	for run in a b; do test "$$(cat $(ROUTE_REPEAT_DIR)/$$run/exit_code)" = 0 || { tail -5 $(ROUTE_REPEAT_DIR)/$$run/route.log; exit 1; }; done
+	cd $(ROUTE_REPEAT_DIR) && { \
+		for run in a b; do \
+			echo "$$run: $$(sha256sum < $$run/route.def | cut -c 1-16), $$(diff $(abspath $(ROUTE_REPEAT_FLOW))/route.def $$run/route.def | grep -c '^[<>]') lines differ from the flow's route.def"; \
+		done; \
+		echo "a against b: $$(diff a/route.def b/route.def | grep -c '^[<>]') lines differ"; \
+		echo "flow: $$(sha256sum < $(abspath $(ROUTE_REPEAT_FLOW))/route.def | cut -c 1-16)"; \
+		echo "logs a against b, without run times and folder names: $$(diff <(sed -e '/wall\|cpu\|peak\|Runtime\|[0-9]s |/d' -e 's|route_repeat/a|route_repeat/RUN|' a/route.log) \
+			<(sed -e '/wall\|cpu\|peak\|Runtime\|[0-9]s |/d' -e 's|route_repeat/b|route_repeat/RUN|' b/route.log) | grep -c '^[<>]') lines differ"; \
+	} | tee $(abspath $(ROUTE_REPEAT_DIR))/summary.txt

@@ -44,9 +44,9 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 # the abstract, with every reserved M7 track open
-$(VIEW_ABSTRACT): $(LAYOUT_DIR)/final.def scripts/abstract_lef.py flow/settings.tcl
+$(VIEW_ABSTRACT): $(LAYOUT_DIR)/final.def scripts/abstract_lef.py $(SETTINGS)
 	mkdir -p $(@D)
-	python3 scripts/abstract_lef.py --def $< --settings flow/settings.tcl --out $@ > $(@:.lef=.log)
+	python3 scripts/abstract_lef.py --def $< --settings $(SETTINGS) --out $@ > $(@:.lef=.log)
 	cat $(@:.lef=.log)
 
 # the layout and its views in one folder, with a list of the files
@@ -129,7 +129,7 @@ check-models-fails: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/arr
 check-floorplan-fails: check-abstract-fails
 
 check-abstract: $(VIEW_ABSTRACT)
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl --abstract $(VIEW_ABSTRACT)
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings $(SETTINGS) --abstract $(VIEW_ABSTRACT)
 
 # The rule must fail on an abstract that obstructs all of M7, and on one that is missing.
 check-abstract-fails:

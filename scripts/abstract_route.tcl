@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set abstract $::env(ROUTE_ABSTRACT)
 set out_dir $::env(ROUTE_OUT)
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]}]
 if {![file exists $abstract]} {
     error "no such file: $abstract"
 }
