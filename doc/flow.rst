@@ -82,7 +82,16 @@ only in the value of ``scan_en``.
      - ``test_mode`` = 1, ``scan_en`` = 0
      - ``scan_clk``
 
-Periods, uncertainties and port budgets are the specification's. The port delays count from the mean clock
+Periods, uncertainties and port budgets are the specification's. The ``core_clk`` period is the only figure
+that differs between the two parts. ``cme_engine_func.sdc`` takes it, in ps, from the variable
+``CORE_PERIOD_PS``: 941.1 for the 1.0625 GHz part (release 1.2) and 833.3 for the 1.2 GHz grade (release
+2.0). Each sign-off configuration sets the variable in the ``vars`` of its modes, and the Makefile exports it
+to synthesis and the router by ``PART`` (section Two parts). The file stops with an error when the variable
+is missing. The bounds that follow the core period are derived from it in the file: the setup uncertainty
+(3 % of the period, rounded up to 0.1 ps: 28.3 and 25.0 ps), the crossing bounds into and out of
+``core_clk``, the reset spread (one period) and the ``stop_ack`` bound (1.1 ns plus one period: 2041.1 and
+1933.3 ps). Derates, the hold uncertainty, port budgets, drivers, loads and the fanout limit are the same
+for both parts. The port delays count from the mean clock
 arrival at the port registers, through the sign-off's ``at_mean_arrival``, so the same files serve before
 the clock tree and after it, once ``::clock_tree_built`` is set and the file is read again. Cells and nets
 carry 5 % of early and late derate, and the three macros, which have a typical view only, 10 %. Inputs are
@@ -90,7 +99,7 @@ driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
 
 Neither the kit's Liberty nor the specification limits fanout, so every mode sets a limit of 32 loads a
 net. ``BUFx4``, the input driver above and the buffer size that repair uses most, reaches a transition of
-about 100 ps at the slow corner (a tenth of the ``core_clk`` period) at about 32 fF, and a load pin with its
+about 100 ps at the slow corner (an eighth to a tenth of the ``core_clk`` period) at about 32 fF, and a load pin with its
 share of wire is about 1 fF in this layout (0.5 to 0.6 fF of pin and some 0.4 fF of wire). Repair then
 splits a larger net instead of leaning on a bigger driver, and the tree builder keeps its leaves to 32
 sinks, since the limit holds on clock nets as well. On the layout of ff7b905, made without the limit, 194
@@ -109,13 +118,13 @@ a Gray pointer arrive within one cycle of each other:
      - bound (ps)
    * - ``dut_clk`` and ``core_clk``
      - input FIFO, clock-stop toggles and link flags, return commit pointers and error flags
-     - 941.1
+     - the ``core_clk`` period: 941.1 or 833.3
    * - ``core_clk`` and ``host_clk``
      - outbound and return FIFOs, link flags
-     - 941.1
+     - the ``core_clk`` period
    * - ``apb_clk`` and ``core_clk``
      - CONFIG, event counts
-     - 941.1
+     - the ``core_clk`` period
    * - ``apb_clk`` and ``dut_clk``
      - attribute table, event counts
      - 2000
@@ -399,6 +408,39 @@ an instance; the three macros are abstracts with no layout. ``make picture`` dra
 of the floorplan from the routed DEF and the LEF views, since the macros have no layout in the GDS: the
 macros by function with their pin edges, the standard-cell density, the pins by side, and the reserved M7
 tracks, which it takes from the DEF's tracks and the flow's settings.
+
+Two parts
+---------
+
+Two parts are built from one set of sources, chosen by the make variable ``PART``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PART``
+     - part
+     - ``core_clk``
+     - configuration
+     - layout
+   * - ``2.0`` (default)
+     - release 2.0, the 1.2 GHz grade, laid out in full by the stages above from the RTL of release 1.2
+     - 833.3 ps
+     - ``signoff/cme_engine_1200.toml``, ``design_1200.json``
+     - ``build/g1200/flow`` (``make layout``: ``final gds`` and a note of its source)
+   * - ``1.2``
+     - release 1.2 at 1.0625 GHz: release 1.1's layout with a metal-only change (Release layout)
+     - 941.1 ps
+     - ``signoff/cme_engine.toml``, ``design.json``
+     - ``build/layout``
+
+``PART`` sets ``CORE_PERIOD_PS``, the design file, the sign-off configuration and the folders: the grade
+builds in ``build/g1200`` (``synth``, ``flow``, ``metrics``, ``sims``, ``handoff`` and the rest), and release
+1.2 in ``build``, as before. ``make signoff`` signs off the grade, ``make signoff-1.2`` release 1.2. The
+grade's settings are ``flow/settings.tcl`` with the values of ``flow/settings_1200.tcl`` in place
+(``scripts/merge_settings.py`` writes ``build/g1200/settings.tcl``); the flow's Tcl reads the file named by
+``FLOW_SETTINGS`` and the checks take it by ``--settings``. Only the spare spacing differs (Spare cells of
+the grade). Synthesis and the stage scripts are the same for both parts; the stages run only for the
+grade, since release 1.2's layout comes from release 1.1's own sources.
 
 Release layout
 --------------

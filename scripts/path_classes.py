@@ -57,6 +57,8 @@ def main():
     header, rows = read(arguments.tsv)
     if len(rows) < arguments.count:
         sys.exit(f"{arguments.tsv}: {len(rows)} paths, fewer than {arguments.count}")
+    # the macro paths that the session adds stand apart from the worst paths
+    macro_rows = [row for row in rows if MACROS.match(row["start_cell"]) or MACROS.match(row["end_cell"])]
     rows = sorted(rows, key=lambda row: row["slack_ps"])[:arguments.count]
     groups = {}
     for row in rows:
@@ -71,6 +73,12 @@ def main():
         deepest = max(row["cells"] for row in group)
         lines.append(f"{name:28s} {len(group):5d} {worst['slack_ps']:9.1f} {worst['cells']:6d} {worst['cell_ps']:8.1f} "
                      f"{worst['wire_ps']:8.1f}  {worst['start']} -> {worst['end']} (deepest in class: {deepest} cells)")
+    for kind, test in (("macro read", lambda row: MACROS.match(row["start_cell"])), ("macro write", lambda row: MACROS.match(row["end_cell"]))):
+        group = [row for row in macro_rows if test(row)]
+        if not group:
+            sys.exit(f"{arguments.tsv}: no {kind} path to core_clk")
+        worst = min(group, key=lambda row: row["slack_ps"])
+        lines.append(f"worst {kind} of all: {worst['slack_ps']:.1f} ps, {worst['cells']} cells, {worst['start']} -> {worst['end']}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 

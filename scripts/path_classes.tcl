@@ -9,10 +9,21 @@ set paths [find_timing_paths -path_delay max -to [get_clocks core_clk] -group_pa
 if {[llength $paths] == 0} {
     error "no setup path to core_clk"
 }
+# the worst read from and the worst write to the macros on core_clk, which may lie outside the worst paths
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [sta::db_to_sta_inst $inst]
+    }
+}
+set macro_paths [concat \
+    [find_timing_paths -path_delay max -from $macros -to [get_clocks core_clk] -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] \
+    [find_timing_paths -path_delay max -to $macros -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]]
+
 set channel [open $::env(METRICS_OUT).part w]
 write_header $channel
 puts $channel "slack_ps\tcells\tcell_ps\twire_ps\tstart_clock\tstart\tend\tstart_cell\tend_cell\tcells_on_path"
-foreach path $paths {
+foreach path [concat $paths $macro_paths] {
     set points [get_property $path points]
     set cells 0
     set cell_delay 0.0
