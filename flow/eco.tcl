@@ -30,7 +30,8 @@ unset_dont_touch [get_cells scan_out_buffer_*]
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_touch [get_cells scan_out_buffer_*]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_modes $hold_modes -hold -hold_margin $eco_hold_margin
+# as on global routes, the margin without padding beyond it (flow/route.tcl)
+repair_modes $hold_modes -hold -hold_margin $eco_hold_margin -hold_missed_only
 repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
 check_placement

@@ -19,7 +19,12 @@ report_worst_slack -min -digits 1
 # repair on global routes
 repair_design
 repair_modes func_slow -setup -skip_last_gasp
-repair_modes $hold_modes -hold -hold_margin $hold_margin
+# Hold repair on routes keeps the flow's margin and pads nothing beyond it. Left to itself the repair also
+# pads ends that meet the margin narrowly, as a guard for coupling that no check of this project measures:
+# at the 1.2 GHz grade it padded some 3,600 ends on global routes and 5,400 on the extracted wires, 8,000
+# buffers on scan-shift paths alone, which took the hold buffers to 8.4 % of the standard-cell area, over
+# the 8 % bar, and utilization to 52.3 %, over 51 % (run record Release 2.0).
+repair_modes $hold_modes -hold -hold_margin $hold_margin -hold_missed_only
 repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
 check_placement
