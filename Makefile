@@ -168,8 +168,9 @@ views: $(VIEW_FILES)
 
 # The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
 # GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
+PICTURE := $(if $(filter 1.2,$(PART)),doc/layout_final.png,doc/layout_1200.png)
 picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py $(SETTINGS)
-	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings $(SETTINGS) --out doc/layout_final.png
+	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings $(SETTINGS) --out $(PICTURE)
 
 # the placed netlist against the RTL
 EQUIVALENCE_DIR = $(shell mkdir -p $(PART_DIR) && readlink -f $(PART_DIR))/equivalence

@@ -346,6 +346,44 @@ Every point of the standard-cell area must therefore lie within 25 um, measured 
 
 This gives 64 clusters (west strip 10, return-buffer column 8, centre 20, bands below the banks 3 each, bank channel 10, east strip 10), 1,088 cells and 141.8 um2, 1.2 % of the standard-cell area of release 1.1, which raises utilization by 0.4 points. The farthest point of the standard-cell area lies 24.5 um from a complete cluster, in the centre. The spare check (``make check-spares``) holds the layout to these rules and fails on a strip whose farthest point exceeds 25 um, a region among the west strip, the bank channel and the east strip without a cluster, an incomplete cluster, a floating or wrongly tied spare input, a connected spare output, a spare on a chain or a clock tree, and a spare that was moved or resized after placement.
 
+Spacing of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the grade's ``core_clk`` period of 833.3 ps an eighth is 104.2 ps, and the reach of each spare shrinks
+(``make spare-reach`` with ``CORE_PERIOD_PS`` = 833.3, from the slow Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - reach (um)
+   * - NAND2x1
+     - 22.2
+   * - OAI22x1
+     - 22.3
+   * - AOI22x1
+     - 22.4
+   * - OAI21x1
+     - 23.0
+   * - AOI21x1
+     - 23.4
+   * - NOR2x1
+     - 24.8
+   * - INVx1
+     - 25.1
+   * - BUFx3
+     - 29.4
+
+The spacing above leaves the farthest point 24.5 um from a cluster, beyond the 22.2 um of NAND2x1, so the
+grade keeps every rule of this section but two: every point must lie within 22 um of a complete cluster,
+and the clusters stand on 13 rows 17.97 um apart (``spare_row_pitch`` 17.5 in ``flow/settings_1200.tcl``)
+in place of 11. A trial placement of the clusters on the grade's floorplan with pitches of 22, 21, 20,
+19.5, 19 and 18 um either left the centre strip's farthest point above 22 um or, with three columns in the
+centre, found no free place for a cluster there. 17.5 um, the widest pitch tried that meets 22 um (17 um gives the same rows, 16 um 90 clusters), gives 84 clusters (west strip 13, return-buffer
+column 11, centre 26, bands below the banks 4 each, bank channel 13, east strip 13), 1,428 cells and
+186.2 um2, with the farthest point 21.8 um from a cluster, in the centre. The cluster mix, the names, the
+ties and the revision byte are as above; release 1.2 keeps its 64 clusters.
+
 Revision byte
 ~~~~~~~~~~~~~
 

@@ -1,1 +1,1 @@
-ed738c93c421fa1659ed097d43a4aea3820d316b4506dc659572c304810d89ea  final.def
+c4257897ccfa82a29e2dc3b8c0794691e500b895c30a193d4920a26b6b6b5f9b  final.def

@@ -122,3 +122,27 @@ check-spares-eco-fails:
 	$(call SPARE_ECO_FAILS,trial_only,$(SPARE_ECO_DIR)/inverter.def)
 	rm -f $(SPARE_ECO_DIR)/inverter.def
 	echo "the list rule failed on used spares left out of the list and on a listed spare that the layout leaves tied"
+
+# Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
+# windows of the die that the full run and these draws covered together.
+DRC_SEEDS ?= 1 2 3 4 5
+DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+.PHONY: drc-draws drc-windows drc-windows-fails
+drc-draws:
+	mkdir -p $(DRC_DRAWS_DIR)
+	status=0; for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS_DIR)/seed$$seed \
+			> $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|ERROR) +drc" $(DRC_DRAWS_DIR)/seed$$seed.log || { tail -3 $(DRC_DRAWS_DIR)/seed$$seed.log; status=1; }; \
+	done; exit $$status
+
+drc-windows:
+	python3 scripts/drc_windows.py $(BUILD)/signoff/$(SIGNOFF_NAME) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS))
+
+# The count must fail on a run folder without DRC windows.
+drc-windows-fails:
+	rm -rf $(DRC_DRAWS_DIR)/bad && mkdir -p $(DRC_DRAWS_DIR)/bad/drc
+	! python3 scripts/drc_windows.py $(DRC_DRAWS_DIR)/bad > $(DRC_DRAWS_DIR)/bad.txt 2>&1
+	grep -q "no DRC windows" $(DRC_DRAWS_DIR)/bad.txt
+	echo "the window count failed on a run without DRC windows"

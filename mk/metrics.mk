@@ -108,3 +108,23 @@ sync-resolution-fails:
 	grep -q "no parasitics" $(METRICS_DIR)/sync/bad/resolution.log
 	test ! -f $(METRICS_DIR)/sync/bad/resolution.tsv
 	echo "the resolution report stopped without parasitics and wrote no table"
+
+# The worst setup and hold of the macros' inputs and outputs at SS and FF in func mode on the routed layout
+# (scripts/macro_slack.tcl), which tell what the macro clock lead buys; it must fail to run without parasitics.
+.PHONY: macro-slack macro-slack-fails
+macro-slack:
+	mkdir -p $(METRICS_DIR)/macro
+	for corner in SS FF; do \
+		METRICS_CORNER=$$corner METRICS_MODE=func METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(METRICS_SPEF) \
+			METRICS_OUT=$(METRICS_DIR)/macro/$$corner.tsv $(PNR) scripts/macro_slack.tcl > $(METRICS_DIR)/macro/$$corner.log 2>&1 \
+			|| { tail -5 $(METRICS_DIR)/macro/$$corner.log; exit 1; }; \
+		grep -v '^#' $(METRICS_DIR)/macro/$$corner.tsv | sed "s/^/$$corner\t/"; \
+	done | tee $(METRICS_DIR)/macro/slack.txt
+
+macro-slack-fails:
+	mkdir -p $(METRICS_DIR)/macro/bad
+	! METRICS_CORNER=SS METRICS_MODE=func METRICS_ODB=$(METRICS_ODB) METRICS_SPEF=$(METRICS_DIR)/macro/bad/absent.spef \
+		METRICS_OUT=$(METRICS_DIR)/macro/bad/SS.tsv $(PNR) scripts/macro_slack.tcl > $(METRICS_DIR)/macro/bad/SS.log 2>&1
+	grep -q "no parasitics" $(METRICS_DIR)/macro/bad/SS.log
+	test ! -f $(METRICS_DIR)/macro/bad/SS.tsv
+	echo "the macro slack report stopped without parasitics and wrote no table"

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""A before-and-after table of two sign-off runs (report.json and the func SS setup report of each), as RST:
+setup and hold in every mode and corner, the sign-off's layout figures, and the worst path of each path group
+at func SS. A figure or report that is missing stops the table."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+MODES = ["func", "shift", "capture"]
+CORNERS = ["SS", "TT", "FF"]
+FIGURES = [("wire_length_um", "wire length (um)", "{:,.0f}"), ("power_mw", "power of the workload (mW)", "{:.2f}"),
+           ("cell_area_um2", "standard-cell area (um2)", "{:,.1f}"), ("synth_cells", "cells after synthesis", "{:,.0f}")]
+
+
+def load(folder):
+    path = Path(folder) / "report.json"
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        sys.exit(f"cannot read {path}: {error}")
+    return report
+
+
+def figure(report, name, folder):
+    if name not in report["figures"]:
+        sys.exit(f"{folder}: no figure {name} in report.json")
+    return report["figures"][name]
+
+
+def worst_paths(folder):
+    path = Path(folder) / "timing" / "func" / "SS" / "setup.rpt"
+    try:
+        text = path.read_text()
+    except OSError as error:
+        sys.exit(f"cannot read {path}: {error}")
+    worst = {}
+    for block in text.split("Startpoint: ")[1:]:
+        start = block.split()[0]
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        group = re.search(r"^Path Group: (.+)$", block, re.M)
+        slack = re.search(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (end and group and slack):
+            sys.exit(f"{path}: unparsed path from {start}")
+        value = float(slack.group(1)) * 1000
+        name = group.group(1).strip()
+        if name not in worst or value < worst[name][0]:
+            worst[name] = (value, start, end.group(1))
+    if not worst:
+        sys.exit(f"{path}: no paths")
+    return worst
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True, help="sign-off run folder of the first part")
+    parser.add_argument("--after", required=True, help="sign-off run folder of the second part")
+    parser.add_argument("--labels", nargs=2, default=["before", "after"])
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    reports = [load(arguments.before), load(arguments.after)]
+    folders = [arguments.before, arguments.after]
+
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            cells = [f"{mode} {corner}"]
+            for report, folder in zip(reports, folders):
+                setup = figure(report, f"setup_slack_{mode}_{corner}_ns", folder) * 1000
+                hold = figure(report, f"hold_slack_{mode}_{corner}_ns", folder) * 1000
+                cells.append(f"{setup:+.1f} / {hold:+.1f}")
+            rows.append(cells)
+    text = "Setup and hold slack (ps) by mode and corner\n\n"
+    text += table(["mode, corner"] + [f"{label}: setup / hold" for label in arguments.labels], rows)
+
+    rows = []
+    for name, title, form in FIGURES:
+        rows.append([title] + [form.format(figure(report, name, folder)) for report, folder in zip(reports, folders)])
+    text += "\nLayout figures of the sign-off\n\n" + table(["figure"] + arguments.labels, rows)
+
+    paths = [worst_paths(folder) for folder in folders]
+    rows = []
+    for group in sorted(set(paths[0]) | set(paths[1])):
+        cells = [group]
+        for worst in paths:
+            if group in worst:
+                slack, start, end = worst[group]
+                cells.append(f"{slack:+.1f} ps, ``{start}`` to ``{end}``")
+            else:
+                cells.append("none reported")
+        rows.append(cells)
+    text += "\nWorst setup path of each path group at func SS\n\n" + table(["path group"] + arguments.labels, rows)
+    Path(arguments.out).write_text(text)
+    print(text)
+
+
+if __name__ == "__main__":
+    main()
