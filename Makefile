@@ -220,9 +220,14 @@ signoff:
 	$(MAKE) --no-print-directory synth layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
-		ID_DESIGN=$(LAYOUT_DIR)/final.v STATUS_DESIGN=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) signoff-own || status=1; \
 	exit $$status
+
+# the project's own checks of the part's layout alone
+.PHONY: signoff-own
+signoff-own:
+	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		ID_DESIGN=$(LAYOUT_DIR)/final.v STATUS_DESIGN=$(LAYOUT_DIR)/final.v
 
 # release 1.2's sign-off, with its own layout, configuration and core_clk period
 .PHONY: signoff-1.2
