@@ -17,3 +17,21 @@ cme_engine,setup_slack_ns,0.070669
 cme_engine,synth_cells,48428
 cme_engine,timed_endpoints,118541
 cme_engine,wire_length_um,556114
+cme_engine_1200,bench_one_thread_beats_per_kcycle,1000
+cme_engine_1200,bench_outbound_beats_per_kcycle,1000
+cme_engine_1200,bench_shared_buffer_results_per_kcycle,1000
+cme_engine_1200,bench_stop_latency_cycles,2
+cme_engine_1200,bench_zero_word_beats_per_kcycle,1000
+cme_engine_1200,cell_area_um2,11244
+cme_engine_1200,core_area_um2,36346.9
+cme_engine_1200,die_area_um2,38375
+cme_engine_1200,excepted_endpoints,1652
+cme_engine_1200,exceptions,27
+cme_engine_1200,hold_slack_ns,0.004566
+cme_engine_1200,max_delays_ns,4.7666
+cme_engine_1200,period_ns,0.8333
+cme_engine_1200,power_mw,80.5158
+cme_engine_1200,setup_slack_ns,0.036009
+cme_engine_1200,synth_cells,48420
+cme_engine_1200,timed_endpoints,118547
+cme_engine_1200,wire_length_um,552039
