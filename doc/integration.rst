@@ -79,6 +79,65 @@ Its figures that differ from release 1.1's:
      - none
      - 10 spare cells and both revision twins
 
+Release 2.0 (``make layout``, run ``signoff_2_0``, layout of commit 8ed7fe5 in ``build/g1200/flow``) is the
+1.2 GHz grade: the same RTL, outline, macros, pins, reserved M7 tracks, supply straps, port budgets and
+functions as release 1.2, laid out anew with ``core_clk`` at 833.3 ps. For the top:
+
+- ``core_clk`` is 0.8333 ns with 25.0 ps of setup and 10 ps of hold uncertainty. Every other clock is as in
+  section Clocks.
+- The bounds that follow the core period: the crossings into and out of ``core_clk`` are bounded by
+  833.3 ps, the four raw resets must reach their synchronizers within 833.3 ps, and ``stop_ack`` its two
+  synchronizers within 1,933.3 ps (1.1 ns and one period). At SS in func the flat layout leaves 336.8 ps of
+  slack on ``stop_ack`` to the ``core_clk`` synchronizer and 359.8 ps to the ``apb_clk`` one, and 231.4 ps
+  on the raw resets; the top bounds ``stop_ack`` to the block's edge with that figure, as in section Port
+  budgets.
+- The hand-off views are the grade's (``make handoff`` into ``build/g1200/handoff``): GDS, abstract, netlist,
+  SPEF, nine timing models and three stand-alone SDC files, whose ``core_clk`` period is 833.3 ps. The models
+  carry the same arcs as release 1.2's: setup and hold of each input against its clock, clock-to-output of
+  each output, the ``stop_ack`` arcs against ``core_clk`` and ``apb_clk`` in func, and every port against
+  ``scan_clk`` in shift and capture. Their 66 port-group slacks lie within 2.59 ps of flat timing (``make
+  check-models``).
+- The abstract, the pins and the reserved tracks are those of release 1.2; the abstract's reserved tracks are
+  open and a small top routes across it (``make check-abstract check-abstract-route``).
+- The grade has 84 spare clusters (release 1.2: 64), so its metal-only changes find a spare within 22 um.
+
+Its figures against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - setup and hold slack (sign-off)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+     - +36.0 ps (func SS), +4.6 ps (FF)
+   * - power of the workload
+     - 76.4 mW
+     - 80.5 mW
+   * - static drop, VDD and VSS
+     - 1.91 % (13.4 mV)
+     - 2.12 % (14.8 mV), 2.08 % (14.6 mV)
+   * - wire length
+     - 556,114 um
+     - 552,039 um
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 307.0 ps, 224.0 ps
+     - 292.9 ps, 210.4 ps
+   * - mean register clock arrival at SS, TT, FF, the reference of the port budgets
+     - as in section Port budgets (layout of commit 212f68b)
+     - ``core_clk`` 261.4, 202.7, 171.8 ps; ``host_clk`` 224.6, 173.1, 146.2 ps; ``dut_clk`` 248.1, 191.9,
+       162.3 ps; ``apb_clk`` 224.3, 174.0, 147.3 ps
+   * - macro clock lead over the mean register, at SS and FF
+     - 17.0 to 40.5 ps, 9.0 ps at the least
+     - 11.2 to 32.1 ps, 4.6 to 23.3 ps
+   * - timing models against flat timing
+     - 66 port-group slacks within 5.75 ps
+     - 66 port-group slacks within 2.59 ps
+
+A top that integrates the grade takes its timing from the grade's models and keeps its ``core_clk`` tree
+for 833.3 ps.
+
 The figures of the sections below that come from a run on a layout name that layout. A top that
 integrates release 1.2 takes its timing from the models of release 1.2.
 

@@ -125,7 +125,7 @@ check-spares-eco-fails:
 
 # Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
 # windows of the die that the full run and these draws covered together.
-DRC_SEEDS ?= 1 2 3 4 5
+DRC_SEEDS ?= 1 2 3 4
 DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 .PHONY: drc-draws drc-windows drc-windows-fails

@@ -190,6 +190,190 @@ padding is the repair's own guard for crosstalk, beyond the flow's 10 ps margin 
 the constraints' 10 ps of hold uncertainty; no check of this project and no bar of the specification
 measures crosstalk. Why the grade has so many more ends near the margin was not traced.
 
-Run 3 (commit TBD) gives the hold repair of the routing and ECO stages ``-hold_missed_only``: it mends every
+Run 3 (commit 82d104c, layout of commit 8ed7fe5) gives the hold repair of the routing and ECO stages ``-hold_missed_only``: it mends every
 end that misses the margin and pads none that meets it. The clock trees and the placement are those of
 run 2; only routing, the ECO stage and extraction ran again.
+
+Run 3 is the layout of this release. Its stages reported, at func SS and by the flow's own timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup slack (ps)
+     - hold slack (ps)
+   * - placement and clock trees
+     - as run 2: +55.0, +31.5
+     - +10.1 after the clock trees
+   * - global routes, before and after repair
+     - +19.1, +14.3
+     - -0.6, +8.1
+   * - extracted wires, before and after the ECO stage
+     - +27.7, +27.7
+     - -1.8, +6.6
+
+The routing stage added 6 hold buffers and padded no end. ``make metrics`` on run 3 (before the sign-off,
+2026-12-23): 2,902 hold buffers, 235.9 um2, 2.10 % of the standard-cell area; utilization 50.19 %; SLVT
+7.48 % of the cells. The worst hold slack of the hold table is +5.5 ps, at FF in shift and capture, on an
+SI pin. Path classes of run 3 at the end (``make path-classes PATH_STAGE=final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths of the 100
+     - worst slack (ps)
+     - cells on the worst path (deepest in class)
+     - worst path
+   * - tracker eligibility
+     - 12
+     - +27.7
+     - 15 (17)
+     - ``u_tracker.outstanding[23][0]`` to ``u_tracker.eligible_two_q[23]``
+   * - tracker grant to candidate
+     - 5
+     - +49.6
+     - 23 (23)
+     - ``u_tracker.grant_q[9]`` to ``u_tracker.candidate_index_q[1][1]``
+   * - other
+     - 2
+     - +51.9
+     - 17 (17)
+     - ``u_bank_ctrl.read_ptr_q[2]`` to ``u_bank_ctrl.count_q[3]``
+   * - scatter sequence check
+     - 3
+     - +58.8
+     - 23 (23)
+     - ``u_scatter.epoch[0]`` to ``u_scatter.epoch[31]``
+   * - tracker, other
+     - 3
+     - +61.1
+     - 17 (17)
+     - ``u_tracker.low_index_q[1][0]`` to ``u_tracker.tag_has_slot[3]``
+   * - packer reserve
+     - 75
+     - +64.8
+     - 17 (17)
+     - ``u_tracker.count[17][1]`` to ``u_packer.g_bank[5].data_q[36]``
+
+The worst macro read has +297.3 ps and the worst macro write +159.6 ps of setup slack at func SS.
+
+Macro clock lead
+----------------
+
+The flow still asks the tree builder for a lead of 30 ps at the macro clock pins. ``make macro-slack`` on run
+3 gives what the lead must buy, at func SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - SS (ps)
+     - FF (ps)
+   * - into the macros, setup
+     - +159.6
+     - +444.6
+   * - into the macros, hold
+     - +69.1
+     - +7.8 (``u_packer.g_bank[6].data_q[8]`` to bank 6 ``wd_in[8]``)
+   * - out of the macros, setup
+     - +297.3
+     - +424.0
+   * - out of the macros, hold
+     - +167.4
+     - +170.6
+
+A lead moves slack from the reads' setup to the writes' hold. The reads keep nearly 300 ps of setup at SS,
+so the lead costs nothing that binds; the writes' hold is met with the hold buffers that repair placed
+(macro-input class of the hold breakdown). Less than 30 ps therefore suffices at the grade, and the lead
+was not rebuilt. The lead that the tree builder reached is given in section Sign-off of run 3.
+
+Synchronizer resolution time
+----------------------------
+
+Each two-flop synchronizer into ``core_clk`` gives its first stage the period less the first flop's clock-to-
+output, the cells and wire to the second flop and the second flop's setup, with the two flops' clock
+arrivals as laid out. ``make sync-resolution`` (``scripts/sync_resolution.tcl``) measures it at SS in func
+mode on the extracted layout, as the setup slack of the path between the stages with the constraints'
+uncertainty added back. On run 3 and on release 1.2 (``make sync-resolution PART=1.2``), both on
+2026-12-23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (941.1 ps)
+     - release 2.0 (833.3 ps)
+   * - synchronizer stages into ``core_clk`` (reset synchronizers included)
+     - 23
+     - 23
+   * - least resolution time
+     - 674.3 ps, ``u_stop.u_ack_sync``
+     - 643.2 ps, ``u_stop.u_ack_sync``
+   * - greatest resolution time
+     - 815.2 ps
+     - 706.2 ps
+   * - mean clock-to-output of the first stage, mean cells and wire between the stages
+     - 95.4 ps, 30.6 ps
+     - 95.8 ps, 25.0 ps
+
+The least figure of the grade, 643.2 ps, is 110.9 ps of clock-to-output, 29.5 ps through one gate to the
+second stage (the reset gating of its D input) and 49.7 ps of setup less the later clock of the second flop.
+The ASAP7 kit gives no metastability data for its flops (no resolution time constant or window in its
+Liberty or documents), so no MTBF figure is given; the item is listed in the README. The grade leaves each
+synchronizer at least 643 ps, 95 % of what release 1.2 leaves its least one.
+
+Routing repeated from one clock-tree database
+---------------------------------------------
+
+Release 1.2's base once routed one region differently in a clean clone, with the same inputs by its
+stamp (README, open items). ``make route-repeat PART=1.2`` copied the base's ``cts.odb`` (release 1.1's flow,
+built on this machine by ``make base`` on 2026-12-23) into two folders and ran the base's routing stage in
+both at once, each with its pinned 8 threads, 16 threads on 15 cores, beside a run of the grade's flow on 4
+more. Both ``route.def`` files equal the base's own (SHA-256 e8e49067...), and the two logs differ only in
+run times and folder names. So the stage repeats under load and in another folder, and the difference of the
+earlier clean clone was not reproduced. What that run had that these did not (another machine of the same
+kind, another order of stages in the clean clone) was not tried; the item stays listed.
+
+Hold buffers by path class
+--------------------------
+
+``make hold-breakdown`` on run 3 and ``make hold-breakdown PART=1.2`` on release 1.2's layout, both on
+2026-12-23, each from the worst hold path through each buffer in the session that needs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2: buffers, area (um2)
+     - release 2.0: buffers, area (um2)
+   * - scan shift (SI pin)
+     - 1,149, 85.9
+     - 175, 13.5
+   * - macro input
+     - 512, 42.9
+     - 592, 51.4
+   * - capture-mode path between former domains
+     - 794, 62.8
+     - 405, 30.3
+   * - functional path inside one domain
+     - 42, 3.4
+     - 28, 2.1
+   * - input port, test-mode input delay
+     - 1,822, 149.8
+     - 1,695, 138.0
+   * - output port
+     - 190, 14.1
+     - 0, 0.0
+   * - reset pin (removal)
+     - 8, 0.6
+     - 7, 0.5
+   * - all
+     - 4,517, 359.5 (3.15 % of the standard-cell area)
+     - 2,902, 235.9 (2.10 %)
+
+Release 1.2's routing and ECO stages added 2,028 of its buffers, among them the padding of 748 ends that
+met the margin (37 and 711 in the router's log of the base). The grade's routing and ECO stages added 8, so its hold buffers are almost all those of the clock
+tree stage, where the macro-input class grows by 80 with the smaller macro lead. The grade's ends therefore
+keep less than release 1.2's beyond the 10 ps margin: the hold table's worst is +5.5 ps at FF against
++17.5 ps.

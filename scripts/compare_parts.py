@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """A before-and-after table of two sign-off runs (report.json and the func SS setup report of each), as RST:
-setup and hold in every mode and corner, the sign-off's layout figures, and the worst path of each path group
-at func SS. A figure or report that is missing stops the table."""
+setup and hold in every mode and corner, the layout figures that runs/signoff.csv records for the two
+configurations, and the worst path of each path group at func SS. A figure or report that is missing, or a
+line that does not parse, stops the table."""
 
 import argparse
 import json
@@ -66,6 +67,8 @@ def main():
     parser.add_argument("--before", required=True, help="sign-off run folder of the first part")
     parser.add_argument("--after", required=True, help="sign-off run folder of the second part")
     parser.add_argument("--labels", nargs=2, default=["before", "after"])
+    parser.add_argument("--names", nargs=2, required=True, help="the configurations' names in the figures file")
+    parser.add_argument("--figures", required=True, help="runs/signoff.csv, for the layout figures")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     reports = [load(arguments.before), load(arguments.after)]
@@ -83,10 +86,21 @@ def main():
     text = "Setup and hold slack (ps) by mode and corner\n\n"
     text += table(["mode, corner"] + [f"{label}: setup / hold" for label in arguments.labels], rows)
 
+    recorded = {}
+    for number, line in enumerate(Path(arguments.figures).read_text().splitlines(), 1):
+        fields = line.split(",")
+        if len(fields) != 3:
+            sys.exit(f"{arguments.figures}:{number}: unparsed line: {line!r}")
+        recorded[(fields[0], fields[1])] = fields[2]
     rows = []
     for name, title, form in FIGURES:
-        rows.append([title] + [form.format(figure(report, name, folder)) for report, folder in zip(reports, folders)])
-    text += "\nLayout figures of the sign-off\n\n" + table(["figure"] + arguments.labels, rows)
+        cells = [title]
+        for config in arguments.names:
+            if (config, name) not in recorded:
+                sys.exit(f"{arguments.figures}: no {name} of {config}")
+            cells.append(form.format(float(recorded[(config, name)])))
+        rows.append(cells)
+    text += "\nLayout figures of the sign-off, as recorded in the figures file\n\n" + table(["figure"] + arguments.labels, rows)
 
     paths = [worst_paths(folder) for folder in folders]
     rows = []

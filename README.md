@@ -1,73 +1,80 @@
 # Bengbu-CME call marshaling engine
 
-`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 at a 1.0625 GHz core clock, with 32 threads, 60,459 placed cells and 12 SRAM macros, on the outline fixed at RTL freeze, and is taken from RTL to GDS in three modes (func, shift, capture). It carries 64 clusters of spare cells and a revision byte set by tie cells, so that a fix after tape-out can be made on the metal masks alone.
+`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 with 32 threads, about 59,000 placed cells and 12 SRAM macros, on the outline fixed at RTL freeze, and is taken from RTL to GDS in three modes (func, shift, capture). It carries clusters of spare cells and a revision byte set by tie cells, so that a fix after tape-out can be made on the metal masks alone.
 
-![floorplan of the routed layout](doc/layout_final.png)
+Two parts are built from one set of sources: **release 2.0**, the 1.2 GHz grade (`core_clk` at 833.3 ps, `make`'s default part), and **release 1.2**, the 1.0625 GHz part (`core_clk` at 941.1 ps, `PART=1.2`). They share the RTL, the bench, the constraints (which take the `core_clk` period from `CORE_PERIOD_PS`) and the flow's scripts; every other clock, port budget and bar is the same.
 
-*Floorplan of the routed layout of release 1.2 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 64 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py).*
+![floorplan of the routed layout of release 2.0](doc/layout_1200.png)
 
-**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It is **signed off**: `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) ended with SIGNOFF PASS (30 checks passed, the lock compared, antenna, rebuilt, levels and record not applicable) and every project check passed; the figures below come from that run. The release run, `signoff run signoff/cme_engine.toml --release` in a clean clone beside the locked limits, also ended with SIGNOFF PASS: 31 checks passed, the lock compared, the 11 faults caught and the record within tolerance, and every project check passed in the same clone. It ran on commit 7914d6c (run `release_1_2`) and, after the bench changes of the mutant draws `--seed 5` to `--seed 8`, on commit 1a88944 (run `release_1_2b`), with the same layout and figures (run record [Release 1.2](runs/release_1_2.rst)). `.ci/run` passed in clean clones of 46cdf56 (446 s), aa8fa80 (409 s), 0e8dcc3 (531 s) and 1a88944 (635 s) with an empty HOME.
+*Floorplan of the routed layout of release 2.0 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 84 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py); release 1.2's picture is [doc/layout_final.png](doc/layout_final.png) (`make picture PART=1.2`).*
 
-A clean clone rebuilds release 1.2 with `make layout`, in three steps:
+## Releases
 
-1. `make base` takes release 1.1's sources out of the repository's history (`git archive` of commit 1a1ca86 into `build/base/src`) and runs their own flow there (`make final gds`), so the base comes from release 1.1's RTL and scripts, not from the changed RTL;
-2. `make check-base-def` requires that base's `final.def` to equal release 1.1's, whose SHA-256 is committed in `eco/base_final_def.sha256`;
-3. the metal-only ECO stage applies `eco/stop_ack_status.txt` to the base (`make metal-eco`), and `build/layout` then holds the layout that `make signoff` and `make handoff` read.
+**Release 2.0** is the 1.2 GHz grade, laid out in full from release 1.2's RTL (no RTL change) with the same outline, macros, pins, reserved M7 tracks and supply grid, and signed off against `signoff/cme_engine_1200.limits.toml`. The constraints take the grade's period and every bound that follows it (section Constraints of the Implementation flow). The spare clusters stand on 13 rows in place of 11, 84 clusters in place of 64, because at an eighth of 833.3 ps the slowest spare reaches 22.2 um (specification, Spacing of the 1.2 GHz grade). It is **signed off**: `make signoff RECORD=1` on commit 8ed7fe5 ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) and every project check passed (run `signoff_2_0`); the release run, `signoff run signoff/cme_engine_1200.toml --release` in a clean clone of commit 2847455 beside the locked limits, RELEASE_RESULT (run `release_2_0`). The clean clone rebuilt `final.def` equal to the committed SHA-256 (`eco/grade_1200_final_def.sha256`). The first layout met 833.3 ps at the first attempt; two more runs changed the spare spacing and the hold repair on routes, for the spare reach, the hold-buffer share and utilization (run record [Release 2.0](runs/release_2_0.rst)).
 
-**Release 1.1** is commit 1a1ca86, the release 1.0 design made ready for metal-only ECOs (run record [Release 1.1](runs/release_1_1.rst)). It was signed off with SIGNOFF PASS in a clean clone beside the locked limits. It is rebuilt by `git checkout 1a1ca86` and `make final gds views`, or as the first step of `make layout` above.
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It was signed off by `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) and by release runs in clean clones of 7914d6c and 1a88944 (runs `release_1_2`, `release_1_2b`; run record [Release 1.2](runs/release_1_2.rst)). Release 2.0 changed its inputs in form: the constraints now read the period from `CORE_PERIOD_PS` (941.1 for this part), the sign-off configuration moved its modes and faults into files of their own, and the flow's setup script reads the settings file that the Makefile names. Its RTL, bench, netlist and layout are unchanged: with these inputs the metal-only ECO gives the same `final.def` (SHA-256 c1a04142...). RELEASE12_RESULT
 
-**Release 1.0** is commit 8c5d5e2 (run record [Release 1.0](runs/release_1_0.rst)). It is rebuilt by `git checkout 8c5d5e2` and `make final gds views`, which gives its layout of commit 212f68b; it has no spare cells and its revision byte is constant logic.
+How each release is rebuilt from a clean clone:
+
+| release | commit | rebuild | sign-off |
+|---|---|---|---|
+| 2.0, 1.2 GHz grade | 2847455 (and later) | `make layout` (`make synth` and the flow's stages into `build/g1200/flow`), `make views` | `make signoff` | release 2.0: `make synth layout`, the full sign-off run of `signoff/cme_engine_1200.toml`, then the project's own checks (`make signoff-own`): the committed `final.def` SHA-256, clock, hold, SLVT and utilization metrics, the hold breakdown, the spare check, scan trace and flush, reset check, ID and STATUS reads on `final.v`, the placed netlist's equivalence, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
+| `make signoff-1.2` | release 1.2: the same with `PART=1.2`, on `build/layout` and `signoff/cme_engine.toml`, with its own checks (base `final.def`, base layers, mask record, spare check with the change list, chains against release 1.1's, unscanned flops and both equivalence jobs on the ECO netlist) |
+| `make path-classes PATH_STAGE=place`, `sync-resolution`, `macro-slack`, `drc-draws`, `drc-windows`, `route-repeat` | the worst 100 `core_clk` paths by class, the synchronizers' resolution time, the macro paths' slack, further DRC draws and the windows they cover, and routing twice from one clock-tree database; each with a `-fails` target where it judges (`path-classes-fails`, `sync-resolution-fails`, `macro-slack-fails`, `drc-windows-fails`, `synth-log-check-fails`) |
+| 1.2 | 6af3e62 and later | `make layout PART=1.2`: `make base` takes release 1.1's sources out of the history (`git archive` of 1a1ca86 into `build/base/src`) and runs their own flow, `make check-base-def` requires its `final.def` to equal release 1.1's (`eco/base_final_def.sha256`), and the metal-only ECO stage applies `eco/stop_ack_status.txt` into `build/layout` | `make signoff-1.2` |
+| 1.1 | 1a1ca86 | `git checkout 1a1ca86` and `make final gds views`, or the first step of `make layout PART=1.2` | its own `make signoff` |
+| 1.0 | 8c5d5e2 | `git checkout 8c5d5e2` and `make final gds views` (its layout of commit 212f68b; no spare cells, the revision byte is constant logic) | its own `make signoff` |
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` at commit 6af3e62 (run `signoff_1_2`, on the layout of `make layout`); the sign-off figures are in runs/signoff.csv, and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
+Release 2.0's figures come from `make signoff RECORD=1` at commit 8ed7fe5 (run `signoff_2_0`, layout of run 3 in `build/g1200/flow`); release 1.2's from run `signoff_1_2` at commit 6af3e62. The sign-off figures of both are in runs/signoff.csv (`cme_engine_1200` and `cme_engine`), and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
 
-| target (the specification's) | result | run |
-|---|---|---|
-| outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | sign-off `bench`, run `workload` |
-| blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | sign-off `bench`, run `stop` |
-| about 50,000 placed cells | 60,459 placed (without taps and fill; 1,088 of them spares, 10 in use), 48,428 after synthesis of the changed RTL | sign-off `placement`, `size` |
-| outline 3:2, long edges west and east, 50 % utilization, fixed at RTL freeze | die 159.948 x 239.922 um (38,375.0 um2, goal 38,300 to 38,450), core 155.628 x 233.55 um, 50.64 % (50.25 % without the spares) | sign-off `placement`, `goals`, `make metrics` |
-| setup and hold in func, shift and capture at SS, TT and FF | setup +70.7 ps (func SS), hold +17.2 ps (FF), 69 of 69 items | sign-off `slack` |
-| hold in every corner and mode, hold buffers at most 8 % of standard-cell area | nine rows below; 4,517 buffers, 3.15 % | `make metrics` (hold table) |
-| clock insertion about 250 ps at TT, within 350 ps at SS | core_clk mean 224.0 ps at TT, latest register 307.0 ps at SS | `make metrics` (clock table) |
-| skew within 80 ps in the core, host and dut domains | 38.2, 32.1, 23.2 ps at SS | `make metrics` (clock table) |
-| macro clock pins about 30 ps ahead of the flops | 17.0 to 40.5 ps ahead at SS, 11.8 to 32.0 ps at TT | `make metrics` (clock table) |
-| SLVT at most 25 % of cells | 5.05 % | `make metrics` (SLVT table) |
-| port budgets of the specification | met in every mode, every output with a budget | sign-off `sdc`, `constrained` |
-| static IR drop at most 3 % per rail | 1.91 % (13.4 mV) | sign-off `ir` |
-| routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved and open in the abstract | sign-off `routing`, `make check-floorplan`, `make check-abstract` |
-| DRC, LVS, antennas | 0 markers beyond stock in the default draw, LVS pass, no antenna rules in the kit | sign-off `drc`, `lvs`, `antenna` |
-| power of the workload | 76.4 mW, 58.6 mW of it in the macros | sign-off `power` |
-| bench catches 85 % of mutants, 70 % in control logic | default draw 28 of 30 (93.3 %), control 20 of 20; also `--seed 1` 26 of 30 (19 of 20), `--seed 2` 27 of 30 (16 of 20), `--seed 3` 26 of 30 (18 of 20), `--seed 4` 27 of 30 (18 of 20), `--seed 5` 26 of 30 (18 of 20), `--seed 6` 26 of 30 (19 of 20), `--seed 7` 27 of 30 (18 of 20), `--seed 8` 28 of 30 (17 of 20) | sign-off `mutants` of run `release_1_2b`; the other draws by `signoff run --only lock,design,bench,mutants --seed N -j 3` on 2026-12-23, on the bench of commit d1c9374, `--seed 3` on the bench before the STATUS bit 3 changes (Verification plan) |
-| line and branch coverage at least 90 % | lines 100 %, branches 100 % | sign-off `coverage` |
-| every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,926 flops, stages in release 1.1's order; the 2 new flops are off the chains | `make scan-flush`, `make scan-chains-unchanged`, `make unscanned-flops` on `build/layout/final.v` |
-| no control output unknown after reset | none on the RTL or on `final.v` | `make reset-check`, `make reset-check-netlist` |
-| timing models of the three modes at SS, TT and FF agree with flat timing | 66 port-group slacks within 5 ps or 1 % of the period | `make check-models` |
-| spare cells within reach of every point, 1 to 2 % of standard-cell area, kept through repair | 64 clusters of 17 cells, 141.8 um2 (1.24 %), farthest point 24.5 um of the 25 um reach; none moved, resized, on a chain or on a tree | `make check-spares` |
-| revision byte settable by a metal-only change | eight tie cells on nets `revision_0` to `revision_7`, each with its twin; bits 0 and 1 moved to their twins, ID reads 0x434D4502 on the ECO netlist | `make check-spares-eco`, `make id-read` |
-| a metal-only change leaves the base layers unchanged | release 1.2: base layers equal, masks V1, M2, V2 and M3 alone changed, frozen base, `equiv` and `rtl` on the ECO netlist, every check of the sign-off | `make check-base-layers`, `make eco-masks`, sign-off `frozen`, `equiv`, `rtl` |
-| STATUS bit 3 follows `stop_ack` within 3 `apb_clk` cycles | 61 bit-3 checks on the ECO netlist, every STATUS read of the bench checked on the RTL | `make status-read` on `build/layout/final.v`, sign-off `bench`, `gatesim` |
+| target (the specification's) | release 2.0 (833.3 ps) | release 1.2 (941.1 ps) | run |
+|---|---|---|---|
+| outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | 1000 | sign-off `bench`, run `workload` |
+| blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | 2 cycles | sign-off `bench`, run `stop` |
+| about 50,000 placed cells | 58,819 placed (without taps and fill; 1,428 of them spares), 48,420 after synthesis | 60,459 placed (1,088 spares, 10 in use), 48,428 after synthesis | sign-off `placement`, `size`, `make metrics` |
+| outline 3:2, 50 % utilization, fixed at RTL freeze | die 159.948 x 239.922 um, 50.19 % | the same die, 50.64 % | sign-off `goals`, `make metrics` |
+| setup and hold in func, shift and capture at SS, TT and FF | setup +36.0 ps (func SS), hold +4.6 ps (FF), 69 of 69 items | setup +70.7 ps, hold +17.2 ps, 69 of 69 | sign-off `slack` |
+| hold buffers at most 8 % of standard-cell area | 2,902 buffers, 2.10 % | 4,517 buffers, 3.15 % | `make metrics`, `make hold-breakdown` |
+| clock insertion about 250 ps at TT, within 350 ps at SS | core_clk mean 210.4 ps at TT, latest register 292.9 ps at SS | 224.0 ps, 307.0 ps | `make metrics` (clock table) |
+| skew within 80 ps in the core, host and dut domains | 41.0, 21.8, 18.9 ps at SS | 38.2, 32.1, 23.2 ps | `make metrics` (clock table) |
+| macro clock pins about 30 ps ahead of the flops | 11.2 to 32.1 ps at SS, 4.6 to 23.3 ps at FF; less suffices (run record, Macro clock lead) | 17.0 to 40.5 ps at SS, 9.0 ps at FF at the least | `make metrics`, `make macro-slack` |
+| SLVT at most 25 % of cells | 7.48 % | 5.05 % | `make metrics` (SLVT table) |
+| port budgets of the specification | met in every mode | met in every mode | sign-off `sdc`, `constrained` |
+| static IR drop at most 3 % per rail | 2.12 % VDD (14.8 mV), 2.08 % VSS | 1.91 % (13.4 mV) | sign-off `ir` |
+| routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved and open in the abstract; a small top routed across it | the same | sign-off `routing`, `make check-abstract`, `make check-abstract-route` |
+| DRC, LVS, antennas | 0 markers beyond stock in the default draw and four more draws, together 208 of the die's 384 windows (54 %); LVS pass; no antenna rules in the kit | default draw | sign-off `drc`, `lvs`, `antenna`, `make drc-draws drc-windows` |
+| power of the workload | 80.5 mW | 76.4 mW | sign-off `power` (TT, run `workload`) |
+| bench catches 85 % of mutants, 70 % in control logic | default draw 27 of 30 (90 %), control 20 of 20 | 28 of 30, 20 of 20; further draws in the Verification plan | sign-off `mutants` |
+| line and branch coverage at least 90 % | 100 %, 100 % | 100 %, 100 % | sign-off `coverage` |
+| every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,928 flops | 16 of 16, 18,926 flops, in release 1.1's order | `make scan-chains scan-flush` |
+| no control output unknown after reset | none on the RTL or on `final.v` | none | `make reset-check`, `make reset-check-netlist` |
+| ID and STATUS reads | ID 0x434D4502 and every STATUS bit 3 check on `final.v` | the same on the ECO netlist | `make id-read status-read` |
+| placed netlist equal to the RTL | EQUIVALENT | (ECO netlist: both jobs EQUIVALENT) | `make equivalence` (`equivalence-eco`) |
+| timing models of the three modes at SS, TT and FF agree with flat timing | 66 port-group slacks within 2.59 ps | 66 port-group slacks within 5.75 ps | `make check-models` |
+| spare cells within reach, 1 to 2 % of standard-cell area, kept through repair | 84 clusters of 17 cells, 186.2 um2 (1.66 %), farthest point 21.8 um of the 22 um reach | 64 clusters, 141.8 um2 (1.24 %), 24.5 um of 25 um | `make check-spares`, `make spare-reach` |
+| synchronizers into `core_clk` | at least 643.2 ps to resolve at SS; no MTBF, since the kit gives no metastability data | at least 674.3 ps | `make sync-resolution` |
 
-Worst hold slack by corner and mode, from `make metrics` in the same run (ps):
+Worst hold slack by corner and mode, from `make metrics` in the same runs (ps):
 
-| corner | mode | worst slack | failing endpoints | worst endpoint (clock) |
+| corner | mode | release 2.0 | worst endpoint of release 2.0 (clock) | release 1.2 |
 |---|---|---|---|---|
-| SS | func | 46.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (core_clk) |
-| SS | shift | 46.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
-| SS | capture | 46.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
-| TT | func | 28.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (core_clk) |
-| TT | shift | 28.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
-| TT | capture | 28.2 | 0 | `u_scatter.return_commit_thread[5]$_DFF_P_/SI` (scan_clk) |
-| FF | func | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (apb_clk) |
-| FF | shift | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (scan_clk) |
-| FF | capture | 17.5 | 0 | `u_apb_regs.g_dropped[2].u_count.u_sync.settle[5]$_SDFF_PP0_/SI` (scan_clk) |
+| SS | func | 27.8 | `u_host_if.u_outbound.rd_ptr[5]$_DFF_P_/SI` (host_clk) | 46.2 |
+| SS | shift | 22.1 | `u_ingress.u_fifo.g_entry[4].value[293]$_DFF_P_/D` (scan_clk) | 46.2 |
+| SS | capture | 22.1 | `u_ingress.u_fifo.g_entry[4].value[293]$_DFF_P_/D` (scan_clk) | 46.2 |
+| TT | func | 17.2 | `u_host_if.u_outbound.rd_ptr[5]$_DFF_P_/SI` (host_clk) | 28.2 |
+| TT | shift | 11.4 | `u_ingress.u_fifo.g_entry[5].value[293]$_DFF_P_/D` (scan_clk) | 28.2 |
+| TT | capture | 11.4 | `u_ingress.u_fifo.g_entry[5].value[293]$_DFF_P_/D` (scan_clk) | 28.2 |
+| FF | func | 7.8 | `u_bank_ctrl.g_bank[6].u_bank.u_ram/wd_in[8]` (core_clk) | 17.5 |
+| FF | shift | 5.5 | `u_host_if.u_outbound.g_entry[24].value[90]$_DFF_P_/SI` (scan_clk) | 17.5 |
+| FF | capture | 5.5 | `u_host_if.u_outbound.g_entry[24].value[90]$_DFF_P_/SI` (scan_clk) | 17.5 |
 
-The two hold figures come from two timers. The sign-off's +17.2 ps is OpenROAD's timer, in one session for each mode and corner, on the sign-off's own extraction of `final.def`, with the resistance of each via cut. The nine rows above are the router's timer (`make metrics`), also one session for each mode and corner, on the flow's SPEF, which has no via resistances. Up to release 1.1 the table gave 14.4 ps at the output port `rp0_data[31]` at FF in shift and capture, where the sign-off gave 56.0 ps there. The run record [Output hold at rp0_data[31]: hold table and sign-off](runs/rp0_hold_trace.rst) traces two causes: for an output delay counted from a reference register, OpenROAD's timer takes that register's early clock arrival at a hold check and the router's timer its late arrival less the shared tree's pessimism (32.9 ps behind the clock muxes), and the metrics sessions read the constraints before the SPEF, so their reference register was chosen without wires (10.6 ps). The sessions now read the SPEF first. Against the mean arrival that the budget names, `rp0_data[31]` holds by 36.6 ps at FF, so the sign-off overstates the test-mode output margins by about 20 ps.
+The two hold figures come from two timers. The sign-off's figure is OpenROAD's timer, in one session for each mode and corner, on the sign-off's own extraction of `final.def`, with the resistance of each via cut. The nine rows above are the router's timer (`make metrics`), on the flow's SPEF, which has no via resistances. The run record [Output hold at rp0_data[31]: hold table and sign-off](runs/rp0_hold_trace.rst) traces how the two differ at output ports. Release 2.0 keeps less hold margin than release 1.2: its hold repair on routes pads no end beyond the flow's 10 ps margin (run record Release 2.0, Hold buffers).
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with two recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), and the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`. `signoff/pending` is empty. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
+Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with two recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`; and release 2.0, the 1.2 GHz grade: constraints with the period from one variable, its layout from synthesis to GDS with the grade's spare spacing, its sign-off and every project check, its hand-off views (`make handoff` into `build/g1200/handoff`), the committed SHA-256 of its `final.def` rebuilt equal in a clean clone, and the path classes, synchronizer resolution, macro slack, hold breakdown against release 1.2 and DRC window draws of its run record. `signoff/pending` is empty. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
 
 Open, or judged only in part:
 
@@ -77,14 +84,18 @@ Open, or judged only in part:
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
-- The first rebuild of the release 1.1 base in the clean clone of the release run gave a `final.def` unlike release 1.1's: the routing stage, with the same inputs by its stamp, routed one region differently (326 lines of `route.def`). `make check-base-def` stopped the build there. Routing again from the clock-tree database gave release 1.1's `final.def`. The clean clone of the second release run (commit 7914d6c) passed the check at the first attempt. The cause of the difference was not traced.
+- The first rebuild of the release 1.1 base in the clean clone of the release run gave a `final.def` unlike release 1.1's: the routing stage, with the same inputs by its stamp, routed one region differently (326 lines of `route.def`). `make check-base-def` stopped the build there. Routing again from the clock-tree database gave release 1.1's `final.def`, and every later clean clone passed the check at the first attempt. `make route-repeat PART=1.2` routed the base twice at once from its `cts.odb`, in two folders, 16 threads on 15 cores beside other runs: both routes equal the base's and the logs differ only in run times and paths (run record Release 2.0). The difference was not reproduced and its cause was not traced. The grade's `final.def` was rebuilt equal in the clean clone of its release run.
+- Release 2.0 keeps less hold margin than release 1.2: +4.6 ps at the sign-off and +5.5 ps in the hold table at FF, against +17.2 and +17.5 ps. Its hold repair on routes pads no end beyond the flow's 10 ps margin, because the padding, the router's guard for crosstalk, took the hold buffers over the 8 % bar and utilization over 51 % on run 2; crosstalk is not analysed, so nothing stands in for that guard. Why the grade had some 9,000 ends near the margin, against about 750 on release 1.1's base, was not traced.
+- Release 2.0's macro clock pins lead the flops by 4.6 ps at the least at FF and 11.2 ps at SS, under the planned 30 ps; the macro paths' slack shows that less suffices (reads +297 ps of setup at SS, writes +7.8 ps of hold at FF after repair), so the lead was not rebuilt.
+- No MTBF figure is given for the synchronizers into `core_clk`: the kit gives no metastability data. Release 2.0 leaves each at least 643.2 ps to resolve at SS (release 1.2 674.3 ps).
+- The locked bench at the grade's period leaves default mutant 5 (the high free-tag search of macro 0) uncaught, which it catches at 0.9411 ns: the default draw gives 27 of 30 there, against 28 at 1.0625 GHz (Verification plan, Mutants). The bench is locked for release 2.0, so this weakness is listed and not mended.
 - The equivalence checker's strict run, which pairs registers by name and value, proves nothing on the ECO netlist, because the spare flops give their registers on QN; the verdict rests on its settled run, with the registers free.
 - Stuck-at cost of the two unscanned flops is counted, not measured: at most 60 faults, 0.012 % of the netlist's, and no ATPG was run.
 - Some macro clock pins lead the flops by less than the planned 30 ps: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
 - Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
-- The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS; a fix on a path with less slack needs more than a spare in reach.
-- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, and on release 1.0 six draws. The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
-- Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1 and 1.2.
+- The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for release 2.0); a fix on a path with less slack needs more than a spare in reach.
+- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, and on release 2.0 five draws covering 208 windows (54 %). The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
+- Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1, 1.2 and 2.0.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 
 ## RTL freeze
@@ -100,10 +111,10 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement on the current RTL, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID and STATUS reads on the RTL and their bad inputs, the stop-request rules and their bad input |
-| `make layout` | release 1.2's layout in `build/layout`: `make base` (release 1.1's sources and flow in `build/base/src`), `make check-base-def` (its `final.def` against release 1.1's) and the change list on top (`make metal-eco`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow on the current RTL, each stage saving a database in `build/flow`; it made releases 1.0 and 1.1, and CI runs it through placement |
-| `make views`, `make handoff` | the abstract, nine timing models and three stand-alone SDC files of `build/layout` into `build/layout/views`, and these with the GDS, netlist and SPEF collected in `build/handoff`, with a list of the files, their sizes and the commit |
+| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow through placement of release 2.0, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs (the abstract rule's bad input included), the metrics' and the hold breakdown's bad inputs, the reset check, the ID and STATUS reads on the RTL and their bad inputs, the stop-request rules and their bad input |
+| `make layout` | release 2.0's layout in `build/g1200/flow` (the flow's stages at 833.3 ps); `make layout PART=1.2` release 1.2's in `build/layout`: `make base` (release 1.1's sources and flow in `build/base/src`), `make check-base-def` and the change list on top (`make metal-eco`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, each stage saving a database in `build/g1200/flow` (`build/flow` with `PART=1.2`); it made releases 1.0, 1.1 and 2.0, and CI runs it through placement |
+| `make views`, `make handoff` | the abstract, nine timing models and three stand-alone SDC files of the part's layout into its `views` folder, and these with the GDS, netlist and SPEF collected in `build/g1200/handoff` (`build/handoff` with `PART=1.2`), with a list of the files, their sizes and the commit |
 | `make signoff` | `make synth layout`, the full sign-off run, then the project's own checks: base `final.def`, base layers, mask record, spare check with the change list, clock, hold, SLVT and utilization metrics, scan trace, flush and comparison with release 1.1, unscanned flops, reset check, ID and STATUS reads and both equivalence jobs on the ECO netlist, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
 | `make metal-eco ECO=eco/NAME.txt`, `check-base-layers`, `eco-masks`, `check-spares-eco` | a metal-only change on release 1.1's layout (`eco/stop_ack_status.txt` by default), its base layers against the base's, the masks that it alters, and the spare check that knows the list's spares |
 | `make metal-eco-fails`, `check-base-layers-fails`, `eco-masks-fails`, `check-spares-eco-fails` | the bad inputs of the stage, the base-layer check, the mask record and the spare check (the last on the revision 0x02 trial) |
@@ -119,10 +130,10 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make early` | the sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `make check-design` | the project's floorplan, scan, constraint, macro and supply checks |
 | `make stop-rules` | the stop-request rules, checked over every bench run |
-| `make picture` | the floorplan picture above, from `build/layout` |
+| `make picture` | the floorplan picture above, from `build/g1200/flow` (`doc/layout_final.png` from `build/layout` with `PART=1.2`) |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
-The release run is `signoff run signoff/cme_engine.toml --release` after `make synth layout views` (the sign-off's synthesised netlist is that of the changed RTL), from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them.
+The release run of release 2.0 is `signoff run signoff/cme_engine_1200.toml --release` after `make synth layout views`, and that of release 1.2 `signoff run signoff/cme_engine.toml --release` after `make synth layout views PART=1.2`, each from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them, followed by `make signoff-own` (with `PART=1.2` for release 1.2).
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, placement and routing, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout's Python module, Verilator, Python 3 with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not part of the repository.
 
