@@ -377,3 +377,185 @@ met the margin (37 and 711 in the router's log of the base). The grade's routing
 tree stage, where the macro-input class grows by 80 with the smaller macro lead. The grade's ends therefore
 keep less than release 1.2's beyond the 10 ps margin: the hold table's worst is +5.5 ps at FF against
 +17.5 ps.
+
+Sign-off of run 3
+-----------------
+
+``make signoff RECORD=1`` on commit 8ed7fe5 (run ``signoff_2_0``, 2026-12-23 and 24) ended with SIGNOFF PASS:
+29 checks passed; frozen, antenna, rebuilt, levels and record not applicable (the record was written). The
+check lines and the verdict lines of the project's own checks are in ``runs/release_2_0_report.txt``. Every
+own check passed: the committed ``final.def`` SHA-256, the clock, hold, SLVT and utilization metrics, the hold
+breakdown, the spare check, the trace and flush of the 16 chains (18,928 flops), the reset check on the RTL
+and on ``final.v``, the ID read and the STATUS read with its bit 3 checks on ``final.v``, the placed netlist
+against the RTL (EQUIVALENT), the abstract with its 833 reserved M7 tracks open, the small top routed across
+it, and the nine new timing models against flat timing (66 port-group slacks within 2.59 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, run 3
+   * - setup, hold (sign-off)
+     - +36.0 ps (func SS), +4.6 ps (FF, shift and capture)
+   * - hold buffers (``make metrics``)
+     - 2,902, 235.9 um2, 2.10 % of the standard-cell area
+   * - SLVT
+     - 7.48 % of 58,819 standard cells
+   * - utilization
+     - 50.19 %
+   * - ``core_clk`` insertion: latest at SS, mean at TT; skew at SS in core, host, dut
+     - 292.9 ps, 210.4 ps; 41.0, 21.8, 18.9 ps
+   * - macro clock lead at SS, FF
+     - 11.2 to 32.1 ps, 4.6 to 23.3 ps
+   * - power of the workload (TT, run ``workload``), static drop
+     - 80.52 mW; 2.12 % VDD (14.8 mV), 2.08 % VSS
+   * - mutants, default draw
+     - 27 of 30 (90 %), 20 of 20 in control logic (Verification plan, Mutants)
+   * - spares
+     - 84 clusters, 1,428 cells, 186.2 um2 (1.66 %), farthest point 21.8 um
+
+The workload's power at 1.2 GHz is 80.52 mW against release 1.2's 76.43 mW, 5.3 % more for 12.9 % more
+``core_clk`` cycles; the macros and the ``dut_clk`` and ``host_clk`` domains keep their rates. The static drop
+stays under the 3 % bar.
+
+Release 1.2 against release 2.0
+-------------------------------
+
+``make compare-parts COMPARE_BEFORE=build/signoff/r12_slack`` (``scripts/compare_parts.py``) on 2026-12-24
+took release 1.2's slack from ``signoff run signoff/cme_engine.toml --only slack --out build/signoff/r12_slack``
+on its layout with the constraints of this release (setup +70.7 ps and hold +17.2 ps, as signed off), the
+grade's from run ``signoff_2_0``, and the layout figures from runs/signoff.csv. The other rows come from
+``make metrics`` and ``make hold-breakdown`` of each part on 2026-12-23.
+
+Setup and hold slack (ps) by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - release 1.2: setup / hold
+     - release 2.0: setup / hold
+   * - func SS
+     - +70.7 / +45.7
+     - +36.0 / +27.7
+   * - func TT
+     - +251.6 / +27.9
+     - +242.7 / +17.1
+   * - func FF
+     - +306.5 / +17.2
+     - +311.8 / +5.7
+   * - shift SS
+     - +3259.7 / +45.7
+     - +3292.2 / +23.9
+   * - shift TT
+     - +3404.4 / +27.9
+     - +3420.7 / +16.2
+   * - shift FF
+     - +3483.7 / +17.2
+     - +3492.2 / +4.6
+   * - capture SS
+     - +3259.7 / +45.7
+     - +3292.1 / +23.9
+   * - capture TT
+     - +3404.4 / +27.9
+     - +3420.6 / +16.3
+   * - capture FF
+     - +3483.7 / +17.2
+     - +3492.1 / +4.6
+
+Layout figures of the sign-off, as recorded in runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - wire length (um)
+     - 556,114
+     - 552,039
+   * - power of the workload (mW)
+     - 76.43
+     - 80.52
+   * - standard-cell area (um2)
+     - 11,406.6
+     - 11,244.0
+   * - cells after synthesis
+     - 48,428
+     - 48,420
+
+Worst setup path of each path group at func SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - release 1.2
+     - release 2.0
+   * - apb_clk
+     - +1475.9 ps, ``apb_penable`` to ``apb_pready``
+     - +1551.1 ps, ``apb_penable`` to ``apb_pready``
+   * - core_clk
+     - +100.9 ps, ``u_scatter.epoch[1]$_DFFE_PP_`` to ``u_scatter.epoch[31]$_DFFE_PP_``
+     - +36.0 ps, ``u_tracker.outstanding[23][0]$_SDFF_PP0_`` to ``u_tracker.eligible_two_q[23]$_SDFF_PP0_``
+   * - dut_clk
+     - +70.7 ps, ``cs2_header[1]`` to ``u_ingress.site_ready[2]$_SDFF_PP0_``
+     - +120.8 ps, ``cs3_header[14]`` to ``u_ingress.site_ready[3]$_SDFF_PP0_``
+   * - host_clk
+     - +122.7 ps, ``m_axis_call_tready`` to ``u_host_if.u_outbound.rd_valid$_DFF_P_``
+     - +115.5 ps, ``s_axis_ret_tdata[44]`` to ``u_host_if.u_return.g_entry[7].value[44]$_DFF_P_``
+   * - path delay
+     - +302.6 ps, ``u_host_if.u_outbound.g_entry[0].value[128]$_DFF_P_`` to ``u_host_if.u_outbound.rd_valid$_DFF_P_``
+     - +219.1 ps, ``u_host_if.u_outbound.g_entry[10].value[128]$_DFF_P_`` to ``u_host_if.u_outbound.rd_valid$_DFF_P_``
+
+Metrics of the layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - hold buffers, area share
+     - 4,517, 3.15 %
+     - 2,902, 2.10 %
+   * - SLVT share of cells
+     - 5.05 %
+     - 7.48 %
+   * - placed cells without taps and fill (spares)
+     - 60,459 (1,088)
+     - 58,819 (1,428)
+   * - static drop, VDD
+     - 1.91 % (13.4 mV)
+     - 2.12 % (14.8 mV)
+   * - ``core_clk`` latest at SS, mean at TT
+     - 307.0 ps, 224.0 ps
+     - 292.9 ps, 210.4 ps
+   * - skew at SS, core, host, dut
+     - 38.2, 32.1, 23.2 ps
+     - 41.0, 21.8, 18.9 ps
+   * - macro clock lead at SS, least at FF
+     - 17.0 to 40.5 ps, 9.0 ps
+     - 11.2 to 32.1 ps, 4.6 ps
+   * - least synchronizer resolution time at SS
+     - 674.3 ps
+     - 643.2 ps
+
+DRC on the new layout
+---------------------
+
+The sign-off's DRC checks 77 of the die's 384 windows of 10 um a draw. Besides the default draw of run
+``signoff_2_0``, ``make drc-draws`` ran ``signoff run signoff/cme_engine_1200.toml --only drc --seed N
+--out build/g1200/drc_draws/seedN`` for N = 1 to 4 on the same layout. Every draw passed, with no marker
+beyond the stock classes. ``make drc-windows`` (``scripts/drc_windows.py``, which places each window by the
+median centre of its layers and fails on a run without windows, as ``make drc-windows-fails`` shows) counted
+77, 53, 31, 23 and 24 new windows in turn: 208 of the 384 windows together, 54 % of the die. A fifth draw of
+an earlier layout (run 2) was stopped when that layout was replaced.
+
+Reproducibility
+---------------
+
+The ``final.def`` of run 3 has SHA-256 c4257897ccfa82a2... (``eco/grade_1200_final_def.sha256``), the base of
+any later metal change to the grade. A clean clone of commit 8ed7fe5 beside the locked files, built by ``make
+synth layout views`` at the pinned thread counts while other runs loaded the machine, gave the same
+``final.def`` (``make check-final-def``).

@@ -70,3 +70,9 @@ release_1_2,2026-12-23,7914d6c,signoff,0.0707,0.0,0.0172,,0,11406.6,"signoff run
 ci_clean_clone_0e8dcc3,2026-12-23,0e8dcc3,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 531 s"
 release_1_2b,2026-12-23,1a88944,signoff,0.0707,0.0,0.0172,,0,11406.6,"signoff run --release in a clean clone of 1a88944 (bench phases against the survivors of seeds 5 to 8) beside the locked limits: SIGNOFF PASS, 31 passed, lock 2/2, faults 11/11, record 20/20, default mutants 28/30 and 20/20; every project check passes; make handoff"
 ci_clean_clone_1a88944,2026-12-23,1a88944,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 635 s"
+g1200_run1,2026-12-23,662c7f5,signoff,0.0281,0.0,0.0128,,,,"release 2.0 run 1 (release 1.2's spare spacing): place +38.5 ps, final +25.6/+14.0 ps by the flow; signoff run signoff/cme_engine_1200.toml --only slack,electrical (g1200_slack): 69 of 69 and 28 of 28 passed; not kept, spare reach"
+g1200_run2,2026-12-23,ce0e7a2,signoff,0.0415,0.0,0.0193,,0,12010.5,"release 2.0 run 2 (13 spare rows): make signoff RECORD=1: SIGNOFF PASS, 29 passed; make metrics failed: hold buffers 8.37 % (13,092), utilization 52.30 %, from the hold repair's padding on routes"
+route_repeat_base,2026-12-23,3c30c63,routing,,,,,,,"make route-repeat PART=1.2: release 1.1's routing stage twice at once from its cts.odb, 8 threads each on 15 cores: both route.def equal the base's (e8e49067...), logs differ only in run times and paths"
+signoff_2_0,2026-12-24,8ed7fe5,signoff,0.0360,0.0,0.0046,,0,11244.0,"release 2.0 run 3 (hold repair without padding): make signoff RECORD=1: SIGNOFF PASS, 29 passed; every project check passed; hold buffers 2,902 (2.10 %), utilization 50.19 %, SLVT 7.48 %, power 80.52 mW, IR 2.12 %"
+drc_draws_2_0,2026-12-24,8ed7fe5,drc,,,,,0,,"signoff --only drc --seed 1 to 4 on run 3: every draw passed; with the default draw 208 of 384 windows (make drc-windows)"
+r12_slack,2026-12-24,b17c4e4,signoff,0.0707,0.0,0.0172,,,,"release 1.2's layout with the constraints that take CORE_PERIOD_PS: signoff run signoff/cme_engine.toml --only slack: 69 of 69 passed, as signed off"
