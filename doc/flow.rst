@@ -385,6 +385,12 @@ setup, hold in every mode, setup again), the cells are legalized, the nets are r
 then in detail. Antennas are checked; the kit's LEF has no antenna rules. Fillers of all three threshold
 flavours fill the rows.
 
+Hold repair on the global routes and in the ECO stage mends every end that misses the margin (10 ps, 5 ps in
+the ECO stage) and pads none that meets it (``-hold_missed_only``). Left to itself the repair also pads ends
+that meet the margin narrowly, as a guard for crosstalk that no check of the project measures; on the
+1.2 GHz grade that padding took 9,000 ends and the hold buffers over the 8 % bar (run record Release 2.0).
+Releases 1.0 and 1.1 were routed with the padding, which release 1.2 keeps.
+
 Repair on the routed design
 ---------------------------
 
@@ -438,8 +444,8 @@ builds in ``build/g1200`` (``synth``, ``flow``, ``metrics``, ``sims``, ``handoff
 1.2 in ``build``, as before. ``make signoff`` signs off the grade, ``make signoff-1.2`` release 1.2. The
 grade's settings are ``flow/settings.tcl`` with the values of ``flow/settings_1200.tcl`` in place
 (``scripts/merge_settings.py`` writes ``build/g1200/settings.tcl``); the flow's Tcl reads the file named by
-``FLOW_SETTINGS`` and the checks take it by ``--settings``. Only the spare spacing differs (Spare cells of
-the grade). Synthesis and the stage scripts are the same for both parts; the stages run only for the
+``FLOW_SETTINGS`` and the checks take it by ``--settings``. Only the spare spacing differs (specification,
+section Spacing of the 1.2 GHz grade). Synthesis and the stage scripts are the same for both parts; the stages run only for the
 grade, since release 1.2's layout comes from release 1.1's own sources.
 
 Release layout

@@ -662,3 +662,15 @@ Not measured
   through them.
 - The sign-off was not run on the rebuild. The slacks are the router timer's, as in the metrics, and paths
   to and from the macros rest on their typical views. The SPEF leaves 153 drivers without parasitics.
+
+Release 2.0
+~~~~~~~~~~~
+
+``make signoff`` on the grade's layout (run ``signoff_2_0``, commit 8ed7fe5) ran every metric on
+``build/g1200/flow`` into ``build/g1200/metrics``, and all passed: 2,902 hold buffers (235.9 um2, 2.10 %),
+utilization 50.19 %, SLVT 7.48 % of 58,819 cells, ``core_clk`` latest register 292.9 ps at SS and mean
+210.4 ps at TT, skew 41.0, 21.8 and 18.9 ps at SS in the core, host and dut domains, and a macro clock lead of
+11.2 to 32.1 ps at SS and 4.6 to 23.3 ps at FF. The worst hold slack of the table is +5.5 ps, at FF in shift
+and capture. The hold breakdown against release 1.2's, by class, is in the run record Release 2.0, section
+Hold buffers by path class.
+
