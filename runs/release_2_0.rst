@@ -7,6 +7,12 @@ other clock, port budget, derate and bar is that of release 1.2 (``signoff/cme_e
 The RTL and the bench are release 1.2's; no RTL change was made. Release 1.2 stays as it is and is built
 by ``make layout PART=1.2`` and signed off by ``make signoff-1.2``.
 
+.. image:: ../doc/layout_1200.png
+   :alt: floorplan of the routed layout of release 2.0
+
+The routed layout of run 3, drawn by ``make picture`` from its DEF: the twelve macros, the standard-cell
+density, the 84 spare clusters (green) and the revision tie cells (black).
+
 Constraints
 -----------
 
@@ -559,3 +565,27 @@ The ``final.def`` of run 3 has SHA-256 c4257897ccfa82a2... (``eco/grade_1200_fin
 any later metal change to the grade. A clean clone of commit 8ed7fe5 beside the locked files, built by ``make
 synth layout views`` at the pinned thread counts while other runs loaded the machine, gave the same
 ``final.def`` (``make check-final-def``).
+
+Release run
+-----------
+
+``signoff run signoff/cme_engine_1200.toml --release`` in a clean clone of commit 2847455 beside the locked
+files (run ``release_2_0``, 2026-12-24), after ``make synth layout views`` there, ended with SIGNOFF PASS: 30
+checks passed, the lock compared (3 of 3), the 11 faults of release 1.2 caught, the record within
+tolerance (20 of 20); frozen, antenna, rebuilt and levels not applicable. Its figures equal those of
+``signoff_2_0`` (setup +36.0 ps, hold +4.6 ps, 80.52 mW, mutants 27 of 30 and 20 of 20). ``make
+signoff-own`` in the same clone passed every project check, the committed ``final.def`` SHA-256 among them.
+The check lines are in ``runs/release_2_0_release_report.txt``. ``.ci/run`` passed in a clean clone of
+commit 5635f77 with an empty HOME, in 1222 s.
+
+Release 1.2 after this release
+------------------------------
+
+Release 1.2's inputs changed in form: the constraints read ``CORE_PERIOD_PS`` (941.1 ps for it), its
+configuration's modes and faults moved into files of their own, and ``flow/setup.tcl`` reads the settings
+file that the Makefile names. Its RTL, bench and synthesised netlist are unchanged (48,428 cells), and the
+metal-only ECO stage on release 1.1's base gave the same ``final.def`` (c1a04142...). ``make signoff-own
+PART=1.2`` passed every project check on 2026-12-24: base ``final.def``, base layers, masks V1, M2, V2 and M3,
+spares with the change list, metrics, chains in release 1.1's order, flush, reset check, ID and STATUS reads,
+both equivalence jobs on the ECO netlist, the abstract and the routed top, and the models (66 slacks).
+R12_FULL_RECORD

@@ -76,3 +76,6 @@ route_repeat_base,2026-12-23,3c30c63,routing,,,,,,,"make route-repeat PART=1.2: 
 signoff_2_0,2026-12-24,8ed7fe5,signoff,0.0360,0.0,0.0046,,0,11244.0,"release 2.0 run 3 (hold repair without padding): make signoff RECORD=1: SIGNOFF PASS, 29 passed; every project check passed; hold buffers 2,902 (2.10 %), utilization 50.19 %, SLVT 7.48 %, power 80.52 mW, IR 2.12 %"
 drc_draws_2_0,2026-12-24,8ed7fe5,drc,,,,,0,,"signoff --only drc --seed 1 to 4 on run 3: every draw passed; with the default draw 208 of 384 windows (make drc-windows)"
 r12_slack,2026-12-24,b17c4e4,signoff,0.0707,0.0,0.0172,,,,"release 1.2's layout with the constraints that take CORE_PERIOD_PS: signoff run signoff/cme_engine.toml --only slack: 69 of 69 passed, as signed off"
+release_2_0,2026-12-24,2847455,signoff,0.0360,0.0,0.0046,,0,11244.0,"signoff run signoff/cme_engine_1200.toml --release in a clean clone of 2847455 beside the locked files: SIGNOFF PASS, 30 passed, lock 3/3, faults 11/11, record 20/20; final.def rebuilt equal to the committed SHA-256; make signoff-own passed"
+ci_clean_clone_5635f77,2026-12-24,5635f77,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1222 s"
+r12_own,2026-12-24,7ba8135,signoff,,,,,,,"make signoff-own PART=1.2 on release 1.2's layout rebuilt with this release's sources: every project check passed; ECO final.def c1a04142... as before"
