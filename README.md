@@ -78,7 +78,7 @@ Closed: the specification, interface and review table (R1 to R10, and the STATUS
 
 Open, or judged only in part:
 
-- tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines (STATUS bit 3, `u_stop_ack_sync`, the revision). The item was tried again with sign-off 1.6d on 2026-12-23 with four more draws (`--seed 5` to `--seed 8`, `signoff run --only lock,design,bench,mutants -j 4`), and no setting to direct a draw was found in its help. The three RTL copies of `make status-read-fails` (bit 3 tied low, no synchronizer, a synchronizer without reset) stand in, and each fails the bench. No pending row is kept, because no sign-off item fails.
+- tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines (STATUS bit 3, `u_stop_ack_sync`, the revision). The item was tried again with sign-off 1.6d on 2026-12-23 with four more draws (`--seed 5` to `--seed 8`, `signoff run --only lock,design,bench,mutants -j 4`), and no setting to direct a draw was found in its help; its help on 2026-12-24 (sign-off 1.6d) still offers none. The three RTL copies of `make status-read-fails` (bit 3 tied low, no synchronizer, a synchronizer without reset) stand in, and each fails the bench. No pending row is kept, because no sign-off item fails.
 - Review finding R1 has no fault entry: with its fix removed no port changes, because a call's last word is always in its bank at least six core cycles before the drain can read it (runs/review_faults.rst). The other ten high findings and the stop-request rule each have one.
 - Mutant survivors: two of the default draw, four, three and three of `--seed 1`, `--seed 2` and `--seed 4`, and 21 of `--seed 5` to `--seed 8`, each with its reason in the Verification plan; the four survivors of `--seed 3` are not analysed. `--seed 5` and `--seed 6` first caught 23 and 24 of 30, below the bar, and ten survivors of the four new draws were answered by new bench phases. Of those left, seed 5 3, seed 6 9 and seed 7 27 are forbidden changes that the bench does not reach, and ten more change the ports only in ways that the interface permits and the bench does not notice (Verification plan, Mutants). The bench's twelve runs now take 14.0 s of simulation, near the 15 s of the design file. Default mutant 12 and `--seed 4` mutant 16 are weaknesses: they move `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix. The bench's hold check of `rpN_data` and `rpN_header` between results is stricter than the interface.
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
@@ -100,7 +100,7 @@ Open, or judged only in part:
 
 ## RTL freeze
 
-The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_tlast` by their valid after the four-state reset check found them unknown. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`. Two changes were made since:
+The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_tlast` by their valid after the four-state reset check found them unknown. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`. Two changes were made since; release 2.0, the 1.2 GHz grade, met its period without one:
 
 | commit | change | reason | run record |
 |---|---|---|---|
