@@ -48,7 +48,7 @@ as before (SHA-256 c1a04142..., ``make layout PART=1.2`` on 2026-12-23).
 Placement at the grade's period: path classes
 ---------------------------------------------
 
-Synthesis at 833.3 ps (``make synth``) gave 48,432 cells, 18,950 of them registers; its own estimate of the
+Synthesis at 833.3 ps (``make synth``) gave 48,432 cells by its own count (48,420 by the sign-off's), 18,950 of them registers; its own estimate of the
 layout missed the clock by 26 ps, on the ``stop_ack`` input path, whose bound is one period of wire in the
 layout. The first placement (run 1) ended at +38.5 ps of setup slack at func SS with ideal clocks, 54,470
 cells, 8.5 % of them SLVT.
@@ -147,7 +147,7 @@ no path missed and each changes a layout that met. The SLVT share, the skew and 
 flow chose are measured below against their bars.
 
 Run 1 was not kept, because its spare clusters are release 1.2's spacing, which the grade's reach does not
-allow (section Spare cells). Run 2 is the same flow with the grade's spacing (commit 3c30c63), and is the
+allow (specification, section Spacing of the 1.2 GHz grade). Run 2 is the same flow with the grade's spacing (commit 3c30c63), and is the
 layout of this release:
 
 .. list-table::
