@@ -324,9 +324,9 @@ The eight survivors of ``--seed 4`` were then analysed, and three of them answer
 The draws ``--seed 5`` to ``--seed 8`` were first run by the same command with ``-j 4`` on the bench of the ``--seed 4`` changes, on 2026-12-23. ``--seed 5`` caught 23 of 30 (76.7 %) and 17 of 20 in control logic (85 %), and ``--seed 6`` 24 of 30 (80 %) and 18 of 20 (90 %), both below the bar of 85 % over all modules. ``--seed 7`` caught 26 of 30 (86.7 %) and 17 of 20 (85 %), and ``--seed 8`` 27 of 30 (90 %) and 17 of 20 (85 %). Their 31 survivors were analysed against the Engine interface, and 10 of them are answered by the bench runs listed below. With these runs the same command gave the figures of the table for the four draws. The default draw and ``--seed 1``, ``--seed 2`` and ``--seed 4``, run by the same command with ``-j 4`` on the same bench, passed with no mutant on in every run. ``--seed 1``, ``--seed 2`` and ``--seed 4`` gave their figures of the table again, with the same survivors. The default draw then caught 27 of 30 (90 %) and 20 of 20, one fewer than before: its mutant 5, a node of the high free-tag search of macro 0 at tags 68 and 69, was caught by the fill of macro 0 in ``one_thread`` and was no longer caught once the phase at a limit of 63 came before that fill. That phase was moved to the end of the run, after the return of every tag. On that bench every draw of the table was run again by the same command with ``-j 3`` on 2026-12-23 and passed with no mutant on in every run: the default draw caught 28 of 30 and 20 of 20 with its earlier survivors 12 and 25, and the other draws gave the figures of the table with the survivors listed here. All twelve runs took 14.0 s of simulation, the sum of the simulator's wall times in ``signoff run signoff/cme_engine.toml --only lock,design,bench -j 4`` on that bench (8.2 s before these changes, in the ``--seed 5`` run), within the bound of 15 s of design.json.
 
 At the 1.2 GHz grade (release 2.0) the bench is locked and runs at ``+period_ns=0.8333``, the first clock of
-``design_1200.json``. The full sign-off run of the grade's run 2 (``make signoff RECORD=1`` on commit ce0e7a2,
-run record Release 2.0) passed the twelve runs and caught 27 of the default draw's 30 mutants (90 %) and 20 of
-20 in control logic. Its survivors are 12 and 25, as at 1.0625 GHz, and mutant 5, the node of the high
+``design_1200.json``. The full sign-off runs of the grade (``make signoff RECORD=1`` on commits ce0e7a2 and 8ed7fe5, and the
+release run ``release_2_0``; run record Release 2.0) passed the twelve runs and caught 27 of the default
+draw's 30 mutants (90 %) and 20 of 20 in control logic. Its survivors are 12 and 25, as at 1.0625 GHz, and mutant 5, the node of the high
 free-tag search of macro 0 at tags 68 and 69 that the fill of macro 0 in ``one_thread`` catches at 0.9411 ns.
 At the grade's period the same runs leave it uncaught. The ratio of ``core_clk`` to ``dut_clk`` is the only
 input that differs, and it moves the core's cycles against the beats of that fill; which tags the fill takes
