@@ -339,7 +339,9 @@ both at once, each with its pinned 8 threads, 16 threads on 15 cores, beside a r
 more. Both ``route.def`` files equal the base's own (SHA-256 e8e49067...), and the two logs differ only in
 run times and folder names. So the stage repeats under load and in another folder, and the difference of the
 earlier clean clone was not reproduced. What that run had that these did not (another machine of the same
-kind, another order of stages in the clean clone) was not tried; the item stays listed.
+kind, another order of stages in the clean clone) was not tried; the item stays listed. The same repeat was not run on the grade's
+routing stage; its clean-clone rebuild, equal to the committed ``final.def``, is the grade's evidence
+(section Reproducibility).
 
 Hold buffers by path class
 --------------------------
