@@ -590,4 +590,5 @@ metal-only ECO stage on release 1.1's base gave the same ``final.def`` (c1a04142
 PART=1.2`` passed every project check on 2026-12-24: base ``final.def``, base layers, masks V1, M2, V2 and M3,
 spares with the change list, metrics, chains in release 1.1's order, flush, reset check, ID and STATUS reads,
 both equivalence jobs on the ECO netlist, the abstract and the routed top, and the models (66 slacks).
-R12_FULL_RECORD
+The full sign-off ``signoff run signoff/cme_engine.toml`` on commit 5635f77 (run ``signoff_1_2c``,
+2026-12-24), with those inputs, ended with SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, levels; setup +70.7 ps, hold +17.2 ps). Its record compared the figures of runs/signoff.csv.

@@ -79,3 +79,4 @@ r12_slack,2026-12-24,b17c4e4,signoff,0.0707,0.0,0.0172,,,,"release 1.2's layout 
 release_2_0,2026-12-24,2847455,signoff,0.0360,0.0,0.0046,,0,11244.0,"signoff run signoff/cme_engine_1200.toml --release in a clean clone of 2847455 beside the locked files: SIGNOFF PASS, 30 passed, lock 3/3, faults 11/11, record 20/20; final.def rebuilt equal to the committed SHA-256; make signoff-own passed"
 ci_clean_clone_5635f77,2026-12-24,5635f77,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1222 s"
 r12_own,2026-12-24,7ba8135,signoff,,,,,,,"make signoff-own PART=1.2 on release 1.2's layout rebuilt with this release's sources: every project check passed; ECO final.def c1a04142... as before"
+signoff_1_2c,2026-12-24,5635f77,signoff,0.0707,0.0,0.0172,,0,11406.6,"release 1.2 with this release's sources (constraints from CORE_PERIOD_PS=941.1): signoff run signoff/cme_engine.toml: SIGNOFF PASS, 31 passed, record 20/20; with make signoff-own PART=1.2 every project check passed"

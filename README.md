@@ -12,7 +12,7 @@ Two parts are built from one set of sources: **release 2.0**, the 1.2 GHz grade 
 
 **Release 2.0** is the 1.2 GHz grade, laid out in full from release 1.2's RTL (no RTL change) with the same outline, macros, pins, reserved M7 tracks and supply grid, and signed off against `signoff/cme_engine_1200.limits.toml`. The constraints take the grade's period and every bound that follows it (section Constraints of the Implementation flow). The spare clusters stand on 13 rows in place of 11, 84 clusters in place of 64, because at an eighth of 833.3 ps the slowest spare reaches 22.2 um (specification, Spacing of the 1.2 GHz grade). It is **signed off**: `make signoff RECORD=1` on commit 8ed7fe5 ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) and every project check passed (run `signoff_2_0`); the release run, `signoff run signoff/cme_engine_1200.toml --release` in a clean clone of commit 2847455 beside the locked limits, also ended with SIGNOFF PASS: 30 checks passed, the lock compared (3 of 3), the 11 faults of release 1.2 caught and the record within tolerance (20 of 20), with the same figures, and every project check passed in the same clone (`make signoff-own`; run `release_2_0`, excerpt runs/release_2_0_release_report.txt). `.ci/run` passed in a clean clone of 5635f77 with an empty HOME (1222 s). The clean clone rebuilt `final.def` equal to the committed SHA-256 (`eco/grade_1200_final_def.sha256`). The first layout met 833.3 ps at the first attempt; two more runs changed the spare spacing and the hold repair on routes, for the spare reach, the hold-buffer share and utilization (run record [Release 2.0](runs/release_2_0.rst)).
 
-**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It was signed off by `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) and by release runs in clean clones of 7914d6c and 1a88944 (runs `release_1_2`, `release_1_2b`; run record [Release 1.2](runs/release_1_2.rst)). Release 2.0 changed its inputs in form: the constraints now read the period from `CORE_PERIOD_PS` (941.1 for this part), the sign-off configuration moved its modes and faults into files of their own, and the flow's setup script reads the settings file that the Makefile names. Its RTL, bench, netlist and layout are unchanged: with these inputs the metal-only ECO gives the same `final.def` (SHA-256 c1a04142...). With these inputs `make signoff-own PART=1.2` passed every project check on 2026-12-24, and the full sign-off `signoff run signoff/cme_engine.toml` R12_FULL (run `signoff_1_2c`).
+**Release 1.2** is release 1.1's layout with a metal-only functional change: STATUS bit 3 shows the clock generator's acknowledge (`stop_ack`) through a two-flop `apb_clk` synchronizer, and the revision byte is 0x02, so ID reads 0x434D4502. The change list `eco/stop_ack_status.txt` connects ten spare cells, the two revision twins and existing nets, and adds, removes, moves or resizes no cell. Its changed nets lie on V1, M2, V2 and M3, and every layer below V1, M1 and the supply layers equal release 1.1's. It was signed off by `make signoff RECORD=1` on commit 6af3e62 (run `signoff_1_2`) and by release runs in clean clones of 7914d6c and 1a88944 (runs `release_1_2`, `release_1_2b`; run record [Release 1.2](runs/release_1_2.rst)). Release 2.0 changed its inputs in form: the constraints now read the period from `CORE_PERIOD_PS` (941.1 for this part), the sign-off configuration moved its modes and faults into files of their own, and the flow's setup script reads the settings file that the Makefile names. Its RTL, bench, netlist and layout are unchanged: with these inputs the metal-only ECO gives the same `final.def` (SHA-256 c1a04142...). With these inputs `make signoff-own PART=1.2` passed every project check on 2026-12-24, and the full sign-off `signoff run signoff/cme_engine.toml` ended with SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, levels; setup +70.7 ps, hold +17.2 ps) (run `signoff_1_2c`).
 
 How each release is rebuilt from a clean clone:
 
