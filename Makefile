@@ -61,6 +61,7 @@ include mk/views.mk
 include mk/metal_eco.mk
 include mk/eco_trial.mk
 include mk/release.mk
+include mk/power.mk
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
