@@ -9,31 +9,28 @@ export FLOW_HOME
 
 BUILD := build
 
-# Two parts are built from one set of sources. PART=2.0 (the default) is the 1.2 GHz core_clk grade, laid out
-# in full in $(BUILD)/g1200. PART=1.2 is release 1.2 at 1.0625 GHz: release 1.1's routed layout with a
-# metal-only change on top (mk/release.mk), in $(BUILD)/layout, against a netlist synthesised in $(BUILD)/synth.
-# The constraints take the core_clk period from CORE_PERIOD_PS.
-PART ?= 2.0
-ifeq ($(PART),2.0)
+# The project's sources build release 2.1, the 1.2 GHz core_clk grade with its macros' clocks gated, laid out
+# in full in $(BUILD)/r21. Releases 2.0 and 1.2 are built from their own sources, the commit that signed them
+# off, in a tree of their own beside the project (mk/releases.mk): make rebuild-2.0, signoff-2.0,
+# rebuild-1.2, signoff-1.2. The constraints take the core_clk period from CORE_PERIOD_PS.
+PART ?= 2.1
+ifeq ($(PART),2.1)
 CORE_PERIOD_PS := 833.3
 DESIGN := design_1200.json
-SIGNOFF_CONFIG := signoff/cme_engine_1200.toml
-PART_DIR := $(BUILD)/g1200
+SIGNOFF_CONFIG := signoff/cme_engine_2_1.toml
+PART_DIR := $(BUILD)/r21
 LAYOUT_DIR := $(PART_DIR)/flow
-else ifeq ($(PART),1.2)
-CORE_PERIOD_PS := 941.1
-DESIGN := design.json
-SIGNOFF_CONFIG := signoff/cme_engine.toml
-PART_DIR := $(BUILD)
-LAYOUT_DIR := $(BUILD)/layout
+GRADE_DEF_SUM := eco/release_2_1_final_def.sha256
+else ifneq ($(filter 2.0 1.2,$(PART)),)
+$(error release $(PART) is built from its own sources: make rebuild-$(PART) or signoff-$(PART))
 else
-$(error PART is 2.0 or 1.2)
+$(error PART is 2.1; releases 2.0 and 1.2 have targets of their own)
 endif
 export CORE_PERIOD_PS
 
-# The flow's settings: release 1.2's as they stand, the grade's with the values of flow/settings_1200.tcl in
-# place (scripts/merge_settings.py). The flow's Tcl reads FLOW_SETTINGS, the checks --settings.
-ifeq ($(PART),2.0)
+# The flow's settings: flow/settings.tcl with the grade's values of flow/settings_1200.tcl in place
+# (scripts/merge_settings.py). The flow's Tcl reads FLOW_SETTINGS, the checks --settings.
+ifeq ($(PART),2.1)
 SETTINGS := $(PART_DIR)/settings.tcl
 $(shell mkdir -p $(PART_DIR) && python3 scripts/merge_settings.py flow/settings.tcl flow/settings_1200.tcl --out $(SETTINGS).new \
 	&& { cmp -s $(SETTINGS).new $(SETTINGS) && rm $(SETTINGS).new || mv $(SETTINGS).new $(SETTINGS); })
@@ -61,6 +58,7 @@ include mk/views.mk
 include mk/metal_eco.mk
 include mk/eco_trial.mk
 include mk/release.mk
+include mk/releases.mk
 include mk/power.mk
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
@@ -169,7 +167,7 @@ views: $(VIEW_FILES)
 
 # The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
 # GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
-PICTURE := $(if $(filter 1.2,$(PART)),doc/layout_final.png,doc/layout_1200.png)
+PICTURE := doc/layout_2_1.png
 picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py $(SETTINGS)
 	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings $(SETTINGS) --out $(PICTURE)
 
@@ -229,11 +227,6 @@ signoff:
 signoff-own:
 	$(MAKE) -k $(SIGNOFF_OWN) RESET_NETLIST=$(LAYOUT_DIR)/final.v SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		ID_DESIGN=$(LAYOUT_DIR)/final.v STATUS_DESIGN=$(LAYOUT_DIR)/final.v
-
-# release 1.2's sign-off, with its own layout, configuration and core_clk period
-.PHONY: signoff-1.2
-signoff-1.2:
-	$(MAKE) --no-print-directory signoff PART=1.2
 
 # the reference model's own tests
 model-tests:

@@ -27,36 +27,17 @@ check-base-def:
 	test -f $(BASE_FLOW)/final.def || { echo "no base layout: make base"; exit 1; }
 	echo "$$(cut -d ' ' -f 1 $(BASE_DEF_SUM))  $(BASE_FLOW)/final.def" | sha256sum --check --strict
 
-ifeq ($(PART),1.2)
-# step 3: the change list on the base, and the signed-off layout's folder
-# The folder holds the ECO's files under the names that the checks and views read, and the base's earlier
-# databases, which the hold breakdown and the spare check compare against. The DEF is copied last, so that
-# the target is newer than the ECO's GDS. The sign-off's synthesised netlist is the changed RTL's
-# (make synth), which the layout does not need.
-layout:
-	$(MAKE) --no-print-directory base
-	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def
-
-$(LAYOUT_DIR)/final.def: $(METAL_ECO_DIR)/eco.gds
-	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
-	for kind in odb v spef gds; do ln $(METAL_ECO_DIR)/eco.$$kind $(LAYOUT_DIR)/final.$$kind; done
-	for stage in place cts route; do ln $(BASE_FLOW)/$$stage.def $(LAYOUT_DIR)/$$stage.def; done
-	echo "$(ECO) on release 1.1 ($(BASE_COMMIT))" > $(LAYOUT_DIR)/source.txt
-	cp $(METAL_ECO_DIR)/eco.def $@
-else
-# The 1.2 GHz grade is laid out in full from its own synthesis. Its final.def is the base of any later
-# metal change to the grade, so its SHA-256 is committed, and a clean clone must rebuild it equal at the
-# pinned thread counts (THREADS, ROUTE_THREADS).
-GRADE_DEF_SUM := eco/grade_1200_final_def.sha256
+# Release 2.1 is laid out in full from its own synthesis. Its final.def is the base of any later metal
+# change, so its SHA-256 (GRADE_DEF_SUM) is committed, and a clean clone must rebuild it equal at the pinned
+# thread counts (THREADS, ROUTE_THREADS). The base targets above serve release 1.2's rebuild in its own tree.
 .PHONY: check-final-def
 layout: $(FLOW_DIR)/final.gds
-	echo "the 1.2 GHz grade, laid out in full from synthesis at a core_clk period of $(CORE_PERIOD_PS) ps" > $(LAYOUT_DIR)/source.txt
+	echo "release 2.1, the 1.2 GHz grade, laid out in full from synthesis at a core_clk period of $(CORE_PERIOD_PS) ps" > $(LAYOUT_DIR)/source.txt
 
 check-final-def:
 	test -f $(FLOW_DIR)/final.def || { echo "no layout: make layout"; exit 1; }
 	test -f $(GRADE_DEF_SUM) || { echo "no committed SHA-256 in $(GRADE_DEF_SUM)"; exit 1; }
 	echo "$$(cut -d ' ' -f 1 $(GRADE_DEF_SUM))  $(FLOW_DIR)/final.def" | sha256sum --check --strict
-endif
 
 # The change adds no flop to a chain and moves none: every stage of the 16 chains must stand in the same
 # order as in the base. The flops off the chains are listed by kind.
