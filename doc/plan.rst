@@ -229,6 +229,8 @@ Memories
 
 The macros take 6,808 um2. Every macro has its pins on the west edge on M4, and only a typical Liberty view, so sign-off derates it by 10 %. Each input needs 50 ps of hold at every corner, so the macro clock pins are taken from the register tree about 30 ps ahead of the flip-flops (useful skew, kept out of the register skew figure) rather than balanced with them. Timing figures that rest on these typical-only views are estimates.
 
+From release 2.1 each macro clock pin is driven by a clock gate of its own in the memory wrapper, enabled by that port's access (``chip_enable``, or the return buffer's ``write_enable`` and ``read_enable``). The macro's view charges its clock pin on every edge, whatever its enable, and the macros are enabled in 2 % to 19 % of the workload's cycles, so the free-running macro clocks took 42.6 of the workload's 60.1 mW of cell power on release 2.0 (run record Power breakdown of release 2.0). A macro holds its output and its words while its enable is low, so the gate changes no cycle's result. The gates take ``scan_en`` as test enable like every other clock gate, and the macro pins' lead is built at the gates' outputs.
+
 Floorplan
 ---------
 

@@ -22,13 +22,13 @@ Wrappers
    * - ``cme_stop_merge``
      - XOR2 and AND2 kit cells, ``stop_req = (set XOR clear) AND enable``
    * - ``cme_sram_bank``
-     - ``fakeram_256x64``
+     - ``fakeram_256x64``, its clock through a ``cme_clock_gate`` enabled by ``chip_enable``
    * - ``cme_sram_context``
-     - ``fakeram7_128x64``
+     - ``fakeram7_128x64``, its clock through a ``cme_clock_gate`` enabled by ``chip_enable``
    * - ``cme_sram_return``
-     - ``fakeregfile_64x64``, write port on ``core_clk``, read port on ``dut_clk``, write mask tied to all ones
+     - ``fakeregfile_64x64``, write port on ``core_clk``, read port on ``dut_clk``, each clock through a ``cme_clock_gate`` enabled by its port's enable, write mask tied to all ones
 
-The simulation models in macros/ carry the pin names and directions of the kit's LEF views. Each single-port RAM reads before it writes and holds its output while ``ce_in`` is low. The register file writes on ``wclk`` and holds ``rdata_out`` while ``ren_in`` is low. Read data is valid after the rising edge of the read clock.
+The simulation models in macros/ carry the pin names and directions of the kit's LEF views. Each single-port RAM reads before it writes and holds its output while ``ce_in`` is low. The register file writes on ``wclk`` and holds ``rdata_out`` while ``ren_in`` is low. Read data is valid after the rising edge of the read clock. Because a macro changes nothing while its enable is low, the memory wrappers gate each macro clock by that enable (from release 2.1), which removes the clock energy of the idle cycles and changes no result.
 
 The reset bypass and the stop gate are kit cells because synthesis would otherwise be free to merge them with other logic. A raw reset folded into a larger gate cannot be cut by case analysis on ``test_mode``, and a restructured exclusive-OR can glitch when one input moves.
 

@@ -201,6 +201,7 @@ module cme_bank_ctrl (
 
     cme_sram_bank u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .chip_enable  (read_hit || bank_write_valid[b]),
       .write_enable (!read_hit),
       .addr         (read_hit ? read_row_q : bank_write_row[b]),

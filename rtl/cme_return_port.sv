@@ -59,6 +59,7 @@ module cme_return_port (
     assign read_addr[buffer] = {grant_site[buffer], fetch_ptr[grant_site[buffer]][4:1]};
 
     cme_sram_return u_buffer (
+      .test_enable  (test_enable),
       .write_clk    (core_clk),
       .write_enable (return_buffer_write[buffer]),
       .write_addr   (return_buffer_addr[buffer]),

@@ -577,6 +577,7 @@ module cme_tracker #(
 
     cme_sram_context u_context (
       .clk          (clk),
+      .test_enable  (test_enable),
       .chip_enable  (context_read_hit[m] || context_write_hit[m]),
       .write_enable (context_write_hit[m]),
       .addr         (context_write_hit[m] ? write_index : context_read_tag[6:0]),
