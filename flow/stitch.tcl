@@ -112,6 +112,29 @@ foreach iterm [$scan_enable getITerms] {
 }
 set latches 0
 set lengths {}
+
+# A leaf of the tree may already drive as many pins as the constraints' fanout limit (32). The latch then
+# takes the leaf buffer's input, one buffer earlier on the same branch, which closes it sooner and so costs
+# the launching flop no hold.
+set clock_fanout_limit 32
+proc latch_clock_net {net} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads < $::clock_fanout_limit} {
+        return $net
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "the clock net [$net getName] has $loads loads and no buffer to take a lockup latch ahead of it"
+    }
+    return [[$driver findITerm A] getNet]
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [lindex $bounds $chain]
     set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
@@ -132,7 +155,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $source
-            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm CLK] connect [latch_clock_net [[$previous_inst findITerm CLK] getNet]]
             set source [output_net $latch Q]
             incr latches
         }
