@@ -60,6 +60,7 @@ include mk/eco_trial.mk
 include mk/release.mk
 include mk/releases.mk
 include mk/power.mk
+include mk/coupling.mk
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
