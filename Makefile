@@ -69,7 +69,7 @@ FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/p
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/spares.tcl flow/revision.tcl
 CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/cts.tcl flow/stitch.tcl
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/route.tcl
-ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/eco.tcl
+ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/eco.tcl $(wildcard flow/coupling_guard.tcl)
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/modes.tcl flow/final.tcl
 MODE_SDCS := $(wildcard constraints/*.sdc)
 

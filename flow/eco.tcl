@@ -32,6 +32,49 @@ set_dont_touch [get_cells scan_out_buffer_*]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # as on global routes, the margin without padding beyond it (flow/route.tcl)
 repair_modes $hold_modes -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+# The coupling guard: ends where the estimated coupling delay of the layout before it exceeded the hold slack
+# (flow/coupling_guard.tcl, written by scripts/coupling_hold.py) must gain that shortfall. The repair pads an
+# end until its slack less the uncertainty meets the margin, so the end's own slack above the margin and the
+# shortfall are given as hold uncertainty at its register's clock pin. A pin's uncertainty holds in every
+# mode and takes the place of its clock's, so each pin gets the largest of its ends' needs, measured before
+# any is set, and the constraints' 10 ps is added back.
+set hold_uncertainty 10
+set guard_extra {}
+proc coupling_guard {mode end need} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+    if {[llength $pin] != 1} {
+        error "coupling guard: no single pin $end"
+    }
+    set clock_pins [lmap clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        expr {[get_property $clock_pin direction] eq "input" && [get_property $clock_pin is_clock] ? $clock_pin : [continue]}
+    }]
+    if {[llength $clock_pins] != 1} {
+        error "coupling guard: $end has [llength $clock_pins] clock pins"
+    }
+    set_mode ${mode}_fast
+    set slack [get_property $pin slack_min]
+    set_mode func_slow
+    set extra [expr {max(0.0, $slack - $::eco_hold_margin) + $need}]
+    set name [get_full_name $clock_pins]
+    if {![dict exists $::guard_extra $name] || [dict get $::guard_extra $name] < $extra} {
+        dict set ::guard_extra $name $extra
+    }
+    puts [format "coupling guard: %s in %s, hold slack %.1f ps, to gain %.1f ps" $end $mode $slack $need]
+}
+if {[file exists $flow_dir/coupling_guard.tcl]} {
+    source $flow_dir/coupling_guard.tcl
+    foreach mode {func shift capture} {
+        foreach corner {slow fast} {
+            set_mode ${mode}_$corner
+            dict for {name extra} $guard_extra {
+                set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [get_pins [string map {[ \\[ ] \\]} $name]]
+            }
+        }
+    }
+    set_mode func_slow
+    repair_modes $hold_modes -hold -hold_margin $eco_hold_margin -hold_missed_only
+}
 repair_modes func_slow -setup -skip_last_gasp
 detailed_placement
 check_placement
