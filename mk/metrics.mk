@@ -129,21 +129,24 @@ macro-slack-fails:
 	test ! -f $(METRICS_DIR)/macro/bad/SS.tsv
 	echo "the macro slack report stopped without parasitics and wrote no table"
 
-# Release 1.2 against the grade: setup and hold in every mode and corner and the worst path of each path
-# group from two sign-off run folders, and the recorded layout figures (scripts/compare_parts.py). It must
-# fail on a setup report that does not parse.
-COMPARE_BEFORE ?= $(BUILD)/signoff/cme_engine
-COMPARE_AFTER ?= $(BUILD)/signoff/cme_engine_1200
+# Two releases side by side, release 2.0 against release 2.1 by default: setup and hold in every mode and
+# corner and the worst path of each path group from two sign-off run folders, and the recorded layout
+# figures (scripts/compare_parts.py). It must fail on a setup report that does not parse.
+COMPARE_BEFORE ?= $(BUILD)/signoff/cme_engine_1200
+COMPARE_AFTER ?= $(BUILD)/signoff/cme_engine_2_1
+COMPARE_LABELS ?= "release 2.0" "release 2.1"
+COMPARE_NAMES ?= cme_engine_1200 cme_engine_2_1
+COMPARE_POWER ?= runs/power_2_0 runs/power_2_1
 .PHONY: compare-parts compare-parts-fails
 compare-parts:
-	python3 scripts/compare_parts.py --before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) --labels "release 1.2" "release 2.0" \
-		--names cme_engine cme_engine_1200 --figures runs/signoff.csv --out $(BUILD)/compare_parts.rst
+	python3 scripts/compare_parts.py --before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) --labels $(COMPARE_LABELS) \
+		--names $(COMPARE_NAMES) --figures runs/signoff.csv --power $(COMPARE_POWER) --out $(BUILD)/compare_parts.rst
 
 compare-parts-fails:
 	rm -rf $(BUILD)/compare_bad && mkdir -p $(BUILD)/compare_bad/timing/func/SS
 	cp $(COMPARE_AFTER)/report.json $(BUILD)/compare_bad/
 	echo "Startpoint: x without an end" > $(BUILD)/compare_bad/timing/func/SS/setup.rpt
-	! python3 scripts/compare_parts.py --before $(BUILD)/compare_bad --after $(COMPARE_AFTER) --names cme_engine cme_engine_1200 \
+	! python3 scripts/compare_parts.py --before $(BUILD)/compare_bad --after $(COMPARE_AFTER) --names $(COMPARE_NAMES) \
 		--figures runs/signoff.csv --out $(BUILD)/compare_bad/table.rst 2> $(BUILD)/compare_bad/err.txt
 	grep -q "unparsed path" $(BUILD)/compare_bad/err.txt
 	echo "the comparison failed on a setup report that does not parse"

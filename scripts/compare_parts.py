@@ -5,6 +5,7 @@ configurations, and the worst path of each path group at func SS. A figure or re
 line that does not parse, stops the table."""
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -54,6 +55,33 @@ def worst_paths(folder):
     return worst
 
 
+def power_table(prefix, name, key, value):
+    path = Path(f"{prefix}_{name}.csv")
+    try:
+        lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
+    except OSError as error:
+        sys.exit(f"cannot read {path}: {error}")
+    rows = list(csv.DictReader(lines))
+    if not rows or key not in rows[0] or value not in rows[0]:
+        sys.exit(f"{path}: no columns {key!r} and {value!r}")
+    return {row[key]: row[value] for row in rows}
+
+
+def power_tables(prefixes, labels):
+    text = ""
+    for name, key, value, title in (("groups", "group", "mW", "Power of the workload by group (mW)"),
+                                    ("kinds", "kind", "mW", "Power of the workload by kind (mW)"),
+                                    ("units", "unit", "mW", "Power of the workload by unit (mW)"),
+                                    ("idle", "group", "mW", "Idle power by group (mW)"),
+                                    ("leakage", "threshold voltage", "TT mW", "Leakage at TT by threshold voltage (mW)"),
+                                    ("leakage", "threshold voltage", "FF mW", "Leakage at FF by threshold voltage (mW)")):
+        tables = [power_table(prefix, name, key, value) for prefix in prefixes]
+        keys = list(tables[0]) + [item for item in tables[1] if item not in tables[0]]
+        rows = [[item] + [found.get(item, "none") for found in tables] for item in keys]
+        text += f"\n{title}\n\n" + table([key] + labels, rows)
+    return text
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -69,6 +97,7 @@ def main():
     parser.add_argument("--labels", nargs=2, default=["before", "after"])
     parser.add_argument("--names", nargs=2, required=True, help="the configurations' names in the figures file")
     parser.add_argument("--figures", required=True, help="runs/signoff.csv, for the layout figures")
+    parser.add_argument("--power", nargs=2, help="prefixes of the power tables, such as runs/power_2_0")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     reports = [load(arguments.before), load(arguments.after)]
@@ -114,6 +143,8 @@ def main():
                 cells.append("none reported")
         rows.append(cells)
     text += "\nWorst setup path of each path group at func SS\n\n" + table(["path group"] + arguments.labels, rows)
+    if arguments.power:
+        text += power_tables(arguments.power, arguments.labels)
     Path(arguments.out).write_text(text)
     print(text)
 
