@@ -208,14 +208,8 @@ coverage:
 # The full sign-off on the signed-off layout (make layout), then the project's own checks of what it does not
 # measure. Every check runs, and the target fails if any of them does.
 # RECORD=1 renews the figures of runs/signoff.csv, which are otherwise compared.
-ifeq ($(PART),1.2)
-SIGNOFF_OWN := check-base-def check-base-layers eco-masks check-spares-eco metrics scan-chains scan-flush \
-	scan-chains-unchanged unscanned-flops reset-check reset-check-netlist id-read status-read \
-	equivalence-eco equivalence-eco-synth check-abstract check-abstract-route check-models
-else
-SIGNOFF_OWN := check-final-def metrics hold-breakdown check-spares scan-chains scan-flush reset-check \
+SIGNOFF_OWN := check-final-def metrics hold-breakdown coupling-hold check-spares scan-chains scan-flush reset-check \
 	reset-check-netlist id-read status-read equivalence check-abstract check-abstract-route check-models
-endif
 signoff:
 	$(MAKE) --no-print-directory synth layout
 	status=0; \
