@@ -80,3 +80,12 @@ release_2_0,2026-12-24,2847455,signoff,0.0360,0.0,0.0046,,0,11244.0,"signoff run
 ci_clean_clone_5635f77,2026-12-24,5635f77,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1222 s"
 r12_own,2026-12-24,7ba8135,signoff,,,,,,,"make signoff-own PART=1.2 on release 1.2's layout rebuilt with this release's sources: every project check passed; ECO final.def c1a04142... as before"
 signoff_1_2c,2026-12-24,5635f77,signoff,0.0707,0.0,0.0172,,0,11406.6,"release 1.2 with this release's sources (constraints from CORE_PERIOD_PS=941.1): signoff run signoff/cme_engine.toml: SIGNOFF PASS, 31 passed, record 20/20; with make signoff-own PART=1.2 every project check passed"
+r21_bench,2026-12-24,6953309,rtl,,,,,,,"release 2.1 RTL (macro clock gates): make bench: lock, design, bench 19/19, mutants 27 of 30 (90 %, 1 equivalent), control 20 of 20, survivors 5, 12, 25; make coverage 859/859 lines, 264/264 branches; make equivalence on place.v EQUIVALENT"
+r21_run1,2026-12-24,6953309,signoff,0.0402,0.0,0.0111,,,,"release 2.1 run 1: place +71.3 ps, cts +23.1/+12.0, final +31.3/+7.6 by the flow; signoff run --only power,slack,electrical (r21_quick): power 45.37 mW, slack 69/69, electrical FAIL: clkbuf_leaf_0__19738_ drives 33 pins (a lockup latch on a 32-pin leaf)"
+r21_run2,2026-12-24,3de315a,signoff,0.0452,0.0,0.0109,,,,"release 2.1 run 2 (lockup latch rule): cts +28.6/+12.0, final +36.7/+10.6; r21_quick2: power 45.48 mW, slack 69/69, electrical 28/28; hold buffers 3,417 (2.48 %), util 50.35 %; make coupling-hold (400 ends a mode): 7 rows, 3 ends short by up to 3.6 ps"
+r21_run3,2026-12-24,3de315a,eco,,,,,,,"release 2.1 run 3: coupling guard as hold uncertainty of the shortfall alone: no end missed the 5 ps ECO margin, no buffer added; final.def equal to run 2's"
+r21_run4,2026-12-24,3de315a,eco,,,,,,,"release 2.1 run 4: guard measured after another mode's guard was set on the same clock pin (a pin's uncertainty holds in every mode); stopped before final"
+r21_run5,2026-12-24,9ebe654,final,,,,,,,"release 2.1 run 5: guard per clock pin from the slack before any guard: 3 hold buffers; final +36.7/+10.6 by the flow; final.def a39389d1..."
+rebuild_2_0,2026-12-24,8a9524d,final,,,,,,,"make rebuild-2.0 (sources of 09ff593 in ../cme-release-2.0): synthesised netlist equal; cts.def and global_route.odb equal; route.def differs from the signed-off one by one M2 via (23 lines), twice; final.def 4a5cd184... not the committed c4257897...; cells and placement unchanged"
+rebuild_1_2,2026-12-24,8a9524d,route,,,,,,,"make rebuild-1.2: release 1.1's base rebuilt from 1a1ca86: cts.def equal; route.def differs by 261 lines and final.def (ECO stage) by 8,970 lines from release 1.1's; check-base-def stopped the build"
+route_again_rel20,2026-12-24,2847455,route,,,,,,,"the route stage run again in the clean clone of release 2.0's release run (/var/cache/rel20/cme), from the same cts.odb and global routes: route.def 74735195..., as in the releases' tree, where the same clone had given the signed-off b97b7e45... on 2026-12-23"

@@ -35,3 +35,21 @@ cme_engine_1200,setup_slack_ns,0.036009
 cme_engine_1200,synth_cells,48420
 cme_engine_1200,timed_endpoints,118547
 cme_engine_1200,wire_length_um,552039
+cme_engine_2_1,bench_one_thread_beats_per_kcycle,1000
+cme_engine_2_1,bench_outbound_beats_per_kcycle,1000
+cme_engine_2_1,bench_shared_buffer_results_per_kcycle,1000
+cme_engine_2_1,bench_stop_latency_cycles,2
+cme_engine_2_1,bench_zero_word_beats_per_kcycle,1000
+cme_engine_2_1,cell_area_um2,11301.1
+cme_engine_2_1,core_area_um2,36346.9
+cme_engine_2_1,die_area_um2,38375
+cme_engine_2_1,excepted_endpoints,1652
+cme_engine_2_1,exceptions,27
+cme_engine_2_1,hold_slack_ns,0.010909
+cme_engine_2_1,max_delays_ns,4.7666
+cme_engine_2_1,period_ns,0.8333
+cme_engine_2_1,power_mw,45.4776
+cme_engine_2_1,setup_slack_ns,0.045165
+cme_engine_2_1,synth_cells,48612
+cme_engine_2_1,timed_endpoints,118589
+cme_engine_2_1,wire_length_um,567835
