@@ -2,8 +2,8 @@ Implementation flow
 ===================
 
 The engine is built flat, as the one level ``cme_engine``, from the RTL to GDS by the stages below. Each
-stage is a make target. Synthesis leaves a netlist in ``build/synth``; every later stage leaves a database
-(``.odb``) and a DEF in ``build/flow``. The stages are Tcl scripts in ``flow/`` that the router runs with
+stage is a make target. Synthesis leaves a netlist in ``build/r21/synth``; every later stage leaves a
+database (``.odb``) and a DEF in ``build/r21/flow``. The stages are Tcl scripts in ``flow/`` that the router runs with
 OpenROAD's commands and variables, and ``flow/settings.tcl`` holds their settings by stage. Which tool runs
 each stage, and their command lines, are given in ``tools/README.rst``.
 
@@ -14,8 +14,8 @@ each stage, and their command lines, are given in ``tools/README.rst``.
      - stage
      - result
    * - ``make synth``
-     - synthesis of the RTL of ``design.json`` at the slow corner
-     - ``build/synth/cme_engine.v``
+     - synthesis of the RTL of ``design_1200.json`` at the slow corner
+     - ``build/r21/synth/cme_engine.v``
    * - ``make floorplan``
      - outline, macros, rows and taps, pins, scan flops, power grid, reserved M7 tracks
      - ``floorplan.odb``
@@ -30,7 +30,7 @@ each stage, and their command lines, are given in ``tools/README.rst``.
      - global routing, repair, detailed routing, fill cells
      - ``route.odb``
    * - ``make eco``
-     - repair on the extracted routed design, the changed nets routed again
+     - repair on the extracted routed design, the coupling guard, the changed nets routed again
      - ``eco.odb``
    * - ``make final``
      - extraction and the final reports in every mode
@@ -42,10 +42,10 @@ each stage, and their command lines, are given in ``tools/README.rst``.
        ``views/cme_engine_MODE.sdc``
    * - ``make handoff``
      - the layout and its views collected for the top level
-     - ``build/handoff``
+     - ``build/r21/handoff``
    * - ``make signoff``
      - the full sign-off run, then the project's own checks (Checks)
-     - ``build/signoff/cme_engine``, ``build/metrics``, ``build/sims``
+     - ``build/signoff/cme_engine_2_1``, ``build/r21/metrics``, ``build/r21/sims``
    * - ``make metal-eco ECO=eco/NAME.txt``
      - a metal-only change on the routed layout, outside the flow (Metal-only ECO stage)
      - ``build/metal_eco/NAME``
@@ -54,7 +54,7 @@ From synthesis to the GDS the stages take about 14 minutes with 4 threads (8 for
 sign-off run takes about 15 more.
 
 A stage is redone when the content of one of its inputs changes. Each stage keeps a stamp in
-``build/stamps`` with the hashes of its inputs and the tools' versions, and the stamp is rewritten only when
+``build/r21/stamps`` with the hashes of its inputs and the tools' versions, and the stamp is rewritten only when
 these differ, so a new date on an unchanged file redoes nothing. Every tool runs with 4 threads, and the
 routing, ECO and final stages with 8; a run repeats exactly at those thread counts.
 
@@ -369,7 +369,7 @@ stripes 10 um wide, up one stripe and down the next, by their centre, and the fl
 way. The domains follow each other (core, host, dut, apb), and the list is cut into 16 chains of 1,182 or
 1,183 flops, never after a synchronizer's first stage. Where a chain passes from one domain to the next, a
 lockup latch (``DLLx1``, transparent while its clock is low) on the launching flop's clock net holds the bit
-through the high phase: three latches in all. Each flop's scan input takes the inverted output of the flop
+through the high phase: three latches in all. Where that net already drives 32 pins, the limit of the constraints, the latch takes the input of the leaf buffer that drives it, one buffer earlier on the same branch, so that it closes sooner and costs the launching flop no hold. Each flop's scan input takes the inverted output of the flop
 before it, so a chain inverts at every stage. The last flop of each chain drives its ``scan_out`` port's own
 net, and the tie cells that held the port low go.
 
@@ -403,6 +403,15 @@ legalized and their nets routed again incrementally. On the final layout (commit
 routed design met hold by 12.4 ps before this stage and by 18.9 ps after it, and setup by 27.5 ps
 (``make final``).
 
+After that repair the ECO stage applies the coupling guard of ``flow/coupling_guard.tcl``, when the file
+exists. It lists the hold ends whose estimated coupling delay exceeded their sign-off hold slack on the
+layout before it (``make coupling-guard``, from ``make coupling-hold``), each with the slack it must gain.
+The stage measures each end's slack, gives the register's clock pin a hold uncertainty of the constraints'
+10 ps plus the end's slack above the 5 ps margin plus that shortfall (the largest over its ends, since a
+pin's uncertainty holds in every mode), and repairs hold again, so that each listed end gains its shortfall.
+Release 2.1's guard lists three ends, short by 2.5 to 5.6 ps on its second layout, and the stage added three
+hold buffers for them (run record Release 2.1, Coupling on hold).
+
 Final views and GDS
 -------------------
 
@@ -415,50 +424,26 @@ of the floorplan from the routed DEF and the LEF views, since the macros have no
 macros by function with their pin edges, the standard-cell density, the pins by side, and the reserved M7
 tracks, which it takes from the DEF's tracks and the flow's settings.
 
-Two parts
----------
+Releases and their sources
+--------------------------
 
-Two parts are built from one set of sources, chosen by the make variable ``PART``:
+The sources build release 2.1, the 1.2 GHz grade with its macros' clocks gated (``core_clk`` 833.3 ps,
+``design_1200.json``, ``signoff/cme_engine_2_1.toml``), laid out in full by the stages above in
+``build/r21`` (``synth``, ``flow``, ``metrics``, ``sims``, ``handoff`` and the rest). ``make layout`` runs the
+stages to ``final gds`` and notes the source. The grade's settings are ``flow/settings.tcl`` with the values
+of ``flow/settings_1200.tcl`` in place (``scripts/merge_settings.py`` writes ``build/r21/settings.tcl``); the
+flow's Tcl reads the file named by ``FLOW_SETTINGS`` and the checks take it by ``--settings``. Only the spare
+spacing differs from release 1.2's settings (specification, section Spacing of the 1.2 GHz grade).
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``PART``
-     - part
-     - ``core_clk``
-     - configuration
-     - layout
-   * - ``2.0`` (default)
-     - release 2.0, the 1.2 GHz grade, laid out in full by the stages above from the RTL of release 1.2
-     - 833.3 ps
-     - ``signoff/cme_engine_1200.toml``, ``design_1200.json``
-     - ``build/g1200/flow`` (``make layout``: ``final gds`` and a note of its source)
-   * - ``1.2``
-     - release 1.2 at 1.0625 GHz: release 1.1's layout with a metal-only change (Release layout)
-     - 941.1 ps
-     - ``signoff/cme_engine.toml``, ``design.json``
-     - ``build/layout``
-
-``PART`` sets ``CORE_PERIOD_PS``, the design file, the sign-off configuration and the folders: the grade
-builds in ``build/g1200`` (``synth``, ``flow``, ``metrics``, ``sims``, ``handoff`` and the rest), and release
-1.2 in ``build``, as before. ``make signoff`` signs off the grade, ``make signoff-1.2`` release 1.2. The
-grade's settings are ``flow/settings.tcl`` with the values of ``flow/settings_1200.tcl`` in place
-(``scripts/merge_settings.py`` writes ``build/g1200/settings.tcl``); the flow's Tcl reads the file named by
-``FLOW_SETTINGS`` and the checks take it by ``--settings``. Only the spare spacing differs (specification,
-section Spacing of the 1.2 GHz grade). Synthesis and the stage scripts are the same for both parts; the stages run only for the
-grade, since release 1.2's layout comes from release 1.1's own sources.
-
-Release layout
---------------
-
-From release 1.2 the signed-off layout is not the flow's own. ``make layout`` takes release 1.1's sources out
-of the repository's history into ``build/base/src`` and runs their flow there (``make base``), requires the
-``final.def`` that it gives to equal release 1.1's, whose SHA-256 is committed in
-``eco/base_final_def.sha256`` (``make check-base-def``), applies the change list ``eco/stop_ack_status.txt``
-with the metal-only ECO stage (Metal-only ECO stage), and links the ECO's database, DEF, netlist, SPEF and GDS
-into ``build/layout`` under the flow's names. The views, the metrics, ``make handoff``, ``make picture`` and
-the sign-off read ``build/layout``. The stages above, run on the current RTL, made releases 1.0 and 1.1, and
-CI runs them through placement.
+Releases 2.0 and 1.2 were signed off from commit 09ff593 and are built from that commit's own sources.
+``make rebuild-2.0`` and ``make rebuild-1.2`` unpack it into a tree beside the project
+(``RELEASES_TREE``, by default ``../cme-release-2.0``) and run that tree's own make there: release 2.0 with
+``PART=2.0``, laid out in full in its ``build/g1200``, and release 1.2 with ``PART=1.2``, which takes release
+1.1's sources out of the history in turn (commit 1a1ca86), requires their ``final.def`` to equal release
+1.1's and applies the metal-only change ``eco/stop_ack_status.txt``. Each then compares its ``final.def`` and
+its synthesised netlist with the SHA-256 in ``eco/releases.sha256``. ``make signoff-2.0`` and ``make
+signoff-1.2`` run that tree's full sign-off and own checks. The sign-off of that tree compares the locked
+files where the tree stands beside them, as the project's does.
 
 Hand-off views
 --------------

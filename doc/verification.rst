@@ -334,6 +334,14 @@ at 0.8333 ns was not traced. This is a weakness of the locked bench that the gra
 the free-tag search depends on the ratio of the clocks.
 It is listed and, the bench being locked, not mended in release 2.0.
 
+Release 2.1 adds fourteen clock gates in the memory wrappers (run record RTL change after freeze: macro clock
+gates) and keeps the bench locked. On its RTL ``make bench`` (``signoff run signoff/cme_engine_2_1.toml
+--only lock,design,bench,mutants``, 2026-12-24) passed the twelve runs and caught 27 of 30 (90 %), one proved
+equivalent, and 20 of 20 in control logic, with the same survivors 5, 12 and 25. The draw reached the new
+lines once: its mutant 19 holds a bank's gated clock high and is caught by ``workload``. ``make coverage``
+gave 859 of 859 lines and 264 of 264 branches. A mutant that held a gate's enable high would change only the power, since a macro changes
+nothing while its enable is low, so no bench can catch it; none of the draw does so.
+
 The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the default draw and ``--seed 1`` to ``--seed 4`` lies on them, and none of the 200 mutants of ``--seed 5`` to ``--seed 8`` either, nor any of the seven drawn again in place of mutants that were proved equivalent or set aside (mutant lists of the runs before and after the bench changes). The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
 Each survivor was simulated against the runs aimed at it. None of the following was seen to change a port in a way that the Engine interface forbids, and each is reasoned as follows.
