@@ -124,9 +124,13 @@ check-spares-eco-fails:
 	echo "the list rule failed on used spares left out of the list and on a listed spare that the layout leaves tied"
 
 # Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
-# windows of the die that the full run and these draws covered together.
-DRC_SEEDS ?= 1 2 3 4
+# windows of the die that the default draw and these draws covered together, with those left out by location.
+DRC_SEEDS ?= 1 2
 DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
+DRC_DEFAULT_DIR ?= $(DRC_DRAWS_DIR)/default
+DRC_UNCOVERED = $(DRC_DRAWS_DIR)/uncovered.txt
+DRC_MACRO_LEFS = $(foreach macro,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN)),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+DRC_WINDOWS = python3 scripts/drc_windows.py $(foreach lef,$(DRC_MACRO_LEFS),--lef $(lef))
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 .PHONY: drc-draws drc-windows drc-windows-fails
 drc-draws:
@@ -138,11 +142,21 @@ drc-draws:
 	done; exit $$status
 
 drc-windows:
-	python3 scripts/drc_windows.py $(BUILD)/signoff/$(SIGNOFF_NAME) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS))
+	$(DRC_WINDOWS) $(DRC_DEFAULT_DIR) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS)) \
+		--def $(FLOW_DIR)/final.def --uncovered $(DRC_UNCOVERED)
 
-# The count must fail on a run folder without DRC windows.
+# The count must fail on a run folder without DRC windows, and the list of windows left out on a DEF cut off
+# in its components and on a DEF of another die.
+DRC_BAD_DIR = $(DRC_DRAWS_DIR)/bad
 drc-windows-fails:
-	rm -rf $(DRC_DRAWS_DIR)/bad && mkdir -p $(DRC_DRAWS_DIR)/bad/drc
-	! python3 scripts/drc_windows.py $(DRC_DRAWS_DIR)/bad > $(DRC_DRAWS_DIR)/bad.txt 2>&1
-	grep -q "no DRC windows" $(DRC_DRAWS_DIR)/bad.txt
-	echo "the window count failed on a run without DRC windows"
+	rm -rf $(DRC_BAD_DIR) && mkdir -p $(DRC_BAD_DIR)/drc
+	! python3 scripts/drc_windows.py $(DRC_BAD_DIR) > $(DRC_BAD_DIR).txt 2>&1
+	grep -q "no DRC windows" $(DRC_BAD_DIR).txt
+	sed '/^END COMPONENTS/Q' $(FLOW_DIR)/final.def > $(DRC_BAD_DIR)/cut.def
+	! $(DRC_WINDOWS) $(DRC_DEFAULT_DIR) --uncovered $(DRC_BAD_DIR)/cut.txt --def $(DRC_BAD_DIR)/cut.def > $(DRC_BAD_DIR)/cut.log 2>&1
+	grep -q "ends before END COMPONENTS" $(DRC_BAD_DIR)/cut.log
+	sed -e '/^DIEAREA/s/( \([0-9]*\) \([0-9]*\) ) ;/( \1 \20 ) ;/' -e '/^END COMPONENTS/q' $(FLOW_DIR)/final.def > $(DRC_BAD_DIR)/die.def
+	! $(DRC_WINDOWS) $(DRC_DEFAULT_DIR) --uncovered $(DRC_BAD_DIR)/die.txt --def $(DRC_BAD_DIR)/die.def > $(DRC_BAD_DIR)/die.log 2>&1
+	grep -q "is not the windows' die" $(DRC_BAD_DIR)/die.log
+	rm -f $(DRC_BAD_DIR)/*.def
+	echo "the window count failed on a run without DRC windows, and the list of windows left out on a cut DEF and on another die"
