@@ -138,6 +138,60 @@ Its figures against release 1.2's:
 A top that integrates the grade takes its timing from the grade's models and keeps its ``core_clk`` tree
 for 833.3 ps.
 
+Release 2.1 (``make layout``, run ``signoff_2_1``, layout of commit f3aa063 in ``build/r21/flow``) is the
+1.2 GHz grade with each macro clock pin behind a clock gate enabled by its port's access. Pins, outline,
+reserved tracks, supply straps, port budgets, constraints and functions are release 2.0's, and so are the
+arcs of its timing models. For the top:
+
+- The workload's power is 45.48 mW at TT, against release 2.0's 80.52 mW and release 1.2's 76.43 mW, so the
+  grade fits the 1.0625 GHz part's budget. Of it, 20.40 mW is the specification's fixed allowance for the
+  macros, 5.99 mW the gated macro clock pins and 6.04 mW the free-running clock tree. With every clock at
+  its rate, resets released and no traffic the block draws 33.42 mW (release 2.0 75.09 mW), from a
+  zero-delay simulation of the routed netlist (run record Power breakdown of release 2.0, and the tables
+  ``runs/power_2_1_*.csv``).
+- The supply current follows the macros' access: a macro clock pin now toggles only in cycles that read or
+  write it, so the block's current rises with traffic by up to about 3.2 mW for each macro enabled in every
+  cycle. The static drop at 45.48 mW is 1.27 % on VDD (8.9 mV) and 1.82 % on VSS (12.7 mV).
+- The hand-off views are release 2.1's (``make handoff`` into ``build/r21/handoff``), written in one session
+  for each mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup and hold slack (sign-off)
+     - +36.0 ps (func SS), +4.6 ps (FF)
+     - +45.2 ps (func SS), +10.9 ps (FF)
+   * - power of the workload, idle power
+     - 80.52 mW, 75.09 mW
+     - 45.48 mW, 33.42 mW
+   * - leakage at TT, at FF
+     - 1.68 mW, 1.63 mW
+     - 1.66 mW, 1.62 mW
+   * - static drop, VDD and VSS
+     - 2.12 %, 2.08 %
+     - 1.27 % (8.9 mV), 1.82 % (12.7 mV)
+   * - wire length
+     - 552,039 um
+     - 567,835 um
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 292.9 ps, 210.4 ps
+     - 295.8 ps, 219.9 ps
+   * - mean register clock arrival at SS, TT, FF, the reference of the port budgets
+     - ``core_clk`` 261.4, 202.7, 171.8 ps
+     - ``core_clk`` 269.8, 209.6, 177.9 ps; ``host_clk`` 223.7, 171.6, 143.9 ps; ``dut_clk`` 246.0, 190.5,
+       161.3 ps; ``apb_clk`` 234.6, 181.7, 153.3 ps
+   * - macro clock lead over the mean register, at SS and FF
+     - 11.2 to 32.1 ps, 4.6 to 23.3 ps
+     - 18.9 to 37.4 ps, 12.8 to 27.4 ps
+   * - timing models against flat timing
+     - 66 port-group slacks within 2.59 ps
+     - 66 port-group slacks within 2.56 ps
+
+A top that integrates release 2.1 takes its timing from release 2.1's models.
+
 The figures of the sections below that come from a run on a layout name that layout. A top that
 integrates release 1.2 takes its timing from the models of release 1.2.
 
