@@ -16,7 +16,7 @@ Draws
 The default draw ran as ``signoff run signoff/cme_engine_2_1.toml --only drc --out
 build/r21/drc_draws/default``, and seed 1 as ``make drc-draws DRC_SEEDS=1``, side by side from
 ``/work/main``. Each ran on two cores of its own (``taskset``), so that the pair kept to four threads beside
-the full sign-off run. Seed 2 then ran alone on four cores, and seeds 3 and 4 side by side on four cores each beside the release run. The counts are from ``make drc-windows DRC_SEEDS="1 2 3 4"``.
+the full sign-off run. Seed 2 then ran alone on four cores, and seeds 3 to 6 in pairs on four cores each beside the release run. The counts are from ``make drc-windows DRC_SEEDS="1 2 3 4 5 6"``.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,22 @@ the full sign-off run. Seed 2 then ran alone on four cores, and seeds 3 and 4 si
      - 208 (54 %)
      - PASS
      - 2525
+   * - ``seed5``
+     - 5
+     - 77
+     - 14
+     - 222 (58 %)
+     - PASS
+     - 1487
+   * - ``seed6``
+     - 6
+     - 77
+     - 10
+     - 232 (60 %)
+     - PASS
+     - 1390
 
-All five draws passed, with no marker beyond the stock classes. The lines of the first three reports::
+All seven draws passed, with no marker beyond the stock classes. The lines of the first three reports::
 
     PASS  drc          3 of 3 items passed, 3042 s
             note: the deck ran on 77 of the die's 384 windows; --seed draws others
@@ -81,10 +95,10 @@ All five draws passed, with no marker beyond the stock classes. The lines of the
 Where it stopped
 ----------------
 
-Neither stopping rule was reached. The draws stopped at 208 of 384 windows (54 %) because the session's time
-ran out; draws of seeds 5 and on were not counted. A window took between about 65 s and 130 s of one core,
+Neither stopping rule was reached. The draws stopped at 232 of 384 windows (60 %) because the session's time
+ran out; seeds 7 and 8 had started and were stopped unfinished, and are not counted. A window took between about 65 s and 130 s of one core,
 so a draw on two cores took 51 minutes and one on four cores 25 to 42 minutes, not the 10 minutes of a draw on
-all 15 cores. The new windows fell from 77 to 56, 33, 20 and 22, well below the 48 or so that uniform
+all 15 cores. The new windows fell from 77 to 56, 33, 20, 22, 14 and 10, well below the 48 or so that uniform
 draws would add by the fourth: the draws return to some windows far more often than to others, so 90 % would
 take many more draws than a uniform estimate gives, and at least some windows may never be drawn.
 
@@ -104,7 +118,7 @@ was started again from the default.
 Windows not covered
 -------------------
 
-``make drc-windows DRC_SEEDS="1 2 3 4"`` writes the 176 windows that no draw checked to ``build/r21/drc_draws/uncovered.txt``,
+``make drc-windows DRC_SEEDS="1 2 3 4 5 6"`` writes the 152 windows that no draw checked to ``build/r21/drc_draws/uncovered.txt``,
 copied to ``runs/drc_coverage_2_1_uncovered.txt``. Each line gives the window's grid index (column, row),
 its x and y range in um, and what lies there. A window that overlaps a macro of ``final.def`` is named by
 the macro and the share of the window it takes. Otherwise it is "standard cells", or "die edge/margin"
@@ -125,47 +139,47 @@ from its south edge, so every window reaches into the core and none is listed as
      - 0 to 7
      - 0 to 80
      - 192
-     - 75
-     - 13
-     - 62
+     - 60
+     - 11
+     - 49
    * - west bank column
      - 8 to 9
      - 80 to 100
      - 48
-     - 32
      - 30
-     - 2
+     - 29
+     - 1
    * - channel between the bank columns
      - 10 to 11
      - 100 to 120
      - 48
-     - 17
+     - 14
      - 0
-     - 17
+     - 14
    * - east bank column
      - 12 to 13
      - 120 to 140
      - 48
-     - 37
      - 34
-     - 3
+     - 33
+     - 1
    * - east strip
      - 14 to 15
      - 140 to 159.948
      - 48
-     - 15
+     - 14
      - 0
-     - 15
+     - 14
    * - die
      - 0 to 15
      - 0 to 159.948
      - 384
-     - 176
-     - 77
-     - 99
+     - 152
+     - 73
+     - 79
 
-Of the 77 windows over macros, 62 touch a ``fakeram_256x64`` bank, 10 a ``fakeram7_128x64`` context
-memory and 5 a ``fakeregfile_64x64`` return buffer. The macros are black boxes in the GDS, so the deck
+Of the 73 windows over macros, 60 touch a ``fakeram_256x64`` bank, 9 a ``fakeram7_128x64`` context
+memory and 4 a ``fakeregfile_64x64`` return buffer. The macros are black boxes in the GDS, so the deck
 sees only their LEF pins in these windows, beside the standard cells and wires around them.
 
 The count and the list
@@ -175,7 +189,7 @@ The count and the list
 reads the die, the rows and the placed macros from the DEF, up to the end of the components. The list
 fails on a DEF that ends before ``END COMPONENTS``, on one without rows or macros, and on a DEF whose die
 differs from the die of the windows' GDS. ``make drc-windows`` now counts the default draw's folder
-(``DRC_DEFAULT_DIR``) and the folders of ``DRC_SEEDS`` (1 to 4 by default), no longer the full sign-off run's
+(``DRC_DEFAULT_DIR``) and the folders of ``DRC_SEEDS`` (1 to 6 by default), no longer the full sign-off run's
 folder. ``make drc-windows-fails`` still fails the count on a run folder without windows. It now also
 fails the list on a copy of ``final.def`` cut before ``END COMPONENTS`` and on one with its die ten times
 as tall, each for its own reason. It passed on this layout::
