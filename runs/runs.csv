@@ -89,3 +89,7 @@ r21_run5,2026-12-24,9ebe654,final,,,,,,,"release 2.1 run 5: guard per clock pin 
 rebuild_2_0,2026-12-24,8a9524d,final,,,,,,,"make rebuild-2.0 (sources of 09ff593 in ../cme-release-2.0): synthesised netlist equal; cts.def and global_route.odb equal; route.def differs from the signed-off one by one M2 via (23 lines), twice; final.def 4a5cd184... not the committed c4257897...; cells and placement unchanged"
 rebuild_1_2,2026-12-24,8a9524d,route,,,,,,,"make rebuild-1.2: release 1.1's base rebuilt from 1a1ca86: cts.def equal; route.def differs by 261 lines and final.def (ECO stage) by 8,970 lines from release 1.1's; check-base-def stopped the build"
 route_again_rel20,2026-12-24,2847455,route,,,,,,,"the route stage run again in the clean clone of release 2.0's release run (/var/cache/rel20/cme), from the same cts.odb and global routes: route.def 74735195..., as in the releases' tree, where the same clone had given the signed-off b97b7e45... on 2026-12-23"
+signoff_2_1,2026-12-24,f3aa063,signoff,0.0452,0.0,0.0109,,0,11301.1,"release 2.1, layout of run 5: make signoff RECORD=1: SIGNOFF PASS, 29 passed; 45.48 mW (idle 33.42), IR 1.27/1.82 %, hold buffers 2.49 %, SLVT 3.71 %, util 50.35 %; every project check passed, coupling estimate least left 0.67 ps"
+release_2_1,2026-12-24,099c08a,signoff,0.0452,0.0,0.0109,,0,11301.1,"signoff run signoff/cme_engine_2_1.toml --release in a clean clone beside the locked files (built on f3aa063): SIGNOFF PASS, 30 passed, faults 11/11, record 20/20; final.def rebuilt equal to the committed SHA-256; make signoff-own passed"
+ci_clean_clone_f6b8857,2026-12-24,f6b8857,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1283 s"
+drc_draws_2_1,2026-12-24,f6b8857,signoff,,,,,0,,"release 2.1: signoff --only drc, default draw and --seed 1 to 6, all PASS: 232 of 384 windows (60 %); stopped for time"
