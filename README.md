@@ -95,9 +95,9 @@ Open, or judged only in part:
 - The locked bench at the grade's period leaves default mutant 5 (the high free-tag search of macro 0) uncaught, which it catches at 0.9411 ns: the default draw gives 27 of 30 there (releases 2.0 and 2.1), against 28 at 1.0625 GHz (Verification plan, Mutants). The bench is locked, so this weakness is listed and not mended.
 - The equivalence checker's strict run, which pairs registers by name and value, proves nothing on the ECO netlist, because the spare flops give their registers on QN; the verdict rests on its settled run, with the registers free.
 - Stuck-at cost of the two unscanned flops is counted, not measured: at most 60 faults, 0.012 % of the netlist's, and no ATPG was run.
-- Some macro clock pins lead the flops by less than the planned 30 ps: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
+- Release 1.2's macro clock pins lead the flops by less than the planned 30 ps in places: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
 - Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
-- The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for release 2.0); a fix on a path with less slack needs more than a spare in reach.
+- The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for releases 2.0 and 2.1); a fix on a path with less slack needs more than a spare in reach.
 - The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and six more covering 232 windows (60 %), short of the 90 % asked for: the draws stopped for the session's time, and they repeat windows, adding 14 and 10 new ones in the last two (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 152 windows left out by location). The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
 - Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1, 1.2, 2.0 and 2.1.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
