@@ -79,7 +79,7 @@ Its figures that differ from release 1.1's:
      - none
      - 10 spare cells and both revision twins
 
-Release 2.0 (``make layout``, run ``signoff_2_0``, layout of commit 8ed7fe5 in ``build/g1200/flow``) is the
+Release 2.0 (``make rebuild-2.0``, run ``signoff_2_0``, layout of commit 8ed7fe5 in the releases' tree's ``build/g1200/flow``) is the
 1.2 GHz grade: the same RTL, outline, macros, pins, reserved M7 tracks, supply straps, port budgets and
 functions as release 1.2, laid out anew with ``core_clk`` at 833.3 ps. For the top:
 
@@ -91,7 +91,7 @@ functions as release 1.2, laid out anew with ``core_clk`` at 833.3 ps. For the t
   slack on ``stop_ack`` to the ``core_clk`` synchronizer and 359.8 ps to the ``apb_clk`` one, and 231.4 ps
   on the raw resets; the top bounds ``stop_ack`` to the block's edge with that figure, as in section Port
   budgets.
-- The hand-off views are the grade's (``make handoff`` into ``build/g1200/handoff``): GDS, abstract, netlist,
+- The hand-off views are the grade's (``make handoff`` in the releases' tree, into its ``build/g1200/handoff``): GDS, abstract, netlist,
   SPEF, nine timing models and three stand-alone SDC files, whose ``core_clk`` period is 833.3 ps. The models
   carry the same arcs as release 1.2's: setup and hold of each input against its clock, clock-to-output of
   each output, the ``stop_ack`` arcs against ``core_clk`` and ``apb_clk`` in func, and every port against

@@ -674,3 +674,14 @@ utilization 50.19 %, SLVT 7.48 % of 58,819 cells, ``core_clk`` latest register 2
 and capture. The hold breakdown against release 1.2's, by class, is in the run record Release 2.0, section
 Hold buffers by path class.
 
+Release 2.1
+~~~~~~~~~~~
+
+``make signoff`` on release 2.1's layout (run ``signoff_2_1``, commit f3aa063) ran every metric on
+``build/r21/flow`` into ``build/r21/metrics``, and all passed: 3,420 hold buffers (281.0 um2, 2.49 %),
+utilization 50.35 %, SLVT 3.71 % of 59,861 cells, ``core_clk`` latest register 295.8 ps at SS and mean
+219.9 ps at TT, skew 33.1, 33.6 and 25.5 ps at SS in the core, host and dut domains, and a macro clock lead
+of 18.9 to 37.4 ps at SS and 12.8 to 27.4 ps at FF. The worst hold slack of the table is +10.6 ps, at FF in
+shift and capture. The same run's coupling estimate (``make coupling-hold``) found every one of the 400 worst
+hold ends of each mode covering its estimated coupling delay, the least by 0.67 ps.
+
