@@ -125,7 +125,7 @@ check-spares-eco-fails:
 
 # Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
 # windows of the die that the default draw and these draws covered together, with those left out by location.
-DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
 DRC_DEFAULT_DIR ?= $(DRC_DRAWS_DIR)/default
 DRC_UNCOVERED = $(DRC_DRAWS_DIR)/uncovered.txt

@@ -16,7 +16,7 @@ Draws
 The default draw ran as ``signoff run signoff/cme_engine_2_1.toml --only drc --out
 build/r21/drc_draws/default``, and seed 1 as ``make drc-draws DRC_SEEDS=1``, side by side from
 ``/work/main``. Each ran on two cores of its own (``taskset``), so that the pair kept to four threads beside
-the full sign-off run. Seed 2 then ran alone on four cores, and seeds 3 to 6 in pairs on four cores each beside the release run. The counts are from ``make drc-windows DRC_SEEDS="1 2 3 4 5 6"``.
+the full sign-off run. Seed 2 then ran alone on four cores, seeds 3 to 6 in pairs on four cores each beside the release run, and seeds 7 to 10 in pairs on seven cores each. The counts are from ``make drc-windows DRC_SEEDS="1 2 3 4 5 6 7 8"``.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,22 @@ the full sign-off run. Seed 2 then ran alone on four cores, and seeds 3 to 6 in 
      - 232 (60 %)
      - PASS
      - 1390
+   * - ``seed7``
+     - 7
+     - 77
+     - 6
+     - 238 (62 %)
+     - PASS
+     - 896
+   * - ``seed8``
+     - 8
+     - 77
+     - 4
+     - 242 (63 %)
+     - PASS
+     - 928
 
-All seven draws passed, with no marker beyond the stock classes. The lines of the first three reports::
+All nine counted draws passed, with no marker beyond the stock classes. The lines of the first three reports::
 
     PASS  drc          3 of 3 items passed, 3042 s
             note: the deck ran on 77 of the die's 384 windows; --seed draws others
@@ -95,10 +109,13 @@ All seven draws passed, with no marker beyond the stock classes. The lines of th
 Where it stopped
 ----------------
 
-Neither stopping rule was reached. The draws stopped at 232 of 384 windows (60 %) because the session's time
-ran out; seeds 7 and 8 had started and were stopped unfinished, and are not counted. A window took between about 65 s and 130 s of one core,
+Neither stopping rule was reached. The draws stopped at 242 of 384 windows (63 %) because the session's time
+ran out. Seed 8 was the first draw to add fewer than five windows; the rule asks for five such draws in a
+row. Seeds 9 and 10 also ran and passed (762 s and 867 s), but ``make drc-windows`` stopped on seed 9
+("77 windows fall on 76 places of the grid"): the script's median-centre rule placed two of its windows on
+one grid place. The two draws are therefore not counted, and the rule was not mended in this session. A window took between about 65 s and 130 s of one core,
 so a draw on two cores took 51 minutes and one on four cores 25 to 42 minutes, not the 10 minutes of a draw on
-all 15 cores. The new windows fell from 77 to 56, 33, 20, 22, 14 and 10, well below the 48 or so that uniform
+all 15 cores. The new windows fell from 77 to 56, 33, 20, 22, 14, 10, 6 and 4, well below the 48 or so that uniform
 draws would add by the fourth: the draws return to some windows far more often than to others, so 90 % would
 take many more draws than a uniform estimate gives, and at least some windows may never be drawn.
 
@@ -118,7 +135,7 @@ was started again from the default.
 Windows not covered
 -------------------
 
-``make drc-windows DRC_SEEDS="1 2 3 4 5 6"`` writes the 152 windows that no draw checked to ``build/r21/drc_draws/uncovered.txt``,
+``make drc-windows DRC_SEEDS="1 2 3 4 5 6 7 8"`` writes the 142 windows that no draw checked to ``build/r21/drc_draws/uncovered.txt``,
 copied to ``runs/drc_coverage_2_1_uncovered.txt``. Each line gives the window's grid index (column, row),
 its x and y range in um, and what lies there. A window that overlaps a macro of ``final.def`` is named by
 the macro and the share of the window it takes. Otherwise it is "standard cells", or "die edge/margin"
@@ -139,9 +156,9 @@ from its south edge, so every window reaches into the core and none is listed as
      - 0 to 7
      - 0 to 80
      - 192
-     - 60
-     - 11
-     - 49
+     - 55
+     - 7
+     - 48
    * - west bank column
      - 8 to 9
      - 80 to 100
@@ -153,33 +170,33 @@ from its south edge, so every window reaches into the core and none is listed as
      - 10 to 11
      - 100 to 120
      - 48
-     - 14
+     - 11
      - 0
-     - 14
+     - 11
    * - east bank column
      - 12 to 13
      - 120 to 140
      - 48
-     - 34
      - 33
-     - 1
+     - 33
+     - 0
    * - east strip
      - 14 to 15
      - 140 to 159.948
      - 48
-     - 14
+     - 13
      - 0
-     - 14
+     - 13
    * - die
      - 0 to 15
      - 0 to 159.948
      - 384
-     - 152
+     - 142
+     - 69
      - 73
-     - 79
 
-Of the 73 windows over macros, 60 touch a ``fakeram_256x64`` bank, 9 a ``fakeram7_128x64`` context
-memory and 4 a ``fakeregfile_64x64`` return buffer. The macros are black boxes in the GDS, so the deck
+Of the 69 windows over macros, 59 touch a ``fakeram_256x64`` bank, 9 a ``fakeram7_128x64`` context
+memory and 1 a ``fakeregfile_64x64`` return buffer. The macros are black boxes in the GDS, so the deck
 sees only their LEF pins in these windows, beside the standard cells and wires around them.
 
 The count and the list
@@ -189,7 +206,7 @@ The count and the list
 reads the die, the rows and the placed macros from the DEF, up to the end of the components. The list
 fails on a DEF that ends before ``END COMPONENTS``, on one without rows or macros, and on a DEF whose die
 differs from the die of the windows' GDS. ``make drc-windows`` now counts the default draw's folder
-(``DRC_DEFAULT_DIR``) and the folders of ``DRC_SEEDS`` (1 to 6 by default), no longer the full sign-off run's
+(``DRC_DEFAULT_DIR``) and the folders of ``DRC_SEEDS`` (1 to 8 by default), no longer the full sign-off run's
 folder. ``make drc-windows-fails`` still fails the count on a run folder without windows. It now also
 fails the list on a copy of ``final.def`` cut before ``END COMPONENTS`` and on one with its die ten times
 as tall, each for its own reason. It passed on this layout::

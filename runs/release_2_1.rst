@@ -505,12 +505,13 @@ rest of the difference lies was not traced. Both meet with more than 50 ps.
 DRC coverage
 ------------
 
-The default draw of the sign-off and seeds 1 to 6 (``make drc-draws drc-windows``) passed with no marker
-beyond the stock classes and covered 232 of the die's 384 windows (60 %), adding 77, 56, 33, 20, 22, 14 and
-10 new windows in turn. Neither the 90 % bar nor the rule of five poor draws in a row was reached before the
-session's time ran out, so the item stays open. The 152 windows left out are listed by location in
-``runs/drc_coverage_2_1_uncovered.txt`` (run record DRC window coverage of release 2.1): 79 of standard cells
-and 73 over macros, most of them in the two bank columns.
+The default draw of the sign-off and seeds 1 to 8 (``make drc-draws drc-windows``) passed with no marker
+beyond the stock classes and covered 242 of the die's 384 windows (63 %), adding 77, 56, 33, 20, 22, 14, 10,
+6 and 4 new windows in turn. Seeds 9 and 10 passed too but are not counted (run record DRC window coverage of
+release 2.1). Neither the 90 % bar nor the rule of five poor draws in a row was reached before the
+session's time ran out, so the item stays open. The 142 windows left out are listed by location in
+``runs/drc_coverage_2_1_uncovered.txt`` (run record DRC window coverage of release 2.1): 73 of standard cells
+and 69 over macros, most of them in the two bank columns.
 
 Reproducibility and release run
 -------------------------------

@@ -92,4 +92,4 @@ route_again_rel20,2026-12-24,2847455,route,,,,,,,"the route stage run again in t
 signoff_2_1,2026-12-24,f3aa063,signoff,0.0452,0.0,0.0109,,0,11301.1,"release 2.1, layout of run 5: make signoff RECORD=1: SIGNOFF PASS, 29 passed; 45.48 mW (idle 33.42), IR 1.27/1.82 %, hold buffers 2.49 %, SLVT 3.71 %, util 50.35 %; every project check passed, coupling estimate least left 0.67 ps"
 release_2_1,2026-12-24,099c08a,signoff,0.0452,0.0,0.0109,,0,11301.1,"signoff run signoff/cme_engine_2_1.toml --release in a clean clone beside the locked files (built on f3aa063): SIGNOFF PASS, 30 passed, faults 11/11, record 20/20; final.def rebuilt equal to the committed SHA-256; make signoff-own passed"
 ci_clean_clone_f6b8857,2026-12-24,f6b8857,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1283 s"
-drc_draws_2_1,2026-12-24,f6b8857,signoff,,,,,0,,"release 2.1: signoff --only drc, default draw and --seed 1 to 6, all PASS: 232 of 384 windows (60 %); stopped for time"
+drc_draws_2_1,2026-12-24,f6b8857,signoff,,,,,0,,"release 2.1: signoff --only drc, default draw and --seed 1 to 10, all PASS; 242 of 384 windows (63 %) counted over seeds 1 to 8; the count stopped on seed 9 (two windows on one grid place); stopped for time"

@@ -48,7 +48,7 @@ Release 2.1's figures come from `make signoff RECORD=1` at commit f3aa063 (run `
 | port budgets of the specification | met in every mode | met in every mode | met in every mode | sign-off `sdc`, `constrained` |
 | static IR drop at most 3 % per rail | 1.27 % VDD (8.9 mV), 1.82 % VSS (12.7 mV) | 2.12 % VDD, 2.08 % VSS | 1.91 % | sign-off `ir` |
 | routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved; a small top routed across the abstract | the same | the same | sign-off `routing`, `make check-abstract`, `make check-abstract-route` |
-| DRC, LVS, antennas | 0 markers beyond stock; the default draw and seeds 1 to 6 together 232 of 384 windows (60 %); LVS pass; no antenna rules in the kit | 0 beyond stock in five draws, 208 of 384 windows | default draw | sign-off `drc`, `lvs`, `antenna`, `make drc-draws drc-windows` |
+| DRC, LVS, antennas | 0 markers beyond stock; the default draw and seeds 1 to 8 together 242 of 384 windows (63 %); LVS pass; no antenna rules in the kit | 0 beyond stock in five draws, 208 of 384 windows | default draw | sign-off `drc`, `lvs`, `antenna`, `make drc-draws drc-windows` |
 | bench catches 85 % of mutants, 70 % in control logic | default draw 27 of 30 (90 %), control 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | line and branch coverage at least 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off `coverage` |
 | every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,928 flops, 3 lockup latches | 16 of 16 chains, 18,928 flops | 16 of 16, 18,926 flops | `make scan-chains scan-flush` |
@@ -98,7 +98,7 @@ Open, or judged only in part:
 - Release 1.2's macro clock pins lead the flops by less than the planned 30 ps in places: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
 - Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
 - The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for releases 2.0 and 2.1); a fix on a path with less slack needs more than a spare in reach.
-- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and six more covering 232 windows (60 %), short of the 90 % asked for: the draws stopped for the session's time, and they repeat windows, adding 14 and 10 new ones in the last two (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 152 windows left out by location). The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
+- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and eight more covering 242 windows (63 %), short of the 90 % asked for: the draws stopped for the session's time, and they repeat windows, adding 6 and 4 new ones in the last two; seeds 9 and 10 passed but are not counted, because the window count stopped on two of seed 9's windows placed on one grid place (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 142 windows left out by location). The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
 - Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1, 1.2, 2.0 and 2.1.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 - Release 2.1's power work stopped at its first fix, which met the target by far. The next causes of the breakdown were not acted on: the free-running clock tree (5.8 mW on release 2.0), the clock pins of ungated registers in cycles that keep their value (5.0 mW, mostly `u_tracker` and `u_scatter`), the hold buffers (0.5 mW) and SLVT leakage (0.12 mW at TT). The largest class of hold buffers, input ports under the test-mode input delay, stays, because the specification does not state when the tester forces the inputs. The idle figure comes from a zero-delay simulation, so it holds no glitch power.
