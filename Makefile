@@ -9,36 +9,47 @@ export FLOW_HOME
 
 BUILD := build
 
-# The project's sources build release 2.1, the 1.2 GHz core_clk grade with its macros' clocks gated, laid out
-# in full in $(BUILD)/r21. Releases 2.0 and 1.2 are built from their own sources, the commit that signed them
-# off, in a tree of their own beside the project (mk/releases.mk): make rebuild-2.0, signoff-2.0,
-# rebuild-1.2, signoff-1.2. The constraints take the core_clk period from CORE_PERIOD_PS.
-PART ?= 2.1
-ifeq ($(PART),2.1)
+# The project's sources build release 3.0, the compact derivative of the 1.2 GHz core_clk grade, in
+# $(BUILD)/r30, and release 2.1, the grade with its macros' clocks gated on the outline fixed at RTL freeze, in
+# $(BUILD)/r21 (PART=2.1). Both have the same RTL and constraints, and differ only in the floorplan's
+# settings. Releases 2.0 and 1.2 are built from their own sources, the commit that signed them off, in a tree
+# of their own beside the project (mk/releases.mk): make rebuild-2.0, signoff-2.0, rebuild-1.2, signoff-1.2.
+# The constraints take the core_clk period from CORE_PERIOD_PS.
+PART ?= 3.0
+ifeq ($(PART),3.0)
+CORE_PERIOD_PS := 833.3
+DESIGN := design_1200.json
+SIGNOFF_CONFIG := signoff/cme_engine_3_0.toml
+PART_DIR := $(BUILD)/r30
+LAYOUT_DIR := $(PART_DIR)/flow
+GRADE_DEF_SUM := eco/release_3_0_final_def.sha256
+PART_SETTINGS := flow/settings_1200.tcl flow/settings_compact.tcl
+PICTURE := doc/layout_3_0.png
+# the die area is the target, and utilization follows from it: 63 % of the core, within 3 points
+METRICS_UTILIZATION := --target 63 --range 60 66
+else ifeq ($(PART),2.1)
 CORE_PERIOD_PS := 833.3
 DESIGN := design_1200.json
 SIGNOFF_CONFIG := signoff/cme_engine_2_1.toml
 PART_DIR := $(BUILD)/r21
 LAYOUT_DIR := $(PART_DIR)/flow
 GRADE_DEF_SUM := eco/release_2_1_final_def.sha256
+PART_SETTINGS := flow/settings_1200.tcl
+PICTURE := doc/layout_2_1.png
 else ifneq ($(filter 2.0 1.2,$(PART)),)
 $(error release $(PART) is built from its own sources: make rebuild-$(PART) or signoff-$(PART))
 else
-$(error PART is 2.1; releases 2.0 and 1.2 have targets of their own)
+$(error PART is 3.0 or 2.1; releases 2.0 and 1.2 have targets of their own)
 endif
 export CORE_PERIOD_PS
 
-# The flow's settings: flow/settings.tcl with the grade's values of flow/settings_1200.tcl in place
-# (scripts/merge_settings.py). The flow's Tcl reads FLOW_SETTINGS, the checks --settings.
-ifeq ($(PART),2.1)
+# The flow's settings: flow/settings.tcl with the part's values in place, the grade's first and then the
+# compact outline's (scripts/merge_settings.py). The flow's Tcl reads FLOW_SETTINGS, the checks --settings.
 SETTINGS := $(PART_DIR)/settings.tcl
-$(shell mkdir -p $(PART_DIR) && python3 scripts/merge_settings.py flow/settings.tcl flow/settings_1200.tcl --out $(SETTINGS).new \
+$(shell mkdir -p $(PART_DIR) && python3 scripts/merge_settings.py flow/settings.tcl $(PART_SETTINGS) --out $(SETTINGS).new \
 	&& { cmp -s $(SETTINGS).new $(SETTINGS) && rm $(SETTINGS).new || mv $(SETTINGS).new $(SETTINGS); })
 ifeq ($(wildcard $(SETTINGS)),)
-$(error the grade's settings could not be merged into $(SETTINGS))
-endif
-else
-SETTINGS := flow/settings.tcl
+$(error the part's settings could not be merged into $(SETTINGS))
 endif
 FLOW_SETTINGS := $(abspath $(SETTINGS))
 export FLOW_SETTINGS
@@ -168,7 +179,6 @@ views: $(VIEW_FILES)
 
 # The README's picture of the floorplan, drawn from the routed DEF, since the macros have no layout in the
 # GDS. The reserved tracks come from the DEF's tracks and the flow's settings.
-PICTURE := doc/layout_2_1.png
 picture: $(LAYOUT_DIR)/final.def scripts/layout_picture.py $(SETTINGS)
 	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --settings $(SETTINGS) --out $(PICTURE)
 

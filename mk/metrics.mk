@@ -37,7 +37,7 @@ metrics-slvt:
 	$(METRICS) slvt --def $(METRICS_DEF) --out $(METRICS_DIR)/slvt.txt
 
 metrics-utilization:
-	$(METRICS) utilization --def $(METRICS_DEF) --out $(METRICS_DIR)/utilization.txt
+	$(METRICS) utilization --def $(METRICS_DEF) $(METRICS_UTILIZATION) --out $(METRICS_DIR)/utilization.txt
 
 # Each metric must fail on a bad input and name the reason. The timing sessions are seen to stop on a
 # missing parasitics file.

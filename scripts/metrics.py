@@ -390,10 +390,10 @@ def utilization(arguments):
             "/".join(f"{side:g}" for side in halo) + " um" for halo in sorted(halos)) + " (west/south/east/north)",
          f"{halo_area:.1f}"],
     ])
-    low, high = UTILIZATION_RANGE
+    low, high = arguments.range
     table.rows(["utilization", "value", "judged"], [
         ["standard cells, taps and macros over the core", percent(filled),
-         f"{low:g} to {high:g} %, target {UTILIZATION_TARGET:g} %"],
+         f"{low:g} to {high:g} %, target {arguments.target:g} %"],
         ["standard cells and taps over the core less macros and halos", percent(beside), "no"],
     ])
     if not low <= filled <= high:
@@ -411,6 +411,9 @@ def main():
             command.add_argument("--sessions", required=True, help="folder of the timing sessions' outputs")
         if name != "clock":
             command.add_argument("--def", dest="def_file", required=True)
+        if name == "utilization":
+            command.add_argument("--target", type=float, default=UTILIZATION_TARGET, help="percent of the core")
+            command.add_argument("--range", type=float, nargs=2, default=UTILIZATION_RANGE, help="low and high percent")
     arguments = parser.parse_args()
     run = {"clock": clock_trees, "hold": hold, "slvt": slvt, "utilization": utilization}[arguments.command]
     try:
