@@ -72,6 +72,7 @@ include mk/release.mk
 include mk/releases.mk
 include mk/power.mk
 include mk/coupling.mk
+include mk/congestion.mk
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 FUNC_SDC := constraints/cme_engine_func.sdc
@@ -93,7 +94,8 @@ all: place
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "threads $(strip $(THREADS) $(2))"; echo "core_clk $(CORE_PERIOD_PS) ps"; { $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if sed '/^$(HOST_MARKER)$$/,$$d' $@ 2>/dev/null | cmp -s $@.new -; then rm $@.new; \
+	else { echo '$(HOST_MARKER)'; $(HOST_FACTS); } >> $@.new && mv $@.new $@; fi
 endef
 
 $(STAMPS)/synth: FORCE

@@ -391,6 +391,78 @@ Revision byte
 
 The revision in the low byte of ID (0x01) reaches the read mux on eight nets of its own, ``revision_0`` to ``revision_7``. Each is driven by the tie cell of one ``cme_tie`` instance, which synthesis keeps, and the cell's twin of the opposite value stands fixed on the next site with its output open. A metal-only change sets any revision by moving a bit's net from its tie cell to the twin. The spare check holds the eight pairs to the revision that the build gives.
 
+Compact derivative
+------------------
+
+Release 3.0 is the grade's design on a die 20 % smaller than the outline fixed at RTL freeze, for a tighter
+chip floorplan. RTL, macros, constraints and limits are the grade's, without the outline goal of RTL
+freeze. The die is 142.992 um by 214.488 um (30,670 um2, 80 % of 38,375 um2 is 30,700), a 3:2 rectangle with
+the long edges west and east, so that every interface keeps its side and the 668 west pins keep a pitch of
+about 0.3 um. The core is 138.672 um by 208.44 um (2,568 sites by 772 rows) with the margins of the frozen
+outline, and release 2.1's 18,300 um2 of cells, taps and macros fill 63 % of it.
+
+The data flow that placed the units is unchanged: the call sites and return ports enter on the west edge,
+the packer writes the banks, the drain reads them toward ``m_axis_call_`` on the east edge, and the scatter
+takes returns from ``s_axis_ret_`` in the south-east through the context macros to the return buffers in
+the west strip. The macros therefore keep their sides. The banks stand in two columns of four beside the
+outbound path, facing a shared channel. The context macros stand below the bank columns, where release
+2.1's scatter and tracker cells placed themselves (their centroids at 80 um and 69 um east, 87 um and 70 um
+north). The return buffers stand in the west strip by the return ports, facing east. Every macro's pins
+face the logic that reads them.
+
+The strips between the macro columns are sized from release 2.1's placed standard-cell area over the
+core's height, not scaled from the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - release 2.1 cells (um2)
+     - width on release 2.1 (um)
+     - width on release 3.0 (um)
+     - density on release 3.0
+   * - west strip, call-site and return-port registers
+     - 1,328
+     - 15.12
+     - 11.66
+     - 55 %
+   * - centre, tracker, packer, scatter
+     - 5,153
+     - 53.85
+     - 43.48
+     - 57 %
+   * - bank channel, bank controller, drain and bank input hold buffers
+     - 2,183
+     - 24.75
+     - 21.30
+     - 49 %
+   * - east strip, host FIFOs and stream registers
+     - 1,891
+     - 20.11
+     - 20.43
+     - 44 %
+
+The bank channel keeps most of its width, because 282 bank pins face into each 43.2 um of its height and
+its bank input hold buffers stand there. The macro origins stay on the 1.728 um grid of the frozen outline.
+The tap columns of every row stand at x = 77.004 um, and a column of banks whose middle fell within 3 um of
+them left no place for the spare cluster of the band below it, so the west column stands at x = 65.664 um,
+clear of them (``flow/settings_compact.tcl``). Each M9 strap reaches the rails by a single via column at its
+centre, and a row that starts under that column leaves its M2 rail a stub: with the east column at
+x = 105.408 um the rows east of it began 0.02 um from a VSS strap's centre, and the router left 375
+end-of-line and minimum-area faults on those rails (run 1). The east column therefore stands at
+x = 103.68 um, and every macro's halo edge lies at least 0.5 um from a strap centre. The band between the context macros and the lowest bank row
+is 8.6 um high, against 36.7 um on the frozen outline; the return path from the context macros to the west
+strip crosses the centre above it, and the global route of the first layout kept every gcell edge within
+its free tracks.
+
+The supply grid keeps its pitches. The same 45.5 mW now flows through 80 % of the area, so the drop of
+release 2.1 (1.27 % on VDD and 1.82 % on VSS) scales to about 1.6 % and 2.3 %, under the 3 % limit; the
+sign-off's drop analysis of release 3.0 gives the figure. Taps, the revision tie cells, every third M7 track
+for the top and the 16 scan chains are built by the same scripts from the new outline, the chains stitched
+by location after the first placement. The spare clusters are laid out again on the grade's rules (every
+point within 22 um of a complete cluster, rows 17.5 um apart): 68 clusters of 17 cells (1,156 cells), the
+farthest point 19.7 um from a cluster, in the bank channel.
+
 Sign-off
 --------
 

@@ -1,6 +1,6 @@
 # The workload's power of a release split by group, kind and unit, from the folder of its full sign-off run.
 # Release 2.0 by default (run signoff_2_0, commit 8ed7fe5, layout and sources in the releases' tree); release 2.1
-# with POWER_RELEASE=2.1.
+# with POWER_RELEASE=2.1, release 3.0 with POWER_RELEASE=3.0.
 POWER_RELEASE ?= 2.0
 RELEASES_TREE ?= $(abspath ..)/cme-release-2.0
 ifeq ($(POWER_RELEASE),2.1)
@@ -9,6 +9,13 @@ POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_2_1
 POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
 POWER_SOURCES ?= .
 POWER_RUN ?= signoff_2_1
+endif
+ifeq ($(POWER_RELEASE),3.0)
+POWER_DIR ?= $(BUILD)/power30
+POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_3_0
+POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
+POWER_SOURCES ?= .
+POWER_RUN ?= release_3_0
 endif
 POWER_DIR ?= $(BUILD)/power20
 POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_1200

@@ -27,12 +27,12 @@ check-base-def:
 	test -f $(BASE_FLOW)/final.def || { echo "no base layout: make base"; exit 1; }
 	echo "$$(cut -d ' ' -f 1 $(BASE_DEF_SUM))  $(BASE_FLOW)/final.def" | sha256sum --check --strict
 
-# Release 2.1 is laid out in full from its own synthesis. Its final.def is the base of any later metal
-# change, so its SHA-256 (GRADE_DEF_SUM) is committed, and a clean clone must rebuild it equal at the pinned
+# Releases 2.1 and 3.0 are laid out in full from their own synthesis. A final.def is the base of any later
+# metal change, so its SHA-256 (GRADE_DEF_SUM) is committed, and a clean clone must rebuild it equal at the pinned
 # thread counts (THREADS, ROUTE_THREADS). The base targets above serve release 1.2's rebuild in its own tree.
 .PHONY: check-final-def
 layout: $(FLOW_DIR)/final.gds
-	echo "release 2.1, the 1.2 GHz grade, laid out in full from synthesis at a core_clk period of $(CORE_PERIOD_PS) ps" > $(LAYOUT_DIR)/source.txt
+	echo "release $(PART), the 1.2 GHz grade, laid out in full from synthesis at a core_clk period of $(CORE_PERIOD_PS) ps" > $(LAYOUT_DIR)/source.txt
 
 check-final-def:
 	test -f $(FLOW_DIR)/final.def || { echo "no layout: make layout"; exit 1; }
