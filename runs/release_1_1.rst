@@ -260,3 +260,108 @@ antenna, rebuilt and levels not applicable. The check lines, as the command prin
 ``runs/release_1_1_report.txt``. In the same clone the project's own checks of ``make signoff``
 passed (exit 0): the metrics, the spare check, the scan trace and flush, the reset check on the RTL and on
 ``final.v``, the abstract's reserved tracks, the routed top across the abstract and the model check.
+
+Integration figures
+-------------------
+
+Until release 2.1 the integration notes gave the figures below for release 1.1 (layout of commit 760d68c,
+run ``signoff_1_1``). It keeps the outline, the macros, the pins, the reserved M7 tracks, the straps and the
+constraints of release 1.0, adds the spare clusters and the revision tie cells, and rebuilds 132 supply
+stacks at the macro keep-outs. Its figures that differ from release 1.0's (run record Release 1.0, section
+Integration figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - static drop, VDD
+     - 2.09 % (14.7 mV)
+     - 1.91 % (13.4 mV)
+   * - power of the workload
+     - 74.8 mW
+     - 76.4 mW
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 285.9 ps, 209.3 ps
+     - 307.0 ps, 224.0 ps
+   * - mean ``scan_clk`` arrival in capture at SS (core, host, dut, apb)
+     - 338.5 ps over every register
+     - 352.9, 355.9, 358.9, 338.5 ps
+   * - setup and hold slack (sign-off)
+     - +31.8 ps (func SS), +18.2 ps (FF)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+   * - timing models against flat timing
+     - 66 port-group slacks within 4.83 ps
+     - 66 port-group slacks within 5.75 ps (apb_clk, limit 100 ps)
+
+The ECO readiness of the notes was that of release 1.1. 64 clusters of 17 cells stood over the
+standard-cell area, 1,088 cells and 141.8 um2 in all, and every point of the standard-cell area lay within
+25 um of a complete cluster, an eighth of the 941.1 ps ``core_clk`` period at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - x of the strip (um)
+     - clusters
+     - farthest point (um)
+   * - ``west``, beside the call-site and return ports
+     - 2.16 to 16.2
+     - 10
+     - 18.5
+   * - ``buffers``, the return-buffer column
+     - 16.2 to 26.72
+     - 8
+     - 16.8
+   * - ``centre1``, ``centre2``
+     - 26.72 to 78.408
+     - 20
+     - 24.5
+   * - ``bankwest``, below the west bank column
+     - 78.408 to 97.288
+     - 3
+     - 20.9
+   * - ``channel``, the bank channel
+     - 97.288 to 119.88
+     - 10
+     - 22.8
+   * - ``bankeast``, below the east bank column
+     - 119.88 to 138.76
+     - 3
+     - 20.6
+   * - ``east``, beside the host streams
+     - 138.76 to 157.788
+     - 10
+     - 21.0
+
+The revision in the low byte of ID was 0x01 up to release 1.1, from these tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - net
+     - tie cell
+     - twin
+     - place (um)
+   * - 0
+     - ``revision_0``
+     - ``u_apb_regs.g_revision[0].u_tie/_1_`` (TIEHIx1)
+     - ``revision_twin_0`` (TIELOx1)
+     - (54.216, 12.15)
+   * - 1 to 7
+     - ``revision_1`` to ``revision_7``
+     - ``u_apb_regs.g_revision[N].u_tie/_1_`` (TIELOx1)
+     - ``revision_twin_1`` to ``_7`` (TIEHIx1)
+     - x 68.256 to 74.466, y 14.58 to 16.74
+
+The trial list ``eco/revision_0x02.txt`` moves bits 0 and 1 to their twins, which gives 0x02, and release
+1.2's change list starts with the same four lines:
+
+.. code-block:: text
+
+   disconnect u_apb_regs.g_revision\[0\].u_tie/_1_ H
+   connect revision_twin_0 L revision_0
+   disconnect u_apb_regs.g_revision\[1\].u_tie/_1_ L
+   connect revision_twin_1 H revision_1

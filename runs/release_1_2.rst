@@ -285,3 +285,47 @@ figures of this run now stand in ``runs/release_1_2_report.txt``. The project's 
 in the same clone, with the same results as above. ``make handoff`` gave the views of commit 1a88944. Its
 GDS differs from that of the run before in 1,488 bytes, all of them in the date fields of the library and
 structure records, and every other file of the folder is the same.
+
+Integration figures
+-------------------
+
+Until release 2.1 the integration notes gave release 1.2 (``make layout``, run ``signoff_1_2``) as release
+1.1's layout with a metal-only change on the V1, M2, V2 and M3 masks, in which every cell, pin, track, strap
+and constraint of release 1.1 stays. For the top:
+
+- STATUS bit 3 shows ``stop_ack`` within three ``apb_clk`` cycles, and ID reads 0x434D4502 (Engine
+  interface, section APB registers).
+- ``stop_ack`` also reaches an ``apb_clk`` synchronizer, under the same 2,041.1 ps bound, and the func models
+  give ``stop_ack`` a setup and hold arc against ``apb_clk`` beside the one against ``core_clk``
+  (Integration notes, section Port budgets). In shift and capture it stays a tester input on ``scan_clk``.
+- The abstract is unchanged. The GDS, netlist, SPEF, timing models and stand-alone SDC files are those of
+  release 1.2, which ``make handoff`` collects.
+
+Its figures that differ from release 1.1's (run record Release 1.1, section Integration figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup and hold slack (sign-off)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+   * - power of the workload, macros
+     - 76.4 mW, 58.6 mW
+     - 76.4 mW, 58.6 mW
+   * - static drop, VDD
+     - 1.91 % (13.4 mV)
+     - 1.91 % (13.4 mV)
+   * - wire length
+     - 555,932 um
+     - 556,114 um
+   * - spares in use
+     - none
+     - 10 spare cells and both revision twins
+
+The sign-off configuration of release 1.2 (``signoff/cme_engine.toml``) holds the ECO layout to release
+1.1's with the sign-off's frozen check (the same cells in the same places, fill, pins and outline, and the
+wires of V7, M8, V8 and M9), and its change alters the V1, M2, V2 and M3 masks alone (``make eco-masks``).
+A top that integrates release 1.2 takes its timing from the models of release 1.2.

@@ -592,3 +592,95 @@ spares with the change list, metrics, chains in release 1.1's order, flush, rese
 both equivalence jobs on the ECO netlist, the abstract and the routed top, and the models (66 slacks).
 The full sign-off ``signoff run signoff/cme_engine.toml`` on commit 5635f77 (run ``signoff_1_2c``,
 2026-12-24), with those inputs, ended with SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, levels; setup +70.7 ps, hold +17.2 ps). Its record compared the figures of runs/signoff.csv.
+
+Integration figures
+-------------------
+
+Until release 2.1 the integration notes gave release 2.0 (``make rebuild-2.0``, run ``signoff_2_0``, layout
+of commit 8ed7fe5 in the releases' tree's ``build/g1200/flow``) as the 1.2 GHz grade: the same RTL, outline,
+macros, pins, reserved M7 tracks, supply straps, port budgets and functions as release 1.2, laid out anew
+with ``core_clk`` at 833.3 ps. For the top:
+
+- At SS in func the flat layout leaves 336.8 ps of slack on ``stop_ack`` to the ``core_clk`` synchronizer
+  and 359.8 ps to the ``apb_clk`` one, and 231.4 ps on the raw resets. The top bounds ``stop_ack`` to the
+  block's edge with that figure (Integration notes, section Port budgets).
+- The hand-off views are the grade's (``make handoff`` in the releases' tree, into its
+  ``build/g1200/handoff``). Their 66 port-group slacks lie within 2.59 ps of flat timing (``make
+  check-models``).
+- The abstract, the pins and the reserved tracks are those of release 1.2. The abstract's reserved tracks
+  are open and a small top routes across it (``make check-abstract check-abstract-route``).
+- The grade has 84 spare clusters (release 1.2: 64), so its metal-only changes find a spare within 22 um.
+
+Its figures against release 1.2's (run record Release 1.2, section Integration figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - setup and hold slack (sign-off)
+     - +70.7 ps (func SS), +17.2 ps (FF)
+     - +36.0 ps (func SS), +4.6 ps (FF)
+   * - power of the workload
+     - 76.4 mW
+     - 80.5 mW
+   * - static drop, VDD and VSS
+     - 1.91 % (13.4 mV)
+     - 2.12 % (14.8 mV), 2.08 % (14.6 mV)
+   * - wire length
+     - 556,114 um
+     - 552,039 um
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 307.0 ps, 224.0 ps
+     - 292.9 ps, 210.4 ps
+   * - mean register clock arrival at SS, TT, FF, the reference of the port budgets
+     - run record Release 1.0, section Integration figures
+     - ``core_clk`` 261.4, 202.7, 171.8 ps; ``host_clk`` 224.6, 173.1, 146.2 ps; ``dut_clk`` 248.1, 191.9,
+       162.3 ps; ``apb_clk`` 224.3, 174.0, 147.3 ps
+   * - macro clock lead over the mean register, at SS and FF
+     - 17.0 to 40.5 ps, 9.0 ps at the least
+     - 11.2 to 32.1 ps, 4.6 to 23.3 ps
+   * - timing models against flat timing
+     - 66 port-group slacks within 5.75 ps
+     - 66 port-group slacks within 2.59 ps
+
+The notes also compared it with release 2.1 (run ``signoff_2_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup and hold slack (sign-off)
+     - +36.0 ps (func SS), +4.6 ps (FF)
+     - +45.2 ps (func SS), +10.9 ps (FF)
+   * - power of the workload, idle power
+     - 80.52 mW, 75.09 mW
+     - 45.48 mW, 33.42 mW
+   * - leakage at TT, at FF
+     - 1.68 mW, 1.63 mW
+     - 1.66 mW, 1.62 mW
+   * - static drop, VDD and VSS
+     - 2.12 %, 2.08 %
+     - 1.27 % (8.9 mV), 1.82 % (12.7 mV)
+   * - wire length
+     - 552,039 um
+     - 567,835 um
+   * - ``core_clk`` latest register at SS, mean at TT
+     - 292.9 ps, 210.4 ps
+     - 295.8 ps, 219.9 ps
+   * - mean register clock arrival at SS, TT, FF, the reference of the port budgets
+     - ``core_clk`` 261.4, 202.7, 171.8 ps
+     - ``core_clk`` 269.8, 209.6, 177.9 ps; ``host_clk`` 223.7, 171.6, 143.9 ps; ``dut_clk`` 246.0, 190.5,
+       161.3 ps; ``apb_clk`` 234.6, 181.7, 153.3 ps
+   * - macro clock lead over the mean register, at SS and FF
+     - 11.2 to 32.1 ps, 4.6 to 23.3 ps
+     - 18.9 to 37.4 ps, 12.8 to 27.4 ps
+   * - timing models against flat timing
+     - 66 port-group slacks within 2.59 ps
+     - 66 port-group slacks within 2.56 ps
+
+A top that integrates the grade takes its timing from the grade's models and keeps its ``core_clk`` tree
+for 833.3 ps.
