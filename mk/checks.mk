@@ -125,38 +125,118 @@ check-spares-eco-fails:
 
 # Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
 # windows of the die that the default draw and these draws covered together, with those left out by location.
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+ifeq ($(PART),2.1)
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+else
+DRC_SEEDS ?= $(shell ls -d $(DRC_DRAWS_DIR)/seed* 2>/dev/null | sed 's/.*seed//' | grep -x '[0-9][0-9]*' | sort -n)
+endif
 DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
 DRC_DEFAULT_DIR ?= $(DRC_DRAWS_DIR)/default
 DRC_UNCOVERED = $(DRC_DRAWS_DIR)/uncovered.txt
 DRC_MACRO_LEFS = $(foreach macro,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN)),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-DRC_WINDOWS = python3 scripts/drc_windows.py $(foreach lef,$(DRC_MACRO_LEFS),--lef $(lef))
+DRC_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DRC_JOBS ?= 2
+DRC_COUNT = python3 scripts/drc_windows.py --def $(FLOW_DIR)/final.def --jobs $(DRC_JOBS)
+DRC_LEF_OPTIONS = $(foreach lef,$(DRC_MACRO_LEFS) $(DRC_CELL_LEFS),--lef $(lef))
+DRC_WINDOWS = $(DRC_COUNT) --cache $(DRC_DRAWS_DIR)/boxes $(DRC_LEF_OPTIONS)
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
-.PHONY: drc-draws drc-windows drc-windows-fails
+
+# $(1) seed option, $(2) run folder; fails unless the draw passed
+define DRC_DRAW
+{ run_status=0; signoff run $(SIGNOFF_CONFIG) --only drc $(1) --out $(2) > $(2).log 2>&1 || run_status=1; \
+	grep -E "^(PASS|FAIL|ERROR) +drc" $(2).log || tail -3 $(2).log; \
+	test $$run_status = 0 && grep -qE "^PASS +drc" $(2).log; }
+endef
+
+.PHONY: drc-draws drc-windows drc-windows-fails drc-draws-until
 drc-draws:
+	test -n "$(strip $(DRC_SEEDS))" || { echo "no seeds to draw: give DRC_SEEDS"; exit 1; }
 	mkdir -p $(DRC_DRAWS_DIR)
 	status=0; for seed in $(DRC_SEEDS); do \
-		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS_DIR)/seed$$seed \
-			> $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL|ERROR) +drc" $(DRC_DRAWS_DIR)/seed$$seed.log || { tail -3 $(DRC_DRAWS_DIR)/seed$$seed.log; status=1; }; \
+		$(call DRC_DRAW,--seed $$seed,$(DRC_DRAWS_DIR)/seed$$seed) || status=1; \
 	done; exit $$status
 
 drc-windows:
-	$(DRC_WINDOWS) $(DRC_DEFAULT_DIR) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS)) \
-		--def $(FLOW_DIR)/final.def --uncovered $(DRC_UNCOVERED)
+	$(DRC_WINDOWS) --uncovered $(DRC_UNCOVERED) $(DRC_DEFAULT_DIR) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS))
 
-# The count must fail on a run folder without DRC windows, and the list of windows left out on a DEF cut off
-# in its components and on a DEF of another die.
+# Seed after seed, counting after each draw, until 90 % of the die's windows are covered or five draws in a
+# row have each added fewer than five. A seed whose folder holds a report is counted without a new draw, and
+# DRC_UNTIL_DRY=1 draws nothing, so it replays the stopping rule on the draws that exist.
+DRC_UNTIL_PERCENT ?= 90
+DRC_UNTIL_STALL ?= 5 5
+DRC_UNTIL_TABLE = $(DRC_DRAWS_DIR)/until.txt
+drc-draws-until:
+	mkdir -p $(DRC_DRAWS_DIR)
+	test -f $(DRC_DEFAULT_DIR)/report.json || { test -z "$(DRC_UNTIL_DRY)" || { echo "no default draw in $(DRC_DEFAULT_DIR)"; exit 1; }; \
+		$(call DRC_DRAW,,$(DRC_DEFAULT_DIR)) || exit 1; }
+	folders=$(DRC_DEFAULT_DIR); seed=0; \
+	while :; do \
+		$(DRC_COUNT) --cache $(DRC_DRAWS_DIR)/boxes --until $(DRC_UNTIL_PERCENT) --stall $(DRC_UNTIL_STALL) --table $(DRC_UNTIL_TABLE) $$folders \
+			> $(DRC_DRAWS_DIR)/until.log 2>&1 || { cat $(DRC_DRAWS_DIR)/until.log; exit 1; }; \
+		tail -1 $(DRC_DRAWS_DIR)/until.log; \
+		if grep -q "^stop after" $(DRC_UNTIL_TABLE); then break; fi; \
+		seed=$$((seed + 1)); folder=$(DRC_DRAWS_DIR)/seed$$seed; \
+		if [ ! -f $$folder/report.json ]; then \
+			if [ -n "$(DRC_UNTIL_DRY)" ]; then echo "seed $$seed has no draw and would be drawn next"; break; fi; \
+			$(call DRC_DRAW,--seed $$seed,$$folder) || exit 1; \
+		fi; \
+		folders="$$folders $$folder"; \
+	done
+	cat $(DRC_UNTIL_TABLE)
+
+# The count must fail on each bad draw below, made from a one-window copy of the default draw that passes.
+# The list of windows left out must fail on a DEF cut off in its components, which the count also refuses
+# as another layout than the draws'.
 DRC_BAD_DIR = $(DRC_DRAWS_DIR)/bad
+DRC_BAD_REPORT = $(DRC_BAD_DIR)/one/report.json
+
+# $(1) case, $(2) run folders, $(3) words of the message
+define DRC_MUST_FAIL
+! $(DRC_COUNT) $(2) > $(DRC_BAD_DIR)/$(1).log 2>&1
+grep -F -- "$(3)" $(DRC_BAD_DIR)/$(1).log
+endef
+
+# $(1) case, $(2) edit of the one-window report
+define DRC_BAD_DRAW
+mkdir -p $(DRC_BAD_DIR)/$(1)/drc
+ln -s $(abspath $(DRC_DEFAULT_DIR))/drc/window0.gds $(DRC_BAD_DIR)/$(1)/drc/window0.gds
+sed $(2) $(DRC_BAD_REPORT) > $(DRC_BAD_DIR)/$(1)/report.json
+endef
+
 drc-windows-fails:
-	rm -rf $(DRC_BAD_DIR) && mkdir -p $(DRC_BAD_DIR)/drc
-	! python3 scripts/drc_windows.py $(DRC_BAD_DIR) > $(DRC_BAD_DIR).txt 2>&1
-	grep -q "no DRC windows" $(DRC_BAD_DIR).txt
+	rm -rf $(DRC_BAD_DIR) && mkdir -p $(DRC_BAD_DIR)/one/drc
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); drc = report["checks"]["drc"]; \
+		drc["notes"] = [re.sub(r"ran on \d+ of", "ran on 1 of", note) for note in drc["notes"]]; \
+		json.dump(report, open(sys.argv[2], "w"), indent=1)' $(DRC_DEFAULT_DIR)/report.json $(DRC_BAD_REPORT)
+	ln -s $(abspath $(DRC_DEFAULT_DIR))/drc/window0.gds $(DRC_BAD_DIR)/one/drc/window0.gds
+	$(DRC_COUNT) $(DRC_BAD_DIR)/one | tee $(DRC_BAD_DIR)/one.log
+	$(call DRC_BAD_DRAW,outside,-e '')
+	rm $(DRC_BAD_DIR)/outside/drc/window0.gds
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.transform(db.Trans(layout.top_cell().bbox().width(), 0)); layout.write(sys.argv[2])' \
+		$(DRC_DEFAULT_DIR)/drc/window0.gds $(DRC_BAD_DIR)/outside/drc/window0.gds
+	$(call DRC_MUST_FAIL,outside,$(DRC_BAD_DIR)/outside,lies outside the die)
+	$(call DRC_BAD_DRAW,empty,-e '')
+	rm $(DRC_BAD_DIR)/empty/drc/window0.gds
+	$(call DRC_MUST_FAIL,empty,$(DRC_BAD_DIR)/empty,no DRC windows)
+	$(call DRC_BAD_DRAW,extra,-e '')
+	ln -s $(abspath $(DRC_DEFAULT_DIR))/drc/window1.gds $(DRC_BAD_DIR)/extra/drc/window1.gds
+	$(call DRC_MUST_FAIL,extra,$(DRC_BAD_DIR)/extra,the drc folder holds 2 window GDS files)
+	$(call DRC_BAD_DRAW,unnoted,-e '/the deck ran on/d')
+	$(call DRC_MUST_FAIL,unnoted,$(DRC_BAD_DIR)/unnoted,0 notes on the deck's windows)
+	$(call DRC_BAD_DRAW,unparsed,-e 's/ of the die.s \([0-9]*\) windows;/ windows of \1;/')
+	$(call DRC_MUST_FAIL,unparsed,$(DRC_BAD_DIR)/unparsed,unparsed note on windows)
+	$(call DRC_BAD_DRAW,total,-e "s/die's \([0-9]*\) windows/die's 1\1 windows/")
+	$(call DRC_MUST_FAIL,total,$(DRC_BAD_DIR)/total,windows on the die)
+	$(call DRC_BAD_DRAW,failed,-e 's/"status": "pass"/"status": "fail"/')
+	$(call DRC_MUST_FAIL,failed,$(DRC_BAD_DIR)/failed,is 'fail')
+	$(call DRC_BAD_DRAW,inputs,-E -e 's/(final\.gds": ")[0-9a-f]+/\1other/')
+	$(call DRC_MUST_FAIL,inputs,$(DRC_BAD_DIR)/one $(DRC_BAD_DIR)/inputs,checked other inputs than)
 	sed '/^END COMPONENTS/Q' $(FLOW_DIR)/final.def > $(DRC_BAD_DIR)/cut.def
-	! $(DRC_WINDOWS) $(DRC_DEFAULT_DIR) --uncovered $(DRC_BAD_DIR)/cut.txt --def $(DRC_BAD_DIR)/cut.def > $(DRC_BAD_DIR)/cut.log 2>&1
-	grep -q "ends before END COMPONENTS" $(DRC_BAD_DIR)/cut.log
-	sed -e '/^DIEAREA/s/( \([0-9]*\) \([0-9]*\) ) ;/( \1 \20 ) ;/' -e '/^END COMPONENTS/q' $(FLOW_DIR)/final.def > $(DRC_BAD_DIR)/die.def
-	! $(DRC_WINDOWS) $(DRC_DEFAULT_DIR) --uncovered $(DRC_BAD_DIR)/die.txt --def $(DRC_BAD_DIR)/die.def > $(DRC_BAD_DIR)/die.log 2>&1
-	grep -q "is not the windows' die" $(DRC_BAD_DIR)/die.log
-	rm -f $(DRC_BAD_DIR)/*.def
-	echo "the window count failed on a run without DRC windows, and the list of windows left out on a cut DEF and on another die"
+	! python3 scripts/drc_windows.py --def $(DRC_BAD_DIR)/cut.def $(DRC_LEF_OPTIONS) --uncovered $(DRC_BAD_DIR)/cut.txt \
+		$(DRC_BAD_DIR)/one > $(DRC_BAD_DIR)/cut.log 2>&1
+	grep -F "ends before END COMPONENTS" $(DRC_BAD_DIR)/cut.log
+	! python3 scripts/drc_windows.py --def $(DRC_BAD_DIR)/cut.def $(DRC_BAD_DIR)/one > $(DRC_BAD_DIR)/layout.log 2>&1
+	grep -F "is not the layout that the draws checked" $(DRC_BAD_DIR)/layout.log
+	rm -f $(DRC_BAD_DIR)/cut.def
+	echo "the count failed on a window outside the die, a draw without windows or with one the report does not name, a report without its note on windows, with an unparsed or wrong one, a failed draw, draws of other inputs and a DEF of another layout; the list failed on a cut DEF"
