@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Coupling delay on the worst hold ends against their slack, from extracted coupling capacitance."""
+"""Coupling delay on hold ends against their slack, from extracted coupling capacitance."""
 
 import argparse
 import gzip
@@ -22,7 +22,8 @@ class CannotRun(Exception):
 
 
 def worst_ends(facts, count):
-    """The worst hold ends of one sign-off session, from its per-end slack rows (ns)."""
+    """The worst hold ends of one sign-off session, from its per-end slack rows (ns), or every end for a count
+    of None."""
     ends = {}
     rows = 0
     with open(facts) as lines:
@@ -41,9 +42,15 @@ def worst_ends(facts, count):
     return sorted(ends.items(), key=lambda item: item[1])[:count], ends
 
 
+def end_count(text):
+    return None if text == "all" else int(text)
+
+
 def read_paths(path):
     """Ends and the drivers along their paths, as the timing session wrote them."""
     ends = {}
+    if not Path(path).is_file():
+        raise CannotRun(f"{path}: no paths from the timing session")
     with open(path) as lines:
         for line in lines:
             fields = line.rstrip("\n").split("\t")
@@ -177,17 +184,19 @@ def command_table(args):
     try:
         paths = {}
         facts = {}
+        chosen = {}
         for mode in args.modes:
             paths[mode] = read_paths(Path(args.paths) / f"{mode}.tsv")
-            chosen, all_ends = worst_ends(Path(args.timing) / mode / args.corner / "sta.tsv", args.count)
+            worst, all_ends = worst_ends(Path(args.timing) / mode / args.corner / "sta.tsv", args.count)
             facts[mode] = all_ends
-            missing = {end for end, _ in chosen} - paths[mode].keys()
+            chosen[mode] = [end for end, _ in worst]
+            missing = set(chosen[mode]) - paths[mode].keys()
             if missing:
                 raise CannotRun(f"{mode}: {len(missing)} ends not timed, such as {sorted(missing)[0]}")
-        nets = {stage["net"] for mode in paths for end in paths[mode].values() for stage in end["stages"]
+        nets = {stage["net"] for mode in paths for end in chosen[mode] for stage in paths[mode][end]["stages"]
                 if stage["net"] != "-"}
         cells = {PORT_DRIVER if stage["cell"] == "port" else stage["cell"]
-                 for mode in paths for end in paths[mode].values() for stage in end["stages"]}
+                 for mode in paths for end in chosen[mode] for stage in paths[mode][end]["stages"]}
         coupling, entries = read_coupling(args.spef, nets)
         resistance = drive_resistances(args.liberty, cells)
     except CannotRun as error:
@@ -196,7 +205,8 @@ def command_table(args):
         return 2
 
     for mode in args.modes:
-        for end, timed in paths[mode].items():
+        for end in chosen[mode]:
+            timed = paths[mode][end]
             parts = {"data": 0.0, "launch_clock": 0.0, "capture_clock": 0.0}
             for stage in timed["stages"]:
                 if stage["net"] == "-":
@@ -209,14 +219,28 @@ def command_table(args):
 
     rows.sort(key=lambda row: row[6])
     failing = [row for row in rows if row[6] < 0]
+    scope = "every end" if args.count is None else f"the {args.count} worst ends"
     lines = [f"# parasitics {args.spef} ({entries} coupling entries)",
-             f"# slack: sign-off, {args.corner}, the {args.count} worst ends of each mode; "
+             f"# slack: sign-off, {args.corner}, {scope} of each mode; "
              f"Miller swing {args.miller_swing} on each net; drive slope at {SLEW_PS:.0f} ps input slew",
              f"{'end':<64} {'mode':<8} {'slack':>7} {'retimed':>7} {'data':>6} {'launch':>6} {'capture':>7} "
              f"{'delta':>6} {'left':>7}"]
     for end, mode, slack, retimed, parts, delta, left in rows:
         lines.append(f"{end:<64} {mode:<8} {slack:7.2f} {retimed:7.2f} {parts['data']:6.2f} "
                      f"{parts['launch_clock']:6.2f} {parts['capture_clock']:7.2f} {delta:6.2f} {left:7.2f}")
+
+    # by mode
+    summary = []
+    for mode in args.modes:
+        own = [row for row in rows if row[1] == mode]
+        deltas = sorted(row[5] for row in own)
+        apart = max(abs(row[2] - row[3]) for row in own)
+        summary.append(f"{mode}: {len(own)} of {len(facts[mode])} ends, slack {min(row[2] for row in own):.2f} to "
+                       f"{max(row[2] for row in own):.2f} ps, delta median {deltas[len(deltas) // 2]:.2f} ps, "
+                       f"largest {deltas[-1]:.2f} ps, least left {own[0][6]:.2f} ps at {own[0][0]}, "
+                       f"{sum(1 for row in own if row[6] < 0)} short, retimed slack within {apart:.2f} ps")
+    lines += summary
+
     deltas = sorted(row[5] for row in rows)
     guard = math.ceil(max(deltas))
     padded = set()
@@ -234,7 +258,7 @@ def command_table(args):
         lines.append(f"PASS  the hold slack of every end covers its estimated coupling delta, least left "
                      f"{rows[0][6]:.2f} ps at {rows[0][0]} in {rows[0][1]}")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[-3:]))
+    print("\n".join(summary + lines[-3:]))
     if args.guard:
         write_guard(args, failing)
     return 1 if failing else 0
@@ -256,7 +280,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     ends = commands.add_parser("ends", help="the worst hold ends of one sign-off session")
     ends.add_argument("--facts", required=True)
-    ends.add_argument("--count", type=int, default=50)
+    ends.add_argument("--count", type=end_count, default="all", help="a number of ends, or all")
     ends.add_argument("--out", required=True)
     table = commands.add_parser("table", help="coupling delta against slack")
     table.add_argument("--timing", required=True, help="the sign-off's timing folder")
@@ -265,7 +289,7 @@ def main():
     table.add_argument("--liberty", nargs="+", required=True)
     table.add_argument("--modes", nargs="+", default=list(MODES))
     table.add_argument("--corner", default="FF")
-    table.add_argument("--count", type=int, default=50)
+    table.add_argument("--count", type=end_count, default="all", help="a number of ends, or all")
     table.add_argument("--miller-swing", type=float, default=1.0)
     table.add_argument("--out", required=True)
     table.add_argument("--guard", help="Tcl list of the failing ends with the hold each needs, for the ECO stage")

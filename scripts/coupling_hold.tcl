@@ -78,26 +78,27 @@ proc drivers {path} {
     return $found
 }
 
+# worst hold path of every asked end, from one search
+# An end captured by two clocks has a path in each clock's group, so the one with less slack is kept.
+set wanted [dict create]
+foreach end [split [string trim [read [open $::env(COUPLING_ENDS)]]] \n] {
+    dict set wanted $end 1
+}
+set found [dict create]
+set path_ends [find_timing_paths -path_delay min -group_path_count [sta::endpoint_count] -endpoint_path_count 1]
+foreach path_end $path_ends {
+    set end [get_full_name [$path_end pin]]
+    if {![dict exists $wanted $end]} continue
+    set slack [$path_end slack]
+    if {[dict exists $found $end] && [lindex [dict get $found $end] 0] <= $slack} continue
+    dict set found $end [list $slack $path_end]
+}
+puts "hold ends: [dict size $wanted] asked, [llength $path_ends] paths, [dict size $found] of the asked ends timed"
+
 set channel [open $::env(COUPLING_OUT).part w]
-set ends [split [string trim [read [open $::env(COUPLING_ENDS)]]] \n]
-foreach end $ends {
-    # A bracket in a name reads as a pattern unless the plain name is found first.
-    if {[string first / $end] >= 0} {
-        set target [get_pins -quiet $end]
-        if {$target eq ""} {
-            set target [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
-        }
-    } else {
-        set target [get_ports -quiet $end]
-    }
-    if {$target eq ""} {
-        error "no such pin or port: $end"
-    }
-    set path_end [lindex [find_timing_paths -path_delay min -to $target -group_path_count 1 -endpoint_path_count 1] 0]
-    if {$path_end eq ""} {
-        error "no hold path to $end in $mode"
-    }
-    puts $channel [join [list end $end [format %.3f [expr {[$path_end slack] * 1e12}]]] \t]
+dict for {end timed} $found {
+    lassign $timed slack path_end
+    puts $channel [join [list end $end [format %.3f [expr {$slack * 1e12}]]] \t]
 
     # A driver on both clock paths is common and moves both edges alike.
     set launch [drivers [$path_end path]]
