@@ -15,7 +15,8 @@ POWER_DIR ?= $(BUILD)/power30
 POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_3_0
 POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
 POWER_SOURCES ?= .
-POWER_RUN ?= release_3_0
+POWER_RUN ?= signoff_3_0
+POWER_LIMITS ?= signoff/cme_engine_compact.limits.toml
 endif
 POWER_DIR ?= $(BUILD)/power20
 POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_1200

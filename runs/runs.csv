@@ -93,3 +93,8 @@ signoff_2_1,2026-12-24,f3aa063,signoff,0.0452,0.0,0.0109,,0,11301.1,"release 2.1
 release_2_1,2026-12-24,099c08a,signoff,0.0452,0.0,0.0109,,0,11301.1,"signoff run signoff/cme_engine_2_1.toml --release in a clean clone beside the locked files (built on f3aa063): SIGNOFF PASS, 30 passed, faults 11/11, record 20/20; final.def rebuilt equal to the committed SHA-256; make signoff-own passed"
 ci_clean_clone_f6b8857,2026-12-24,f6b8857,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1283 s"
 drc_draws_2_1,2026-12-24,f6b8857,signoff,,,,,0,,"release 2.1: signoff --only drc, default draw and --seed 1 to 10, all PASS; 242 of 384 windows (63 %) counted over seeds 1 to 8; the count stopped on seed 9 (two windows on one grid place); stopped for time"
+layout_3_0_run1,2026-12-24,9d8ef2a,route,0.0361,0.0,0.0098,0,375,,"release 3.0 run 1, compact 3:2 outline 142.992 x 214.488 um, east column at x = 105.408 um: placement +39.3 ps, global route 14 gcell edges over the adjusted capacity by 14 tracks, all with free tracks; detailed route left 375 end-of-line and minimum-area faults on VSS M2 rails starting under an M9 strap's via column at x = 123.2 um; stopped"
+layout_3_0_run2,2026-12-24,75567e7,final,0.0354,0.0,0.0102,0,0,,"release 3.0 run 2, east column at x = 103.68 um: placement +54.1 ps, CTS +28.4/+10.5 ps, global route 9 gcell edges over the adjusted capacity by 9 tracks, all with free tracks, +13.1/+9.1 ps after repair; 0 router violations; ECO 3 hold buffers; final +35.4/+10.2 ps (flow's timer); final.def eed4866f..."
+coupling_hold_all_2_1,2026-12-24,f4d592c,signoff,,,,,,,"release 2.1: make coupling-hold PART=2.1 on every hold end from run signoff_2_1's FF extraction: FAIL, u_tracker.g_thread[20].g_entry[1].stored[14]$_DFF_P_/SI short of its estimated delta by 0.36 ps (func) and 0.79 ps (shift, capture); 13 min 21 s; coupling-hold-fails passed"
+signoff_3_0,2026-12-24,75567e7,signoff,0.0417,0.0,0.0104,0,0,11235.2,"release 3.0, layout of run 2: make signoff RECORD=1: SIGNOFF PASS, 29 passed; die 30,670 um2, util 62.99 %, 46.14 mW (idle 34.13), IR 2.36/1.22 %, hold buffers 2.29 %, SLVT 4.69 %; make signoff-own beside it: every project check passed but coupling-hold (186 ends short on every-end estimate, worst -16.29 ps)"
+drc_draws_3_0,2026-12-24,75567e7,signoff,,,,,0,,"release 3.0: make drc-draws-until: default draw PASS (66 of 330 windows); the count stopped, window 0's box holds no one 10 um tile of the smaller die; no seeded draw"

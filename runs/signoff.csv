@@ -53,3 +53,21 @@ cme_engine_2_1,setup_slack_ns,0.045165
 cme_engine_2_1,synth_cells,48612
 cme_engine_2_1,timed_endpoints,118589
 cme_engine_2_1,wire_length_um,567835
+cme_engine_3_0,bench_one_thread_beats_per_kcycle,1000
+cme_engine_3_0,bench_outbound_beats_per_kcycle,1000
+cme_engine_3_0,bench_shared_buffer_results_per_kcycle,1000
+cme_engine_3_0,bench_stop_latency_cycles,2
+cme_engine_3_0,bench_zero_word_beats_per_kcycle,1000
+cme_engine_3_0,cell_area_um2,11235.2
+cme_engine_3_0,core_area_um2,28904.8
+cme_engine_3_0,die_area_um2,30670.1
+cme_engine_3_0,excepted_endpoints,1652
+cme_engine_3_0,exceptions,27
+cme_engine_3_0,hold_slack_ns,0.010365
+cme_engine_3_0,max_delays_ns,4.7666
+cme_engine_3_0,period_ns,0.8333
+cme_engine_3_0,power_mw,46.1376
+cme_engine_3_0,setup_slack_ns,0.041736
+cme_engine_3_0,synth_cells,48612
+cme_engine_3_0,timed_endpoints,118589
+cme_engine_3_0,wire_length_um,550190
