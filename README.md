@@ -1,14 +1,16 @@
 # Bengbu-CME call marshaling engine
 
-`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 with 32 threads, about 59,000 placed cells and 12 SRAM macros, on the outline fixed at RTL freeze, and is taken from RTL to GDS in three modes (func, shift, capture). It carries clusters of spare cells and a revision byte set by tie cells, so that a fix after tape-out can be made on the metal masks alone.
+`cme_engine` is the imported-function call marshaling engine of a co-emulation host interface chip. It takes calls from four call-site ports of an emulated design, stages their arguments in eight SRAM banks, sends them to host software as a 128-bit AXI4-Stream, takes the answers on a second stream and presents the results on four return ports. A blocking call stops the design clock until its result is ready. The block is built flat in ASAP7 with 32 threads, about 59,000 placed cells and 12 SRAM macros, and is taken from RTL to GDS in three modes (func, shift, capture). It carries clusters of spare cells and a revision byte set by tie cells, so that a fix after tape-out can be made on the metal masks alone.
 
-The sources build **release 2.1**, the 1.2 GHz grade (`core_clk` at 833.3 ps) with each macro clock behind a clock gate, and `make`'s targets build it. **Release 2.0** (the same grade without the macro clock gates) and **release 1.2** (the 1.0625 GHz part, `core_clk` at 941.1 ps) were signed off from commit 09ff593 and are built from that commit's own sources by targets of their own. Every clock other than `core_clk`, every port budget and every bar is the same in all three.
+The sources build **release 3.0**, the compact derivative of the 1.2 GHz grade (`core_clk` at 833.3 ps, each macro clock behind a clock gate) on a die of 142.992 x 214.488 um, 80 % of the outline fixed at RTL freeze, and `make`'s targets build it. The same sources build **release 2.1**, the grade on the frozen outline, with `PART=2.1`. **Release 2.0** (the grade without the macro clock gates) and **release 1.2** (the 1.0625 GHz part, `core_clk` at 941.1 ps) were signed off from commit 09ff593 and are built from that commit's own sources by targets of their own. Every clock other than `core_clk`, every port budget and every bar is the same in all of them.
 
-![floorplan of the routed layout of release 2.1](doc/layout_2_1.png)
+![floorplan of the routed layout of release 3.0](doc/layout_3_0.png)
 
-*Floorplan of the routed layout of release 2.1 on the frozen outline of 159.948 x 239.922 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 84 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py). The pictures of releases 2.0 and 1.2 are [doc/layout_1200.png](doc/layout_1200.png) and [doc/layout_final.png](doc/layout_final.png).*
+*Floorplan of the routed layout of release 3.0 on its die of 142.992 x 214.488 um: the twelve macros by function, with a bar on their pin edge, the standard-cell density, the 68 spare clusters (green), the revision tie cells (black), the pins of each interface on their side, and a magnified strip of M7 tracks with the reserved ones in red. Drawn from the routed DEF by `make picture` (scripts/layout_picture.py). The pictures of releases 2.1, 2.0 and 1.2 are [doc/layout_2_1.png](doc/layout_2_1.png), [doc/layout_1200.png](doc/layout_1200.png) and [doc/layout_final.png](doc/layout_final.png).*
 
 ## Releases
+
+**Release 3.0** is release 2.1's design on a die of 142.992 x 214.488 um (30,670 um2), 80 % of the outline fixed at RTL freeze, for a tighter chip floorplan, with the same RTL, macros, constraints and the grade's locked limits without the outline goal (`signoff/cme_engine_compact.limits.toml`, included by `signoff/cme_engine_3_0.toml`). The floorplan keeps the data flow's sides and sizes each strip from release 2.1's placed area (plan, section Compact derivative). The first layout left 375 rail faults where rows began under an M9 strap's via column; the second, with the east bank column one grid step west, routed clean with no overflow at global route (run record [Release 3.0](runs/release_3_0.rst), congestion map doc/congestion_3_0.png). It is signed off: `make signoff RECORD=1` ended with SIGNOFF PASS (29 checks passed; run `signoff_3_0`), with setup +41.7 ps, hold +10.4 ps, IR 2.36 %, utilization 62.99 %. Two bars are missed and listed open: the workload's power is 46.14 mW, 0.66 mW above release 2.1's, all of it in 100 more clock buffers; and the coupling estimate on every hold end finds 186 ends short by up to 16.3 ps, because the ECO stage's guard list is still release 2.1's. The release run in a clean clone, its rebuild of `final.def`, CI on these commits and DRC draws beyond the default were not run.
 
 **Release 2.1** is release 2.0's grade with its power brought from 80.52 mW to 45.48 mW in the sign-off workload, below release 1.2's 76.43 mW. A breakdown of release 2.0's power from its own sign-off run (run record [Power breakdown of release 2.0](runs/power_breakdown_2_0.rst)) put 40.9 mW on the macros' clock pins, 34.9 mW of it in cycles in which the macro was not enabled, because each macro clock ran free. The one RTL change of the release gates each macro clock pin by its port's access (run record [RTL change after freeze: macro clock gates](runs/rtl_change_macro_clock_gates.rst)). The outline, macros, pins, reserved M7 tracks, supply grid, spare clusters and constraints are release 2.0's, and the layout was made anew by the same flow, with two changes: a lockup latch never raises a clock leaf over the fanout limit, and the ECO stage guards three hold ends against the estimated coupling delay (run record [Release 2.1](runs/release_2_1.rst)). It is signed off: `make signoff RECORD=1` on commit f3aa063 ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) and every project check passed (run `signoff_2_1`); the release run, `signoff run signoff/cme_engine_2_1.toml --release` in a clean clone beside the locked limits, also ended with SIGNOFF PASS: 30 checks passed, the locked files compared, the 11 faults caught and the record within tolerance (20 of 20), with the same figures, and every project check passed in the same clone (run `release_2_1`, excerpt runs/release_2_1_release_report.txt). The clean clone rebuilt `final.def` equal to the committed SHA-256. `.ci/run` passed in a clean clone of f6b8857 with an empty HOME (1283 s).
 
@@ -20,7 +22,8 @@ How each release is rebuilt from a clean clone and signed off:
 
 | release | sources | rebuild | sign-off |
 |---|---|---|---|
-| 2.1, 1.2 GHz grade with gated macro clocks | this commit | `make layout` (synthesis and the flow's stages into `build/r21/flow`), `make views`, `make handoff`; `make check-final-def` compares `final.def` with `eco/release_2_1_final_def.sha256` | `make signoff` |
+| 3.0, compact derivative of release 2.1 | this commit | `make layout` (synthesis and the flow's stages into `build/r30/flow`), `make views`, `make handoff`; `make check-final-def` compares `final.def` with `eco/release_3_0_final_def.sha256` | `make signoff` |
+| 2.1, 1.2 GHz grade with gated macro clocks | this commit | `make layout PART=2.1` (into `build/r21/flow`), `make views PART=2.1`, `make handoff PART=2.1`; `make check-final-def PART=2.1` compares `final.def` with `eco/release_2_1_final_def.sha256` | `make signoff PART=2.1` |
 | 2.0, 1.2 GHz grade | commit 09ff593 | `make rebuild-2.0`: the commit's sources unpacked beside the project (`../cme-release-2.0`), its own `make layout PART=2.0`, then `final.def` and the synthesised netlist against `eco/releases.sha256` | `make signoff-2.0` |
 | 1.2, 1.0625 GHz | commit 09ff593 | `make rebuild-1.2`: the same tree with `PART=1.2`, which builds release 1.1's base from commit 1a1ca86, requires its `final.def` to equal release 1.1's and applies the metal-only change `eco/stop_ack_status.txt`; then `final.def` and the netlist against `eco/releases.sha256` | `make signoff-1.2` |
 | 1.1 | commit 1a1ca86 | `git checkout 1a1ca86`, then `make final gds views` | its own `make signoff` |
@@ -30,35 +33,35 @@ On this machine releases 2.0 and 1.2 do not rebuild bit for bit, although their 
 
 ## Targets and results
 
-Release 2.1's figures come from `make signoff RECORD=1` at commit f3aa063 (run `signoff_2_1`, layout of run 5 in `build/r21/flow`, `final.def` SHA-256 a39389d1...), release 2.0's from run `signoff_2_0` at commit 8ed7fe5, and release 1.2's from run `signoff_1_2` at commit 6af3e62. The sign-off figures are in runs/signoff.csv (`cme_engine_2_1`, `cme_engine_1200`, `cme_engine`), and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
+Release 3.0's figures come from `make signoff RECORD=1` on the layout of commit 75567e7 (run `signoff_3_0`, layout of run 2 in `build/r30/flow`, `final.def` SHA-256 eed4866f...) and the project's checks run beside it on the same layout, with `make power-breakdown POWER_RELEASE=3.0` and `make congestion-map`. Release 2.1's figures come from `make signoff RECORD=1` at commit f3aa063 (run `signoff_2_1`, layout of run 5 in `build/r21/flow`, `final.def` SHA-256 a39389d1...), release 2.0's from run `signoff_2_0` at commit 8ed7fe5, and release 1.2's from run `signoff_1_2` at commit 6af3e62. The sign-off figures are in runs/signoff.csv (`cme_engine_2_1`, `cme_engine_1200`, `cme_engine`), and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
 
-| target (the specification's) | release 2.1 (833.3 ps) | release 2.0 (833.3 ps) | release 1.2 (941.1 ps) | run |
-|---|---|---|---|---|
-| power of the workload, at most 76.43 mW for release 2.1 | 45.48 mW (idle 33.42 mW) | 80.52 mW (idle 75.09 mW) | 76.43 mW | sign-off `power` (TT, run `workload`); `make power-breakdown` |
-| outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | 1000 | 1000 | sign-off `bench`, run `workload` |
-| blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | 2 cycles | 2 cycles | sign-off `bench`, run `stop` |
-| about 50,000 placed cells | 59,861 placed (without taps and fill), 48,612 after synthesis | 58,819, 48,420 | 60,459, 48,428 | sign-off `placement`, `size` |
-| outline 3:2, 50 % utilization, fixed at RTL freeze | die 159.948 x 239.922 um, 50.35 % | the same die, 50.19 % | the same die, 50.64 % | sign-off `goals`, `make metrics` |
-| setup and hold in func, shift and capture at SS, TT and FF | setup +45.2 ps (func SS), hold +10.9 ps (FF), 69 of 69 items | +36.0 ps, +4.6 ps, 69 of 69 | +70.7 ps, +17.2 ps, 69 of 69 | sign-off `slack` |
-| hold buffers at most 8 % of standard-cell area | 3,420 buffers, 2.49 % | 2,902, 2.10 % | 4,517, 3.15 % | `make metrics`, `make hold-breakdown` |
-| clock insertion about 250 ps at TT, within 350 ps at SS | core_clk mean 219.9 ps at TT, latest register 295.8 ps at SS | 210.4 ps, 292.9 ps | 224.0 ps, 307.0 ps | `make metrics` (clock table) |
-| skew within 80 ps in the core, host and dut domains | 33.1, 33.6, 25.5 ps at SS | 41.0, 21.8, 18.9 ps | 38.2, 32.1, 23.2 ps | `make metrics` (clock table) |
-| macro clock pins about 30 ps ahead of the flops | 18.9 to 37.4 ps at SS, 12.8 to 27.4 ps at FF | 11.2 to 32.1 ps, 4.6 to 23.3 ps | 17.0 to 40.5 ps, 9.0 ps at FF at the least | `make metrics` |
-| SLVT at most 25 % of cells | 3.71 % | 7.48 % | 5.05 % | `make metrics` (SLVT table) |
-| port budgets of the specification | met in every mode | met in every mode | met in every mode | sign-off `sdc`, `constrained` |
-| static IR drop at most 3 % per rail | 1.27 % VDD (8.9 mV), 1.82 % VSS (12.7 mV) | 2.12 % VDD, 2.08 % VSS | 1.91 % | sign-off `ir` |
-| routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 833 of 2,499 M7 tracks reserved; a small top routed across the abstract | the same | the same | sign-off `routing`, `make check-abstract`, `make check-abstract-route` |
-| DRC, LVS, antennas | 0 markers beyond stock; the default draw and seeds 1 to 8 together 242 of 384 windows (63 %); LVS pass; no antenna rules in the kit | 0 beyond stock in five draws, 208 of 384 windows | default draw | sign-off `drc`, `lvs`, `antenna`, `make drc-draws drc-windows` |
-| bench catches 85 % of mutants, 70 % in control logic | default draw 27 of 30 (90 %), control 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| line and branch coverage at least 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off `coverage` |
-| every scan chain shifts a pattern unchanged | 16 of 16 chains, 18,928 flops, 3 lockup latches | 16 of 16 chains, 18,928 flops | 16 of 16, 18,926 flops | `make scan-chains scan-flush` |
-| no control output unknown after reset | none on the RTL or on `final.v` | none | none | `make reset-check`, `make reset-check-netlist` |
-| ID and STATUS reads | ID 0x434D4502 and every STATUS bit 3 check (61) on `final.v` | ID 0x434D4502 and every STATUS bit 3 check on `final.v` | the same on the ECO netlist | `make id-read status-read` |
-| placed netlist equal to the RTL | EQUIVALENT | EQUIVALENT | (ECO netlist: both jobs EQUIVALENT) | `make equivalence` |
-| timing models of the three modes at SS, TT and FF agree with flat timing | 66 port-group slacks within 2.56 ps | 66 port-group slacks within 2.59 ps | within 5.75 ps | `make check-models` |
-| spare cells within reach, 1 to 2 % of standard-cell area, kept through repair | 84 clusters of 17 cells, 186.2 um2 (1.65 %), farthest point 21.8 um of the 22 um reach | 84 clusters of 17 cells, 186.2 um2 (1.66 %), farthest point 21.8 um of the 22 um reach | 64 clusters, 141.8 um2 (1.24 %), 24.5 um of 25 um | `make check-spares`, `make spare-reach` |
-| hold ends against their estimated coupling delay (the project's bound, no crosstalk analysis) | every one of the 400 worst ends of each mode covers its delta, the least by 0.67 ps; largest delta 14.36 ps | 14 of the 50 worst ends of each mode short, by up to 12.1 ps | not estimated | `make coupling-hold` |
-| synchronizers into `core_clk` | not measured again (the same synchronizers and period as release 2.0) | at least 643.2 ps to resolve at SS; no MTBF, since the kit gives no metastability data | at least 674.3 ps | `make sync-resolution` |
+| target (the specification's) | release 3.0 (833.3 ps) | release 2.1 (833.3 ps) | release 2.0 (833.3 ps) | release 1.2 (941.1 ps) | run |
+|---|---|---|---|---|---|
+| power of the workload, at most 76.43 mW for release 2.1 | 46.14 mW (idle 34.13 mW), 0.66 mW above release 2.1, listed open | 45.48 mW (idle 33.42 mW) | 80.52 mW (idle 75.09 mW) | 76.43 mW | sign-off `power` (TT, run `workload`); `make power-breakdown` |
+| outbound throughput, one beat per host cycle (goal 1000 per 1000 cycles) | 1000 | 1000 | 1000 | 1000 | sign-off `bench`, run `workload` |
+| blocking call raises `stop_req` within 3 `dut_clk` cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | sign-off `bench`, run `stop` |
+| about 50,000 placed cells | 58,939 placed, 48,612 after synthesis | 59,861 placed (without taps and fill), 48,612 after synthesis | 58,819, 48,420 | 60,459, 48,428 | sign-off `placement`, `size` |
+| outline 3:2, 50 % utilization, fixed at RTL freeze | die 142.992 x 214.488 um (30,670 um2, target at most 30,700), 62.99 % | die 159.948 x 239.922 um, 50.35 % | the same die, 50.19 % | the same die, 50.64 % | sign-off `goals`, `make metrics` |
+| setup and hold in func, shift and capture at SS, TT and FF | setup +41.7 ps, hold +10.4 ps, 69 of 69 items | setup +45.2 ps (func SS), hold +10.9 ps (FF), 69 of 69 items | +36.0 ps, +4.6 ps, 69 of 69 | +70.7 ps, +17.2 ps, 69 of 69 | sign-off `slack` |
+| hold buffers at most 8 % of standard-cell area | 3,152 buffers, 2.29 % | 3,420 buffers, 2.49 % | 2,902, 2.10 % | 4,517, 3.15 % | `make metrics`, `make hold-breakdown` |
+| clock insertion about 250 ps at TT, within 350 ps at SS | core_clk mean 215.6 ps at TT, latest register 299.9 ps at SS | core_clk mean 219.9 ps at TT, latest register 295.8 ps at SS | 210.4 ps, 292.9 ps | 224.0 ps, 307.0 ps | `make metrics` (clock table) |
+| skew within 80 ps in the core, host and dut domains | 43.0, 24.1, 18.7 ps at SS | 33.1, 33.6, 25.5 ps at SS | 41.0, 21.8, 18.9 ps | 38.2, 32.1, 23.2 ps | `make metrics` (clock table) |
+| macro clock pins about 30 ps ahead of the flops | 8.7 to 34.3 ps at SS, 8.2 to 24.6 ps at FF | 18.9 to 37.4 ps at SS, 12.8 to 27.4 ps at FF | 11.2 to 32.1 ps, 4.6 to 23.3 ps | 17.0 to 40.5 ps, 9.0 ps at FF at the least | `make metrics` |
+| SLVT at most 25 % of cells | 4.69 % | 3.71 % | 7.48 % | 5.05 % | `make metrics` (SLVT table) |
+| port budgets of the specification | met in every mode | met in every mode | met in every mode | met in every mode | sign-off `sdc`, `constrained` |
+| static IR drop at most 3 % per rail | 2.36 % VDD (16.5 mV), 1.22 % VSS (8.5 mV) | 1.27 % VDD (8.9 mV), 1.82 % VSS (12.7 mV) | 2.12 % VDD, 2.08 % VSS | 1.91 % | sign-off `ir` |
+| routing on M1 to M7, supply on M8 and M9, every third M7 track kept for the top | 0 router violations; 745 of 2,234 M7 tracks reserved; a small top routed across the abstract | 0 router violations; 833 of 2,499 M7 tracks reserved; a small top routed across the abstract | the same | the same | sign-off `routing`, `make check-abstract`, `make check-abstract-route` |
+| DRC, LVS, antennas | 0 markers beyond stock in the default draw (66 of 330 windows); LVS pass; no seeded draws | 0 markers beyond stock; the default draw and seeds 1 to 8 together 242 of 384 windows (63 %); LVS pass; no antenna rules in the kit | 0 beyond stock in five draws, 208 of 384 windows | default draw | sign-off `drc`, `lvs`, `antenna`, `make drc-draws drc-windows` |
+| bench catches 85 % of mutants, 70 % in control logic | 27 of 30, control 20 of 20 | default draw 27 of 30 (90 %), control 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| line and branch coverage at least 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off `coverage` |
+| every scan chain shifts a pattern unchanged | 16 of 16 chains (scan flush PASS) | 16 of 16 chains, 18,928 flops, 3 lockup latches | 16 of 16 chains, 18,928 flops | 16 of 16, 18,926 flops | `make scan-chains scan-flush` |
+| no control output unknown after reset | none on the RTL or on `final.v` | none on the RTL or on `final.v` | none | none | `make reset-check`, `make reset-check-netlist` |
+| ID and STATUS reads | ID 0x434D4502 and every STATUS bit 3 check on `final.v` | ID 0x434D4502 and every STATUS bit 3 check (61) on `final.v` | ID 0x434D4502 and every STATUS bit 3 check on `final.v` | the same on the ECO netlist | `make id-read status-read` |
+| placed netlist equal to the RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT | (ECO netlist: both jobs EQUIVALENT) | `make equivalence` |
+| timing models of the three modes at SS, TT and FF agree with flat timing | 66 port-group slacks within the limit | 66 port-group slacks within 2.56 ps | 66 port-group slacks within 2.59 ps | within 5.75 ps | `make check-models` |
+| spare cells within reach, 1 to 2 % of standard-cell area, kept through repair | 68 clusters of 17 cells, 150.7 um2 (1.34 %), farthest point 19.6 um of 22 um | 84 clusters of 17 cells, 186.2 um2 (1.65 %), farthest point 21.8 um of the 22 um reach | 84 clusters of 17 cells, 186.2 um2 (1.66 %), farthest point 21.8 um of the 22 um reach | 64 clusters, 141.8 um2 (1.24 %), 24.5 um of 25 um | `make check-spares`, `make spare-reach` |
+| hold ends against their estimated coupling delay (the project's bound, no crosstalk analysis) | every end of each mode estimated: 186 ends short, by up to 16.29 ps, listed open (release 2.1 on every end: one short by 0.79 ps) | every one of the 400 worst ends of each mode covers its delta, the least by 0.67 ps; largest delta 14.36 ps | 14 of the 50 worst ends of each mode short, by up to 12.1 ps | not estimated | `make coupling-hold` |
+| synchronizers into `core_clk` | not measured again | not measured again (the same synchronizers and period as release 2.0) | at least 643.2 ps to resolve at SS; no MTBF, since the kit gives no metastability data | at least 674.3 ps | `make sync-resolution` |
 
 Worst hold slack by corner and mode, from `make metrics` in the same runs (ps):
 
@@ -82,6 +85,11 @@ Closed: the specification, interface and review table (R1 to R10, and the STATUS
 
 Open, or judged only in part:
 
+- Release 3.0's workload power, 46.14 mW, is 0.66 mW above release 2.1's 45.48 mW, the bar of the release: `make power-breakdown POWER_RELEASE=3.0` puts 0.65 mW of it in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv). Why the tree builder needed 100 more buffers on the denser core was not traced.
+- Release 3.0's coupling estimate on every hold end fails: 186 ends short of their estimated delta, the worst by 16.29 ps (`u_return_port.g_site[0].g_record[13].value[10]$_DFF_P_/SI`, shift). The ECO stage reads one guard list, `flow/coupling_guard.tcl`, written for release 2.1; release 3.0 needs its own and a new ECO stage and sign-off. On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture, beyond the 400 ends that its sign-off estimated. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
+- Release 3.0 has no release run: `--release` in a clean clone, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run, nor `.ci/run` on the commits of release 3.0 (the last CI run passed on f6b8857).
+- Release 3.0's DRC: the default draw passed (66 of 330 windows); `make drc-draws-until` stopped in its count, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made.
+- Release 3.0's macro clock pins lead the flops by 8.7 ps at the least at SS and 8.2 ps at FF, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
 - Review finding R1 has no fault entry: with its fix removed no port changes, because a call's last word is always in its bank at least six core cycles before the drain can read it (runs/review_faults.rst). The other ten high findings and the stop-request rule each have one.
 - Mutant survivors: two of the default draw, four, three and three of `--seed 1`, `--seed 2` and `--seed 4`, and 21 of `--seed 5` to `--seed 8`, each with its reason in the Verification plan; the four survivors of `--seed 3` are not analysed. `--seed 5` and `--seed 6` first caught 23 and 24 of 30, below the bar, and ten survivors of the four new draws were answered by new bench phases. Of those left, seed 5 3, seed 6 9 and seed 7 27 are forbidden changes that the bench does not reach, and ten more change the ports only in ways that the interface permits and the bench does not notice (Verification plan, Mutants). The bench's twelve runs now take 14.0 s of simulation, near the 15 s of the design file. Default mutant 12 and `--seed 4` mutant 16 are weaknesses: they move `csN_ready` one or two `dut_clk` edges earlier after a reset, which the interface does not fix. The bench's hold check of `rpN_data` and `rpN_header` between results is stricter than the interface.
@@ -98,8 +106,8 @@ Open, or judged only in part:
 - Release 1.2's macro clock pins lead the flops by less than the planned 30 ps in places: 17.0 ps at SS and 9.0 ps at FF at the least (`make metrics`). Hold is met at every macro input in every corner, so the lead was not rebuilt.
 - Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
 - The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for releases 2.0 and 2.1); a fix on a path with less slack needs more than a spare in reach.
-- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and eight more covering 242 windows (63 %), short of the 90 % asked for: the draws stopped for the session's time, and they repeat windows, adding 6 and 4 new ones in the last two; seeds 9 and 10 passed but are not counted, because the window count stopped on two of seed 9's windows placed on one grid place (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 142 windows left out by location). The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
-- Most figures of the Integration notes are still those of release 1.0's layout; the notes give the figures that differ for releases 1.1, 1.2, 2.0 and 2.1.
+- The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and ten more covering 259 windows (67.4 %), short of the 90 % asked for, counted by `make drc-windows` with each window's box taken from the sign-off's window GDS (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 125 windows left out by location and by what lies there: 51 over a macro, 35 in the core, 33 on the die's edge, 6 in the bank channel). The draws favour windows with logic in them, and the last draws added 11 and 3. Release 3.0's draws (`make drc-draws-until`) were started beside its sign-off and are recorded in its run record. The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
+- The Integration notes give the figures of the parts handed off, releases 3.0 and 2.1, each naming its run; the figures of releases 1.0 to 2.0 are in their run records. Pin spacing and strap counts in the notes come from a measurement outside the project's targets.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 - Release 2.1's power work stopped at its first fix, which met the target by far. The next causes of the breakdown were not acted on: the free-running clock tree (5.8 mW on release 2.0), the clock pins of ungated registers in cycles that keep their value (5.0 mW, mostly `u_tracker` and `u_scatter`), the hold buffers (0.5 mW) and SLVT leakage (0.12 mW at TT). The largest class of hold buffers, input ports under the test-mode input delay, stays, because the specification does not state when the tester forces the inputs. The idle figure comes from a zero-delay simulation, so it holds no glitch power.
 - Releases 2.0 and 1.2 keep their RTL and were not signed off again: their sources, commit 09ff593, did not change, and their sign-offs stand on runs `signoff_2_0`, `release_2_0` and `signoff_1_2c`.
@@ -118,23 +126,24 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow of release 2.1 through placement, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs, the metrics' and the hold breakdown's bad inputs, the reset check, the ID and STATUS reads on the RTL and their bad inputs, the stop-request rules and their bad input |
-| `make layout` | release 2.1's layout in `build/r21/flow`: synthesis at 833.3 ps and the flow's stages to the GDS |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, each stage saving a database in `build/r21/flow`; a stage runs again only when the content of its inputs changes |
-| `make views`, `make handoff` | the abstract, nine timing models (each mode and corner in a session of its own) and three stand-alone SDC files into `build/r21/flow/views`, and these with the GDS, netlist and SPEF collected in `build/r21/handoff` with a list of the files and the commit |
-| `make signoff` | `make synth layout`, the full sign-off run of `signoff/cme_engine_2_1.toml`, then the project's own checks (`make signoff-own`): the committed `final.def` SHA-256, clock, hold, SLVT and utilization metrics, the hold breakdown, the coupling estimate on the worst hold ends, the spare check, scan trace and flush, the reset check on the RTL and on `final.v`, ID and STATUS reads on `final.v`, the placed netlist's equivalence, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
+| `make ci` | the test command, run by `.ci/run`: model tests, bench with mutants, coverage, the flow of release 3.0 through placement, equivalence, the early sign-off, the floorplan, spare and design checks and their bad inputs, the metrics' and the hold breakdown's bad inputs, the reset check, the ID and STATUS reads on the RTL and their bad inputs, the stop-request rules and their bad input |
+| `make layout` | release 3.0's layout in `build/r30/flow`: synthesis at 833.3 ps and the flow's stages to the GDS; with `PART=2.1` release 2.1's in `build/r21/flow` (every target below takes `PART`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, each stage saving a database in `build/r30/flow`; a stage runs again only when the content of its inputs changes |
+| `make views`, `make handoff` | the abstract, nine timing models (each mode and corner in a session of its own) and three stand-alone SDC files into `build/r30/flow/views`, and these with the GDS, netlist and SPEF collected in `build/r30/handoff` with a list of the files and the commit |
+| `make congestion-map`, `congestion-map-fails` | the global route's use of each gcell by layer from the router's guides, as a table and the picture `doc/congestion_3_0.png`, and the map's bad inputs |
+| `make signoff` | `make synth layout`, the full sign-off run of `signoff/cme_engine_3_0.toml` (`signoff/cme_engine_2_1.toml` with `PART=2.1`), then the project's own checks (`make signoff-own`): the committed `final.def` SHA-256, clock, hold, SLVT and utilization metrics, the hold breakdown, the coupling estimate on the worst hold ends, the spare check, scan trace and flush, the reset check on the RTL and on `final.v`, ID and STATUS reads on `final.v`, the placed netlist's equivalence, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
 | `make rebuild-2.0`, `make signoff-2.0`, `make rebuild-1.2`, `make signoff-1.2` | releases 2.0 and 1.2 from their own sources (commit 09ff593) in `../cme-release-2.0`: the layout and its SHA-256 comparison, or the full sign-off and that tree's own checks; `make check-release-sums-fails` shows the comparison failing on a changed file |
 | `make power-breakdown` (`POWER_RELEASE=2.0` or `2.1`), `power-sessions`, `power-idle`, `power-rtl-flops`, `power-breakdown-fails` | the workload's power of a release by group, kind and unit from its sign-off run, the clock-pin split and the FF leakage, the idle run of the routed netlist, the RTL's ungated enable flops, and the bad inputs of the tables |
 | `make coupling-hold`, `coupling-guard`, `coupling-hold-fails` | the estimated coupling delay on the 400 worst hold ends of each mode at FF from the sign-off's extraction, the ECO stage's guard list written from it, and the check's bad inputs |
 | `make compare-parts`, `compare-parts-fails` | release 2.0 against release 2.1: setup and hold in every mode and corner, the recorded layout figures, the worst path of each path group and the power tables |
-| `make path-classes PATH_STAGE=place`, `sync-resolution`, `macro-slack`, `drc-draws`, `drc-windows`, `route-repeat` | the worst 100 `core_clk` paths by class, the synchronizers' resolution time, the macro paths' slack, further DRC draws and the windows they cover, and routing twice from one clock-tree database; each with a `-fails` target where it judges |
+| `make path-classes PATH_STAGE=place`, `sync-resolution`, `macro-slack`, `drc-draws`, `drc-windows`, `drc-draws-until`, `route-repeat` | the worst 100 `core_clk` paths by class, the synchronizers' resolution time, the macro paths' slack, further DRC draws and the windows they cover, and routing twice from one clock-tree database; each with a `-fails` target where it judges |
 | `make check-spares`, `check-spares-placed`, `check-spares-fails`, `spare-reach` | the spare clusters and revision cells of the routed or placed layout, the check's bad input, and the reach of each spare kind at SS |
 | `make hold-breakdown`, `hold-breakdown-fails`, `hold-port-trace`, `hold-port-trace-fails` | the hold buffers by path class and by the session that needs them, one output port's hold timed with the hold table's and the sign-off's inputs swapped in turn, and the bad inputs of both |
 | `make id-read`, `id-read-fails`, `status-read`, `status-read-fails` | the bench's ID read and STATUS read on the RTL or a netlist (`ID_DESIGN`, `STATUS_DESIGN`), and their bad inputs |
 | `make check-models-fails`, `check-abstract-route-fails` | the bad inputs of the model check and of the routed-top check |
 | `make metal-eco ECO=eco/NAME.txt`, `check-base-layers`, `eco-masks`, `check-spares-eco` and their `-fails` targets | the metal-only ECO stage and its checks (Metal-only ECO stage), which built release 1.2 and serve a later metal change |
 | `make early`, `check-floorplan`, `check-design`, `stop-rules` | the sign-off's early checks on the placed DEF, the project's floorplan, scan, constraint, macro and supply checks, and the stop-request rules over every bench run |
-| `make picture` | the floorplan picture above, from `build/r21/flow` |
+| `make picture` | the floorplan picture above, from `build/r30/flow` |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
 The release run of release 2.1 is `signoff run signoff/cme_engine_2_1.toml --release` after `make synth layout views`, from a clean clone placed beside the locked limits, so that the sign-off's lock check compares them, followed by `make signoff-own`.
