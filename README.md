@@ -81,7 +81,7 @@ The two hold figures come from two timers. The sign-off's figure is OpenROAD's t
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with three recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`; and release 2.0, the 1.2 GHz grade: constraints with the period from one variable, its layout from synthesis to GDS with the grade's spare spacing, its sign-off and every project check, its hand-off views (`make handoff` into `build/g1200/handoff`), the committed SHA-256 of its `final.def` rebuilt equal in a clean clone, and the path classes, synchronizer resolution, macro slack, hold breakdown against release 1.2 and DRC window draws of its run record. and release 2.1: the breakdown of release 2.0's power by group, kind and unit with clock gating as laid out, an idle figure, leakage by threshold voltage and the causes ranked; the macro clock gates with the locked bench, mutants, coverage and equivalence on the changed RTL; its layout from synthesis to GDS; the trace of the grade's hold margin against release 1.1's base and the coupling estimate with its guard in the ECO stage; its sign-off and every project check; its hand-off views (`make handoff` into `build/r21/handoff`); the committed SHA-256 of its `final.def`, rebuilt equal in a clean clone; and releases 2.0 and 1.2 built from their own commit. `signoff/pending` is empty. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
+Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with three recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`; and release 2.0, the 1.2 GHz grade: constraints with the period from one variable, its layout from synthesis to GDS with the grade's spare spacing, its sign-off and every project check, its hand-off views (`make handoff` into `build/g1200/handoff`), the committed SHA-256 of its `final.def` rebuilt equal in a clean clone, and the path classes, synchronizer resolution, macro slack, hold breakdown against release 1.2 and DRC window draws of its run record. and release 2.1: the breakdown of release 2.0's power by group, kind and unit with clock gating as laid out, an idle figure, leakage by threshold voltage and the causes ranked; the macro clock gates with the locked bench, mutants, coverage and equivalence on the changed RTL; its layout from synthesis to GDS; the trace of the grade's hold margin against release 1.1's base and the coupling estimate with its guard in the ECO stage; its sign-off and every project check; its hand-off views (`make handoff` into `build/r21/handoff`); the committed SHA-256 of its `final.def`, rebuilt equal in a clean clone; and releases 2.0 and 1.2 built from their own commit; and release 3.0: the compact floorplan designed from the data flow, its layout from synthesis to GDS with no overflow at global route, its full sign-off, every project check but the coupling estimate, its power breakdown, the congestion map by layer, and the window count of the DRC draws and the coupling estimate on every hold end, each with its bad inputs. `signoff/pending` is empty. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
 
 Open, or judged only in part:
 
@@ -134,8 +134,8 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make signoff` | `make synth layout`, the full sign-off run of `signoff/cme_engine_3_0.toml` (`signoff/cme_engine_2_1.toml` with `PART=2.1`), then the project's own checks (`make signoff-own`): the committed `final.def` SHA-256, clock, hold, SLVT and utilization metrics, the hold breakdown, the coupling estimate on the worst hold ends, the spare check, scan trace and flush, the reset check on the RTL and on `final.v`, ID and STATUS reads on `final.v`, the placed netlist's equivalence, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
 | `make rebuild-2.0`, `make signoff-2.0`, `make rebuild-1.2`, `make signoff-1.2` | releases 2.0 and 1.2 from their own sources (commit 09ff593) in `../cme-release-2.0`: the layout and its SHA-256 comparison, or the full sign-off and that tree's own checks; `make check-release-sums-fails` shows the comparison failing on a changed file |
 | `make power-breakdown` (`POWER_RELEASE=2.0` or `2.1`), `power-sessions`, `power-idle`, `power-rtl-flops`, `power-breakdown-fails` | the workload's power of a release by group, kind and unit from its sign-off run, the clock-pin split and the FF leakage, the idle run of the routed netlist, the RTL's ungated enable flops, and the bad inputs of the tables |
-| `make coupling-hold`, `coupling-guard`, `coupling-hold-fails` | the estimated coupling delay on the 400 worst hold ends of each mode at FF from the sign-off's extraction, the ECO stage's guard list written from it, and the check's bad inputs |
-| `make compare-parts`, `compare-parts-fails` | release 2.0 against release 2.1: setup and hold in every mode and corner, the recorded layout figures, the worst path of each path group and the power tables |
+| `make coupling-hold`, `coupling-guard`, `coupling-hold-fails` | the estimated coupling delay on every hold end of each mode at FF from the sign-off's extraction (`COUPLING_COUNT` limits it to the worst ends), the ECO stage's guard list written from it, and the check's bad inputs |
+| `make compare-parts`, `compare-parts-fails` | release 2.1 against release 3.0: setup and hold in every mode and corner, the recorded layout figures, the worst path of each path group and the power tables |
 | `make path-classes PATH_STAGE=place`, `sync-resolution`, `macro-slack`, `drc-draws`, `drc-windows`, `drc-draws-until`, `route-repeat` | the worst 100 `core_clk` paths by class, the synchronizers' resolution time, the macro paths' slack, further DRC draws and the windows they cover, and routing twice from one clock-tree database; each with a `-fails` target where it judges |
 | `make check-spares`, `check-spares-placed`, `check-spares-fails`, `spare-reach` | the spare clusters and revision cells of the routed or placed layout, the check's bad input, and the reach of each spare kind at SS |
 | `make hold-breakdown`, `hold-breakdown-fails`, `hold-port-trace`, `hold-port-trace-fails` | the hold buffers by path class and by the session that needs them, one output port's hold timed with the hold table's and the sign-off's inputs swapped in turn, and the bad inputs of both |
