@@ -61,6 +61,7 @@ RELEASE_ECO := eco/stop_ack_status.txt
 ECO ?= $(RELEASE_ECO)
 
 include tools/tools.mk
+include mk/host.mk
 include mk/checks.mk
 include mk/metrics.mk
 include mk/hold.mk
