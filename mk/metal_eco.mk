@@ -10,11 +10,14 @@ $(error give the change list as ECO=eco/NAME.txt)
 endif
 endif
 
-# The base is the routed layout of release 1.1, built from its own sources in a folder of its own. The
-# stage reads it there and never names this tree's flow rules, which would rebuild the base from the
-# current RTL. Those files belong to another build and are only read.
+# The base is release 1.1's signed-off layout, unpacked from the archive (mk/releases.mk) into a folder of
+# its own, because release 1.1 rebuilt from its sources (make base, in ECO_BASE_SRC) need not route the
+# same. The archive keeps its final.def and place.def. The database is read back from final.def
+# (flow/base_db.tcl) and the GDS is merged from it as make gds does. The stage never names this tree's flow
+# rules, which would rebuild the base from the current RTL.
 ECO_BASE_SRC ?= $(BUILD)/base/src
-ECO_BASE_DIR ?= $(ECO_BASE_SRC)/build/flow
+ECO_BASE_ARCHIVED := $(BUILD)/archive/1.1
+ECO_BASE_DIR ?= $(ECO_BASE_ARCHIVED)
 ECO_BASE_FILES := final.odb final.def final.gds place.def
 
 METAL_ECO_NAME := $(basename $(notdir $(ECO)))
@@ -24,13 +27,20 @@ METAL_ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/modes.tcl
 METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
 METAL_ECO_CASES := tests/cases
 
-.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base eco-masks-fails
+.PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base eco-masks-fails archived-base
+
+archived-base: $(addprefix $(ECO_BASE_ARCHIVED)/,$(ECO_BASE_FILES))
+
+$(ECO_BASE_ARCHIVED)/final.odb: $(ECO_BASE_ARCHIVED)/final.def flow/base_db.tcl
+	FLOW_OUT=$(@D) BASE_DEF=$< $(PNR) flow/base_db.tcl > $(@D)/base_db.log 2>&1 || { tail -20 $(@D)/base_db.log; exit 1; }
+
+$(ECO_BASE_ARCHIVED)/final.gds: $(ECO_BASE_ARCHIVED)/final.def scripts/merge_gds.py
+	$(call merge_layout,$<,$@)
 
 # every file of the base that the targets below read
-metal-eco-base:
+metal-eco-base: $(if $(filter $(ECO_BASE_ARCHIVED),$(ECO_BASE_DIR)),archived-base)
 	@for file in $(ECO_BASE_FILES); do \
-		test -f $(ECO_BASE_DIR)/$$file || { \
-			echo "METAL ECO FAIL: no base $(ECO_BASE_DIR)/$$file; make base builds the release 1.1 layout there"; exit 1; }; \
+		test -f $(ECO_BASE_DIR)/$$file || { echo "METAL ECO FAIL: no base $(ECO_BASE_DIR)/$$file"; exit 1; }; \
 	done
 
 # a routed DEF to GDS, as make gds does: $(1) DEF, $(2) GDS

@@ -4,15 +4,23 @@
 # project (RELEASES_TREE), where each builds with its own make into its own build folder. The sign-off reads
 # the project's root beside that tree, as it does for this one.
 #
-#   make rebuild-2.0   the layout, then final.def and the synthesised netlist against their committed SHA-256
+#   make rebuild-2.0   the layout, then the synthesised netlist against its committed SHA-256 and the stage
+#                      DEFs against the archive's
 #   make signoff-2.0   the full sign-off of release 2.0 and its own checks, in its tree
-#   make rebuild-1.2   the same for release 1.2 (final.def of the metal-only change, netlist of its RTL)
+#   make rebuild-1.2   the netlist of its RTL, and the metal-only change on release 1.1's archived layout
 #   make signoff-1.2
 RELEASE_2_0_COMMIT := 09ff593c09c1fedbb274a87c02ba7ea2c91c12ad
 RELEASES_TREE ?= $(abspath ..)/cme-release-2.0
 RELEASE_SUMS := eco/releases.sha256
 
-.PHONY: release-sources rebuild-2.0 rebuild-1.2 signoff-2.0 signoff-1.2 check-release-sums check-release-sums-fails
+.PHONY: release-sources rebuild-2.0 rebuild-1.2 signoff-2.0 signoff-1.2 check-release-sums check-release-sums-fails \
+	compare-def-fails
+
+# the host facts that each stage stamp records (content_stamp)
+
+# The metal-only ECO stage reads release 1.1's archived layout (ECO_BASE_DIR), while make base, check-base-def
+# and route-repeat (mk/release.mk) keep to its build from its own sources.
+BASE_FLOW := $(ECO_BASE_SRC)/build/flow
 
 # The tree is unpacked afresh unless it holds that commit already. Release 1.2's base unpacks release 1.1's
 # commit in turn, which needs this repository (GIT_DIR); every other step runs without it.
@@ -35,13 +43,73 @@ define check_release_sums
 	cd $(RELEASES_TREE) && grep -E '$(1)' $(abspath $(RELEASE_SUMS)) | sha256sum --check --strict
 endef
 
-rebuild-2.0: release-sources
-	$(RELEASE_MAKE) layout PART=2.0
-	$(call check_release_sums,build/g1200/)
+# The archive keeps the signed-off final.def of each release, compressed, since a rebuild need not give it
+# again: files.sha256 holds the SHA-256 of the compressed files, stages.sha256 that of each stage DEF as
+# signed off (RELEASE/STAGE.def). An archived DEF is unpacked into $(ARCHIVE_BUILD) and checked against its
+# signed-off SHA-256, and unpacked again only when the unpacked file differs.
+ARCHIVE := archive
+ARCHIVE_BUILD := $(BUILD)/archive
 
-rebuild-1.2: release-sources
-	$(RELEASE_MAKE) synth layout PART=1.2
-	$(call check_release_sums,build/(synth|layout)/)
+$(ARCHIVE_BUILD)/%.def: FORCE
+	@sum=$$(awk -v name='$*.def' '$$2 == name { print $$1 }' $(ARCHIVE)/stages.sha256); \
+	test -n "$$sum" || { echo "ARCHIVE FAIL: $(ARCHIVE)/stages.sha256 lists no $*.def"; exit 1; }; \
+	if test "$$(sha256sum $@ 2>/dev/null | cut -d ' ' -f 1)" != "$$sum"; then \
+		packed=release_$(subst .,_,$(*D))_$(*F).def.xz; \
+		( cd $(ARCHIVE) && grep " $$packed$$" files.sha256 | sha256sum --check --strict --quiet ) \
+			|| { echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed is missing or not the archived file"; exit 1; }; \
+		mkdir -p $(@D) && xz -dc $(ARCHIVE)/$$packed > $@.part; \
+		test "$$(sha256sum < $@.part | cut -d ' ' -f 1)" = "$$sum" \
+			|| { rm -f $@.part; echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed does not unpack to the signed-off $*.def"; exit 1; }; \
+		mv $@.part $@; \
+		echo "$@ unpacked from $(ARCHIVE)/$$packed"; \
+	fi
+
+# The rebuilt stage DEFs against the signed-off SHA-256, and final.def line by line against the archived one.
+# $(1) release, $(2) folder of the rebuilt stage DEFs, $(3) further options of scripts/compare_def.py
+define compare_release
+python3 scripts/compare_def.py $(1) --sums $(ARCHIVE)/stages.sha256 --archived $(ARCHIVE_BUILD)/$(1)/final.def \
+	--folder $(2) $(3)
+endef
+
+# A release's own stamps hold no host facts, so each stamp that its rebuild rewrote gets them in a file
+# beside it (STAMP.host). $(1) the stamps' folder, $(2) a file made before the rebuild
+REBUILD_MARK = $(RELEASES_TREE)/build/rebuild_started
+define host_beside_stamps
+for stamp in $$(find $(1) -maxdepth 1 -type f -newer $(2) ! -name '*.*'); do \
+	{ $(HOST_FACTS); } > $$stamp.host; \
+done
+endef
+
+rebuild-2.0: release-sources $(ARCHIVE_BUILD)/2.0/final.def
+	mkdir -p $(RELEASES_TREE)/build && touch $(REBUILD_MARK)
+	$(RELEASE_MAKE) layout PART=2.0
+	$(call host_beside_stamps,$(RELEASES_TREE)/build/g1200/stamps,$(REBUILD_MARK))
+	$(call check_release_sums,build/g1200/synth/)
+	$(call compare_release,2.0,$(RELEASES_TREE)/build/g1200/flow)
+
+# Release 1.2 is its metal-only change on release 1.1's signed-off layout, so the release's own ECO stage
+# runs on the archived base (mk/metal_eco.mk), never on a rebuild of release 1.1, which may differ from it.
+RELEASE_1_2_ECO_DIR = build/metal_eco/$(basename $(notdir $(RELEASE_ECO)))
+rebuild-1.2: release-sources archived-base $(ARCHIVE_BUILD)/1.2/final.def
+	mkdir -p $(RELEASES_TREE)/build && touch $(REBUILD_MARK)
+	$(RELEASE_MAKE) synth $(RELEASE_1_2_ECO_DIR)/eco.def PART=1.2 ECO=$(RELEASE_ECO) ECO_BASE_DIR=$(abspath $(ECO_BASE_ARCHIVED))
+	$(call host_beside_stamps,$(RELEASES_TREE)/build/stamps,$(REBUILD_MARK))
+	$(call check_release_sums,build/synth/)
+	$(call compare_release,1.2,$(RELEASES_TREE)/$(RELEASE_1_2_ECO_DIR),--stage final.def=$(RELEASES_TREE)/$(RELEASE_1_2_ECO_DIR)/eco.def)
+
+# Releases laid out from this tree's sources: $(1) the release, $(2) its flow folder
+define rebuild_here
+.PHONY: rebuild-$(1)
+rebuild-$(1): $(ARCHIVE_BUILD)/$(1)/final.def
+	$$(MAKE) --no-print-directory layout PART=$(1)
+	$$(call compare_release,$(1),$(2))
+endef
+$(eval $(call rebuild_here,2.1,$(BUILD)/r21/flow))
+$(eval $(call rebuild_here,3.0,$(BUILD)/r30/flow))
+
+.PHONY: signoff-2.1
+signoff-2.1:
+	$(MAKE) --no-print-directory signoff PART=2.1
 
 signoff-2.0: release-sources
 	$(RELEASE_MAKE) signoff PART=2.0
@@ -56,3 +124,35 @@ check-release-sums-fails:
 	printf 'not the signed-off layout\n' > $(BUILD)/release_sums_bad/build/g1200/flow/final.def
 	! ( cd $(BUILD)/release_sums_bad && sha256sum --check --strict sums )
 	echo "a changed final.def fails the comparison of the releases' files"
+
+# The comparison must pass on release 2.0's archived final.def and fail on a copy with one M2 via moved, and
+# on one with a cell moved, naming the section, net or cell and layer, on a missing stage DEF and on an
+# archived file that is not the signed-off one.
+COMPARE_BAD := $(ARCHIVE_BUILD)/compare_bad
+compare-def-fails: $(ARCHIVE_BUILD)/2.0/final.def
+	rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/empty
+	grep '  2\.0/final\.def$$' $(ARCHIVE)/stages.sha256 > $(COMPARE_BAD)/final.sha256
+	python3 scripts/compare_def.py 2.0 --sums $(COMPARE_BAD)/final.sha256 --archived $< --folder $(<D) | tee $(COMPARE_BAD)/same.txt
+	tail -1 $(COMPARE_BAD)/same.txt | grep -q '^release 2.0: equal$$'
+	for kind in via cell; do \
+		python3 tests/cases/def_moved.py $< $(COMPARE_BAD)/$$kind.def $$kind; \
+		if python3 scripts/compare_def.py 2.0 --sums $(COMPARE_BAD)/final.sha256 --archived $< --folder $(COMPARE_BAD) \
+				--stage final.def=$(COMPARE_BAD)/$$kind.def > $(COMPARE_BAD)/$$kind.txt; then \
+			cat $(COMPARE_BAD)/$$kind.txt; echo "the layout with a $$kind moved passed"; exit 1; \
+		fi; \
+		cat $(COMPARE_BAD)/$$kind.txt; \
+	done
+	grep -q '^release 2.0: final.def differs in 2 lines' $(COMPARE_BAD)/via.txt \
+		&& grep -q '^first difference: line [0-9]* (signed off), section NETS, .*, layer M2: NEW M2 ' $(COMPARE_BAD)/via.txt \
+		&& grep -q '^first difference: line [0-9]* (signed off), section COMPONENTS, ' $(COMPARE_BAD)/cell.txt \
+		|| { echo "a moved via or cell was not located"; exit 1; }
+	! python3 scripts/compare_def.py 2.0 --sums $(ARCHIVE)/stages.sha256 --archived $< --folder $(COMPARE_BAD)/empty \
+		> $(COMPARE_BAD)/missing.txt
+	! python3 scripts/compare_def.py 2.0 --sums $(COMPARE_BAD)/final.sha256 --archived $(COMPARE_BAD)/via.def \
+		--folder $(<D) > $(COMPARE_BAD)/not_signed.txt
+	grep -q '^DEF COMPARE FAIL: release 2.0: no rebuilt .*/floorplan.def' $(COMPARE_BAD)/missing.txt \
+		&& grep -q '^DEF COMPARE FAIL: release 2.0: the archived .* is not the signed-off final.def' $(COMPARE_BAD)/not_signed.txt \
+		|| { cat $(COMPARE_BAD)/missing.txt $(COMPARE_BAD)/not_signed.txt; echo "a missing stage or a changed archive was not refused"; exit 1; }
+	cat $(COMPARE_BAD)/missing.txt $(COMPARE_BAD)/not_signed.txt
+	rm -f $(COMPARE_BAD)/*.def
+	echo "the comparison failed on a moved via, a moved cell, a missing stage DEF and a changed archive"
