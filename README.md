@@ -96,7 +96,7 @@ Open, or judged only in part:
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
-- Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
+- The signed-off `final.def` of releases 1.1 (base), 1.2, 2.0, 2.1 and 3.0 are kept in `archive/`, compressed (8.2 to 8.7 MB each), with their SHA-256, stage sums and origin (archive/README.rst); this is the one place where the repository holds layout files, so that a metal-only ECO starts from the signed-off base, which the ECO stage now reads from there. `make rebuild-2.0`, `rebuild-1.2`, `rebuild-2.1` and `rebuild-3.0` compare a rebuild with the archive and name the first stage, section and layer that differ, and stage stamps record the host facts (mk/host.mk). The cause of release 2.0's one-via difference was still being traced when this session ended (run record Rebuild trace of release 2.0, as far as it got). Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
 - Hold margin and coupling: the grade does not have twelve times as many ends near the hold margin as release 1.1's base (1.0 to 1.4 times after the clock trees and on global routes); the twelvefold count was what the router's capped first padding pass left, and why that pass spent its budget differently on the grade was not traced (run record Hold margin of the 1.2 GHz grade). The project has no crosstalk analysis. `make coupling-hold` estimates the coupling delay on the 400 worst hold ends of each mode as an upper bound (every aggressor switching at once, no timing windows); on release 2.0 14 ends of the 50 worst were short by up to 12.1 ps, and on release 2.1's second layout three of the 400 worst by up to 3.6 ps, which the ECO stage's guard now pads. On release 2.1's final layout every one of the 1,200 estimated ends keeps its delta, the least by 0.67 ps (run `signoff_2_1`). Ends beyond the 400 worst of each mode are not estimated.
 - Release 2.0's macro clock pins lead the flops by 4.6 ps at the least at FF and 11.2 ps at SS, under the planned 30 ps; the macro paths' slack shows that less suffices. Release 2.1's macro clock pins lead by 18.9 to 37.4 ps at SS and 12.8 to 27.4 ps at FF, the lead now built at the gates beside the pins.
 - No MTBF figure is given for the synchronizers into `core_clk`: the kit gives no metastability data. Release 2.0 leaves each at least 643.2 ps to resolve at SS (release 1.2 674.3 ps).
@@ -132,7 +132,7 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make views`, `make handoff` | the abstract, nine timing models (each mode and corner in a session of its own) and three stand-alone SDC files into `build/r30/flow/views`, and these with the GDS, netlist and SPEF collected in `build/r30/handoff` with a list of the files and the commit |
 | `make congestion-map`, `congestion-map-fails` | the global route's use of each gcell by layer from the router's guides, as a table and the picture `doc/congestion_3_0.png`, and the map's bad inputs |
 | `make signoff` | `make synth layout`, the full sign-off run of `signoff/cme_engine_3_0.toml` (`signoff/cme_engine_2_1.toml` with `PART=2.1`), then the project's own checks (`make signoff-own`): the committed `final.def` SHA-256, clock, hold, SLVT and utilization metrics, the hold breakdown, the coupling estimate on the worst hold ends, the spare check, scan trace and flush, the reset check on the RTL and on `final.v`, ID and STATUS reads on `final.v`, the placed netlist's equivalence, the abstract's reserved tracks, a small top routed across the abstract, and the timing models against flat timing; `RECORD=1` renews runs/signoff.csv |
-| `make rebuild-2.0`, `make signoff-2.0`, `make rebuild-1.2`, `make signoff-1.2` | releases 2.0 and 1.2 from their own sources (commit 09ff593) in `../cme-release-2.0`: the layout and its SHA-256 comparison, or the full sign-off and that tree's own checks; `make check-release-sums-fails` shows the comparison failing on a changed file |
+| `make rebuild-2.0`, `make signoff-2.0`, `make rebuild-1.2`, `make signoff-1.2`, `make rebuild-2.1`, `make signoff-2.1`, `make rebuild-3.0`, `make compare-def-fails` | releases 2.0 and 1.2 from their own sources (commit 09ff593) in `../cme-release-2.0`: the layout and its SHA-256 comparison, or the full sign-off and that tree's own checks; `make check-release-sums-fails` shows the comparison failing on a changed file |
 | `make power-breakdown` (`POWER_RELEASE=2.0` or `2.1`), `power-sessions`, `power-idle`, `power-rtl-flops`, `power-breakdown-fails` | the workload's power of a release by group, kind and unit from its sign-off run, the clock-pin split and the FF leakage, the idle run of the routed netlist, the RTL's ungated enable flops, and the bad inputs of the tables |
 | `make coupling-hold`, `coupling-guard`, `coupling-hold-fails` | the estimated coupling delay on every hold end of each mode at FF from the sign-off's extraction (`COUPLING_COUNT` limits it to the worst ends), the ECO stage's guard list written from it, and the check's bad inputs |
 | `make compare-parts`, `compare-parts-fails` | release 2.1 against release 3.0: setup and hold in every mode and corner, the recorded layout figures, the worst path of each path group and the power tables |
