@@ -98,3 +98,4 @@ layout_3_0_run2,2026-12-24,75567e7,final,0.0354,0.0,0.0102,0,0,,"release 3.0 run
 coupling_hold_all_2_1,2026-12-24,f4d592c,signoff,,,,,,,"release 2.1: make coupling-hold PART=2.1 on every hold end from run signoff_2_1's FF extraction: FAIL, u_tracker.g_thread[20].g_entry[1].stored[14]$_DFF_P_/SI short of its estimated delta by 0.36 ps (func) and 0.79 ps (shift, capture); 13 min 21 s; coupling-hold-fails passed"
 signoff_3_0,2026-12-24,75567e7,signoff,0.0417,0.0,0.0104,0,0,11235.2,"release 3.0, layout of run 2: make signoff RECORD=1: SIGNOFF PASS, 29 passed; die 30,670 um2, util 62.99 %, 46.14 mW (idle 34.13), IR 2.36/1.22 %, hold buffers 2.29 %, SLVT 4.69 %; make signoff-own beside it: every project check passed but coupling-hold (186 ends short on every-end estimate, worst -16.29 ps)"
 drc_draws_3_0,2026-12-24,75567e7,signoff,,,,,0,,"release 3.0: make drc-draws-until: default draw PASS (66 of 330 windows); the count stopped, window 0's box holds no one 10 um tile of the smaller die; no seeded draw"
+ci_clean_clone_9703c90,2026-12-24,9703c90,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1328 s (release 3.0 through placement); the first attempt on a0f493a stopped at the first stage stamp, the host-facts make include not yet committed"

@@ -10,7 +10,7 @@ The sources build **release 3.0**, the compact derivative of the 1.2 GHz grade (
 
 ## Releases
 
-**Release 3.0** is release 2.1's design on a die of 142.992 x 214.488 um (30,670 um2), 80 % of the outline fixed at RTL freeze, for a tighter chip floorplan, with the same RTL, macros, constraints and the grade's locked limits without the outline goal (`signoff/cme_engine_compact.limits.toml`, included by `signoff/cme_engine_3_0.toml`). The floorplan keeps the data flow's sides and sizes each strip from release 2.1's placed area (plan, section Compact derivative). The first layout left 375 rail faults where rows began under an M9 strap's via column; the second, with the east bank column one grid step west, routed clean with no overflow at global route (run record [Release 3.0](runs/release_3_0.rst), congestion map doc/congestion_3_0.png). It is signed off: `make signoff RECORD=1` ended with SIGNOFF PASS (29 checks passed; run `signoff_3_0`), with setup +41.7 ps, hold +10.4 ps, IR 2.36 %, utilization 62.99 %. Two bars are missed and listed open: the workload's power is 46.14 mW, 0.66 mW above release 2.1's, all of it in 100 more clock buffers; and the coupling estimate on every hold end finds 186 ends short by up to 16.3 ps, because the ECO stage's guard list is still release 2.1's. The release run in a clean clone, its rebuild of `final.def`, CI on these commits and DRC draws beyond the default were not run.
+**Release 3.0** is release 2.1's design on a die of 142.992 x 214.488 um (30,670 um2), 80 % of the outline fixed at RTL freeze, for a tighter chip floorplan, with the same RTL, macros, constraints and the grade's locked limits without the outline goal (`signoff/cme_engine_compact.limits.toml`, included by `signoff/cme_engine_3_0.toml`). The floorplan keeps the data flow's sides and sizes each strip from release 2.1's placed area (plan, section Compact derivative). The first layout left 375 rail faults where rows began under an M9 strap's via column; the second, with the east bank column one grid step west, routed clean with no overflow at global route (run record [Release 3.0](runs/release_3_0.rst), congestion map doc/congestion_3_0.png). It is signed off: `make signoff RECORD=1` ended with SIGNOFF PASS (29 checks passed; run `signoff_3_0`), with setup +41.7 ps, hold +10.4 ps, IR 2.36 %, utilization 62.99 %. Two bars are missed and listed open: the workload's power is 46.14 mW, 0.66 mW above release 2.1's, all of it in 100 more clock buffers; and the coupling estimate on every hold end finds 186 ends short by up to 16.3 ps, because the ECO stage's guard list is still release 2.1's. The release run in a clean clone, its rebuild of `final.def` and DRC draws beyond the default were not run; `.ci/run` passed on 9703c90.
 
 **Release 2.1** is release 2.0's grade with its power brought from 80.52 mW to 45.48 mW in the sign-off workload, below release 1.2's 76.43 mW. A breakdown of release 2.0's power from its own sign-off run (run record [Power breakdown of release 2.0](runs/power_breakdown_2_0.rst)) put 40.9 mW on the macros' clock pins, 34.9 mW of it in cycles in which the macro was not enabled, because each macro clock ran free. The one RTL change of the release gates each macro clock pin by its port's access (run record [RTL change after freeze: macro clock gates](runs/rtl_change_macro_clock_gates.rst)). The outline, macros, pins, reserved M7 tracks, supply grid, spare clusters and constraints are release 2.0's, and the layout was made anew by the same flow, with two changes: a lockup latch never raises a clock leaf over the fanout limit, and the ECO stage guards three hold ends against the estimated coupling delay (run record [Release 2.1](runs/release_2_1.rst)). It is signed off: `make signoff RECORD=1` on commit f3aa063 ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) and every project check passed (run `signoff_2_1`); the release run, `signoff run signoff/cme_engine_2_1.toml --release` in a clean clone beside the locked limits, also ended with SIGNOFF PASS: 30 checks passed, the locked files compared, the 11 faults caught and the record within tolerance (20 of 20), with the same figures, and every project check passed in the same clone (run `release_2_1`, excerpt runs/release_2_1_release_report.txt). The clean clone rebuilt `final.def` equal to the committed SHA-256. `.ci/run` passed in a clean clone of f6b8857 with an empty HOME (1283 s).
 
@@ -87,7 +87,7 @@ Open, or judged only in part:
 
 - Release 3.0's workload power, 46.14 mW, is 0.66 mW above release 2.1's 45.48 mW, the bar of the release: `make power-breakdown POWER_RELEASE=3.0` puts 0.65 mW of it in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv). Why the tree builder needed 100 more buffers on the denser core was not traced.
 - Release 3.0's coupling estimate on every hold end fails: 186 ends short of their estimated delta, the worst by 16.29 ps (`u_return_port.g_site[0].g_record[13].value[10]$_DFF_P_/SI`, shift). The ECO stage reads one guard list, `flow/coupling_guard.tcl`, written for release 2.1; release 3.0 needs its own and a new ECO stage and sign-off. On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture, beyond the 400 ends that its sign-off estimated. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
-- Release 3.0 has no release run: `--release` in a clean clone, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run, nor `.ci/run` on the commits of release 3.0 (the last CI run passed on f6b8857).
+- Release 3.0 has no release run: `--release` in a clean clone, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run. `.ci/run` passed in a clean clone of 9703c90 with an empty HOME (1328 s); the commits after it add the archive, records and documents.
 - Release 3.0's DRC: the default draw passed (66 of 330 windows); `make drc-draws-until` stopped in its count, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made.
 - Release 3.0's macro clock pins lead the flops by 8.7 ps at the least at SS and 8.2 ps at FF, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
