@@ -12,9 +12,10 @@ endif
 
 # The base is release 1.1's signed-off layout, unpacked from the archive (mk/releases.mk) into a folder of
 # its own, because release 1.1 rebuilt from its sources (make base, in ECO_BASE_SRC) need not route the
-# same. The archive keeps its final.def and place.def. The database is read back from final.def
-# (flow/base_db.tcl) and the GDS is merged from it as make gds does. The stage never names this tree's flow
-# rules, which would rebuild the base from the current RTL.
+# same. The archive keeps its final.def, place.def and database, and the GDS is merged from final.def as
+# make gds does. The database is kept, because one read back from final.def lacks the base's global routes
+# and the ECO's routes then differ (run record Rebuild trace of release 2.0). The stage never names this
+# tree's flow rules, which would rebuild the base from the current RTL.
 ECO_BASE_SRC ?= $(BUILD)/base/src
 ECO_BASE_ARCHIVED := $(BUILD)/archive/1.1
 ECO_BASE_DIR ?= $(ECO_BASE_ARCHIVED)
@@ -30,9 +31,6 @@ METAL_ECO_CASES := tests/cases
 .PHONY: $(METAL_ECO_TARGETS) metal-eco-fails metal-eco-base eco-masks-fails archived-base
 
 archived-base: $(addprefix $(ECO_BASE_ARCHIVED)/,$(ECO_BASE_FILES))
-
-$(ECO_BASE_ARCHIVED)/final.odb: $(ECO_BASE_ARCHIVED)/final.def flow/base_db.tcl
-	FLOW_OUT=$(@D) BASE_DEF=$< $(PNR) flow/base_db.tcl > $(@D)/base_db.log 2>&1 || { tail -20 $(@D)/base_db.log; exit 1; }
 
 $(ECO_BASE_ARCHIVED)/final.gds: $(ECO_BASE_ARCHIVED)/final.def scripts/merge_gds.py
 	$(call merge_layout,$<,$@)

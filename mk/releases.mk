@@ -16,8 +16,6 @@ RELEASE_SUMS := eco/releases.sha256
 .PHONY: release-sources rebuild-2.0 rebuild-1.2 signoff-2.0 signoff-1.2 check-release-sums check-release-sums-fails \
 	compare-def-fails
 
-# the host facts that each stage stamp records (content_stamp)
-
 # The metal-only ECO stage reads release 1.1's archived layout (ECO_BASE_DIR), while make base, check-base-def
 # and route-repeat (mk/release.mk) keep to its build from its own sources.
 BASE_FLOW := $(ECO_BASE_SRC)/build/flow
@@ -44,25 +42,34 @@ define check_release_sums
 endef
 
 # The archive keeps the signed-off final.def of each release, compressed, since a rebuild need not give it
-# again: files.sha256 holds the SHA-256 of the compressed files, stages.sha256 that of each stage DEF as
-# signed off (RELEASE/STAGE.def). An archived DEF is unpacked into $(ARCHIVE_BUILD) and checked against its
-# signed-off SHA-256, and unpacked again only when the unpacked file differs.
+# again, and release 1.1's place.def and database, which the metal-only ECO stage reads. files.sha256 holds
+# the SHA-256 of the compressed files, stages.sha256 that of each file as signed off (RELEASE/FILE), with
+# every stage DEF of a release for the comparison of a rebuild. An archived file is unpacked into
+# $(ARCHIVE_BUILD) and checked against its signed-off SHA-256, and unpacked again only when the unpacked
+# file differs.
 ARCHIVE := archive
 ARCHIVE_BUILD := $(BUILD)/archive
 
+define unpack_archived
+@sum=$$(awk -v name='$*$(suffix $@)' '$$2 == name { print $$1 }' $(ARCHIVE)/stages.sha256); \
+test -n "$$sum" || { echo "ARCHIVE FAIL: $(ARCHIVE)/stages.sha256 lists no $*$(suffix $@)"; exit 1; }; \
+if test "$$(sha256sum $@ 2>/dev/null | cut -d ' ' -f 1)" != "$$sum"; then \
+	packed=release_$(subst .,_,$(*D))_$(*F)$(suffix $@).xz; \
+	( cd $(ARCHIVE) && grep " $$packed$$" files.sha256 | sha256sum --check --strict --quiet ) \
+		|| { echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed is missing or not the archived file"; exit 1; }; \
+	mkdir -p $(@D) && xz -dc $(ARCHIVE)/$$packed > $@.part; \
+	test "$$(sha256sum < $@.part | cut -d ' ' -f 1)" = "$$sum" \
+		|| { rm -f $@.part; echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed does not unpack to the signed-off $*$(suffix $@)"; exit 1; }; \
+	mv $@.part $@; \
+	echo "$@ unpacked from $(ARCHIVE)/$$packed"; \
+fi
+endef
+
 $(ARCHIVE_BUILD)/%.def: FORCE
-	@sum=$$(awk -v name='$*.def' '$$2 == name { print $$1 }' $(ARCHIVE)/stages.sha256); \
-	test -n "$$sum" || { echo "ARCHIVE FAIL: $(ARCHIVE)/stages.sha256 lists no $*.def"; exit 1; }; \
-	if test "$$(sha256sum $@ 2>/dev/null | cut -d ' ' -f 1)" != "$$sum"; then \
-		packed=release_$(subst .,_,$(*D))_$(*F).def.xz; \
-		( cd $(ARCHIVE) && grep " $$packed$$" files.sha256 | sha256sum --check --strict --quiet ) \
-			|| { echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed is missing or not the archived file"; exit 1; }; \
-		mkdir -p $(@D) && xz -dc $(ARCHIVE)/$$packed > $@.part; \
-		test "$$(sha256sum < $@.part | cut -d ' ' -f 1)" = "$$sum" \
-			|| { rm -f $@.part; echo "ARCHIVE FAIL: $(ARCHIVE)/$$packed does not unpack to the signed-off $*.def"; exit 1; }; \
-		mv $@.part $@; \
-		echo "$@ unpacked from $(ARCHIVE)/$$packed"; \
-	fi
+	$(unpack_archived)
+
+$(ARCHIVE_BUILD)/%.odb: FORCE
+	$(unpack_archived)
 
 # The rebuilt stage DEFs against the signed-off SHA-256, and final.def line by line against the archived one.
 # $(1) release, $(2) folder of the rebuilt stage DEFs, $(3) further options of scripts/compare_def.py
@@ -73,7 +80,7 @@ endef
 
 # A release's own stamps hold no host facts, so each stamp that its rebuild rewrote gets them in a file
 # beside it (STAMP.host). $(1) the stamps' folder, $(2) a file made before the rebuild
-REBUILD_MARK = $(RELEASES_TREE)/build/rebuild_started
+REBUILD_MARK = $(RELEASES_TREE)/build/$@.started
 define host_beside_stamps
 for stamp in $$(find $(1) -maxdepth 1 -type f -newer $(2) ! -name '*.*'); do \
 	{ $(HOST_FACTS); } > $$stamp.host; \

@@ -49,7 +49,7 @@ of 1a1ca86) and ``build/archive_work/r21_trace/NAME`` (release 2.1, this tree's 
      - fact changed
      - release 2.0 ``route.def``
    * - ``a_baseline``, ``i_baseline_again``
-     - none; the second with another 8-thread route of the machine running beside it
+     - none, twice, 70 minutes apart
      - b97b7e45..., signed off (666,223 vias)
    * - ``b_empty_home``
      - HOME an empty folder
@@ -115,13 +115,76 @@ No trial gave the base's route of that night (0358ab4b...).
 Rebuild with the host facts recorded
 ------------------------------------
 
-REBUILD_RESULT
+``make rebuild-2.0`` then ran once from an empty build folder (``/var/cache/cme-rel20-build/g1200``, the
+night's folder moved aside), with synthesis and the stages to ``final.def`` redone, at the pinned 4 and 8
+threads, in 1,475 s. The synthesised netlist matched ``eco/releases.sha256`` and the layout matched the
+archive in every stage:
+
+.. code-block:: text
+
+   build/g1200/synth/cme_engine.v: OK
+   floorplan.def  signed off 3a3986edd33db623  rebuilt 3a3986edd33db623  equal
+   place.def      signed off ee41ac79fe006a0f  rebuilt ee41ac79fe006a0f  equal
+   cts.def        signed off 701c331852521ea0  rebuilt 701c331852521ea0  equal
+   route.def      signed off b97b7e452dc51cfd  rebuilt b97b7e452dc51cfd  equal
+   eco.def        signed off c4257897ccfa82a2  rebuilt c4257897ccfa82a2  equal
+   final.def      signed off c4257897ccfa82a2  rebuilt c4257897ccfa82a2  equal
+   release 2.0: equal
+
+The host of that run, from ``stamps/route.host`` (the processor's flags left out here):
+
+.. code-block:: text
+
+   cpu 15 x AMD EPYC
+   cpu family 23 model 1 stepping 2 microcode 0x1000065
+   cores 15 online, 15 usable
+   kernel Linux 7.3.0-fc-v793 x86_64
+   memory 49487524 kB, 45982844 kB available, transparent hugepages always [madvise] never, process THP_enabled 1
+   limits: stack 8192, data unlimited, address space unlimited, cpu quota -1
+
+The trace ran from 14:29 to 16:38, about 2 hours 10 minutes, and stopped there.
+
+Release 1.2 on the archived base
+--------------------------------
+
+``make rebuild-1.2`` applies the release's own ECO stage (sources of 09ff593, ``eco/stop_ack_status.txt``)
+to release 1.1's archived layout. It was first run on a database read back from the archived ``final.def``
+(``read_def``, then ``write_db``). The stage made the same edits on the same nets and kept them to the same
+layers as the signed-off run, but its ``final.def`` differed from release 1.2's:
+
+.. code-block:: text
+
+   final.def      signed off c1a04142cb6960ea  rebuilt b37a833b0650d188  differs
+   release 1.2: final.def differs in 132 lines (67 signed off, 65 rebuilt)
+   lines by section: NETS 132
+   wire and via lines by layer: M1 2, M2 99, M3 31
+   first difference: line 1288437 (signed off), section NETS, _23141_, layer M2: + ROUTED M2 ( 60633 13689 ) RECT ( 5 -9 26 9 )
+
+A database read from DEF lacks the global routes of the base, which the incremental global route of the
+changed nets starts from. The signed-off run's log warns of 19 congestion markers left by an earlier global
+route, and the read-back one has none. With the base's own ``final.odb`` the stage gave c1a04142..., release
+1.2's file, in the same session (``build/archive_work/eco_trial/odb_orig``). With the base's routing guides
+read in after the DEF it still differed, in 99 lines. The archive therefore keeps release 1.1's database
+too, and ``make rebuild-1.2`` reads it:
+
+.. code-block:: text
+
+   build/archive/1.1/final.odb unpacked from archive/release_1_1_final.odb.xz
+   eco list: 62 changes, 10 new nets
+   eco route: 22 changed nets, 0 other nets routed again
+   eco layers: changed nets on V1 M2 V2 M3, range M2-M3
+   build/synth/cme_engine.v: OK
+   final.def      signed off c1a04142cb6960ea  rebuilt c1a04142cb6960ea  equal
+   release 1.2: equal
+
+``make metal-eco-fails`` on the same archived base still refused each of the seven bad change lists for
+the reason in its first line and the route above M2 with ``ECO_TOP_LAYER=M2``, and left no database.
 
 Findings and open questions
 ---------------------------
 
 In this session every route stage that ran as the flow runs it gave the signed-off ``route.def``, for
-releases 2.0, 2.1 and 1.1's base, at 4 or 8 threads, slow or fast, beside another route or alone. The
+releases 2.0, 2.1 and 1.1's base, at 4 or 8 threads, on 15 cores or pinned to 4. The
 difference of that night is therefore not in the sources, the tools' versions or the thread count, but in
 the host of that session.
 
@@ -130,7 +193,8 @@ transparent huge pages, the C library's routines chosen for a processor without 
 router's scripts interpreted. The first changes only where memory is placed, the second only the C
 library's arithmetic and copy routines, so the detailed router of release 2.0 stands at a choice that a
 small change of either tips one way, and always the same way. Release 2.1 and release 1.1's base did not
-tip under the same changes.
+tip under the same changes. Release 2.1 was laid out in the same session as that night's rebuilds, and its
+route repeats now, which fits a host that moves only a route standing at such a choice.
 
 What the session of that night had is not known, because no stamp recorded its host. A launcher that turns
 huge pages off for its processes, or the machine being restored onto a processor without the same

@@ -41,10 +41,10 @@ def read_sums(path, release):
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
-        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)/(\S+\.def)", line)
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)/(\S+)", line)
         if not match:
-            raise CompareError(f"{path}:{number}: not a line of SHA-256 and release/stage.def: {line}")
-        if match.group(2) == release:
+            raise CompareError(f"{path}:{number}: not a line of SHA-256 and release/file: {line}")
+        if match.group(2) == release and match.group(3).endswith(".def"):
             stages.append((match.group(3), match.group(1)))
     if not stages:
         raise CompareError(f"{path} lists no stage of release {release}")

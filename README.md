@@ -96,7 +96,7 @@ Open, or judged only in part:
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The RTL's own assertion `publish_one_step` fails in the simulator after a reset that ends while `dut_clk` is stopped; no port is affected (Verification plan, Not covered).
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
-- The signed-off `final.def` of releases 1.1 (base), 1.2, 2.0, 2.1 and 3.0 are kept in `archive/`, compressed (8.2 to 8.7 MB each), with their SHA-256, stage sums and origin (archive/README.rst); this is the one place where the repository holds layout files, so that a metal-only ECO starts from the signed-off base, which the ECO stage now reads from there. `make rebuild-2.0`, `rebuild-1.2`, `rebuild-2.1` and `rebuild-3.0` compare a rebuild with the archive and name the first stage, section and layer that differ, and stage stamps record the host facts (mk/host.mk). The cause of release 2.0's one-via difference was still being traced when this session ended (run record Rebuild trace of release 2.0, as far as it got). Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
+- The signed-off `final.def` of releases 1.1 (base), 1.2, 2.0, 2.1 and 3.0 are kept in `archive/`, compressed (8.2 to 8.7 MB each), with their SHA-256, stage sums and origin (archive/README.rst); this is the one place where the repository holds layout files, so that a metal-only ECO starts from the signed-off base, which the ECO stage now reads from there. `make rebuild-2.0`, `rebuild-1.2`, `rebuild-2.1` and `rebuild-3.0` compare a rebuild with the archive and name the first stage, section and layer that differ, and stage stamps record the host facts (mk/host.mk). In this session `make rebuild-2.0` and `make rebuild-1.2` gave files equal to the archive. Release 2.0's route gave the earlier one-via difference exactly under any one of three changes: transparent huge pages off for the process, AVX2 and FMA hidden from the C library, or the router's scripts interpreted. Which of these changed on the host that night is not known, and no trial reproduced release 1.1's base route of that night (run record Rebuild trace of release 2.0). Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
 - Hold margin and coupling: the grade does not have twelve times as many ends near the hold margin as release 1.1's base (1.0 to 1.4 times after the clock trees and on global routes); the twelvefold count was what the router's capped first padding pass left, and why that pass spent its budget differently on the grade was not traced (run record Hold margin of the 1.2 GHz grade). The project has no crosstalk analysis. `make coupling-hold` estimates the coupling delay on the 400 worst hold ends of each mode as an upper bound (every aggressor switching at once, no timing windows); on release 2.0 14 ends of the 50 worst were short by up to 12.1 ps, and on release 2.1's second layout three of the 400 worst by up to 3.6 ps, which the ECO stage's guard now pads. On release 2.1's final layout every one of the 1,200 estimated ends keeps its delta, the least by 0.67 ps (run `signoff_2_1`). Ends beyond the 400 worst of each mode are not estimated.
 - Release 2.0's macro clock pins lead the flops by 4.6 ps at the least at FF and 11.2 ps at SS, under the planned 30 ps; the macro paths' slack shows that less suffices. Release 2.1's macro clock pins lead by 18.9 to 37.4 ps at SS and 12.8 to 27.4 ps at FF, the lead now built at the gates beside the pins.
 - No MTBF figure is given for the synchronizers into `core_clk`: the kit gives no metastability data. Release 2.0 leaves each at least 643.2 ps to resolve at SS (release 1.2 674.3 ps).
