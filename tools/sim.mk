@@ -1,4 +1,5 @@
-# Command lines of the simulator for the netlist and reset runs. mk/sims.mk names only these variables.
+# Command lines of the simulator for the netlist and reset runs, and the start of its error lines. mk/sims.mk
+# names only these variables.
 
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_CELL_MODELS = $(PLATFORM)/verilog/stdcell
@@ -10,3 +11,6 @@ SIM_RTL = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 
 	--top $(1) $(2) $(3)
 SIM_NETLIST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
 	--top $(1) $(2) $(3)
+
+# a failed assertion or $error is logged as "ERROR: file:line: message", time and scope on the next line
+SIM_ERROR = ^ERROR:
