@@ -240,7 +240,7 @@ The STATUS phases of the ``stop``, ``reset_dut``, ``reset_core`` and ``reset_apb
      - ``reset_dut``, ``reset_core``
      - A dut or core reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls. 60 ns after the release STATUS must read bit 1 low and bit 3 high.
 
-The ``status`` run (``+test=status +seed=13``) gathers the first three phases into one short run, which is not among the sign-off's twelve. ``make status-read`` runs it in the simulator, on the RTL or on the netlist named by ``STATUS_DESIGN``, expecting the revision of ``STATUS_REVISION`` (that of ``ID_REVISION``, 02, by default), and passes only with ``BENCH PASS``. The dut reset phase is left out of it because the RTL's ``publish_one_step`` assertion fails in the simulator at every reset that ends while ``dut_clk`` is stopped (Not covered). ``make status-read-fails`` runs it on three copies of the RTL made by the sed recipes tests/cases/status_bit3_*.sed, and passes only when each fails with its own message:
+The ``status`` run (``+test=status +seed=13``) gathers the first three phases into one short run, which is not among the sign-off's twelve. ``make status-read`` runs it in the simulator, on the RTL or on the netlist named by ``STATUS_DESIGN``, expecting the revision of ``STATUS_REVISION`` (that of ``ID_REVISION``, 02, by default), and passes only with ``BENCH PASS``. ``make status-read-fails`` runs it on three copies of the RTL made by the sed recipes tests/cases/status_bit3_*.sed, and passes only when each fails with its own message:
 
 .. list-table::
    :header-rows: 1
@@ -630,5 +630,5 @@ Not covered
 * Counter wrap.
 * CALLS_SENT across a host reset, since the engine counts packets when they enter the outbound queue and those lost in it stay counted.
 * A full return ring of any site but site 1, and the free-tag searches of macro 1 over the parts that a fill from an empty macro does not walk (Mutants, the weaknesses of ``--seed 5`` to ``--seed 8``).
-* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails three times in ``reset_core`` and four times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
+* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in the same twelve runs in ``make stop-rules`` (Stop request rules).
 * The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.

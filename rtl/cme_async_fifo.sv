@@ -176,8 +176,10 @@ module cme_async_fifo #(
   head_held: assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
     rd_valid && !rd_pop |=> rd_valid && $stable(rd_data));
 
+  // a reset that ends while wr_clk is stopped clears publish_gray at the first edge after the restart and
+  // releases wr_rst_n at the second, so a step is checked only when the edge before it was out of reset.
   publish_one_step: assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
-    $countones(publish_gray ^ $past(publish_gray)) <= 1);
+    $past(wr_rst_n) |-> $countones(publish_gray ^ $past(publish_gray)) <= 1);
 
   read_one_step: assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
     $countones(rd_gray ^ $past(rd_gray)) <= 1);
