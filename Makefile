@@ -245,7 +245,7 @@ model:
 	$(MAKE) -C formal model
 
 ci: model-tests bench coverage place equivalence early check-floorplan check-floorplan-fails check-spares-placed check-spares-fails check-design check-design-fails \
-	metrics-fails hold-breakdown-fails reset-check reset-check-fails id-read id-read-fails status-read status-read-fails return-hold-fails stop-rules stop-rules-fails
+	metrics-fails hold-breakdown-fails reset-check reset-check-fails id-read id-read-fails status-read status-read-fails return-hold-fails stop-rules stop-rules-fails stop-rules-assert-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(PART_DIR)/equivalence

@@ -209,11 +209,29 @@ Stop request rules
    * - ``stop_req``
      - Rises only in the time step of a set-toggle move, with the enable steady. Falls only with a clear-toggle move or with the enable.
 
-The rules read signals inside the engine, which the sign-off's testbench may not do: its design check fails a bench that reaches inside ``dut``, and its mutant runs use a flattened netlist in which these names do not exist. They therefore sit in ``stop_rules_tb`` (tb/rules/stop_rules_tb.sv), a wrapper that instantiates ``cme_engine_tb`` unchanged and adds the checks. ``make stop-rules`` runs every plusargs entry of design.json through the wrapper in the simulator and passes when each run ends with both ``BENCH PASS`` and ``STOP RULES PASS``. A broken rule is reported with ``$error`` and ends the run with ``STOP RULES FAIL``. CI runs the target and its bad input.
+The rules read signals inside the engine, which the sign-off's testbench may not do: its design check fails a bench that reaches inside ``dut``, and its mutant runs use a flattened netlist in which these names do not exist. They therefore sit in ``stop_rules_tb`` (tb/rules/stop_rules_tb.sv), a wrapper that instantiates ``cme_engine_tb`` unchanged and adds the checks. A broken rule is reported with ``$error`` and ends the run with ``STOP RULES FAIL``.
 
-In run ``stop_rules`` all twelve runs passed, with 2,657 rule checks in 21.9 s, 1,185 of them in the ``stop`` run. The bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
+``make stop-rules`` runs every plusargs entry of design.json through the wrapper in the simulator, with the RTL's concurrent assertions evaluated. A run passes only when the simulator exits with 0 and its log holds both ``BENCH PASS`` and ``STOP RULES PASS`` with no error line. A single failed RTL assertion therefore fails its run and the target. The summary (``summary.txt`` in the run folder) gives each run's verdict, rule checks, exit status and number of RTL assertion failures, and lists each failed assertion by its file and line with its count. CI runs the target and its two bad inputs.
 
-With the STATUS phases added, ``make stop-rules`` on 2026-12-23 passed all twelve runs again, with 2,725 rule checks, 1,225 of them in the ``stop`` run. With the runs added against the mutants of ``--seed 5`` to ``--seed 8`` it passed them again on the same day, with 2,854 rule checks, 1,257 of them in the ``stop`` run, and the same RTL assertion failures in ``reset_core`` and ``reset_dut``.
+On the present RTL all twelve runs pass, with 2,854 rule checks, 1,257 of them in the ``stop`` run, and no RTL assertion failure. The twelve runs took 52 s with four threads.
+
+The first bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
+
+``make stop-rules-assert-fails`` is the second bad input. It applies each patch below to a copy of rtl/, runs ``stop-rules`` on the copy with the ``shared_buffer`` run alone, and passes only when that run is judged FAIL with the patch's assertion listed at its line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - patch in tests/faults
+     - change
+     - result
+   * - ``head_held_changed.patch``
+     - ``head_held`` asks for a queue head that changes while it waits, so it fails whenever a head is not read at once
+     - ``head_held`` fails 1,591 times, while the run still ends with ``BENCH PASS`` and ``STOP RULES PASS``, which the target also requires
+   * - ``publish_after_burst.patch``
+     - the published pointer of a queue without packets is held while the queue is written, so a burst of writes moves it several Gray steps at once
+     - ``publish_one_step`` fails 335 times, and the bench fails on the return ports' throughput
 
 STATUS read
 -----------
@@ -630,5 +648,5 @@ Not covered
 * Counter wrap.
 * CALLS_SENT across a host reset, since the engine counts packets when they enter the outbound queue and those lost in it stay counted.
 * A full return ring of any site but site 1, and the free-tag searches of macro 1 over the parts that a fill from an empty macro does not walk (Mutants, the weaknesses of ``--seed 5`` to ``--seed 8``).
-* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in the same twelve runs in ``make stop-rules`` (Stop request rules).
+* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in the same twelve runs in ``make stop-rules``, where any failure fails the target (Stop request rules).
 * The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.

@@ -109,18 +109,19 @@ scan-flush-fails: scan-chains $(SIM_DIR)/cells.v
 	echo "the trace failed on the netlist with a bypassed lockup latch, as it must"
 
 # The stop_req merge rules, checked by a wrapper around the testbench, which the sign-off's bench may not
-# be. Every run of design.json's bench passes through it and must end with both pass lines. The RTL's own
-# assertions are evaluated here too. Those that fail are listed by their place in the RTL, and fail the
-# target only with RULES_STRICT=1 (see the Verification plan, Not covered). Any other failed exit fails it.
+# be. Every run of design.json's bench passes through it, with the RTL's own assertions evaluated. A run
+# passes only with exit 0, both pass lines and no error line, and each failed RTL assertion is listed by its
+# place with its count.
 RULES_TB := tb/rules/stop_rules_tb.sv
-RULES_DIR := $(SIM_DIR)/stop_rules
-RULES_STRICT ?= 0
+RULES_DIR ?= $(SIM_DIR)/stop_rules
 RULES_RTL_DIR ?= rtl
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+RULES_RUNS ?= $(BENCH_RUNS)
 RULES_RTL = $(patsubst rtl/%,$(RULES_RTL_DIR)/%,$(RTL))
+RULES_ASSERT = $(SIM_ERROR) ([^ :]*/)?rtl/[a-z0-9_]+\.sv:[0-9]+:
 
-.PHONY: stop-rules stop-rules-fails
+.PHONY: stop-rules stop-rules-fails stop-rules-assert-fails
 
 # $(1): run folder, $(2): plusargs with commas; the exit status is kept beside the log
 define rules_run
@@ -132,25 +133,27 @@ comma := ,
 
 stop-rules: $(SIM_DIR)/cells.v
 	rm -rf $(RULES_DIR) && mkdir -p $(RULES_DIR)
+	test -n "$(strip $(RULES_RUNS))" || { echo "no bench runs read from design.json"; exit 1; }
 	{ $(SIM_VERSION); } > $(RULES_DIR)/version.txt 2>&1
 	@start=$$(date +%s%N); \
-	$(foreach run,$(BENCH_RUNS),$(call rules_run,$(RULES_DIR),$(run));) \
+	$(foreach run,$(RULES_RUNS),$(call rules_run,$(RULES_DIR),$(run));) \
 	echo "runs took $$(( ($$(date +%s%N) - start) / 1000000 )) ms" > $(RULES_DIR)/summary.txt
 	@status=0; \
-	for log in $(RULES_DIR)/*.log; do \
-		run=$$(basename $$log .log); \
+	for run in $(subst +,,$(RULES_RUNS)); do \
+		log=$(RULES_DIR)/$$run.log; \
 		line=$$(grep -h '^STOP RULES [0-9]' $$log || echo 'STOP RULES no result'); \
-		exit_status=$$(cat $(RULES_DIR)/$$run.status); \
-		asserts=$$(grep -c 'rtl/[a-z_]*\.sv:[0-9]*' $$log || true); \
+		exit_status=$$(cat $(RULES_DIR)/$$run.status || echo unknown); \
+		asserts=$$(grep -Ec '$(RULES_ASSERT)' $$log || true); \
+		errors=$$(grep -c '$(SIM_ERROR)' $$log || true); \
 		grep -h 'STOP RULE [0-9]' $$log | head -5 || true; \
-		if grep -q '^BENCH PASS$$' $$log && grep -q '^STOP RULES PASS$$' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
-		if [ "$$exit_status" != 0 ]; then \
-			grep -ho 'rtl/[a-z_]*\.sv:[0-9]*' $$log | sort | uniq -c | sed 's/^/    RTL assertion at /' || true; \
-			if [ "$(RULES_STRICT)" = 1 ] || [ "$$asserts" = 0 ]; then verdict=FAIL; status=1; fi; \
-		fi; \
+		verdict=FAIL; \
+		if [ "$$exit_status" = 0 ] && [ "$$errors" = 0 ] && grep -q '^BENCH PASS$$' $$log \
+			&& grep -q '^STOP RULES PASS$$' $$log; then verdict=pass; else status=1; fi; \
 		echo "$$verdict  $$run: $$line, exit $$exit_status, $$asserts RTL assertion failures" | tee -a $(RULES_DIR)/summary.txt; \
+		grep -E '$(RULES_ASSERT)' $$log | grep -Eo 'rtl/[a-z0-9_]+\.sv:[0-9]+' | sort | uniq -c \
+			| awk '{ print "    " $$2 ", " $$1 " failures" }' | tee -a $(RULES_DIR)/summary.txt || true; \
 	done; \
-	cat $(RULES_DIR)/summary.txt | head -1; \
+	head -1 $(RULES_DIR)/summary.txt; \
 	exit $$status
 
 # The rules must fail on an RTL copy whose dut side raises the request on the core's clear toggle itself.
@@ -168,6 +171,36 @@ stop-rules-fails: $(SIM_DIR)/cells.v
 		|| { tail -20 $(RULES_BAD)/sim.log; echo "the stop rules did not fire on the planted fault"; exit 1; }
 	grep -h '^BENCH \(PASS\|FAIL\)$$\|^STOP RULES [0-9]' $(RULES_BAD)/sim.log
 	echo "the stop rules fired on the RTL with the planted fault, as they must"
+
+# A run must fail on RTL copies in which an assertion fails in normal operation, and for that assertion:
+# head_held on a copy whose queue heads are asked to change while they wait (the bench and the rules still
+# pass there), and publish_one_step on a copy whose published pointer jumps a whole burst of writes.
+RULES_ASSERT_BAD := $(SIM_DIR)/stop_rules_assert_bad
+RULES_ASSERT_RUN := +test=shared_buffer,+seed=10
+
+# $(1): copy, named as its patch in tests/faults; $(2): assertion that must fail
+define rules_assert_copy
+	mkdir -p $(RULES_ASSERT_BAD)/$(1)
+	cp -r rtl $(RULES_ASSERT_BAD)/$(1)/rtl
+	patch -d $(RULES_ASSERT_BAD)/$(1) -p1 --quiet < tests/faults/$(1).patch
+	if $(MAKE) --no-print-directory stop-rules RULES_RTL_DIR=$(RULES_ASSERT_BAD)/$(1)/rtl RULES_DIR=$(RULES_ASSERT_BAD)/$(1)/run \
+		RULES_RUNS=$(RULES_ASSERT_RUN) > $(RULES_ASSERT_BAD)/$(1)/make.log 2>&1; then \
+		cat $(RULES_ASSERT_BAD)/$(1)/run/summary.txt; echo "the stop rules passed the $(1) copy"; exit 1; fi
+	place=rtl/cme_async_fifo.sv:$$(grep -n '^ *$(2):' $(RULES_ASSERT_BAD)/$(1)/rtl/cme_async_fifo.sv | cut -d : -f 1); \
+	grep -q '^FAIL  $(subst +,,$(RULES_ASSERT_RUN)): ' $(RULES_ASSERT_BAD)/$(1)/run/summary.txt \
+		&& grep -q "^    $$place, [1-9][0-9]* failures$$" $(RULES_ASSERT_BAD)/$(1)/run/summary.txt \
+		|| { tail -20 $(RULES_ASSERT_BAD)/$(1)/make.log; echo "the $(1) copy did not fail on $(2) at $$place"; exit 1; }
+	grep -h '^FAIL\|^    rtl/' $(RULES_ASSERT_BAD)/$(1)/run/summary.txt
+endef
+
+stop-rules-assert-fails: $(SIM_DIR)/cells.v
+	rm -rf $(RULES_ASSERT_BAD)
+	$(call rules_assert_copy,head_held_changed,head_held)
+	grep -q '^BENCH PASS$$' $(RULES_ASSERT_BAD)/head_held_changed/run/*.log \
+		&& grep -q '^STOP RULES PASS$$' $(RULES_ASSERT_BAD)/head_held_changed/run/*.log \
+		|| { echo "the head_held_changed copy failed the bench or the rules as well"; exit 1; }
+	$(call rules_assert_copy,publish_after_burst,publish_one_step)
+	echo "the stop rules failed each run on its RTL copy's assertion, as they must"
 
 # The bench's reset_apb run, which reads and checks ID, on the RTL or on a netlist, with the revision byte
 # that the design must give. It passes only with the bench's pass line.

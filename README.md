@@ -142,7 +142,7 @@ The RTL is frozen from commit c0aa91c, which gated `rpN_error` and `m_axis_call_
 | `make id-read`, `id-read-fails`, `status-read`, `status-read-fails` | the bench's ID read and STATUS read on the RTL or a netlist (`ID_DESIGN`, `STATUS_DESIGN`), and their bad inputs |
 | `make check-models-fails`, `check-abstract-route-fails` | the bad inputs of the model check and of the routed-top check |
 | `make metal-eco ECO=eco/NAME.txt`, `check-base-layers`, `eco-masks`, `check-spares-eco` and their `-fails` targets | the metal-only ECO stage and its checks (Metal-only ECO stage), which built release 1.2 and serve a later metal change |
-| `make early`, `check-floorplan`, `check-design`, `stop-rules` | the sign-off's early checks on the placed DEF, the project's floorplan, scan, constraint, macro and supply checks, and the stop-request rules over every bench run |
+| `make early`, `check-floorplan`, `check-design`, `stop-rules`, `stop-rules-fails`, `stop-rules-assert-fails` | the sign-off's early checks on the placed DEF, the project's floorplan, scan, constraint, macro and supply checks, and the stop-request rules and the RTL's assertions over every bench run, where any failed assertion fails the run, with the rules' two bad inputs |
 | `make picture` | the floorplan picture above, from `build/r30/flow` |
 | `make model` | the two protocol models (Murphi, run by rumur), outside CI |
 
