@@ -1,4 +1,5 @@
-# Command lines of the simulator for the netlist and reset runs. mk/sims.mk names only these variables.
+# Command lines of the simulator for the netlist and reset runs, and the start of its error lines. mk/sims.mk
+# names only these variables.
 
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_CELL_MODELS = $(PLATFORM)/verilog/stdcell
@@ -19,3 +20,6 @@ SIM_EPOCH_CELLS = $(shell cat $(filter %.v,$(1)) /dev/null | \
 SIM_EPOCH = --two-state=random:$(SIM_EPOCH_SEED) $(if $(filter %/cme_epoch.sv,$(2)),--two-state-module cme_epoch,\
 	$(if $(call SIM_EPOCH_CELLS,$(2)),$(foreach cell,$(call SIM_EPOCH_CELLS,$(2)),--two-state-scope '$(1).dut.$(cell)'),\
 	--two-state-scope no-epoch-register-found))
+
+# a failed assertion or $error is logged as "ERROR: file:line: message", time and scope on the next line
+SIM_ERROR = ^ERROR:
