@@ -7,6 +7,7 @@
   "rtl/cme_clock_gate.sv",
   "rtl/cme_clock_mux.sv",
   "rtl/cme_decode.sv",
+  "rtl/cme_epoch.sv",
   "rtl/cme_event_gray.sv",
   "rtl/cme_find_first.sv",
   "rtl/cme_host_if.sv",

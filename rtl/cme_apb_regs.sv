@@ -62,6 +62,8 @@ module cme_apb_regs (
   logic             config_resend;
   logic [31:0]      blocking_value;
   logic [31:0]      result_value;
+  logic             attr_far_ready;
+  logic             attr_rst_n;
   logic             attr_dirty;
   logic             attr_request;
   logic             attr_ack_seen;
@@ -72,6 +74,9 @@ module cme_apb_regs (
   logic             flush_seen;
   logic [1:0]       settle_count;
   logic             settled;
+  logic             dut_counts_ready;
+  logic [1:0]       dut_settle_count;
+  logic             dut_settled;
   logic [3:0][5:0]  dropped_delta;
   logic [5:0]       stop_delta;
   logic [5:0]       return_dropped_delta;
@@ -224,10 +229,22 @@ module cme_apb_regs (
   // attribute table to dut, toggle handshake
   // a copy starts whenever the table was written since the last one, and once after a reset of either
   // end. The transfer register holds the value until the dut has answered.
+  // The dut end resets only on dut_clk edges, so the apb end stays in reset until it has seen the dut
+  // end's reset released. An acknowledge held over a stopped clock is never taken as an answer.
+  cme_sync #(
+    .WIDTH (1)
+  ) u_attr_far_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_dut_rst_n),
+    .data_in  (dut_apb_rst_n),
+    .data_out (attr_far_ready)
+  );
+
+  assign attr_rst_n = apb_dut_rst_n && attr_far_ready;
   assign attr_start = attr_dirty && (attr_request == attr_ack_seen);
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_dut_rst_n) begin
+    if (!attr_rst_n) begin
       attr_dirty <= 1'b1;
       attr_request <= 1'b0;
     end else begin
@@ -275,7 +292,7 @@ module cme_apb_regs (
     .WIDTH (1)
   ) u_attr_ack_sync (
     .clk      (apb_clk),
-    .rst_n    (apb_dut_rst_n),
+    .rst_n    (attr_rst_n),
     .data_in  (attr_ack),
     .data_out (attr_ack_seen)
   );
@@ -321,6 +338,27 @@ module cme_apb_regs (
 
   assign settled = settle_count == 2'd3;
 
+  // the dut-side counts reset only on dut_clk edges, so their deltas wait for that reset to be seen
+  // the flag synchronizer keeps sampling through an APB reset, which then settles in three cycles here too
+  cme_sync #(
+    .WIDTH (1)
+  ) u_dut_counts_sync (
+    .clk      (apb_clk),
+    .rst_n    (1'b1),
+    .data_in  (por_dut_rst_n),
+    .data_out (dut_counts_ready)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n || !dut_counts_ready) begin
+      dut_settle_count <= '0;
+    end else if (!dut_settled) begin
+      dut_settle_count <= dut_settle_count + 2'd1;
+    end
+  end
+
+  assign dut_settled = dut_settle_count == 2'd3;
+
   for (genvar site = 0; site < 4; site++) begin : g_dropped
     cme_event_gray u_count (
       .src_clk     (dut_clk),
@@ -328,7 +366,7 @@ module cme_apb_regs (
       .event_pulse (event_call_dropped[site]),
       .dst_clk     (apb_clk),
       .dst_rst_n   (apb_rst_n),
-      .settled     (settled),
+      .settled     (dut_settled),
       .delta       (dropped_delta[site])
     );
   end
@@ -339,7 +377,7 @@ module cme_apb_regs (
     .event_pulse (event_stop),
     .dst_clk     (apb_clk),
     .dst_rst_n   (apb_rst_n),
-    .settled     (settled),
+    .settled     (dut_settled),
     .delta       (stop_delta)
   );
 

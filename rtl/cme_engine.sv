@@ -119,8 +119,9 @@ module cme_engine #(
   );
 
   // raw reset terms
-  // The power-on term is asserted only while all four resets are, so that the epoch survives a reset of
-  // one domain. The crossing terms reset both ends of a crossing when either domain is reset.
+  // The power-on term is asserted only while all four resets are, so that the core copy of CONFIG and the
+  // event counts survive a reset of one domain. The crossing terms reset both ends of a crossing when
+  // either domain is reset.
   logic power_on_raw_n;
   logic dut_crossing_raw_n;
   logic apb_dut_raw_n;
@@ -539,7 +540,6 @@ module cme_engine #(
   cme_scatter u_scatter (
     .clk                  (core_root),
     .core_rst_n           (core_rst_sync_n),
-    .por_rst_n            (por_rst_n),
     .dut_link_up          (dut_link_up),
     .host_link_up         (host_link_up),
     .host_in_core_rst_n   (host_in_core_rst_n),

@@ -53,7 +53,8 @@ module cme_event_gray (
 
   assign delta = settled ? (count_seen - count_last) : 6'd0;
 
+  // a reset that ends while src_clk is stopped clears the count only at the first edge after the restart
   gray_one_step: assert property (@(posedge src_clk) disable iff (!src_rst_n)
-    $countones(gray ^ $past(gray)) <= 1);
+    $past(src_rst_n) |-> $countones(gray ^ $past(gray)) <= 1);
 
 endmodule

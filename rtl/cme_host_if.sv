@@ -45,13 +45,14 @@ module cme_host_if (
   // deferred reset of the call end
   // a core reset resets the host end of the outbound queue only between packets, so that a packet
   // already offered is finished with normal handshakes. Once due, the reset lasts at least four
-  // cycles, so that the core sees the flag even when the reset comes late.
+  // cycles, so that the core sees the flag even when the reset comes late. A core reset still
+  // asserted when a host reset ends is owed from that edge, so the flag never drops in between.
   assign call_hold = owed && !call_valid;
   assign call_rst_n = host_rst_n && !call_hold;
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_n) begin
-      owed <= 1'b0;
+      owed <= !core_in_host_rst_n;
       hold_count <= '0;
     end else begin
       if (!core_in_host_rst_n) begin
@@ -112,7 +113,7 @@ module cme_host_if (
   // a beat other than the last one means that the queue head continues the same packet.
   // the synchronized core reset asserts at once, so no packet starts at the first edge after a core reset
   assign call_load = fifo_valid && (!call_valid || m_axis_call_tready)
-                     && ((!owed && core_in_host_rst_n) || (call_valid && !m_axis_call_tlast));
+                     && ((!owed && core_in_host_rst_n) || (call_valid && !call_last));
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_n) begin
@@ -135,7 +136,7 @@ module cme_host_if (
 
   // the last flag has no reset, so it is held low while no beat is offered
   assign m_axis_call_tvalid = call_valid && host_rst_n;
-  assign m_axis_call_tlast = call_valid && call_last;
+  assign m_axis_call_tlast = m_axis_call_tvalid && call_last;
 
   // return queue, reset at once by a host or core reset
   assign return_rst_n = host_rst_n && core_in_host_rst_n;

@@ -129,7 +129,8 @@ module cme_packer (
 
   // A dut reset ends every call whose header has not arrived. Lanes already in the entry
   // register are still consumed, without return slots, and the open calls are then
-  // abandoned one site per cycle before the next entry is taken.
+  // abandoned one site per cycle before the next entry is taken. A lane left pending behind a
+  // stalled header may open a call of its own, so the abandon waits for every such lane.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pending_q   <= '0;
@@ -139,7 +140,7 @@ module cme_packer (
     end else begin
       pending_q   <= load ? lane_valid_in : remaining;
       stale_q     <= (stale_q && !load) || !dut_link_up;
-      abandon_q   <= !dut_link_up || (abandon_q && (in_call_q != 4'd0));
+      abandon_q   <= !dut_link_up || (abandon_q && ((in_call_q != 4'd0) || (pending_q != 4'd0)));
       ingress_pop <= load;
     end
   end

@@ -218,7 +218,7 @@ module cme_return_port (
     end
 
     assign rp_valid[site] = head_valid[site] && dut_rst_n;
-    assign rp_error[site] = head_valid[site] && head_value[76];
+    assign rp_error[site] = rp_valid[site] && head_value[76];
     assign rp_header[site] = {head_value[75:64], 4'b0000};
     assign rp_data[site] = head_value[63:0];
 

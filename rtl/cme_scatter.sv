@@ -1,7 +1,6 @@
 module cme_scatter (
   input  logic             clk,
   input  logic             core_rst_n,
-  input  logic             por_rst_n,
   input  logic             dut_link_up,
   input  logic             host_link_up,
   input  logic             host_in_core_rst_n,
@@ -166,7 +165,7 @@ module cme_scatter (
     end
   end
 
-  // epoch, cleared only at power-on
+  // epoch, stepped at the end of every core reset and at every host-reset flush
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       reset_done_q <= 1'b0;
@@ -175,13 +174,11 @@ module cme_scatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!por_rst_n) begin
-      epoch <= '0;
-    end else if ((core_rst_n && !reset_done_q) || flush_start) begin
-      epoch <= epoch + 32'd1;
-    end
-  end
+  cme_epoch u_epoch (
+    .clk   (clk),
+    .step  ((core_rst_n && !reset_done_q) || flush_start),
+    .epoch (epoch)
+  );
 
   // stage 1: context read
   always_ff @(posedge clk) begin

@@ -46,6 +46,11 @@ reason = "Gray-coded FIFO and commit pointers, Gray event counts, handshake togg
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_dut_apb_reset.settle", "u_dut_power_on_reset.settle"]
+reason = "the dut_clk resets of the attribute copy's dut end and of the dut-side event counts, each into a two-flop apb_clk synchronizer; these registers reset only on dut_clk edges, so the apb end waits until it sees the reset released"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_host_if.u_outbound.publish_gray"]
 gated_by = ["u_host_if.call_valid", "u_host_if.owed"]
 reason = "the packet-commit pointer of the outbound FIFO; the host end, its synchronizer included, leaves reset only once a started packet is finished, so the synchronizer's clear takes the packet state"
