@@ -158,8 +158,8 @@ class Engine:
         self.time = -math.inf
         self.edge = 0
         self.in_reset = dict.fromkeys(DOMAINS, False)
-        self.full_reset = set()
-        self.epoch = 0
+        self.unstepped = set()
+        self.epoch = None
         self.serial = 0
         self.numbered = 0
 
@@ -369,9 +369,8 @@ class Engine:
             raise Mismatch("trace", f"{domain} reset already {'asserted' if asserted else 'released'}")
         self.in_reset[domain] = asserted
         if asserted:
-            if all(self.in_reset.values()):
-                self.epoch = 0
-                self.full_reset = {"core", "host"}
+            if domain == "host" and self.in_reset["core"]:
+                self.unstepped.add("host")
             worlds = self._return_losses() if domain in ("core", "host") else [self]
             for world in worlds:
                 getattr(world, f"_{domain}_reset")()
@@ -379,9 +378,9 @@ class Engine:
 
         # release
         if domain in ("core", "host"):
-            if domain in self.full_reset:
-                self.full_reset.discard(domain)
-            else:
+            if domain in self.unstepped:
+                self.unstepped.discard(domain)
+            elif self.epoch is not None:
                 self.epoch = (self.epoch + 1) & REGISTER_MASK
         if domain in ("core", "dut") and self.stop_req:
             raise Mismatch("stop", f"stop_req still high at the end of the {domain} reset")
@@ -652,6 +651,8 @@ class Engine:
         if got != want:
             raise Mismatch("order", f"thread {call.thread}: expected {call.describe()} next, got "
                            f"function {got[0]}, {got[1]} words from site {got[2]}")
+        if self.epoch is None:
+            self.epoch = fields["epoch"]
         if fields["epoch"] != self.epoch:
             raise Mismatch("epoch", f"{call.describe()} sent with epoch {fields['epoch']}, "
                            f"expected {self.epoch}")

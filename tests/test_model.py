@@ -194,7 +194,7 @@ def generated_trace(seed, steps=3000):
                 sent.setdefault(row["thread"], []).append(tag)
                 header = cme_model.header_beat(row["thread"], row["function"], row["count"],
                                                row["site"], row["seq"], tag, row["blocking"],
-                                               row["result"], row["epoch"])
+                                               row["result"], 0 if row["epoch"] is None else row["epoch"])
                 beats = [header] + cme_model.data_beats(row["words"])
                 packet_beats = [(tdata, int(index == len(beats) - 1))
                                 for index, tdata in enumerate(beats)]
@@ -206,6 +206,7 @@ def generated_trace(seed, steps=3000):
             thread = chooser.choice(threads)
             tag = sent[thread].pop(0)
             free_tags.append(tag)
+            # the epoch after power-on is free, and this trace takes 0
             record({"t": moment + 0.5, "ev": "return", "tag": tag, "epoch": 0,
                     "result": chooser.getrandbits(64), "error": 0})
     return {"complete": False, "events": events}, headers
