@@ -9,37 +9,26 @@ export FLOW_HOME
 
 BUILD := build
 
-# The project's sources build release 3.0, the compact derivative of the 1.2 GHz core_clk grade, in
-# $(BUILD)/r30, and release 2.1, the grade with its macros' clocks gated on the outline fixed at RTL freeze, in
-# $(BUILD)/r21 (PART=2.1). Both have the same RTL and constraints, and differ only in the floorplan's
-# settings. Releases 2.0 and 1.2 are built from their own sources, the commit that signed them off, in a tree
-# of their own beside the project (mk/releases.mk): make rebuild-2.0, signoff-2.0, rebuild-1.2, signoff-1.2.
-# The constraints take the core_clk period from CORE_PERIOD_PS.
-PART ?= 3.0
-ifeq ($(PART),3.0)
+# The project's sources build release 3.1, the compact derivative of the 1.2 GHz core_clk grade with the RTL
+# mends after release 3.0, in $(BUILD)/r31. Releases 3.0 and 2.1 are built from the commit that signed them off,
+# and releases 2.0 and 1.2 from theirs, each in a tree of its own beside the project (mk/releases.mk):
+# make rebuild-X and signoff-X. The constraints take the core_clk period from CORE_PERIOD_PS.
+PART ?= 3.1
+ifeq ($(PART),3.1)
 CORE_PERIOD_PS := 833.3
 DESIGN := design_1200.json
-SIGNOFF_CONFIG := signoff/cme_engine_3_0.toml
-PART_DIR := $(BUILD)/r30
+SIGNOFF_CONFIG := signoff/cme_engine_3_1.toml
+PART_DIR := $(BUILD)/r31
 LAYOUT_DIR := $(PART_DIR)/flow
-GRADE_DEF_SUM := eco/release_3_0_final_def.sha256
+GRADE_DEF_SUM := eco/release_3_1_final_def.sha256
 PART_SETTINGS := flow/settings_1200.tcl flow/settings_compact.tcl
-PICTURE := doc/layout_3_0.png
+PICTURE := doc/layout_3_1.png
 # the die area is the target, and utilization follows from it: 63 % of the core, within 3 points
 METRICS_UTILIZATION := --target 63 --range 60 66
-else ifeq ($(PART),2.1)
-CORE_PERIOD_PS := 833.3
-DESIGN := design_1200.json
-SIGNOFF_CONFIG := signoff/cme_engine_2_1.toml
-PART_DIR := $(BUILD)/r21
-LAYOUT_DIR := $(PART_DIR)/flow
-GRADE_DEF_SUM := eco/release_2_1_final_def.sha256
-PART_SETTINGS := flow/settings_1200.tcl
-PICTURE := doc/layout_2_1.png
-else ifneq ($(filter 2.0 1.2,$(PART)),)
+else ifneq ($(filter 3.0 2.1 2.0 1.2,$(PART)),)
 $(error release $(PART) is built from its own sources: make rebuild-$(PART) or signoff-$(PART))
 else
-$(error PART is 3.0 or 2.1; releases 2.0 and 1.2 have targets of their own)
+$(error PART is 3.1; releases 3.0, 2.1, 2.0 and 1.2 have targets of their own)
 endif
 export CORE_PERIOD_PS
 

@@ -125,11 +125,7 @@ check-spares-eco-fails:
 
 # Further draws of the sign-off's DRC windows on the layout, one run of --only drc for each seed, and the
 # windows of the die that the default draw and these draws covered together, with those left out by location.
-ifeq ($(PART),2.1)
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
-else
 DRC_SEEDS ?= $(shell ls -d $(DRC_DRAWS_DIR)/seed* 2>/dev/null | sed 's/.*seed//' | grep -x '[0-9][0-9]*' | sort -n)
-endif
 DRC_DRAWS_DIR = $(PART_DIR)/drc_draws
 DRC_DEFAULT_DIR ?= $(DRC_DRAWS_DIR)/default
 DRC_UNCOVERED = $(DRC_DRAWS_DIR)/uncovered.txt

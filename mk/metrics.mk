@@ -129,14 +129,14 @@ macro-slack-fails:
 	test ! -f $(METRICS_DIR)/macro/bad/SS.tsv
 	echo "the macro slack report stopped without parasitics and wrote no table"
 
-# Two releases side by side, release 2.1 against release 3.0 by default: setup and hold in every mode and
+# Two releases side by side, release 3.0 (its tree, mk/releases.mk) against release 3.1 by default: setup and hold in every mode and
 # corner and the worst path of each path group from two sign-off run folders, and the recorded layout
 # figures (scripts/compare_parts.py). It must fail on a setup report that does not parse.
-COMPARE_BEFORE ?= $(BUILD)/signoff/cme_engine_2_1
-COMPARE_AFTER ?= $(BUILD)/signoff/cme_engine_3_0
-COMPARE_LABELS ?= "release 2.1" "release 3.0"
-COMPARE_NAMES ?= cme_engine_2_1 cme_engine_3_0
-COMPARE_POWER ?= runs/power_2_1 runs/power_3_0
+COMPARE_BEFORE ?= $(abspath ..)/cme-release-3.0/build/signoff/cme_engine_3_0
+COMPARE_AFTER ?= $(BUILD)/signoff/cme_engine_3_1
+COMPARE_LABELS ?= "release 3.0" "release 3.1"
+COMPARE_NAMES ?= cme_engine_3_0 cme_engine_3_1
+COMPARE_POWER ?= runs/power_3_0 runs/power_3_1
 .PHONY: compare-parts compare-parts-fails
 compare-parts:
 	python3 scripts/compare_parts.py --before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) --labels $(COMPARE_LABELS) \

@@ -1,21 +1,30 @@
 # The workload's power of a release split by group, kind and unit, from the folder of its full sign-off run.
-# Release 2.0 by default (run signoff_2_0, commit 8ed7fe5, layout and sources in the releases' tree); release 2.1
-# with POWER_RELEASE=2.1, release 3.0 with POWER_RELEASE=3.0.
+# Release 2.0 by default (run signoff_2_0, commit 8ed7fe5, layout and sources in the releases' tree); releases
+# 2.1 and 3.0 with POWER_RELEASE=2.1 or 3.0 (their tree, mk/releases.mk), release 3.1 with POWER_RELEASE=3.1.
 POWER_RELEASE ?= 2.0
 RELEASES_TREE ?= $(abspath ..)/cme-release-2.0
+RELEASES_3_0_TREE ?= $(abspath ..)/cme-release-3.0
 ifeq ($(POWER_RELEASE),2.1)
 POWER_DIR ?= $(BUILD)/power21
-POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_2_1
-POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
-POWER_SOURCES ?= .
+POWER_SIGNOFF ?= $(RELEASES_3_0_TREE)/build/signoff/cme_engine_2_1
+POWER_NETLIST ?= $(RELEASES_3_0_TREE)/build/r21/flow/final.v
+POWER_SOURCES ?= $(RELEASES_3_0_TREE)
 POWER_RUN ?= signoff_2_1
 endif
 ifeq ($(POWER_RELEASE),3.0)
 POWER_DIR ?= $(BUILD)/power30
-POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_3_0
+POWER_SIGNOFF ?= $(RELEASES_3_0_TREE)/build/signoff/cme_engine_3_0
+POWER_NETLIST ?= $(RELEASES_3_0_TREE)/build/r30/flow/final.v
+POWER_SOURCES ?= $(RELEASES_3_0_TREE)
+POWER_RUN ?= signoff_3_0
+POWER_LIMITS ?= signoff/cme_engine_compact.limits.toml
+endif
+ifeq ($(POWER_RELEASE),3.1)
+POWER_DIR ?= $(BUILD)/power31
+POWER_SIGNOFF ?= $(BUILD)/signoff/cme_engine_3_1
 POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
 POWER_SOURCES ?= .
-POWER_RUN ?= signoff_3_0
+POWER_RUN ?= signoff_3_1
 POWER_LIMITS ?= signoff/cme_engine_compact.limits.toml
 endif
 POWER_DIR ?= $(BUILD)/power20

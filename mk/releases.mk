@@ -104,19 +104,36 @@ rebuild-1.2: release-sources archived-base $(ARCHIVE_BUILD)/1.2/final.def
 	$(call check_release_sums,build/synth/)
 	$(call compare_release,1.2,$(RELEASES_TREE)/$(RELEASE_1_2_ECO_DIR),--stage final.def=$(RELEASES_TREE)/$(RELEASE_1_2_ECO_DIR)/eco.def)
 
-# Releases laid out from this tree's sources: $(1) the release, $(2) its flow folder
-define rebuild_here
-.PHONY: rebuild-$(1)
-rebuild-$(1): $(ARCHIVE_BUILD)/$(1)/final.def
-	$$(MAKE) --no-print-directory layout PART=$(1)
-	$$(call compare_release,$(1),$(2))
-endef
-$(eval $(call rebuild_here,2.1,$(BUILD)/r21/flow))
-$(eval $(call rebuild_here,3.0,$(BUILD)/r30/flow))
+# Releases 3.0 and 2.1 from the commit that signed them off (RELEASE_3_0_COMMIT), unpacked into a tree of
+# their own (RELEASES_3_0_TREE): release 3.0 with that tree's default part, release 2.1 with PART=2.1. Each
+# rebuild compares its stage DEFs with the archive's.
+RELEASE_3_0_COMMIT := c42238b789a120e0d7e1fd264df2f07cebe2926d
+RELEASES_3_0_TREE ?= $(abspath ..)/cme-release-3.0
+RELEASE_3_0_MAKE = cd $(RELEASES_3_0_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u FLOW_SETTINGS \
+	-u CORE_PERIOD_PS make --no-print-directory
 
-.PHONY: signoff-2.1
-signoff-2.1:
-	$(MAKE) --no-print-directory signoff PART=2.1
+.PHONY: release-3.0-sources rebuild-3.0 rebuild-2.1 signoff-3.0 signoff-2.1
+release-3.0-sources:
+	if test "$$(cat $(RELEASES_3_0_TREE)/.commit 2>/dev/null)" != $(RELEASE_3_0_COMMIT); then \
+		git cat-file -e $(RELEASE_3_0_COMMIT)^{commit} || { echo "the clone does not hold commit $(RELEASE_3_0_COMMIT)"; exit 1; }; \
+		rm -rf $(RELEASES_3_0_TREE) && mkdir -p $(RELEASES_3_0_TREE); \
+		git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASES_3_0_TREE); \
+		echo $(RELEASE_3_0_COMMIT) > $(RELEASES_3_0_TREE)/.commit; \
+	fi
+
+rebuild-3.0: release-3.0-sources $(ARCHIVE_BUILD)/3.0/final.def
+	$(RELEASE_3_0_MAKE) layout PART=3.0
+	$(call compare_release,3.0,$(RELEASES_3_0_TREE)/build/r30/flow)
+
+rebuild-2.1: release-3.0-sources $(ARCHIVE_BUILD)/2.1/final.def
+	$(RELEASE_3_0_MAKE) layout PART=2.1
+	$(call compare_release,2.1,$(RELEASES_3_0_TREE)/build/r21/flow)
+
+signoff-3.0: release-3.0-sources
+	$(RELEASE_3_0_MAKE) signoff PART=3.0
+
+signoff-2.1: release-3.0-sources
+	$(RELEASE_3_0_MAKE) signoff PART=2.1
 
 signoff-2.0: release-sources
 	$(RELEASE_MAKE) signoff PART=2.0
