@@ -725,8 +725,9 @@ Each functional clock has its own active-low reset: ``core_rst_n``, ``host_rst_n
 The block releases each reset through a synchronizer of every clock that uses it, so the top can release
 the resets asynchronously and in any order.
 
-At power-on the four resets must be asserted together, because the epoch, which tags every call sent to
-the host, is cleared only while all four are asserted. The functional clocks must run while the resets
+At power-on the four resets must be asserted together, because the configuration copy in the core and
+the event counts take their power-on reset only while all four are asserted. The epoch, which tags every
+call sent to the host, has no reset, and its value after power-on is free. The functional clocks must run while the resets
 are asserted, since the flops take a synchronous reset from the synchronizers, with the exception of
 ``dut_clk`` below. The four-state reset check of release 2.1's routed netlist (``make reset-check-netlist``
 on ``final.v`` in the sign-off's own checks) held all four for 20 ns and released them at one instant, and

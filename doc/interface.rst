@@ -13,7 +13,7 @@ Clocks and resets
      - period
      - ports timed by it
    * - ``core_clk``
-     - 0.9411 ns (1.0625 GHz)
+     - 0.8333 ns (1.2 GHz) from release 2.0 on, 0.9411 ns (1.0625 GHz) in release 1.2
      - none (internal)
    * - ``host_clk``
      - 1.0 ns
@@ -276,14 +276,14 @@ Each site's return port presents the results of its result calls in the order in
 Clock stop
 ----------
 
-A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from two toggle flip-flops through an exclusive-OR and an enabling AND gate, and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and every blocking call accepted so far has its result ready at its return port. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
+A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from two toggle flip-flops through an exclusive-OR and an enabling AND gate, and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and the result of every blocking call accepted so far is written into its site's return buffer. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. The return port presents a blocking result behind the earlier results of its site, within 5 + k ``dut_clk`` edges after the restart, where k is the number of those earlier results not yet taken. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
 
 A blocking call accepted while ``stop_req`` is already high is covered by that request. The engine raises the request once more after the clear, which it clears again as soon as ``stop_ack`` is seen (a short extra stop). A reset of the dut or core domain releases the request, and no reset raises it.
 
 APB registers
 -------------
 
-APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a transfer whose setup phase falls before the end of an APB reset, which takes one. Addresses not listed, addresses with bits 1:0 not zero, and writes to read-only registers complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
+APB4 transfers take no wait states outside reset. ``apb_pready`` is low at the first three rising edges of ``apb_clk`` after ``apb_rst_n`` rises, so a transfer whose setup phase falls in the reset takes three wait states after the release, one set up at the first edge after the release takes two, and one set up at the second edge takes one. Addresses not listed, addresses with bits 1:0 not zero, and writes to read-only registers complete with ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,7 @@ APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a 
      - CONFIG
      - RW
      - 0x00000008
-     - bits 7:0, outstanding calls allowed per thread (0 stops every thread)
+     - bits 7:0, outstanding calls allowed per thread (0 stops every thread); bits 31:8 read as 0 and ignore writes
    * - 0x008
      - STATUS
      - RO
@@ -337,7 +337,7 @@ APB4 transfers take no wait states (``apb_pready`` = 1 outside reset), except a 
      - CALLS_SENT
      - RC
      - 0
-     - call packets sent
+     - calls queued for sending (counted as the header beat enters the outbound queue)
    * - 0x030
      - RETURNS_TAKEN
      - RC
@@ -363,7 +363,7 @@ STATUS bits:
      - attribute copy pending
      - RO
      - 1
-     - an ATTR_BLOCKING or ATTR_RESULT value, or the zero table that ends an APB reset, has not yet reached the call sites
+     - an ATTR_BLOCKING or ATTR_RESULT value, the zero table that ends an APB reset, or the copy that follows a dut reset, has not yet reached the call sites
    * - 1
      - ``stop_req``
      - RO
@@ -385,16 +385,24 @@ STATUS bits:
      - 0
      - read as 0
 
-Bit 3 follows a change of ``stop_ack`` within three ``apb_clk`` cycles. The first rising edge of ``apb_clk`` after the change may miss it, the second captures it at the latest, and the third moves it into the second stage, so a read whose setup phase is sampled at any later edge returns the new level. A read takes its data from the second stage, so one whose setup phase is sampled at the first or second edge after the change still returns the old level. An APB reset clears both stages. A read whose setup phase falls before the end of the reset (the transfer that takes a wait state) returns bit 3 as 0, and bits 1 and 3 may read 0 in any read whose setup phase is sampled within the first six rising edges of ``apb_clk`` after ``apb_rst_n`` rises.
+Bits 1, 2 and 3 each pass a two-flop ``apb_clk`` synchronizer, and follow a change of ``stop_req``, of the flush and of ``stop_ack`` within three ``apb_clk`` cycles. The first rising edge of ``apb_clk`` after the change may miss it, the second captures it at the latest, and the third moves it into the second stage, so a read whose setup phase is sampled at any later edge returns the new level. A read takes its data from the second stage, so one whose setup phase is sampled at the first or second edge after the change still returns the old level. An APB reset clears both stages. A read whose setup phase falls before the end of the reset returns bit 3 as 0, and bits 1 and 3 may read 0 in any read whose setup phase is sampled within the first six rising edges of ``apb_clk`` after ``apb_rst_n`` rises.
 
 During a long stop, bit 1 high with bit 3 low means that the clock generator has not acknowledged, and both bits high mean that the engine still waits for the results of its blocking calls. At the end of a stop bit 1 falls, and bit 3 falls once the generator has lowered ``stop_ack``.
 
-A read of an RC counter returns its value, and any write clears it. Counters are 32 bits and wrap. Counts reach the registers within 40 ns of their event. A write to ATTR_BLOCKING or ATTR_RESULT takes effect at the call sites once STATUS bit 0 is 0 again. Calls accepted before that use the old value. While ``dut_clk`` is stopped, STATUS bit 0 stays 1. A CONFIG write takes effect within 40 ns.
+A read of an RC counter returns its value, and any write clears it. Counters are 32 bits and wrap. An event is counted within 40 ns, with the exceptions below.
+
+* CALLS_DROPPED and STOPS count at the ``dut_clk`` edge after their event (the edge after the one that accepted the dropped call, or after the one at which ``stop_req`` rose), and within 40 ns of that edge. A stop is therefore not in STOPS while ``dut_clk`` is stopped for it.
+* A return taken during a host-reset flush (STATUS bit 2) waits in the return queue and is counted within 40 ns of the end of the flush.
+* A return taken after a core reset, before the core end of the host link is back, waits in the return queue and is counted within 40 ns of the link's return. The link is back within 12 ns after ``core_rst_n`` rises, or within 12 ns after the end of a packet that was on offer across the reset.
+* Events in the first five ``apb_clk`` cycles after ``apb_rst_n`` rises may go uncounted. After a reset of all four domains, CALLS_DROPPED and STOPS also add nothing until five ``apb_clk`` cycles after the dut domain's reset has ended, which takes two ``dut_clk`` edges.
+* Calls lost in the outbound queue at a core or host reset stay counted in CALLS_SENT.
+
+ A write to ATTR_BLOCKING or ATTR_RESULT takes effect at the call sites once STATUS bit 0 is 0 again. Calls accepted before that use the old value. While ``dut_clk`` is stopped, STATUS bit 0 stays 1. A CONFIG write takes effect within 40 ns.
 
 Epoch
 -----
 
-The epoch is a 32-bit count. It is 0 while all four resets are asserted together, and increases by one at the end of every core reset and at every host reset, so the first calls after power-on carry epoch 1. Every call header carries the epoch captured when the tracker released the call, and the host returns it unchanged.
+The epoch is a 32-bit count that no reset clears, so its value after power-on is free. It increases by one at the end of every core reset and at every host reset. A host reset asserted while the core domain is in reset (up to two ``core_clk`` cycles after ``core_rst_n`` rises) adds nothing. Every call header carries the epoch captured when the tracker released the call, and the host returns it unchanged.
 
 Resets
 ------
@@ -413,7 +421,7 @@ A reset of one domain resets both ends of every path that crosses between that d
    * - ``host_rst_n``
      - Packets not yet sent completely, and returns not yet taken, are lost. Every outstanding call, including those lost in the outbound queue, is answered by the engine with ``rpN_error`` = 1 and result 0 (result calls only), and its tag is freed. These answers are counted in no counter. The epoch increases, so late answers are dropped. Calls accepted and not yet sent are kept and sent after the reset.
    * - ``apb_rst_n``
-     - Registers return to their reset values and counters to 0. The engine keeps running. The attribute copy at the call sites is set to zero when the reset ends.
+     - Registers return to their reset values and counters to 0. The engine keeps running. The attribute copy at the call sites is set to zero when the reset ends. While ``apb_rst_n`` is asserted, the per-thread limit is the last value written or 8, and calls taken during the reset see the old attribute table or zeros.
 
 A return taken from ``s_axis_ret`` less than 40 ns before a host or core reset is asserted may be lost or handled.
 
@@ -435,9 +443,11 @@ Shared resources
      - the waiting calls keep the bits they were accepted with
    * - APB write to a counter in the cycle of an event
      - the counter is cleared and the event is counted after the clear
-   * - a return for a tag in the same cycle as a reset of any domain
-     - the return is lost or handled, the order is free
+   * - a return for a tag in the same cycle as a reset
+     - lost or handled at a host or core reset, handled at a dut or APB reset
    * - two return ports whose results lie in one return buffer
      - both are served, the order of their reads is free, and the sustained rate is one result per ``dut_clk`` cycle per port
+   * - four return ports taking results at once
+     - each port gets at least one result in two ``dut_clk`` cycles
    * - staging of a call's words and the reading of earlier calls from the staging memory
      - the words are always sent as they were received

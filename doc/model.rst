@@ -134,7 +134,7 @@ Interpretations
 
 The specification leaves the following points open. The model makes the choice given here.
 
-* The epoch increases when a core or host reset is released. A core or host reset that overlaps an instant at which all four resets are asserted leaves the epoch at 0 when it is released.
+* The epoch increases when a core or host reset is released, except a host reset asserted while the core domain is in reset. No reset clears it, and its value after power-on is taken from the first call header.
 * A core reset loses every result not yet taken from a return port, as a dut reset does, because both ends of the return buffers are reset.
 * A core reset discards the argument beats of a call that is half received at a call site, so a call continued after the reset is dropped by its word count.
 * The flush after a host reset counts in no counter. It applies to the calls outstanding and to the calls waiting when the reset is asserted. Calls accepted during the host reset are kept.
@@ -145,7 +145,7 @@ The specification leaves the following points open. The model makes the choice g
 * A blocking call has its result ready when its result and every earlier result of its site have been written, or when its result has been taken.
 * ``stop_req`` must be low by the release of a dut or core reset.
 * A return beat with reserved bits set is rejected as a fault of the trace, because the specification does not state how the engine treats it.
-* An apb reset acts as a counter clear that lasts from its assertion to its release.
+* An apb reset acts as a counter clear that lasts from its assertion to five ``apb_clk`` cycles (50 ns) after its release.
 
 Limitations
 -----------

@@ -16,7 +16,7 @@ Clocks, resets and modes
      - source
      - domain holds
    * - ``core_clk``
-     - 0.9411 ns (1.0625 GHz)
+     - 0.8333 ns (1.2 GHz) from release 2.0 on, 0.9411 ns (1.0625 GHz) in release 1.2
      - chip PLL
      - packer, tracker, bank controller, scatter, context and staging macros
    * - ``host_clk``
@@ -152,7 +152,9 @@ A host reset alone loses the calls in the outbound FIFO and their answers. The s
 
 A core reset lets the host side finish a packet that it has started, with normal handshakes, before the host end of the outbound FIFO is reset. A packet is started only when all its beats are in the FIFO, so a started packet is always whole. The core end stays in reset until the host end reports its own reset in the same way as the dut end.
 
-The epoch is a 32-bit count rather than a bit, because an answer to a call sent two core resets ago would otherwise match a new call with the same tag. It lives in the core domain with its own reset, which is asserted only when all four resets are asserted together.
+The epoch is a 32-bit count rather than a bit, because an answer to a call sent two core resets ago would otherwise match a new call with the same tag. It lives in the core domain (``cme_epoch``) and has no reset, because a reset of all four domains restarts the tags, and an epoch cleared with them would let answers to the calls before that reset match the calls after it. Its value after power-on is free.
+
+The APB end of the attribute copy, and the APB end of the dut-side event counts after a power-on, wait in the same way for the dut domain's reset: each takes the released dut reset through a two-flop ``apb_clk`` synchronizer, because the dut-domain registers reset only on ``dut_clk`` edges and keep their old state while the clock is stopped.
 
 Flow control
 ------------
@@ -190,7 +192,7 @@ Main sizes and margins
 
 Throughput. The host needs one beat per nanosecond. The tracker releases one call per ``core_clk`` cycle, which is 1.0625 calls per nanosecond, and the drain writes one beat per core cycle. For calls without words every beat is a release, so the core has 6.25 % of headroom over the host rate. For longer calls the drain is the limit at the same rate.
 
-Tags. At one call per nanosecond, 256 tags cover a host round trip of up to 256 ns.
+Tags. At one call per nanosecond, 256 tags cover a host round trip of up to 256 ns counted from release. Released calls still in the drain and the outbound queue hold tags too, so at the ports (from the end of a packet to its answer) one beat per ``host_clk`` cycle holds for a round trip of up to 150 ns.
 
 Input FIFO. A dut write reaches the core through a two-stage synchronizer (about three core cycles) and the freed entry returns through two dut stages (about two dut cycles), a loop of about four dut cycles. Eight entries cover it at four lanes per dut cycle.
 

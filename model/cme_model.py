@@ -13,6 +13,7 @@ CONFIG_LAG_NS = 40.0
 RETURN_LOSS_NS = 40.0
 APB_PERIOD_NS = 10.0
 APB_RESET_REFILL_EDGES = 6
+APB_RESET_UNCOUNTED_NS = 5 * APB_PERIOD_NS
 ACK_HISTORY_NS = 200.0
 MAX_INTERPRETATIONS = 512
 DRAIN_READINGS = 16
@@ -389,7 +390,7 @@ class Engine:
             self.site_attr = (0, 0)
             self.attr_pending = []
             for name in COUNTERS:
-                self._clear(name, self.apb_reset_start, time)
+                self._clear(name, self.apb_reset_start, time + APB_RESET_UNCOUNTED_NS)
         return [self]
 
     def stop_request(self, time, level):
