@@ -64,9 +64,9 @@ Every input of the engine changes 0.2 ns after the clock edge that launches it, 
      - 10 ns, high 4 or 6 ns
      - runs only in test mode, ``scan_en`` and ``scan_in`` at 0
 
-Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. The same pulse is also given to three domains at once, except that the host reset comes 5 ns ahead of the others when the core is among them, so that the flush of the host reset has counted the epoch before the core reset holds it. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset.
+Every run starts with all four resets asserted together for 30 ns and released at one instant. A reset pulse of one domain lasts 25 to 40 ns and starts half a host cycle away from the host and APB edges. The same pulse is also given to three domains at once, except that the host reset comes 5 ns ahead of the others when the core is among them, so that the flush of the host reset has counted the epoch before the core reset holds it. After each reset, every port is offered an access in its first cycle: the call sites keep a beat offered, the return ports are ready, the host offers a return with a wrong epoch, and an APB read of ID follows an APB reset. Some cases drive a reset sequence instead, whose steps assert or release single domains at set times from one another, for orders that one pulse does not give, such as the four domains asserted one after another or a host reset inside a core reset. A sequence offers no return of its own.
 
-The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge. Two switches of the generator hold the acknowledge back: one keeps ``stop_ack`` low after ``dut_clk`` has stopped, the other keeps it high after ``stop_req`` has fallen, each until the test releases it. The STATUS runs use them to place a change of ``stop_ack`` at a chosen point of the ``apb_clk`` cycle, and to model a generator that does not acknowledge.
+The clock generator raises no further rising edge of ``dut_clk`` once ``stop_req`` is high, and raises ``stop_ack`` 0.3 ns after the clock has fallen and stopped. After ``stop_req`` falls it lowers ``stop_ack`` 0.4 ns later and restarts the clock 1.3 ns after that. Some phases change this timing, within what the Engine interface allows: four more edges after the request, so that a blocking call can be accepted while ``stop_req`` is already high; an acknowledge from 0 to 1.2 ns after the falling edge; and a slow generator that keeps ``stop_ack`` high for 60 ns after ``stop_req`` falls and restarts the clock 30 ns later, so that no ``dut_clk`` edge falls inside a reset. One phase stops ``dut_clk`` high, right after the rising edge at which ``stop_req`` rose, and raises ``stop_ack`` 0.05 to 0.8 ns after that edge. The interface does not say at which level the clock stops, and the constraints allow the acknowledge from 0 ns after the edge. Two switches of the generator hold the acknowledge back: one keeps ``stop_ack`` low after ``dut_clk`` has stopped, the other keeps it high after ``stop_req`` has fallen, each until the test releases it. The STATUS runs use them to place a change of ``stop_ack`` at a chosen point of the ``apb_clk`` cycle, and to model a generator that does not acknowledge. A further switch holds ``dut_clk`` low, as a clock that has not yet started, until the test releases it.
 
 In test mode every bench clock follows ``scan_clk``, so that the drivers and the scoreboard run at the edges that the engine uses. Test mode is entered while all four resets are asserted and ``scan_clk`` is still. ``scan_clk`` then starts, and the resets are released 1 ns after its fourth falling edge. The reset synchronizers are bypassed in test mode, so the release falls in a low phase of ``scan_clk``.
 
@@ -101,9 +101,11 @@ The hold of ``rpN_data`` and ``rpN_header`` between results is the one check tha
 
 Each of ``csN_ready``, ``rpN_valid``, ``s_axis_ret_tready``, ``m_axis_call_tvalid`` and ``apb_pready`` is also checked 50 ps after its reset is asserted, and ``stop_req`` 10 ns after a dut or core reset.
 
-The epoch is 1 after all four resets together, whenever they come, and counts every later core and host reset, so a header with any other epoch fails.
+``rpN_error`` must be 0 whenever ``rpN_valid`` is 0, and ``m_axis_call_tlast`` whenever ``m_axis_call_tvalid`` is 0. A reset drops these valids between clock edges, so each pair is sampled 20 ps after every change of either signal and not only at edges. The check starts with the first reset, and an unknown value fails it in the four-state simulator.
 
-Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed since the write and since the last dut reset, which restarts the copy. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns and the read was set up more than six ``apb_clk`` edges after the release of an APB reset, and bit 2 must read 0 more than 1.2 us after a host reset.
+The epoch register has no reset, so its value after power-on is free. The scoreboard takes it from the first header after power-on and follows it from there. It increases by one at the end of every core reset and at every host reset, except a host reset asserted while the core domain is already in reset, and a reset of all four domains together does not restart it. When the host and core resets are asserted at the same instant, as in a reset of all four domains together, their order within the time step is the simulator's, so either count is accepted and the next header decides. A header with any other epoch fails, and the scoreboard then follows the header's value. The returns that the tests build with the current, an old or a future epoch take the value so learnt.
+
+Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed since the write and since the last dut reset, which restarts the copy. Bit 0 must also read 1 while no ``dut_clk`` edge has come since the end of an APB reset, or since a dut reset asserted more than 40 ns before the read was set up, because the copy that follows either reset needs ``dut_clk`` edges. A read of 0 there fails, and the scoreboard then takes the copy as done, so that the calls after it are judged by what the engine reported. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns and the read was set up more than six ``apb_clk`` edges after the release of an APB reset, and bit 2 must read 0 more than 1.2 us after a host reset.
 
 STATUS bit 3 is checked in every STATUS read of every run against the history of ``stop_ack``. The scoreboard numbers the ``apb_clk`` edges, records each change of ``stop_ack`` and the first setup edge of each read. The bit must equal a level that ``stop_ack`` held at some moment from the third edge before the first setup edge to the third edge before the edge that completes the read, which for a setup phase of one cycle is the second edge before the setup edge. This is the bound of the Engine interface (APB registers, STATUS bits) from both sides: a read must not show a change before the synchronizer can hold it, and must show it once the bound has passed. A read set up within six edges after the release of an APB reset may also read 0, and a read whose setup phase fell before the end of the reset, the one that takes a wait state, must read 0. Each run prints the number of these checks (``STATUS bit 3 checks``).
 
@@ -128,16 +130,16 @@ Every run ends by letting the engine drain and reading every register. The runs 
      - Twelve single blocking calls with their stop latency measured. A long stop with STATUS read and an attribute write that cannot reach the sites while ``dut_clk`` is stopped. Six groups with the late clock generator, where a second blocking call is accepted while ``stop_req`` is high. Thirteen stops with blocking calls at the last two edges and the acknowledge 0 to 1.2 ns after the falling edge. Twice, CONFIG at 0, one call of every thread waiting and a blocking call on one of them, then CONFIG at 8: the blocking thread must be sent first. Then 2 us of traffic in which an eighth of the calls block, with acknowledge delays of 0 to 0.6 ns. Then 24 stops with ``dut_clk`` stopped high and the acknowledge 0.05 to 0.8 ns after the edge, each with a second blocking call accepted at the edge at which ``stop_req`` rises, so that a short extra stop follows. A blocking call is offered at one of the first three edges after the restart, so that some extra stops end with a plain call and then a blocking call at their last two edges. Then, with CONFIG at 1, for each site a blocking call whose thread already has one call sent and four waiting with the answers held, so that its header stalls in the engine while ``dut_clk`` is stopped for it. ``stop_req`` must stay high until the answers are let through and the result is ready. Then four stops whose acknowledge is held back and released 0.5 to 9.2 ns after an ``apb_clk`` edge, and held high after ``stop_req`` falls and released 0.9 to 9.6 ns after an edge, with eight STATUS reads back to back across each change (STATUS read). Last, a stop whose acknowledge is held low for 2 us after ``dut_clk`` has stopped. Every STATUS read in it must show bit 1 high and bit 3 low, the host must have answered the call meanwhile, and the call must complete once the acknowledge comes.
      - R5
    * - ``+test=reset_dut +seed=3``
-     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. For each site in turn, a dut reset while that site alone is inside a 15-word call, after which a short call on every site must be sent. A dut reset while site 0 is inside a 15-word call whose first beat was taken with a header of site 2 that stalls behind its thread (CONFIG at 1, one call sent and four waiting, answers held), with the answers let through 300 ns after the reset and a short call on every site after that. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high.
+     - Three dut resets in mid-traffic, one while ``dut_clk`` is stopped, and one with an answer outstanding whose result must be discarded while a new call of the same site gets its own. Three dut resets inside a stop of the slow clock generator, with calls from the last two edges before the stop in the input queue. A dut reset while site 2 has a result for a later slot behind a held one, after which a new held call of that site must not be presented early. For each site in turn, a dut reset while that site alone is inside a 15-word call, after which a short call on every site must be sent. A dut reset while site 0 is inside a 15-word call whose first beat was taken with a header of site 2 that stalls behind its thread (CONFIG at 1, one call sent and four waiting, answers held), with the answers let through 300 ns after the reset and a short call on every site after that. A dut reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls, after which STATUS must read bit 1 low and bit 3 high. For sites 1, 2 and 3 in turn, with CONFIG at 1, a dut reset while a 0-word header of site 0 stalls behind its full thread and the first word of a 2-word call of that site waits behind the header in the same input entry. The reset cuts that call, and the site's next call must be sent with its own words. A result whose host error bit is set held at its port with ready low across a dut reset, where ``rpN_error`` must fall with ``rpN_valid``. Twice, a dut reset inside a stop whose acknowledge is held high, after ATTR_BLOCKING = 0x0F and ATTR_RESULT = 0xFF have reached the sites, the second time with one more attribute copy before it and ATTR_BLOCKING = 0x01 written inside the stop. STATUS bit 0 must read 1 until ``dut_clk`` runs again, and the calls after the restart must use the table in force.
      - R6, R7, S2, B2
    * - ``+test=reset_core +seed=4``
-     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` and the reset inside a stop with the acknowledge held high, both with a core reset.
+     - Two core resets in mid-traffic and one while ``dut_clk`` is stopped. A 15-word packet half sent with ``tready`` low across a core reset, which must complete while the calls behind it are lost. An answer held over two core resets, which must be dropped by its epoch, while a new call of the same thread gets its own answer. Three core resets inside a stop of the slow clock generator, with ``stop_ack`` still high after them, and the filled-slot case of ``reset_dut`` and the reset inside a stop with the acknowledge held high, both with a core reset. The error result of ``reset_dut`` held across a core reset. Ten times, a host reset asserted 20 to 40 ns into a core reset and released 20 to 40 ns later, with the core reset released 0 to 12 ns after it (0.786 ns the first time), each followed by a call. The ports must stay right, and the host link must not come up before the host end has reset, which the RTL's assertions check in ``make stop-rules``.
      - R6, R7, S1, S5, S6, B2
    * - ``+test=reset_host +seed=5``
-     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, then from quiet each set of three domains, all of which must leave the epoch counting, then all four resets together, after which the epoch is 1 again.
+     - Two host resets in mid-traffic and one while ``dut_clk`` is stopped. A sent blocking call lost with the host, whose error result ends the stop, and a blocking call still in the outbound queue at the reset. Twice, sixteen calls of 12 to 15 words with ``tready`` low, so that released calls wait in the drain at the host reset; more than five must be lost, since the outbound queue holds at most five of these packets. A host and an APB reset together, then from quiet each set of three domains, all of which must leave the epoch counting, then all four resets together, after which the epoch still counts on. A one-beat packet offered with ``tready`` low at a host reset, where ``m_axis_call_tlast`` must fall with ``m_axis_call_tvalid``. Four result calls, one on each site, with their answers held across a reset of all four domains asserted one after another (apb, core, dut and host, held together for 100 ns), and four new result calls of the same threads after it. The new calls reuse the tags of the held ones, so the held answers must be dropped by their epoch and each new call gets its own result.
      - R6, R7, S3
    * - ``+test=reset_apb +seed=6``
-     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Twice, an APB reset inside a stop held by an unanswered call, with eight STATUS reads back to back from the release, the first of them set up before the reset has ended in one of the two. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls.
+     - An APB reset in mid-traffic with a transfer cut by it, one while ``dut_clk`` is stopped, and one while quiet after which every counter reads 0. Twice, an APB reset inside a stop held by an unanswered call, with eight STATUS reads back to back from the release, the first of them set up before the reset has ended in one of the two. Registers return to their reset values and the sites' attribute copy to zero. The run ends in test mode, with every domain on ``scan_clk``: 1.5 us of random result calls and answers at a high phase of 4 ns and again at 6 ns, each drained, checked as in functional use and followed by a read of every register. Each half must carry at least 50 calls. After drops on every site and a stop, a reset of all four domains with ``dut_clk`` held low from before it until 0.2 to 2 us after its release. Every counter must read 0 before any call, both before and after ``dut_clk`` starts. Then four times, an APB reset inside a stop held by an unanswered call, after ATTR_BLOCKING = 0x0F and ATTR_RESULT = 0xFF have reached the sites, with one more attribute copy before it in the second and fourth rounds and ATTR_BLOCKING = 0x01 written inside the stop in the last two. STATUS bit 0 must read 1 until ``dut_clk`` runs again, and the calls after the restart must use the zero table or the value written. Calls are offered at the first edges after the restart when the engine has already reported the copy done.
      - R6, R7, B1
    * - ``+test=errors +seed=7``
      - Eleven malformed calls (too few and too many beats, beats before a 0-word header, 17 and 20 beats, threads 32, 40, 64 and 127), including dropped blocking calls that must raise no stop. Then 72 calls of threads 32 to 127 on every site, which CALLS_DROPPED must count exactly, so that the count of each site passes every bit of its 6-bit transfer counter and wraps it. Random malformed calls and host errors. Returns with unknown tags and with old and future epochs for an outstanding tag. Two answers of a thread swapped, the later call blocking, and three plain calls with swapped answers. APB accesses to unlisted and unaligned addresses, writes to ID and STATUS, and writes with partial strobes. Sixteen register accesses back to back, and sixteen with a setup phase of two cycles.
@@ -566,6 +568,51 @@ The sign-off configuration holds a fault for each high finding of the design rev
 R1 has no fault. With the ready flag removed, so that a call is ready as soon as it is queued, every run still passes. The packer takes a header lane only together with its call's last word, and a bank write waits at most one cycle behind a drain read, so the word is in its bank two core cycles after the take at most. The call's first data beat is read eight cycles after the take at the earliest (Faults for the review findings, Why R1 has no fault).
 
 
+RTL faults
+----------
+
+Some cases of the reset runs are aimed at faults of the RTL of commit c42238b, and each fails on that RTL. Verilator checks the RTL's concurrent assertions in the sign-off's runs and stops a run at the first that fails, so the port checks of ``reset_dut`` and ``reset_core`` were seen with ``+verilator+noassert`` added to the run's command line. The table gives the first failures in the sign-off's bench (Verilator, ``core_clk`` at 0.8333 ns), and the RTL assertions that ``make stop-rules`` lists for each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 44 22
+
+   * - fault
+     - run
+     - first failure at the ports
+     - RTL assertion
+   * - a dut reset cuts a call whose first word waits behind a stalled header in the same input entry
+     - ``reset_dut``
+     - "call 461 data beat 1 is c8097ddf3eb2c83756016cdadf0a8a50, expected 180715cbf5b54067c8097ddf3eb2c837", whose low word is the first word of the call that the reset cut, once for each of sites 1, 2 and 3
+     - ``header_closes_call`` of ``g_lane_check`` (cme_packer.sv:416), three times, which stops the Verilator run at 10661 ns
+   * - the attribute copy after a dut reset inside a stop completes against a stale acknowledge
+     - ``reset_dut``
+     - "register 008 read 00000008, expected 00000001" in the dut reset with the acknowledge held high (8783 ns) and in both new rounds, then "call 489 sent with blocking 1 result 1, accepted with 0 1" after the write inside the stop
+     - none
+   * - the same after an APB reset inside a stop
+     - ``reset_apb``
+     - "register 008 read 0000000a, expected 00000003" at the APB reset in mid-stop (2553 ns), then "call 733 sent with blocking 0 result 1, accepted with 0 0". Three of the four new rounds fail, all but the one with an extra copy and no write.
+     - none
+   * - the epoch is cleared by a reset of all four domains, so old answers match new calls
+     - ``reset_host``, ``reset_apb``
+     - "header epoch 1, expected 16 to 17" after the reset of all four domains together, then "header epoch 1, expected 3" and "header epoch 1, expected 2" after the two in order, where the held and the new calls both carry tags 0, 127, 128 and 255 with epoch 1
+     - none
+   * - ``rpN_error`` and ``m_axis_call_tlast`` stay high when a reset drops their valid
+     - ``reset_dut``, ``reset_core``, ``reset_host``
+     - "rp2_error is 1 while rp2_valid is 0", "rp3_error is 1 while rp3_valid is 0" and "m_axis_call_tlast is 1 while m_axis_call_tvalid is 0". In the four-state simulator every run also fails at 0.070 ns with "rp0_error is x while rp0_valid is 0", since neither output is held low during the power-on reset.
+     - none
+   * - CALLS_DROPPED and STOPS count the first ``dut_clk`` edges after a reset of all four domains with the clock idle
+     - ``reset_apb``
+     - "register 020 read 000000f6, expected 00000000" and "register 034 read 00000036, expected 00000000"
+     - ``gray_one_step`` (cme_event_gray.sv:56) of three counts when ``dut_clk`` starts
+   * - a host reset released just before a core reset brings the host link up before the host end has reset
+     - ``reset_core``
+     - none
+     - ``run_without_far_reset`` (cme_link_reset.sv:38) nine times, which stops the Verilator run at 7310 ns
+
+``publish_one_step`` needs no case of its own (Not covered). On the RTL of commit c42238b the four reset runs fail in Verilator, and every run fails in the simulator.
+
+
 Figures
 -------
 
@@ -630,5 +677,5 @@ Not covered
 * Counter wrap.
 * CALLS_SENT across a host reset, since the engine counts packets when they enter the outbound queue and those lost in it stay counted.
 * A full return ring of any site but site 1, and the free-tag searches of macro 1 over the parts that a fill from an empty macro does not walk (Mutants, the weaknesses of ``--seed 5`` to ``--seed 8``).
-* The RTL's own concurrent assertions, in the sign-off's runs, whose bench build does not enable assertion checking (no ``--assert`` on its command line). The simulator evaluates them in ``make stop-rules``, where ``publish_one_step`` of the input FIFO fails three times in ``reset_core`` and four times in ``reset_dut``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
+* ``publish_one_step`` of the input FIFO, an RTL assertion that fails where nothing is wrong. Verilator checks the RTL's concurrent assertions in the sign-off's runs and stops a run at the first failure, but this one does not fail there. The simulator fails it in ``make stop-rules`` three times in ``reset_core``, four times in ``reset_dut`` and once in ``reset_apb``. Each time a core or dut reset ends while ``dut_clk`` is stopped, the write pointer is cleared at the first edge after the restart, and the assertion compares its value at the second edge with the stale one sampled at the first, because its disable ends with the reset synchronizer's release. The core end is still in reset then, so no port is affected. The target lists these failures and does not fail on them.
 * The short extra stop whose acknowledge falls between the input entries of its last two edges is reached only with ``dut_clk`` stopped high. With the clock stopped low, the acknowledge comes at least one core cycle after the last entry, and ``u_stop.empty_before`` makes no difference.

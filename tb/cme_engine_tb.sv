@@ -496,6 +496,40 @@ module cme_engine_tb;
     end
   end
 
+  // Reset sequences whose steps come a set time apart, for orders of assertion and release that one
+  // pulse does not give. Each step waits its delay and then drives a domain's resets to a level.
+  realtime step_delay [$];
+  int step_domain [$];
+  logic step_level [$];
+  int sequence_requested = 0;
+  int sequence_applied = 0;
+
+  always @(negedge host_clk) begin
+    realtime delay;
+    int domain;
+    logic level;
+    logic [3:0] mask;
+    bit flipped;
+    if (sequence_requested != sequence_applied) begin
+      #0.13;
+      flipped = 1'b0;
+      while (step_delay.size() > 0) begin
+        delay = step_delay.pop_front();
+        domain = step_domain.pop_front();
+        level = step_level.pop_front();
+        if (delay > 0.0)
+          #(delay);
+        set_reset(domain, level);
+        mask = domain_mask(domain);
+        if (!level && mask[1:0] != 2'b00 && !flipped) begin
+          next_generation();
+          flipped = 1'b1;
+        end
+      end
+      sequence_applied = sequence_requested;
+    end
+  end
+
   // Test mode is entered inside a reset of all four domains, with scan_clk still. The resets then need
   // scan_clk edges, since every flop resets synchronously, and are released in a low phase of scan_clk,
   // because test mode bypasses the reset synchronizers.

@@ -101,8 +101,9 @@ module tb_scoreboard (
   int results [SITES][$];
   int tag_owner [TAGS];
   int blocking_waiting [$];
-  localparam int unsigned EPOCH_AFTER_POWER_ON = 1;
-  int unsigned epoch = EPOCH_AFTER_POWER_ON;
+  int unsigned epoch = 0;
+  bit epoch_known = 1'b0;
+  int unsigned epoch_spread = 0;
 
   // call-site ingress
   int beats_seen [SITES];
@@ -653,6 +654,27 @@ module tb_scoreboard (
     end
   end
 
+  // rpN_error and m_axis_call_tlast are 0 whenever their valid is 0. A reset drops the valid between edges,
+  // so both are also sampled 20 ps after every change.
+  bit reset_asserted = 1'b0;
+
+  always @(negedge core_rst_n or negedge host_rst_n or negedge dut_rst_n or negedge apb_rst_n)
+    reset_asserted = 1'b1;
+
+  always @(rp_valid or rp_error) begin
+    #0.02;
+    if (reset_asserted)
+      for (int s = 0; s < SITES; s++)
+        if (rp_valid[s] === 1'b0)
+          check(rp_error[s] === 1'b0, $sformatf("rp%0d_error is %b while rp%0d_valid is 0", s, rp_error[s], s));
+  end
+
+  always @(call_tvalid or call_tlast) begin
+    #0.02;
+    if (reset_asserted && call_tvalid === 1'b0)
+      check(call_tlast === 1'b0, $sformatf("m_axis_call_tlast is %b while m_axis_call_tvalid is 0", call_tlast));
+  end
+
   // stop_req edges
 
   // edges from acceptance to the one after which stop_req is up: one more, or three while a clear is on its way
@@ -771,7 +793,7 @@ module tb_scoreboard (
       return;
     end
 
-    check(beat[95:64] == epoch, $sformatf("header epoch %0d, expected %0d", beat[95:64], epoch));
+    check_epoch(beat[95:64]);
 
     // resolve calls that a reset may have removed
     forever begin
@@ -835,6 +857,20 @@ module tb_scoreboard (
     packet_call = id;
     sent_log.push_back(id);
     count_event(COUNT_CALLS_SENT);
+  endfunction
+
+  // a wrong epoch is reported once, and the header's value is followed from then on
+  function automatic void check_epoch(int unsigned seen);
+    checks++;
+    if (epoch_known && seen - epoch > epoch_spread) begin
+      if (epoch_spread == 0)
+        fail($sformatf("header epoch %0d, expected %0d", seen, epoch));
+      else
+        fail($sformatf("header epoch %0d, expected %0d to %0d", seen, epoch, epoch + epoch_spread));
+    end
+    epoch = seen;
+    epoch_known = 1'b1;
+    epoch_spread = 0;
   endfunction
 
   function automatic int packet_beats_of(int words);
@@ -1079,6 +1115,8 @@ module tb_scoreboard (
     logic [31:0] expected;
     logic [31:0] mask;
     int index;
+    bit held;
+    held = 1'b0;
     mask = '1;
     expected = '0;
     case (address)
@@ -1094,6 +1132,11 @@ module tb_scoreboard (
         else if (!(dut_edges >= dut_edges_at_attr_write + 40 && $realtime - attr_tenth_edge_time > 100.0
                    && $realtime - apb_reset_release_time > 300.0 && dut_edges >= dut_edges_at_dut_reset + 40))
           mask[0] = 1'b0;
+        if (copy_needs_clock()) begin
+          expected[0] = 1'b1;
+          mask[0] = 1'b1;
+          held = 1'b1;
+        end
         // bit 1: stop_req
         expected[1] = stop_req;
         if ($realtime - stop_change_time < STATUS_SETTLE || setup_first_edge <= apb_release_edge + STATUS_REFILL_EDGES)
@@ -1122,11 +1165,23 @@ module tb_scoreboard (
     if ((value & mask) != (expected & mask))
       fail($sformatf("register %03h read %h, expected %h (mask %h)", address, value, expected, mask));
 
-    // a finished attribute copy settles the call-site copy
+    // A finished attribute copy settles the call-site copy. A copy reported finished while it cannot be has
+    // already failed above, and the calls after it are judged by what the engine reported.
     if (address == ADDR_STATUS && !value[0] && $realtime - attr_write_time > 25.0
         && (!attr_settle_blocked || ($realtime - apb_reset_release_time > 300.0
                                      && dut_edges > dut_edges_at_apb_release + 40)))
       settle_attributes();
+    else if (address == ADDR_STATUS && !value[0] && held)
+      settle_attributes();
+  endfunction
+
+  // The copy that follows an APB reset, and the one that follows a dut reset, needs dut_clk edges after the
+  // reset, so STATUS bit 0 reads 1 while none has come. The APB end learns of a dut reset through a
+  // synchronizer, hence the margin.
+  function automatic bit copy_needs_clock();
+    if (dut_edges == dut_edges_at_apb_release)
+      return 1'b1;
+    return dut_edges == dut_edges_at_dut_reset && apb_edge_at(setup_first_edge) - dut_reset_time > 40.0;
   endfunction
 
   function automatic void write_apply(logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
@@ -1277,19 +1332,27 @@ module tb_scoreboard (
     check(!stop_req, "stop_req not released by the core reset");
   end
 
-  // the epoch starts at 0 after all four resets together and counts every later core and host reset
-  bit full_reset = 1'b1;
+  // The epoch register has no reset, so its value is taken from the first header after power-on. It
+  // counts the end of every core reset, and every host reset that does not fall inside a core reset, also
+  // across a reset of all four domains.
+  realtime core_fall_time = -1.0e9;
 
-  always @(negedge core_rst_n or negedge host_rst_n or negedge dut_rst_n or negedge apb_rst_n)
-    if (!core_rst_n && !host_rst_n && !dut_rst_n && !apb_rst_n) begin
-      full_reset = 1'b1;
-      epoch = EPOCH_AFTER_POWER_ON;
-    end
+  always @(negedge core_rst_n)
+    core_fall_time = $realtime;
 
-  always @(posedge core_rst_n) begin
-    if (!full_reset)
+  always @(posedge core_rst_n)
+    epoch = epoch + 1;
+
+  // A host reset asserted at the same instant as a core reset may count or not, since their order
+  // within one time step is the simulator's. The next header decides.
+  always @(negedge host_rst_n) begin
+    realtime fall;
+    fall = $realtime;
+    #0.001;
+    if (core_rst_n)
       epoch = epoch + 1;
-    full_reset = 1'b0;
+    else if (core_fall_time == fall)
+      epoch_spread++;
   end
 
   always @(negedge host_rst_n) begin
@@ -1313,8 +1376,6 @@ module tb_scoreboard (
         if (call_state[results[s][i]] == CALL_ANSWERED
             && $realtime - call_answer_time[results[s][i]] < RETURN_IN_FLIGHT)
           call_alternate_error[results[s][i]] = 1'b1;
-    if (!full_reset)
-      epoch = epoch + 1;
     counters_unsure();
     #0.05;
     check(!call_tvalid, "m_axis_call_tvalid did not fall at host reset");

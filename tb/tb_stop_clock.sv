@@ -22,6 +22,10 @@ module tb_stop_clock (
   bit ack_hold = 1'b0;
   bit release_hold = 1'b0;
 
+  // dut_clk stays low while idle is set, as a clock that has not started; parked shows it has stopped
+  bit idle = 1'b0;
+  bit parked = 1'b0;
+
   // a random part of the acknowledge delay, in steps of 10 ps
   int ack_spread_steps = 0;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -40,6 +44,11 @@ module tb_stop_clock (
     dut_clk = 1'b0;
     #(start_delay);
     forever begin
+      if (idle) begin
+        parked = 1'b1;
+        wait (!idle);
+        parked = 1'b0;
+      end
       if (stop_req && edges_left == 0) begin
         halted = 1'b1;
         wait (!stop_req && !stop_ack);

@@ -982,13 +982,13 @@ class tb_tests;
       u_score.check(lost > 5, $sformatf("only %0d calls lost, none of them from the drain", lost));
     end
 
-    // host and apb together, then all four together: the epoch restarts only with all four
+    // host and apb together
     counter_round();
     shared_reset(DOMAIN_HOST_APB);
     traffic(4'hF, 0, THREADS - 1, 6, 30, 0, 10);
     #300.0;
 
-    // every set of three domains, from quiet: only all four together restart the epoch
+    // every set of three domains from quiet, then all four: the epoch counts on through each
     for (int domain = DOMAIN_ALL_BUT_DUT; domain <= DOMAIN_ALL_BUT_APB; domain++) begin
       wait_quiet();
       shared_reset(domain);
@@ -1625,6 +1625,234 @@ class tb_tests;
     apb_read(ADDR_STATUS, value);
   endtask
 
+  // Steps of a reset sequence, applied in order by the bench module, each after its delay in ns.
+  function void reset_step(realtime delay, int domain, logic level);
+    step_delay.push_back(delay);
+    step_domain.push_back(domain);
+    step_level.push_back(level);
+  endfunction
+
+  task run_reset_sequence();
+    int target;
+    target = sequence_applied + 1;
+    sequence_requested = target;
+    while (sequence_applied < target)
+      #1.0;
+  endtask
+
+  // A dut reset while a 0-word header of site 0 stalls behind its full thread, with the first word of a
+  // 2-word call of another site behind it in the same input entry. The reset cuts that call, so the site's
+  // next call must be sent with its own words.
+  task reset_behind_stalled_lane();
+    int thread;
+    traffic_off();
+    wait_quiet();
+    apb_write(ADDR_CONFIG, 32'h0000_0001);
+    #100.0;
+    for (int site = 1; site < SITES; site++) begin
+      thread = draw(8);
+      fill_thread_queue(thread, site);
+      hold_sites(1'b1);
+      push_call(0, make_call(thread, 4, 0));
+      push_call(site, make_call(8 + draw(8), 4, 2));
+      hold_sites(1'b0);
+      wait_sites();
+      #20.0;
+      pulse_reset(DOMAIN_DUT, reset_length());
+      push_call(site, make_call(16 + draw(8), 0, 2));
+      #100.0;
+      u_host.hold_thread[thread] = 1'b0;
+      wait_quiet();
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0008);
+  endtask
+
+  // An APB or dut reset inside a stop, after ATTR_BLOCKING = 0x0F and ATTR_RESULT = 0xFF have reached the
+  // call sites. The copy that follows the reset needs dut_clk, so STATUS bit 0 must read 1 until the clock
+  // runs again, and calls taken once it reads 0 use the zero table, or the value written during the stop.
+  // Calls are offered at the first edges after the restart only when the engine has already reported the
+  // copy done. One more copy beforehand changes the state in which the handshake toggles meet the reset.
+  task attribute_copy_in_stop(int domain, bit extra_copy, bit write_in_stop);
+    logic [31:0] value;
+    int thread;
+    string report;
+    traffic_off();
+    wait_quiet();
+    if (extra_copy)
+      set_attributes(u_score.attr_blocking, u_score.attr_result ^ 32'h0000_0100);
+    set_attributes(32'h0000_000F, u_score.attr_result);
+    set_attributes(32'h0000_000F, 32'h0000_00FF);
+    thread = 24 + draw(8);
+    u_host.hold_thread[thread] = 1'b1;
+    u_clock.release_hold = domain == DOMAIN_DUT;
+    push_call(0, make_call(thread, 0, 1));
+    wait_stop();
+    #20.0;
+    pulse_reset(domain, 40.0);
+    #58.0;
+    apb_read(ADDR_STATUS, value);
+    report = (domain == DOMAIN_DUT) ? "dut reset inside a stop" : "APB reset inside a stop";
+    if (extra_copy)
+      report = {report, " after one more copy"};
+    report = {report, $sformatf(": STATUS %h", value)};
+    if (write_in_stop) begin
+      apb_write(ADDR_ATTR_BLOCKING, 32'h0000_0001);
+      #30.0;
+      apb_read(ADDR_STATUS, value);
+      report = {report, $sformatf(", after ATTR_BLOCKING = 0x01 %h", value)};
+    end
+    $display("%s", report);
+    if (u_score.copy_unsettled == '0)
+      for (int s = 0; s < SITES; s++)
+        push_call(s, make_call(8 * s + draw(8), s, s % 2));
+    u_host.hold_thread[thread] = 1'b0;
+    u_clock.release_hold = 1'b0;
+    wait_attributes();
+    for (int s = 0; s < SITES; s++)
+      push_call(s, make_call(8 * s + draw(8), (s + 1) % 4, 1));
+    wait_quiet();
+  endtask
+
+  // all four domains reset one after another (apb, core, dut, host), held together for 100 ns and released
+  // at one instant
+  task full_reset_in_order();
+    traffic_off();
+    wait_sites();
+    reset_step(0.0, DOMAIN_APB, 1'b0);
+    reset_step(1.0 + 0.01 * draw(200), DOMAIN_CORE, 1'b0);
+    reset_step(1.0 + 0.01 * draw(200), DOMAIN_DUT, 1'b0);
+    reset_step(1.0 + 0.01 * draw(200), DOMAIN_HOST, 1'b0);
+    reset_step(100.0, DOMAIN_ALL, 1'b1);
+    run_reset_sequence();
+    wait_attributes();
+    #100.0;
+    u_score.trust_counters();
+  endtask
+
+  // Result calls on every site whose answers the host holds across a reset of all four domains. The calls
+  // after it reuse the tags, so the held answers must be dropped by their epoch, and each new call gets
+  // its own result.
+  task answers_across_full_reset();
+    int thread [SITES];
+    traffic_off();
+    wait_quiet();
+    full_reset_in_order();
+    set_attributes(32'h0000_0000, 32'hFFFF_FFFF);
+    for (int s = 0; s < SITES; s++) begin
+      thread[s] = 8 * s + draw(8);
+      u_host.hold_thread[thread[s]] = 1'b1;
+      push_call(s, make_call(thread[s], s, 1));
+    end
+    for (int s = 0; s < SITES; s++)
+      wait_answers_queued(thread[s], 1);
+    $display("held calls before the reset: tags %0d %0d %0d %0d, epoch %0d",
+             u_score.call_tag[u_score.outstanding[thread[0]][0]], u_score.call_tag[u_score.outstanding[thread[1]][0]],
+             u_score.call_tag[u_score.outstanding[thread[2]][0]], u_score.call_tag[u_score.outstanding[thread[3]][0]],
+             u_score.epoch);
+    full_reset_in_order();
+    set_attributes(32'h0000_0000, 32'hFFFF_FFFF);
+    for (int s = 0; s < SITES; s++)
+      push_call(s, make_call(thread[s], 4 + s, 1));
+    for (int s = 0; s < SITES; s++)
+      wait_answers_queued(thread[s], 2);
+    $display("new calls after the reset: tags %0d %0d %0d %0d, epoch %0d",
+             u_score.call_tag[u_score.outstanding[thread[0]][0]], u_score.call_tag[u_score.outstanding[thread[1]][0]],
+             u_score.call_tag[u_score.outstanding[thread[2]][0]], u_score.call_tag[u_score.outstanding[thread[3]][0]],
+             u_score.epoch);
+    for (int s = 0; s < SITES; s++)
+      u_host.hold_thread[thread[s]] = 1'b0;
+    wait_quiet();
+    read_registers();
+  endtask
+
+  // A result whose host error bit is set waits at a return port held not ready when a dut or core reset
+  // comes, so rpN_valid falls between edges and rpN_error must fall with it.
+  task error_result_at_reset(int domain);
+    int site;
+    realtime start;
+    traffic_off();
+    wait_quiet();
+    set_attributes(u_score.attr_blocking & ~32'h0000_0008, u_score.attr_result | 32'h0000_0008);
+    site = draw(SITES);
+    u_host.error_percent = 100;
+    return_hold[site] = 1'b1;
+    push_call(site, make_call(draw(THREADS), 3, 1));
+    start = $realtime;
+    while (!rp_valid[site] && $realtime - start < 2000.0)
+      #1.0;
+    u_host.error_percent = 0;
+    u_score.check(rp_valid[site] && rp_error[site], $sformatf("no result with its error bit at rp%0d", site));
+    #(10.0 + draw(10));
+    pulse_reset(domain, reset_length());
+    wait_quiet();
+  endtask
+
+  // A one-beat packet offered with tready low when the host reset comes, so tvalid falls between edges
+  // and tlast must fall with it.
+  task one_beat_packet_at_host_reset();
+    realtime start;
+    traffic_off();
+    wait_quiet();
+    u_host.tready_hold = 1'b1;
+    push_call(draw(SITES), make_call(draw(THREADS), 4, 0));
+    start = $realtime;
+    while (!m_axis_call_tvalid && $realtime - start < 2000.0)
+      #1.0;
+    u_score.check(m_axis_call_tvalid && m_axis_call_tlast, "no one-beat packet offered");
+    #(10.0 + draw(10));
+    pulse_reset(DOMAIN_HOST, reset_length());
+    wait_quiet();
+  endtask
+
+  // A reset of all four domains with dut_clk idle from before it until 0.2 to 2 us after its release, as at
+  // a power-on where dut_clk starts late. Drops and a stop come first, so that the dut ends of the counts do
+  // not rest at 0. Every counter must read 0 before any call, before and after dut_clk starts.
+  task counters_after_late_dut_clock();
+    logic [31:0] value;
+    traffic_off();
+    wait_quiet();
+    set_attributes(32'h0000_0002, 32'h0000_0000);
+    for (int s = 0; s < SITES; s++)
+      for (int i = 0; i <= s; i++)
+        push_call(s, make_call(THREADS + draw(128 - THREADS), 0, 0));
+    push_call(1, make_call(draw(THREADS), 1, 0));
+    wait_quiet();
+    u_clock.idle = 1'b1;
+    wait (u_clock.parked);
+    reset_step(0.0, DOMAIN_ALL, 1'b0);
+    reset_step(30.0, DOMAIN_ALL, 1'b1);
+    run_reset_sequence();
+    #(200.0 + draw(1800));
+    u_score.trust_counters();
+    for (int i = 0; i < COUNTERS; i++)
+      apb_read(counter_address(i), value);
+    u_clock.idle = 1'b0;
+    #200.0;
+    u_score.trust_counters();
+    for (int i = 0; i < COUNTERS; i++)
+      apb_read(counter_address(i), value);
+    wait_attributes();
+  endtask
+
+  // A host reset inside a core reset, released 0 to 12 ns before the core reset. The host link must stay
+  // down until the host end has reset, which only the RTL's own assertions see.
+  task host_reset_inside_core_reset();
+    realtime lag;
+    traffic_off();
+    wait_quiet();
+    for (int i = 0; i < 10; i++) begin
+      lag = (i == 0) ? 0.786 : 0.001 * draw(12001);
+      reset_step(0.0, DOMAIN_CORE, 1'b0);
+      reset_step(20.0 + 0.001 * draw(20001), DOMAIN_HOST, 1'b0);
+      reset_step(20.0 + 0.001 * draw(20001), DOMAIN_HOST, 1'b1);
+      reset_step(lag, DOMAIN_CORE, 1'b1);
+      run_reset_sequence();
+      push_call(i % SITES, make_call(draw(THREADS), 4, 1));
+      wait_calls_done();
+    end
+    wait_quiet();
+  endtask
+
   task test_status();
     status_ack_bound(2);
     status_ack_withheld(1000.0);
@@ -1648,6 +1876,30 @@ class tb_tests;
       "random": test_random();
       "status": test_status();
       default: u_score.fail({"unknown test ", name});
+    endcase
+
+    // cases against faults of the RTL
+    case (name)
+      "reset_dut": begin
+        reset_behind_stalled_lane();
+        error_result_at_reset(DOMAIN_DUT);
+        attribute_copy_in_stop(DOMAIN_DUT, 1'b0, 1'b0);
+        attribute_copy_in_stop(DOMAIN_DUT, 1'b1, 1'b1);
+      end
+      "reset_core": begin
+        error_result_at_reset(DOMAIN_CORE);
+        host_reset_inside_core_reset();
+      end
+      "reset_host": begin
+        one_beat_packet_at_host_reset();
+        answers_across_full_reset();
+      end
+      "reset_apb": begin
+        counters_after_late_dut_clock();
+        for (int round = 0; round < 4; round++)
+          attribute_copy_in_stop(DOMAIN_APB, round % 2, round / 2);
+      end
+      default: ;
     endcase
 
     // directed cases behind some runs, since the sign-off allows twelve runs
