@@ -1662,6 +1662,20 @@ class tb_tests;
       push_call(site, make_call(16 + draw(8), 0, 2));
       #100.0;
       u_host.hold_thread[thread] = 1'b0;
+
+      // the calls behind the limit and the stalled header had left the input queue, so every one is sent,
+      // one answer apart, and the quiet check must not fall between two of them
+      begin
+        realtime start = $realtime;
+        while (u_score.pending[thread].size() > 0) begin
+          #5.0;
+          if ($realtime - start > 3000.0) begin
+            u_score.fail($sformatf("thread %0d: %0d calls taken before the dut reset were not sent", thread,
+                                   u_score.pending[thread].size()));
+            break;
+          end
+        end
+      end
       wait_quiet();
     end
     apb_write(ADDR_CONFIG, 32'h0000_0008);
