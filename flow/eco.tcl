@@ -49,6 +49,13 @@ proc coupling_guard {mode end need} {
     set clock_pins [lmap clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
         expr {[get_property $clock_pin direction] eq "input" && [get_property $clock_pin is_clock] ? $clock_pin : [continue]}
     }]
+    # the return buffers have a write and a read clock, and each of their inputs starts with the letter of its own
+    if {[llength $clock_pins] > 1} {
+        set letter [string index [lindex [split [get_full_name $pin] /] end] 0]
+        set clock_pins [lmap clock_pin $clock_pins {
+            expr {[string index [lindex [split [get_full_name $clock_pin] /] end] 0] eq $letter ? $clock_pin : [continue]}
+        }]
+    }
     if {[llength $clock_pins] != 1} {
         error "coupling guard: $end has [llength $clock_pins] clock pins"
     }
