@@ -364,6 +364,16 @@ nothing while its enable is low, so no bench can catch it; none of the draw does
 
 The sign-off draws over all modules, and no setting names lines or modules for the draw (``mutants.keep`` only takes a module out of it), so nothing makes sure that the lines of revision 0x02 are drawn: the bit 3 term of the STATUS read, the synchronizer ``u_stop_ack_sync`` and the revision tie cells. None of the 250 mutants of the default draw and ``--seed 1`` to ``--seed 4`` lies on them, and none of the 200 mutants of ``--seed 5`` to ``--seed 8`` either, nor any of the seven drawn again in place of mutants that were proved equivalent or set aside (mutant lists of the runs before and after the bench changes). The bad inputs of the STATUS read stand in for such mutants, since each is caught (STATUS read): the read term stuck at 0, the synchronizer left out, and the synchronizer's reset lost. A wrong revision bit fails the ID read of every run, as ``make id-read-fails`` shows.
 
+Release 3.1 mends seven faults of the RTL (run record RTL change after freeze: faults seen at the ports of
+release 3.0), and the bench gains the cases against them in the four reset runs. On that RTL and bench,
+``signoff run signoff/cme_engine_3_1.toml --only coverage,mutants`` (run ``bench_3_1``, 2026-12-25) caught
+26 of the default draw's 30 mutants (86.7 %), one proved equivalent, and 20 of 20 in control logic, and gave
+862 of 862 lines and 266 of 266 branches. Its survivors are 5, 12 and 26 (the earlier 5, 12 and 25; the new
+lines moved the numbers), and 10, the power-on term asserted while the host and APB resets are asserted
+together and never while all four are. Since the epoch no longer takes that term, the bench reaches it only
+through the core copy of CONFIG, the event counts and the attribute copy at the call sites, and each of
+these then takes a value that the interface leaves free (row below).
+
 Each survivor was simulated against the runs aimed at it. None of the following was seen to change a port in a way that the Engine interface forbids, and each is reasoned as follows.
 
 .. list-table::
@@ -374,6 +384,8 @@ Each survivor was simulated against the runs aimed at it. None of the following 
      - reason
    * - default 12, ``u_stop.u_dut_link`` brings the link up when the far flag rises instead of when it falls
      - The flag rises at the ``dut_clk`` edge that resets every dut end of the crossing, so the core meets cleared FIFO pointers and a cleared set toggle. The only change at the ports is that ``csN_ready`` rises one or two ``dut_clk`` edges earlier after a dut or core reset (seen in the ``reset_core`` and ``reset_dut`` runs). The interface fixes no such edge, and a check on it would pin an implementation latency.
+   * - default 10 of release 3.1, the power-on term taken from the inverted OR of ``core_rst_n`` and ``dut_rst_n``
+     - The term is then asserted while the host and APB resets are both asserted and the core and dut resets are not, and is never asserted at power-on. In a host and APB reset it sets the core's CONFIG copy to 8, which the APB reset's resend gives anyway, clears the event counts, which the APB end ignores until it has settled after the reset, and clears the attribute copy at the call sites at once instead of when the zero table arrives. The interface lets the limit be the last value written or 8 and the calls taken during an APB reset see the old table or zeros, so none of these is a forbidden change. At power-on the bench starts from zeros, which is what the term would have given. Gate-level runs from random starts would show it, but the mutant runs use the RTL bench only.
    * - default 25, ``g_thread[29].ready_view`` entry 2 seen ready at every 0-word reservation
      - Reached: the ``one_thread`` run reserves 0-word calls of thread 29 with entry 2 just past its tail or holding a word call that is not yet ready. Eligibility is registered and a grant follows three core cycles after the view, so an entry past the tail cannot be granted before it is recomputed. The only effect is that a word call in entry 2 may be released one core cycle earlier, two cycles after its ready mark and after its bank writes.
    * - seed 1 2, ``u_packer.bank_write_valid`` stuck at 1
