@@ -38,11 +38,15 @@ endef
 reset-check: $(SIM_DIR)/cells.v
 	$(call reset_run,$(SIM_DIR)/reset_rtl,SIM_RTL,$(RTL))
 
-# the same on a netlist, copied first since the flow may rewrite it
-reset-check-netlist: $(SIM_DIR)/cells.v $(RESET_NETLIST)
-	mkdir -p $(SIM_DIR)/reset_netlist_in
-	cp $(RESET_NETLIST) $(SIM_DIR)/reset_netlist_in/netlist.v
-	$(call reset_run,$(SIM_DIR)/reset_netlist,SIM_NETLIST,$(SIM_DIR)/reset_netlist_in/netlist.v)
+# the same on a netlist, copied first since the flow may rewrite it; the copy is a prerequisite, because the
+# simulator's options are read from it when the recipe is expanded
+RESET_NETLIST_COPY := $(SIM_DIR)/reset_netlist_in/netlist.v
+$(RESET_NETLIST_COPY): $(RESET_NETLIST) FORCE
+	mkdir -p $(@D)
+	cp $(RESET_NETLIST) $@
+
+reset-check-netlist: $(SIM_DIR)/cells.v $(RESET_NETLIST_COPY)
+	$(call reset_run,$(SIM_DIR)/reset_netlist,SIM_NETLIST,$(RESET_NETLIST_COPY))
 
 # The check must fail on an RTL copy whose apb_pslverr register has lost its reset, and for that reason.
 RESET_BAD := $(SIM_DIR)/reset_bad
