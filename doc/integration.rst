@@ -54,6 +54,43 @@ The ``files.txt`` of release 2.1's hand-off folder names commit f6b8857 with unc
 of the views (constraints, flow scripts, ``scripts/abstract_lef.py`` and ``scripts/handoff_sdc.py``) are the
 same at f3aa063 and f6b8857, and the layout is that of f3aa063.
 
+Release 3.1 is release 3.0 with the RTL mends of seven faults seen at its ports (run record RTL change after
+freeze: faults seen at the ports of release 3.0), laid out anew by the same flow at commit 9e74f7f
+(``build/r31/flow``, ``final.def`` SHA-256 0faba996834bf110..., ``eco/release_3_1_final_def.sha256``) and
+signed off by runs ``signoff_3_1`` and ``signoff_3_1b``. The die and the PINS and SPECIALNETS sections of its
+``final.def`` are equal to release 3.0's, and its macros lie where they did, so the outline, pins, supply
+straps, reserved tracks, macro places and port budgets in the release 3.0 columns below hold for it. Its
+functions at the ports are those that the Engine interface now states. The figures that differ come from
+its own runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - run
+   * - workload power at TT
+     - 46.54 mW
+     - sign-off ``power``, run ``signoff_3_1``
+   * - static IR drop
+     - 1.85 % VDD (12.9 mV), 1.52 % VSS (10.7 mV)
+     - sign-off ``ir``, run ``signoff_3_1``
+   * - ``core_clk`` insertion
+     - mean 214.8 ps at TT, latest register 286.5 ps at SS
+     - ``make metrics`` after run ``signoff_3_1``
+   * - skew of the core, host and dut domains at SS
+     - 23.3, 18.2 and 17.4 ps
+     - ``make metrics``
+   * - macro clock pins ahead of the mean register arrival
+     - 25.2 to 38.8 ps at SS, 17.0 to 26.8 ps at FF
+     - ``make metrics``
+   * - setup and hold slack
+     - +42.2 ps (func SS), +8.9 ps (FF)
+     - sign-off ``slack``
+
+Release 3.1 has not been handed off, so its abstract and timing models are those that ``make views`` wrote
+into ``build/r31/flow/views`` during its own checks, where the abstract check, the small top routed across it and the model check passed (66 port-group slacks within the limit, the largest difference 5.39 ps).
+
 Release 3.0 has not been handed off yet, so its abstract, reference arrivals and timing models are those that
 ``make views`` wrote during its own checks. Those checks were run apart from the sign-off on the same layout.
 Every one passed but ``make coupling-hold``, which found 186 hold ends whose estimated coupling delta exceeds
@@ -715,7 +752,7 @@ the west and on south setup in func, 100 ps elsewhere).
      - 2.56 ps (func TT, south setup, ``stop_req``)
      - 6.30 ps (shift SS and capture SS, scan setup, ``scan_in[7]``)
 
-A top that integrates release 2.1 or 3.0 takes its timing from that release's models.
+A top that integrates release 2.1, 3.0 or 3.1 takes its timing from that release's models.
 
 Resets
 ------

@@ -58,3 +58,53 @@ Faults and mends
        the cleared pointer with a stale sample.
      - The step is checked only after an edge that was out of reset. ``gray_one_step`` of
        ``cme_event_gray`` has the same form and was mended the same way.
+
+Tests
+-----
+
+Each case was first run on release 3.0's RTL (commit c42238b) in the sign-off's bench (Verilator,
+``core_clk`` at 0.8333 ns), and the RTL assertions in ``make stop-rules`` (the four-state simulator at
+0.9411 ns). The first failure of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - on release 3.0's RTL
+   * - cut call's first word
+     - ``reset_dut``
+     - ``call 461 data beat 1 is c8097ddf3eb2c83756016cdadf0a8a50, expected 180715cbf5b54067c8097ddf3eb2c837``
+       (the low word is the cut call's first word), and the assertion ``header_closes_call`` of ``g_lane_check``
+   * - attribute copy after a reset in a stop
+     - ``reset_dut``, ``reset_apb``
+     - ``register 008 read 00000008, expected 00000001`` and ``call 489 sent with blocking 1 result 1,
+       accepted with 0 1`` (dut reset); ``register 008 read 0000000a, expected 00000003`` (APB reset)
+   * - answers across a reset of all four domains
+     - ``reset_host``
+     - ``header epoch 1, expected 16 to 17``, the held answers taken by the new calls of the same tags
+   * - flags under reset
+     - ``reset_dut``, ``reset_core``, ``reset_host``
+     - ``rp3_error is 1 while rp3_valid is 0`` and ``m_axis_call_tlast is 1 while m_axis_call_tvalid is 0``
+   * - dut-side counts after a power-on with ``dut_clk`` idle
+     - ``reset_apb``
+     - ``register 020 read 000000f6, expected 00000000`` and ``register 034 read 00000036, expected 00000000``
+   * - host link across a host reset inside a core reset
+     - ``reset_core``
+     - RTL assertion ``run_without_far_reset``, 9 failures in ``make stop-rules``; the ports stay right
+   * - ``publish_one_step``
+     - ``reset_dut``, ``reset_core``, ``reset_apb``
+     - 4, 3 and 1 failures in ``make stop-rules``
+
+On the mended RTL, ``signoff run signoff/cme_engine_3_1.toml --only design,bench`` passed the twelve runs
+(19 of 19 items), and ``make stop-rules`` passed all twelve with no RTL assertion failure (2026-12-25). In
+the four-state simulator the stalled-lane case of ``reset_dut`` first failed on the mended RTL as well, with
+calls that had left the input queue before the dut reset taken as lost: the bench's quiet check fell between
+two sends one answer apart. The case now waits until every call of its thread is sent. The default mutant
+draw caught 26 of 30 and 20 of 20 in control logic (Verification plan, Mutants), and the coverage of lines
+and branches stayed at 100 %.
+
+The mends changed no port and no register address. They add two two-flop synchronizers and a two-bit
+settle counter in ``cme_apb_regs`` and take the reset off the 32 epoch flops, and synthesis at 833.3 ps gave
+48,302 cells (release 3.0: 48,612). The sign-off's crossing check lists the two synchronizers under their
+own entry, with its reason.

@@ -99,3 +99,11 @@ coupling_hold_all_2_1,2026-12-24,f4d592c,signoff,,,,,,,"release 2.1: make coupli
 signoff_3_0,2026-12-24,75567e7,signoff,0.0417,0.0,0.0104,0,0,11235.2,"release 3.0, layout of run 2: make signoff RECORD=1: SIGNOFF PASS, 29 passed; die 30,670 um2, util 62.99 %, 46.14 mW (idle 34.13), IR 2.36/1.22 %, hold buffers 2.29 %, SLVT 4.69 %; make signoff-own beside it: every project check passed but coupling-hold (186 ends short on every-end estimate, worst -16.29 ps)"
 drc_draws_3_0,2026-12-24,75567e7,signoff,,,,,0,,"release 3.0: make drc-draws-until: default draw PASS (66 of 330 windows); the count stopped, window 0's box holds no one 10 um tile of the smaller die; no seeded draw"
 ci_clean_clone_9703c90,2026-12-24,9703c90,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1328 s (release 3.0 through placement); the first attempt on a0f493a stopped at the first stage stamp, the host-facts make include not yet committed"
+layout_3_1_run1,2026-12-25,fb10b9a,final,,,,0,0,,"release 3.1 run 1, mended RTL on release 3.0's floorplan and flow: synthesis 48,314 cells; 0 router violations; congestion map: M3 busiest, 35.6 % mean, 12 gcells over 100 %, none on a blocked edge"
+pre_3_1,2026-12-25,fb10b9a,signoff,0.0422,0.0,0.0089,0,0,,"signoff run signoff/cme_engine_3_1.toml --only crossings,parasitics,slack,structure on run 1: all passed (crossings 14 of 14 with the two new synchronizers)"
+coupling_pre_3_1,2026-12-25,fb10b9a,signoff,,,,,,,"make coupling-hold on every hold end of run 1 (run pre_3_1's extraction): FAIL, 45 ends short, worst u_bank_ctrl.first_last_q/SI in shift, 27.8 ps slack against 43.1 ps delta; make coupling-guard wrote flow/coupling_guard.tcl from it"
+bench_3_1,2026-12-25,7bafcc6,rtl,,,,,,,"signoff run signoff/cme_engine_3_1.toml --only coverage,mutants: mutants 26 of 30 (survivors 5, 10, 12, 26), control 20 of 20; lines 862 of 862, branches 266 of 266; make stop-rules: 12 of 12 runs pass, no RTL assertion failure"
+layout_3_1_run2,2026-12-25,9e74f7f,final,0.0344,0.0,0.0094,0,0,,"release 3.1 run 2: ECO stage and later on run 1's route with release 3.1's guard (45 ends): 115 hold buffers; final +34.4/+9.4 ps (flow's timer); final.def 0faba996..."
+signoff_3_1,2026-12-25,9476f58,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.1, layout of run 2: make signoff RECORD=1: SIGNOFF FAIL, 28 passed, faults failed (review_s5_packet_reset no longer applied to the mended host interface); 46.54 mW, IR 1.85/1.52 %, util 63.17 %, hold buffers 2.38 %, SLVT 4.70 %; make signoff-own: see README"
+signoff_own_3_1,2026-12-25,9476f58,signoff,,,,,,,"release 3.1: make signoff-own after run signoff_3_1: every check passed (final.def SHA-256, metrics, hold breakdown, coupling on every hold end: none short, least 0.16 ps; spares 68 clusters, farthest 19.6 um; 16 chains flushed; reset check on RTL; ID and STATUS reads on final.v; EQUIVALENT; abstract and routed top; 66 model slacks, largest difference 5.39 ps) but reset-check-netlist, which found no epoch flops in a copy that its recipe had not yet made; passed on the same final.v once the copy was made a prerequisite (commit after 9476f58)"
+signoff_3_1b,2026-12-25,e0a63b5,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.1: signoff run signoff/cme_engine_3_1.toml with review_s5_packet_reset rebased: SIGNOFF PASS, 30 passed, record 20 of 20, faults 1 of 1; the same figures as signoff_3_1"

@@ -71,3 +71,21 @@ cme_engine_3_0,setup_slack_ns,0.041736
 cme_engine_3_0,synth_cells,48612
 cme_engine_3_0,timed_endpoints,118589
 cme_engine_3_0,wire_length_um,550190
+cme_engine_3_1,bench_one_thread_beats_per_kcycle,1000
+cme_engine_3_1,bench_outbound_beats_per_kcycle,1000
+cme_engine_3_1,bench_shared_buffer_results_per_kcycle,1000
+cme_engine_3_1,bench_stop_latency_cycles,2
+cme_engine_3_1,bench_zero_word_beats_per_kcycle,1000
+cme_engine_3_1,cell_area_um2,11286.6
+cme_engine_3_1,core_area_um2,28904.8
+cme_engine_3_1,die_area_um2,30670.1
+cme_engine_3_1,excepted_endpoints,1656
+cme_engine_3_1,exceptions,27
+cme_engine_3_1,hold_slack_ns,0.008893
+cme_engine_3_1,max_delays_ns,4.7666
+cme_engine_3_1,period_ns,0.8333
+cme_engine_3_1,power_mw,46.5436
+cme_engine_3_1,setup_slack_ns,0.042209
+cme_engine_3_1,synth_cells,48302
+cme_engine_3_1,timed_endpoints,118625
+cme_engine_3_1,wire_length_um,554272
