@@ -128,7 +128,7 @@ Revision 0x02 adds STATUS bit 3, ``stop_ack`` through a two-flop ``apb_clk`` syn
    * - B1
      - An APB reset during a stop, with ``dut_clk`` stopped and ``stop_ack`` high. The reset clears the synchronizer of bit 3 and that of bit 1, and they refill only after the reset ends.
      - low
-     - Reads set up within six ``apb_clk`` edges of the release may show bits 1 and 3 as 0, and the read that takes the wait state shows bit 3 as 0. Software that reads STATUS at once after its own APB reset can conclude that no stop is in progress. The next reads show the stop again, and in that window bit 0 already reads 1, since the attribute copy that ends the reset waits for ``dut_clk``.
+     - Reads set up within six ``apb_clk`` edges of the release may show bits 1 and 3 as 0, and a read set up in the reset shows bit 3 as 0. Software that reads STATUS at once after its own APB reset can conclude that no stop is in progress. The next reads show the stop again, and in that window bit 0 already reads 1, since the attribute copy that ends the reset waits for ``dut_clk``.
      - bench runs ``reset_apb`` and ``status`` (APB reset inside a held stop). In both, the reads set up at the second and third edges after the release read bits 1 and 3 as 0, and every read from the fifth edge on reads both as 1
    * - B2
      - A dut or core reset during a stop, or ``dut_clk`` stopping, while a change of ``stop_ack`` is on its way through the synchronizer.

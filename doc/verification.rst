@@ -107,7 +107,7 @@ The epoch register has no reset, so its value after power-on is free. The scoreb
 
 Registers are compared in full wherever the specification fixes their value. ID, CONFIG and the attribute registers are always compared. A counter is compared when its last event lies more than 100 ns back, since counts take up to 40 ns to arrive, and CALLS_SENT only when no call waits to be sent. STATUS bit 0 must read 1 when an attribute write has had no ``dut_clk`` edge since, and 0 once 40 edges have passed since the write and since the last dut reset, which restarts the copy. Bit 0 must also read 1 while no ``dut_clk`` edge has come since the end of an APB reset, or since a dut reset asserted more than 40 ns before the read was set up, because the copy that follows either reset needs ``dut_clk`` edges. A read of 0 there fails, and the scoreboard then takes the copy as done, so that the calls after it are judged by what the engine reported. Bit 1 must equal ``stop_req`` when it has been stable for 60 ns and the read was set up more than six ``apb_clk`` edges after the release of an APB reset, and bit 2 must read 0 more than 1.2 us after a host reset.
 
-STATUS bit 3 is checked in every STATUS read of every run against the history of ``stop_ack``. The scoreboard numbers the ``apb_clk`` edges, records each change of ``stop_ack`` and the first setup edge of each read. The bit must equal a level that ``stop_ack`` held at some moment from the third edge before the first setup edge to the third edge before the edge that completes the read, which for a setup phase of one cycle is the second edge before the setup edge. This is the bound of the Engine interface (APB registers, STATUS bits) from both sides: a read must not show a change before the synchronizer can hold it, and must show it once the bound has passed. A read set up within six edges after the release of an APB reset may also read 0, and a read whose setup phase fell before the end of the reset, the one that takes a wait state, must read 0. Each run prints the number of these checks (``STATUS bit 3 checks``).
+STATUS bit 3 is checked in every STATUS read of every run against the history of ``stop_ack``. The scoreboard numbers the ``apb_clk`` edges, records each change of ``stop_ack`` and the first setup edge of each read. The bit must equal a level that ``stop_ack`` held at some moment from the third edge before the first setup edge to the third edge before the edge that completes the read, which for a setup phase of one cycle is the second edge before the setup edge. This is the bound of the Engine interface (APB registers, STATUS bits) from both sides: a read must not show a change before the synchronizer can hold it, and must show it once the bound has passed. A read set up within six edges after the release of an APB reset may also read 0, and a read whose setup phase fell before the end of the reset, which takes wait states, must read 0. Each run prints the number of these checks (``STATUS bit 3 checks``).
 
 The model resolves what a reset leaves open from what the engine does next. A dut reset loses the accepted calls still in the input queue, which the bench cannot see, so calls accepted before it may be sent or lost, and the function of the bench's calls changes between the two halves of the table at each dut or core reset, so that a lost call never matches a new one. A host reset leaves each unsent call either kept or lost in the outbound queue; a lost call takes its sequence number and gets an error result of 0, so a gap in the sequence numbers or an error result on its port decides it. A return taken less than 40 ns before a host reset may give either its own result or the flush's error result.
 
@@ -255,7 +255,7 @@ The STATUS phases of the ``stop``, ``reset_dut``, ``reset_core`` and ``reset_apb
      - ``dut_clk`` stops and the acknowledge is held low for 2 us (1 us in ``status``), about 200 ``apb_clk`` and 1,000 ``dut_clk`` cycles. Every STATUS read in that time must show bit 1 high and bit 3 low, the host must have answered the call, and the call must complete once the acknowledge comes.
    * - APB reset inside a stop
      - ``reset_apb``, ``status``
-     - A stop is held by an unanswered call and the APB domain is reset. Eight reads follow back to back from the release, the first set up before the reset has ended (so taking the wait state) or one edge later. The read that takes the wait state must read bit 3 as 0, and the last read both bits 1 and 3 as 1.
+     - A stop is held by an unanswered call and the APB domain is reset. Eight reads follow back to back from the release, the first set up before the reset has ended (so taking wait states) or one edge later. The read set up in the reset must read bit 3 as 0, and the last read both bits 1 and 3 as 1.
    * - reset inside a stop
      - ``reset_dut``, ``reset_core``
      - A dut or core reset inside a stop whose acknowledge the generator holds high after ``stop_req`` falls. 60 ns after the release STATUS must read bit 1 low and bit 3 high.

@@ -67,11 +67,15 @@ power-sessions:
 # 2.5 us after reset for the power session.
 POWER_IDLE_DIR = $(POWER_DIR)/idle
 POWER_IDLE_CLOCKS = core_clk 0.8333 host_clk 1.0 dut_clk 2.0 apb_clk 10.0
-power-idle: $(POWER_NETLIST)
+# The netlist copy is a prerequisite, because the simulator's options are read from it when the recipe is expanded.
+$(POWER_IDLE_DIR)/netlist.v: $(POWER_NETLIST) FORCE
 	rm -rf $(POWER_IDLE_DIR) && mkdir -p $(POWER_IDLE_DIR)
+	cp $(POWER_NETLIST) $@
+
+power-idle: $(POWER_IDLE_DIR)/netlist.v
 	python3 scripts/cell_models.py --kit $(SIM_CELL_MODELS) --out $(POWER_IDLE_DIR)/cells.v
-	cp $(POWER_NETLIST) $(POWER_IDLE_DIR)/netlist.v
-	cd $(POWER_IDLE_DIR) && $(call SIM_NETLIST,power_idle_tb,cells.v $(abspath $(wildcard macros/*.sv)) netlist.v \
+	cd $(POWER_IDLE_DIR) && $(call SIM_NETLIST,power_idle_tb,$(abspath $(POWER_IDLE_DIR))/cells.v \
+		$(abspath $(wildcard macros/*.sv)) $(abspath $(POWER_IDLE_DIR))/netlist.v \
 		$(abspath scripts/power_idle_tb.sv)) > sim.log 2>&1 || { tail -30 sim.log; exit 1; }
 	grep -q '^IDLE RUN PASS$$' $(POWER_IDLE_DIR)/sim.log || { tail -30 $(POWER_IDLE_DIR)/sim.log; exit 1; }
 	$(call power_session,TT,$(POWER_SIGNOFF)/parasitics/TT.spef,$(POWER_IDLE_DIR)/instances,0,\

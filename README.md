@@ -90,6 +90,7 @@ Open, or judged only in part:
 
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); release 3.1's tree has 1,024 cells. Why the tree builder needs more buffers on the denser core was not traced, and release 3.1's power was not broken down.
 - Coupling on hold: On release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
+- The ten fault entries that the sign-off plants only at a release were not run on release 3.1's RTL and bench; each of their patches applies to the mended RTL, and `review_s5_packet_reset`, which every run plants, is caught.
 - Releases 3.1 and 3.0 have no release run: `--release` in a clean clone beside the locked limits, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run for either. TBD_CI
 - DRC of releases 3.1 and 3.0: the default draw passed on each (66 of the die's 330 windows). `make drc-draws-until` stopped in its count on release 3.0, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made on either.
 - Release 3.1's macro clock pins lead the flops by 25.2 ps at the least at SS and 17.0 ps at FF, and release 3.0's by 8.7 ps and 8.2 ps, under the planned 30 ps; hold is met at every macro input.
@@ -110,7 +111,7 @@ Open, or judged only in part:
 - Why release 1.1's routing stage needed fewer scan-shift hold buffers than release 1.0's was not traced (run record Release 1.1).
 - The spare reach assumes that a fix may add an eighth of the `core_clk` period at SS (117.6 ps for release 1.2, 104.2 ps for releases 2.0 and 2.1); a fix on a path with less slack needs more than a spare in reach.
 - The sign-off's DRC runs on 77 of the die's 384 windows a draw; on releases 1.1 and 1.2 the default draw ran, on release 1.0 six draws, on release 2.0 five draws covering 208 windows (54 %), and on release 2.1 the default draw and ten more covering 259 windows (67.4 %), short of the 90 % asked for, counted by `make drc-windows` with each window's box taken from the sign-off's window GDS (run record [DRC window coverage of release 2.1](runs/drc_coverage_2_1.rst), with the 125 windows left out by location and by what lies there: 51 over a macro, 35 in the core, 33 on the die's edge, 6 in the bank channel). The draws favour windows with logic in them, and the last draws added 11 and 3. Release 3.0's draws (`make drc-draws-until`) were started beside its sign-off and are recorded in its run record. The macros have typical views only, so paths through them, their power and the IR drop are estimates; crosstalk and dynamic drop are not analysed.
-- The Integration notes give the figures of the parts handed off, releases 3.0 and 2.1, each naming its run; the figures of releases 1.0 to 2.0 are in their run records. Pin spacing and strap counts in the notes come from a measurement outside the project's targets.
+- The Integration notes give the figures of releases 3.0 and 2.1, each naming its run, and those of release 3.1 that differ from release 3.0's; the figures of releases 1.0 to 2.0 are in their run records. Pin spacing and strap counts in the notes come from a measurement outside the project's targets.
 - The scan flush and the reset check are zero-delay simulations; hold on the chains is judged by the sign-off's timing alone.
 - Release 2.1's power work stopped at its first fix, which met the target by far. The next causes of the breakdown were not acted on: the free-running clock tree (5.8 mW on release 2.0), the clock pins of ungated registers in cycles that keep their value (5.0 mW, mostly `u_tracker` and `u_scatter`), the hold buffers (0.5 mW) and SLVT leakage (0.12 mW at TT). The largest class of hold buffers, input ports under the test-mode input delay, stays, because the specification does not state when the tester forces the inputs. The idle figure comes from a zero-delay simulation, so it holds no glitch power.
 - Releases 2.0 and 1.2 keep their RTL and were not signed off again: their sources, commit 09ff593, did not change, and their sign-offs stand on runs `signoff_2_0`, `release_2_0` and `signoff_1_2c`.
