@@ -102,6 +102,9 @@ Not done
 --------
 
 The release run in a clean clone, a clean clone's rebuild of ``final.def``, ``make handoff``, seeded DRC
-draws and a power breakdown were not run for release 3.1. Its power is 0.40 mW above release 3.0's and
-1.06 mW above release 2.1's, and the cause was not traced. The macro clock lead at FF and the DRC window
+draws and the idle power run were not run for release 3.1. Its power is 0.40 mW above release 3.0's and
+1.06 mW above release 2.1's. ``make power-breakdown POWER_RELEASE=3.1`` puts 0.44 mW more in the clock buffers
+and muxes than release 3.0's (7.13 mW for 1,050 cells against 6.69 mW for 992), while the hold buffers and
+clock gates take 0.12 mW less (runs/power_3_1_groups.csv); why the tree builder places more buffers was not
+traced. The macro clock lead at FF and the DRC window
 coverage stay short of their marks (``signoff/pending``).
