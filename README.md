@@ -91,7 +91,7 @@ Open, or judged only in part:
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); `make power-breakdown POWER_RELEASE=3.1` puts release 3.1's clock buffers and muxes at 7.13 mW, 1,050 cells, against release 3.0's 6.69 mW, 992 cells, which is more than its whole rise of 0.40 mW (runs/power_3_1_groups.csv). Why the tree builder needs more buffers on the denser core was not traced, and no idle run was made for release 3.1.
 - Coupling on hold: On release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
 - The ten fault entries that the sign-off plants only at a release were not run on release 3.1's RTL and bench; each of their patches applies to the mended RTL, and `review_s5_packet_reset`, which every run plants, is caught.
-- Releases 3.1 and 3.0 have no release run: `--release` in a clean clone beside the locked limits, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run for either. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records and the power target's idle run only.
+- Releases 3.1 and 3.0 have no release run: `--release` in a clean clone beside the locked limits, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run for either. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
 - DRC of releases 3.1 and 3.0: the default draw passed on each (66 of the die's 330 windows). `make drc-draws-until` stopped in its count on release 3.0, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made on either.
 - Release 3.1's macro clock pins lead the flops by 25.2 ps at the least at SS and 17.0 ps at FF, and release 3.0's by 8.7 ps and 8.2 ps, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
