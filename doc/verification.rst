@@ -215,7 +215,7 @@ The rules read signals inside the engine, which the sign-off's testbench may not
 
 ``make stop-rules`` runs every plusargs entry of design.json through the wrapper in the simulator, with the RTL's concurrent assertions evaluated. A run passes only when the simulator exits with 0 and its log holds both ``BENCH PASS`` and ``STOP RULES PASS`` with no error line. A single failed RTL assertion therefore fails its run and the target. The summary (``summary.txt`` in the run folder) gives each run's verdict, rule checks, exit status and number of RTL assertion failures, and lists each failed assertion by its file and line with its count. CI runs the target and its two bad inputs.
 
-On the present RTL all twelve runs pass, with 2,854 rule checks, 1,257 of them in the ``stop`` run, and no RTL assertion failure. The twelve runs took 52 s with four threads.
+On the RTL of release 3.1 all twelve runs pass, with 2,964 rule checks, 1,257 of them in the ``stop`` run, and no RTL assertion failure. The twelve runs took 87 s with four threads, beside other jobs (2026-12-25).
 
 The first bad input is the planted fault of the sign-off configuration (tests/faults/stop_set_before_clear_seen.patch): the ingress compares its set toggle with the core's clear toggle itself rather than with its synchronized view. On that RTL the ``stop`` run still ends with ``BENCH PASS``, since the request then only rises a little earlier than the interface requires, while the set-toggle rules fire 94 times ("the set toggle moved before the dut side had seen the last clear"). ``make stop-rules-fails`` repeats that run in CI. The other rules were each seen to fire once, by hand, on further RTL copies: the clear-toggle rules, the one-period window and the ``stop_req`` rules when the core toggles its clear on every acknowledge without looking at the request, and the enable rule when a link reset no longer clears the clear toggle.
 
