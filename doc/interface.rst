@@ -276,7 +276,7 @@ Each site's return port presents the results of its result calls in the order in
 Clock stop
 ----------
 
-A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from two toggle flip-flops through an exclusive-OR and an enabling AND gate, and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and the result of every blocking call accepted so far is written into its site's return buffer. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. The return port presents a blocking result behind the earlier results of its site, within 5 + k ``dut_clk`` edges after the restart, where k is the number of those earlier results not yet taken. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
+A blocking call raises ``stop_req`` at the next ``dut_clk`` edge after the edge at which its header beat is accepted. When a clear of an earlier request is still on its way to the dut domain at that edge, the request rises at the second or third edge instead, so it is always up within three ``dut_clk`` cycles of acceptance. ``stop_req`` comes from two toggle flip-flops through an exclusive-OR and an enabling AND gate, and does not glitch. The clock generator then stops ``dut_clk`` and raises ``stop_ack``. The engine lowers ``stop_req`` once ``stop_ack`` is high, every call accepted before the stop has left the input queue, and the result of every blocking call accepted so far is written into its site's return buffer. The clock generator then lowers ``stop_ack`` and restarts ``dut_clk``. After the restart the return port presents its site's waiting results in order: the first at the fourth ``dut_clk`` edge after the restart (the fifth when another port reads the same return buffer at that edge), and the later ones at the rates that Shared resources gives. With ``rpN_ready`` high, a blocking result behind one earlier result is taken at the sixth edge. ``stop_ack`` must stay high until ``stop_req`` falls, and low until ``stop_req`` rises again.
 
 A blocking call accepted while ``stop_req`` is already high is covered by that request. The engine raises the request once more after the clear, which it clears again as soon as ``stop_ack`` is seen (a short extra stop). A reset of the dut or core domain releases the request, and no reset raises it.
 
