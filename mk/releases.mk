@@ -129,6 +129,12 @@ rebuild-2.1: release-3.0-sources $(ARCHIVE_BUILD)/2.1/final.def
 	$(RELEASE_3_0_MAKE) layout PART=2.1
 	$(call compare_release,2.1,$(RELEASES_3_0_TREE)/build/r21/flow)
 
+# release 3.1 from this tree's sources
+.PHONY: rebuild-3.1
+rebuild-3.1: $(ARCHIVE_BUILD)/3.1/final.def
+	$(MAKE) --no-print-directory layout
+	$(call compare_release,3.1,$(BUILD)/r31/flow)
+
 signoff-3.0: release-3.0-sources
 	$(RELEASE_3_0_MAKE) signoff PART=3.0
 

@@ -24,7 +24,7 @@ How each release is rebuilt from a clean clone and signed off:
 
 | release | sources | rebuild | sign-off |
 |---|---|---|---|
-| 3.1, release 3.0 with the RTL mends | this commit | `make layout` (synthesis and the flow's stages into `build/r31/flow`), `make views`, `make handoff`; `make check-final-def` compares `final.def` with `eco/release_3_1_final_def.sha256` | `make signoff` |
+| 3.1, release 3.0 with the RTL mends | this commit | `make layout` (synthesis and the flow's stages into `build/r31/flow`), `make views`, `make handoff`; `make check-final-def` compares `final.def` with `eco/release_3_1_final_def.sha256`, and `make rebuild-3.1` the stage DEFs with the archive's | `make signoff` |
 | 3.0, compact derivative of release 2.1 | commit c42238b | `make rebuild-3.0`: the commit's sources unpacked beside the project (`../cme-release-3.0`), its own `make layout`, then the stage DEFs against the archive's | `make signoff-3.0` |
 | 2.1, 1.2 GHz grade with gated macro clocks | commit c42238b | `make rebuild-2.1`: the same tree with `PART=2.1` | `make signoff-2.1` |
 | 2.0, 1.2 GHz grade | commit 09ff593 | `make rebuild-2.0`: the commit's sources unpacked beside the project (`../cme-release-2.0`), its own `make layout PART=2.0`, then `final.def` and the synthesised netlist against `eco/releases.sha256` | `make signoff-2.0` |
@@ -91,7 +91,7 @@ Open, or judged only in part:
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); `make power-breakdown POWER_RELEASE=3.1` puts release 3.1's clock buffers and muxes at 7.13 mW, 1,050 cells, against release 3.0's 6.69 mW, 992 cells, which is more than its whole rise of 0.40 mW (runs/power_3_1_groups.csv). Why the tree builder needs more buffers on the denser core was not traced, and no idle run was made for release 3.1.
 - Coupling on hold: On release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
 - The ten fault entries that the sign-off plants only at a release were not run on release 3.1's RTL and bench; each of their patches applies to the mended RTL, and `review_s5_packet_reset`, which every run plants, is caught.
-- Releases 3.1 and 3.0 have no release run: `--release` in a clean clone beside the locked limits, the clean clone's rebuild of `final.def` against its committed SHA-256, and `make handoff` were not run for either. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
+- Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there is recorded in the run record [Release 3.1](runs/release_3_1.rst), and `make handoff` was not run. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
 - DRC of releases 3.1 and 3.0: the default draw passed on each (66 of the die's 330 windows). `make drc-draws-until` stopped in its count on release 3.0, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made on either.
 - Release 3.1's macro clock pins lead the flops by 25.2 ps at the least at SS and 17.0 ps at FF, and release 3.0's by 8.7 ps and 8.2 ps, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
@@ -100,7 +100,7 @@ Open, or judged only in part:
 - Case B1 of the design review: for up to six `apb_clk` edges after an APB reset inside a stop, STATUS bits 1 and 3 can read 0.
 - The epoch register has no reset, so its value after power-on is free. The sign-off's gate-level runs start it from random values and from all ones; the project's four-state runs start it two-state from a drawn value and the rest of the design four-state (tools/README.rst), so no four-state run shows what an unknown epoch would do.
 - The timing models cannot carry the latency-free bound on `stop_ack`, now to both its synchronizers; the top must apply it from the flat figure (Integration notes, Port budgets). The model check leaves `stop_ack` out for that reason.
-- The signed-off `final.def` of releases 1.1 (base), 1.2, 2.0, 2.1 and 3.0 are kept in `archive/`, compressed (8.2 to 8.7 MB each), with their SHA-256, stage sums and origin (archive/README.rst); this is the one place where the repository holds layout files, so that a metal-only ECO starts from the signed-off base, which the ECO stage now reads from there. `make rebuild-2.0`, `rebuild-1.2`, `rebuild-2.1` and `rebuild-3.0` compare a rebuild with the archive and name the first stage, section and layer that differ, and stage stamps record the host facts (mk/host.mk). In this session `make rebuild-2.0` and `make rebuild-1.2` gave files equal to the archive. Release 2.0's route gave the earlier one-via difference exactly under any one of three changes: transparent huge pages off for the process, AVX2 and FMA hidden from the C library, or the router's scripts interpreted. Which of these changed on the host that night is not known, and no trial reproduced release 1.1's base route of that night (run record Rebuild trace of release 2.0). Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
+- The signed-off `final.def` of releases 1.1 (base), 1.2, 2.0, 2.1, 3.0 and 3.1 are kept in `archive/`, compressed (8.2 to 8.7 MB each), with their SHA-256, stage sums and origin (archive/README.rst); this is the one place where the repository holds layout files, so that a metal-only ECO starts from the signed-off base, which the ECO stage now reads from there. `make rebuild-2.0`, `rebuild-1.2`, `rebuild-2.1` and `rebuild-3.0` compare a rebuild with the archive and name the first stage, section and layer that differ, and stage stamps record the host facts (mk/host.mk). In this session `make rebuild-2.0` and `make rebuild-1.2` gave files equal to the archive. Release 2.0's route gave the earlier one-via difference exactly under any one of three changes: transparent huge pages off for the process, AVX2 and FMA hidden from the C library, or the router's scripts interpreted. Which of these changed on the host that night is not known, and no trial reproduced release 1.1's base route of that night (run record Rebuild trace of release 2.0). Releases 2.0 and 1.2 do not rebuild bit for bit on this machine. With their own sources (commit 09ff593) and the same tool versions, `make rebuild-2.0` gave the same synthesised netlist, placement, clock trees and global routes (equal `cts.def` and `global_route.odb`), but a detailed route with one M2 via more (23 lines of `final.def`), twice, and the route stage run again in the clean clone of release 2.0's release run, which gave the signed-off route on 2026-12-23, gave the same new route. Release 1.1's base, built by `make rebuild-1.2`, differs from its routing stage on (261 lines of `route.def`), so `make check-base-def` stops release 1.2's rebuild. Routes repeat on one machine (release 2.1's clean clone rebuilt its `final.def` equal), so the router's result depends on something outside its inputs and version that changed between the sessions, probably the machine; this was not traced. The earlier difference of release 1.1's base in a clean clone was of the same kind. The committed SHA-256 stay as the signed-off files' (runs/runs.csv, rows `rebuild_2_0`, `rebuild_1_2`, `route_again_rel20`).
 - Hold margin and coupling: the grade does not have twelve times as many ends near the hold margin as release 1.1's base (1.0 to 1.4 times after the clock trees and on global routes); the twelvefold count was what the router's capped first padding pass left, and why that pass spent its budget differently on the grade was not traced (run record Hold margin of the 1.2 GHz grade). The project has no crosstalk analysis. `make coupling-hold` estimates the coupling delay on the 400 worst hold ends of each mode as an upper bound (every aggressor switching at once, no timing windows); on release 2.0 14 ends of the 50 worst were short by up to 12.1 ps, and on release 2.1's second layout three of the 400 worst by up to 3.6 ps, which the ECO stage's guard now pads. On release 2.1's final layout every one of the 1,200 estimated ends keeps its delta, the least by 0.67 ps (run `signoff_2_1`). Ends beyond the 400 worst of each mode are not estimated.
 - Release 2.0's macro clock pins lead the flops by 4.6 ps at the least at FF and 11.2 ps at SS, under the planned 30 ps; the macro paths' slack shows that less suffices. Release 2.1's macro clock pins lead by 18.9 to 37.4 ps at SS and 12.8 to 27.4 ps at FF, the lead now built at the gates beside the pins.
 - No MTBF figure is given for the synchronizers into `core_clk`: the kit gives no metastability data. Release 2.0 leaves each at least 643.2 ps to resolve at SS (release 1.2 674.3 ps).
