@@ -108,3 +108,4 @@ signoff_3_1,2026-12-25,9476f58,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.
 signoff_own_3_1,2026-12-25,9476f58,signoff,,,,,,,"release 3.1: make signoff-own after run signoff_3_1: every check passed (final.def SHA-256, metrics, hold breakdown, coupling on every hold end: none short, least 0.16 ps; spares 68 clusters, farthest 19.6 um; 16 chains flushed; reset check on RTL; ID and STATUS reads on final.v; EQUIVALENT; abstract and routed top; 66 model slacks, largest difference 5.39 ps) but reset-check-netlist, which found no epoch flops in a copy that its recipe had not yet made; passed on the same final.v once the copy was made a prerequisite (commit after 9476f58)"
 signoff_3_1b,2026-12-25,e0a63b5,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.1: signoff run signoff/cme_engine_3_1.toml with review_s5_packet_reset rebased: SIGNOFF PASS, 30 passed, record 20 of 20, faults 1 of 1; the same figures as signoff_3_1"
 ci_clean_clone_0f63314,2026-12-25,0f63314,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 1087 s (release 3.1 through placement, bench with mutants, coverage, stop-rules with both bad inputs)"
+rebuild_3_1_clean_clone,2026-12-25,4dd8bef,final,,,,0,0,,"clean clone beside the locked limits: make synth layout views; floorplan, place, cts, route, eco and final.def equal to the archive (final.def 0faba996...)"
