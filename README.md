@@ -84,12 +84,12 @@ The two hold figures come from two timers. The sign-off's figure is OpenROAD's t
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with three recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`; and release 2.0, the 1.2 GHz grade: constraints with the period from one variable, its layout from synthesis to GDS with the grade's spare spacing, its sign-off and every project check, its hand-off views (`make handoff` into `build/g1200/handoff`), the committed SHA-256 of its `final.def` rebuilt equal in a clean clone, and the path classes, synchronizer resolution, macro slack, hold breakdown against release 1.2 and DRC window draws of its run record. and release 2.1: the breakdown of release 2.0's power by group, kind and unit with clock gating as laid out, an idle figure, leakage by threshold voltage and the causes ranked; the macro clock gates with the locked bench, mutants, coverage and equivalence on the changed RTL; its layout from synthesis to GDS; the trace of the grade's hold margin against release 1.1's base and the coupling estimate with its guard in the ECO stage; its sign-off and every project check; its hand-off views (`make handoff` into `build/r21/handoff`); the committed SHA-256 of its `final.def`, rebuilt equal in a clean clone; and releases 2.0 and 1.2 built from their own commit; and release 3.0: the compact floorplan designed from the data flow, its layout from synthesis to GDS with no overflow at global route, its full sign-off, every project check but the coupling estimate, its power breakdown, the congestion map by layer, and the window count of the DRC draws and the coupling estimate on every hold end, each with its bad inputs. And release 3.1: the seven RTL mends with a bench case against each, which failed on release 3.0's RTL and passes on the mended one, the stop-request rules failing on any RTL assertion, the layout from synthesis to GDS with its own coupling guard, its full sign-off and every project check. `signoff/pending` lists each miss of releases 3.1 and 3.0 with its figure, under keys of the project's own. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
+Closed: the specification, interface and review table (R1 to R10, and the STATUS bit 3 cases B1 and B2), the protocol models, the reference model, the RTL (frozen, with four recorded changes), the bench with mutants of nine draws, coverage, the stop-request rules and the fault entries of the high review findings, the constraints of the three modes with a fanout limit, the layout on the frozen outline from synthesis to GDS with scan chains, clock trees, routing and an ECO stage, the spare clusters and revision tie cells with their check, the metal-only ECO stage with its base-layer check, layer range, mask record and list-aware spare check, release 1.2's metal-only change with its three-step rebuild, the equivalence checker's answer on the ECO netlist, the trace of the output hold difference at `rp0_data[31]` and of the trial's frozen cell figures (run record Frozen cell figures of the revision trial), the hand-off views of release 1.2: GDS, an abstract with the reserved M7 tracks open, a timing model per mode and corner, netlist, SPEF and a stand-alone SDC per mode, collected by `make handoff`; and release 2.0, the 1.2 GHz grade: constraints with the period from one variable, its layout from synthesis to GDS with the grade's spare spacing, its sign-off and every project check, its hand-off views (`make handoff` into `build/g1200/handoff`), the committed SHA-256 of its `final.def` rebuilt equal in a clean clone, and the path classes, synchronizer resolution, macro slack, hold breakdown against release 1.2 and DRC window draws of its run record. and release 2.1: the breakdown of release 2.0's power by group, kind and unit with clock gating as laid out, an idle figure, leakage by threshold voltage and the causes ranked; the macro clock gates with the locked bench, mutants, coverage and equivalence on the changed RTL; its layout from synthesis to GDS; the trace of the grade's hold margin against release 1.1's base and the coupling estimate with its guard in the ECO stage; its sign-off and every project check; its hand-off views (`make handoff` into `build/r21/handoff`); the committed SHA-256 of its `final.def`, rebuilt equal in a clean clone; and releases 2.0 and 1.2 built from their own commit; and release 3.0: the compact floorplan designed from the data flow, its layout from synthesis to GDS with no overflow at global route, its full sign-off, every project check but the coupling estimate, its power breakdown, the congestion map by layer, and the window count of the DRC draws and the coupling estimate on every hold end, each with its bad inputs. And release 3.1: the seven RTL mends with a bench case against each, which failed on release 3.0's RTL and passes on the mended one, the stop-request rules failing on any RTL assertion, the layout from synthesis to GDS with its own coupling guard, its full sign-off and every project check. `signoff/pending` lists each miss of releases 3.1 and 3.0 with its figure, under keys of the project's own. The run records [Release 1.2](runs/release_1_2.rst), [RTL change after freeze: stop_ack in STATUS](runs/rtl_change_stop_ack.rst), [Release 1.1](runs/release_1_1.rst), [Layout on the frozen outline](runs/outline_move.rst) and [Release 1.0](runs/release_1_0.rst) give the last runs' figures and what was fixed on the way.
 
 Open, or judged only in part:
 
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); `make power-breakdown POWER_RELEASE=3.1` puts release 3.1's clock buffers and muxes at 7.13 mW, 1,050 cells, against release 3.0's 6.69 mW, 992 cells, which is more than its whole rise of 0.40 mW (runs/power_3_1_groups.csv). Why the tree builder needs more buffers on the denser core was not traced, and no idle run was made for release 3.1.
-- Coupling on hold: On release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
+- Coupling on hold: on release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
 - The ten fault entries that the sign-off plants only at a release were not run on release 3.1's RTL and bench; each of their patches applies to the mended RTL, and `review_s5_packet_reset`, which every run plants, is caught.
 - Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there is recorded in the run record [Release 3.1](runs/release_3_1.rst), and `make handoff` was not run. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
 - DRC of releases 3.1 and 3.0: the default draw passed on each (66 of the die's 330 windows). `make drc-draws-until` stopped in its count on release 3.0, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made on either.
