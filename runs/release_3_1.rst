@@ -98,11 +98,24 @@ shift, and the largest delta 55.8 ps.
      - 27 of 30
      - 26 of 30
 
+Release run
+-----------
+
+A clean clone of commit 4dd8bef, placed beside the locked limits, built ``make synth layout views`` from its
+own files. Its floorplan, place, clock-tree, route, ECO and final DEFs are equal to the archived ones, and its
+``final.def`` to the committed SHA-256 0faba996.... ``signoff run signoff/cme_engine_3_1.toml --release`` in
+that clone (run ``release_3_1``) ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  faults       11 of 11 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS cme_engine_3_1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not done
 --------
 
-The release run in a clean clone, a clean clone's rebuild of ``final.def``, ``make handoff``, seeded DRC
-draws and the idle power run were not run for release 3.1. Its power is 0.40 mW above release 3.0's and
+``make signoff-own`` in the clean clone, ``make handoff``, seeded DRC draws and the idle power run were not
+run for release 3.1. Its power is 0.40 mW above release 3.0's and
 1.06 mW above release 2.1's. ``make power-breakdown POWER_RELEASE=3.1`` puts 0.44 mW more in the clock buffers
 and muxes than release 3.0's (7.13 mW for 1,050 cells against 6.69 mW for 992), while the hold buffers and
 clock gates take 0.12 mW less (runs/power_3_1_groups.csv); why the tree builder places more buffers was not

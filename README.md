@@ -10,7 +10,7 @@ The sources build **release 3.1**, the compact derivative of the 1.2 GHz grade (
 
 ## Releases
 
-**Release 3.1** is release 3.0's part built from RTL that mends seven faults seen at release 3.0's ports (run record [RTL change after freeze: faults seen at the ports of release 3.0](runs/rtl_change_port_faults.rst)): a call cut by a dut reset no longer lends its first word to the site's next call, the attribute copy waits for the dut end's reset after an APB or dut reset while `dut_clk` is stopped, the epoch has no reset, so answers to calls from before a reset of all four domains are dropped, `rpN_error` and `m_axis_call_tlast` fall with their valid, the dut-side counts read 0 after a power-on with `dut_clk` idle, the host link waits for a host reset inside a core reset, and two RTL assertions no longer fail where nothing is wrong. The testbench has a case against each fault, which fails on release 3.0's RTL and passes on release 3.1's, and `make stop-rules` fails on any RTL assertion failure. The layout was made anew by release 3.0's flow on its die, with an ECO-stage guard list of its own, written from the coupling estimate of its first layout (run record [Release 3.1](runs/release_3_1.rst)). It is signed off: `signoff run signoff/cme_engine_3_1.toml` on commit e0a63b5 ended with SIGNOFF PASS (30 checks passed, the record compared 20 of 20; frozen, antenna, rebuilt and levels not applicable; run `signoff_3_1b`), with setup +42.2 ps, hold +8.9 ps, IR 1.85 %, utilization 63.17 %, and every project check passed on the same layout (`make signoff-own`). The coupling estimate on every hold end finds none short. Three bars are missed and listed in `signoff/pending`: the workload's power, 46.54 mW, above release 2.1's 45.48 mW; the macro clock lead, 17.0 ps at FF; and the DRC window coverage, 66 of 330 windows.
+**Release 3.1** is release 3.0's part built from RTL that mends seven faults seen at release 3.0's ports (run record [RTL change after freeze: faults seen at the ports of release 3.0](runs/rtl_change_port_faults.rst)): a call cut by a dut reset no longer lends its first word to the site's next call, the attribute copy waits for the dut end's reset after an APB or dut reset while `dut_clk` is stopped, the epoch has no reset, so answers to calls from before a reset of all four domains are dropped, `rpN_error` and `m_axis_call_tlast` fall with their valid, the dut-side counts read 0 after a power-on with `dut_clk` idle, the host link waits for a host reset inside a core reset, and two RTL assertions no longer fail where nothing is wrong. The testbench has a case against each fault, which fails on release 3.0's RTL and passes on release 3.1's, and `make stop-rules` fails on any RTL assertion failure. The layout was made anew by release 3.0's flow on its die, with an ECO-stage guard list of its own, written from the coupling estimate of its first layout (run record [Release 3.1](runs/release_3_1.rst)). It is signed off: `signoff run signoff/cme_engine_3_1.toml` on commit e0a63b5 ended with SIGNOFF PASS (30 checks passed, the record compared 20 of 20; frozen, antenna, rebuilt and levels not applicable; run `signoff_3_1b`), with setup +42.2 ps, hold +8.9 ps, IR 1.85 %, utilization 63.17 %, and every project check passed on the same layout (`make signoff-own`). The release run in a clean clone beside the locked limits (run `release_3_1`) also ended with SIGNOFF PASS, with the 11 faults caught, and that clone rebuilt `final.def` equal to the committed SHA-256. The coupling estimate on every hold end finds none short. Three bars are missed and listed in `signoff/pending`: the workload's power, 46.54 mW, above release 2.1's 45.48 mW; the macro clock lead, 17.0 ps at FF; and the DRC window coverage, 66 of 330 windows.
 
 **Release 3.0** is release 2.1's design on a die of 142.992 x 214.488 um (30,670 um2), 80 % of the outline fixed at RTL freeze, for a tighter chip floorplan, with the same RTL, macros, constraints and the grade's locked limits without the outline goal (`signoff/cme_engine_compact.limits.toml`, included by `signoff/cme_engine_3_0.toml`). The floorplan keeps the data flow's sides and sizes each strip from release 2.1's placed area (plan, section Compact derivative). The first layout left 375 rail faults where rows began under an M9 strap's via column; the second, with the east bank column one grid step west, routed clean with no overflow at global route (run record [Release 3.0](runs/release_3_0.rst), congestion map doc/congestion_3_0.png). It is signed off: `make signoff RECORD=1` ended with SIGNOFF PASS (29 checks passed; run `signoff_3_0`), with setup +41.7 ps, hold +10.4 ps, IR 2.36 %, utilization 62.99 %. It is built from commit c42238b (`make rebuild-3.0`). Its missed bars stand in `signoff/pending`: the workload's power, 46.14 mW, is 0.66 mW above release 2.1's, all of it in 100 more clock buffers, and the coupling estimate on every hold end finds 186 ends short by up to 16.3 ps, because its ECO stage kept release 2.1's guard list. Its release run in a clean clone, its rebuild of `final.def` and DRC draws beyond the default were not run.
 
@@ -90,8 +90,7 @@ Open, or judged only in part:
 
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); `make power-breakdown POWER_RELEASE=3.1` puts release 3.1's clock buffers and muxes at 7.13 mW, 1,050 cells, against release 3.0's 6.69 mW, 992 cells, which is more than its whole rise of 0.40 mW (runs/power_3_1_groups.csv). Why the tree builder needs more buffers on the denser core was not traced, and no idle run was made for release 3.1.
 - Coupling on hold: on release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
-- The ten fault entries that the sign-off plants only at a release were not run on release 3.1's RTL and bench; each of their patches applies to the mended RTL, and `review_s5_packet_reset`, which every run plants, is caught.
-- Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there is recorded in the run record [Release 3.1](runs/release_3_1.rst), and `make handoff` was not run. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
+- Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there, `signoff run signoff/cme_engine_3_1.toml --release` (run `release_3_1`), ended with SIGNOFF PASS: 30 checks passed, the locked files compared, the 11 faults caught and the record within tolerance (20 of 20), with the same figures (excerpt runs/release_3_1_release_report.txt). `make signoff-own` was not run in that clone, and `make handoff` was not run. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
 - DRC of releases 3.1 and 3.0: the default draw passed on each (66 of the die's 330 windows). `make drc-draws-until` stopped in its count on release 3.0, because the windows of the smaller die do not fall one on each 10 um tile, the rule that the count takes from the die's lower-left corner. No seeded draw was made on either.
 - Release 3.1's macro clock pins lead the flops by 25.2 ps at the least at SS and 17.0 ps at FF, and release 3.0's by 8.7 ps and 8.2 ps, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
