@@ -57,7 +57,7 @@ same at f3aa063 and f6b8857, and the layout is that of f3aa063.
 Release 3.1 is release 3.0 with the RTL mends of seven faults seen at its ports (run record RTL change after
 freeze: faults seen at the ports of release 3.0), laid out anew by the same flow at commit 9e74f7f
 (``build/r31/flow``, ``final.def`` SHA-256 0faba996834bf110..., ``eco/release_3_1_final_def.sha256``) and
-signed off by runs ``signoff_3_1`` and ``signoff_3_1b``. The die and the PINS and SPECIALNETS sections of its
+signed off by runs ``signoff_3_1b`` and ``release_3_1`` (the release run in a clean clone). The die and the PINS and SPECIALNETS sections of its
 ``final.def`` are equal to release 3.0's, and its macros lie where they did, so the outline, pins, supply
 straps, reserved tracks, macro places and port budgets in the release 3.0 columns below hold for it. Its
 functions at the ports are those that the Engine interface now states. The figures that differ come from
