@@ -448,6 +448,6 @@ Shared resources
    * - two return ports whose results lie in one return buffer
      - both are served, the order of their reads is free, and the sustained rate is one result per ``dut_clk`` cycle per port
    * - four return ports taking results at once
-     - each port gets at least one result in two ``dut_clk`` cycles
+     - each port is served, and the sustained rate is one result per two ``dut_clk`` cycles per port; while a port's results wait and its ``rpN_ready`` stays high, each of its results follows the one before within four ``dut_clk`` cycles
    * - staging of a call's words and the reading of earlier calls from the staging memory
      - the words are always sent as they were received

@@ -207,7 +207,7 @@ Return ports
    * - c + 2
      - result presented (head) or waiting (second entry)
 
-Each port sustains one result per ``dut_clk`` cycle while the other port of its buffers is idle. With all four ports streaming, the two read ports give 0.5 results per cycle to each.
+Each port sustains one result per ``dut_clk`` cycle while the other port of its buffers is idle. With all four ports streaming, the two read ports give 0.5 results per cycle to each. A port whose results wait and whose ready is high asks for a fetch in every cycle, since its prefetch is full only while its head is being taken, and it keeps asking for the same buffer until it is granted; the round-robin arbiter grants at most three other sites first, so its fetches, and its results, are at most four cycles apart.
 
 Host interface
 --------------
