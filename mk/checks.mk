@@ -212,6 +212,12 @@ drc-windows-fails:
 		layout.transform(db.Trans(layout.top_cell().bbox().width(), 0)); layout.write(sys.argv[2])' \
 		$(DRC_DEFAULT_DIR)/drc/window0.gds $(DRC_BAD_DIR)/outside/drc/window0.gds
 	$(call DRC_MUST_FAIL,outside,$(DRC_BAD_DIR)/outside,lies outside the die)
+	$(call DRC_BAD_DRAW,astride,-e '')
+	rm $(DRC_BAD_DIR)/astride/drc/window0.gds
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.transform(db.Trans(round(5.0 / layout.dbu), 0)); layout.write(sys.argv[2])' \
+		$(DRC_DEFAULT_DIR)/drc/window0.gds $(DRC_BAD_DIR)/astride/drc/window0.gds
+	$(call DRC_MUST_FAIL,astride,$(DRC_BAD_DIR)/astride,holds no one window of the die)
 	$(call DRC_BAD_DRAW,empty,-e '')
 	rm $(DRC_BAD_DIR)/empty/drc/window0.gds
 	$(call DRC_MUST_FAIL,empty,$(DRC_BAD_DIR)/empty,no DRC windows)
@@ -235,4 +241,4 @@ drc-windows-fails:
 	! python3 scripts/drc_windows.py --def $(DRC_BAD_DIR)/cut.def $(DRC_BAD_DIR)/one > $(DRC_BAD_DIR)/layout.log 2>&1
 	grep -F "is not the layout that the draws checked" $(DRC_BAD_DIR)/layout.log
 	rm -f $(DRC_BAD_DIR)/cut.def
-	echo "the count failed on a window outside the die, a draw without windows or with one the report does not name, a report without its note on windows, with an unparsed or wrong one, a failed draw, draws of other inputs and a DEF of another layout; the list failed on a cut DEF"
+	echo "the count failed on a window outside the die, one shifted by half a window, a draw without windows or with one the report does not name, a report without its note on windows, with an unparsed or wrong one, a failed draw, draws of other inputs and a DEF of another layout; the list failed on a cut DEF"

@@ -248,20 +248,28 @@ def core_of(rows, units):
     return min(xs), min(ys), max(xs), max(ys) + pitch
 
 
-# the die's windows
+# the die's windows: the die split evenly into as many columns and rows as windows of WINDOW_UM need, as the
+# window GDS of the draws lie (a die of 142.992 um holds 15 columns of 9.533 um)
 def die_windows(die):
     columns = math.ceil((die[2] - die[0]) / WINDOW_UM - 1e-9)
     rows = math.ceil((die[3] - die[1]) / WINDOW_UM - 1e-9)
+    pitch_x, pitch_y = (die[2] - die[0]) / columns, (die[3] - die[1]) / rows
     windows = {}
     for row in range(rows):
         for column in range(columns):
-            x0, y0 = die[0] + column * WINDOW_UM, die[1] + row * WINDOW_UM
-            windows[(column, row)] = (x0, y0, min(x0 + WINDOW_UM, die[2]), min(y0 + WINDOW_UM, die[3]))
+            x0, y0 = die[0] + column * pitch_x, die[1] + row * pitch_y
+            x1 = die[2] if column == columns - 1 else x0 + pitch_x
+            y1 = die[3] if row == rows - 1 else y0 + pitch_y
+            windows[(column, row)] = (x0, y0, x1, y1)
     return windows
 
 
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def window_size(box):
+    return box[2] - box[0], box[3] - box[1]
 
 
 def area(box):
@@ -328,10 +336,10 @@ def channel(window, macros):
 
 def cell_area(windows, cells):
     areas = dict.fromkeys(windows, 0.0)
-    x0, y0 = min(window[0] for window in windows.values()), min(window[1] for window in windows.values())
+    x0, y0, pitch_x, pitch_y = windows[(0, 0)][0], windows[(0, 0)][1], *window_size(windows[(0, 0)])
     for box in cells:
-        for column in range(int((box[0] - x0) // WINDOW_UM), int((box[2] - x0) // WINDOW_UM) + 1):
-            for row in range(int((box[1] - y0) // WINDOW_UM), int((box[3] - y0) // WINDOW_UM) + 1):
+        for column in range(int((box[0] - x0) // pitch_x), int((box[2] - x0) // pitch_x) + 1):
+            for row in range(int((box[1] - y0) // pitch_y), int((box[3] - y0) // pitch_y) + 1):
                 if (column, row) in areas:
                     areas[(column, row)] += overlap(box, windows[(column, row)])
     return areas
@@ -416,7 +424,7 @@ def main():
         if draw["total"] != len(windows):
             sys.exit(
                 f"{draw['run']}: the report counts {draw['total']} windows on the die, a die of"
-                f" {die[2] - die[0]:.3f} by {die[3] - die[1]:.3f} um has {len(windows)} of {WINDOW_UM:g} um"
+                f" {die[2] - die[0]:.3f} by {die[3] - die[1]:.3f} um has {len(windows)} of at most {WINDOW_UM:g} um"
             )
     if def_sum not in draws[0]["inputs"].values():
         sys.exit(f"{arguments.def_path} is not the layout that the draws checked")
