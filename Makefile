@@ -21,6 +21,7 @@ SIGNOFF_CONFIG := signoff/cme_engine_3_1.toml
 PART_DIR := $(BUILD)/r31
 LAYOUT_DIR := $(PART_DIR)/flow
 GRADE_DEF_SUM := eco/release_3_1_final_def.sha256
+GRADE_GDS_SUM := eco/release_3_1_final_gds.sha256
 PART_SETTINGS := flow/settings_1200.tcl flow/settings_compact.tcl
 PICTURE := doc/layout_3_1.png
 # the die area is the target, and utilization follows from it: 63 % of the core, within 3 points

@@ -419,7 +419,9 @@ Final views and GDS
 ``final.spef``, and reports setup, hold, skew and the electrical limits in every mode on the extracted
 wires, and writes each mode's constraints as timed. ``make gds`` streams the DEF to GDS with KLayout
 (``scripts/merge_gds.py``), with the platform's layer map and the cells' own layouts, keeping every cell as
-an instance; the three macros are abstracts with no layout. ``make picture`` draws the README's picture
+an instance; the three macros are abstracts with no layout. The GDS is written without timestamps, so the
+same DEF gives the same file, and ``make check-final-def`` compares release 3.1's ``final.gds`` with its
+committed SHA-256 as well as its ``final.def``. ``make picture`` draws the README's picture
 of the floorplan from the routed DEF and the LEF views, since the macros have no layout in the GDS: the
 macros by function with their pin edges, the standard-cell density, the pins by side, and the reserved M7
 tracks, which it takes from the DEF's tracks and the flow's settings.

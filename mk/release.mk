@@ -29,7 +29,8 @@ check-base-def:
 
 # Releases 2.1 and 3.0 are laid out in full from their own synthesis. A final.def is the base of any later
 # metal change, so its SHA-256 (GRADE_DEF_SUM) is committed, and a clean clone must rebuild it equal at the pinned
-# thread counts (THREADS, ROUTE_THREADS). The base targets above serve release 1.2's rebuild in its own tree.
+# thread counts (THREADS, ROUTE_THREADS). Where GRADE_GDS_SUM is given, final.gds, written without timestamps,
+# must equal it too. The base targets above serve release 1.2's rebuild in its own tree.
 .PHONY: check-final-def
 layout: $(FLOW_DIR)/final.gds
 	echo "release $(PART), the 1.2 GHz grade, laid out in full from synthesis at a core_clk period of $(CORE_PERIOD_PS) ps" > $(LAYOUT_DIR)/source.txt
@@ -38,6 +39,10 @@ check-final-def:
 	test -f $(FLOW_DIR)/final.def || { echo "no layout: make layout"; exit 1; }
 	test -f $(GRADE_DEF_SUM) || { echo "no committed SHA-256 in $(GRADE_DEF_SUM)"; exit 1; }
 	echo "$$(cut -d ' ' -f 1 $(GRADE_DEF_SUM))  $(FLOW_DIR)/final.def" | sha256sum --check --strict
+ifneq ($(GRADE_GDS_SUM),)
+	test -f $(FLOW_DIR)/final.gds || { echo "no GDS: make gds"; exit 1; }
+	echo "$$(cut -d ' ' -f 1 $(GRADE_GDS_SUM))  $(FLOW_DIR)/final.gds" | sha256sum --check --strict
+endif
 
 # The change adds no flop to a chain and moves none: every stage of the 16 chains must stand in the same
 # order as in the base. The flops off the chains are listed by kind.

@@ -67,7 +67,10 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.delete()
-    layout.write(args.out)
+    # without the time of writing, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: {args.out} with {len(filled)} cell layouts")
 
 
