@@ -9,7 +9,7 @@ draws in a row each added fewer than five new windows, the rule of ``make drc-dr
 All figures below are from the layout of ``build/r31/flow/final.def``, SHA-256 0faba996834bf110 (the
 archived release 3.1 layout, ``eco/release_3_1_final_def.sha256``), and its ``final.gds``, SHA-256
 5349b8c095da53ec. Every draw's report names these two files with these sums as its inputs, with
-``design_1200.json``. ``final.gds`` has since been written again without timestamps (commit after f1abbfe,
+``design_1200.json``. ``final.gds`` has since been written again without timestamps (commit 1ad6615,
 SHA-256 f3d3b0e79894f7a9); a dated and an undated GDS of this DEF, both written on 2026-12-25, differ in
 their timestamps alone. The draws ran on 2026-12-25 on commit 65d94d6 (the count's change below) and its
 successor e5fc83a, which changes the README alone.
