@@ -112,3 +112,5 @@ rebuild_3_1_clean_clone,2026-12-25,4dd8bef,final,,,,0,0,,"clean clone beside the
 release_3_1,2026-12-25,4dd8bef,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.1: signoff run signoff/cme_engine_3_1.toml --release in a clean clone beside the locked limits: SIGNOFF PASS, 30 passed, lock 2 of 2, faults 11 of 11, record 20 of 20"
 drc_draws_3_1,2026-12-25,65d94d6,signoff,,,,,0,,"release 3.1 layout (final.def 0faba996...): signoff --only drc, the default draw and seeds 1 to 26, each 66 windows, 0 markers beyond stock; together 279 of 330 windows (84.5 %); make drc-draws-until stopped after seed 18 at 272 (82.4 %)"
 ci_clean_clone_e5fc83a,2026-12-25,e5fc83a,placement,,,,,,,".ci/run in a clean clone with an empty HOME on three cores beside the DRC draws: passed in 2400 s"
+signoff_3_1c,2026-12-25,532cabd,signoff,0.0422,0.0,0.0089,0,0,11286.6,"release 3.1 with final.gds written without timestamps (f3d3b0e7...): signoff run signoff/cme_engine_3_1.toml: SIGNOFF PASS, 30 passed, record 20 of 20; the same figures as signoff_3_1b"
+ci_clean_clone_532cabd,2026-12-25,532cabd,placement,,,,,,,".ci/run in a clean clone with an empty HOME: passed in 959 s"

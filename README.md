@@ -36,7 +36,7 @@ On this machine releases 2.0 and 1.2 do not rebuild bit for bit, although their 
 
 ## Targets and results
 
-Release 3.1's figures come from the sign-off runs on its layout of commit 9e74f7f (`build/r31/flow`, `final.def` SHA-256 0faba996...): `make signoff RECORD=1` on commit 9476f58 (run `signoff_3_1`) and `signoff run signoff/cme_engine_3_1.toml` on commit e0a63b5 (run `signoff_3_1b`, SIGNOFF PASS with the same figures), with the project's checks run after the first, `make congestion-map` and `make coupling-hold`. Release 3.0's figures come from `make signoff RECORD=1` on the layout of commit 75567e7 (run `signoff_3_0`, layout of run 2 in `build/r30/flow`, `final.def` SHA-256 eed4866f...) and the project's checks run beside it on the same layout, with `make power-breakdown POWER_RELEASE=3.0` and `make congestion-map`. Release 2.1's figures come from `make signoff RECORD=1` at commit f3aa063 (run `signoff_2_1`, layout of run 5 in `build/r21/flow`, `final.def` SHA-256 a39389d1...), release 2.0's from run `signoff_2_0` at commit 8ed7fe5, and release 1.2's from run `signoff_1_2` at commit 6af3e62. The sign-off figures are in runs/signoff.csv (`cme_engine_2_1`, `cme_engine_1200`, `cme_engine`), and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
+Release 3.1's figures come from the sign-off runs on its layout of commit 9e74f7f (`build/r31/flow`, `final.def` SHA-256 0faba996...): `make signoff RECORD=1` on commit 9476f58 (run `signoff_3_1`) and `signoff run signoff/cme_engine_3_1.toml` on commit e0a63b5 (run `signoff_3_1b`, SIGNOFF PASS with the same figures) and on commit 532cabd with the GDS written without timestamps (run `signoff_3_1c`, `final.gds` SHA-256 f3d3b0e7..., SIGNOFF PASS, 30 passed, record 20 of 20, the same figures; excerpt runs/signoff_3_1c_report.txt), with the project's checks run after the first, `make congestion-map` and `make coupling-hold`. Release 3.0's figures come from `make signoff RECORD=1` on the layout of commit 75567e7 (run `signoff_3_0`, layout of run 2 in `build/r30/flow`, `final.def` SHA-256 eed4866f...) and the project's checks run beside it on the same layout, with `make power-breakdown POWER_RELEASE=3.0` and `make congestion-map`. Release 2.1's figures come from `make signoff RECORD=1` at commit f3aa063 (run `signoff_2_1`, layout of run 5 in `build/r21/flow`, `final.def` SHA-256 a39389d1...), release 2.0's from run `signoff_2_0` at commit 8ed7fe5, and release 1.2's from run `signoff_1_2` at commit 6af3e62. The sign-off figures are in runs/signoff.csv (`cme_engine_2_1`, `cme_engine_1200`, `cme_engine`), and the other rows name their run. Timing is extracted, with 5 % OCV and the specification's uncertainty, in every mode.
 
 | target (the specification's) | release 3.1 (833.3 ps) | release 3.0 (833.3 ps) | release 2.1 (833.3 ps) | release 2.0 (833.3 ps) | release 1.2 (941.1 ps) | run |
 |---|---|---|---|---|---|---|
@@ -90,7 +90,7 @@ Open, or judged only in part:
 
 - The workload's power of release 3.1 is 46.54 mW and that of release 3.0 46.14 mW, above release 2.1's 45.48 mW, the bar that release 3.0 took on (`signoff/pending`, rows `power-3.1` and `release-3.0-power`). `make power-breakdown POWER_RELEASE=3.0` put 0.65 mW of release 3.0's excess in the clock tree, 992 buffers against 892 (runs/power_3_0_groups.csv); `make power-breakdown POWER_RELEASE=3.1` puts release 3.1's clock buffers and muxes at 7.13 mW, 1,050 cells, against release 3.0's 6.69 mW, 992 cells, which is more than its whole rise of 0.40 mW (runs/power_3_1_groups.csv). Why the tree builder needs more buffers on the denser core was not traced, and no idle run was made for release 3.1.
 - Coupling on hold: on release 3.1, whose ECO stage guards the 45 ends that its first layout's estimate found short, the estimate on every hold end of each mode (118,587 ends) finds none short, the least margin 0.16 ps (`u_tracker.g_thread[17].g_entry[1].stored[8]$_DFF_P_/SI`, shift). Release 3.0's ECO stage kept release 2.1's guard list, and its estimate on every hold end found 186 ends short, the worst by 16.29 ps (`signoff/pending`, row `release-3.0-coupling-hold`). On release 2.1 the estimate on every end (run record Coupling on hold at every end of release 2.1) finds one SI end short by 0.36 ps in func and 0.79 ps in shift and capture. The estimate is an upper bound, with every aggressor switching at once, and the project has no crosstalk analysis.
-- Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there, `signoff run signoff/cme_engine_3_1.toml --release` (run `release_3_1`), ended with SIGNOFF PASS: 30 checks passed, the locked files compared, the 11 faults caught and the record within tolerance (20 of 20), with the same figures (excerpt runs/release_3_1_release_report.txt). `make signoff-own` was not run in that clone. `make handoff` ran in this tree on commit a40a10c (2026-12-25): it wrote the nine timing views, the three constraint files and the abstract from the archived `final.def` twice, the second time after the DEF's date alone had changed, with the same SHA-256 each time, and copied them with the GDS, netlist and SPEF (list in runs/handoff_3_1_files.txt). `final.gds` is now written without timestamps and pinned (`eco/release_3_1_final_gds.sha256`, checked by `make check-final-def`); the GDS that runs `signoff_3_1b`, `release_3_1` and `drc_draws_3_1` checked was written with them and was not kept. `.ci/run` passed in a clean clone of 0f63314 with an empty HOME (1087 s); the commits after it change documents, run records, `signoff/pending` and the power target's idle run only.
+- Release 3.0 has no release run, no clean-clone rebuild and no hand-off views. For release 3.1 a clean clone of 4dd8bef beside the locked limits rebuilt `final.def` and every stage DEF equal to the committed and archived ones (`make synth layout views`, 2026-12-25); its release run there, `signoff run signoff/cme_engine_3_1.toml --release` (run `release_3_1`), ended with SIGNOFF PASS: 30 checks passed, the locked files compared, the 11 faults caught and the record within tolerance (20 of 20), with the same figures (excerpt runs/release_3_1_release_report.txt). `make signoff-own` was not run in that clone. `make handoff` ran in this tree on commit a40a10c (2026-12-25): it wrote the nine timing views, the three constraint files and the abstract from the archived `final.def` twice, the second time after the DEF's date alone had changed, with the same SHA-256 each time, and copied them with the GDS, netlist and SPEF (list in runs/handoff_3_1_files.txt). `final.gds` is now written without timestamps and pinned (`eco/release_3_1_final_gds.sha256`, checked by `make check-final-def`); the GDS that runs `signoff_3_1b`, `release_3_1` and `drc_draws_3_1` checked was written with them and was not kept, and run `signoff_3_1c` signed off the undated one. `.ci/run` passed in a clean clone of 532cabd with an empty HOME (959 s); the commits after it change documents and run records only.
 - DRC window coverage of release 3.1 is 279 of the die's 330 windows (84.5 %), short of the 90 % asked for (`signoff/pending`, row `drc-windows-3.1`): the default draw and seeds 1 to 26 each passed with no marker beyond stock. `make drc-draws-until`'s rule stopped after seed 18 at 272 windows (82.4 %), when five draws in a row had each added fewer than five; seeds 19 to 26, already started, added 7. Of the 51 windows left out, 34 lie over a macro (32 with no standard cell), 13 on the die's edge and 4 in the core with at most 4 % standard cells (run record [DRC window coverage of release 3.1](runs/drc_coverage_3_1.rst), with the list). The count now lays the die's windows as the draws do, split evenly (9.533 um by 9.750 um on this die); before, it stopped on release 3.0's draws. Release 3.0 has the default draw alone (66 windows).
 - Release 3.1's macro clock pins lead the flops by 25.2 ps at the least at SS and 17.0 ps at FF, and release 3.0's by 8.7 ps and 8.2 ps, under the planned 30 ps; hold is met at every macro input.
 - tool: the sign-off's mutant draws cannot be directed at lines, and none of the 450 mutants of nine draws lies on the new RTL lines of release 1.2 (STATUS bit 3, `u_stop_ack_sync`, the revision). Tried again with sign-off 1.6d on 2026-12-24, and on 2026-12-25 with the same version: its help (`signoff help function`, Mutants) offers `[[mutants.keep]]`, which keeps a module free of mutants, and `--seed`, and nothing that directs a draw. The three RTL copies of `make status-read-fails` stand in, and each fails the bench. Release 2.1's default draw reached its new lines once (mutant 19, caught). No pending row is kept, because no sign-off item fails.
